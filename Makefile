@@ -1,0 +1,15 @@
+BUILD    ?= build
+PYTHON   ?= python3
+YOSYS    ?= yosys
+NEXTPNR  ?= nextpnr-ecp5
+SEED     ?= 1
+
+export PYTHONPATH := $(CURDIR)
+
+.PHONY: all ci lint test model synth pack pnr bit release clean
+all: ci
+
+include $(sort $(wildcard mk/*.mk))
+
+clean:
+	rm -rf $(BUILD)/*
