@@ -1,5 +1,5 @@
 BUILD    ?= build
-PYTHON   ?= python3
+PYTHON   ?= /usr/bin/python3
 YOSYS    ?= yosys
 NEXTPNR  ?= nextpnr-ecp5
 SEED     ?= 1

@@ -1,0 +1,41 @@
+# nextpnr pre-place script: floorplan regions, x = column and y = row of the device grid
+# DSP rows 10, 34, 58 and EBR rows 22, 46, 70, 82; DSP and EBR columns up to 66 form the H half
+
+REGIONS = [
+    # name, x0, y0, x1, y1, cell name prefixes
+    ("beam_h", 2, 22, 66, 40, ["core.pol[0].beam."]),
+    ("beam_v", 67, 22, 124, 40, ["core.pol[1].beam."]),
+    ("transpose_h", 2, 41, 66, 52, ["core.pol[0].beam.transpose"]),
+    ("transpose_v", 67, 41, 124, 52, ["core.pol[1].beam.transpose"]),
+    ("align", 30, 41, 96, 52, ["core.ctrl.align"]),
+    ("lane_h", 2, 53, 66, 93, ["core.pol[0].lane."]),
+    ("lane_v", 67, 53, 124, 93, ["core.pol[1].lane."]),
+    ("out_h", 2, 66, 34, 93, ["core.out_h."]),
+    ("out_v", 92, 66, 124, 93, ["core.out_v."]),
+    ("rx3", 2, 8, 16, 46, ["core.rx[3].port."]),
+    ("rx2", 2, 44, 16, 93, ["core.rx[2].port."]),
+    ("rx0", 110, 8, 124, 46, ["core.rx[0].port."]),
+    ("rx1", 110, 44, 124, 93, ["core.rx[1].port."]),
+    ("top", 2, 2, 124, 21, ["core.ctrl.", "host."]),
+]
+
+MOVABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "CCU2C", "DP16KD", "MULT18X18D", "ALU54B"}
+
+for name, x0, y0, x1, y1, prefixes in REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+counts = {name: 0 for name, *rest in REGIONS}
+for cell_name, cell in ctx.cells:
+    if cell.type not in MOVABLE:
+        continue
+    best = None
+    for name, x0, y0, x1, y1, prefixes in REGIONS:
+        for prefix in prefixes:
+            if cell_name.startswith(prefix) and (best is None or len(prefix) > best[1]):
+                best = (name, len(prefix))
+    if best is not None:
+        ctx.constrainCellToRegion(cell_name, best[0])
+        counts[best[0]] += 1
+
+for name, count in counts.items():
+    print(f"floorplan: {count} cells in region {name}")

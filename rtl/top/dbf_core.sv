@@ -1,0 +1,166 @@
+module dbf_core (
+  input  logic clk_ref,
+  input  logic clk_osc,
+  input  logic prt_trigger,
+
+  input  logic       rx0_clk, rx1_clk, rx2_clk, rx3_clk,
+  input  logic [3:0] rx0_data, rx1_data, rx2_data, rx3_data,
+  output logic       rx0_ret, rx1_ret, rx2_ret, rx3_ret,
+
+  output logic       outh_clk, outv_clk,
+  output logic [3:0] outh_data, outv_data,
+
+  output logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  // host side
+  output logic        clk_host,
+  output logic        rst_host,
+  output logic        eth_txc,
+  input  logic        hbus_req,
+  input  logic        hbus_we,
+  input  logic [23:0] hbus_addr,
+  input  logic [31:0] hbus_wdata,
+  output logic        hbus_ack,
+  output logic [31:0] hbus_rdata,
+  output logic [1:0]  hbus_status
+);
+
+  import dbf_pkg::*;
+
+  logic clk_proc, rst_proc, clk_sdram, rst_sdram, sdram_pin_clk, rst_osc;
+  logic out_h_eclk, out_h_sclk, out_v_eclk, out_v_sclk, rst_out_h, rst_out_v;
+  logic [3:0] pll_locked;
+
+  dbf_clocks clocks (
+    .clk_ref, .clk_osc,
+    .soft_reset_proc(1'b0), .soft_reset_out(1'b0), .soft_reset_sdram(1'b0),
+    .clk_proc, .rst_proc, .clk_host, .rst_host, .clk_sdram, .rst_sdram, .sdram_pin_clk, .eth_txc,
+    .rst_osc, .out_h_eclk, .out_h_sclk, .out_v_eclk, .out_v_sclk, .rst_out_h, .rst_out_v,
+    .pll_locked
+  );
+
+  // receiver link ports
+  logic [3:0]       rx_pin_clk;
+  logic [3:0][3:0]  rx_pin_data;
+  logic [3:0]       rxf_valid, rxf_pop, rx_locked, rx_ready, rx_resync, rx_active_toggle;
+  logic [3:0][35:0] rxf_data;
+  logic [3:0][27:0] rx_lane_delay;
+  logic [3:0][31:0] rx_status;
+
+  assign rx_pin_clk  = {rx3_clk, rx2_clk, rx1_clk, rx0_clk};
+  assign rx_pin_data = {rx3_data, rx2_data, rx1_data, rx0_data};
+
+  // the two ports of a side take opposite edge clock indices
+  localparam int RX_ECLK_INDEX [4] = '{0, 1, 1, 0};
+
+  for (genvar k = 0; k < N_LINKS; k++) begin : rx
+    dbf_rx_port #(.LINK(k), .ECLK_INDEX(RX_ECLK_INDEX[k])) port (
+      .clk_osc, .rst_osc, .clk_proc, .rst_proc,
+      .pin_clk(rx_pin_clk[k]), .pin_data(rx_pin_data[k]),
+      .fifo_valid(rxf_valid[k]), .fifo_data(rxf_data[k]), .fifo_pop(rxf_pop[k]),
+      .locked(rx_locked[k]), .ready(rx_ready[k]),
+      .lane_delay(rx_lane_delay[k]), .resync(rx_resync[k]),
+      .status(rx_status[k]), .clk_active_toggle(rx_active_toggle[k])
+    );
+  end
+
+  // control, alignment and register decode
+  logic        ebh_valid, ebv_valid;
+  logic [3:0]  ebh_index, ebv_index;
+  logic [15:0] ebh_i, ebh_q, ebv_i, ebv_q;
+  logic [8:0]  ebh_addr, ebv_addr;
+  logic [4:0]  ebh_wset, ebv_wset;
+  logic        line_start, line_end_valid;
+  line_ctx_t   line_ctx;
+  logic [8:0]  line_base;
+  logic [3:0]  line_end_mask;
+  logic [15:0] line_end_zeros, line_end_flags;
+  logic        wt_we, wt_pol, ref_we, ref_pol;
+  logic [11:0] wt_addr, ref_addr;
+  logic [31:0] wt_data, ref_data;
+  logic [3:0]  rl_out;
+
+  dbf_ctrl ctrl (
+    .clk(clk_proc), .rst(rst_proc),
+    .trigger_async(prt_trigger),
+    .rxf_valid, .rxf_data, .rxf_pop, .rx_locked, .rx_ready,
+    .ebh_valid, .ebh_index, .ebh_i, .ebh_q, .ebh_addr, .ebh_wset,
+    .ebv_valid, .ebv_index, .ebv_i, .ebv_q, .ebv_addr, .ebv_wset,
+    .line_start, .line_ctx, .line_base,
+    .line_end_valid, .line_end_mask, .line_end_zeros, .line_end_flags,
+    .wt_we, .wt_pol, .wt_addr, .wt_data,
+    .ref_we, .ref_pol, .ref_addr, .ref_data,
+    .rx_lane_delay, .rx_resync, .rx_status,
+    .rl_out,
+    .clk_host, .rst_host,
+    .hbus_req, .hbus_we, .hbus_addr, .hbus_wdata, .hbus_ack, .hbus_rdata, .hbus_status,
+    .pll_locked, .rx_active_toggle
+  );
+
+  assign {rx3_ret, rx2_ret, rx1_ret, rx0_ret} = rl_out;
+
+  // beamforming, transpose and compression per polarization
+  logic [1:0]       lf_valid, lf_first, lf_last;
+  logic [1:0][15:0] lf_i, lf_q;
+  logic [1:0][2:0]  lf_beam, lf_block;
+  logic [1:0][3:0]  lf_reference;
+  logic [1:0]       fb_valid, fb_first;
+  logic [1:0][15:0] fb_data;
+
+  for (genvar p = 0; p < 2; p++) begin : pol
+    dbf_beam #(.POL(p)) beam (
+      .clk(clk_proc), .rst(rst_proc),
+      .eb_valid(p == 0 ? ebh_valid : ebv_valid), .eb_index(p == 0 ? ebh_index : ebv_index),
+      .eb_i(p == 0 ? ebh_i : ebv_i), .eb_q(p == 0 ? ebh_q : ebv_q),
+      .eb_addr(p == 0 ? ebh_addr : ebv_addr), .eb_wset(p == 0 ? ebh_wset : ebv_wset),
+      .wt_we(wt_we && wt_pol == 1'(p)), .wt_addr, .wt_data,
+      .line_start, .line_ctx, .line_base,
+      .lf_valid(lf_valid[p]), .lf_first(lf_first[p]), .lf_last(lf_last[p]),
+      .lf_i(lf_i[p]), .lf_q(lf_q[p]), .lf_beam(lf_beam[p]), .lf_block(lf_block[p]),
+      .lf_reference(lf_reference[p])
+    );
+
+    dbf_lane #(.POL(p)) lane (
+      .clk(clk_proc), .rst(rst_proc),
+      .lf_valid(lf_valid[p]), .lf_first(lf_first[p]), .lf_last(lf_last[p]),
+      .lf_i(lf_i[p]), .lf_q(lf_q[p]), .lf_beam(lf_beam[p]), .lf_block(lf_block[p]),
+      .lf_reference(lf_reference[p]),
+      .ref_we(ref_we && ref_pol == 1'(p)), .ref_addr, .ref_data,
+      .line_start, .line_ctx,
+      .line_end_valid, .line_end_mask, .line_end_zeros, .line_end_flags,
+      .fb_valid(fb_valid[p]), .fb_first(fb_first[p]), .fb_data(fb_data[p])
+    );
+  end
+
+  // output links
+  dbf_out_link out_h (
+    .clk_proc, .rst_proc,
+    .fb_valid(fb_valid[0]), .fb_first(fb_first[0]), .fb_data(fb_data[0]),
+    .out_sclk(out_h_sclk), .out_eclk(out_h_eclk), .rst_out(rst_out_h),
+    .pin_clk(outh_clk), .pin_data(outh_data)
+  );
+
+  dbf_out_link out_v (
+    .clk_proc, .rst_proc,
+    .fb_valid(fb_valid[1]), .fb_first(fb_first[1]), .fb_data(fb_data[1]),
+    .out_sclk(out_v_sclk), .out_eclk(out_v_eclk), .rst_out(rst_out_v),
+    .pin_clk(outv_clk), .pin_data(outv_data)
+  );
+
+  // sdram held idle until the capture controller is built
+  assign sdram_clk   = 1'b0;
+  assign sdram_cke   = 1'b0;
+  assign sdram_cs_n  = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n  = 1'b1;
+  assign sdram_ba    = '0;
+  assign sdram_a     = '0;
+  assign sdram_dqm   = '1;
+  assign sdram_dq    = 'z;
+
+endmodule
