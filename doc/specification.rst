@@ -1,37 +1,138 @@
 Beamforming and Pulse-Compression Image: Specification
 =======================================================
 
-The image runs on an LFE5U-85F, speed grade 7, CABGA554. It receives 32
-element channels (16 columns for each of the H and V polarizations) from four
-receivers, forms 8 beams per polarization, pulse-compresses each of the 16
-beams over a 1,024-gate window by overlap-save, and sends the compressed lines
-on two output links in lockstep. This section fixes the formats, widths,
-arithmetic and schedule that the RTL, the reference model and the testbenches
-share. Every number that verification needs is stated here once.
+The image runs on an LFE5U-85F, speed grade 7, CABGA554, on the beamforming
+and pulse-compression board of a dual-polarization phased-array weather radar.
+Four receivers send 32 element channels (16 columns for each of the H and V
+polarizations) over LVDS links. The board forms 8 beams per polarization,
+pulse-compresses each of the 16 beams against a selectable reference of up to
+128 taps by overlap-save over a 1,024-gate window, and sends the compressed
+lines on two output links (H and V) in lockstep. A Gigabit Ethernet host port
+carries the register bus, dwell descriptors, weights, references, health
+reports and capture readout, and a 128 MB SDR SDRAM holds captures.
+
+The H and V chains are identical and are placed on the two halves of the die.
+Element data of both polarizations meet only in the alignment unit at the
+center. Every event of a line is timed from the board's own trigger and
+sample count, never from the arrival of data.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Clock domains
+   * - Receiver link port
+     - ``dbf_rx_port``
+     - 4
+     - rx\ *k*, osc, proc
+   * - Timebase, trigger, alignment, dwell scheduler, return lanes, register
+       decode and bridge, host status block
+     - ``dbf_ctrl``
+     - 1
+     - proc, host
+   * - Beamforming array, beam-by-range transpose and lane feed
+     - ``dbf_beam``
+     - 2 (H, V)
+     - proc
+   * - Compression lane
+     - ``dbf_lane``
+     - 2 (H, V)
+     - proc
+   * - Output link
+     - ``dbf_out_link``
+     - 2 (H, V)
+     - proc, out
+   * - PLLs and reset synchronizers
+     - ``dbf_clocks``
+     - 1
+     - all
+   * - Ethernet host port (not built, ``dbf_host_stub`` holds the pins idle)
+     - 
+     - 1
+     - host, eth
+   * - Capture and SDRAM controller (not built)
+     -
+     - 1
+     - proc, sdram
+   * - Health and built-in test (not built)
+     -
+     - 1
+     - proc, host
+
+``dbf_core`` contains every unit except the host port and brings the host
+register bus out as ports, so that the top-level testbench drives it
+directly. ``dbf_top`` adds the host port to ``dbf_core``.
 
 Rates
 -----
 
-.. list-table::
+The sample rate is 5 MS/s. The processing clock (clk_proc) runs at 100 MHz,
+coherent with the 10 MHz reference, so one sample period is exactly 20
+cycles. The link word clock is 120 MHz, so a link carries 24 sixteen-bit word
+slots per sample period. The minimum PRT is 250 us, which is 1,250 samples or
+25,000 cycles.
+
+.. list-table:: Loads and capacities
    :header-rows: 1
 
-   * - Quantity
-     - Value
-   * - Processing clock (clk_proc)
-     - 100 MHz, coherent with the 10 MHz reference
-   * - Sample rate
-     - 5 MS/s, one sample every 20 clk_proc cycles
-   * - Receiver and output link word rate
-     - 120 MHz (16-bit words on 4 lanes at 480 Mb/s)
-   * - Word slots per sample period
-     - 24 (nominal on receiver links, exact on output links)
-   * - Minimum PRT
-     - 250 us, 1,250 samples, 25,000 cycles
+   * - Stream
+     - Load
+     - Capacity
+     - Use
+   * - Receiver link payload
+     - 8 channels x 32 bits x 5 MS/s = 1.28 Gb/s (16 words per sample)
+     - 4 lanes x 480 Mb/s = 1.92 Gb/s (24 word slots)
+     - 67 %
+   * - Receiver frame
+     - 21 words
+     - 24 word slots
+     - 88 %
+   * - Element bus, per polarization
+     - 16 elements per sample
+     - 20 cycles
+     - 80 %
+   * - Compression lane, during the window
+     - 8 beams x 256 = 2,048 cycles per block
+     - 129 samples x 20 = 2,580 cycles
+     - 79 %
+   * - Output link, during the window
+     - 16 data words per sample, 1.28 Gb/s
+     - 24 word slots, 1.92 Gb/s
+     - 67 %
+   * - Output line
+     - 1,026 frames x 200 ns = 205.2 us
+     - 250 us PRT
+     - 82 %
+   * - Both output links, PRT average
+     - 16 beams x 1,024 gates x 32 bits / 250 us = 2.10 Gb/s
+     - 3.84 Gb/s
+     - 55 %
    * - Return lane
-     - 12.5 Mb/s (clk_proc / 8)
+     - 5 words (PRT message) + 2 x 8 words (dwell messages) per PRT
+     - 250 us / 1.28 us = 195 word times
+     - 11 %
+   * - Capture to SDRAM
+     - 8 taps x 32 bits x 5 MS/s = 160 MB/s
+     - about 350 MB/s usable of 500 MB/s peak
+     - 46 %
+   * - Upgrade element stream on Ethernet
+     - 32 x 312.5 kS/s x 32 bits = 320 Mb/s plus headers
+     - 1 Gb/s
+     - about 35 %
 
-Link word and lane mapping
---------------------------
+A receiver's forwarded clock may drift by up to ±200 ppm against the sample
+rate, which changes the word slots per sample by ±0.005. The receiver
+therefore sends 3 IDLE words after most frames and 2 or 4 after about one
+frame in 200. The output link clock is coherent with clk_proc and sends
+exactly 24 words per sample period.
+
+The capture memory holds 2^27 bytes, which is 0.84 s of record at 160 MB/s
+(less one marker record per PRT).
+
+Link words and frames
+---------------------
 
 All receiver and output links carry one 16-bit word per 120 MHz cycle on four
 data lanes and a forwarded 240 MHz DDR clock. Lane *l* (0 to 3) carries bits
@@ -51,14 +152,16 @@ eye at the transmitter. All lanes of a link share one word boundary.
    * - CRC-16
      - polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR,
        computed over the 16-bit words MSB first
+   * - RL_SYNC
+     - 0x7E81
+   * - RL_IDLE
+     - 0x5555
 
 Receiver link frame
 ~~~~~~~~~~~~~~~~~~~
 
 A receiver sends one frame per sample. Frames start with SYNC and are
-separated by IDLE words. Because the forwarded clock may drift by up to
-±200 ppm against the sample rate, the number of IDLE words between frames is
-normally 3 and occasionally 2 or 4.
+separated by 2 to 4 IDLE words.
 
 .. list-table::
    :header-rows: 1
@@ -81,17 +184,41 @@ normally 3 and occasionally 2 or 4.
    * - 21 and up
      - IDLE
 
-Receiver *k* carries columns 4k to 4k+3 of both polarizations: channel *i*
+Receiver *k* carries columns 4k to 4k+3 of both polarizations. Channel *i*
 (0 to 3) is H element 4k+i and channel 4+i is V element 4k+i. The trigger flag
 is set in the frame of the first sample the receiver takes after it sees the
-trigger edge.
+trigger edge. The status index cycles through the 16 words of the receiver's
+health record.
+
+The receiver link port writes every frame whose CRC checks into its FIFO as
+ten 36-bit entries, and a frame with a bad CRC leaves no entry.
+
+.. list-table:: Receiver FIFO entry
+   :header-rows: 1
+
+   * - Tag [35:32]
+     - Entry
+     - Content [31:0]
+   * - 1
+     - header
+     - [31:16] sample index, [15] trigger flag, [11:8] status index,
+       [7:0] dwell acknowledge
+   * - 2
+     - sample, eight per frame in channel order 0 to 7
+     - [31:16] I, [15:0] Q
+   * - 3
+     - status word
+     - [15:0] status word
 
 Output link frames
 ~~~~~~~~~~~~~~~~~~
 
 An output link sends exactly one 24-word period per sample period. Each period
 holds one frame or only IDLE words. A frame is SYNC, header, 16 payload words,
-CRC-16 over header and payload, then 5 IDLE words.
+CRC-16 over header and payload, then 5 IDLE words. A line is one line-start
+frame, 1,024 gate frames in gate order and one line-end frame, in consecutive
+periods. The H and V links send the same frame type and gate in the same
+period.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +268,10 @@ CRC-16 over header and payload, then 5 IDLE words.
      - IDLE
      - IDLE
 
-A link mask bit set means that receiver link is masked (zero-weighted).
+A link mask bit set means that receiver link is masked (zero-weighted). The
+line-start frame gives the mask in force at the line start. The line-end frame
+gives the OR of that mask and every link that had a missing sample in the
+window, and its status flags include flags raised during the line.
 
 .. list-table:: Status flags
    :header-rows: 1
@@ -171,9 +301,9 @@ Return lane
 ~~~~~~~~~~~
 
 Each receiver port drives one LVDS pair at 12.5 Mb/s NRZ from clk_proc (8
-cycles per bit), as a continuous stream of 16-bit words, most significant bit
-first. Between messages the lane sends RL_IDLE (0x5555). Each message starts
-with RL_SYNC (0x7E81) and ends with a CRC-16 over all words after RL_SYNC.
+cycles per bit) as a continuous stream of 16-bit words, most significant bit
+first. Between messages the lane sends RL_IDLE. Each message starts with
+RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
 
 .. list-table::
    :header-rows: 1
@@ -200,52 +330,222 @@ with RL_SYNC (0x7E81) and ends with a CRC-16 over all words after RL_SYNC.
      -
      - CRC-16
 
-A PRT message is sent after every accepted trigger and is not acknowledged.
-Dwell messages carry their own 8-bit sequence numbers, and a receiver
-acknowledges them cumulatively in H0 of its frames.
+A PRT message is sent after every accepted trigger and is not acknowledged,
+because its count identifies it. Dwell messages carry their own 8-bit sequence
+numbers, and a receiver acknowledges them cumulatively in H0 of its frames
+(see Dwell scheduling).
 
-Timebase, trigger and alignment
--------------------------------
+Timebase and trigger
+--------------------
 
-The board counts samples continuously: a 32-bit sample count advances every
-20 cycles at the cycle where the cycle phase equals TIMEBASE_PHASE. The
-trigger input passes a two-stage synchronizer and its rising edge is detected.
-An edge that comes less than TRIG_HOLDOFF cycles after the last accepted
-trigger is ignored and counted. If TRIG_MISSING is non-zero and no trigger is
-accepted within that many cycles of the last one, a missing trigger is
-flagged and counted. The cycle on which the edge is detected is the trigger
-cycle *t0*. The first sample tick after *t0* has sample count *B*, sample 0 of
-the line.
+The board counts samples continuously. A 32-bit sample count advances every 20
+cycles, on the cycle at which the cycle phase (0 to 19) equals TIMEBASE_PHASE.
+This cycle is the sample tick.
 
-The alignment unit writes each element sample into a de-skew buffer of 64
-samples per link at the board sample count ``index + offset_k``, where
-``offset_k`` is fixed for link *k* when it locks. Entries carry a valid bit and
-the sample count bits above the buffer address, so an entry that was not
-written for the sample being read is read as missing and gives zeros. The
-buffer is read continuously at sample count ``current - D_ALIGN`` with
-D_ALIGN = 16 samples, and the read schedule never restarts at a trigger.
+The PRT trigger input passes a two-stage synchronizer, and its rising edge is
+detected on clk_proc. An edge is accepted unless it comes less than
+TRIG_HOLDOFF cycles after the last accepted trigger. An ignored edge is
+counted (IGNORED_EDGES) and sets flag 3 of the next line. The cycle on which
+an accepted edge is detected is the trigger cycle *t0*. The first sample tick
+after *t0* has sample count *B*, which is sample 0 of the line. Every accepted
+trigger advances the PRT count by one and starts one line.
 
-At every accepted trigger the latency from *t0* to the arrival of each link's
-trigger-flagged frame is compared with the latency measured when the link
-locked. A difference of more than 10 cycles (half a sample) marks the link
-misaligned and it is dropped. Masks change only at line starts.
+If TRIG_MISSING is not zero and no trigger is accepted within TRIG_MISSING
+cycles of the last accepted one, a missing trigger is counted
+(MISSING_TRIGGERS) and flag 2 of the next line is set. No line is generated
+for a missing trigger.
+
+TRIG_HOLDOFF values below 20,600 act as 20,600. A line occupies the output
+link from T_GATE0 - 20 to T_GATE0 + 20 x 1,025 after its line start, so the
+line-end frame of one line leaves before the line-start frame of the next
+only if triggers are at least 20 x 1,026 = 20,520 cycles apart. The floor
+leaves 80 cycles over that. The reset value of 24,000 cycles (240 us) passes
+PRTs down to 4 % below the minimum PRT and ignores ringing up to that time.
+
+Trigger keep-out
+~~~~~~~~~~~~~~~~
+
+The trigger is asynchronous to clk_proc and to the receivers' sampling clocks,
+but in the radar its phase against the 10 MHz reference is constant. Two
+keep-out rules make the choice of sample 0 the same on every receiver and on
+the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+   * - Trigger edge at the board pin against every receiver's sampling instant
+     - at least 20 ns before or after, on either side of the span of all
+       receivers' sampling instants (receiver skew up to 2 ns)
+   * - Board sample tick against the nominal trigger cycle *t0*
+     - ``(TIMEBASE_PHASE - phase(t0)) mod 20`` from 3 to 17
+
+The first rule stops two receivers from flagging different samples (DR-01).
+The second allows the one cycle of synchronizer uncertainty in *t0* without
+moving *B*. The host sets TIMEBASE_PHASE about 10 cycles from the trigger's
+cycle phase, which it reads from the latency registers after lock.
+
+A trigger pulse must be at least 30 ns wide. Ringing within TRIG_HOLDOFF of an
+accepted trigger is ignored as described above.
+
+Cross-link alignment
+--------------------
+
+The alignment unit pops the four receiver FIFOs and writes each element sample
+into a de-skew buffer of 64 samples per link (one EBR per link) at the board
+sample count ``index + offset_k``, where ``offset_k`` is fixed for link *k*
+when it locks. Entries carry a valid bit and the sample count bits above the
+buffer address, so an entry that was not written for the sample being read is
+read as missing and gives zeros. The buffer is read continuously at sample
+count ``current - D_ALIGN`` with D_ALIGN = 16 samples, and the read schedule
+never restarts at a trigger. PRTs of 1,250 or 1,251 samples and one cycle of
+trigger jitter therefore need no special case (DR-03).
+
+Link states
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Samples on the element bus
+   * - Down
+     - reset, loss of word lock, a failed latency check, no frame for more
+       than 2 sample periods, or a forced drop at a dwell boundary
+     - zeros
+   * - Measuring
+     - the port reports word lock
+     - zeros
+   * - Checking
+     - at the next accepted trigger, the latency L_k from *t0* to the
+       trigger-flagged header leaving the FIFO is measured and ``offset_k``
+       is set so that the flagged sample lands on *B*
+     - zeros
+   * - Candidate
+     - REJOIN_FRAMES CRC-clean frames in a row have arrived and the flagged
+       frame of the following trigger is within ±10 cycles of L_k
+     - zeros
+   * - Live
+     - at a line start, if the link is a candidate and has acknowledged the
+       dwell messages of the dwell in force and of the queued dwell
+     - data
+
+A live link is checked at every accepted trigger. Its trigger-flagged frame
+must arrive, and its latency must be within ±10 cycles (half a sample) of L_k.
+A link that fails is misaligned by a whole sample. It drops to Down at once,
+its samples are invalid from the first missing one, flag 4 of the line is set
+and LINK_STATUS records it. Its mask bit is set from the next line start, and
+masks change only at line starts.
+
+Rejoin of a link takes the trigger that measures L_k, the trigger that checks
+it, and the line start after it, so a link that has word lock and has
+acknowledged its dwell messages is live at the third line start after lock.
+The requirement allows ten PRTs. The other links are never stalled.
+
+Element bus
+~~~~~~~~~~~
 
 The element bus of each polarization carries the 16 elements of one sample on
-cycles 0 to 15 of the sample period. The V bus runs 4 cycles after the H bus,
-because both read the same de-skew memories.
+cycles 0 to 15 of the sample period, element *e* on cycle *e*. The V bus runs
+4 cycles after the H bus, because both read the same de-skew memories (link
+*k*'s H channels on read cycles 4k to 4k+3 and its V channels on 4k+4 to
+4k+7). With each element the bus carries ``eb_addr``, the board sample count
+of the sample modulo 512, and ``eb_wset``, the weight set of the line whose
+window contains the sample. The weight set changes at sample ``B + ws`` of the
+new line.
+
+A missing entry or a masked link gives zeros on the bus. The line-end frame
+counts, up to 65,535, the element samples of the line's window that were
+replaced by zeros because an entry was missing.
+
+Beamforming
+-----------
+
+Each polarization has 8 beam engines. Engine *b* multiplies the 16 elements of
+a sample by the weights of beam *b* in the set named by ``eb_wset`` and
+accumulates one beam sample per sample period::
+
+   y_b = sat(round(sum_e x_e * w_be, 15), 16)
+
+with the complex products and the sum exact (at least 37 bits) and I and Q
+rounded separately. Each complex product uses three MULT18X18D (the
+three-multiplier form), which gives the same integers as the direct form.
+Engine *b* writes its beam sample into its own transpose buffer at
+``eb_addr``.
+
+Weights are 16-bit I and Q with scale 2^15. Each engine holds 32 sets of 16
+complex weights in one EBR in 512 x 36 mode, at address
+``{set[4:0], element[3:0]}``. The host writes a weight through the second EBR
+port while the array runs, and the write takes effect at the next sample that
+reads that address.
+
+Transpose and compression
+-------------------------
+
+Overlap-save parameters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - FFT length N
+     - 256
+     -
+   * - Reference length M
+     - up to 128 taps
+     -
+   * - Valid gates per block
+     - 129
+     - N - M + 1
+   * - Blocks per line
+     - 8
+     - 8 x 129 = 1,032 gates, of which gates 0 to 1,023 are sent
+   * - Input samples per line
+     - 1,159
+     - 7 x 129 + 256
+   * - Window start ws
+     - 0 to 91 samples
+     - 1,250 - 1,159 = 91 at the minimum PRT
+   * - Block *j* of a line
+     - samples ``B + ws + 129j`` to ``B + ws + 129j + 255``
+     -
+
+Beam-by-range transpose
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam has a 512-sample circular buffer (one PDPW16KD with the output
+register on), written by its engine at ``eb_addr`` and read by the lane
+through a pipelined 8-to-1 multiplexer. At each line start the lane feed takes
+``line_base = (B + ws) mod 512`` from the line context and reads sample *i*
+(0 to 255) of block *j* of beam *b* at address
+``(line_base + 129j + i) mod 512``. The lane feed presents the sample L_TR
+cycles after the read schedule names it. L_TR is given under Fixed latency.
+
+The lane reads on the schedule of a window that starts at sample 91 whatever
+the window start, and the buffer absorbs the difference. The largest distance
+between the newest sample written and the oldest sample still to be read
+comes at the end of each block's read with ws = 0 and is about 455 samples of
+the 512, so line *n*'s last block is still readable while line *n* + 1 is being
+written at the minimum PRT. Up to two lines are in flight in the transpose and
+the lane.
 
 Arithmetic
-----------
+~~~~~~~~~~
 
-All samples are two's complement. Rounding is round-half-up: ``round(v, s) =
-floor((v + 2^(s-1)) / 2^s)``. ``sat(v, w)`` clamps v to the w-bit signed
-range.
+All samples are two's complement. Rounding is round-half-up,
+``round(v, s) = floor((v + 2^(s-1)) / 2^s)``, and ``sat(v, w)`` clamps v to
+the w-bit signed range.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Operation
+     - Width and operation
    * - Element sample
      - 16-bit I and Q
    * - Weight
@@ -271,10 +571,10 @@ FFT structure
 ~~~~~~~~~~~~~
 
 Both transforms are 256-point radix-2² decimation-in-frequency single-delay
-feedback pipelines, and they take natural-order input and give bit-reversed
-output. The forward transform uses ``W = exp(-jθ)`` and the inverse
-``W = exp(+jθ)``. The reference model computes exactly the following, and
-the pipeline must give the same integers.
+feedback pipelines at one sample per cycle. They take natural-order input and
+give bit-reversed output. The forward transform uses ``W = exp(-jθ)`` and the
+inverse ``W = exp(+jθ)``. The reference model computes exactly the following,
+and the pipeline must give the same integers.
 
 ::
 
@@ -297,97 +597,149 @@ the three-multiplier form in the RTL gives the same result as the direct form.
 Compression chain
 ~~~~~~~~~~~~~~~~~
 
-A block is 256 beam samples; block *j* of a line starts at sample
-``B + ws + 129j``, where ws is the window start (0 to 91). The forward FFT
-output passes a bit-reversal buffer, so the reference multiply and the inverse
-FFT see natural bin order. The reference spectrum H[k] is stored in natural
-bin order. The inverse FFT output, in bit-reversed order, is written to the
-gate buffer, which keeps time indices 127 to 255 of each block as gates
-``129j + (n - 127)``. Gates 0 to 1,023 are sent and gates 1,024 to 1,031 are
-dropped. With the reference taken as ``h = IFFT(H)`` the output is
+The forward FFT output passes a bit-reversal buffer, so the reference multiply
+and the inverse FFT see natural bin order. The reference spectrum H[k] is
+stored in natural bin order, 16 references of 256 bins per lane. The inverse
+FFT output, in bit-reversed order, is written to the gate buffer, which keeps
+time indices 127 to 255 of each block as gates ``129j + (n - 127)``. Gates 0
+to 1,023 are sent and gates 1,024 to 1,031 are dropped. With the reference
+taken as ``h = IFFT(H)`` the output is
 ``y[g] = sum_k h[k] x[B + ws + g + 127 - k]`` up to rounding, with unit noise
 gain when the energy of h is 1, because the forward and inverse transforms
 each shift by 4 bits in total.
 
-Schedule and fixed latency
---------------------------
+The gate buffer is a ring of 2,048 entries. Block *j* starts at entry
+``1,032j mod 2,048``, and gate ``129j + m`` of beam *b* is entry
+``b x 129 + m`` of the block. A lane uses at most 24 multipliers (9 in each
+transform and 3 in the reference multiply).
 
-Every step of a line is timed from its trigger cycle *t0* and never from data
-arrival.
+Accuracy
+~~~~~~~~
+
+The reference model measures the signal-to-quantization-noise ratio of the
+compressed output against a double-precision direct convolution with the
+double-precision reference ``h = IFFT(H)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - SQNR
+     - Threshold asserted by the model test
+   * - Full-scale 128-tap LFM chirp, reference gain set so that the
+       compressed peak just fits 16 bits
+     - to be entered from the model test output
+     - to be entered
+   * - Full-scale complex Gaussian noise (sigma 1/4 of full scale)
+     - to be entered from the model test output
+     - to be entered
+
+Line schedule and fixed latency
+-------------------------------
+
+The line start (``line_start``) is asserted on the cycle after the trigger
+cycle, *t0* + 1, and carries the line context and ``line_base``. Every step
+of the line counts from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Cycle after *t0*
-   * - Lane reads block *j* of beam *b* from the transpose, 256 cycles
+     - Cycle after line_start
+   * - Lane feed reads block *j* of beam *b* from the transpose, 256 cycles
      - T_READ + 2,580·j + 256·b, T_READ = 7,400
-   * - Line-start frame handed to the output link
+   * - Line-start frame body handed to the output link
      - T_GATE0 - 20
    * - Gate frame *g* handed to the output link
      - T_GATE0 + 20·g, T_GATE0 = 10,400
-   * - Line-end frame handed to the output link
+   * - Line-end values ready (``line_end_valid``)
+     - before T_GATE0 + 20·1,000
+   * - Line-end frame body handed to the output link
      - T_GATE0 + 20·1,024
 
-The lane must complete block *j* of beam 7 in the gate buffer before
-T_GATE0 + 2,580·j, so the lane latency from the first sample read to the last
-gate written is at most 950 cycles.
+T_READ follows from the latest window. With ws = 91, block 0 ends at sample
+``B + 346``, which reaches the element bus D_ALIGN = 16 samples after it is
+written, about ``20 x (347 + 16) = 7,260`` cycles after *t0* with *B* up to 20
+cycles after *t0*. T_READ = 7,400 leaves about 120 cycles for the de-skew
+read, the beam engine and the transpose write, and the same holds for every
+later block because both the reads and the samples advance by 2,580 cycles
+per block.
+
+The lane must have block *j* of beam 7 in the gate buffer before
+T_GATE0 + 2,580·j, when gate 129j leaves. That block's last sample is read at
+T_READ + 2,580·j + 2,047, which leaves 952 cycles. The lane latency, from the
+last sample of a block read from the transpose (including L_TR) to the last
+gate of that block written in the gate buffer, is therefore at most 950
+cycles.
 
 Line context
-------------
+~~~~~~~~~~~~
 
 At each accepted trigger a line context is latched: PRT count, dwell number,
 weight set H, weight set V, reference, window start, link mask and status
-flags. It travels with the line. The beamformer switches weight set at the
-line's first window sample, the lane switches reference at the line's first
-block, and the output link takes the context at the line-start frame.
+flags. It travels with the line, because at the minimum PRT the last block of
+line *n* is compressed and sent after trigger *n* + 1 (DR-07). The beamformer
+switches weight set at the line's first window sample ``B + ws``, the lane
+switches reference at the line's first block (the reference travels with the
+lane-feed samples), and the output link takes the context with the
+line-start frame body.
 
-Register bus
-------------
+Fixed trigger-to-first-gate latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register bus runs in the host clock domain (clk_host, 125 MHz from the
-local oscillator). A master holds ``req`` with ``we``, a 24-bit word address
-and 32-bit write data until ``ack``, which comes with read data and a 2-bit
-status: 0 OK, 1 domain in reset, 2 decode error, 3 time-out. One request is
-outstanding at a time.
+The first gate frame of every line leaves both links the same number of
+cycles after the trigger, whatever the window start, link state, dwell or
+reference length, and gate 0 of all 16 beams is formed from the same element
+sample. The count, in clk_proc cycles from the first clk_proc edge that
+samples the trigger high to the first bit of the gate-0 frame's SYNC word at
+the output pins, is
 
-.. list-table:: Address map (word addresses)
-   :header-rows: 1
+::
 
-   * - Range
-     - Domain
-     - Contents
-   * - 0x000000 to 0x0000FF
-     - host
-     - status block
-   * - 0x010000 to 0x0100FF
-     - proc
-     - control and status registers
-   * - 0x020000 to 0x020FFF
-     - proc
-     - weights H, address {beam[2:0], set[4:0], element[3:0]}, data
-       {I[15:0], Q[15:0]}, write-only
-   * - 0x030000 to 0x030FFF
-     - proc
-     - weights V, as weights H
-   * - 0x040000 to 0x040FFF
-     - proc
-     - reference spectra H, address {reference[3:0], bin[7:0]}, data
-       {I[15:0], Q[15:0]}, write-only
-   * - 0x050000 to 0x050FFF
-     - proc
-     - reference spectra V
-   * - 0x060000 to 0x06000F
-     - proc
-     - dwell queue
-   * - 0x100000 + 0x10000·k
-     - proc
-     - receiver link *k*
-
-Dwell descriptor
-~~~~~~~~~~~~~~~~
+   L_FIRST_GATE = L_SYNC + 1 + T_GATE0 + L_OUT
 
 .. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+     - Source
+   * - L_SYNC, trigger pin to *t0* (synchronizer and edge detector)
+     - to be entered from ``dbf_timebase``
+     -
+   * - line_start after *t0*
+     - 1
+     -
+   * - T_GATE0
+     - 10,400
+     - schedule
+   * - L_OUT, gate frame body to the first bit of SYNC at the pins
+     - to be entered from ``dbf_out_link``
+     -
+   * - L_TR, transpose read latency (inside T_GATE0)
+     - to be entered from ``dbf_beam``, at most 8
+     -
+   * - Lane latency (inside T_GATE0)
+     - to be entered from ``dbf_lane``, at most 950
+     -
+   * - L_FIRST_GATE
+     - figure of the first top-level run, to be entered
+     -
+
+The testbench measures this count for every line on both links. It must be
+identical for every line of a run, and it is about 104 us.
+
+Dwell scheduling
+----------------
+
+A dwell is a run of PRTs with one set of beam and receiver parameters. The
+host appends dwell descriptors to a queue of depth 4 by writing the four
+staging words and then the commit register. The descriptor's dwell number,
+weight sets, reference and window start go into the line context of each of
+its lines, and its receiver message is sent to the receivers ahead of the
+dwell.
+
+.. list-table:: Dwell descriptor
    :header-rows: 1
 
    * - Word
@@ -402,3 +754,565 @@ Dwell descriptor
        [26] capture trigger, [31:27] 0
    * - 3
      - receiver message
+
+Window starts above 91 are outside the schedule and must not be written.
+
+The scheduler applies these rules at every accepted trigger.
+
+* A dwell lasts its number of PRTs. With no dwell in force no line is
+  produced.
+* At the first trigger after the last PRT of the dwell in force, the next
+  queued descriptor becomes in force only if every live receiver has
+  acknowledged its dwell message. Otherwise the dwell in force repeats for
+  this PRT with flag 1 (underrun), and the check is repeated at the next
+  trigger.
+* When a descriptor becomes in force, its first-PRT count is compared with
+  the board's PRT count for this trigger. On a mismatch the board takes the
+  descriptor's count and sets flag 0. The host therefore re-anchors the count
+  after a missing trigger or a reset of proc (DR-10).
+* During the dwell in force, the dwell message of the next queued descriptor
+  is sent to every receiver and resent until acknowledged.
+* A receiver that has not acknowledged the message of the dwell in force is
+  masked at the boundary and rejoins by the normal path.
+* A rejoining receiver must acknowledge the messages of the dwell in force
+  and of the queued dwell before it is unmasked at a line start.
+
+Dwell messages have their own 8-bit sequence space, separate from the PRT
+messages, so a lost dwell message can never be hidden by a later PRT message
+(DR-05). A receiver applies dwell messages in sequence order and reports the
+sequence number of the last one applied in H0 of every frame.
+
+Host port
+---------
+
+The host reaches the register bus through UDP datagrams on the Gigabit
+Ethernet port. Each command datagram carries a 32-bit sequence number and a
+list of register operations, and the board executes each sequence number
+exactly once and in order.
+
+.. list-table:: Command datagram (UDP payload, 32-bit words, big-endian)
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - sequence number
+   * - 1
+     - [7:0] number of operations *n* (1 to 64), [31:8] 0
+   * - 2 + 2i
+     - operation *i*: [31] write, [23:0] word address
+   * - 3 + 2i
+     - write data (ignored for a read)
+
+.. list-table:: Response datagram
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - sequence number of the command
+   * - 1
+     - [7:0] number of operations *n*
+   * - 2 + 2i
+     - operation *i*: [1:0] register bus status
+   * - 3 + 2i
+     - read data (0 for a write)
+
+The board keeps the sequence number it expects next and the last response it
+sent. A command with the expected number is executed and answered, and the
+expected number advances. A command with the number of the last executed
+command is answered again with the stored response and is not executed. Any
+other number is dropped without a response. The operations of one command are
+executed in order, each as one register bus access. Health reports, capture
+readout data and the upgrade element stream are sent without acknowledgement.
+
+.. include:: protocol_models.rst
+
+Capture
+-------
+
+The capture unit records any 8 of 64 taps into the SDRAM at the sample rate.
+
+.. list-table:: Taps
+   :header-rows: 1
+
+   * - Tap
+     - Signal
+   * - 0 to 15
+     - aligned H elements 0 to 15, as on the H element bus
+   * - 16 to 31
+     - aligned V elements 0 to 15, as on the V element bus
+   * - 32 to 39
+     - H beams 0 to 7, beamformer output
+   * - 40 to 47
+     - V beams 0 to 7
+   * - 48 to 55
+     - compressed H beams 0 to 7, gate frame payload
+   * - 56 to 63
+     - compressed V beams 0 to 7
+
+Every record is 8 words of 32 bits, one per selected tap slot, each
+``{I[15:0], Q[15:0]}``. For each line the unit writes one marker record and
+then CAPTURE_LENGTH sample records (1 to 1,024). Sample record *m* holds, for
+element and beam taps, board sample ``B + ws + m`` of the line and, for
+compressed taps, gate *m*.
+
+.. list-table:: Marker record
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - 0xDBFC0000 + CAPTURE_LENGTH
+   * - 1
+     - PRT count
+   * - 2
+     - [31:16] 0, [15:0] dwell number
+   * - 3
+     - sample count *B*
+   * - 4
+     - tap numbers of slots 0 to 3, 8 bits each, slot 0 in [7:0]
+   * - 5
+     - tap numbers of slots 4 to 7
+   * - 6
+     - [31:16] status flags, [7:4] link mask at line end, [3:0] link mask at
+       line start
+   * - 7
+     - number of records written before this marker since the capture
+       started, modulo 2^32
+
+In one-shot mode the unit starts at the next line start after it is armed, or
+at the first line of a dwell whose descriptor has the capture trigger bit
+set, and stops when the memory is full. In ring mode it writes continuously
+and wraps, and it stops after CAPTURE_POST_LINES further lines once a dwell
+with the number in CAPTURE_STOP_DWELL becomes in force or the host writes the
+stop bit. Records are written in order from address 0, and a marker is never
+split across the wrap.
+
+The SDRAM is 128 MB, 32 bits wide, SDR at 125 MHz (clk_sdram). Capture
+writes have priority over readout. Readout goes from the SDRAM controller to
+the Ethernet transmit side in the host domain without passing through proc.
+
+Health report and built-in test
+-------------------------------
+
+The health unit sends a health report datagram every HEALTH_INTERVAL
+milliseconds without acknowledgement. The report contains the host status
+block, the link status and latency registers, the counters of the control
+registers, and the last complete 16-word health record of each receiver
+(status words 0 to 15 in status-index order, from CRC-good frames only). The
+same snapshot is readable in the host status block.
+
+Built-in test has three functions, selected by registers.
+
+* Pattern injection replaces the samples of selected links, before the
+  de-skew buffer, with a pattern from the board (a complex ramp or a
+  complex tone per channel), so the chain can be checked against the model
+  without receivers.
+* The SDRAM test writes an address-dependent pattern over the whole memory,
+  reads it back and reports the first failing address and the error count.
+  It is refused while a capture is armed.
+* The internal trigger replaces the trigger pin with a generator on the board
+  timebase at a period of BIT_TRIGGER_PERIOD cycles (at least 25,000).
+
+Field upgrade
+-------------
+
+The field upgrade decimates all 32 aligned elements by 16 (312.5 kS/s each)
+and streams them to the radar computer as a best-effort UDP stream with
+sequence numbers and no retransmission (DR-12). It adds two adaptive weight
+sets per beam engine in distributed RAM, written in turn, because the 32
+precomputed sets fill each engine's EBR (DR-09). New weights are written into
+the adaptive set that is not in force, and a dwell descriptor selects it at
+the dwell boundary, so no PRT is lost. The upgrade adds at most 10 % of the
+base design's LUTs and no pins or clocks, uses DSP row R10 of the top region,
+and leaves the shipping units in their regions.
+
+Resets
+------
+
+Each clock domain has its own synchronous reset, asserted asynchronously and
+released synchronously (``dbf_reset_sync``, three stages) after its clock runs
+and its PLL is locked. Every valid and strobe output is low in reset. Every
+clock-crossing FIFO flushes when either side is reset and reports not ready
+to the other side until both sides are out of reset, and the register bridge
+answers for a domain in reset. No port therefore accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Released when
+     - What the reset does
+   * - proc
+     - processing PLL locked
+     - Stops all processing. Lines stop and the output links send IDLE-only
+       periods. The dwell queue empties and no dwell is in force, so no line
+       is produced until a descriptor is committed. The PRT count restarts
+       from 0 and is re-anchored by the next descriptor with flag 0. Every
+       link returns to Down and rejoins by the normal path. Registers return
+       to their reset values. Weight and reference memories keep their
+       contents. Register accesses to proc return status 1.
+   * - host
+     - host PLL locked
+     - Returns the register bridge and the host status block to idle. A proc
+       access in flight completes in proc, and its response is discarded.
+       Processing continues.
+   * - rx\ *k*
+     - forwarded clock present and the edge clock synchronization sequence
+       done
+     - Flushes the port's FIFO and drops word lock. Link *k* goes Down, gives
+       zeros from its first missing sample, is masked from the next line
+       start and rejoins by the normal path. The other links are not
+       affected.
+   * - out (H or V)
+     - that output PLL locked
+     - Flushes the output link FIFO. Frame bodies handed over during the
+       reset are discarded. The link sends no frames until the next line
+       start after the reset ends. The other link and the lane continue, so
+       the two links are out of lockstep for the lines in progress.
+   * - osc
+     - configuration only
+     - Restarts the edge clock synchronization sequencers, so every receiver
+       link resynchronizes and rejoins.
+   * - sdram
+     - host PLL locked
+     - Stops a capture in progress. The SDRAM contents are not kept valid.
+
+A domain's reset is held while its PLL is not locked, so the loss of clk_ref
+holds proc and both output domains in reset while the host port still
+answers (DR-11).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Contents
+   * - clk_ref
+     - 10 MHz
+     - radar reference, PLL input pin in bank 0
+     - PLL reference only
+   * - clk_proc
+     - 100 MHz
+     - processing PLL from clk_ref
+     - all processing and its registers
+   * - rx\ *k* eclk, sclk
+     - 240, 120 MHz
+     - forwarded clock of receiver *k* on a PCLK pin, ECLKSYNCB and CLKDIVF
+     - receiver link port *k*
+   * - out_h_eclk, out_h_sclk, out_v_eclk, out_v_sclk
+     - 240, 120 MHz
+     - one output PLL per link from clk_ref, at the lower corners
+     - output links
+   * - clk_osc
+     - 25 MHz
+     - board oscillator, PLL input pin in bank 1
+     - edge clock synchronization sequencers, clock activity detectors
+   * - clk_host
+     - 125 MHz
+     - host PLL from clk_osc
+     - host port, register bridge, host status block
+   * - clk_sdram, sdram_pin_clk
+     - 125 MHz
+     - host PLL, pin clock 180° after clk_sdram
+     - SDRAM controller
+   * - eth_txc
+     - 125 MHz
+     - host PLL, 90° after clk_host
+     - RGMII transmit clock pin
+   * - rgmii_rxc
+     - 125 MHz
+     - PHY, on a PCLK pin
+     - RGMII receive
+
+.. list-table:: PLL settings (EHXPLLL, feedback from CLKOP)
+   :header-rows: 1
+
+   * - PLL
+     - Input
+     - CLKI_DIV
+     - CLKFB_DIV
+     - VCO
+     - Outputs
+   * - Processing
+     - clk_ref 10 MHz
+     - 1
+     - 10
+     - 600 MHz
+     - CLKOP_DIV 6: clk_proc 100 MHz
+   * - Host
+     - clk_osc 25 MHz
+     - 1
+     - 5
+     - 625 MHz
+     - CLKOP_DIV 5: clk_host; CLKOS_DIV 5: clk_sdram; CLKOS2_DIV 5, 180°:
+       sdram_pin_clk; CLKOS3_DIV 5, 90°: eth_txc
+   * - Output H, output V
+     - clk_ref 10 MHz
+     - 1
+     - 24
+     - 480 MHz
+     - CLKOP_DIV 2: eclk 240 MHz; CLKOS_DIV 4: sclk 120 MHz
+
+The processing clock and the output edge clock come from different PLLs
+because 100 MHz and 240 MHz share no VCO frequency between 400 and 800 MHz.
+The device has two CLKDIVF on each side and the four receivers use all of
+them, so the two receivers of a side use opposite edge clock indices and each
+output link takes its 120 MHz clock from the second output of its own PLL
+(DR-04). The phase of out_sclk against out_eclk at the ODDRX2F cells is set
+by CLKOP_CPHASE 1 and CLKOS_CPHASE 3, which align the two outputs.
+
+The edge clock synchronization sequence of each receiver (ECLKSYNCB stop,
+CLKDIVF reset, release) runs on clk_osc, because the forwarded clock is absent
+while a link is down. It reruns when the activity detector sees the forwarded
+clock return and when the host writes resync.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Signals
+     - Method
+   * - rx\ *k* to proc
+     - element frames
+     - asynchronous FIFO, Gray pointers, commit on CRC good
+   * - rx\ *k* to proc
+     - word lock, FIFO ready, link status
+     - two-stage synchronizer (status by handshake)
+   * - proc to rx\ *k*
+     - lane delays, resync
+     - handshake
+   * - rx\ *k* to proc and osc
+     - clock activity
+     - toggle synchronizer
+   * - osc to rx\ *k*
+     - ECLKSYNCB stop, CLKDIVF reset, rx reset
+     - sequencer on clk_osc, rx reset through its own synchronizer
+   * - proc to out
+     - gate frame bodies
+     - asynchronous FIFO, constant level because the clocks are coherent
+   * - host and proc
+     - register accesses
+     - four-phase handshake with a domain-in-reset response
+   * - pins to proc
+     - PRT trigger
+     - two-stage synchronizer
+   * - PLL lock to every domain
+     - reset
+     - ``dbf_reset_sync``
+   * - proc and sdram, sdram to eth_tx, eth_rx to proc, proc to eth_tx
+     - capture, readout, commands (not built)
+     - asynchronous FIFOs
+   * - pins to host
+     - PHY interrupt (not built)
+     - two-stage synchronizer
+
+Pins and banks
+--------------
+
+The LVDS sides run at 2.5 V and the SDRAM and PHY share 3.3 V on the top and
+bottom banks. Outputs use A/B pairs, the only true LVDS drivers, and forwarded
+clocks use PCLK pairs of their own bank. The 14 output pairs take 1 of the 8
+A/B pairs in bank 7, 6 of 12 in bank 6, 1 of 8 in bank 2 and 6 of 12 in bank
+3. Banks 6 and 3 each need two edge clocks, one forwarded and one from the
+output PLL at the adjacent lower corner.
+
+.. list-table:: Banks
+   :header-rows: 1
+
+   * - Bank
+     - VCCIO
+     - Contents
+   * - 7 (left, upper)
+     - 2.5 V
+     - receiver 3
+   * - 6 (left, lower)
+     - 2.5 V
+     - receiver 2, output link H
+   * - 2 (right, upper)
+     - 2.5 V
+     - receiver 0
+   * - 3 (right, lower)
+     - 2.5 V
+     - receiver 1, output link V
+   * - 0 (top)
+     - 3.3 V
+     - clk_ref, SDRAM DQ[15:0], DQM[1:0], A[12:0]
+   * - 1 (top)
+     - 3.3 V
+     - clk_osc, RGMII, SDRAM DQ[31:16], DQM[3:2], BA, command, CKE, CLK
+   * - 4 (bottom)
+     - 3.3 V
+     - MDC, MDIO, PHY reset and interrupt, PRT trigger
+
+The pin table below is generated by ``constraints/pinplan.py``, which checks
+every site, bank, pair and pin function against the Trellis database and
+writes ``constraints/pins.lpf``.
+
+.. include:: pins.rst
+
+Floorplan
+---------
+
+The die has DSP rows at R10, R34 and R58 and EBR rows at R22, R46, R70 and
+R82. A logic row holds about 984 LUTs. The DSP and EBR blocks split 7 to the
+left of the center gap and 6 to the right, so the V half of a DSP row has 24
+multipliers. H occupies the left half and V the right half of every shared
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Logic LUTs
+     - Contents
+     - Planned LUTs
+   * - Top
+     - 0 to 21
+     - about 19,700
+     - host port, dwell scheduler, capture and SDRAM controller, health, DSP
+       row R10 kept for the field upgrade
+     - 8,000 plus up to 5,190
+   * - Beamformers
+     - 23 to 40
+     - about 15,700
+     - beamformers H and V on DSP row R34, weights on EBR row R22
+     - 10,000
+   * - Alignment and transposes
+     - 41 to 52
+     - about 10,800
+     - alignment at the center, transposes and de-skew buffers on EBR row R46
+     - 6,500
+   * - Lanes and output
+     - 53 to 93
+     - about 36,000
+     - lanes on DSP row R58, references and gate buffers on EBR rows R70 and
+       R82, output links at banks 6 and 3
+     - 21,400
+   * - Link ports
+     - edge columns at their banks
+     -
+     - input FIFOs on the nearest EBR row
+     - 6,000
+
+The transpose is partitioned by beam. Each engine reads its weights from R22
+above it and writes its beam's buffer on R46 below it, and the lane reads one
+buffer at a time through the pipelined multiplexer, so no transpose memory is
+shared between polarizations and no buffer is far from its engine. These
+regions are the starting point. The regions that close are recorded here from
+the place-and-route run records.
+
+Resources
+---------
+
+The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUTs (estimate)
+     - EBRs (requirements)
+     - EBRs (plan)
+     - Multipliers (requirements)
+     - Multipliers (plan)
+   * - Receiver link ports
+     - 6,000
+     - 8
+     - 8
+     - 0
+     - 0
+   * - Cross-link alignment
+     - 1,500
+     - 4
+     - 4
+     - 0
+     - 0
+   * - Beamforming arrays
+     - 10,000
+     - 16
+     - 16
+     - 48
+     - 48
+   * - Transposes
+     - 5,000
+     - 64
+     - 16
+     - 0
+     - 0
+   * - Compression lanes
+     - 19,000
+     - 32
+     - 32
+     - 64
+     - 42
+   * - Output links
+     - 2,400
+     - 8
+     - 2
+     - 0
+     - 0
+   * - Capture and SDRAM
+     - 3,000
+     - 6
+     - 6
+     - 0
+     - 0
+   * - Host port and scheduler
+     - 3,500
+     - 8
+     - 8
+     - 0
+     - 0
+   * - Health and test
+     - 1,500
+     - 2
+     - 2
+     - 0
+     - 0
+   * - Total
+     - 51,900 (62 %)
+     - 148 (71 %)
+     - 94 (45 %)
+     - 112 (72 %)
+     - 90 (58 %)
+
+The plan needs 54 EBRs and 22 multipliers fewer than the requirements'
+estimates.
+
+* The streaming overlap-save transpose keeps one 512-sample buffer per beam
+  (16 EBRs) instead of two full lines per beam (64), which saves 48 EBRs.
+* Each output link needs one FIFO EBR instead of 4, because its clock is
+  coherent with clk_proc and the gate buffer sits in the lane, which saves 6.
+* Each lane uses the three-multiplier complex product in both transforms and
+  the reference multiply, 9 + 9 + 3 = 21 multipliers instead of 32, which
+  saves 22. The beamformers already use three multipliers per engine in the
+  estimate (8 x 3 = 24 per polarization).
+
+A lane needs 16 EBRs: 8 for the references (16 x 256 x 32 bits), 4 for the
+gate buffer (2,048 x 32 bits), and 4 for the bit-reversal buffer and the FFT
+delay lines. The synthesized figures are recorded in the place-and-route run
+records.
+
+Requirement figures
+~~~~~~~~~~~~~~~~~~~
+
+Two pairs of figures in the requirements look as if they disagree. Both are
+consistent, and the external figure is kept.
+
+* The output links carry 2.1 Gb/s on 3.84 Gb/s. This is the average of both
+  links over a 250 us PRT (2.10 Gb/s, see Rates). During the window each
+  link carries 1.28 Gb/s, or 2.56 Gb/s for both, and 2.56 x 204.8 / 250 =
+  2.10 Gb/s.
+* The capture holds 0.8 s of record. 128 MB at 160 MB/s is 0.8 s with
+  10^6-byte megabytes and 0.84 s with 2^20-byte megabytes.

@@ -1,0 +1,85 @@
+# exeter-dbf
+
+SystemVerilog image for the beamforming and pulse-compression board of a
+dual-polarization phased-array weather radar, on a Lattice LFE5U-85F (speed
+grade 7, CABGA554), built with open tools only. Four receivers send 32 element
+channels (16 columns by 2 polarizations) over LVDS links. The board forms 8
+beams per polarization, pulse-compresses each beam by overlap-save (256-point
+FFT, reference up to 128 taps) over a 1,024-gate window at PRTs down to
+250 us, and sends the lines on two LVDS output links (H and V) in lockstep. A
+Gigabit Ethernet port carries the host's register bus, dwell descriptors,
+weights, references, health reports and capture readout, and a 128 MB SDR
+SDRAM holds captures.
+
+The design is described in `doc/specification.rst`, its ports and registers in
+`doc/interface.rst`, and the findings of the design review and the tests that
+cover them in `doc/design_review.rst`.
+
+## Tools
+
+Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046,
+Icarus Verilog 13, Python 3.11 with NumPy and pytest, and rumur for the
+protocol models.
+
+## Test
+
+```
+make ci
+```
+
+`make ci` is the one test command, and `.ci/run` calls it. It lints the RTL,
+runs the unit tests and the reference model's tests, runs the short
+self-checking top-level testbench against the reference model, synthesizes
+the whole design and packs it for the device. It fails on any failed check.
+
+The full-length runs, the place and route on four seeds, coverage, the
+gate-level smoke test and the four-state run are release targets outside CI
+(`make release`, from a clean checkout). `make model` runs the Murphi protocol
+models.
+
+## Status
+
+Each figure comes from the commit and run named with it. Run records are kept
+in `runs/`.
+
+| Target | Requirement | Figure | Status | Commit | Run |
+|---|---|---|---|---|---|
+| clk_proc, routed | 100 MHz | | open | | |
+| Receiver domains, routed | 120 and 240 MHz | | open | | |
+| Output link domains, routed | 120 and 240 MHz | | open | | |
+| clk_host and clk_sdram, routed | 125 MHz | | open | | |
+| Hold on every clock | met | | open | | |
+| Seeds meeting timing | committed seed and one of three others | | open | | |
+| LUTs | 52,000 | | open | | |
+| EBRs | 94 planned (148 estimated) | | open | | |
+| Multipliers | 90 planned (112 estimated) | | open | | |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | | open | | |
+| Rejoin of a dropped link | within 10 PRTs | | open | | |
+| Rates in full-length simulation | 1,026 frames per 250 us PRT, 16 beams | | open | | |
+| Compression SQNR (chirp, noise) | measured by the reference model | | open | | |
+| Line coverage of the RTL | 90 % | | open | | |
+| Gate-level smoke test | passes | | open | | |
+| Four-state run after reset | no unknown control output | | open | | |
+| Bitstream | packs | | open | | |
+| Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
+
+## Known issues
+
+- The Ethernet host port and the UDP command channel are not built.
+  `dbf_host_stub` holds the RGMII and MDIO pins idle, and the register bus is
+  driven by the testbench through `dbf_core`.
+- The capture unit and the SDRAM controller are not built. The SDRAM pins are
+  held idle, and the capture registers return a decode error.
+- The health reports and built-in test (pattern injection, SDRAM test,
+  internal trigger) are not built.
+- The field upgrade is not built.
+- Timing is not closed until a run record in `runs/` says so.
+
+## Reference
+
+The dwell-message distribution to the receivers, the selection of a weight
+set per dwell, receiver health reporting, and the selectable raw and beam
+taps follow "Novel Architecture for Array and Radar Signal Processor (ARSP)
+for Active Phased Array Radars" (Badarinath R et al., Electronics and Radar
+Development Establishment), sections "II. Functional Requirement" and "III.
+Hardware modules, 2. Array Interface board".
