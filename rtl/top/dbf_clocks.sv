@@ -27,7 +27,8 @@ module dbf_clocks (
 
   logic proc_lock, host_lock, out_h_lock, out_v_lock;
 
-  // processing, 10 MHz to 100 MHz, vco 600 MHz
+  // processing, 10 MHz to 100 MHz, vco 600 MHz, at the corner of the clk_ref pll input pin
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
   (* FREQUENCY_PIN_CLKI = "10", FREQUENCY_PIN_CLKOP = "100", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(10), .CLKOP_DIV(6),
@@ -44,6 +45,7 @@ module dbf_clocks (
 
   // host and sdram, 25 MHz to 125 MHz, vco 625 MHz
   // sdram pin clock lags by 180 degrees and eth_txc by 90 degrees (one vco period is 72 degrees, one fine step 9)
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "125", FREQUENCY_PIN_CLKOS3 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5),
@@ -61,7 +63,9 @@ module dbf_clocks (
     .LOCK(host_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
+  // each output pll sits at the lower corner next to its bank, so that it reaches the bank edge clock
   // output links, 10 MHz to 240 MHz edge clock and 120 MHz system clock on one vco of 480 MHz
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
   (* FREQUENCY_PIN_CLKI = "10", FREQUENCY_PIN_CLKOP = "240", FREQUENCY_PIN_CLKOS = "120", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(24),
@@ -77,6 +81,7 @@ module dbf_clocks (
     .LOCK(out_h_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
   (* FREQUENCY_PIN_CLKI = "10", FREQUENCY_PIN_CLKOP = "240", FREQUENCY_PIN_CLKOS = "120", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(24),
