@@ -184,9 +184,12 @@ skew between lanes of a link is removed by calibration.
    * - Remaining margin, shared between the two sides of the eye
      - 1,033
 
-An output link carries the same word format at exactly 24 words per sample
-period. Its clock is coherent with clk_ref. Both links leave in lockstep,
-with the same frame type and gate in the same period.
+An output link carries the same word format at 24 words per sample period.
+Its clock is coherent with clk_ref. Both links leave in lockstep, with the
+same frame type and gate in the same period. The forwarded clock is sent as
+the pattern 1010 from an ODDRX2F, which puts its edges on the data
+transitions, and a DELAYF of 42 taps then moves it by about half a bit
+(1,040 ps at an assumed 25 ps per tap) into the center of the eye.
 
 Trigger
 ~~~~~~~
@@ -366,7 +369,7 @@ cleared by writing CONTROL[1].
      - TIMEBASE_PHASE
      - RW
      - 0
-     - cycle phase of the sample tick, 0 to 19
+     - cycle phase of the sample tick, 0 to 19, larger values act as 19
    * - 0x05
      - PRT_COUNT
      - RO
@@ -589,8 +592,7 @@ Where requests meet
      - Accepted with status 0 and in effect from the next sample that reads
        the weight. Flag 5 is set in the line-end frame of every line in
        flight whose context names that set. A sample that reads the weight
-       in the cycle of the write gets the old or the new value (the order is
-       free).
+       in the cycle of the write gets the new value.
    * - Host write to a reference in force, or named by a line still in
        flight
      - Accepted with status 0 and in effect from the next bin that reads it.

@@ -344,7 +344,8 @@ This cycle is the sample tick.
 
 The PRT trigger input passes a two-stage synchronizer, and its rising edge is
 detected on clk_proc. An edge is accepted unless it comes less than
-TRIG_HOLDOFF cycles after the last accepted trigger. An ignored edge is
+TRIG_HOLDOFF cycles after the last accepted trigger. The first edge after a
+reset is always accepted. An ignored edge is
 counted (IGNORED_EDGES) and sets flag 3 of the next line. The cycle on which
 an accepted edge is detected is the trigger cycle *t0*. The first sample tick
 after *t0* has sample count *B*, which is sample 0 of the line. Every accepted
@@ -352,8 +353,9 @@ trigger advances the PRT count by one and starts one line.
 
 If TRIG_MISSING is not zero and no trigger is accepted within TRIG_MISSING
 cycles of the last accepted one, a missing trigger is counted
-(MISSING_TRIGGERS) and flag 2 of the next line is set. No line is generated
-for a missing trigger.
+(MISSING_TRIGGERS) and flag 2 of the next line is set. The check restarts
+from the detection, so a run of missing triggers is counted once every
+TRIG_MISSING cycles. No line is generated for a missing trigger.
 
 TRIG_HOLDOFF values below 20,600 act as 20,600. A line occupies the output
 link from T_GATE0 - 20 to T_GATE0 + 20 x 1,025 after its line start, so the
@@ -478,8 +480,9 @@ Engine *b* writes its beam sample into its own transpose buffer at
 Weights are 16-bit I and Q with scale 2^15. Each engine holds 32 sets of 16
 complex weights in one EBR in 512 x 36 mode, at address
 ``{set[4:0], element[3:0]}``. The host writes a weight through the second EBR
-port while the array runs, and the write takes effect at the next sample that
-reads that address.
+port while the array runs. A read of the address being written in the same
+cycle gets the new weight, because the engine substitutes the written word for
+the EBR output in that case.
 
 Transpose and compression
 -------------------------
@@ -624,15 +627,28 @@ double-precision reference ``h = IFFT(H)``.
    :header-rows: 1
 
    * - Input
-     - SQNR
-     - Threshold asserted by the model test
-   * - Full-scale 128-tap LFM chirp, reference gain set so that the
-       compressed peak just fits 16 bits
-     - to be entered from the model test output
-     - to be entered
-   * - Full-scale complex Gaussian noise (sigma 1/4 of full scale)
-     - to be entered from the model test output
-     - to be entered
+     - SQNR, lowest of 8 seeds
+     - Median
+     - Limit asserted by the model test
+   * - 128-tap LFM chirps at full scale (32,767), compressed peak 0.95 of
+       the input amplitude
+     - 44.3 dB
+     - 48.8 dB
+     - 41.0 dB
+   * - The same chirps at 29,000
+     - 64.7 dB
+     - 65.0 dB
+     - 62.0 dB
+   * - Complex Gaussian noise, sigma 8,192 (1/4 of full scale)
+     - 57.7 dB
+     - 58.0 dB
+     - 55.0 dB
+
+The reference is a Hamming-weighted matched filter of a chirp that sweeps 0.8
+of the sample rate, and the figures against the unquantized design reference
+differ from these by at most 0.1 dB. The figures are those of
+``python3 -m pytest model`` (test ``test_sqnr``), and each limit is 3 dB
+below the figure measured when it was set.
 
 Line schedule and fixed latency
 -------------------------------
@@ -704,9 +720,9 @@ the output pins, is
    * - Term
      - Cycles
      - Source
-   * - L_SYNC, trigger pin to *t0* (synchronizer and edge detector)
-     - to be entered from ``dbf_timebase``
-     -
+   * - L_SYNC, first clk_proc edge that samples the trigger high to *t0*
+     - 2
+     - two-stage synchronizer, edge detector registered into trig_accept
    * - line_start after *t0*
      - 1
      -
@@ -717,8 +733,9 @@ the output pins, is
      - to be entered from ``dbf_out_link``
      -
    * - L_TR, transpose read latency (inside T_GATE0)
-     - to be entered from ``dbf_beam``, at most 8
-     -
+     - 4
+     - read request registered at T_READ, data on the lane feed 4 cycles
+       later
    * - Lane latency (inside T_GATE0)
      - to be entered from ``dbf_lane``, at most 950
      -
