@@ -1,0 +1,364 @@
+module dbf_align (
+  input  logic             clk,
+  input  logic             rst,
+
+  // timebase
+  input  logic             tick,
+  input  logic [15:0]      sample_count,
+  input  logic             trig_accept,
+  input  logic [15:0]      trig_base,
+
+  // line context from the dwell queue
+  input  logic             line_start,
+  input  logic [6:0]       window_start,
+  input  logic [4:0]       wset_h,
+  input  logic [4:0]       wset_v,
+  input  logic [3:0]       acks_ok,
+  input  logic [3:0]       force_drop,
+  input  logic [15:0]      rejoin_frames,
+  input  logic             clear_counters,
+
+  // receiver fifos
+  input  logic [3:0]       rxf_valid,
+  input  logic [3:0][35:0] rxf_data,
+  output logic [3:0]       rxf_pop,
+  input  logic [3:0]       rx_locked,
+  input  logic [3:0]       rx_ready,
+
+  // element buses
+  output logic             ebh_valid,
+  output logic [3:0]       ebh_index,
+  output logic [15:0]      ebh_i,
+  output logic [15:0]      ebh_q,
+  output logic [8:0]       ebh_addr,
+  output logic [4:0]       ebh_wset,
+  output logic             ebv_valid,
+  output logic [3:0]       ebv_index,
+  output logic [15:0]      ebv_i,
+  output logic [15:0]      ebv_q,
+  output logic [8:0]       ebv_addr,
+  output logic [4:0]       ebv_wset,
+
+  // line mask and line-end values
+  output logic [3:0]       line_mask,
+  output logic             le_valid,
+  output logic [3:0]       le_mask,
+  output logic [15:0]      le_zeros,
+  output logic             le_misaligned,
+
+  // link state
+  output logic [3:0]       link_live,
+  output logic [3:0]       link_aligned,
+  output logic [3:0]       link_misaligned,
+  output logic [3:0][8:0]  link_latency,
+  output logic [3:0][7:0]  link_ack,
+  output logic [3:0]       link_status_valid,
+  output logic [3:0][3:0]  link_status_index,
+  output logic [3:0][15:0] link_status_word
+);
+
+  import dbf_pkg::*;
+
+  localparam int WINDOW_SAMPLES = (N_BLOCKS - 1) * BLOCK_GATES + FFT_POINTS;
+
+  // base of the current prt
+  logic [15:0] base;
+  logic        base_pending, base_seen;
+  logic [8:0]  since_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base         <= '0;
+      base_pending <= 1'b0;
+      base_seen    <= 1'b0;
+      since_base   <= '0;
+    end else if (trig_accept) begin
+      base         <= trig_base;
+      base_pending <= 1'b1;
+      base_seen    <= 1'b0;
+      since_base   <= '0;
+    end else if (base_pending && tick) begin
+      base_pending <= 1'b0;
+      base_seen    <= 1'b1;
+      since_base   <= 9'd1;
+    end else if (base_seen && since_base != '1) begin
+      since_base <= since_base + 9'd1;
+    end
+  end
+
+  // sample being read, D_ALIGN behind the tick
+  logic [15:0] read_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) read_count <= 16'(-D_ALIGN);
+    else if (tick) read_count <= sample_count - 16'(D_ALIGN - 1);
+  end
+
+  // links and de-skew buffers
+  logic [3:0]       live_next, misaligned;
+  logic [3:0]       write_enable;
+  logic [3:0][8:0]  write_address;
+  logic [3:0][35:0] write_data;
+  logic [3:0][8:0]  read_address;
+  logic [3:0][35:0] read_data;
+  logic [4:0]       slot;
+
+  for (genvar k = 0; k < N_LINKS; k++) begin : g_link
+    dbf_align_link u_link (
+      .clk           (clk),
+      .rst           (rst),
+      .fifo_valid    (rxf_valid[k]),
+      .fifo_data     (rxf_data[k]),
+      .fifo_pop      (rxf_pop[k]),
+      .locked        (rx_locked[k] && rx_ready[k]),
+      .trig_accept   (trig_accept),
+      .base          (base),
+      .base_seen     (base_seen),
+      .since_base    (since_base),
+      .read_count    (read_count),
+      .rejoin_frames (rejoin_frames),
+      .ack_ok        (acks_ok[k]),
+      .force_drop    (force_drop[k]),
+      .write_enable  (write_enable[k]),
+      .write_address (write_address[k]),
+      .write_data    (write_data[k]),
+      .live          (link_live[k]),
+      .live_next     (live_next[k]),
+      .aligned       (link_aligned[k]),
+      .misaligned    (misaligned[k]),
+      .latency       (link_latency[k]),
+      .ack           (link_ack[k]),
+      .status_valid  (link_status_valid[k]),
+      .status_index  (link_status_index[k]),
+      .status_word   (link_status_word[k])
+    );
+
+    // link k is read on slots 4k to 4k+7, H channels first
+    assign read_address[k] = {read_count[5:0], 3'(slot - 5'(4 * k))};
+
+    dbf_align_buffer u_buffer (
+      .clk           (clk),
+      .write_enable  (write_enable[k]),
+      .write_address (write_address[k]),
+      .write_data    (write_data[k]),
+      .read_address  (read_address[k]),
+      .read_data     (read_data[k])
+    );
+  end
+
+  // mask of each line and misalignment within its prt
+  logic prt_misaligned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_mask       <= '1;
+      prt_misaligned  <= 1'b0;
+      link_misaligned <= '0;
+    end else begin
+      if (trig_accept) line_mask <= ~live_next;
+
+      if (trig_accept) prt_misaligned <= 1'b0;
+      else if (misaligned != '0) prt_misaligned <= 1'b1;
+
+      if (clear_counters) link_misaligned <= '0;
+      else link_misaligned <= link_misaligned | misaligned;
+    end
+  end
+
+  // window of the next line
+  logic        pending;
+  logic [15:0] pending_match;
+  logic [4:0]  pending_wset_h, pending_wset_v;
+  logic [3:0]  pending_mask;
+
+  logic        in_window, window_toggle, window_misaligned;
+  logic [10:0] window_left;
+  logic [4:0]  read_wset_h, read_wset_v;
+  logic [3:0]  read_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending           <= 1'b0;
+      pending_match     <= '0;
+      pending_wset_h    <= '0;
+      pending_wset_v    <= '0;
+      pending_mask      <= '1;
+      in_window         <= 1'b0;
+      window_toggle     <= 1'b0;
+      window_misaligned <= 1'b0;
+      window_left       <= '0;
+      read_wset_h       <= '0;
+      read_wset_v       <= '0;
+      read_mask         <= '1;
+    end else begin
+      // the tick that moves read_count to the first window sample
+      if (tick) begin
+        if (pending && sample_count == pending_match) begin
+          pending           <= 1'b0;
+          in_window         <= 1'b1;
+          window_toggle     <= ~window_toggle;
+          window_misaligned <= prt_misaligned;
+          window_left       <= 11'(WINDOW_SAMPLES - 1);
+          read_wset_h       <= pending_wset_h;
+          read_wset_v       <= pending_wset_v;
+          read_mask         <= pending_mask;
+        end else if (in_window) begin
+          if (window_left == '0) in_window <= 1'b0;
+          else window_left <= window_left - 11'd1;
+        end
+      end
+
+      if (line_start) begin
+        pending        <= 1'b1;
+        pending_match  <= base + 16'(window_start) + 16'(D_ALIGN - 1);
+        pending_wset_h <= wset_h;
+        pending_wset_v <= wset_v;
+        pending_mask   <= line_mask;
+      end
+    end
+  end
+
+  // read schedule
+  always_ff @(posedge clk) begin
+    if (rst) slot <= '1;
+    else if (tick) slot <= '0;
+    else if (slot != '1) slot <= slot + 5'd1;
+  end
+
+  logic        s1_h_go, s1_v_go;
+  logic [3:0]  s1_h_index, s1_v_index;
+  logic [8:0]  s1_read;
+  logic        s1_in_window, s1_toggle;
+  logic [4:0]  s1_wset_h, s1_wset_v;
+  logic [3:0]  s1_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_h_go <= 1'b0;
+      s1_v_go <= 1'b0;
+    end else begin
+      s1_h_go <= slot < 5'd16;
+      s1_v_go <= slot >= 5'd4 && slot < 5'd20;
+    end
+    s1_h_index   <= slot[3:0];
+    s1_v_index   <= 4'(slot - 5'd4);
+    s1_read      <= read_count[8:0];
+    s1_in_window <= in_window;
+    s1_toggle    <= window_toggle;
+    s1_wset_h    <= read_wset_h;
+    s1_wset_v    <= read_wset_v;
+    s1_mask      <= read_mask;
+  end
+
+  // entry check
+  logic [1:0]  h_link, v_link;
+  logic [35:0] h_word, v_word;
+  logic        h_found, v_found, h_use, v_use, h_zero, v_zero;
+  logic [3:0]  block, missed, missing_now;
+  logic [1:0]  zeros_now;
+
+  assign h_link  = s1_h_index[3:2];
+  assign v_link  = s1_v_index[3:2];
+  assign h_word  = read_data[h_link];
+  assign v_word  = read_data[v_link];
+  assign h_found = h_word[35] && h_word[34:32] == s1_read[8:6];
+  assign v_found = v_word[35] && v_word[34:32] == s1_read[8:6];
+  assign h_use   = h_found && !s1_mask[h_link] && !block[h_link];
+  assign v_use   = v_found && !s1_mask[v_link] && !block[v_link];
+  assign h_zero  = s1_h_go && s1_in_window && !s1_mask[h_link] && !h_use;
+  assign v_zero  = s1_v_go && s1_in_window && !s1_mask[v_link] && !v_use;
+
+  always_comb begin
+    missed      = '0;
+    missing_now = '0;
+    if (s1_h_go && !h_found) missed[h_link] = 1'b1;
+    if (s1_v_go && !v_found) missed[v_link] = 1'b1;
+    if (h_zero) missing_now[h_link] = 1'b1;
+    if (v_zero) missing_now[v_link] = 1'b1;
+  end
+
+  assign zeros_now = {1'b0, h_zero} + {1'b0, v_zero};
+
+  // once a link is out of service its reads stop at the first missing
+  // entry, so that old entries whose tag wraps are never taken
+  logic [3:0] live_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block     <= '1;
+      live_last <= '0;
+    end else begin
+      live_last <= link_live;
+      block     <= (block | (missed & ~link_live)) & ~(link_live & ~live_last);
+    end
+  end
+
+  // element buses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ebh_valid <= 1'b0;
+      ebv_valid <= 1'b0;
+    end else begin
+      ebh_valid <= s1_h_go;
+      ebv_valid <= s1_v_go;
+    end
+    ebh_index <= s1_h_index;
+    ebh_i     <= h_use ? h_word[31:16] : '0;
+    ebh_q     <= h_use ? h_word[15:0] : '0;
+    ebh_addr  <= s1_read;
+    ebh_wset  <= s1_wset_h;
+    ebv_index <= s1_v_index;
+    ebv_i     <= v_use ? v_word[31:16] : '0;
+    ebv_q     <= v_use ? v_word[15:0] : '0;
+    ebv_addr  <= s1_read;
+    ebv_wset  <= s1_wset_v;
+  end
+
+  // line-end values, closed at the first read after the window
+  logic        first, acc_open, acc_toggle, acc_misaligned;
+  logic [15:0] acc_zeros, acc_sum;
+  logic [3:0]  acc_missing, acc_mask;
+  logic        new_line, end_line;
+
+  assign first    = s1_h_go && s1_h_index == 4'd0;
+  assign new_line = first && s1_in_window && (!acc_open || s1_toggle != acc_toggle);
+  assign end_line = first && acc_open && (!s1_in_window || s1_toggle != acc_toggle);
+  assign acc_sum  = (acc_zeros > 16'hFFFD) ? 16'hFFFF : acc_zeros + 16'(zeros_now);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      le_valid       <= 1'b0;
+      le_mask        <= '0;
+      le_zeros       <= '0;
+      le_misaligned  <= 1'b0;
+      acc_open       <= 1'b0;
+      acc_toggle     <= 1'b0;
+      acc_misaligned <= 1'b0;
+      acc_zeros      <= '0;
+      acc_missing    <= '0;
+      acc_mask       <= '0;
+    end else begin
+      le_valid <= end_line;
+      if (end_line) begin
+        le_mask       <= acc_mask | acc_missing;
+        le_zeros      <= acc_zeros;
+        le_misaligned <= acc_misaligned;
+      end
+
+      if (new_line) begin
+        acc_open       <= 1'b1;
+        acc_toggle     <= s1_toggle;
+        acc_misaligned <= window_misaligned;
+        acc_mask       <= s1_mask;
+        acc_zeros      <= 16'(zeros_now);
+        acc_missing    <= missing_now;
+      end else if (end_line) begin
+        acc_open <= 1'b0;
+      end else if (acc_open) begin
+        acc_zeros   <= acc_sum;
+        acc_missing <= acc_missing | missing_now;
+      end
+    end
+  end
+
+endmodule
