@@ -1,0 +1,167 @@
+module dbf_rx_deframe #(
+  parameter int SYNC_TIMEOUT_WORDS = 72,
+  parameter int BAD_FRAMES_TO_UNLOCK = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [15:0] lane_bits,      // {lane 3 Q3..Q0, ..., lane 0 Q3..Q0}, Q0 earliest
+
+  // fifo write side
+  input  logic        fifo_ready,
+  input  logic [9:0]  fifo_room,
+  output logic        fifo_write,
+  output logic [35:0] fifo_entry,
+  output logic        fifo_commit,
+  output logic        fifo_abort,
+
+  output logic        locked,
+  output logic [1:0]  bit_align,
+  output logic [15:0] crc_errors
+);
+
+  import dbf_pkg::*;
+
+  localparam int FRAME_ENTRIES = 10;
+  localparam int CRC_WORD      = 20;
+
+  // bit history, earliest bit on the left
+  logic [3:0][3:0] current, previous;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      for (int b = 0; b < 4; b++) current[l][3-b] <= lane_bits[4*l+b];
+    end
+    previous <= current;
+  end
+
+  // candidate words at the four bit offsets
+  logic [3:0][15:0] candidate, candidate_q;
+  logic [3:0]       sync_hit;
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      for (int l = 0; l < 4; l++) begin
+        logic [7:0] history;
+        history = {previous[l], current[l]};
+        candidate[o][4*l +: 4] = history[7-o -: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_q <= candidate;
+    for (int o = 0; o < 4; o++) sync_hit[o] <= (candidate[o] == LINK_SYNC);
+  end
+
+  // first offset with a sync while hunting
+  logic [1:0] hunt_offset;
+  logic       hunt_hit;
+
+  always_comb begin
+    hunt_hit    = 1'b0;
+    hunt_offset = 2'd0;
+    for (int o = 3; o >= 0; o--) begin
+      if (sync_hit[o]) begin
+        hunt_hit    = 1'b1;
+        hunt_offset = 2'(o);
+      end
+    end
+  end
+
+  // frame parser
+  logic        in_frame;
+  logic [4:0]  word_index;
+  logic [15:0] crc;
+  logic [15:0] header0;
+  logic [15:0] sample_i;
+  logic        frame_kept;
+  logic [2:0]  bad_frames;
+  logic [6:0]  since_sync;
+  logic [15:0] word;
+  logic        frame_start;
+
+  assign word = candidate_q[bit_align];
+  assign frame_start = !in_frame && (locked ? sync_hit[bit_align] : hunt_hit);
+
+  always_ff @(posedge clk) begin
+    fifo_write  <= 1'b0;
+    fifo_commit <= 1'b0;
+    fifo_abort  <= 1'b0;
+
+    if (rst) begin
+      in_frame   <= 1'b0;
+      word_index <= '0;
+      crc        <= 16'hFFFF;
+      frame_kept <= 1'b0;
+      locked     <= 1'b0;
+      bit_align  <= '0;
+      bad_frames <= '0;
+      since_sync <= '0;
+      crc_errors <= '0;
+    end else begin
+      if (locked && !frame_start) begin
+        if (since_sync == 7'(SYNC_TIMEOUT_WORDS - 1)) begin
+          locked     <= 1'b0;
+          bad_frames <= '0;
+        end
+        since_sync <= since_sync + 7'd1;
+      end
+
+      if (frame_start) begin
+        in_frame   <= 1'b1;
+        word_index <= 5'd1;
+        crc        <= 16'hFFFF;
+        since_sync <= '0;
+        frame_kept <= fifo_ready && fifo_room >= 10'(FRAME_ENTRIES);
+        if (!locked) bit_align <= hunt_offset;
+      end else if (in_frame) begin
+        word_index <= word_index + 5'd1;
+
+        // a fifo flush in mid-frame drops the rest of the frame
+        if (!fifo_ready) frame_kept <= 1'b0;
+
+        if (word_index != 5'(CRC_WORD)) crc <= crc16_word(crc, word);
+
+        case (word_index)
+          5'd1: header0 <= word;
+          5'd2: begin
+            fifo_write <= frame_kept;
+            fifo_entry <= {4'd1, word, header0[15], 3'b000, header0[11:0]};
+          end
+          5'd19: begin
+            fifo_write <= frame_kept;
+            fifo_entry <= {4'd3, 16'h0000, word};
+          end
+          5'(CRC_WORD): begin
+            in_frame <= 1'b0;
+            if (crc == word) begin
+              fifo_commit <= frame_kept;
+              locked      <= 1'b1;
+              bad_frames  <= '0;
+            end else begin
+              fifo_abort <= frame_kept;
+              if (crc_errors != 16'hFFFF) crc_errors <= crc_errors + 16'd1;
+              if (locked) begin
+                if (bad_frames == 3'(BAD_FRAMES_TO_UNLOCK - 1)) begin
+                  locked     <= 1'b0;
+                  bad_frames <= '0;
+                end else begin
+                  bad_frames <= bad_frames + 3'd1;
+                end
+              end
+            end
+          end
+          default: begin
+            if (word_index[0]) begin
+              sample_i <= word;
+            end else begin
+              fifo_write <= frame_kept;
+              fifo_entry <= {4'd2, sample_i, word};
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
