@@ -2,7 +2,7 @@
 const
   SEQ_MOD: 8;
   LIFE: 2;
-  NET_CAP: 2;
+  NET_CAP: 3;
   PAYLOADS: 2;
 
 type

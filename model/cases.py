@@ -1,0 +1,154 @@
+from dataclasses import dataclass, field
+
+PRT_CYCLES = 25_000
+
+
+@dataclass
+class Dwell:
+    number: int
+    prts: int
+    wset_h: int
+    wset_v: int
+    reference: int
+    window_start: int
+    message: int = 0
+
+
+@dataclass
+class Target:
+    delay: int
+    angle_deg: float
+    amplitude_h: float
+    amplitude_v: float
+    doppler: float = 0.0
+
+
+@dataclass
+class Case:
+    name: str
+    lines: int
+    dwells: list
+    weight_sets: dict
+    references: dict
+    prt_cycles: list = None
+    lead_in: int = 3
+    targets: list = field(default_factory=list)
+    noise_sigma: float = 40.0
+    ppm: tuple = (0, 0, 0, 0)
+    skew_ps: tuple = (0, 700, -900, 1500)
+    index_offset: tuple = (0, 0x1234, 0xFFF0, 0x8000)
+    impairments: list = field(default_factory=list)
+    extra_pulses: list = field(default_factory=list)
+    omitted_triggers: tuple = ()
+    trig_missing: int = 0
+    trig_holdoff: int = None
+    seed: int = 1
+    note: str = ""
+
+
+WEATHER = [Target(60, -12.0, 0.30, 0.25, 0.3), Target(400, 20.0, 0.12, 0.15, -1.1),
+           Target(700, 3.0, 0.45, 0.40, 2.0), Target(950, -35.0, 0.05, 0.06, 0.7),
+           Target(1020, 8.0, 0.20, 0.18, 0.0)]
+
+FAN = (-42.0, -30.0, -18.0, -6.0, 6.0, 18.0, 30.0, 42.0)
+
+
+def standard_weights(*keys):
+    table = {}
+    for pol, wset in keys:
+        if wset % 3 == 2:
+            table[(pol, wset)] = ("random", 100 * pol + wset, 0.12)
+        else:
+            taper = "taylor" if wset % 3 == 0 else "hamming"
+            shift = 2.0 * (wset % 5) - 4.0
+            table[(pol, wset)] = ("steer", tuple(a + shift for a in FAN), taper)
+    return table
+
+
+def standard_references(*keys):
+    table = {}
+    for pol, reference in keys:
+        if reference % 4 == 3:
+            table[(pol, reference)] = ("random", 300 + 16 * pol + reference, 0.05)
+        else:
+            window = "taylor" if reference % 2 else "hamming"
+            table[(pol, reference)] = ("matched", window, 0.95 if reference % 4 else 0.6)
+    return table
+
+
+def both(values):
+    return [(pol, v) for pol in (0, 1) for v in values]
+
+
+def _short():
+    dwells = [Dwell(0x0101, 2, 3, 4, 1, 0, 0xA5A50001), Dwell(0x0102, 1, 7, 9, 2, 91, 0xA5A50002)]
+    impairments = [("C", 2, line, offset, 1) for line in range(3) for offset in (5, 300, 777, 1100)]
+    return Case("short", 3, dwells,
+                standard_weights((0, 3), (1, 4), (0, 7), (1, 9)),
+                standard_references(*both((1, 2))),
+                targets=WEATHER, ppm=(200, 0, 0, -200), impairments=impairments,
+                note="three lines, two dwells, CRC errors on link 2, links 0 and 3 at +200 and -200 ppm")
+
+
+def _full():
+    dwells = [Dwell(0x0201, 4, 0, 0, 0, 20, 0xB0000001), Dwell(0x0202, 4, 5, 6, 3, 91, 0xB0000002),
+              Dwell(0x0203, 4, 31, 30, 15, 0, 0xB0000003)]
+    return Case("full", 12, dwells,
+                standard_weights((0, 0), (1, 0), (0, 5), (1, 6), (0, 31), (1, 30)),
+                standard_references(*both((0, 3, 15))),
+                targets=WEATHER, ppm=(150, -60, 200, -200),
+                note="twelve lines at the minimum PRT, all links live, three dwells")
+
+
+def _dr01():
+    dwells = [Dwell(0x0301, 8, 1, 1, 1, 40, 0xC0000001)]
+    return Case("dr01_misflag", 8, dwells, standard_weights((0, 1), (1, 1)), standard_references(*both((1,))),
+                targets=WEATHER, impairments=[("misflag", 1, 2)],
+                note="receiver 1 flags the trigger of the third line one sample late")
+
+
+def _dr02():
+    dwells = [Dwell(0x0401, 9, 0, 1, 0, 60, 0xD0000001)]
+    return Case("dr02_drop", 9, dwells, standard_weights((0, 0), (1, 1)), standard_references(*both((0,))),
+                targets=WEATHER, impairments=[("drop", 2, 1, 750, 900)],
+                note="link 2 drops at sample 750 of the second line's window and returns 900 samples later")
+
+
+def _dr03():
+    prts = [25_000, 25_000, 25_000, 25_001, 25_010, 24_999, 25_000, 25_001, 25_000, 25_000]
+    dwells = [Dwell(0x0501, 8, 2, 3, 1, 91, 0xE0000001)]
+    return Case("dr03_prt_jitter", 8, dwells, standard_weights((0, 2), (1, 3)), standard_references(*both((1,))),
+                prt_cycles=prts, targets=WEATHER,
+                note="PRTs of 25,000, 25,001 and 25,010 cycles with one cycle of jitter")
+
+
+def _dr07():
+    dwells = [Dwell(0x0701, 2, 4, 4, 0, 91, 0xF0000001), Dwell(0x0702, 2, 8, 11, 5, 0, 0xF0000002)]
+    return Case("dr07_dwell_change", 4, dwells, standard_weights((0, 4), (1, 4), (0, 8), (1, 11)),
+                standard_references(*both((0, 5))), targets=WEATHER,
+                note="dwell change at the minimum PRT with new weights, reference and window start")
+
+
+def _dr08():
+    starts = (0, 91, 45, 17, 60)
+    dwells = [Dwell(0x0801 + i, 1, 0, 0, 1, ws, 0x80000000 + i) for i, ws in enumerate(starts)]
+    return Case("dr08_window_starts", 5, dwells, standard_weights((0, 0), (1, 0)), standard_references(*both((1,))),
+                targets=WEATHER, note="one line at each of five window starts")
+
+
+def _dr10_double():
+    dwells = [Dwell(0x0A01, 5, 1, 2, 2, 30, 0x0A000001)]
+    return Case("dr10_double_edge", 5, dwells, standard_weights((0, 1), (1, 2)), standard_references(*both((2,))),
+                targets=WEATHER, extra_pulses=[(4, 40_000, 30_000)],
+                note="a ringing edge 40 ns after the trigger of the second line")
+
+
+def _dr10_missing():
+    dwells = [Dwell(0x0B01, 4, 1, 2, 1, 30, 0x0B000001), Dwell(0x0B02, 2, 3, 4, 2, 50, 0x0B000002)]
+    return Case("dr10_missing_trigger", 6, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, omitted_triggers=(5,), trig_missing=30_000,
+                note="the trigger of the third line is missing and the next dwell re-anchors the PRT count")
+
+
+CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03(), _dr07(), _dr08(),
+                                      _dr10_double(), _dr10_missing())}

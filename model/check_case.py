@@ -1,0 +1,538 @@
+import argparse
+import itertools
+import os
+import sys
+
+import numpy as np
+
+from . import casefiles, chain, frames
+from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, STATUS_NAMES, CaseError
+
+PERIOD_PS = 20 * CYCLE_PS
+HOLDOFF_RESET = 24_000
+HOLDOFF_FLOOR = 20_600
+REJOIN_FRAMES = 16
+LOCK_ALLOWANCE = 250
+DETECTION_SLACK = 40
+MISFLAG_SPAN = 3
+TIME_TOLERANCE_PS = 1_000
+WORD_PS = 25_000_000 // 3000
+TRIGGER_TO_LINE_START_PS = 50_000_000
+LINE_SPAN_PS = (10_400 + 20 * 1_025) * CYCLE_PS + 20_000_000
+REQUIRED_REJOIN_PRTS = 10
+SPECIFIED_REJOIN_TRIGGERS = 3
+PHASE_CLASS_PS = 5 * CYCLE_PS
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.notes = []
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    def note(self, message):
+        self.notes.append(message)
+
+
+# host accesses
+
+class HostState:
+    """Register writes as the testbench acknowledged them, applied in time order."""
+
+    def __init__(self, writes, acks, report):
+        self.acks = acks
+        if len(acks) != len(writes):
+            report.fail("host_ack.txt has %d accesses, host.txt has %d" % (len(acks), len(writes)))
+        for index, ((_, address, data, expect), (_, ack_address, ack_data, status)) in enumerate(zip(writes, acks)):
+            if ack_address != address or (data != "tick" and int(data, 16) != ack_data):
+                report.fail("host access %d: acknowledged %06x %08x, expected %06x %s"
+                            % (index, ack_address, ack_data, address, data))
+            wanted = STATUS_NAMES[expect] if expect else 0
+            if status != wanted:
+                report.fail("host access %d to %06x returned status %d, expected %d" % (index, address, status, wanted))
+        self.good = [(t, a, d) for (t, a, d, s) in acks if s == 0]
+
+    def register(self, address, before_ps, default):
+        value = default
+        for time_ps, a, d in self.good:
+            if time_ps < before_ps and a == address:
+                value = d
+        return value
+
+    def memories(self, before_ps):
+        weights, references = {}, {}
+        for time_ps, address, data in self.good:
+            if time_ps >= before_ps:
+                break
+            high = address >> 16
+            value = (self._signed(data >> 16), self._signed(data & 0xFFFF))
+            if high in (2, 3):
+                weights[(high - 2, (address >> 9) & 7, (address >> 4) & 31, address & 15)] = value
+            elif high in (4, 5):
+                references[(high - 4, (address >> 8) & 15, address & 255)] = value
+        return weights, references
+
+    def writes_between(self, start_ps, stop_ps):
+        return [(a, d) for t, a, d in self.good if start_ps <= t < stop_ps]
+
+    def descriptors(self):
+        staging = [0, 0, 0, 0]
+        queue = []
+        for time_ps, address, data in self.good:
+            if 0x060000 <= address <= 0x060003:
+                staging[address - 0x060000] = data
+            elif address == 0x060004:
+                words = list(staging)
+                queue.append({"time": time_ps, "dwell": words[0] & 0xFFFF, "reference": (words[0] >> 16) & 15,
+                              "window_start": (words[0] >> 20) & 0x7F, "first_prt": words[1],
+                              "prts": words[2] & 0xFFFF, "wset_h": (words[2] >> 16) & 31,
+                              "wset_v": (words[2] >> 21) & 31})
+        return queue
+
+    @staticmethod
+    def _signed(value):
+        return value - 0x10000 if value & 0x8000 else value
+
+
+# triggers
+
+def qualify_triggers(pulses, host):
+    """Accepted trigger times with the ignored-edge and missing-trigger flags of each."""
+    accepted = []
+    ignored_since = False
+    last = None
+    for time_ps, _ in sorted(pulses):
+        holdoff = max(host.register(0x010002, time_ps, HOLDOFF_RESET), HOLDOFF_FLOOR)
+        if last is not None and time_ps - last < holdoff * CYCLE_PS:
+            ignored_since = True
+            continue
+        limit = host.register(0x010003, time_ps, 0)
+        missing = last is not None and limit != 0 and time_ps - last > limit * CYCLE_PS
+        accepted.append({"time": time_ps, "ignored": ignored_since, "missing": missing})
+        ignored_since = False
+        last = time_ps
+    return accepted
+
+
+# receiver data
+
+class Receivers:
+    def __init__(self, case_dir, config):
+        self.flags, self.data_i, self.data_q = [], [], []
+        for k in range(N_LINKS):
+            flags, data_i, data_q = casefiles.read_receiver(os.path.join(case_dir, "rx%d.txt" % k))
+            self.flags.append(flags)
+            self.data_i.append(data_i)
+            self.data_q.append(data_q)
+        self.samples = min(len(f) for f in self.flags)
+        self.phase = config["sample_phase_ps"]
+        self.skew = [config["rx%d_skew_ps" % k] for k in range(N_LINKS)]
+        self.delivered = [np.array([not (set(f) & set("CDX")) for f in flags[:self.samples]])
+                          for flags in self.flags]
+
+    def first_sample(self, time_ps, link):
+        return (time_ps - self.phase - self.skew[link]) // SAMPLE_PS + 1
+
+    def down_events(self, link, triggers):
+        """(sample, certain) points at which a live link goes down."""
+        events = []
+        flags = self.flags[link][:self.samples]
+        delivered = self.delivered[link]
+        n = 0
+        while n < self.samples:
+            if "X" in flags[n]:
+                events.append(([n], True))
+                while n < self.samples and "X" in flags[n]:
+                    n += 1
+                continue
+            if not delivered[n]:
+                start = n
+                while n < self.samples and not delivered[n] and "X" not in flags[n]:
+                    n += 1
+                if n - start >= 3:
+                    events.append(([start], True))
+                elif n - start == 2:
+                    events.append(([start], False))
+                continue
+            n += 1
+        for trigger in triggers:
+            n0 = self.first_sample(trigger["time"], link)
+            if n0 >= self.samples:
+                continue
+            late = any("T" in flags[m] for m in range(max(n0 - MISFLAG_SPAN, 0), min(n0 + MISFLAG_SPAN + 1, self.samples))
+                       if m != n0)
+            if "N" in flags[n0] or not delivered[n0] or late:
+                events.append((list(range(n0, n0 + MISFLAG_SPAN + 1)), True, "misflag", trigger["time"]))
+        return sorted(events, key=lambda e: e[0][0])
+
+    def last_disturbance(self, link, before):
+        flags = self.flags[link]
+        for n in range(min(before, self.samples) - 1, -1, -1):
+            if not self.delivered[link][n] or "T" in flags[n] or "N" in flags[n]:
+                return n
+        return -1
+
+
+# output frames
+
+def split_lines(frames_list, label, report):
+    lines = []
+    index = 0
+    while index < len(frames_list):
+        time_ps, body, crc_ok = frames_list[index]
+        kind = body[0] >> 12
+        if kind != frames.LINE_START:
+            report.fail("%s: frame at %d ps is not inside a line" % (label, time_ps))
+            index += 1
+            continue
+        chunk = frames_list[index:index + 1026]
+        if len(chunk) < 1026:
+            report.note("%s: line starting at %d ps is cut off by the end of the run" % (label, time_ps))
+            break
+        lines.append(chunk)
+        index += 1026
+    for chunk in lines:
+        start = chunk[0][0]
+        for position, (time_ps, body, crc_ok) in enumerate(chunk):
+            if not crc_ok:
+                report.fail("%s: frame at %d ps has a bad CRC" % (label, time_ps))
+            if abs(time_ps - start - position * PERIOD_PS) > TIME_TOLERANCE_PS:
+                report.fail("%s: frame %d of the line at %d ps is not in its period" % (label, position, start))
+                break
+    return lines
+
+
+def parse_line(chunk, label, report):
+    try:
+        kind, start = frames.parse_body(chunk[0][1])
+        gates_i = np.zeros((8, chain.N_GATES), dtype=np.int64)
+        gates_q = np.zeros((8, chain.N_GATES), dtype=np.int64)
+        for g in range(chain.N_GATES):
+            kind, fields = frames.parse_body(chunk[1 + g][1])
+            if kind != frames.GATE or fields["gate"] != g:
+                raise frames.FrameError("frame %d is not gate %d" % (g + 1, g))
+            gates_i[:, g] = fields["i"]
+            gates_q[:, g] = fields["q"]
+        kind, end = frames.parse_body(chunk[1025][1])
+        if kind != frames.LINE_END:
+            raise frames.FrameError("last frame is not a line-end frame")
+    except frames.FrameError as error:
+        report.fail("%s line at %d ps: %s" % (label, chunk[0][0], error))
+        return None
+    return {"time": chunk[0][0], "gate0_time": chunk[1][0], "start": start, "end": end,
+            "i": gates_i, "q": gates_q}
+
+
+# expected line
+
+def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx):
+    """zero_from[k] is None for a masked link, else the first sample index from which link k gives zeros."""
+    samples = n0 + ws + np.arange(chain.WINDOW_SAMPLES)
+    elements_i = np.zeros((2, chain.WINDOW_SAMPLES, 16), dtype=np.int64)
+    elements_q = np.zeros_like(elements_i)
+    for k in range(N_LINKS):
+        if zero_from[k] is None:
+            continue
+        valid = receivers.delivered[k][samples] & (samples < zero_from[k])
+        for pol in range(2):
+            channels = slice(4 * pol, 4 * pol + 4)
+            elements_i[pol, :, 4 * k:4 * k + 4] = np.where(valid[:, None], receivers.data_i[k][samples, channels], 0)
+            elements_q[pol, :, 4 * k:4 * k + 4] = np.where(valid[:, None], receivers.data_q[k][samples, channels], 0)
+    result = []
+    for pol, wset in ((0, ctx.wset_h), (1, ctx.wset_v)):
+        w = np.array([[weights[(pol, b, wset, e)] for e in range(16)] for b in range(8)])
+        beam_i, beam_q = chain.beamform(elements_i[pol], elements_q[pol], w[..., 0], w[..., 1])
+        h = np.array([references[(pol, ctx.reference, k)] for k in range(256)])
+        result.append(chain.compress_line(beam_i.T, beam_q.T, h[:, 0], h[:, 1]))
+    return result
+
+
+def window_losses(receivers, link, n0, ws, zero_from):
+    samples = n0 + ws + np.arange(chain.WINDOW_SAMPLES)
+    lost = ~receivers.delivered[link][samples] | (samples >= zero_from)
+    return int(lost.sum())
+
+
+# main check
+
+def check(case_dir, verbose=False):
+    report = Report()
+    path = lambda name: os.path.join(case_dir, name)
+    try:
+        config = casefiles.read_config(path("case.cfg"))
+        host = HostState(casefiles.read_host(path("host.txt")), casefiles.read_host_ack(path("host_ack.txt")), report)
+        pulses = casefiles.read_triggers(path("trig_seen.txt"))
+        if sorted(pulses) != sorted(casefiles.read_triggers(path("trigger.txt"))):
+            report.fail("trig_seen.txt differs from trigger.txt")
+        receivers = Receivers(case_dir, config)
+        outputs = [casefiles.read_output(path("out_h.txt")), casefiles.read_output(path("out_v.txt"))]
+    except (CaseError, ValueError, KeyError) as error:
+        report.fail("cannot read the case: %s" % error)
+        return report
+
+    triggers = qualify_triggers(pulses, host)
+    descriptors = host.descriptors()
+    events = [receivers.down_events(k, triggers) for k in range(N_LINKS)]
+
+    line_sets = [split_lines(outputs[pol], "HV"[pol], report) for pol in range(2)]
+    if len(line_sets[0]) != len(line_sets[1]):
+        report.fail("H link sent %d lines, V link %d" % (len(line_sets[0]), len(line_sets[1])))
+    count = min(len(line_sets[0]), len(line_sets[1]))
+    if count < config["lines"]:
+        report.fail("%d complete lines, the case needs %d" % (count, config["lines"]))
+
+    previous = None
+    dwell_index, dwell_used = 0, 0
+    latencies, skews = [], []
+    summary = []
+    for number in range(count):
+        parsed = [parse_line(line_sets[pol][number], "HV"[pol], report) for pol in range(2)]
+        if None in parsed:
+            previous = None
+            continue
+        h_line, v_line = parsed
+        label = "line %d" % number
+        ctx, ctx_v = h_line["start"]["ctx"], v_line["start"]["ctx"]
+        end, end_v = h_line["end"], v_line["end"]
+        if h_line["start"]["pol"] != 0 or v_line["start"]["pol"] != 1 or end["pol"] != 0 or end_v["pol"] != 1:
+            report.fail("%s: polarization bits wrong" % label)
+        if ctx != ctx_v or {k: v for k, v in end.items() if k != "pol"} != {k: v for k, v in end_v.items() if k != "pol"}:
+            report.fail("%s: H and V headers differ" % label)
+        skews.append(v_line["time"] - h_line["time"])
+
+        # trigger of this line
+        candidates = [i for i, t in enumerate(triggers) if t["time"] <= h_line["time"] - TRIGGER_TO_LINE_START_PS]
+        if not candidates:
+            report.fail("%s: no trigger before it" % label)
+            continue
+        trigger_index = candidates[-1]
+        trigger = triggers[trigger_index]
+        n0_all = [receivers.first_sample(trigger["time"], k) for k in range(N_LINKS)]
+        if len(set(n0_all)) != 1:
+            report.fail("%s: trigger at %d ps is inside the receivers' keep-out" % (label, trigger["time"]))
+        n0 = n0_all[0]
+        next_n0 = (receivers.first_sample(triggers[trigger_index + 1]["time"], 0)
+                   if trigger_index + 1 < len(triggers) else receivers.samples + 10_000)
+        latencies.append((trigger["time"], h_line["gate0_time"] - trigger["time"], v_line["gate0_time"] - trigger["time"]))
+
+        # dwell schedule and PRT count
+        expected_flags = (int(trigger["missing"]) << frames.FLAG_MISSING_TRIGGER) | (int(trigger["ignored"]) << frames.FLAG_IGNORED_EDGE)
+        mismatch_free = False
+        if previous is None and number == 0:
+            if not descriptors:
+                report.fail("no dwell descriptor was committed")
+                break
+            descriptor = descriptors[0]
+            if ctx.prt_count != descriptor["first_prt"]:
+                report.fail("%s: PRT count %d, descriptor says %d" % (label, ctx.prt_count, descriptor["first_prt"]))
+            mismatch_free = True
+            dwell_index, dwell_used = 0, 1
+        elif previous is not None:
+            if trigger_index != previous["trigger"] + 1:
+                report.fail("%s: %d accepted triggers without a line" % (label, trigger_index - previous["trigger"] - 1))
+            board_count = previous["prt"] + 1
+            if dwell_used < descriptors[dwell_index]["prts"]:
+                dwell_used += 1
+                expected_prt = board_count
+            elif dwell_index + 1 < len(descriptors) and ctx.dwell == descriptors[dwell_index + 1]["dwell"] \
+                    and descriptors[dwell_index + 1]["time"] < trigger["time"]:
+                dwell_index, dwell_used = dwell_index + 1, 1
+                expected_prt = descriptors[dwell_index]["first_prt"]
+                if expected_prt != board_count:
+                    expected_flags |= 1 << frames.FLAG_PRT_MISMATCH
+            else:
+                expected_flags |= 1 << frames.FLAG_UNDERRUN
+                expected_prt = board_count
+                queued = dwell_index + 1 < len(descriptors) and \
+                    descriptors[dwell_index + 1]["time"] < triggers[max(trigger_index - 2, 0)]["time"]
+                if queued:
+                    report.fail("%s: dwell repeated although the next descriptor was queued two PRTs earlier" % label)
+            if ctx.prt_count != expected_prt:
+                report.fail("%s: PRT count %d, expected %d" % (label, ctx.prt_count, expected_prt))
+        else:
+            report.fail("%s: cannot follow the dwell schedule after a broken line" % label)
+            break
+        descriptor = descriptors[dwell_index]
+        for field, key in (("dwell", "dwell"), ("wset_h", "wset_h"), ("wset_v", "wset_v"),
+                           ("reference", "reference"), ("window_start", "window_start")):
+            if getattr(ctx, field) != descriptor[key]:
+                report.fail("%s: %s %d, descriptor 0x%04x says %d"
+                            % (label, field, getattr(ctx, field), descriptor["dwell"], descriptor[key]))
+        flags_seen = ctx.flags
+        if mismatch_free:
+            flags_seen &= ~(1 << frames.FLAG_PRT_MISMATCH)
+        if flags_seen != expected_flags:
+            report.fail("%s: line-start flags 0x%04x, expected 0x%04x" % (label, ctx.flags, expected_flags))
+        if end["prt_count"] != ctx.prt_count:
+            report.fail("%s: line-end PRT count %d differs from the line start" % (label, end["prt_count"]))
+
+        # masks and down points
+        ws = ctx.window_start
+        window_end = n0 + ws + chain.WINDOW_SAMPLES
+        if window_end > receivers.samples:
+            report.fail("%s: window runs past the receiver data" % label)
+            break
+        options = []
+        misaligned = False
+        must_mask_next = [False] * N_LINKS
+        may_stay_live = [True] * N_LINKS
+        for k in range(N_LINKS):
+            if ctx.link_mask >> k & 1:
+                options.append([None])
+                continue
+            points, certain_seen = [], False
+            for event in events[k]:
+                first = event[0][0]
+                if first < n0 - DETECTION_SLACK:
+                    continue
+                if first >= next_n0 - DETECTION_SLACK:
+                    break
+                if len(event) > 2 and event[3] == trigger["time"]:
+                    misaligned = True
+                if event[1]:
+                    must_mask_next[k] = True
+                    may_stay_live[k] = False
+                if not certain_seen:
+                    points += [max(p, n0 + ws) for p in event[0] if p < window_end]
+                    certain_seen = event[1]
+            choices = sorted(set(points))
+            if not certain_seen or not points:
+                choices.append(1 << 40)
+            options.append(choices)
+
+        weights, references = host.memories(trigger["time"])
+        late_writes = host.writes_between(trigger["time"], trigger["time"] + LINE_SPAN_PS)
+        touched_weights = any((a >> 16) in (2, 3) and ((a >> 4) & 31) == (ctx.wset_h if a >> 16 == 2 else ctx.wset_v)
+                              for a, _ in late_writes)
+        touched_reference = any((a >> 16) in (4, 5) and ((a >> 8) & 15) == ctx.reference for a, _ in late_writes)
+        during = (int(misaligned) << frames.FLAG_MISALIGNED) | (int(touched_weights) << frames.FLAG_WEIGHT_IN_USE) | \
+            (int(touched_reference) << frames.FLAG_REFERENCE_IN_USE)
+        if end["flags"] != ctx.flags | during:
+            report.fail("%s: line-end flags 0x%04x, expected 0x%04x" % (label, end["flags"], ctx.flags | during))
+
+        missing_keys = [key for key in [(pol, b, w, e) for pol, w in ((0, ctx.wset_h), (1, ctx.wset_v))
+                                        for b in range(8) for e in range(16)] if key not in weights]
+        missing_keys += [key for key in [(pol, ctx.reference, k) for pol in (0, 1) for k in range(256)]
+                         if key not in references]
+        if missing_keys:
+            report.fail("%s: uses weights or reference bins that were never written, e.g. %s" % (label, missing_keys[0]))
+            previous = {"trigger": trigger_index, "prt": ctx.prt_count, "ctx": ctx, "end": end, "n0": n0,
+                        "must_mask_next": must_mask_next, "may_stay_live": may_stay_live}
+            continue
+
+        matched = None
+        tried = 0
+        for choice in itertools.product(*options):
+            zeros = 0
+            mask = ctx.link_mask
+            for k in range(N_LINKS):
+                if choice[k] is None:
+                    continue
+                lost = window_losses(receivers, k, n0, ws, choice[k])
+                zeros += 4 * lost
+                if lost:
+                    mask |= 1 << k
+            if mask != end["mask"] or min(zeros, 0xFFFF) != end["zeros"]:
+                continue
+            tried += 1
+            if touched_weights or touched_reference:
+                matched = choice
+                report.note("%s: payload not compared, memories written during the line" % label)
+                break
+            expected = expected_gates(receivers, n0, ws, choice, weights, references, ctx)
+            if all(np.array_equal(expected[pol][0], parsed[pol]["i"]) and np.array_equal(expected[pol][1], parsed[pol]["q"])
+                   for pol in range(2)):
+                matched = choice
+                break
+        if matched is None:
+            if tried == 0:
+                report.fail("%s: line-end mask %x and zero count %d fit no drop point the rules allow"
+                            % (label, end["mask"], end["zeros"]))
+            else:
+                choice = next(itertools.product(*options))
+                expected = expected_gates(receivers, n0, ws, choice, weights, references, ctx)
+                for pol in range(2):
+                    wrong = np.argwhere((expected[pol][0] != parsed[pol]["i"]) | (expected[pol][1] != parsed[pol]["q"]))
+                    if len(wrong):
+                        b, g = wrong[0]
+                        report.fail("%s %s: %d gate words differ, first beam %d gate %d: got (%d, %d), expected (%d, %d)"
+                                    % (label, "HV"[pol], len(wrong), b, g, parsed[pol]["i"][b, g], parsed[pol]["q"][b, g],
+                                       expected[pol][0][b, g], expected[pol][1][b, g]))
+
+        # mask history
+        if previous is not None and previous["trigger"] == trigger_index - 1:
+            for k in range(N_LINKS):
+                was_masked = previous["ctx"].link_mask >> k & 1
+                masked = ctx.link_mask >> k & 1
+                if previous["must_mask_next"][k] and not masked:
+                    report.fail("%s: link %d went down in the previous line but is not masked" % (label, k))
+                if not was_masked and previous["may_stay_live"][k] and masked and \
+                        not any(e[1] is False and previous["n0"] - DETECTION_SLACK <= e[0][0] < n0 for e in events[k]):
+                    report.fail("%s: link %d was live with no fault but is masked" % (label, k))
+        for k in range(N_LINKS):
+            if not ctx.link_mask >> k & 1:
+                continue
+            quiet_since = receivers.last_disturbance(k, n0 - DETECTION_SLACK)
+            after = [i for i, t in enumerate(triggers[:trigger_index + 1])
+                     if receivers.first_sample(t["time"], k) > quiet_since + REJOIN_FRAMES + 2]
+            settled = [i for i, t in enumerate(triggers[:trigger_index + 1])
+                       if receivers.first_sample(t["time"], k) > quiet_since + REJOIN_FRAMES + 2 + LOCK_ALLOWANCE]
+            if len(after) >= REQUIRED_REJOIN_PRTS:
+                report.fail("%s: link %d still masked %d PRTs after it returned" % (label, k, len(after)))
+            elif len(settled) >= SPECIFIED_REJOIN_TRIGGERS:
+                report.fail("%s: link %d still masked at the %s line start after it returned"
+                            % (label, k, ["first", "second", "third", "fourth"][min(len(settled), 4) - 1]))
+
+        summary.append("%-8s prt %-6d dwell %04x ws %-2d ref %-2d wset %2d/%-2d mask %x/%x zeros %-5d flags %04x/%04x %s"
+                       % (label, ctx.prt_count, ctx.dwell, ws, ctx.reference, ctx.wset_h, ctx.wset_v, ctx.link_mask,
+                          end["mask"], end["zeros"], ctx.flags, end["flags"], "match" if matched is not None else "MISMATCH"))
+        previous = {"trigger": trigger_index, "prt": ctx.prt_count, "ctx": ctx, "end": end, "n0": n0,
+                    "must_mask_next": must_mask_next, "may_stay_live": may_stay_live}
+
+    check_latency(latencies, skews, report)
+    for line in summary:
+        report.note(line)
+    return report
+
+
+def check_latency(latencies, skews, report):
+    if not latencies:
+        return
+    if max(skews) - min(skews) > TIME_TOLERANCE_PS:
+        report.fail("H to V line offset varies from %d to %d ps" % (min(skews), max(skews)))
+    for pol in (1, 2):
+        values = [entry[pol] for entry in latencies]
+        classes = {}
+        for entry in latencies:
+            classes.setdefault(entry[0] % PHASE_CLASS_PS, []).append(entry[pol])
+        for phase, members in classes.items():
+            if max(members) - min(members) > TIME_TOLERANCE_PS:
+                report.fail("%s: trigger-to-first-gate latency varies from %d to %d ps for triggers at one phase"
+                            % ("HV"[pol - 1], min(members), max(members)))
+        if max(values) - min(values) > WORD_PS + TIME_TOLERANCE_PS:
+            report.fail("%s: trigger-to-first-gate latency varies from %d to %d ps" % ("HV"[pol - 1], min(values), max(values)))
+        report.note("%s trigger-to-first-gate latency %d to %d ps (%.1f cycles), %d phase classes"
+                    % ("HV"[pol - 1], min(values), max(values), min(values) / CYCLE_PS, len(classes)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check a top-level test case run against the model")
+    parser.add_argument("--case", required=True, help="case directory with the testbench outputs")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+    report = check(args.case)
+    if not args.quiet:
+        for note in report.notes:
+            print(note)
+    for failure in report.failures[:50]:
+        print("FAIL", failure)
+    if len(report.failures) > 50:
+        print("FAIL ... %d more" % (len(report.failures) - 50))
+    print("%s: %d failures" % (os.path.basename(os.path.normpath(args.case)), len(report.failures)))
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,227 @@
+import argparse
+import os
+
+import numpy as np
+
+from . import casefiles, signals
+from .cases import CASES, PRT_CYCLES
+from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS
+
+SAMPLE_PHASE_PS = 60_000
+TRIGGER_AFTER_SAMPLE_PS = 43_000
+TRIGGER_WIDTH_PS = 50_000
+FIRST_TRIGGER_PS = 30_000_000
+SETUP_PS = 10_000_000
+COMMIT_AFTER_LEAD_IN_PS = 50_000_000
+COMMIT_AHEAD_PRTS = 2
+TAIL_PS = 340_000_000
+SYNC_DELAY_PS = (15_000, 35_000)
+TICK_MARGIN_PS = (30_000, 170_000)
+FULL_SCALE = 32767
+
+REG_CONTROL = 0x010001
+REG_TRIG_HOLDOFF = 0x010002
+REG_TRIG_MISSING = 0x010003
+REG_TIMEBASE_PHASE = 0x010004
+REG_DWELL_STAGING = 0x060000
+REG_DWELL_COMMIT = 0x060004
+
+
+def weight_values(spec):
+    if spec[0] == "steer":
+        taper = {"taylor": signals.taylor(16), "hamming": signals.hamming(16), None: None}[spec[2]]
+        return signals.steering_weights(np.radians(spec[1]), taper=taper)
+    rng = np.random.default_rng(spec[1])
+    limit = int(spec[2] * 32767)
+    return rng.integers(-limit, limit + 1, (8, 16)), rng.integers(-limit, limit + 1, (8, 16))
+
+
+def reference_values(spec):
+    if spec[0] == "matched":
+        window = signals.taylor(signals.CHIRP_TAPS) if spec[1] == "taylor" else signals.hamming(signals.CHIRP_TAPS)
+        taps = signals.matched_taps(signals.lfm_chirp(), window, spec[2])
+        return signals.quantize_spectrum(signals.spectrum_of_taps(taps))
+    rng = np.random.default_rng(spec[1])
+    limit = int(spec[2] * 32767)
+    return rng.integers(-limit, limit + 1, 256), rng.integers(-limit, limit + 1, 256)
+
+
+def pack(i, q):
+    return ((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF)
+
+
+def descriptor_words(dwell, first_prt):
+    return [(dwell.number & 0xFFFF) | (dwell.reference << 16) | (dwell.window_start << 20),
+            first_prt & 0xFFFFFFFF,
+            (dwell.prts & 0xFFFF) | (dwell.wset_h << 16) | (dwell.wset_v << 21),
+            dwell.message & 0xFFFFFFFF]
+
+
+def plan_triggers(case):
+    line_dwells = [d for d in case.dwells for _ in range(d.prts)]
+    spare = 0
+    count = case.lead_in + case.lines + len(case.omitted_triggers) + spare
+    gaps = list(case.prt_cycles or [])
+    gaps += [PRT_CYCLES] * (count - 1 - len(gaps))
+    nominal = [FIRST_TRIGGER_PS + TRIGGER_AFTER_SAMPLE_PS + SAMPLE_PHASE_PS]
+    for gap in gaps[:count - 1]:
+        nominal.append(nominal[-1] + gap * CYCLE_PS)
+    lines = []
+    for index, time_ps in enumerate(nominal):
+        if index >= case.lead_in and index not in case.omitted_triggers and len(lines) < case.lines:
+            lines.append((index, time_ps, line_dwells[min(len(lines), len(line_dwells) - 1)]))
+    return nominal, lines
+
+
+def first_sample(time_ps, skew_ps=0):
+    return (time_ps - SAMPLE_PHASE_PS - skew_ps) // SAMPLE_PS + 1
+
+
+def tick_phase(trigger_times):
+    """Centre of the sample-tick phases that keep every t0 3 to 17 cycles before a tick."""
+    phases = [(t - SAMPLE_PHASE_PS) % SAMPLE_PS for t in trigger_times]
+    earliest = min(phases) + SYNC_DELAY_PS[0]
+    latest = max(phases) + SYNC_DELAY_PS[1]
+    low = latest + TICK_MARGIN_PS[0]
+    high = earliest + TICK_MARGIN_PS[1]
+    if low > high:
+        raise casefiles.CaseError("trigger phases span too much for one sample-tick phase")
+    return (SAMPLE_PHASE_PS + (low + high) // 2) % SAMPLE_PS
+
+
+def element_data(case, nominal, samples, rng):
+    """Complex element samples (samples, 2 polarizations, 16 columns) before quantization."""
+    chirp = signals.lfm_chirp()
+    data = np.zeros((samples, 2, 16), dtype=complex)
+    columns = np.arange(16)
+    for index, time_ps in enumerate(nominal):
+        if index in case.omitted_triggers:
+            continue
+        n0 = first_sample(time_ps)
+        for target in case.targets:
+            start = n0 + target.delay
+            stop = min(start + len(chirp), samples)
+            if start >= samples:
+                continue
+            steer = np.exp(1j * np.pi * np.sin(np.radians(target.angle_deg)) * columns)
+            phase = np.exp(1j * target.doppler * index)
+            for pol, amplitude in enumerate((target.amplitude_h, target.amplitude_v)):
+                pulse = amplitude * FULL_SCALE * chirp[:stop - start] * phase * np.exp(0.7j * pol)
+                data[start:stop, pol, :] += pulse[:, None] * steer[None, :]
+    noise = rng.normal(0, case.noise_sigma, (2,) + data.shape)
+    return data + noise[0] + 1j * noise[1]
+
+
+def receiver_flags(case, lines, samples):
+    flags = [[""] * samples for _ in range(N_LINKS)]
+
+    def mark(link, start, count, letter):
+        for n in range(max(start, 0), min(start + count, samples)):
+            if letter not in flags[link][n]:
+                flags[link][n] += letter
+
+    for item in case.impairments:
+        kind, link, line = item[0], item[1], item[2]
+        _, time_ps, dwell = lines[line]
+        n0 = first_sample(time_ps, case.skew_ps[link])
+        if kind == "C":
+            mark(link, n0 + dwell.window_start + item[3], item[4], "C")
+        elif kind == "drop":
+            mark(link, n0 + dwell.window_start + item[3], item[4], "X")
+        elif kind == "misflag":
+            mark(link, n0, 1, "N")
+            mark(link, n0 + 1, 1, "T")
+    return flags
+
+
+def host_writes(case, nominal, lines, tick_ps):
+    writes = []
+    time_ps = SETUP_PS
+    if case.trig_holdoff is not None:
+        writes.append((time_ps, REG_TRIG_HOLDOFF, case.trig_holdoff, None))
+    writes.append((time_ps, REG_TRIG_MISSING, case.trig_missing, None))
+    writes.append((time_ps, REG_TIMEBASE_PHASE, "tick", None))
+
+    for (pol, wset), spec in sorted(case.weight_sets.items()):
+        w_i, w_q = weight_values(spec)
+        for beam in range(8):
+            for element in range(16):
+                address = (0x020000 + 0x010000 * pol) | (beam << 9) | (wset << 4) | element
+                writes.append((time_ps, address, pack(w_i[beam, element], w_q[beam, element]), None))
+    for (pol, reference), spec in sorted(case.references.items()):
+        h_i, h_q = reference_values(spec)
+        for k in range(256):
+            writes.append((time_ps, (0x040000 + 0x010000 * pol) | (reference << 8) | k, pack(h_i[k], h_q[k]), None))
+
+    # an address outside the map must answer with a decode error
+    writes.append((time_ps, 0x070000, 0, "DECODE_ERROR"))
+
+    first_commit = nominal[case.lead_in - 1] + COMMIT_AFTER_LEAD_IN_PS
+    writes.append((first_commit, REG_CONTROL, 1, None))
+    first_prt = 1000
+    line = 0
+    for dwell in case.dwells:
+        start_ps = lines[min(line, len(lines) - 1)][1]
+        commit_ps = max(first_commit, start_ps - COMMIT_AHEAD_PRTS * PRT_CYCLES * CYCLE_PS)
+        for word, value in enumerate(descriptor_words(dwell, first_prt)):
+            writes.append((commit_ps, REG_DWELL_STAGING + word, value, None))
+        writes.append((commit_ps, REG_DWELL_COMMIT, 1, None))
+        # the radar counts every PRT, including one whose trigger never reached the board
+        end = min(line + dwell.prts, len(lines))
+        if end < len(lines):
+            first_prt += lines[end][0] - lines[line][0]
+        line = end
+    writes.sort(key=lambda w: w[0])
+    return writes
+
+
+def generate(name, out_dir):
+    case = CASES[name]
+    rng = np.random.default_rng(case.seed)
+    nominal, lines = plan_triggers(case)
+    header = "generated by python3 -m model.gen_case --case %s, do not edit" % name
+
+    pulses = [(t, TRIGGER_WIDTH_PS) for i, t in enumerate(nominal) if i not in case.omitted_triggers]
+    for index, delay_ps, width_ps in case.extra_pulses:
+        pulses.append((nominal[index] + delay_ps, width_ps))
+        pulses = [(t, min(w, delay_ps - 10_000) if t == nominal[index] else w) for t, w in pulses]
+    pulses.sort()
+
+    run_until = nominal[-1] + TAIL_PS
+    samples = (run_until - SAMPLE_PHASE_PS) // SAMPLE_PS + 2
+    tick_ps = tick_phase([t for i, t in enumerate(nominal) if i not in case.omitted_triggers])
+
+    data = element_data(case, nominal, samples, rng)
+    flags = receiver_flags(case, lines, samples)
+
+    os.makedirs(out_dir, exist_ok=True)
+    config = {"case": name, "prt_count": len(pulses), "lines": case.lines,
+              "sample_phase_ps": SAMPLE_PHASE_PS, "tick_phase_ps": tick_ps, "run_until_ps": run_until}
+    for k in range(N_LINKS):
+        config["rx%d_ppm" % k] = case.ppm[k]
+        config["rx%d_skew_ps" % k] = case.skew_ps[k]
+        config["rx%d_index_offset" % k] = case.index_offset[k]
+    casefiles.write_config(os.path.join(out_dir, "case.cfg"), config, header + "; " + case.note)
+    casefiles.write_triggers(os.path.join(out_dir, "trigger.txt"), pulses, header)
+    casefiles.write_host(os.path.join(out_dir, "host.txt"), host_writes(case, nominal, lines, tick_ps), header)
+    for k in range(N_LINKS):
+        channels = np.concatenate([data[:, 0, 4 * k:4 * k + 4], data[:, 1, 4 * k:4 * k + 4]], axis=1)
+        casefiles.write_receiver(os.path.join(out_dir, "rx%d.txt" % k), flags[k],
+                                 signals.quantize_sample(channels.real), signals.quantize_sample(channels.imag),
+                                 header)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write a top-level test case")
+    parser.add_argument("--case", required=True, choices=sorted(CASES) + ["all"])
+    parser.add_argument("--out", required=True, help="case directory, or parent directory with --case all")
+    args = parser.parse_args()
+    if args.case == "all":
+        for name in sorted(CASES):
+            generate(name, os.path.join(args.out, name))
+    else:
+        generate(args.case, args.out)
+
+
+if __name__ == "__main__":
+    main()
