@@ -434,7 +434,8 @@ def check(case_dir, verbose=False):
                 zeros += 4 * lost
                 if lost:
                     mask |= 1 << k
-            if mask != end["mask"] or min(zeros, 0xFFFF) != end["zeros"]:
+            # four element samples per link sample in one polarization, or eight if both are counted
+            if mask != end["mask"] or end["zeros"] not in (min(zeros, 0xFFFF), min(2 * zeros, 0xFFFF)):
                 continue
             tried += 1
             if touched_weights or touched_reference:

@@ -1,0 +1,133 @@
+# Reference model
+
+The model is a Python package (NumPy only) that computes, in integers, what the image sends for a given set of receiver samples, weights, references and line contexts. It follows the arithmetic, FFT structure, compression chain and frame formats of the specification and is meant to agree with the RTL word for word. It also writes the top-level test cases, checks the testbench's output against the specification's rules, and drives the compression lane testbench.
+
+The tests need pytest (`pip install pytest`). Every command runs from the repository root.
+
+| Module | Contents |
+|---|---|
+| `arith` | round-half-up, saturation, twiddle quantization, bit reversal |
+| `fft` | 256-point radix-2² DIF transform and its inverse, bit-reversed output, vectorized over leading axes |
+| `chain` | beamformer, reference multiply, overlap-save blocks and gate selection |
+| `crc`, `frames` | CRC-16, receiver link frame, output link frame bodies, return-lane messages |
+| `signals` | LFM chirp, Hamming and Taylor windows, matched references, steering weights |
+| `accuracy` | SQNR against double-precision direct convolution (`python3 -m model.accuracy`) |
+| `cases`, `gen_case` | top-level test cases and their generator |
+| `check_case` | checker of a top-level run |
+| `emulate` | frame-level stand-in for the board that writes the testbench's output files, used to test the checker |
+| `lane_vectors` | stimulus and expected frame bodies for `tb/unit/lane` |
+
+## Make targets
+
+| Target | Action |
+|---|---|
+| `model-test` | runs `model/tests` with pytest, fails on any failure or if no test is collected |
+| `model-cases` | writes every case under `$(BUILD)/model/cases` |
+| `model-cases-current` | fails if `tests/cases/short` differs from what the generator writes now |
+| `lane-vectors` | builds `tb_lane` around `rtl/lane` in Verilator and compares every frame body word and its start cycle with the model, fails if `rtl/lane` has no sources |
+| `lane-vectors-selftest` | runs the same harness around a replay of the expected bodies, which must pass, and around a replay with one flipped bit, which must fail |
+
+## Accuracy
+
+The compressed output of one line (8 blocks, 1,024 gates) is compared with a double-precision direct convolution of the same quantized input with the 128 taps of `h = IFFT(H)`, once with H as quantized to 16 bits and once with the unquantized design reference. The reference is a Hamming-windowed matched filter for a 128-sample LFM chirp sweeping 80 % of the sample rate, scaled so that the compressed peak of a chirp of amplitude a is 0.95a. Chirp inputs hold six chirps of random phase, 200 samples apart. The noise input has a standard deviation of 8,192 in I and in Q. Figures are the minimum over eight seeds.
+
+| Input | SQNR, quantized H | SQNR, design H | Limit in the test |
+|---|---|---|---|
+| chirps, amplitude 32,767 | 44.3 dB | 44.3 dB | 41 dB |
+| chirps, amplitude 29,000 | 65.3 dB | 65.2 dB | 62 dB |
+| complex Gaussian noise | 58.4 dB | 58.4 dB | 55 dB |
+
+Above an amplitude of about 29,000 the forward transform saturates at stage 2 for some chirp positions and phases, because the partial sums of a 64-point sub-transform of a chirp outgrow the one bit of headroom that 17 bits leave over a 16-bit input. At full scale this costs up to 21 dB. Below it the figure is set by rounding, and quantizing H costs less than 0.1 dB. The SQNR limits do not see every rounding fault: truncating the twiddle products costs only 0.6 dB, so bit-exact agreement is left to the lane vectors.
+
+## Top-level test cases
+
+`python3 -m model.gen_case --case NAME --out DIR` writes one case, and `--case all` writes every case into subdirectories of DIR. The short case is committed in `tests/cases/short`.
+
+| Case | Lines | Content |
+|---|---|---|
+| `short` | 3 | two dwells with different weight sets, references and window starts (0 and 91), single CRC errors on link 2, link 0 at +200 ppm and link 3 at -200 ppm |
+| `full` | 12 | three dwells of four lines, all links live, link clocks between -200 and +200 ppm |
+| `dr01_misflag` | 8 | receiver 1 flags the trigger of the third line one sample late |
+| `dr02_drop` | 9 | link 2 stops its clock from sample 750 of the second line's window for 900 samples |
+| `dr03_prt_jitter` | 8 | PRTs of 25,000, 25,001 and 25,010 cycles and one PRT one cycle short |
+| `dr07_dwell_change` | 4 | dwell change at the minimum PRT with new weight sets, reference and window start (91 to 0) |
+| `dr08_window_starts` | 5 | five one-line dwells with window starts 0, 91, 45, 17 and 60 |
+| `dr10_double_edge` | 5 | a second trigger pulse 40 ns after the trigger of the second line |
+| `dr10_missing_trigger` | 6 | the trigger of the third line is missing, TRIG_MISSING is 30,000 cycles, and the second dwell's first-PRT count counts the missing PRT |
+
+Element data are chirp echoes from five point targets, each with its own delay, arrival angle, H and V amplitude and pulse-to-pulse phase, plus Gaussian noise of 40 LSB, quantized to 16 bits. Weight sets are steering weights for a fan of eight beams with a Taylor or Hamming taper, or random weights of up to 12 % of full scale (some beams saturate). References are matched filters for the transmitted chirp or random spectra of up to 5 % of full scale. Every trigger comes 43 ns after the receivers' nominal sampling instant plus its PRT offsets, and 3 ns after a clk_proc edge, so no edge of the testbench coincides with it.
+
+A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 50 us after the third. The run ends 340 us after the last trigger.
+
+### Files written by the generator
+
+Lines starting with `#` are comments. Times are in ps from the start of the simulation, and the rising edges of clk_ref are at multiples of 100,000 ps.
+
+`case.cfg` holds one `key value` pair per line.
+
+| Key | Meaning |
+|---|---|
+| `case` | case name |
+| `prt_count` | number of trigger pulses in `trigger.txt` |
+| `lines` | complete lines the checker needs on each link |
+| `sample_phase_ps` | receiver sample n is taken at n x 200,000 + sample_phase_ps + skew |
+| `tick_phase_ps` | wanted time of the board's sample tick, modulo 200,000 ps |
+| `run_until_ps` | end of the simulation |
+| `rx<k>_ppm` | offset of receiver k's forwarded clock |
+| `rx<k>_skew_ps` | receiver k's sampling skew |
+| `rx<k>_index_offset` | receiver k sends sample index n + offset modulo 2^16 in H1 |
+
+`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. The data field `tick` stands for the TIMEBASE_PHASE value that puts the board's sample tick within 5 ns of `tick_phase_ps`. The testbench derives it from the cycle at which proc leaves reset, because the board's cycle phase counts from there.
+
+`trigger.txt` holds one pulse per line as `time_ps width_ps`. A double edge is simply a second pulse.
+
+`rx<k>.txt` holds one line per sample n, from 0 to the end of the run: `n flags I0 Q0 I1 Q1 ... I7 Q7`, with each value as four hex digits in two's complement. Channel c is I<c> and Q<c>, so channels 0 to 3 are H elements 4k to 4k+3 and channels 4 to 7 the V elements. The flags field is `-` or a string of these letters:
+
+| Flag | Receiver model action for sample n |
+|---|---|
+| C | sends the frame with a corrupted CRC |
+| D | sends no frame (IDLE words only, clock running) |
+| X | stops the forwarded clock until the next sample without X |
+| T | sets the trigger flag although no trigger edge came |
+| N | clears the trigger flag that the receiver would set |
+
+The receiver model sets the trigger flag on the first sample it takes after each trigger edge, unless N is given, and answers dwell messages on its return lane as the specification describes.
+
+### Files written by the testbench
+
+| File | Content |
+|---|---|
+| `host_ack.txt` | one line per host access, in order: `ack_time_ps addr data status`, with the data actually written (the value chosen for `tick`) and the bus status 0 to 3 |
+| `trig_seen.txt` | the trigger pulses driven, as in `trigger.txt` |
+| `out_h.txt`, `out_v.txt` | one line per frame received on the output link: `time_ps w1 ... w17 crc_ok`, with the time of the first bit of SYNC, words 1 to 17 in hex and crc_ok 1 if word 18 matched |
+
+## Checker
+
+`python3 -m model.check_case --case DIR` reads both sets of files, prints one summary line per line and the trigger-to-first-gate latency, lists the failures and exits with 1 if there are any. A missing or unreadable file is a failure.
+
+The checker does not predict the RTL's timing of masks and dwell changes to the cycle. It takes the masks, dwell numbers and counts that the line-start and line-end frames report and checks that they obey the rules below, and then recomputes every gate word from the receiver files with those masks.
+
+| Check | Rule |
+|---|---|
+| Host accesses | every access acknowledged in order with the expected status |
+| Framing | every frame has a good CRC and belongs to a line of 1,026 frames in consecutive 200 ns periods, and H and V send the same lines with the same headers |
+| Line and trigger | a line belongs to the last accepted trigger at least 50 us before its line-start frame, every accepted trigger while a dwell is in force has a line, and sample 0 is the first receiver sample after the trigger |
+| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1 |
+| PRT count | the first line of a dwell carries the descriptor's count, with flag 0 if the board's count differed, and later lines count accepted triggers; flag 0 is not checked on the very first line |
+| Trigger flags | flag 3 if an edge came within TRIG_HOLDOFF of the previous accepted trigger, flag 2 if accepted triggers were more than TRIG_MISSING cycles apart |
+| Line-end frame | same PRT count, flags of the line start plus flag 4 for a misaligned live link and flags 5 and 6 for writes to memories in use, mask equal to the start mask and every link with a zeroed sample in the window, zero count equal to 4 (or 8) per zeroed link sample |
+| Zeros | a masked link gives zeros, a live link gives zeros for every sample without a CRC-good frame and for every sample from the point it went down |
+| Going down | at the first sample of a clock stop, at the first of three or more missing frames in a row, or at a misflagged trigger (point resolved from the zero count); two missing frames in a row may or may not take a link down |
+| Masks | a link that went down is masked from the next line start, a live link with no fault stays live, and a link that has been clean since sample r is live at the third trigger that comes more than 268 samples after r and never later than ten PRTs after r |
+| Payload | every gate word of every beam equals the model's |
+| Latency | the time from trigger to first gate frame is the same within 1 ns for every trigger at the same phase modulo 50 ns, and within one output word (8.33 ns) plus 1 ns for all triggers on each link, and the H to V offset is constant within 1 ns |
+
+The latency rule allows one output word because a gate frame body handed over at a given proc cycle reaches the 120 MHz output word grid with a quantization that repeats every 5 proc cycles. Triggers at one phase modulo 50 ns see the same quantization, so a latency change of one proc cycle always shows between them. Across phases it shows only if it exceeds the one-word spread, and dr03_prt_jitter is the only case with more than one phase.
+
+`python3 -m model.emulate --case DIR` writes the testbench files from the model, with acknowledgement after 160 ns per access, a fixed latency and the link states of the specification. The checker tests run it on generated cases, pass on its output and fail on output with one changed gate word, one line delayed by one cycle, a dropped link left unmasked, a wrong zero count, a bus error and a missing file.
+
+## Lane vectors
+
+`python3 -m model.lane_vectors --out DIR` writes `stimulus.txt`, `expected.txt` and `run_cycles.txt`. The stimulus loads references 0, 5 and 15 through the reference port and then runs three lines 25,000 cycles apart, so two lines are in flight in the lane. Line samples arrive on the lane feed at `T_READ + 2,580j + 256b + i + 3` after line_start (a transpose latency of 3), and the line-end values 100 cycles before gate 1,000. The three lines use chirp echoes with noise, uniform random samples, and full-scale chirps with one beam of full-scale random values, which saturate the forward transform and the output.
+
+`tb_lane` changes its inputs at the falling clock edge and records `fb_valid` words at the falling edge as `cycle first word` in `fb_seen.txt`, where cycle n is the period that starts at the nth rising edge after reset. `--compare` then checks each body's 17 words and its start cycle against the specification's schedule (line-start body at T_GATE0 - 20, gate g at T_GATE0 + 20g, line-end body at T_GATE0 + 20,480).
