@@ -128,6 +128,6 @@ The latency rule allows one output word because a gate frame body handed over at
 
 ## Lane vectors
 
-`python3 -m model.lane_vectors --out DIR` writes `stimulus.txt`, `expected.txt` and `run_cycles.txt`. The stimulus loads references 0, 5 and 15 through the reference port and then runs three lines 25,000 cycles apart, so two lines are in flight in the lane. Line samples arrive on the lane feed at `T_READ + 2,580j + 256b + i + 3` after line_start (a transpose latency of 3), and the line-end values 100 cycles before gate 1,000. The three lines use chirp echoes with noise, uniform random samples, and full-scale chirps with one beam of full-scale random values, which saturate the forward transform and the output.
+`python3 -m model.lane_vectors --out DIR` writes `stimulus.txt`, `expected.txt` and `run_cycles.txt`. The stimulus loads references 0, 5 and 15 through the reference port and then runs three lines 25,000 cycles apart, so two lines are in flight in the lane. Line samples arrive on the lane feed at `T_READ + 2,580j + 256b + i + 4` after line_start (the transpose read latency L_TR of 4), and the line-end values 100 cycles before gate 1,000. The three lines use chirp echoes with noise, uniform random samples, and full-scale chirps with one beam of full-scale random values, which saturate the forward transform and the output.
 
 `tb_lane` changes its inputs at the falling clock edge and records `fb_valid` words at the falling edge as `cycle first word` in `fb_seen.txt`, where cycle n is the period that starts at the nth rising edge after reset. `--compare` then checks each body's 17 words and its start cycle against the specification's schedule (line-start body at T_GATE0 - 20, gate g at T_GATE0 + 20g, line-end body at T_GATE0 + 20,480).
