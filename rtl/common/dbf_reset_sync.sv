@@ -7,7 +7,8 @@ module dbf_reset_sync #(
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // held in reset from configuration until STAGES clocks have run
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
 
   always_ff @(posedge clk or posedge rst_async) begin
     if (rst_async) chain <= '1;
