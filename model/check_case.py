@@ -257,7 +257,7 @@ def window_losses(receivers, link, n0, ws, zero_from):
 
 # main check
 
-def check(case_dir, verbose=False):
+def check(case_dir):
     report = Report()
     path = lambda name: os.path.join(case_dir, name)
     try:
