@@ -45,3 +45,61 @@ prims-mutants:
 	  fi; \
 	done < tb/prims/tests/mutants.txt; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# top-level testbench
+TB_RTL := rtl/dbf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+          $(sort $(wildcard rtl/ctrl/*.sv rtl/beam/*.sv rtl/lane/*.sv rtl/link/*.sv)) \
+          rtl/top/dbf_clocks.sv rtl/top/dbf_core.sv
+TB_LINK_RTL := rtl/dbf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/link/*.sv)) \
+               rtl/top/dbf_clocks.sv
+TB_COMMON := tb/top/tb_case_pkg.sv tb/top/tb_trigger.sv tb/top/tb_rx_link.sv tb/top/tb_out_monitor.sv
+TB_SIM_FLAGS := $(TB_VFLAGS) -Wno-fatal tb/prims/models.vlt -Itb/prims -y tb/prims
+CASE ?= short
+TB_CASE_DIR := $(TB_BUILD)/cases/$(CASE)
+TB_TIME_LIMIT ?= 3600
+
+$(TB_BUILD)/top/tb_top: $(TB_RTL) $(TB_COMMON) tb/top/tb_top.sv $(TB_PRIMS)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(TB_SIM_FLAGS) --Mdir $(@D) --top-module tb_top -o tb_top \
+	  $(wildcard rtl/*/*.vlt) $(TB_RTL) $(TB_COMMON) tb/top/tb_top.sv > $(@D)/build.log 2>&1 \
+	  || (grep -E "^%Error" $(@D)/build.log | head -20; false)
+
+$(TB_BUILD)/links/tb_links: $(TB_LINK_RTL) $(TB_COMMON) tb/top/tb_links.sv $(TB_PRIMS)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(TB_SIM_FLAGS) --Mdir $(@D) --top-module tb_links -o tb_links \
+	  $(TB_LINK_RTL) $(TB_COMMON) tb/top/tb_links.sv > $(@D)/build.log 2>&1 \
+	  || (grep -E "^%Error" $(@D)/build.log | head -20; false)
+
+# link ports and output links against the receiver and output-link models, before the full core exists
+tb-links: $(TB_BUILD)/links/tb_links
+	@rm -rf $(TB_BUILD)/cases/links && mkdir -p $(TB_BUILD)/cases
+	$(PYTHON) -m model.gen_case --case short --out $(TB_BUILD)/cases/links
+	@timeout 600 $(TB_BUILD)/links/tb_links +case=$(CURDIR)/$(TB_BUILD)/cases/links > $(TB_BUILD)/links/run.log 2>&1; \
+	grep -E "^(PASS|FAIL) " $(TB_BUILD)/links/run.log; \
+	passed=$$(grep -c "^PASS " $(TB_BUILD)/links/run.log); failed=$$(grep -c "^FAIL " $(TB_BUILD)/links/run.log); \
+	grep -q "checks passed" $(TB_BUILD)/links/run.log || { failed=$$((failed + 1)); echo "FAIL run: did not finish"; }; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the board against a model case: in-bench checks, then the reference model word for word
+tb-case: $(TB_BUILD)/top/tb_top
+	@rm -rf $(TB_CASE_DIR) && mkdir -p $(TB_BUILD)/cases
+	$(PYTHON) -m model.gen_case --case $(CASE) --out $(TB_CASE_DIR)
+	@start=$$(date +%s); \
+	timeout $(TB_TIME_LIMIT) $(TB_BUILD)/top/tb_top +case=$(CURDIR)/$(TB_CASE_DIR) > $(TB_CASE_DIR)/run.log 2>&1; \
+	end=$$(date +%s); \
+	grep -E "^(PASS|FAIL) |^tb: " $(TB_CASE_DIR)/run.log | tail -20; \
+	echo "tb: wall time $$((end - start)) s"; \
+	passed=$$(grep -c "^PASS " $(TB_CASE_DIR)/run.log); failed=$$(grep -c "^FAIL " $(TB_CASE_DIR)/run.log); \
+	grep -q "checks passed" $(TB_CASE_DIR)/run.log || { failed=$$((failed + 1)); echo "FAIL run: did not finish"; }; \
+	if $(PYTHON) -m model.check_case --case $(TB_CASE_DIR) > $(TB_CASE_DIR)/check.log 2>&1; then \
+	  passed=$$((passed + 1)); echo "PASS check_case"; \
+	else \
+	  failed=$$((failed + 1)); echo "FAIL check_case"; tail -15 $(TB_CASE_DIR)/check.log; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+tb-short:
+	$(MAKE) --no-print-directory tb-case CASE=short TB_TIME_LIMIT=1200
+
+tb-full:
+	$(MAKE) --no-print-directory tb-case CASE=full TB_TIME_LIMIT=7200

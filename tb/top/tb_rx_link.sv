@@ -1,0 +1,224 @@
+`timescale 1ps/1ps
+module tb_rx_link #(
+  parameter int LINK = 0
+) (
+  input  logic       trigger,
+  input  logic       ret,
+  output logic       pin_clk,
+  output logic [3:0] pin_data,
+  output longint     frames_sent,
+  output int         dwell_ack
+);
+
+  import dbf_pkg::*;
+  import tb_case_pkg::*;
+
+  // frames leave this long after their sample is taken
+  localparam longint FRAME_DELAY_PS = 300_000;
+
+  longint sample_phase_ps, skew_ps, index_offset, ppm, run_until_ps;
+  real    bit_ps;
+
+  // samples of the case
+  logic [255:0] values [$];
+  logic [4:0]   flags [$];
+  bit           trigger_mark [$];
+  int           samples = 0;
+
+  localparam int F_C = 0, F_D = 1, F_X = 2, F_T = 3, F_N = 4;
+
+  initial begin : load
+    integer file, count;
+    int n;
+    string line, letters;
+    logic [15:0] word [16];
+    logic [4:0] bits;
+
+    sample_phase_ps = config_value("sample_phase_ps", 0);
+    skew_ps         = config_value($sformatf("rx%0d_skew_ps", LINK), 0);
+    index_offset    = config_value($sformatf("rx%0d_index_offset", LINK), 0);
+    ppm             = config_value($sformatf("rx%0d_ppm", LINK), 0);
+    run_until_ps    = config_value("run_until_ps", 0);
+    bit_ps          = 1.0e12 / (480.0e6 * (1.0 + ppm * 1.0e-6));
+
+    file = $fopen(case_path($sformatf("rx%0d.txt", LINK)), "r");
+    if (file == 0) $fatal(1, "tb: cannot open rx%0d.txt", LINK);
+    while (!$feof(file)) begin
+      line = "";
+      count = $fgets(line, file);
+      if (count > 0 && line.len() > 1 && line[0] != "#") begin
+        count = $sscanf(line, "%d %s %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", n, letters,
+                        word[0], word[1], word[2], word[3], word[4], word[5], word[6], word[7],
+                        word[8], word[9], word[10], word[11], word[12], word[13], word[14], word[15]);
+        if (count != 18 || n != samples) $fatal(1, "tb: rx%0d.txt line for sample %0d is malformed", LINK, samples);
+        bits = '0;
+        for (int i = 0; i < letters.len(); i++)
+          case (letters[i])
+            "C": bits[F_C] = 1'b1;
+            "D": bits[F_D] = 1'b1;
+            "X": bits[F_X] = 1'b1;
+            "T": bits[F_T] = 1'b1;
+            "N": bits[F_N] = 1'b1;
+            default: ;
+          endcase
+        values.push_back({word[15], word[14], word[13], word[12], word[11], word[10], word[9], word[8],
+                          word[7], word[6], word[5], word[4], word[3], word[2], word[1], word[0]});
+        flags.push_back(bits);
+        trigger_mark.push_back(1'b0);
+        samples++;
+      end
+    end
+    $fclose(file);
+  end
+
+  function automatic longint sample_time(input longint n);
+    return n * SAMPLE_PS + sample_phase_ps + skew_ps;
+  endfunction
+
+  // the first sample taken after each trigger edge carries the flag
+  always @(posedge trigger) begin : mark
+    longint n;
+    n = ($time - sample_phase_ps - skew_ps) / SAMPLE_PS + 1;
+    if (n < samples) trigger_mark[n] = 1'b1;
+  end
+
+  function automatic bit stopped_at(input longint t);
+    longint n;
+    n = (t - sample_phase_ps - skew_ps) / SAMPLE_PS;
+    return t >= sample_phase_ps + skew_ps && n < samples && flags[n][F_X];
+  endfunction
+
+  // frame of sample n, words 0 to 20
+  logic [15:0] frame [21];
+
+  task automatic build_frame(input int n);
+    logic [15:0] crc;
+    logic [3:0]  status_index;
+    bit          flag;
+    status_index = 4'(n);
+    flag = (trigger_mark[n] || flags[n][F_T]) && !flags[n][F_N];
+    frame[0] = LINK_SYNC;
+    frame[1] = {flag, 3'b000, status_index, 8'(dwell_ack)};
+    frame[2] = 16'(n + index_offset);
+    for (int w = 0; w < 16; w++) frame[3 + w] = values[n][16 * w +: 16];
+    frame[19] = {4'(LINK), 4'h5, status_index, 4'hA};
+    crc = 16'hFFFF;
+    for (int w = 1; w < 20; w++) crc = crc16_word(crc, frame[w]);
+    frame[20] = flags[n][F_C] ? crc ^ 16'h0001 : crc;
+  endtask
+
+  // transmitter: one word per four bits, frames as their samples become ready, at least two IDLEs between them
+  int          next_sample = 0;
+  int          frame_word = -1;
+  int          idle_words = 0;
+  logic [15:0] word = LINK_IDLE;
+  real         start_ps;
+  longint      bit_index = 0;
+  bit          was_stopped = 1'b0;
+
+  task automatic next_word(input longint now);
+    while (next_sample < samples && sample_time(next_sample) + FRAME_DELAY_PS <= now &&
+           (flags[next_sample][F_D] || flags[next_sample][F_X]))
+      next_sample++;
+    if (frame_word >= 0 && frame_word < 20) begin
+      frame_word++;
+      word = frame[frame_word];
+    end else if (idle_words >= 2 && next_sample < samples && sample_time(next_sample) + FRAME_DELAY_PS <= now) begin
+      build_frame(next_sample);
+      next_sample++;
+      frames_sent++;
+      frame_word = 0;
+      idle_words = 0;
+      word = frame[0];
+    end else begin
+      frame_word = -1;
+      idle_words++;
+      word = LINK_IDLE;
+    end
+  endtask
+
+  initial begin
+    pin_clk = 1'b0;
+    pin_data = 4'h0;
+    frames_sent = 0;
+    start_ps = 1_000_000.0 + LINK * 777.0;
+    #(start_ps);
+    forever begin : send
+      longint now;
+      bit stopped;
+      now = $time;
+      stopped = stopped_at(now);
+      if (stopped) begin
+        pin_clk = 1'b0;
+        frame_word = -1;
+        idle_words = 0;
+      end else begin
+        if (bit_index % 4 == 0) next_word(now);
+        for (int l = 0; l < 4; l++) pin_data[l] = word[4 * l + 3 - 32'(bit_index % 4)];
+      end
+      #(start_ps + (bit_index + 0.5) * bit_ps - $realtime);
+      if (!stopped) pin_clk = ~pin_clk;
+      bit_index++;
+      #(start_ps + bit_index * bit_ps - $realtime);
+    end
+  end
+
+  // return lane: sampled between clk_proc edges, eight samples per bit, realigned on every transition
+  logic [15:0] shift = '0;
+  logic [15:0] message [7];
+  int          message_words = -1, message_length = 0, bit_count = 0, same_samples = 0;
+  logic        last_level = 1'b0;
+  bit          any_applied = 1'b0;
+  int          messages_applied = 0;
+
+  initial begin
+    dwell_ack = 0;
+    #5000;
+    forever begin
+      #(CYCLE_PS);
+      if (ret !== last_level) begin
+        last_level = ret;
+        same_samples = 0;
+      end else begin
+        same_samples++;
+      end
+      if (same_samples % 8 == 4) receive_bit(ret === 1'b1);
+    end
+  end
+
+  task automatic receive_bit(input bit value);
+    logic [15:0] crc;
+    shift = {shift[14:0], value};
+    if (message_words < 0) begin
+      if (shift == RL_SYNC) begin
+        message_words = 0;
+        bit_count = 0;
+      end
+      return;
+    end
+    bit_count++;
+    if (bit_count < 16) return;
+    bit_count = 0;
+    message[message_words] = shift;
+    message_words++;
+    if (message_words == 1) begin
+      message_length = (shift[15:12] == 4'd1) ? 4 : (shift[15:12] == 4'd2) ? 7 : 0;
+      if (message_length == 0) message_words = -1;
+      return;
+    end
+    if (message_words < message_length) return;
+
+    crc = 16'hFFFF;
+    for (int w = 0; w < message_length - 1; w++) crc = crc16_word(crc, message[w]);
+    if (crc == message[message_length - 1] && message_length == 7) begin
+      if (!any_applied || message[0][7:0] == 8'(dwell_ack + 1)) begin
+        dwell_ack = message[0][7:0];
+        any_applied = 1'b1;
+        messages_applied++;
+      end
+    end
+    message_words = -1;
+    shift = '0;
+  endtask
+
+endmodule
