@@ -305,6 +305,10 @@ Addresses in the ranges of units that are not built return status 2.
 Host status block
 ~~~~~~~~~~~~~~~~~
 
+The status block answers in the host domain, so it can be read when clk_ref
+is missing (DR-11). Every address from 0x000000 to 0x00FFFF not listed here
+returns status 2, and so does a write to any register except SCRATCH.
+
 .. list-table::
    :header-rows: 1
 
@@ -316,20 +320,40 @@ Host status block
    * - 0x00
      - HOST_ID
      - RO
-     - 0xDBF00001
-     - image identifier
+     - 0xDBF00101
+     - image identifier, host domain
    * - 0x01
-     - CLOCK_STATUS
+     - PLL_LOCK
      - RO
-     -
-     - [3:0] PLL lock (processing, host, output H, output V), [7:4]
-       receiver forwarded clock active, [8] proc in reset
+     - 0
+     - [0] processing, [1] host, [2] output H, [3] output V
    * - 0x02
-     - REF_FREQUENCY
+     - CLOCK_ACTIVE
      - RO
-     -
-     - clk_ref edges counted over 1 ms of clk_host, 10,000 when clk_ref is
-       present
+     - 0
+     - [3:0] forwarded clock of receiver *k* seen in the last 1 ms window,
+       [4] clk_proc seen in the last window
+   * - 0x03
+     - DOMAIN_RESET
+     - RO
+     - 0xFF
+     - [0] proc in reset, [1] host in reset
+   * - 0x04
+     - PROC_FREQUENCY
+     - RO
+     - 0
+     - clk_proc cycles in the last 1 ms window of clk_host (125,000 host
+       cycles), 100,000 when clk_ref is present, in steps of 8
+   * - 0x05
+     - SCRATCH
+     - RW
+     - 0
+     - no function
+   * - 0x10 to 0x17
+     - HEALTH_SNAPSHOT
+     - RO
+     - 0
+     - last health snapshot, reads 0 until the health unit is built
 
 Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,14 +413,14 @@ cleared by writing CONTROL[1].
      - LINK_STATUS
      - RO
      - 0x0F00
-     - [3:0] word locked, [7:4] aligned (live), [11:8] mask in force,
-       [15:12] misaligned since the last clear (sticky)
+     - [3:0] word locked, [7:4] aligned (Candidate or Live), [11:8] mask
+       in force, [15:12] misaligned since the last clear (sticky)
    * - 0x09 to 0x0C
      - LINK_LATENCY *k*
      - RO
      - 0
-     - L_k, cycles from *t0* to link *k*'s trigger-flagged frame, measured
-       at lock
+     - [8:0] L_k, cycles from the sample tick of *B* to link *k*'s
+       trigger-flagged header, as last measured
    * - 0x0D
      - REJOIN_FRAMES
      - RW
@@ -406,7 +430,7 @@ cleared by writing CONTROL[1].
      - DWELL_STATUS
      - RO
      - 0
-     - [3:0] queue level, [31:16] dwell number in force
+     - [2:0] queue level, [31:16] dwell number in force (0 with none)
    * - 0x11
      - UNDERRUNS
      - RO
@@ -454,11 +478,11 @@ Dwell queue
    * - 0x060005
      - QUEUE_STATUS
      - RO
-     - [3:0] level, [4] full
+     - [2:0] level, [4] full
 
-The queue holds 4 descriptors. The staging words keep their values after a
-commit, so a descriptor that differs in one word needs one write and a
-commit.
+The queue holds 4 descriptors. The staging words are readable and keep their
+values after a commit, so a descriptor that differs in one word needs one
+write and a commit. A commit to a full queue is refused with status 2.
 
 Receiver link registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,9 +510,9 @@ Link *k* (0 to 3) is at 0x100000 + 0x10000·k + offset.
      - [31:16] CRC errors (saturating), [2:1] bit alignment, [0] word locked
    * - 2
      - CONTROL
-     - WO
+     - RW
      - 0
-     - [0] write 1 to resynchronize the link
+     - [0] write 1 to resynchronize the link, reads 0
 
 Capture registers
 ~~~~~~~~~~~~~~~~~
@@ -590,14 +614,16 @@ Where requests meet
    * - Host write to a weight set that is in force, or named by a line still
        in flight
      - Accepted with status 0 and in effect from the next sample that reads
-       the weight. Flag 5 is set in the line-end frame of every line in
-       flight whose context names that set. A sample that reads the weight
-       in the cycle of the write gets the new value.
+       the weight. A sample that reads the weight in the cycle of the write
+       gets the new value. Flag 5 is set in the line-end frame of every line
+       whose context names that set of that polarization (any beam) and
+       whose line start came less than 30,000 cycles before the write.
    * - Host write to a reference in force, or named by a line still in
        flight
      - Accepted with status 0 and in effect from the next bin that reads it.
-       Flag 6 is set in the line-end frame of every line in flight whose
-       context names that reference.
+       Flag 6 is set in the line-end frame of every line whose context names
+       that reference and whose line start came less than 30,000 cycles
+       before the write.
    * - Descriptor committed at a dwell boundary
      - A commit acknowledged before the boundary trigger is detected takes
        part in the decision at that trigger, and a later one waits for the
@@ -606,7 +632,8 @@ Where requests meet
        its message unacknowledged. The dwell in force then repeats with flag
        1 until every live receiver has acknowledged.
    * - Commit to a full queue
-     - Not appended, and QUEUE_STATUS[4] stays set. Status is 0.
+     - Refused with status 2. The queue and the staging words are
+       unchanged.
    * - Capture readout while a capture runs
      - Accepted. Capture writes have priority on the SDRAM, so readout runs
        at the remaining bandwidth. A range that the capture is writing
@@ -616,16 +643,27 @@ Where requests meet
    * - Register access to a domain in reset
      - Answered at once with status 1. A write is not executed and a read
        returns 0. The bus does not stall.
+   * - Register access in flight when proc enters reset
+     - Answered with status 1. A write may or may not have been executed
+       (the order is free), and proc registers return to their reset values
+       in any case.
    * - Command with a repeated sequence number
      - The stored response of the last executed command is sent again and
        the command is not executed.
    * - Command with an older or unexpected sequence number
      - Dropped without a response.
    * - Host write in the first cycle after a proc reset ends
-     - Either executed with status 0 or refused with status 1, never lost
-       without a status.
+     - Refused with status 1 until the end of the proc reset has passed the
+       two-stage synchronizer into the host domain, and executed with status
+       0 after that. The proc side takes a request only after it has seen
+       the request line low once since its reset, so a request that was
+       answered with status 1 is never executed later.
    * - Host write to LANE_DELAY of a live link
      - Accepted. The taps move at once, and CRC errors that follow can drop
        the link, which then rejoins by the normal path.
    * - CONTROL[1] (clear counters) in the cycle a counter advances
      - The clear wins and the event is not counted.
+   * - Access that gets no answer within 1,024 host cycles
+     - Answered with status 3. A later access waits until the late answer
+       has been withdrawn, and is answered with status 3 if that takes
+       another 1,024 cycles.

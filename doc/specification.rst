@@ -110,9 +110,10 @@ slots per sample period. The minimum PRT is 250 us, which is 1,250 samples or
      - 3.84 Gb/s
      - 55 %
    * - Return lane
-     - 5 words (PRT message) + 2 x 8 words (dwell messages) per PRT
+     - 5 words (PRT message) per PRT, plus 8-word dwell messages repeated
+       until acknowledged
      - 250 us / 1.28 us = 195 word times
-     - 11 %
+     - 3 % plus repeats
    * - Capture to SDRAM
      - 8 taps x 32 bits x 5 MS/s = 160 MB/s
      - about 350 MB/s usable of 500 MB/s peak
@@ -316,7 +317,8 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      - RL_SYNC
    * - 1
      - [15:12] 1, [11:0] 0
-     - [15:12] 2, [11:8] 0, [7:0] sequence number
+     - [15:12] 2, [11:9] 0, [8] message of the dwell in force, [7:0]
+       sequence number
    * - 2, 3
      - PRT count [31:16], [15:0]
      - dwell number, receiver message [31:16]
@@ -331,9 +333,11 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      - CRC-16
 
 A PRT message is sent after every accepted trigger and is not acknowledged,
-because its count identifies it. Dwell messages carry their own 8-bit sequence
-numbers, and a receiver acknowledges them cumulatively in H0 of its frames
-(see Dwell scheduling).
+because its count identifies it. After it, the lane sends the message of the
+dwell in force while the receiver has not acknowledged it, and then the
+message of the next queued dwell while that is not acknowledged, back to back
+and repeated until acknowledged. Otherwise it sends RL_IDLE. Dwell messages
+carry their own sequence numbers (see Dwell scheduling).
 
 Timebase and trigger
 --------------------
@@ -344,12 +348,12 @@ This cycle is the sample tick.
 
 The PRT trigger input passes a two-stage synchronizer, and its rising edge is
 detected on clk_proc. An edge is accepted unless it comes less than
-TRIG_HOLDOFF cycles after the last accepted trigger. The first edge after a
-reset is always accepted. An ignored edge is
-counted (IGNORED_EDGES) and sets flag 3 of the next line. The cycle on which
-an accepted edge is detected is the trigger cycle *t0*. The first sample tick
-after *t0* has sample count *B*, which is sample 0 of the line. Every accepted
-trigger advances the PRT count by one and starts one line.
+TRIG_HOLDOFF cycles after the last accepted trigger, and the first edge after
+a reset is always accepted. An ignored edge is counted (IGNORED_EDGES) and sets
+flag 3 of the next line. The cycle on which an accepted edge is detected is
+the trigger cycle *t0*. The first sample tick after *t0* has sample count *B*,
+which is sample 0 of the line. Every accepted trigger advances the PRT count
+and, while a dwell is in force, starts one line.
 
 If TRIG_MISSING is not zero and no trigger is accepted within TRIG_MISSING
 cycles of the last accepted one, a missing trigger is counted
@@ -396,55 +400,66 @@ Cross-link alignment
 
 The alignment unit pops the four receiver FIFOs and writes each element sample
 into a de-skew buffer of 64 samples per link (one EBR per link) at the board
-sample count ``index + offset_k``, where ``offset_k`` is fixed for link *k*
-when it locks. Entries carry a valid bit and the sample count bits above the
-buffer address, so an entry that was not written for the sample being read is
-read as missing and gives zeros. The buffer is read continuously at sample
-count ``current - D_ALIGN`` with D_ALIGN = 16 samples, and the read schedule
-never restarts at a trigger. PRTs of 1,250 or 1,251 samples and one cycle of
-trigger jitter therefore need no special case (DR-03).
+sample count ``index + offset_k``, where ``offset_k`` is set for link *k*
+when its latency is measured. Entries carry a valid bit and the sample count
+bits above the buffer address, so an entry that was not written for the
+sample being read is read as missing. A sample is written only if its board
+sample count is 1 to 62 samples ahead of the sample being read. The buffer is
+read continuously at sample count ``current - D_ALIGN`` with D_ALIGN = 16
+samples, and the read schedule never restarts at a trigger. PRTs of 1,250 or
+1,251 samples and one cycle of trigger jitter therefore need no special case
+(DR-03).
 
 Link states
 ~~~~~~~~~~~
+
+The latency L_k of link *k* is the number of cycles from the sample tick of
+*B* to the arrival of the link's trigger-flagged header at the alignment unit.
+Because it counts from the tick and not from *t0*, the synchronizer's
+uncertainty does not enter it.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Entered when
-     - Samples on the element bus
+     - Left when
    * - Down
-     - reset, loss of word lock, a failed latency check, no frame for more
-       than 2 sample periods, or a forced drop at a dwell boundary
-     - zeros
-   * - Measuring
-     - the port reports word lock
-     - zeros
-   * - Checking
-     - at the next accepted trigger, the latency L_k from *t0* to the
-       trigger-flagged header leaving the FIFO is measured and ``offset_k``
-       is set so that the flagged sample lands on *B*
-     - zeros
+     - the port reports word lock and FIFO ready (to Locked)
+   * - Locked
+     - a trigger is accepted (to Measure)
+   * - Measure
+     - a trigger-flagged header arrives within 280 cycles of the tick of *B*.
+       L_k and ``offset_k`` are set so that the flagged sample lands on *B*
+       (to Prove). With no flagged header by then, back to Locked.
+   * - Prove
+     - REJOIN_FRAMES frames with consecutive sample indices have arrived and
+       the flagged header of the next trigger is within ±10 cycles of L_k (to
+       Candidate). A flagged header outside the window but within 280 cycles
+       measures L_k again, a missing one returns to Locked, and a gap in the
+       sample indices restarts the frame count.
    * - Candidate
-     - REJOIN_FRAMES CRC-clean frames in a row have arrived and the flagged
-       frame of the following trigger is within ±10 cycles of L_k
-     - zeros
+     - at the next accepted trigger, if the link has acknowledged the dwell
+       messages of the dwell in force and of the queued dwell (to Live)
    * - Live
-     - at a line start, if the link is a candidate and has acknowledged the
-       dwell messages of the dwell in force and of the queued dwell
-     - data
+     - the latency check fails (misaligned), no header arrives for 50 cycles,
+       or the link is dropped at a trigger because it has not acknowledged the
+       dwell in force (to Locked)
 
-A live link is checked at every accepted trigger. Its trigger-flagged frame
-must arrive, and its latency must be within ±10 cycles (half a sample) of L_k.
-A link that fails is misaligned by a whole sample. It drops to Down at once,
-its samples are invalid from the first missing one, flag 4 of the line is set
+Every state goes to Down when word lock or FIFO ready is lost. Only a live
+link's samples reach the element bus. Every other link is masked and gives
+zeros.
+
+A live link is checked at every accepted trigger. Its trigger-flagged header
+must arrive within ±10 cycles (half a sample) of L_k. A link that fails is
+misaligned by a whole sample (DR-01). It leaves Live at once, so its samples
+give zeros from the first one it no longer supplies, flag 4 of the line is set
 and LINK_STATUS records it. Its mask bit is set from the next line start, and
 masks change only at line starts.
 
-Rejoin of a link takes the trigger that measures L_k, the trigger that checks
-it, and the line start after it, so a link that has word lock and has
-acknowledged its dwell messages is live at the third line start after lock.
-The requirement allows ten PRTs. The other links are never stalled.
+A link that has word lock and has acknowledged its dwell messages measures L_k
+at the first trigger, proves it at the second and is live from the third, so
+it rejoins within three PRTs of lock. The requirement allows ten PRTs. The
+other links are never stalled.
 
 Element bus
 ~~~~~~~~~~~
@@ -459,8 +474,10 @@ window contains the sample. The weight set changes at sample ``B + ws`` of the
 new line.
 
 A missing entry or a masked link gives zeros on the bus. The line-end frame
-counts, up to 65,535, the element samples of the line's window that were
-replaced by zeros because an entry was missing.
+counts, up to 65,535, the element samples of the line's window that a link
+unmasked at the line start did not supply. H and V are counted together, so
+each missing link sample adds 8. Once a link has left Live, its reads stop
+at its first missing entry, so an old entry whose tag wraps is never used.
 
 Beamforming
 -----------
@@ -668,8 +685,8 @@ of the line counts from it.
      - T_GATE0 - 20
    * - Gate frame *g* handed to the output link
      - T_GATE0 + 20·g, T_GATE0 = 10,400
-   * - Line-end values ready (``line_end_valid``)
-     - before T_GATE0 + 20·1,000
+   * - Line-end values handed to the lanes (``line_end_valid``)
+     - 30,000, before gate 1,000 at T_GATE0 + 20·1,000 = 30,400
    * - Line-end frame body handed to the output link
      - T_GATE0 + 20·1,024
 
@@ -772,32 +789,42 @@ dwell.
    * - 3
      - receiver message
 
-Window starts above 91 are outside the schedule and must not be written.
+A window start above 91 acts as 91, and a number of PRTs of 0 acts as 1.
+Descriptors get sequence numbers 1 to 255 in commit order, wrapping from 255
+to 1. Sequence number 0 is never sent, so a receiver that reports 0 holds no
+dwell message.
 
-The scheduler applies these rules at every accepted trigger.
+The PRT count is 0 at the first accepted trigger after a reset of proc and
+advances at every accepted trigger, whether or not a line is produced. A line
+is produced at an accepted trigger only while CONTROL[0] (lines enable) is set
+and a dwell is in force, and descriptors are taken only while lines are
+enabled. The scheduler applies these rules at every such trigger.
 
-* A dwell lasts its number of PRTs. With no dwell in force no line is
-  produced.
-* At the first trigger after the last PRT of the dwell in force, the next
-  queued descriptor becomes in force only if every live receiver has
-  acknowledged its dwell message. Otherwise the dwell in force repeats for
-  this PRT with flag 1 (underrun), and the check is repeated at the next
-  trigger.
+* A dwell lasts its number of PRTs. The trigger after its last PRT is a
+  boundary, and with no dwell in force every trigger is a boundary.
+* At a boundary the next queued descriptor becomes in force if every live
+  receiver has acknowledged its dwell message. Otherwise the dwell in force
+  repeats for this PRT with flag 1 (underrun), and at the next trigger the
+  descriptor becomes in force whatever the acknowledgements. The grace is one
+  PRT, which is far longer than a message takes on the return lane.
 * When a descriptor becomes in force, its first-PRT count is compared with
   the board's PRT count for this trigger. On a mismatch the board takes the
-  descriptor's count and sets flag 0. The host therefore re-anchors the count
+  descriptor's count and sets flag 0, so the host can re-anchor the count
   after a missing trigger or a reset of proc (DR-10).
-* During the dwell in force, the dwell message of the next queued descriptor
-  is sent to every receiver and resent until acknowledged.
-* A receiver that has not acknowledged the message of the dwell in force is
-  masked at the boundary and rejoins by the normal path.
-* A rejoining receiver must acknowledge the messages of the dwell in force
-  and of the queued dwell before it is unmasked at a line start.
+* At every trigger, a live receiver that has acknowledged neither the message
+  of the dwell in force (after this trigger's decision) nor that of the next
+  queued dwell is dropped and rejoins by the normal path.
+* A receiver becomes live only if it has acknowledged the message of the
+  dwell in force or of the next queued dwell, and that of the next queued
+  dwell, as the queue stands after the trigger.
 
-Dwell messages have their own 8-bit sequence space, separate from the PRT
-messages, so a lost dwell message can never be hidden by a later PRT message
-(DR-05). A receiver applies dwell messages in sequence order and reports the
-sequence number of the last one applied in H0 of every frame.
+A receiver applies dwell messages in sequence order and reports the sequence
+number of the last one applied in H0 of every frame, so its acknowledgement is
+cumulative. A receiver that holds no message may apply the message of the
+dwell in force (word 1 bit 8 set) out of sequence. Dwell messages have their
+own sequence space, separate from the PRT messages, so a lost dwell message
+cannot be hidden by a later PRT message (DR-05). The board forgets a
+receiver's acknowledgement while its link is out of word lock.
 
 Host port
 ---------
@@ -974,8 +1001,8 @@ logic behind it is in reset.
    * - host
      - host PLL locked
      - Returns the register bridge and the host status block to idle. A proc
-       access in flight completes in proc, and its response is discarded.
-       Processing continues.
+       access in flight may or may not be executed in proc, and its answer
+       is lost. Processing continues.
    * - rx\ *k*
      - forwarded clock present and the edge clock synchronization sequence
        done
@@ -985,17 +1012,18 @@ logic behind it is in reset.
        affected.
    * - out (H or V)
      - that output PLL locked
-     - Flushes the output link FIFO. Frame bodies handed over during the
-       reset are discarded. The link sends no frames until the next line
-       start after the reset ends. The other link and the lane continue, so
-       the two links are out of lockstep for the lines in progress.
+     - Flushes the output link FIFO, and the link sends IDLE words. Frame
+       bodies handed over during the reset and the flush are discarded, and
+       the link resumes with the next frame body after them, in the middle
+       of a line if one is in progress. The other link and the lane
+       continue.
    * - osc
      - configuration only
      - Restarts the edge clock synchronization sequencers, so every receiver
        link resynchronizes and rejoins.
    * - sdram
      - host PLL locked
-     - Stops a capture in progress. The SDRAM contents are not kept valid.
+     - Holds the SDRAM pins idle (the controller is not built).
 
 A domain's reset is held while its PLL is not locked, so the loss of clk_ref
 holds proc and both output domains in reset while the host port still
