@@ -33,3 +33,62 @@ dwell-model-mutants: model/murphi/mutants.tsv $(addprefix model/murphi/,$(addsuf
 	  elif grep -q "No error found" $$out.log; then echo "$$model $$name: not caught"; status=1; \
 	  else echo "$$model $$name: caught, $$(grep -m1 -A2 -E 'error trace for|violated' $$out.log | tail -1 | sed 's/^[[:space:]]*//; s/^[^ ]*: //')"; fi; \
 	done < model/murphi/mutants.tsv; exit $$status
+
+VERILATOR ?= verilator
+DWELL_RTL = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv \
+            rtl/ctrl/dbf_timebase.sv rtl/ctrl/dbf_align_buffer.sv rtl/ctrl/dbf_align_link.sv \
+            rtl/ctrl/dbf_align.sv rtl/ctrl/dbf_dwell.sv rtl/ctrl/dbf_return_lane.sv \
+            rtl/ctrl/dbf_proc_regs.sv rtl/ctrl/dbf_regbus_bridge.sv rtl/ctrl/dbf_host_status.sv \
+            rtl/ctrl/dbf_ctrl.sv
+DWELL_VLT = tb/unit/ctrl_dev/lint.vlt
+
+.PHONY: dwell-lint dwell-test dwell-ooc
+
+dwell-lint:
+	$(VERILATOR) --lint-only -Wall $(DWELL_VLT) $(DWELL_RTL) --top-module dbf_ctrl
+
+$(DWELL_DIR)/ooc/dbf_ctrl.json: $(DWELL_RTL)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(DWELL_DIR)/ooc/yosys.log -p "read_slang $(DWELL_RTL) --top dbf_ctrl; \
+	  synth_ecp5 -nowidelut -top dbf_ctrl -json $@; tee -q -o $(DWELL_DIR)/ooc/stat.txt stat"
+
+$(DWELL_DIR)/ooc/report.json: $(DWELL_DIR)/ooc/dbf_ctrl.json
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 133 \
+	  --seed $(SEED) --json $< --report $@ --log $(DWELL_DIR)/ooc/nextpnr.log
+
+dwell-ooc: $(DWELL_DIR)/ooc/report.json
+	$(PYTHON) tb/unit/ctrl_dev/ooc_fmax.py --freq 133 $<
+
+DWELL_TB_DWELL  = rtl/dbf_pkg.sv rtl/ctrl/dbf_dwell.sv rtl/ctrl/dbf_return_lane.sv tb/unit/ctrl_dev/tb_dwell.sv
+DWELL_TB_REGBUS = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/ctrl/dbf_regbus_bridge.sv \
+                  rtl/ctrl/dbf_host_status.sv rtl/ctrl/dbf_proc_regs.sv tb/unit/ctrl_dev/tb_regbus.sv
+
+$(DWELL_DIR)/sim/tb_dwell/Vtb_dwell: $(DWELL_VLT) $(DWELL_TB_DWELL)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_dwell --Mdir $(@D) \
+	  $(DWELL_VLT) $(DWELL_TB_DWELL) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+$(DWELL_DIR)/sim/tb_regbus/Vtb_regbus: $(DWELL_VLT) $(DWELL_TB_REGBUS)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_regbus --Mdir $(@D) \
+	  $(DWELL_VLT) $(DWELL_TB_REGBUS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# the planted runs use a receiver that ignores the in-force mark and a bridge
+# check that expects a request to survive a proc reset, and both must fail
+dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus
+	timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
+	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
+	grep '^test ' $(DWELL_DIR)/sim/tb_dwell/run.log
+	grep -q '^PASS' $(DWELL_DIR)/sim/tb_dwell/run.log
+	timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus > $(DWELL_DIR)/sim/tb_regbus/run.log 2>&1 \
+	  || { tail -30 $(DWELL_DIR)/sim/tb_regbus/run.log; exit 1; }
+	grep '^test ' $(DWELL_DIR)/sim/tb_regbus/run.log
+	grep -q '^PASS' $(DWELL_DIR)/sim/tb_regbus/run.log
+	if timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=apply_any > $(DWELL_DIR)/sim/tb_dwell/plant.log 2>&1; then \
+	  echo "receiver applying any message was not caught"; exit 1; fi
+	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/plant.log
+	@echo "planted receiver caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/plant.log)"
+	if timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus +plant=expect_survive > $(DWELL_DIR)/sim/tb_regbus/plant.log 2>&1; then \
+	  echo "planted bridge expectation was not caught"; exit 1; fi
+	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/plant.log
+	@echo "planted bridge expectation caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_regbus/plant.log)"

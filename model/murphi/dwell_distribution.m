@@ -164,7 +164,7 @@ ruleset k: rx_t do
     if in_force() & !acks_cur(k) then
       receive(k, cur, true);
     else
-      receive(k, queue[0], false);
+      receive(k, queue[0], !in_force());
     end;
     fed[k] := true;
     if lapse[k] > 0 & holds_cur(k) then lapse[k] := 0; end;

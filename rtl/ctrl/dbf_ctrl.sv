@@ -1,0 +1,366 @@
+module dbf_ctrl (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             trigger_async,
+
+  // receiver fifos
+  input  logic [3:0]       rxf_valid,
+  input  logic [3:0][35:0] rxf_data,
+  output logic [3:0]       rxf_pop,
+  input  logic [3:0]       rx_locked,
+  input  logic [3:0]       rx_ready,
+
+  // element buses
+  output logic             ebh_valid,
+  output logic [3:0]       ebh_index,
+  output logic [15:0]      ebh_i,
+  output logic [15:0]      ebh_q,
+  output logic [8:0]       ebh_addr,
+  output logic [4:0]       ebh_wset,
+  output logic             ebv_valid,
+  output logic [3:0]       ebv_index,
+  output logic [15:0]      ebv_i,
+  output logic [15:0]      ebv_q,
+  output logic [8:0]       ebv_addr,
+  output logic [4:0]       ebv_wset,
+
+  // line events
+  output logic             line_start,
+  output dbf_pkg::line_ctx_t line_ctx,
+  output logic [8:0]       line_base,
+  output logic             line_end_valid,
+  output logic [3:0]       line_end_mask,
+  output logic [15:0]      line_end_zeros,
+  output logic [15:0]      line_end_flags,
+
+  // host loads
+  output logic             wt_we,
+  output logic             wt_pol,
+  output logic [11:0]      wt_addr,
+  output logic [31:0]      wt_data,
+  output logic             ref_we,
+  output logic             ref_pol,
+  output logic [11:0]      ref_addr,
+  output logic [31:0]      ref_data,
+
+  // receiver link control
+  output logic [3:0][27:0] rx_lane_delay,
+  output logic [3:0]       rx_resync,
+  input  logic [3:0][31:0] rx_status,
+
+  output logic [3:0]       rl_out,
+
+  // host register bus
+  input  logic             clk_host,
+  input  logic             rst_host,
+  input  logic             hbus_req,
+  input  logic             hbus_we,
+  input  logic [23:0]      hbus_addr,
+  input  logic [31:0]      hbus_wdata,
+  output logic             hbus_ack,
+  output logic [31:0]      hbus_rdata,
+  output logic [1:0]       hbus_status,
+  input  logic [3:0]       pll_locked,
+  input  logic [3:0]       rx_active_toggle
+);
+
+  import dbf_pkg::*;
+
+  // register decode
+  logic             pbus_req, pbus_we, pbus_ack;
+  logic [23:0]      pbus_addr;
+  logic [31:0]      pbus_wdata, pbus_rdata;
+  logic [1:0]       pbus_status;
+  logic             lines_enable, clear_counters;
+  logic [31:0]      trig_holdoff, trig_missing_limit;
+  logic [4:0]       timebase_phase;
+  logic [15:0]      rejoin_frames;
+  logic [3:0][31:0] desc_words;
+  logic             desc_commit, queue_full;
+  logic [2:0]       queue_level;
+  logic [31:0]      prt_count, ignored_edges, missing_triggers, underruns;
+  logic [15:0]      dwell_in_force;
+  logic [3:0]       link_live, link_aligned, link_misaligned, line_mask;
+  logic [3:0][8:0]  link_latency;
+  logic [3:0][7:0]  link_ack;
+  logic [3:0]       link_status_valid;
+  logic [3:0][3:0]  link_status_index;
+  logic [3:0][15:0] link_status_word;
+
+  dbf_proc_regs u_regs (
+    .clk                (clk),
+    .rst                (rst),
+    .pbus_req           (pbus_req),
+    .pbus_we            (pbus_we),
+    .pbus_addr          (pbus_addr),
+    .pbus_wdata         (pbus_wdata),
+    .pbus_ack           (pbus_ack),
+    .pbus_rdata         (pbus_rdata),
+    .pbus_status        (pbus_status),
+    .lines_enable       (lines_enable),
+    .clear_counters     (clear_counters),
+    .trig_holdoff       (trig_holdoff),
+    .trig_missing_limit (trig_missing_limit),
+    .timebase_phase     (timebase_phase),
+    .rejoin_frames      (rejoin_frames),
+    .desc_words         (desc_words),
+    .desc_commit        (desc_commit),
+    .queue_full         (queue_full),
+    .queue_level        (queue_level),
+    .wt_we              (wt_we),
+    .wt_pol             (wt_pol),
+    .wt_addr            (wt_addr),
+    .wt_data            (wt_data),
+    .ref_we             (ref_we),
+    .ref_pol            (ref_pol),
+    .ref_addr           (ref_addr),
+    .ref_data           (ref_data),
+    .rx_lane_delay      (rx_lane_delay),
+    .rx_resync          (rx_resync),
+    .rx_status          (rx_status),
+    .prt_count          (prt_count),
+    .ignored_edges      (ignored_edges),
+    .missing_triggers   (missing_triggers),
+    .link_locked        (rx_locked),
+    .link_aligned       (link_aligned),
+    .line_mask          (line_mask),
+    .link_misaligned    (link_misaligned),
+    .link_latency       (link_latency),
+    .dwell_in_force     (dwell_in_force),
+    .underruns          (underruns)
+  );
+
+  // timebase
+  logic        tick, trig_accept, trig_missing, trig_ignored;
+  logic [31:0] sample_count, trig_base;
+  logic [4:0]  trig_phase;
+
+  dbf_timebase u_timebase (
+    .clk              (clk),
+    .rst              (rst),
+    .trigger_async    (trigger_async),
+    .phase            (timebase_phase),
+    .holdoff          (trig_holdoff),
+    .missing_limit    (trig_missing_limit),
+    .clear_counters   (clear_counters),
+    .tick             (tick),
+    .sample_count     (sample_count),
+    .trig_accept      (trig_accept),
+    .trig_base        (trig_base),
+    .trig_phase       (trig_phase),
+    .trig_missing     (trig_missing),
+    .trig_ignored     (trig_ignored),
+    .ignored_edges    (ignored_edges),
+    .missing_triggers (missing_triggers)
+  );
+
+  // alignment
+  logic        le_valid, le_misaligned;
+  logic [3:0]  le_mask, acks_ok, force_drop;
+  logic [15:0] le_zeros;
+
+  dbf_align u_align (
+    .clk               (clk),
+    .rst               (rst),
+    .tick              (tick),
+    .sample_count      (sample_count[15:0]),
+    .trig_accept       (trig_accept),
+    .trig_base         (trig_base[15:0]),
+    .line_start        (line_start),
+    .window_start      (line_ctx.window_start),
+    .wset_h            (line_ctx.wset_h),
+    .wset_v            (line_ctx.wset_v),
+    .acks_ok           (acks_ok),
+    .force_drop        (force_drop),
+    .rejoin_frames     (rejoin_frames),
+    .clear_counters    (clear_counters),
+    .rxf_valid         (rxf_valid),
+    .rxf_data          (rxf_data),
+    .rxf_pop           (rxf_pop),
+    .rx_locked         (rx_locked),
+    .rx_ready          (rx_ready),
+    .ebh_valid         (ebh_valid),
+    .ebh_index         (ebh_index),
+    .ebh_i             (ebh_i),
+    .ebh_q             (ebh_q),
+    .ebh_addr          (ebh_addr),
+    .ebh_wset          (ebh_wset),
+    .ebv_valid         (ebv_valid),
+    .ebv_index         (ebv_index),
+    .ebv_i             (ebv_i),
+    .ebv_q             (ebv_q),
+    .ebv_addr          (ebv_addr),
+    .ebv_wset          (ebv_wset),
+    .line_mask         (line_mask),
+    .le_valid          (le_valid),
+    .le_mask           (le_mask),
+    .le_zeros          (le_zeros),
+    .le_misaligned     (le_misaligned),
+    .link_live         (link_live),
+    .link_aligned      (link_aligned),
+    .link_misaligned   (link_misaligned),
+    .link_latency      (link_latency),
+    .link_ack          (link_ack),
+    .link_status_valid (link_status_valid),
+    .link_status_index (link_status_index),
+    .link_status_word  (link_status_word)
+  );
+
+  // dwell scheduling
+  logic [3:0]      header_valid;
+  logic [3:0][7:0] header_ack;
+  logic            prt_send, cur_valid, head_valid;
+  logic [7:0]      cur_seq, head_seq;
+  logic [15:0]     cur_dwell, head_dwell;
+  logic [31:0]     cur_message, cur_first_prt, head_message, head_first_prt;
+  logic [3:0]      acks_cur, acks_head;
+
+  for (genvar k = 0; k < N_LINKS; k++) begin : g_header
+    assign header_valid[k] = rxf_valid[k] && rxf_pop[k] && rxf_data[k][35:32] == 4'd1;
+    assign header_ack[k]   = rxf_data[k][7:0];
+  end
+
+  dbf_dwell u_dwell (
+    .clk            (clk),
+    .rst            (rst),
+    .lines_enable   (lines_enable),
+    .clear_counters (clear_counters),
+    .trig_accept    (trig_accept),
+    .trig_base      (trig_base),
+    .trig_missing   (trig_missing),
+    .trig_ignored   (trig_ignored),
+    .desc_commit    (desc_commit),
+    .desc_words     (desc_words),
+    .queue_full     (queue_full),
+    .queue_level    (queue_level),
+    .link_locked    (rx_locked & rx_ready),
+    .link_live      (link_live),
+    .header_valid   (header_valid),
+    .header_ack     (header_ack),
+    .acks_ok        (acks_ok),
+    .force_drop     (force_drop),
+    .line_mask      (line_mask),
+    .line_start     (line_start),
+    .line_ctx       (line_ctx),
+    .line_base      (line_base),
+    .le_valid       (le_valid),
+    .le_mask        (le_mask),
+    .le_zeros       (le_zeros),
+    .le_misaligned  (le_misaligned),
+    .line_end_valid (line_end_valid),
+    .line_end_mask  (line_end_mask),
+    .line_end_zeros (line_end_zeros),
+    .line_end_flags (line_end_flags),
+    .wt_we          (wt_we),
+    .wt_pol         (wt_pol),
+    .wt_addr        (wt_addr),
+    .ref_we         (ref_we),
+    .ref_addr       (ref_addr),
+    .prt_send       (prt_send),
+    .prt_count      (prt_count),
+    .cur_valid      (cur_valid),
+    .cur_seq        (cur_seq),
+    .cur_dwell      (cur_dwell),
+    .cur_message    (cur_message),
+    .cur_first_prt  (cur_first_prt),
+    .head_valid     (head_valid),
+    .head_seq       (head_seq),
+    .head_dwell     (head_dwell),
+    .head_message   (head_message),
+    .head_first_prt (head_first_prt),
+    .acks_cur       (acks_cur),
+    .acks_head      (acks_head),
+    .underruns      (underruns)
+  );
+
+  assign dwell_in_force = cur_valid ? cur_dwell : '0;
+
+  // return lanes
+  for (genvar k = 0; k < N_LINKS; k++) begin : g_return
+    dbf_return_lane u_lane (
+      .clk            (clk),
+      .rst            (rst),
+      .prt_send       (prt_send),
+      .prt_count      (prt_count),
+      .cur_valid      (cur_valid),
+      .cur_seq        (cur_seq),
+      .cur_dwell      (cur_dwell),
+      .cur_message    (cur_message),
+      .cur_first_prt  (cur_first_prt),
+      .head_valid     (head_valid),
+      .head_seq       (head_seq),
+      .head_dwell     (head_dwell),
+      .head_message   (head_message),
+      .head_first_prt (head_first_prt),
+      .acks_cur       (acks_cur[k]),
+      .acks_head      (acks_head[k]),
+      .rl_out         (rl_out[k])
+    );
+  end
+
+  // host domain
+  logic        local_req, local_we, local_ack;
+  logic [7:0]  local_addr;
+  logic [31:0] local_wdata, local_rdata;
+  logic [1:0]  local_status;
+
+  dbf_regbus_bridge u_bridge (
+    .clk_host     (clk_host),
+    .rst_host     (rst_host),
+    .hbus_req     (hbus_req),
+    .hbus_we      (hbus_we),
+    .hbus_addr    (hbus_addr),
+    .hbus_wdata   (hbus_wdata),
+    .hbus_ack     (hbus_ack),
+    .hbus_rdata   (hbus_rdata),
+    .hbus_status  (hbus_status),
+    .local_req    (local_req),
+    .local_we     (local_we),
+    .local_addr   (local_addr),
+    .local_wdata  (local_wdata),
+    .local_ack    (local_ack),
+    .local_rdata  (local_rdata),
+    .local_status (local_status),
+    .clk_proc     (clk),
+    .rst_proc     (rst),
+    .pbus_req     (pbus_req),
+    .pbus_we      (pbus_we),
+    .pbus_addr    (pbus_addr),
+    .pbus_wdata   (pbus_wdata),
+    .pbus_ack     (pbus_ack),
+    .pbus_rdata   (pbus_rdata),
+    .pbus_status  (pbus_status)
+  );
+
+  // proc clock divided for the activity and frequency count
+  logic [2:0] proc_divider;
+  logic       proc_div_toggle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proc_divider    <= '0;
+      proc_div_toggle <= 1'b0;
+    end else begin
+      proc_divider <= proc_divider + 3'd1;
+      if (proc_divider == '1) proc_div_toggle <= ~proc_div_toggle;
+    end
+  end
+
+  dbf_host_status u_status (
+    .clk             (clk_host),
+    .rst             (rst_host),
+    .req             (local_req),
+    .we              (local_we),
+    .addr            (local_addr),
+    .wdata           (local_wdata),
+    .ack             (local_ack),
+    .rdata           (local_rdata),
+    .status          (local_status),
+    .pll_locked      (pll_locked),
+    .clock_toggle    ({3'b0, proc_div_toggle, rx_active_toggle}),
+    .domain_reset    ({6'b0, rst_host, rst}),
+    .proc_div_toggle (proc_div_toggle),
+    .health_snapshot ('0)
+  );
+
+endmodule

@@ -1,0 +1,350 @@
+module dbf_dwell (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             lines_enable,
+  input  logic             clear_counters,
+
+  // timebase
+  input  logic             trig_accept,
+  input  logic [31:0]      trig_base,
+  input  logic             trig_missing,
+  input  logic             trig_ignored,
+
+  // descriptor staging and commit
+  input  logic             desc_commit,
+  input  logic [3:0][31:0] desc_words,
+  output logic             queue_full,
+  output logic [2:0]       queue_level,
+
+  // receiver acknowledgements and link states
+  input  logic [3:0]       link_locked,
+  input  logic [3:0]       link_live,
+  input  logic [3:0]       header_valid,
+  input  logic [3:0][7:0]  header_ack,
+  output logic [3:0]       acks_ok,
+  output logic [3:0]       force_drop,
+
+  // line context
+  input  logic [3:0]       line_mask,
+  output logic             line_start,
+  output dbf_pkg::line_ctx_t line_ctx,
+  output logic [8:0]       line_base,
+
+  // line end, from the alignment unit
+  input  logic             le_valid,
+  input  logic [3:0]       le_mask,
+  input  logic [15:0]      le_zeros,
+  input  logic             le_misaligned,
+  output logic             line_end_valid,
+  output logic [3:0]       line_end_mask,
+  output logic [15:0]      line_end_zeros,
+  output logic [15:0]      line_end_flags,
+
+  // host loads
+  input  logic             wt_we,
+  input  logic             wt_pol,
+  input  logic [11:0]      wt_addr,
+  input  logic             ref_we,
+  input  logic [11:0]      ref_addr,
+
+  // return lane sources
+  output logic             prt_send,
+  output logic [31:0]      prt_count,
+  output logic             cur_valid,
+  output logic [7:0]       cur_seq,
+  output logic [15:0]      cur_dwell,
+  output logic [31:0]      cur_message,
+  output logic [31:0]      cur_first_prt,
+  output logic             head_valid,
+  output logic [7:0]       head_seq,
+  output logic [15:0]      head_dwell,
+  output logic [31:0]      head_message,
+  output logic [31:0]      head_first_prt,
+  output logic [3:0]       acks_cur,
+  output logic [3:0]       acks_head,
+
+  // status
+  output logic [31:0]      underruns
+);
+
+  import dbf_pkg::*;
+
+  // a line end is handed on this many cycles after its line start, after the
+  // last reference read (T_GATE0 + 2580*7) and before T_GATE0 + 20*1000
+  localparam int LINE_END_DELAY = 30000;
+  localparam int QUEUE_DEPTH    = 4;
+  localparam int GRACE          = 1;
+
+  typedef struct packed {
+    logic [7:0]  seq;
+    logic [15:0] dwell;
+    logic [3:0]  ref_id;
+    logic [6:0]  window_start;
+    logic [31:0] first_prt;
+    logic [15:0] prts;
+    logic [4:0]  wset_h;
+    logic [4:0]  wset_v;
+    logic [31:0] message;
+  } desc_t;
+
+  // descriptor from the staging words
+  desc_t staged;
+  logic [7:0] last_seq, next_seq;
+
+  assign next_seq = (last_seq == 8'd255) ? 8'd1 : last_seq + 8'd1;
+
+  always_comb begin
+    staged.seq          = next_seq;
+    staged.dwell        = desc_words[0][15:0];
+    staged.ref_id       = desc_words[0][19:16];
+    staged.window_start = (desc_words[0][26:20] > 7'(WINDOW_START_MAX)) ? 7'(WINDOW_START_MAX)
+                                                                        : desc_words[0][26:20];
+    staged.first_prt    = desc_words[1];
+    staged.prts         = (desc_words[2][15:0] == '0) ? 16'd1 : desc_words[2][15:0];
+    staged.wset_h       = desc_words[2][20:16];
+    staged.wset_v       = desc_words[2][25:21];
+    staged.message      = desc_words[3];
+  end
+
+  // queue
+  desc_t      queue [QUEUE_DEPTH];
+  logic [1:0] read_index;
+  logic [2:0] level;
+  desc_t      head0, head1;
+  logic       commit_ok;
+
+  assign head0       = queue[read_index];
+  assign head1       = queue[read_index + 2'd1];
+  assign commit_ok   = desc_commit && level != 3'(QUEUE_DEPTH);
+  assign queue_full  = level == 3'(QUEUE_DEPTH);
+  assign queue_level = level;
+
+  // dwell in force
+  desc_t       cur;
+  logic        have_cur;
+  logic [15:0] prts_left;
+  logic        waited;
+
+  // acknowledgements, cleared while a link is out of lock
+  logic [3:0][7:0] view;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < N_LINKS; k++) begin
+      if (rst || !link_locked[k]) view[k] <= '0;
+      else if (header_valid[k]) view[k] <= header_ack[k];
+    end
+  end
+
+  // boundary decision of the trigger cycle
+  logic       trig_dwell, boundary, lagging, take, underrun;
+  logic       post_valid, post_head_valid;
+  desc_t      post, post_head;
+  logic [3:0] post_acks_cur, post_acks_head;
+
+  assign trig_dwell = trig_accept && lines_enable;
+  assign boundary   = !have_cur || prts_left == '0;
+
+  always_comb begin
+    lagging = 1'b0;
+    for (int k = 0; k < N_LINKS; k++)
+      if (link_live[k] && view[k] != head0.seq) lagging = 1'b1;
+  end
+
+  assign take     = trig_dwell && boundary && level != '0 && (!lagging || waited);
+  assign underrun = trig_dwell && boundary && have_cur && !take;
+
+  // acknowledgements are judged against the queue as it stands after this
+  // trigger, so that a link rejoining at a boundary has the new messages
+  always_comb begin
+    post            = take ? head0 : cur;
+    post_valid      = take || have_cur;
+    post_head       = take ? head1 : head0;
+    post_head_valid = take ? level > 3'd1 : level != '0;
+  end
+
+  always_comb begin
+    for (int k = 0; k < N_LINKS; k++) begin
+      post_acks_cur[k]  = !post_valid || view[k] == post.seq
+                       || (post_head_valid && view[k] == post_head.seq);
+      post_acks_head[k] = !post_head_valid || view[k] == post_head.seq;
+      acks_cur[k]       = !have_cur || view[k] == cur.seq
+                       || (level != '0 && view[k] == head0.seq);
+      acks_head[k]      = level == '0 || view[k] == head0.seq;
+    end
+  end
+
+  assign acks_ok    = post_acks_cur & post_acks_head;
+  assign force_drop = {4{trig_accept}} & link_live & ~post_acks_cur;
+
+  // queue, dwell in force and prt count
+  logic [31:0] prt_now;
+  logic        mismatch;
+
+  assign prt_now  = prt_count + 32'd1;
+  assign mismatch = take && head0.first_prt != prt_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_index <= '0;
+      level      <= '0;
+      last_seq   <= '0;
+      have_cur   <= 1'b0;
+      prts_left  <= '0;
+      waited     <= 1'b0;
+      prt_count  <= '1;
+    end else begin
+      if (commit_ok) begin
+        queue[read_index + level[1:0]] <= staged;
+        last_seq <= next_seq;
+      end
+
+      if (take) read_index <= read_index + 2'd1;
+      if (take && !commit_ok) level <= level - 3'd1;
+      else if (commit_ok && !take) level <= level + 3'd1;
+
+      if (take) begin
+        cur       <= head0;
+        have_cur  <= 1'b1;
+        prts_left <= head0.prts - 16'd1;
+        waited    <= 1'b0;
+      end else if (trig_dwell && !boundary) begin
+        prts_left <= prts_left - 16'd1;
+      end else if (trig_dwell && level != '0) begin
+        waited <= 1'(GRACE);
+      end
+
+      if (trig_accept) prt_count <= mismatch ? head0.first_prt : prt_now;
+    end
+  end
+
+  // line context
+  line_ctx_t ctx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_start <= 1'b0;
+      prt_send   <= 1'b0;
+      ctx        <= '0;
+      line_base  <= '0;
+    end else begin
+      line_start <= trig_dwell && post_valid;
+      prt_send   <= trig_accept;
+      if (trig_dwell && post_valid) begin
+        ctx.prt_count    <= mismatch ? head0.first_prt : prt_now;
+        ctx.dwell        <= post.dwell;
+        ctx.wset_h       <= post.wset_h;
+        ctx.wset_v       <= post.wset_v;
+        ctx.reference    <= post.ref_id;
+        ctx.window_start <= post.window_start;
+        ctx.link_mask    <= '0;
+        ctx.flags        <= '0;
+        ctx.flags[FLAG_PRT_MISMATCH] <= mismatch;
+        ctx.flags[FLAG_UNDERRUN]     <= underrun;
+        ctx.flags[FLAG_MISSING_TRIG] <= trig_missing;
+        ctx.flags[FLAG_IGNORED_EDGE] <= trig_ignored;
+        line_base <= 9'(trig_base) + 9'(post.window_start);
+      end
+    end
+  end
+
+  always_comb begin
+    line_ctx           = ctx;
+    line_ctx.link_mask = line_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) underruns <= '0;
+    else if (underrun && underruns != '1) underruns <= underruns + 32'd1;
+  end
+
+  // return lane sources
+  assign cur_valid      = have_cur;
+  assign cur_seq        = cur.seq;
+  assign cur_dwell      = cur.dwell;
+  assign cur_message    = cur.message;
+  assign cur_first_prt  = cur.first_prt;
+  assign head_valid     = level != '0;
+  assign head_seq       = head0.seq;
+  assign head_dwell     = head0.dwell;
+  assign head_message   = head0.message;
+  assign head_first_prt = head0.first_prt;
+
+  // lines in flight, at most two at the minimum prt
+  typedef struct packed {
+    logic        active;
+    logic        le_seen;
+    logic [15:0] timer;
+    logic [4:0]  wset_h;
+    logic [4:0]  wset_v;
+    logic [3:0]  ref_id;
+    logic [3:0]  mask;
+    logic [15:0] zeros;
+    logic [15:0] flags;
+  } flight_t;
+
+  flight_t    flight [2];
+  logic       newest, oldest;
+  logic [1:0] wt_hit, ref_hit;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      wt_hit[s]  = wt_we && (wt_pol ? flight[s].wset_v : flight[s].wset_h) == wt_addr[8:4];
+      ref_hit[s] = ref_we && flight[s].ref_id == ref_addr[11:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 2; s++) flight[s] <= '0;
+      newest         <= 1'b0;
+      oldest         <= 1'b0;
+      line_end_valid <= 1'b0;
+      line_end_mask  <= '0;
+      line_end_zeros <= '0;
+      line_end_flags <= '0;
+    end else begin
+      line_end_valid <= 1'b0;
+
+      for (int s = 0; s < 2; s++) begin
+        if (flight[s].active) begin
+          flight[s].timer <= flight[s].timer - 16'd1;
+          if (wt_hit[s])  flight[s].flags[FLAG_WEIGHT_IN_USE] <= 1'b1;
+          if (ref_hit[s]) flight[s].flags[FLAG_REF_IN_USE] <= 1'b1;
+        end
+      end
+
+      if (le_valid && flight[oldest].active && !flight[oldest].le_seen) begin
+        flight[oldest].le_seen <= 1'b1;
+        flight[oldest].mask    <= le_mask;
+        flight[oldest].zeros   <= le_zeros;
+        if (le_misaligned) flight[oldest].flags[FLAG_MISALIGNED] <= 1'b1;
+      end
+
+      if (flight[oldest].active && flight[oldest].timer == '0) begin
+        line_end_valid         <= 1'b1;
+        line_end_mask          <= flight[oldest].mask;
+        line_end_zeros         <= flight[oldest].zeros;
+        line_end_flags         <= flight[oldest].flags
+                                | (wt_hit[oldest] ? 16'(1 << FLAG_WEIGHT_IN_USE) : '0)
+                                | (ref_hit[oldest] ? 16'(1 << FLAG_REF_IN_USE) : '0);
+        flight[oldest].active  <= 1'b0;
+        oldest                 <= ~oldest;
+      end
+
+      if (line_start) begin
+        flight[newest].active    <= 1'b1;
+        flight[newest].le_seen   <= 1'b0;
+        flight[newest].timer     <= 16'(LINE_END_DELAY - 1);
+        flight[newest].wset_h    <= ctx.wset_h;
+        flight[newest].wset_v    <= ctx.wset_v;
+        flight[newest].ref_id    <= ctx.reference;
+        flight[newest].mask      <= line_mask;
+        flight[newest].zeros     <= '0;
+        flight[newest].flags     <= ctx.flags;
+        newest                   <= ~newest;
+      end
+    end
+  end
+
+endmodule
