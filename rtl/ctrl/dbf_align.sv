@@ -250,34 +250,59 @@ module dbf_align (
     s1_mask      <= read_mask;
   end
 
+  // ebr output is slow, so every read word is registered before the check
+  logic        s2_h_go, s2_v_go;
+  logic [3:0]  s2_h_index, s2_v_index;
+  logic [8:0]  s2_read;
+  logic        s2_in_window, s2_toggle;
+  logic [4:0]  s2_wset_h, s2_wset_v;
+  logic [3:0]  s2_mask;
+  logic [3:0][35:0] s2_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_h_go <= 1'b0;
+      s2_v_go <= 1'b0;
+    end else begin
+      s2_h_go <= s1_h_go;
+      s2_v_go <= s1_v_go;
+    end
+    s2_h_index   <= s1_h_index;
+    s2_v_index   <= s1_v_index;
+    s2_read      <= s1_read;
+    s2_in_window <= s1_in_window;
+    s2_toggle    <= s1_toggle;
+    s2_wset_h    <= s1_wset_h;
+    s2_wset_v    <= s1_wset_v;
+    s2_mask      <= s1_mask;
+    s2_word      <= read_data;
+  end
+
   // entry check
   logic [1:0]  h_link, v_link;
   logic [35:0] h_word, v_word;
   logic        h_found, v_found, h_use, v_use, h_zero, v_zero;
   logic [3:0]  block, missed, missing_now;
-  logic [1:0]  zeros_now;
 
-  assign h_link  = s1_h_index[3:2];
-  assign v_link  = s1_v_index[3:2];
-  assign h_word  = read_data[h_link];
-  assign v_word  = read_data[v_link];
-  assign h_found = h_word[35] && h_word[34:32] == s1_read[8:6];
-  assign v_found = v_word[35] && v_word[34:32] == s1_read[8:6];
-  assign h_use   = h_found && !s1_mask[h_link] && !block[h_link];
-  assign v_use   = v_found && !s1_mask[v_link] && !block[v_link];
-  assign h_zero  = s1_h_go && s1_in_window && !s1_mask[h_link] && !h_use;
-  assign v_zero  = s1_v_go && s1_in_window && !s1_mask[v_link] && !v_use;
+  assign h_link  = s2_h_index[3:2];
+  assign v_link  = s2_v_index[3:2];
+  assign h_word  = s2_word[h_link];
+  assign v_word  = s2_word[v_link];
+  assign h_found = h_word[35] && h_word[34:32] == s2_read[8:6];
+  assign v_found = v_word[35] && v_word[34:32] == s2_read[8:6];
+  assign h_use   = h_found && !s2_mask[h_link] && !block[h_link];
+  assign v_use   = v_found && !s2_mask[v_link] && !block[v_link];
+  assign h_zero  = s2_h_go && s2_in_window && !s2_mask[h_link] && !h_use;
+  assign v_zero  = s2_v_go && s2_in_window && !s2_mask[v_link] && !v_use;
 
   always_comb begin
     missed      = '0;
     missing_now = '0;
-    if (s1_h_go && !h_found) missed[h_link] = 1'b1;
-    if (s1_v_go && !v_found) missed[v_link] = 1'b1;
+    if (s2_h_go && !h_found) missed[h_link] = 1'b1;
+    if (s2_v_go && !v_found) missed[v_link] = 1'b1;
     if (h_zero) missing_now[h_link] = 1'b1;
     if (v_zero) missing_now[v_link] = 1'b1;
   end
-
-  assign zeros_now = {1'b0, h_zero} + {1'b0, v_zero};
 
   // once a link is out of service its reads stop at the first missing
   // entry, so that old entries whose tag wraps are never taken
@@ -299,31 +324,44 @@ module dbf_align (
       ebh_valid <= 1'b0;
       ebv_valid <= 1'b0;
     end else begin
-      ebh_valid <= s1_h_go;
-      ebv_valid <= s1_v_go;
+      ebh_valid <= s2_h_go;
+      ebv_valid <= s2_v_go;
     end
-    ebh_index <= s1_h_index;
+    ebh_index <= s2_h_index;
     ebh_i     <= h_use ? h_word[31:16] : '0;
     ebh_q     <= h_use ? h_word[15:0] : '0;
-    ebh_addr  <= s1_read;
-    ebh_wset  <= s1_wset_h;
-    ebv_index <= s1_v_index;
+    ebh_addr  <= s2_read;
+    ebh_wset  <= s2_wset_h;
+    ebv_index <= s2_v_index;
     ebv_i     <= v_use ? v_word[31:16] : '0;
     ebv_q     <= v_use ? v_word[15:0] : '0;
-    ebv_addr  <= s1_read;
-    ebv_wset  <= s1_wset_v;
+    ebv_addr  <= s2_read;
+    ebv_wset  <= s2_wset_v;
   end
 
   // line-end values, closed at the first read after the window
-  logic        first, acc_open, acc_toggle, acc_misaligned;
+  logic        c_first, c_in_window, c_toggle;
+  logic [1:0]  c_zeros;
+  logic [3:0]  c_missing, c_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) c_first <= 1'b0;
+    else c_first <= s2_h_go && s2_h_index == 4'd0;
+    c_in_window <= s2_in_window;
+    c_toggle    <= s2_toggle;
+    c_mask      <= s2_mask;
+    c_zeros     <= {1'b0, h_zero} + {1'b0, v_zero};
+    c_missing   <= missing_now;
+  end
+
+  logic        acc_open, acc_toggle, acc_misaligned;
   logic [15:0] acc_zeros, acc_sum;
   logic [3:0]  acc_missing, acc_mask;
   logic        new_line, end_line;
 
-  assign first    = s1_h_go && s1_h_index == 4'd0;
-  assign new_line = first && s1_in_window && (!acc_open || s1_toggle != acc_toggle);
-  assign end_line = first && acc_open && (!s1_in_window || s1_toggle != acc_toggle);
-  assign acc_sum  = (acc_zeros > 16'hFFFD) ? 16'hFFFF : acc_zeros + 16'(zeros_now);
+  assign new_line = c_first && c_in_window && (!acc_open || c_toggle != acc_toggle);
+  assign end_line = c_first && acc_open && (!c_in_window || c_toggle != acc_toggle);
+  assign acc_sum  = (acc_zeros > 16'hFFFD) ? 16'hFFFF : acc_zeros + 16'(c_zeros);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -347,16 +385,16 @@ module dbf_align (
 
       if (new_line) begin
         acc_open       <= 1'b1;
-        acc_toggle     <= s1_toggle;
+        acc_toggle     <= c_toggle;
         acc_misaligned <= window_misaligned;
-        acc_mask       <= s1_mask;
-        acc_zeros      <= 16'(zeros_now);
-        acc_missing    <= missing_now;
+        acc_mask       <= c_mask;
+        acc_zeros      <= 16'(c_zeros);
+        acc_missing    <= c_missing;
       end else if (end_line) begin
         acc_open <= 1'b0;
       end else if (acc_open) begin
         acc_zeros   <= acc_sum;
-        acc_missing <= acc_missing | missing_now;
+        acc_missing <= acc_missing | c_missing;
       end
     end
   end

@@ -42,43 +42,58 @@ module dbf_align_link (
 
   typedef enum logic [2:0] {
     DOWN,
-    LOCKED,
-    MEASURE,
-    PROVE,
+    MEASURING,
+    CHECKING,
     CANDIDATE,
     LIVE
   } state_t;
 
   state_t state, state_next;
 
-  // fifo entry register
-  logic        entry_valid;
-  logic [35:0] entry;
+  // fifo entry register, with the latency flags of the pop cycle
+  logic [31:0] entry;
+  logic [8:0]  latency_low, latency_high, entry_since;
+  logic        in_range, in_window, overdue, measure_overdue;
 
   assign fifo_pop = fifo_valid;
 
+  logic header, sample, status, flagged;
+
   always_ff @(posedge clk) begin
-    if (rst) entry_valid <= 1'b0;
-    else entry_valid <= fifo_valid;
-    entry <= fifo_data;
+    if (rst) begin
+      header          <= 1'b0;
+      sample          <= 1'b0;
+      status          <= 1'b0;
+      flagged         <= 1'b0;
+      in_range        <= 1'b0;
+      in_window       <= 1'b0;
+      overdue         <= 1'b0;
+      measure_overdue <= 1'b0;
+    end else begin
+      header          <= fifo_valid && fifo_data[35:32] == TAG_HEADER;
+      sample          <= fifo_valid && fifo_data[35:32] == TAG_SAMPLE;
+      status          <= fifo_valid && fifo_data[35:32] == TAG_STATUS;
+      flagged         <= fifo_valid && fifo_data[35:32] == TAG_HEADER && fifo_data[15];
+      in_range        <= !trig_accept && base_seen && since_base <= LATENCY_MAX;
+      in_window       <= !trig_accept && base_seen && since_base >= latency_low && since_base <= latency_high;
+      overdue         <= !trig_accept && base_seen && since_base > latency_high;
+      measure_overdue <= !trig_accept && base_seen && since_base > LATENCY_MAX;
+    end
+    entry       <= fifo_data[31:0];
+    entry_since <= since_base;
   end
 
-  logic        header, sample, status, flagged;
   logic [15:0] index;
 
-  assign header  = entry_valid && entry[35:32] == TAG_HEADER;
-  assign sample  = entry_valid && entry[35:32] == TAG_SAMPLE;
-  assign status  = entry_valid && entry[35:32] == TAG_STATUS;
-  assign index   = entry[31:16];
-  assign flagged = header && entry[15];
+  assign index = entry[31:16];
 
   // frame continuity and silence
-  logic [15:0] last_index;
+  logic [15:0] next_index;
   logic        have_last, contiguous;
   logic [5:0]  silence;
   logic        silent;
 
-  assign contiguous = have_last && index == last_index + 16'd1;
+  assign contiguous = have_last && index == next_index;
   assign silent     = silence > SILENCE_LIMIT;
 
   always_ff @(posedge clk) begin
@@ -87,7 +102,7 @@ module dbf_align_link (
       silence   <= '0;
     end else begin
       if (header) begin
-        last_index <= index;
+        next_index <= index + 16'd1;
         have_last  <= 1'b1;
       end
       if (header) silence <= '0;
@@ -96,21 +111,17 @@ module dbf_align_link (
   end
 
   // trigger latency check
-  logic [15:0] offset, offset_new;
-  logic [8:0]  latency_low, latency_high;
-  logic        check_pending, in_range, in_window, overdue, measure_ok, measure_overdue;
+  logic [15:0] offset;
+  logic        check_pending, measure_ok;
 
-  assign offset_new      = base - index;
-  assign in_range        = base_seen && since_base <= LATENCY_MAX;
-  assign in_window       = base_seen && since_base >= latency_low && since_base <= latency_high;
-  assign overdue         = base_seen && since_base > latency_high;
-  assign measure_ok      = flagged && in_range;
-  assign measure_overdue = base_seen && since_base > LATENCY_MAX;
+  assign measure_ok = flagged && in_range;
 
   logic [15:0] clean_count;
-  logic        clean_done;
+  logic        clean_done, clean_restart, clean_step;
 
-  assign clean_done = clean_count >= rejoin_frames;
+  always_ff @(posedge clk) begin
+    clean_done <= clean_count >= rejoin_frames;
+  end
 
   logic check_now, check_pass, check_fail;
 
@@ -118,46 +129,46 @@ module dbf_align_link (
   assign check_pass = check_now && flagged && in_window;
   assign check_fail = check_now && !check_pass;
 
-  logic remeasure, restart_clean;
+  logic remeasure, restart_clean, armed, armed_next;
 
   always_comb begin
     state_next    = state;
+    armed_next    = armed;
     remeasure     = 1'b0;
     restart_clean = 1'b0;
 
-    if (!locked) begin
+    if (!locked || (force_drop && state != DOWN)) begin
       state_next = DOWN;
-    end else if (force_drop && state > LOCKED) begin
-      state_next = LOCKED;
     end else begin
       case (state)
-        DOWN: state_next = LOCKED;
-
-        LOCKED: if (trig_accept) state_next = MEASURE;
-
-        MEASURE: begin
-          if (trig_accept) state_next = MEASURE;
-          else if (measure_ok) begin
-            state_next = PROVE;
-            remeasure  = 1'b1;
-          end else if (measure_overdue) state_next = LOCKED;
+        DOWN: begin
+          state_next = MEASURING;
+          armed_next = 1'b0;
         end
 
-        PROVE, CANDIDATE: begin
-          if (silent) state_next = LOCKED;
+        MEASURING: begin
+          if (trig_accept) armed_next = 1'b1;
+          else if (armed && measure_ok) begin
+            state_next = CHECKING;
+            remeasure  = 1'b1;
+          end else if (measure_overdue) armed_next = 1'b0;
+        end
+
+        CHECKING, CANDIDATE: begin
+          if (silent) state_next = DOWN;
           else if (trig_accept && state == CANDIDATE && ack_ok) state_next = LIVE;
           else if (check_pass && clean_done) state_next = CANDIDATE;
           else if (check_fail && measure_ok) begin
-            state_next = PROVE;
+            state_next = CHECKING;
             remeasure  = 1'b1;
-          end else if (check_fail) state_next = LOCKED;
+          end else if (check_fail) state_next = DOWN;
           else if (header && !contiguous) begin
-            state_next    = PROVE;
+            state_next    = CHECKING;
             restart_clean = 1'b1;
           end
         end
 
-        LIVE: if (silent || check_fail) state_next = LOCKED;
+        LIVE: if (silent || check_fail) state_next = DOWN;
 
         default: state_next = DOWN;
       endcase
@@ -169,27 +180,33 @@ module dbf_align_link (
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= DOWN;
+      armed         <= 1'b0;
       check_pending <= 1'b0;
       clean_count   <= '0;
+      clean_restart <= 1'b0;
+      clean_step    <= 1'b0;
       offset        <= '0;
       latency       <= '0;
       latency_low   <= '0;
       latency_high  <= '0;
     end else begin
       state <= state_next;
+      armed <= armed_next;
 
-      if (trig_accept && state_next >= PROVE) check_pending <= 1'b1;
-      else if (check_now || state_next < PROVE) check_pending <= 1'b0;
+      if (trig_accept && state_next >= CHECKING) check_pending <= 1'b1;
+      else if (check_now || state_next < CHECKING) check_pending <= 1'b0;
 
       if (remeasure) begin
-        offset       <= offset_new;
-        latency      <= since_base;
-        latency_low  <= (since_base > LATENCY_TOLERANCE) ? since_base - LATENCY_TOLERANCE : '0;
-        latency_high <= since_base + LATENCY_TOLERANCE;
+        offset       <= base - index;
+        latency      <= entry_since;
+        latency_low  <= (entry_since > LATENCY_TOLERANCE) ? entry_since - LATENCY_TOLERANCE : '0;
+        latency_high <= entry_since + LATENCY_TOLERANCE;
       end
 
-      if (remeasure || restart_clean) clean_count <= '0;
-      else if (header && contiguous && clean_count != '1) clean_count <= clean_count + 16'd1;
+      clean_restart <= remeasure || restart_clean;
+      clean_step    <= header && contiguous;
+      if (clean_restart) clean_count <= '0;
+      else if (clean_step && clean_count != '1) clean_count <= clean_count + 16'd1;
     end
   end
 
@@ -214,8 +231,8 @@ module dbf_align_link (
       channel      <= '0;
     end else begin
       if (header) begin
-        frame_count <= index + (remeasure ? offset_new : offset);
-        frame_write <= state_next >= PROVE;
+        frame_count <= remeasure ? base : index + offset;
+        frame_write <= state_next >= CHECKING;
         channel     <= '0;
       end else if (sample) begin
         channel <= channel + 3'd1;

@@ -14,6 +14,7 @@ module dbf_timebase (
 
   output logic        trig_accept,
   output logic [31:0] trig_base,
+  output logic [4:0]  trig_phase,
   output logic        trig_missing,
   output logic        trig_ignored,
 
@@ -59,30 +60,39 @@ module dbf_timebase (
   assign rising = trigger_sync & ~trigger_last;
 
   // hold-off and missing-trigger timers
-  logic [31:0] holdoff_limit;
+  logic [31:0] holdoff_last, missing_last;
   logic [31:0] since_accept, since_event;
-  logic        accepted_once, accept, ignore, missing;
+  logic        accepted_once, holdoff_done, missing_due, missing_on;
+  logic        accept, ignore, missing;
   logic        missing_pending, ignored_pending;
 
   always_ff @(posedge clk) begin
-    holdoff_limit <= (holdoff < HOLDOFF_MIN) ? HOLDOFF_MIN : holdoff;
+    holdoff_last <= ((holdoff < HOLDOFF_MIN) ? HOLDOFF_MIN : holdoff) - 32'd1;
+    missing_last <= missing_limit - 32'd1;
+    missing_on   <= missing_limit != '0;
   end
 
-  assign accept  = rising && (!accepted_once || since_accept >= holdoff_limit);
+  assign accept  = rising && (!accepted_once || holdoff_done);
   assign ignore  = rising && !accept;
-  assign missing = !accept && accepted_once && missing_limit != 0 && since_event >= missing_limit;
+  assign missing = !accept && accepted_once && missing_on && missing_due;
 
+  // both comparisons are registered a cycle ahead of the counters they test
   always_ff @(posedge clk) begin
     if (rst) begin
       since_accept  <= '0;
       since_event   <= '0;
       accepted_once <= 1'b0;
+      holdoff_done  <= 1'b0;
+      missing_due   <= 1'b0;
     end else begin
       if (accept) since_accept <= 32'd1;
       else if (since_accept != '1) since_accept <= since_accept + 32'd1;
 
       if (accept || missing) since_event <= 32'd1;
       else if (since_event != '1) since_event <= since_event + 32'd1;
+
+      holdoff_done <= !accept && since_accept >= holdoff_last;
+      missing_due  <= !accept && !missing && since_event >= missing_last;
 
       if (accept) accepted_once <= 1'b1;
     end
@@ -93,6 +103,7 @@ module dbf_timebase (
     if (rst) begin
       trig_accept     <= 1'b0;
       trig_base       <= '0;
+      trig_phase      <= '0;
       trig_missing    <= 1'b0;
       trig_ignored    <= 1'b0;
       missing_pending <= 1'b0;
@@ -104,6 +115,7 @@ module dbf_timebase (
       // the count and tick state of t0
       if (accept) begin
         trig_base    <= sample_count + 32'(tick) + 32'((cycle_phase_next == phase_limited)) + 32'd1;
+        trig_phase   <= cycle_phase_next;
         trig_missing <= missing_pending;
         trig_ignored <= ignored_pending;
       end

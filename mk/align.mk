@@ -1,0 +1,41 @@
+ALIGN_DIR  = $(BUILD)/align
+ALIGN_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/ctrl/dbf_timebase.sv \
+             rtl/ctrl/dbf_align_buffer.sv rtl/ctrl/dbf_align_link.sv rtl/ctrl/dbf_align.sv
+ALIGN_VLT  = tb/unit/align_dev/lint.vlt
+ALIGN_TB   = tb/unit/align_dev/tb_align.sv
+ALIGN_OOC_TOPS = dbf_align dbf_timebase
+VERILATOR ?= verilator
+
+.PHONY: align-lint align-test align-ooc
+.SECONDARY: $(addprefix $(ALIGN_DIR)/ooc/,$(addsuffix .netlist.json,$(ALIGN_OOC_TOPS)))
+
+align-lint:
+	$(VERILATOR) --lint-only -Wall $(ALIGN_VLT) $(ALIGN_RTL) --top-module dbf_align
+	$(VERILATOR) --lint-only -Wall $(ALIGN_VLT) $(ALIGN_RTL) --top-module dbf_timebase
+
+$(ALIGN_DIR)/sim/Vtb_align: $(ALIGN_RTL) $(ALIGN_VLT) $(ALIGN_TB)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_align --Mdir $(@D) \
+	  $(ALIGN_VLT) $(ALIGN_RTL) $(ALIGN_TB) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# the second run feeds one receiver's data a sample late and must fail
+align-test: $(ALIGN_DIR)/sim/Vtb_align
+	timeout 300 $< > $(ALIGN_DIR)/sim/run.log 2>&1 || { tail -40 $(ALIGN_DIR)/sim/run.log; exit 1; }
+	grep -q '^PASS' $(ALIGN_DIR)/sim/run.log
+	grep -E '^(link|lines|line)' $(ALIGN_DIR)/sim/run.log
+	if timeout 300 $< +skew_link=2 > $(ALIGN_DIR)/sim/skew.log 2>&1; then \
+	  echo "skewed receiver was not caught"; exit 1; fi
+	grep -q '^FAIL' $(ALIGN_DIR)/sim/skew.log
+	@echo "skewed receiver caught: $$(grep '^FAIL' $(ALIGN_DIR)/sim/skew.log)"
+
+$(ALIGN_DIR)/ooc/%.netlist.json: $(ALIGN_RTL)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(ALIGN_DIR)/ooc/$*.yosys.log -p "read_slang $(ALIGN_RTL) --top $*; \
+	  synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(ALIGN_DIR)/ooc/$*.stat.txt stat"
+
+$(ALIGN_DIR)/ooc/%.report.json: $(ALIGN_DIR)/ooc/%.netlist.json
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 133 \
+	  --seed $(SEED) --json $< --report $@ --log $(ALIGN_DIR)/ooc/$*.nextpnr.log
+
+align-ooc: $(addprefix $(ALIGN_DIR)/ooc/,$(addsuffix .report.json,$(ALIGN_OOC_TOPS)))
+	$(PYTHON) tb/unit/align_dev/ooc_summary.py --freq 133 $(addprefix $(ALIGN_DIR)/ooc/,$(ALIGN_OOC_TOPS))
