@@ -5,6 +5,8 @@ ALIGN_VLT  = tb/unit/align_dev/lint.vlt
 ALIGN_TB   = tb/unit/align_dev/tb_align.sv
 ALIGN_OOC_TOPS = dbf_align dbf_timebase
 VERILATOR ?= verilator
+IVERILOG  ?= iverilog
+VVP       ?= vvp
 
 .PHONY: align-lint align-test align-ooc
 .SECONDARY: $(addprefix $(ALIGN_DIR)/ooc/,$(addsuffix .netlist.json,$(ALIGN_OOC_TOPS)))
@@ -18,8 +20,14 @@ $(ALIGN_DIR)/sim/Vtb_align: $(ALIGN_RTL) $(ALIGN_VLT) $(ALIGN_TB)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_align --Mdir $(@D) \
 	  $(ALIGN_VLT) $(ALIGN_RTL) $(ALIGN_TB) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+$(ALIGN_DIR)/icarus/reset.vvp: $(ALIGN_RTL) tb/unit/align_dev/tb_align_reset.sv
+	@mkdir -p $(@D)
+	$(IVERILOG) -g2012 -o $@ -s tb_align_reset $(ALIGN_RTL) tb/unit/align_dev/tb_align_reset.sv
+
 # the second run feeds one receiver's data a sample late and must fail
-align-test: $(ALIGN_DIR)/sim/Vtb_align
+align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp
+	timeout 60 $(VVP) -n $(ALIGN_DIR)/icarus/reset.vvp > $(ALIGN_DIR)/icarus/reset.log 2>&1 || { cat $(ALIGN_DIR)/icarus/reset.log; exit 1; }
+	grep -q '^PASS' $(ALIGN_DIR)/icarus/reset.log || { cat $(ALIGN_DIR)/icarus/reset.log; exit 1; }
 	timeout 300 $< > $(ALIGN_DIR)/sim/run.log 2>&1 || { tail -40 $(ALIGN_DIR)/sim/run.log; exit 1; }
 	grep -q '^PASS' $(ALIGN_DIR)/sim/run.log
 	grep -E '^(link|lines|line)' $(ALIGN_DIR)/sim/run.log
