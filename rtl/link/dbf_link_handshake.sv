@@ -7,8 +7,7 @@ module dbf_link_handshake #(
 
   input  logic             dst_clk,
   input  logic             dst_rst,
-  output logic [WIDTH-1:0] dst_data,
-  output logic             dst_update
+  output logic [WIDTH-1:0] dst_data
 );
 
   logic             request, acknowledge;
@@ -34,14 +33,12 @@ module dbf_link_handshake #(
   dbf_sync request_sync (.clk(dst_clk), .rst(dst_rst), .d(request), .q(request_seen));
 
   always_ff @(posedge dst_clk) begin
-    dst_update <= 1'b0;
     if (dst_rst) begin
       acknowledge <= 1'b0;
       dst_data    <= '0;
     end else if (request_seen && !acknowledge) begin
       acknowledge <= 1'b1;
       dst_data    <= held;
-      dst_update  <= 1'b1;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
     end

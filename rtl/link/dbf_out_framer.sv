@@ -9,8 +9,7 @@ module dbf_out_framer #(
 
   input  logic        clk_out,
   input  logic        rst_out,
-  output logic [15:0] word,
-  output logic        frame_start      // with the SYNC word on word
+  output logic [15:0] word
 );
 
   import dbf_pkg::*;
@@ -38,7 +37,9 @@ module dbf_out_framer #(
   assign out_ready = !out_flush && in_side_up;
 
   // eight body slots of 32 words
-  (* ram_style = "block" *) logic [15:0] memory [256];
+  logic        write_enable;
+  logic [7:0]  write_address, read_address;
+  logic [35:0] stored, read_data;
 
   logic [3:0] slot_in, slot_in_gray, slot_out, slot_out_gray;
   logic [3:0] slot_out_sync, slot_out_seen, slot_in_sync, slot_in_seen;
@@ -57,10 +58,11 @@ module dbf_out_framer #(
   assign take_first = fb_valid && fb_first && in_ready && slot_free;
   assign take_next  = fb_valid && !fb_first && filling;
 
-  always_ff @(posedge clk_proc) begin
-    if (take_first) memory[{slot_in[2:0], 5'd0}] <= fb_data;
-    else if (take_next) memory[{slot_in[2:0], body_word}] <= fb_data;
-  end
+  assign write_enable  = take_first || take_next;
+  assign write_address = {slot_in[2:0], take_first ? 5'd0 : body_word};
+
+  // the word goes in both halves, so the order of the two DO halves on silicon does not matter
+  assign stored = {2'b00, fb_data, 2'b00, fb_data};
 
   always_ff @(posedge clk_proc) begin
     if (in_flush) begin
@@ -98,7 +100,38 @@ module dbf_out_framer #(
 
   assign available = out_ready && (slot_out != slot_in_seen);
 
-  always_ff @(posedge clk_out) body <= memory[{slot_out[2:0], index}];
+  // the block RAM output register is used because the array's own clock-to-out leaves no time
+  // for the crc, so a body word is addressed two clocks before it is sent
+  assign read_address = {slot_out[2:0], (active && index != 5'(LINK_SLOTS - 1)) ? index + 5'd1 : 5'd0};
+  assign body = read_data[15:0];
+
+  PDPW16KD #(
+    .DATA_WIDTH_W(36), .DATA_WIDTH_R(36),
+    .REGMODE("OUTREG"), .RESETMODE("SYNC"), .GSR("DISABLED")
+  ) memory (
+    .CLKW(clk_proc), .CEW(write_enable), .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
+    .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
+    .ADW8(1'b0), .ADW7(write_address[7]), .ADW6(write_address[6]), .ADW5(write_address[5]),
+    .ADW4(write_address[4]), .ADW3(write_address[3]), .ADW2(write_address[2]),
+    .ADW1(write_address[1]), .ADW0(write_address[0]),
+    .DI35(stored[35]), .DI34(stored[34]), .DI33(stored[33]), .DI32(stored[32]), .DI31(stored[31]), .DI30(stored[30]),
+    .DI29(stored[29]), .DI28(stored[28]), .DI27(stored[27]), .DI26(stored[26]), .DI25(stored[25]), .DI24(stored[24]),
+    .DI23(stored[23]), .DI22(stored[22]), .DI21(stored[21]), .DI20(stored[20]), .DI19(stored[19]), .DI18(stored[18]),
+    .DI17(stored[17]), .DI16(stored[16]), .DI15(stored[15]), .DI14(stored[14]), .DI13(stored[13]), .DI12(stored[12]),
+    .DI11(stored[11]), .DI10(stored[10]), .DI9(stored[9]), .DI8(stored[8]), .DI7(stored[7]), .DI6(stored[6]),
+    .DI5(stored[5]), .DI4(stored[4]), .DI3(stored[3]), .DI2(stored[2]), .DI1(stored[1]), .DI0(stored[0]),
+
+    .CLKR(clk_out), .CER(1'b1), .OCER(1'b1), .RST(1'b0), .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
+    .ADR13(1'b0), .ADR12(read_address[7]), .ADR11(read_address[6]), .ADR10(read_address[5]),
+    .ADR9(read_address[4]), .ADR8(read_address[3]), .ADR7(read_address[2]), .ADR6(read_address[1]),
+    .ADR5(read_address[0]), .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
+    .DO35(read_data[35]), .DO34(read_data[34]), .DO33(read_data[33]), .DO32(read_data[32]), .DO31(read_data[31]), .DO30(read_data[30]),
+    .DO29(read_data[29]), .DO28(read_data[28]), .DO27(read_data[27]), .DO26(read_data[26]), .DO25(read_data[25]), .DO24(read_data[24]),
+    .DO23(read_data[23]), .DO22(read_data[22]), .DO21(read_data[21]), .DO20(read_data[20]), .DO19(read_data[19]), .DO18(read_data[18]),
+    .DO17(read_data[17]), .DO16(read_data[16]), .DO15(read_data[15]), .DO14(read_data[14]), .DO13(read_data[13]), .DO12(read_data[12]),
+    .DO11(read_data[11]), .DO10(read_data[10]), .DO9(read_data[9]), .DO8(read_data[8]), .DO7(read_data[7]), .DO6(read_data[6]),
+    .DO5(read_data[5]), .DO4(read_data[4]), .DO3(read_data[3]), .DO2(read_data[2]), .DO1(read_data[1]), .DO0(read_data[0])
+  );
 
   // a line starts START_DELAY clocks after its first body is seen, and the following bodies
   // arrive exactly one period apart because clk_out is coherent with clk_proc
@@ -135,11 +168,9 @@ module dbf_out_framer #(
   // period words
   always_ff @(posedge clk_out) begin
     if (out_flush) begin
-      word        <= LINK_IDLE;
-      frame_start <= 1'b0;
-      crc         <= 16'hFFFF;
+      word <= LINK_IDLE;
+      crc  <= 16'hFFFF;
     end else begin
-      frame_start <= active && index == 5'd0;
       if (!active || index > 5'd18) begin
         word <= LINK_IDLE;
       end else if (index == 5'd0) begin

@@ -9,14 +9,14 @@ module dbf_rx_clock_seq #(
   input  logic resync,            // clk_osc pulse
   output logic eclk_stop,
   output logic divider_reset,
-  output logic rx_hold,
-  output logic clock_present
+  output logic rx_hold
 );
 
   // activity detector
   logic       toggle_sync, toggle_last, toggle_edge;
   logic [7:0] quiet;
   logic [2:0] toggles;
+  logic       clock_present;
 
   dbf_sync toggle_synchronizer (.clk(clk_osc), .rst(rst_osc), .d(active_toggle), .q(toggle_sync));
 

@@ -72,7 +72,8 @@ module dbf_rx_deframe #(
   logic        in_frame;
   logic [4:0]  word_index;
   logic [15:0] crc;
-  logic [15:0] header0;
+  logic        trigger_flag;
+  logic [11:0] header_low;
   logic [15:0] sample_i;
   logic        frame_kept;
   logic [2:0]  bad_frames;
@@ -80,8 +81,10 @@ module dbf_rx_deframe #(
   logic [15:0] word;
   logic        frame_start;
 
-  assign word = candidate_q[bit_align];
   assign frame_start = !in_frame && (locked ? sync_hit[bit_align] : hunt_hit);
+
+  // the aligned word is registered once more, so word 1 of a frame comes two clocks after its sync
+  always_ff @(posedge clk) word <= candidate_q[bit_align];
 
   always_ff @(posedge clk) begin
     fifo_write  <= 1'b0;
@@ -109,7 +112,7 @@ module dbf_rx_deframe #(
 
       if (frame_start) begin
         in_frame   <= 1'b1;
-        word_index <= 5'd1;
+        word_index <= 5'd0;
         crc        <= 16'hFFFF;
         since_sync <= '0;
         frame_kept <= fifo_ready && fifo_room >= 10'(FRAME_ENTRIES);
@@ -120,13 +123,17 @@ module dbf_rx_deframe #(
         // a fifo flush in mid-frame drops the rest of the frame
         if (!fifo_ready) frame_kept <= 1'b0;
 
-        if (word_index != 5'(CRC_WORD)) crc <= crc16_word(crc, word);
+        if (word_index != 5'd0 && word_index != 5'(CRC_WORD)) crc <= crc16_word(crc, word);
 
         case (word_index)
-          5'd1: header0 <= word;
+          5'd0: ;
+          5'd1: begin
+            trigger_flag <= word[15];
+            header_low   <= word[11:0];
+          end
           5'd2: begin
             fifo_write <= frame_kept;
-            fifo_entry <= {4'd1, word, header0[15], 3'b000, header0[11:0]};
+            fifo_entry <= {4'd1, word, trigger_flag, 3'b000, header_low};
           end
           5'd19: begin
             fifo_write <= frame_kept;

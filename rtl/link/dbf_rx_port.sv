@@ -48,13 +48,13 @@ module dbf_rx_port #(
   assign resync_osc = resync_seen && !resync_seen_last;
 
   // edge clock synchronization, run on clk_osc
-  logic eclk_stop, divider_reset, rx_hold, clock_present;
+  logic eclk_stop, divider_reset, rx_hold;
 
   dbf_rx_clock_seq sequencer (
     .clk_osc, .rst_osc,
     .active_toggle(clk_active_toggle),
     .resync(resync_osc),
-    .eclk_stop, .divider_reset, .rx_hold, .clock_present
+    .eclk_stop, .divider_reset, .rx_hold
   );
 
   // forwarded clock
@@ -97,7 +97,7 @@ module dbf_rx_port #(
 
   dbf_link_handshake #(.WIDTH(28)) delay_crossing (
     .src_clk(clk_proc), .src_rst(rst_proc), .src_data(lane_delay),
-    .dst_clk(sclk), .dst_rst(rst_rx), .dst_data(delay_target), .dst_update()
+    .dst_clk(sclk), .dst_rst(rst_rx), .dst_data(delay_target)
   );
 
   assign delay_taps = delay_target;
@@ -159,7 +159,7 @@ module dbf_rx_port #(
 
   dbf_link_handshake #(.WIDTH(18)) status_crossing (
     .src_clk(sclk), .src_rst(rst_rx), .src_data(status_rx),
-    .dst_clk(clk_proc), .dst_rst(rst_proc), .dst_data(status_proc), .dst_update()
+    .dst_clk(clk_proc), .dst_rst(rst_proc), .dst_data(status_proc)
   );
 
   assign status = {status_proc[17:2], 13'b0, status_proc[1:0], locked};

@@ -303,7 +303,7 @@ module tb_rx_port;
     $display("rx port: lock lost at samples %p, crc_errors %0d, bit_align %0d",
              lock_lost_at, status[31:16], status[2:1]);
     if (errors == 0) $display("PASS tb_rx_port");
-    else $display("FAIL tb_rx_port: %0d errors", errors);
+    else $fatal(1, "FAIL tb_rx_port: %0d errors", errors);
     $finish;
   end
 

@@ -1,0 +1,66 @@
+LINK_DIR    = $(BUILD)/link
+LINK_RTL    = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv \
+              rtl/link/dbf_link_handshake.sv rtl/link/dbf_rx_clock_seq.sv rtl/link/dbf_rx_delay_ctrl.sv \
+              rtl/link/dbf_rx_deframe.sv rtl/link/dbf_rx_fifo.sv rtl/link/dbf_rx_port.sv \
+              rtl/link/dbf_out_framer.sv rtl/link/dbf_out_link.sv
+LINK_VLT    = rtl/link/lint.vlt
+LINK_PRIMS  = tb/prims/CLKDIVF.v tb/prims/DELAYF.v tb/prims/ECLKSYNCB.v tb/prims/IDDRX2F.v \
+              tb/prims/ODDRX2F.v tb/prims/PDPW16KD.v
+LINK_CELLS  = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
+LINK_SIM    = $(VERILATOR) --binary --timing --timescale 1ps/1ps -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
+              +incdir+tb/prims
+VERILATOR  ?= verilator
+
+.PHONY: link-lint link-test link-ooc
+
+link-lint:
+	$(VERILATOR) --lint-only -Wall $(LINK_VLT) $(LINK_RTL) $(LINK_CELLS) --top-module dbf_rx_port
+	$(VERILATOR) --lint-only -Wall $(LINK_VLT) $(LINK_RTL) $(LINK_CELLS) --top-module dbf_out_link
+
+$(LINK_DIR)/sim/%/tb: tb/unit/link_dev/%.sv $(LINK_RTL) $(LINK_PRIMS)
+	@mkdir -p $(@D)
+	$(LINK_SIM) --top-module $* --Mdir $(@D) -o tb $(LINK_RTL) $(LINK_PRIMS) $< \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# rx: the four word offsets, then a run that counts corrupted frames as good and must fail
+# out: four phases between clk_proc and the output clocks, then a run with a wrong crc and must fail
+link-test: $(LINK_DIR)/sim/tb_rx_port/tb $(LINK_DIR)/sim/tb_out_link/tb
+	for bits in 0 1 2 3; do \
+	  timeout 300 $(LINK_DIR)/sim/tb_rx_port/tb +skew_bits=$$bits > $(LINK_DIR)/sim/rx_skew$$bits.log 2>&1 \
+	    || { tail -30 $(LINK_DIR)/sim/rx_skew$$bits.log; exit 1; }; \
+	  grep -q '^PASS' $(LINK_DIR)/sim/rx_skew$$bits.log || exit 1; \
+	  grep '^rx port' $(LINK_DIR)/sim/rx_skew$$bits.log; \
+	done
+	timeout 300 $(LINK_DIR)/sim/tb_rx_port/tb +pop_always > $(LINK_DIR)/sim/rx_latency.log 2>&1 \
+	  || { tail -30 $(LINK_DIR)/sim/rx_latency.log; exit 1; }
+	grep 'crc word' $(LINK_DIR)/sim/rx_latency.log
+	if timeout 300 $(LINK_DIR)/sim/tb_rx_port/tb +mislabel_corrupt > $(LINK_DIR)/sim/rx_mislabel.log 2>&1; then \
+	  echo "corrupted frames counted as good were not caught"; exit 1; fi
+	grep -q 'FAIL' $(LINK_DIR)/sim/rx_mislabel.log
+	for phase in 700 3000 5555 8000; do \
+	  timeout 300 $(LINK_DIR)/sim/tb_out_link/tb +out_phase_ps=$$phase > $(LINK_DIR)/sim/out_phase$$phase.log 2>&1 \
+	    || { tail -30 $(LINK_DIR)/sim/out_phase$$phase.log; exit 1; }; \
+	  grep -q '^PASS' $(LINK_DIR)/sim/out_phase$$phase.log || exit 1; \
+	  grep 'fb_first' $(LINK_DIR)/sim/out_phase$$phase.log; \
+	done
+	if timeout 300 $(LINK_DIR)/sim/tb_out_link/tb +bad_crc_check > $(LINK_DIR)/sim/out_badcrc.log 2>&1; then \
+	  echo "wrong crc was not caught"; exit 1; fi
+	grep -q 'FAIL' $(LINK_DIR)/sim/out_badcrc.log
+	@echo "link-test: planted faults caught"
+
+# placed with real pins in bank 3, the harness folds the proc-side ports onto two pins
+$(LINK_DIR)/ooc/%.netlist.json: rtl/link/ooc/%.sv $(LINK_RTL)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(LINK_DIR)/ooc/$*.yosys.log -p "read_slang $(LINK_CELLS) $(LINK_RTL) $< --top $*; \
+	  synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(LINK_DIR)/ooc/$*.stat.txt stat"
+
+$(LINK_DIR)/ooc/dbf_rx_port_ooc.report.json: $(LINK_DIR)/ooc/dbf_rx_port_ooc.netlist.json rtl/link/ooc/rx_port_ooc.lpf
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --placer static --seed $(SEED) --json $< \
+	  --lpf rtl/link/ooc/rx_port_ooc.lpf --report $@ --log $(LINK_DIR)/ooc/dbf_rx_port_ooc.nextpnr.log
+
+$(LINK_DIR)/ooc/dbf_out_link_ooc.report.json: $(LINK_DIR)/ooc/dbf_out_link_ooc.netlist.json rtl/link/ooc/out_link_ooc.lpf
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --placer static --seed $(SEED) --json $< \
+	  --lpf rtl/link/ooc/out_link_ooc.lpf --report $@ --log $(LINK_DIR)/ooc/dbf_out_link_ooc.nextpnr.log
+
+link-ooc: $(LINK_DIR)/ooc/dbf_rx_port_ooc.report.json $(LINK_DIR)/ooc/dbf_out_link_ooc.report.json
+	$(PYTHON) tb/unit/link_dev/ooc_summary.py $^
