@@ -30,7 +30,7 @@ align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp
 	grep -q '^PASS' $(ALIGN_DIR)/icarus/reset.log || { cat $(ALIGN_DIR)/icarus/reset.log; exit 1; }
 	timeout 300 $< > $(ALIGN_DIR)/sim/run.log 2>&1 || { tail -40 $(ALIGN_DIR)/sim/run.log; exit 1; }
 	grep -q '^PASS' $(ALIGN_DIR)/sim/run.log
-	grep -E '^(link|lines|line)' $(ALIGN_DIR)/sim/run.log
+	grep -E '^(link|lines|line|prts)' $(ALIGN_DIR)/sim/run.log
 	if timeout 300 $< +skew_link=2 > $(ALIGN_DIR)/sim/skew.log 2>&1; then \
 	  echo "skewed receiver was not caught"; exit 1; fi
 	grep -q '^FAIL' $(ALIGN_DIR)/sim/skew.log

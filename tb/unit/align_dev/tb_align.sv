@@ -527,6 +527,17 @@ module tb_align;
     if (line_end_mask[T_UNLOCK] != (1 << LINK_UNLOCK)) fail("unlock line-end mask");
     if (line_end_zeros[T_UNLOCK] != 8 * (WINDOW - 300)) fail("unlock line-end zero count");
 
+    // the prts must include the lengths that broke a restarting read schedule
+    for (int i = 0; i < 3; i++) begin
+      int wanted;
+      bit found;
+      wanted = (i == 0) ? 25000 : (i == 1) ? 25001 : 25010;
+      found = 1'b0;
+      for (t = 1; t < N_TRIGGERS; t++)
+        if (t != T_MISSING && t != T_MISSING + 1 && trig_cycle[t] - trig_cycle[t - 1] == wanted) found = 1'b1;
+      if (!found) fail($sformatf("no prt of %0d cycles in the run", wanted));
+    end
+
     // trigger qualification
     if (ignored_edges != 2) fail($sformatf("%0d ignored edges, expected 2", ignored_edges));
     if (missing_triggers != 1) fail($sformatf("%0d missing triggers, expected 1", missing_triggers));
@@ -542,6 +553,10 @@ module tb_align;
     for (int k = 0; k < 4; k++)
       $display("link %0d: latency %0d cycles from the tick of B, model link delay %0d, live %0d",
                k, link_latency[k], latency_cycles[k], link_live[k]);
+    $write("prts:");
+    for (t = 1; t < N_TRIGGERS; t++)
+      if (t != T_MISSING && t != T_MISSING + 1) $write(" %0d", trig_cycle[t] - trig_cycle[t - 1]);
+    $write("\n");
     $display("lines %0d, line ends %0d, ignored edges %0d, missing triggers %0d",
              line_trigger.size(), lines_closed, ignored_edges, missing_triggers);
     $display("line %0d misflag: mask %h zeros %0d, line %0d drop: mask %h zeros %0d, line %0d unlock: mask %h zeros %0d",
