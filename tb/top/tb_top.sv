@@ -121,8 +121,10 @@ module tb_top;
       count = $fgets(line, file);
       if (count > 0 && line.len() > 1 && line[0] != "#") begin
         expect_text = "";
-        count = $sscanf(line, "%d %h %s %s", at, address, data_text, expect_text);
-        if (count < 3) $fatal(1, "tb: host.txt line '%s' is malformed", line);
+        count = $sscanf(line, "%d %h %s", at, address, data_text);
+        if (count != 3) $fatal(1, "tb: host.txt line '%s' is malformed", line);
+        for (int i = 0; i + 7 <= line.len(); i++)
+          if (line.substr(i, i + 6) == "expect=") count = $sscanf(line.substr(i, line.len() - 1), "%s", expect_text);
         wanted = expect_text == "expect=DOMAIN_RESET" ? 1 : expect_text == "expect=DECODE_ERROR" ? 2 :
                  expect_text == "expect=TIMEOUT" ? 3 : 0;
         if ($time < at) #(at - $time);
