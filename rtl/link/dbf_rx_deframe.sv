@@ -25,32 +25,33 @@ module dbf_rx_deframe #(
   localparam int CRC_WORD      = 20;
 
   // bit history, earliest bit on the left
-  logic [3:0][3:0] current, previous;
+  logic [3:0][3:0] arriving, current, previous;
+  logic [3:0][7:0] history;
+  logic [3:0][15:0] candidate, candidate_q;
+  logic [3:0]       sync_hit;
+
+  for (genvar l = 0; l < 4; l++) begin : lane
+    for (genvar b = 0; b < 4; b++) begin : slot
+      assign arriving[l][3-b] = lane_bits[4*l+b];
+    end
+    assign history[l] = {previous[l], current[l]};
+  end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      for (int b = 0; b < 4; b++) current[l][3-b] <= lane_bits[4*l+b];
-    end
+    current  <= arriving;
     previous <= current;
   end
 
   // candidate words at the four bit offsets
-  logic [3:0][15:0] candidate, candidate_q;
-  logic [3:0]       sync_hit;
-
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      for (int l = 0; l < 4; l++) begin
-        logic [7:0] history;
-        history = {previous[l], current[l]};
-        candidate[o][4*l +: 4] = history[7-o -: 4];
-      end
+  for (genvar o = 0; o < 4; o++) begin : offset
+    for (genvar l = 0; l < 4; l++) begin : lane
+      assign candidate[o][4*l +: 4] = history[l][7-o -: 4];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    candidate_q <= candidate;
-    for (int o = 0; o < 4; o++) sync_hit[o] <= (candidate[o] == LINK_SYNC);
+    always_ff @(posedge clk) begin
+      candidate_q[o] <= candidate[o];
+      sync_hit[o]    <= candidate[o] == LINK_SYNC;
+    end
   end
 
   // first offset with a sync while hunting

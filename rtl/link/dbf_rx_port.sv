@@ -58,16 +58,21 @@ module dbf_rx_port #(
   );
 
   // forwarded clock
+  logic eclk, sclk;
+
+`ifdef __ICARUS__
+  // the placement attribute is left out for icarus, which cannot elaborate string parameters
+  ECLKSYNCB eclk_sync (.ECLKI(pin_clk), .STOP(eclk_stop), .ECLKO(eclk));
+`else
   // the edge clock is pinned because the two receivers of a side share the side's two dividers
   localparam string ECLK_SIDE = (LINK < 2) ? "X126" : "X0";
   localparam string ECLK_ROW  = (LINK == 1 || LINK == 2) ? "Y47" : "Y46";
   localparam string ECLK_BANK = (LINK == 0) ? "2" : (LINK == 1) ? "3" : (LINK == 2) ? "6" : "7";
   localparam string ECLK_BEL  = {ECLK_SIDE, "/", ECLK_ROW, "/ECLKSYNC", (ECLK_INDEX == 0) ? "0" : "1", "_BK", ECLK_BANK};
 
-  logic eclk, sclk;
-
   (* BEL = ECLK_BEL *)
   ECLKSYNCB eclk_sync (.ECLKI(pin_clk), .STOP(eclk_stop), .ECLKO(eclk));
+`endif
 
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk));
 
