@@ -10,6 +10,7 @@ LINK_CELLS  = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
 LINK_SIM    = $(VERILATOR) --binary --timing --timescale 1ps/1ps -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
               +incdir+tb/prims
 VERILATOR  ?= verilator
+IVERILOG   ?= iverilog
 
 .PHONY: link-lint link-test link-ooc
 
@@ -22,9 +23,14 @@ $(LINK_DIR)/sim/%/tb: tb/unit/link_dev/%.sv $(LINK_RTL) $(LINK_PRIMS)
 	$(LINK_SIM) --top-module $* --Mdir $(@D) -o tb $(LINK_RTL) $(LINK_PRIMS) $< \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+$(LINK_DIR)/sim/xcheck.vvp: tb/unit/link_dev/tb_link_xcheck.sv $(LINK_RTL) $(LINK_PRIMS)
+	@mkdir -p $(@D)
+	$(IVERILOG) -g2012 -Itb/prims -s tb_link_xcheck -o $@ $(LINK_RTL) $(LINK_PRIMS) $<
+
 # rx: the four word offsets, then a run that counts corrupted frames as good and must fail
 # out: four phases between clk_proc and the output clocks, then a run with a wrong crc and must fail
-link-test: $(LINK_DIR)/sim/tb_rx_port/tb $(LINK_DIR)/sim/tb_out_link/tb
+# xcheck: four-state run in icarus, no unknown control output after reset
+link-test: $(LINK_DIR)/sim/tb_rx_port/tb $(LINK_DIR)/sim/tb_out_link/tb $(LINK_DIR)/sim/xcheck.vvp
 	for bits in 0 1 2 3; do \
 	  timeout 300 $(LINK_DIR)/sim/tb_rx_port/tb +skew_bits=$$bits > $(LINK_DIR)/sim/rx_skew$$bits.log 2>&1 \
 	    || { tail -30 $(LINK_DIR)/sim/rx_skew$$bits.log; exit 1; }; \
@@ -46,6 +52,9 @@ link-test: $(LINK_DIR)/sim/tb_rx_port/tb $(LINK_DIR)/sim/tb_out_link/tb
 	if timeout 300 $(LINK_DIR)/sim/tb_out_link/tb +bad_crc_check > $(LINK_DIR)/sim/out_badcrc.log 2>&1; then \
 	  echo "wrong crc was not caught"; exit 1; fi
 	grep -q 'FAIL' $(LINK_DIR)/sim/out_badcrc.log
+	timeout 300 vvp -n $(LINK_DIR)/sim/xcheck.vvp > $(LINK_DIR)/sim/xcheck.log 2>&1 \
+	  || { tail -20 $(LINK_DIR)/sim/xcheck.log; exit 1; }
+	grep '^PASS' $(LINK_DIR)/sim/xcheck.log
 	@echo "link-test: planted faults caught"
 
 # placed with real pins in bank 3, the harness folds the proc-side ports onto two pins
