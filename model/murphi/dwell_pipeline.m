@@ -30,7 +30,16 @@ var
   -- dwell in force and boundary state
   cur: desc_t;
   waited: 0..GRACE;
-  repeating: boolean;
+  prts_left: 0..1;
+
+  -- decision registered in the cycle before a trigger
+  dec_take: boolean;
+  dec_wait: boolean;
+  dec_acks_ok: array [rx_t] of boolean;
+  dec_uncovered: array [rx_t] of boolean;
+  snap_view: array [rx_t] of seq_t;
+  snap_live: array [rx_t] of boolean;
+  snap_level: 0..DEPTH;
 
   -- acknowledgements read from frame headers, cleared while unlocked
   view: array [rx_t] of seq_t;
@@ -39,6 +48,7 @@ var
   link: array [rx_t] of link_state_t;
 
   -- line start stage
+  trig_last: boolean;
   line_start: boolean;
   ctx_dwell: dwell_t;
   ctx_underrun: boolean;
@@ -86,11 +96,19 @@ begin
   next_dwell := 0;
   undefine cur;
   waited := 0;
-  repeating := false;
+  prts_left := 0;
+  dec_take := false;
+  dec_wait := false;
+  snap_level := 0;
   for k: rx_t do
     view[k] := 0;
     link[k] := DOWN;
+    dec_acks_ok[k] := true;
+    dec_uncovered[k] := false;
+    snap_view[k] := 0;
+    snap_live[k] := false;
   end;
+  trig_last := false;
   line_start := false;
   undefine ctx_dwell;
   ctx_underrun := false;
@@ -104,16 +122,19 @@ end;
 ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
   rule "clock"
     -- triggers are at least the hold-off apart
-    !(trig & line_start)
-    & (last | trig)
+    !(trig & trig_last)
+    & (!last | trig)
     & (ev = HEADER | ack = 0)
     & (ev != HEADER | (link[k] != DOWN & ack_possible(ack)))
     & (ev != LOCK | link[k] = DOWN)
     & (ev != PROMOTE | link[k] = LOCKED)
   ==>
-  var head0, head1, cur_post, head_post: desc_t;
-      head_post_valid, boundary, take, lagging, underrun, commit_ok: boolean;
+  var head0, head1, cur_post: desc_t;
+      boundary, take, underrun, commit_ok: boolean;
       ref_take, ref_lagging: boolean;
+      ref_took: 0..1;
+      next_take, next_lagging, next_head_valid: boolean;
+      next_cur, next_head: desc_t;
       force_drop, acks_ok: array [rx_t] of boolean;
       entry: desc_t;
       live_before: array [rx_t] of boolean;
@@ -142,61 +163,35 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
     undefine head1;
     if level > 0 then head0 := mem[rd]; end;
     if level > 1 then head1 := mem[(rd + 1) % DEPTH]; end;
-    boundary := isundefined(cur.seq) | last | repeating;
-    take := false;
-    underrun := false;
-    lagging := false;
+    boundary := isundefined(cur.seq) | prts_left = 0;
     for k2: rx_t do
       live_before[k2] := link[k2] = LIVE;
-      force_drop[k2] := false;
     end;
 
-    if trig & boundary then
-      if level > 0 then
-        for k2: rx_t do
-          if live_before[k2] & view[k2] != head0.seq then lagging := true; end;
-        end;
-        if !lagging | waited = GRACE then
-          take := true;
-        else
-          underrun := !isundefined(cur.seq);
-        end;
-      else
-        underrun := !isundefined(cur.seq);
-      end;
-    end;
-
-    -- bypass: acknowledgements are judged against the state after the boundary
-    if take then
-      cur_post := head0;
-      head_post_valid := level > 1;
-      if level > 1 then head_post := head1; else undefine head_post; end;
-    else
-      cur_post := cur;
-      head_post_valid := level > 0;
-      if level > 0 then head_post := head0; else undefine head_post; end;
-    end;
-
+    -- outputs of the decision registers
+    take := trig & dec_take;
+    underrun := trig & boundary & !isundefined(cur.seq) & !take;
     for k2: rx_t do
-      acks_ok[k2] := covers_cur(view[k2], cur_post, head_post_valid, head_post)
-                   & covers_head(view[k2], head_post_valid, head_post);
-      force_drop[k2] := trig & live_before[k2]
-                      & !covers_cur(view[k2], cur_post, head_post_valid, head_post);
+      acks_ok[k2] := dec_acks_ok[k2];
+      force_drop[k2] := trig & live_before[k2] & dec_uncovered[k2];
     end;
+    if take then cur_post := head0; else cur_post := cur; end;
 
-    -- reference, from the same registers taken atomically
+    -- reference: the atomic rule on the registers of the cycle before the trigger
     if trig then
       ref_take := false;
       ref_underrun := false;
-      if isundefined(ref_cur.seq) | last | repeating then
+      if boundary then
         ref_lagging := false;
         for k2: rx_t do
-          if ref_live[k2] & ref_level > 0 & view[k2] != ref_queue[0].seq then ref_lagging := true; end;
+          if snap_live[k2] & snap_level > 0 & snap_view[k2] != ref_queue[0].seq then ref_lagging := true; end;
         end;
-        ref_take := ref_level > 0 & (!ref_lagging | waited = GRACE);
+        ref_take := snap_level > 0 & (!ref_lagging | waited = GRACE);
         ref_underrun := !ref_take & !isundefined(ref_cur.seq);
       end;
+      ref_took := 0;
       if ref_take then
+        ref_took := 1;
         ref_cur := ref_queue[0];
         for i: slot_t do
           if i < DEPTH - 1 then ref_queue[i] := ref_queue[i + 1]; end;
@@ -208,12 +203,12 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
         if ref_live[k2] then
           if ev = LOCK_LOST & k = k2 then
             ref_live[k2] := false;
-          elsif !covers_cur(view[k2], ref_cur, ref_level > 0, ref_queue[0]) then
+          elsif !covers_cur(snap_view[k2], ref_cur, snap_level > ref_took, ref_queue[0]) then
             ref_live[k2] := false;
           end;
         elsif link[k2] = CANDIDATE & !(ev = LOCK_LOST & k = k2)
-              & covers_cur(view[k2], ref_cur, ref_level > 0, ref_queue[0])
-              & covers_head(view[k2], ref_level > 0, ref_queue[0]) then
+              & covers_cur(snap_view[k2], ref_cur, snap_level > ref_took, ref_queue[0])
+              & covers_head(snap_view[k2], snap_level > ref_took, ref_queue[0]) then
           ref_live[k2] := true;
         end;
       end;
@@ -232,23 +227,51 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
       ref_level := ref_level + 1;
     end;
 
+    -- next decision, from the registers of this cycle
+    next_lagging := false;
+    for k2: rx_t do
+      if live_before[k2] & level > 0 & view[k2] != head0.seq then next_lagging := true; end;
+    end;
+    next_take := boundary & level > 0 & (!next_lagging | waited = GRACE);
+    if next_take then
+      next_cur := head0;
+      next_head_valid := level > 1;
+      if level > 1 then next_head := head1; else undefine next_head; end;
+    else
+      next_cur := cur;
+      next_head_valid := level > 0;
+      if level > 0 then next_head := head0; else undefine next_head; end;
+    end;
+
     if take then
       undefine mem[rd];
       rd := (rd + 1) % DEPTH;
       cur := cur_post;
       waited := 0;
-    elsif trig & boundary & level > 0 then
+      prts_left := last ? 0 : 1;
+    elsif trig & !boundary then
+      prts_left := 0;
+    elsif trig & dec_wait then
       waited := waited + 1;
     end;
-    if trig then
-      repeating := boundary & !take & !isundefined(cur.seq);
+
+    dec_take := next_take;
+    dec_wait := boundary & level > 0 & !next_take;
+    for k2: rx_t do
+      dec_acks_ok[k2] := covers_cur(view[k2], next_cur, next_head_valid, next_head)
+                       & covers_head(view[k2], next_head_valid, next_head);
+      dec_uncovered[k2] := !covers_cur(view[k2], next_cur, next_head_valid, next_head);
+      snap_view[k2] := view[k2];
+      snap_live[k2] := live_before[k2];
     end;
+    snap_level := level;
     if take & !commit_ok then
       level := level - 1;
     elsif commit_ok & !take then
       level := level + 1;
     end;
 
+    trig_last := trig;
     line_start := trig & !isundefined(cur_post.seq);
     if line_start then
       ctx_dwell := cur_post.dwell;

@@ -136,11 +136,15 @@ module dbf_dwell (
     end
   end
 
-  // boundary decision of the trigger cycle
-  logic       trig_dwell, boundary, lagging, take, underrun;
+  // decision for a trigger in the next cycle, registered so that the link
+  // state logic of the alignment unit starts from flops; a header or commit
+  // in the cycle before the trigger counts as arriving after it
+  logic       trig_dwell, boundary, lagging, take_next;
   logic       post_valid, post_head_valid;
   desc_t      post, post_head;
   logic [3:0] post_acks_cur, post_acks_head;
+  logic       decide_take, decide_wait;
+  logic [3:0] decide_acks_ok, decide_uncovered;
 
   assign trig_dwell = trig_accept && lines_enable;
   assign boundary   = !have_cur || prts_left == '0;
@@ -151,16 +155,15 @@ module dbf_dwell (
       if (link_live[k] && view[k] != head0.seq) lagging = 1'b1;
   end
 
-  assign take     = trig_dwell && boundary && level != '0 && (!lagging || waited);
-  assign underrun = trig_dwell && boundary && have_cur && !take;
+  assign take_next = lines_enable && boundary && level != '0 && (!lagging || waited);
 
-  // acknowledgements are judged against the queue as it stands after this
+  // acknowledgements are judged against the queue as it stands after the
   // trigger, so that a link rejoining at a boundary has the new messages
   always_comb begin
-    post            = take ? head0 : cur;
-    post_valid      = take || have_cur;
-    post_head       = take ? head1 : head0;
-    post_head_valid = take ? level > 3'd1 : level != '0;
+    post            = take_next ? head0 : cur;
+    post_valid      = take_next || have_cur;
+    post_head       = take_next ? head1 : head0;
+    post_head_valid = take_next ? level > 3'd1 : level != '0;
   end
 
   always_comb begin
@@ -174,8 +177,26 @@ module dbf_dwell (
     end
   end
 
-  assign acks_ok    = post_acks_cur & post_acks_head;
-  assign force_drop = {4{trig_accept}} & link_live & ~post_acks_cur;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_take      <= 1'b0;
+      decide_wait      <= 1'b0;
+      decide_acks_ok   <= '0;
+      decide_uncovered <= '0;
+    end else begin
+      decide_take      <= take_next;
+      decide_wait      <= lines_enable && boundary && level != '0 && !take_next;
+      decide_acks_ok   <= post_acks_cur & post_acks_head;
+      decide_uncovered <= ~post_acks_cur;
+    end
+  end
+
+  logic take, underrun;
+
+  assign take       = trig_dwell && decide_take;
+  assign underrun   = trig_dwell && boundary && have_cur && !take;
+  assign acks_ok    = decide_acks_ok;
+  assign force_drop = {4{trig_accept}} & link_live & decide_uncovered;
 
   // queue, dwell in force and prt count
   logic [31:0] prt_now;
@@ -210,7 +231,7 @@ module dbf_dwell (
         waited    <= 1'b0;
       end else if (trig_dwell && !boundary) begin
         prts_left <= prts_left - 16'd1;
-      end else if (trig_dwell && level != '0) begin
+      end else if (trig_dwell && decide_wait) begin
         waited <= 1'(GRACE);
       end
 
@@ -220,6 +241,9 @@ module dbf_dwell (
 
   // line context
   line_ctx_t ctx;
+  desc_t     line;
+
+  assign line = take ? head0 : cur;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,22 +252,22 @@ module dbf_dwell (
       ctx        <= '0;
       line_base  <= '0;
     end else begin
-      line_start <= trig_dwell && post_valid;
+      line_start <= trig_dwell && (take || have_cur);
       prt_send   <= trig_accept;
-      if (trig_dwell && post_valid) begin
+      if (trig_dwell && (take || have_cur)) begin
         ctx.prt_count    <= mismatch ? head0.first_prt : prt_now;
-        ctx.dwell        <= post.dwell;
-        ctx.wset_h       <= post.wset_h;
-        ctx.wset_v       <= post.wset_v;
-        ctx.reference    <= post.ref_id;
-        ctx.window_start <= post.window_start;
+        ctx.dwell        <= line.dwell;
+        ctx.wset_h       <= line.wset_h;
+        ctx.wset_v       <= line.wset_v;
+        ctx.reference    <= line.ref_id;
+        ctx.window_start <= line.window_start;
         ctx.link_mask    <= '0;
         ctx.flags        <= '0;
         ctx.flags[FLAG_PRT_MISMATCH] <= mismatch;
         ctx.flags[FLAG_UNDERRUN]     <= underrun;
         ctx.flags[FLAG_MISSING_TRIG] <= trig_missing;
         ctx.flags[FLAG_IGNORED_EDGE] <= trig_ignored;
-        line_base <= 9'(trig_base) + 9'(post.window_start);
+        line_base <= 9'(trig_base) + 9'(line.window_start);
       end
     end
   end

@@ -34,7 +34,7 @@ module dbf_return_lane (
   // message being sent, latched when it starts
   logic [7:0][15:0] words;
   logic [2:0]       word_index, last_index;
-  logic             busy;
+  logic             busy, gap;
   logic [15:0]      crc;
   logic             prt_pending;
 
@@ -60,6 +60,7 @@ module dbf_return_lane (
       shifter     <= RL_IDLE;
       rl_out      <= 1'b0;
       busy        <= 1'b0;
+      gap         <= 1'b0;
       word_index  <= '0;
       last_index  <= '0;
       crc         <= '1;
@@ -80,10 +81,16 @@ module dbf_return_lane (
           if (word_index + 3'd1 == last_index) begin
             shifter <= crc;
             busy    <= 1'b0;
+            gap     <= 1'b1;
           end else begin
             shifter <= words[word_index + 3'd1];
             crc     <= crc16_word(crc, words[word_index + 3'd1]);
           end
+        end else if (gap) begin
+          // one idle word after each message lets the receiver's acknowledgement
+          // arrive before the next choice, which avoids most repeated sends
+          shifter <= RL_IDLE;
+          gap     <= 1'b0;
         end else if (start_prt || start_cur || start_head) begin
           busy       <= 1'b1;
           word_index <= '0;

@@ -92,6 +92,7 @@ module tb_dwell;
   logic [3:0][15:0] rx_dwell, rx_prev;
   logic [3:0]       rx_prev_valid;
   logic [3:0]       rx_lane_ok;
+  logic [3:0]       rx_header_hold;
   logic [3:0][7:0]  rx_drop_seq;
   logic [3:0][31:0] rx_prt;
   int               rx_prt_messages [4];
@@ -127,6 +128,7 @@ module tb_dwell;
 
     seq   = message[1][k][7:0];
     first = message[1][k][8];
+    if (plant == "trace" && k == 0) $display("%0t rx0 message seq %0d first %0d dwell %0d ack %0d", $time, seq, first, message[2][k], rx_ack[k]);
     if (first) rx_in_force_seen[k]++;
     if (!rx_lane_ok[k] || seq == rx_drop_seq[k]) return;
 
@@ -189,7 +191,7 @@ module tb_dwell;
     header_timer <= (header_timer + 1) % 20;
     if (header_timer == 0) begin
       for (int k = 0; k < 4; k++) begin
-        header_valid[k] <= link_locked[k];
+        header_valid[k] <= link_locked[k] && !rx_header_hold[k];
         header_ack[k]   <= rx_ack[k];
       end
     end
@@ -240,6 +242,7 @@ module tb_dwell;
       rx_prev[k] = '0;
       rx_prev_valid[k] = 1'b0;
       rx_lane_ok[k] = 1'b1;
+      rx_header_hold[k] = 1'b0;
       rx_drop_seq[k] = '0;
       rx_prt_messages[k] = 0;
       rx_crc_errors[k] = 0;
@@ -432,6 +435,30 @@ module tb_dwell;
     check(live == 4'hF && last_ctx.dwell == 16'd601, "restarted receiver did not rejoin");
     end_test();
 
+    // a receiver that forgot its messages while the board still reads its old
+    // acknowledgement must not apply the queued message out of sequence
+    begin_test("stale_view_restart");
+    join_all(4'hF);
+    commit(16'd650, 16'd3, 32'd1);
+    wait_cycles(4000);
+    trigger();
+    wait_cycles(200);
+    rx_header_hold[0] = 1'b1;
+    wait_cycles(40);
+    rx_ack[0] = 8'd0;
+    commit(16'd651, 16'd1, 32'd4);
+    wait_cycles(3000);
+    rx_header_hold[0] = 1'b0;
+    wait_cycles(100);
+    trigger();
+    check(last_ctx.dwell == 16'd650, "dwell changed early");
+    candidate = 4'hF;
+    wait_cycles(4000);
+    if (plant == "trace") $display("rx0 ack %0d prev %0d/%0d live %h acks_ok %h view %0d", rx_ack[0], rx_prev_valid[0], rx_prev[0], live, acks_ok, dut.view[0]);
+    trigger();
+    check(live == 4'hF, "receiver did not rejoin");
+    end_test();
+
     // a commit in the trigger cycle of a boundary is queued behind the taken descriptor
     begin_test("commit_at_trigger");
     join_all(4'hF);
@@ -495,7 +522,7 @@ module tb_dwell;
     wait(line_end_valid);
     @(negedge clk);
     check(line_end_flags == 16'h0060, $sformatf("first line flags %h", line_end_flags));
-    @(posedge clk);
+    wait(!line_end_valid);
     wait(line_end_valid);
     @(negedge clk);
     check(line_end_flags == 16'h0040, $sformatf("second line flags %h", line_end_flags));

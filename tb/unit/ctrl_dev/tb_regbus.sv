@@ -1,0 +1,285 @@
+`timescale 1ns/1ps
+
+module tb_regbus;
+
+  import dbf_pkg::*;
+
+  logic clk_host = 1'b0;
+  logic clk_proc_free = 1'b0;
+  logic proc_clock_on = 1'b1;
+  logic clk_proc;
+  logic rst_host = 1'b1;
+  logic rst_proc = 1'b1;
+
+  always #4 clk_host = ~clk_host;
+  always #5 clk_proc_free = ~clk_proc_free;
+  assign clk_proc = clk_proc_free && proc_clock_on;
+
+  // host bus master
+  logic        hbus_req = 1'b0, hbus_we = 1'b0;
+  logic [23:0] hbus_addr = '0;
+  logic [31:0] hbus_wdata = '0;
+  logic        hbus_ack;
+  logic [31:0] hbus_rdata;
+  logic [1:0]  hbus_status;
+
+  logic        local_req, local_we, local_ack;
+  logic [7:0]  local_addr;
+  logic [31:0] local_wdata, local_rdata;
+  logic [1:0]  local_status;
+  logic        pbus_req, pbus_we, pbus_ack;
+  logic [23:0] pbus_addr;
+  logic [31:0] pbus_wdata, pbus_rdata;
+  logic [1:0]  pbus_status;
+
+  dbf_regbus_bridge bridge (
+    .clk_host, .rst_host, .hbus_req, .hbus_we, .hbus_addr, .hbus_wdata, .hbus_ack, .hbus_rdata, .hbus_status,
+    .local_req, .local_we, .local_addr, .local_wdata, .local_ack, .local_rdata, .local_status,
+    .clk_proc, .rst_proc, .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status
+  );
+
+  logic [7:0][31:0] health = '0;
+
+  dbf_host_status status_block (
+    .clk(clk_host), .rst(rst_host), .req(local_req), .we(local_we), .addr(local_addr), .wdata(local_wdata),
+    .ack(local_ack), .rdata(local_rdata), .status(local_status),
+    .pll_locked(4'b0101), .clock_toggle('0), .domain_reset({7'b0, rst_proc}), .proc_div_toggle(1'b0),
+    .health_snapshot(health)
+  );
+
+  logic             lines_enable, clear_counters, desc_commit, queue_full;
+  logic [31:0]      trig_holdoff, trig_missing_limit;
+  logic [4:0]       timebase_phase;
+  logic [15:0]      rejoin_frames;
+  logic [3:0][31:0] desc_words;
+  logic [2:0]       queue_level;
+  logic             wt_we, wt_pol, ref_we, ref_pol;
+  logic [11:0]      wt_addr, ref_addr;
+  logic [31:0]      wt_data, ref_data;
+  logic [3:0][27:0] rx_lane_delay;
+  logic [3:0]       rx_resync;
+
+  dbf_proc_regs regs (
+    .clk(clk_proc), .rst(rst_proc),
+    .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
+    .lines_enable, .clear_counters, .trig_holdoff, .trig_missing_limit, .timebase_phase, .rejoin_frames,
+    .desc_words, .desc_commit, .queue_full, .queue_level,
+    .wt_we, .wt_pol, .wt_addr, .wt_data, .ref_we, .ref_pol, .ref_addr, .ref_data,
+    .rx_lane_delay, .rx_resync, .rx_status({32'h0, 32'h0, 32'h0, 32'h0001_0003}),
+    .prt_count(32'd77), .ignored_edges(32'd1), .missing_triggers(32'd2),
+    .link_locked(4'hF), .link_aligned(4'h7), .line_mask(4'h8), .link_misaligned(4'h0),
+    .link_latency('{9'd4, 9'd3, 9'd2, 9'd1}), .dwell_in_force(16'd9), .underruns(32'd3)
+  );
+
+  // queue level as the dwell unit keeps it
+  int level = 0;
+
+  assign queue_level = 3'(level);
+  assign queue_full  = level == 4;
+
+  always @(posedge clk_proc) if (desc_commit) level <= level + 1;
+
+  // weight port capture
+  logic [11:0] last_wt_addr;
+  logic        last_wt_pol;
+  int          wt_writes = 0;
+
+  always @(posedge clk_proc) begin
+    if (wt_we) begin
+      wt_writes++;
+      last_wt_addr = wt_addr;
+      last_wt_pol  = wt_pol;
+    end
+  end
+
+  // access helpers
+  string plant = "";
+  int    errors = 0;
+  int    test_errors;
+  string test_name;
+
+  task automatic access(input logic we, input logic [23:0] addr, input logic [31:0] data,
+                        output logic [1:0] status, output logic [31:0] value, output int cycles);
+    hbus_req   <= 1'b1;
+    hbus_we    <= we;
+    hbus_addr  <= addr;
+    hbus_wdata <= data;
+    cycles = 0;
+    do begin
+      @(posedge clk_host);
+      cycles++;
+    end while (!hbus_ack && cycles < 5000);
+    status = hbus_status;
+    value  = hbus_rdata;
+    hbus_req <= 1'b0;
+    @(posedge clk_host);
+  endtask
+
+  task automatic check(input logic condition, input string what);
+    if (!condition) begin
+      $display("error: %s: %s", test_name, what);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_read(input logic [23:0] addr, input logic [1:0] status, input logic [31:0] value);
+    logic [1:0]  got_status;
+    logic [31:0] got_value;
+    int          cycles;
+    access(1'b0, addr, '0, got_status, got_value, cycles);
+    check(got_status == status && (status != BUS_OK || got_value == value),
+          $sformatf("read %h gave %0d/%h, expected %0d/%h", addr, got_status, got_value, status, value));
+  endtask
+
+  task automatic expect_write(input logic [23:0] addr, input logic [31:0] data, input logic [1:0] status);
+    logic [1:0]  got_status;
+    logic [31:0] got_value;
+    int          cycles;
+    access(1'b1, addr, data, got_status, got_value, cycles);
+    check(got_status == status, $sformatf("write %h gave %0d, expected %0d", addr, got_status, status));
+  endtask
+
+  task automatic begin_test(input string name);
+    test_name   = name;
+    test_errors = errors;
+  endtask
+
+  task automatic end_test();
+    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+  endtask
+
+  logic [1:0]  status;
+  logic [31:0] value;
+  int          cycles;
+
+  initial begin
+    void'($value$plusargs("plant=%s", plant));
+    repeat (4) @(posedge clk_host);
+    rst_host <= 1'b0;
+    repeat (4) @(posedge clk_proc_free);
+    rst_proc <= 1'b0;
+    repeat (10) @(posedge clk_host);
+
+    begin_test("host_status");
+    expect_read(24'h000000, BUS_OK, 32'hDBF00101);
+    expect_read(24'h000001, BUS_OK, 32'h5);
+    expect_read(24'h000003, BUS_OK, 32'h0);
+    expect_write(24'h000005, 32'h1234_5678, BUS_OK);
+    expect_read(24'h000005, BUS_OK, 32'h1234_5678);
+    expect_read(24'h000020, BUS_DECODE_ERROR, 0);
+    expect_read(24'h000100, BUS_DECODE_ERROR, 0);
+    expect_write(24'h000000, 32'h1, BUS_DECODE_ERROR);
+    end_test();
+
+    begin_test("proc_registers");
+    expect_read(24'h010000, BUS_OK, 32'hDBF00001);
+    expect_read(24'h010002, BUS_OK, 32'd24000);
+    expect_read(24'h01000D, BUS_OK, 32'd16);
+    expect_write(24'h010002, 32'd30000, BUS_OK);
+    expect_read(24'h010002, BUS_OK, 32'd30000);
+    expect_read(24'h010005, BUS_OK, 32'd77);
+    expect_read(24'h010008, BUS_OK, 32'h0000_087F);
+    expect_read(24'h010009, BUS_OK, 32'd1);
+    expect_read(24'h01000C, BUS_OK, 32'd4);
+    expect_read(24'h010010, BUS_OK, 32'h0009_0000);
+    expect_write(24'h100000, 32'h4030_2010, BUS_OK);
+    expect_read(24'h100000, BUS_OK, 32'h4030_2010);
+    check(rx_lane_delay[0] == {7'h40, 7'h30, 7'h20, 7'h10}, "lane delays");
+    expect_read(24'h100001, BUS_OK, 32'h0001_0003);
+    expect_read(24'h010012, BUS_DECODE_ERROR, 0);
+    expect_write(24'h010005, 32'h1, BUS_DECODE_ERROR);
+    expect_read(24'h020000, BUS_DECODE_ERROR, 0);
+    expect_read(24'h070000, BUS_DECODE_ERROR, 0);
+    end_test();
+
+    begin_test("weight_write");
+    expect_write(24'h030123, 32'hAAAA_5555, BUS_OK);
+    check(wt_writes == 1 && last_wt_pol && last_wt_addr == 12'h123 && wt_data == 32'hAAAA_5555, "weight port");
+    expect_write(24'h031000, 32'h0, BUS_DECODE_ERROR);
+    check(wt_writes == 1, "write outside the weight range reached the port");
+    end_test();
+
+    begin_test("queue_full");
+    for (int d = 0; d < 4; d++) begin
+      expect_write(24'h060000, 32'(d), BUS_OK);
+      expect_write(24'h060004, 32'h0, BUS_OK);
+    end
+    expect_read(24'h060005, BUS_OK, 32'h14);
+    expect_write(24'h060004, 32'h0, BUS_DECODE_ERROR);
+    check(level == 4, "commit into a full queue");
+    end_test();
+
+    begin_test("proc_in_reset");
+    rst_proc <= 1'b1;
+    repeat (6) @(posedge clk_host);
+    access(1'b0, 24'h010000, '0, status, value, cycles);
+    check(status == BUS_DOMAIN_RESET && cycles < 8, $sformatf("status %0d after %0d cycles", status, cycles));
+    expect_read(24'h000003, BUS_OK, 32'h1);
+    expect_read(24'h000000, BUS_OK, 32'hDBF00101);
+    end_test();
+
+    // a write issued at each host cycle around the end of a proc reset is
+    // either performed and acknowledged, or refused and not performed
+    begin_test("first_cycle_after_reset");
+    for (int offset = 0; offset < 12; offset++) begin
+      rst_proc <= 1'b1;
+      repeat (6) @(posedge clk_host);
+      @(posedge clk_proc_free);
+      rst_proc <= 1'b0;
+      @(posedge clk_host);
+      repeat (offset) @(posedge clk_host);
+      access(1'b1, 24'h010003, 32'(100 + offset), status, value, cycles);
+      repeat (10) @(posedge clk_host);
+      if (plant == "expect_survive")
+        check(status == BUS_OK, $sformatf("offset %0d write refused", offset));
+      if (status == BUS_OK)
+        expect_read(24'h010003, BUS_OK, 32'(100 + offset));
+      else if (status == BUS_DOMAIN_RESET)
+        expect_read(24'h010003, BUS_OK, 32'd0);
+      else
+        check(1'b0, $sformatf("offset %0d status %0d", offset, status));
+    end
+    end_test();
+
+    // proc reset while a request waits for its acknowledge
+    begin_test("reset_mid_access");
+    proc_clock_on <= 1'b0;
+    hbus_req   <= 1'b1;
+    hbus_we    <= 1'b1;
+    hbus_addr  <= 24'h010003;
+    hbus_wdata <= 32'd555;
+    repeat (20) @(posedge clk_host);
+    rst_proc <= 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge clk_host);
+      cycles++;
+    end while (!hbus_ack && cycles < 5000);
+    check(hbus_status == BUS_DOMAIN_RESET, $sformatf("status %0d", hbus_status));
+    hbus_req <= 1'b0;
+    proc_clock_on <= 1'b1;
+    repeat (10) @(posedge clk_proc_free);
+    rst_proc <= 1'b0;
+    repeat (10) @(posedge clk_host);
+    expect_read(24'h010003, BUS_OK, 32'd0);
+    end_test();
+
+    begin_test("timeout");
+    proc_clock_on <= 1'b0;
+    access(1'b0, 24'h010000, '0, status, value, cycles);
+    check(status == BUS_TIMEOUT && cycles >= 1024 && cycles < 1030, $sformatf("status %0d after %0d cycles", status, cycles));
+    expect_read(24'h000000, BUS_OK, 32'hDBF00101);
+    proc_clock_on <= 1'b1;
+    repeat (10) @(posedge clk_host);
+    expect_read(24'h010000, BUS_OK, 32'hDBF00001);
+    end_test();
+
+    if (errors == 0) $display("PASS");
+    else begin
+      $display("FAIL %0d errors", errors);
+      $fatal(1, "tb_regbus failed");
+    end
+    $finish;
+  end
+
+endmodule
