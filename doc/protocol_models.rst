@@ -1,0 +1,224 @@
+Protocol models
+---------------
+
+The host command channel, the distribution of dwell messages to the receivers
+and the trigger pipeline that reads and writes the dwell state are checked in
+Murphi with rumur before and alongside their RTL. The models are in
+``model/murphi`` and ``make model`` builds and runs them, each with a time-out
+of 300 s. The verifier is generated with two threads and stuck-state deadlock
+detection, and compiled with ``cc -O2 -mcx16``. A message that a state does not
+expect is an error in every model. Idle fields are left undefined so that
+states that differ only in stale contents are merged.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - Size checked
+     - States
+     - Time
+   * - host_channel
+     - sequence space 8, 3 datagrams in flight each way, 2 payloads
+     - 89,001
+     - 2 s
+   * - dwell_distribution
+     - 2 receivers, queue depth 2, sequence numbers 1 to 4
+     - 3,740,444
+     - 69 s
+   * - dwell_pipeline
+     - 2 links, queue depth 2, sequence numbers 1 to 4
+     - 754,932
+     - 157 s
+
+``make dwell-model-mutants`` plants one fault at a time in a copy of a model
+(the list is ``model/murphi/mutants.tsv``) and fails unless the model reports
+an error for every one. All nine were caught.
+
+Host command channel
+~~~~~~~~~~~~~~~~~~~~
+
+The host has at most one command outstanding. It retransmits the outstanding
+command with the same sequence number and payload until it accepts a response,
+and it accepts only a response that carries the outstanding sequence number. A
+response with an older number is a duplicate and is dropped. The board keeps
+the sequence number it expects and the response of the last command it
+executed. A command with the expected number is executed and the number
+advances, a command with the number just below it gets the stored response
+again, and any other number within the half of the space behind the expected
+number is dropped.
+
+With one stored response a window of one command is required. With two
+commands outstanding, a lost response to the first leaves the host
+retransmitting a number that the board no longer answers. The model removes
+the resend of the stored response (fault ``no_stored_response``) and finds the
+host stuck for ever, which is the same failure.
+
+The model lets the network lose, duplicate and reorder datagrams in both
+directions. A datagram is assumed to leave the network within LIFE = 2
+commands of the newest one, and the sequence space must then hold at least
+2·(LIFE + 1) numbers, so that every datagram still in flight lies in the half
+behind the expected number. With a space of 4 the model executes a stale
+command (fault ``small_sequence_space``). The 32-bit space leaves a margin of
+about 2·10\ :sup:`9` commands over any real datagram lifetime. The model
+checks that each command is executed once and in order, that every accepted
+response matches its command and that the host can always complete its
+command. It starts with host and board agreeing on the next number, so the
+recovery of the number after a reset of the host port is not covered.
+
+Dwell message distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model contains the dwell queue, the dwell in force, the acknowledgement
+that the board last read from each receiver, the live set, and receivers that
+apply messages by the rules below. Dwell messages are lost freely, links drop
+and lock again, and a receiver can lose its return lane. The host appends
+descriptors at any time, and each trigger may or may not be the last PRT of
+the dwell in force. It checks these properties:
+
+* a dwell becomes in force only when every live receiver has acknowledged its
+  message, or after the dwell in force has repeated once with the underrun
+  flag;
+* a live receiver holds the message of the dwell in force, with the same dwell
+  number that the board sent under that sequence number;
+* a receiver is unmasked only at a trigger and only when it holds the messages
+  of the dwell in force and of the queued dwell as the queue stands after that
+  trigger;
+* every receiver can always become live again with the queue drained.
+
+The receiver rules that the model fixes are these. A receiver applies a
+message whose sequence number follows the one it acknowledges, ignores a
+repeat of its current or previous message, and reports 0 while it holds no
+message. A receiver that holds no message applies only a message with word 1
+bit 8 set. A receiver that loses its return lane clears its acknowledgement to
+0. Any other sequence number is an error in the model, and a receiver in the
+field must treat it as a loss of the lane.
+
+The board sends each receiver the oldest message it has not acknowledged, the
+dwell in force first. It sets bit 8 on the message of the dwell in force, and
+on the message of the queued dwell while no dwell is in force. It compares
+acknowledgements only for equality with the two sequence numbers in use, so
+the numbers in flight must all differ. A receiver can be one message behind
+the dwell in force while the queue holds further descriptors, so the space
+must exceed the queue depth by 2. With numbers 1 to 3 and depth 2 the model
+unmasks a receiver whose old acknowledgement equals the new queued number
+(fault ``small_sequence_space``). The 255 numbers of the RTL cover depth 4.
+
+The model assumes that a receiver with a working return lane receives at least
+one copy of a dwell message in every PRT in which the board has one to send,
+and that the board reads every locked link's acknowledgement at least once per
+PRT. A dwell message takes 8 words of 128 cycles, so a PRT of 25,000 cycles
+holds about 20 copies. PRT messages are not modelled beyond that use of the
+lane, because they carry no sequence number and are never acknowledged. A
+receiver restart is modelled as a link drop followed by a loss of the return
+lane. The rejoin path of the alignment unit is reduced to lock and candidate,
+and the dwell length to one or two PRTs.
+
+Trigger pipeline
+~~~~~~~~~~~~~~~~
+
+The pipeline model follows dbf_dwell and the link states of dbf_align cycle by
+cycle. Its tables are the descriptor queue as a circular buffer with a read
+index and a level, the acknowledgement register per link and the link state
+per link. In every cycle the boundary decision is computed from the registers
+and registered. In the trigger cycle *t0* the registered decision pops the
+queue, the alignment unit moves a candidate link to live or drops a live link,
+and the line context is written. The line start follows at *t0* + 1. A commit,
+a frame header or a loss of lock can arrive in any cycle, including *t0* and
+the cycle before it.
+
+The only bypass is that the acknowledgements that decide a rejoin or a drop
+are compared with the dwell in force and the queued dwell as they will stand
+after the trigger. There is no stall. A commit into a full queue is refused on
+the register bus. The model compares the pipeline in every cycle with the
+atomic rule of the distribution model, applied to the registers of the cycle
+before the trigger. Without the bypass a link is unmasked without the message
+of the newly queued dwell (fault ``no_rejoin_bypass``), and a level update that
+ignores a push and a pop in the same cycle loses a descriptor (fault
+``level_push_and_pop``).
+
+Triggers are at least TRIG_HOLDOFF apart. The model allows any gap of two
+cycles or more. With triggers in consecutive cycles the registered decision is
+stale and the model finds the grace counter overflowing.
+
+Decisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case found
+     - Decision
+     - Test in tb/unit/ctrl_dev
+   * - A receiver loses its return lane after the board last read its
+       acknowledgement and before a trigger, and is unmasked or kept live with
+       a stale acknowledgement.
+     - Accepted. The board masks it at the next trigger, because its
+       acknowledgement no longer covers the dwell in force.
+     - lane_loss_before_trigger
+   * - A receiver that forgot its messages applies the queued message while
+       the board still reads its old acknowledgement, and then acknowledges a
+       dwell it never received.
+     - Word 1 bit 8 marks the messages that a receiver holding nothing may
+       apply.
+     - stale_view_restart, in_force_flag
+   * - At start-up no dwell is in force and receivers that hold nothing never
+       apply the queued message, so every live receiver is dropped after the
+       grace PRT. Found in simulation, because the model's safety properties
+       hold in this case.
+     - Bit 8 is also set on the queued message while no dwell is in force.
+     - normal_change
+   * - A link rejoining at a boundary has the old queued message but not the
+       one queued behind it.
+     - Acknowledgements are compared with the queue after the trigger.
+     - rejoin_across_boundary
+   * - A live receiver is dropped at the first boundary for a descriptor
+       committed just before it.
+     - One repeated PRT with the underrun flag before unacknowledged
+       receivers are dropped.
+     - late_descriptor, lost_message
+   * - A commit and a pop in the same cycle.
+     - The level counts both, and the commit is queued behind the taken
+       descriptor.
+     - commit_at_trigger
+   * - Old acknowledgements alias new sequence numbers.
+     - Numbers 1 to 255, 0 never sent.
+     - sequence_wrap
+
+The decision is registered in the cycle before the trigger so that the link
+state logic of the alignment unit starts from flops. A frame header or a
+commit in that cycle therefore counts as arriving after the trigger. Each
+dwell message and PRT message on the return lane is followed by one RL_IDLE
+word, so that the receiver's acknowledgement reaches the board before the
+lane chooses its next message. Without it the same message was sent twice in
+the stale_view_restart test.
+
+Register bus across a proc reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge holds a proc request as a level with its address and data until
+the proc side raises its acknowledge level, and the proc side drops the
+acknowledge when the request falls. The host side reads the proc reset
+through a two-stage synchronizer. A request to proc while that reset is seen
+is answered at once with status 1, and a request in flight when it is seen is
+answered with status 1 and withdrawn. After a proc reset the proc side takes a
+request only once it has seen the request low, so a request that was answered
+with status 1 is never performed later. A host write issued in the first host
+cycles after a proc reset ends is therefore answered with status 1 and not
+performed, or performed and answered with status 0, and never lost without a
+status. In the first_cycle_after_reset test the writes at host cycles 0 and 1
+after the release were refused and those at cycles 2 to 11 were performed.
+
+An access answered with status 1 because the reset began while it was in
+flight may already have been performed. A register it wrote is reset anyway,
+but a weight or reference write may remain in memory. An access answered with
+status 3 (1,024 host cycles without an acknowledge) may still be performed
+when the proc clock returns.
+
+Line end and in-use flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line end of each line is handed to the lane 30,000 cycles after its line
+start, after the last reference read (T_GATE0 + 2,580·7) and 400 cycles before
+the limit of T_GATE0 + 20·1,000. A host write to a weight set or reference
+named by a line between its line start and that point sets flag 5 or 6 in the
+line-end frame.
