@@ -4,7 +4,7 @@ TB_PRIMS  := $(sort $(wildcard tb/prims/*.v))
 TB_PRIM_TESTS := pll clock_divider delayf ddr pdpw16kd dp16kd mult18x18d
 TB_VFLAGS := --binary --timing --timescale 1ps/1ps -Wno-PINMISSING -j 2
 
-.PHONY: prims-test prims-mutants tb-short tb-full tb-case
+.PHONY: prims-test prims-mutants tb-links tb-links-mutants tb-short tb-full tb-case
 
 # primitive models
 $(TB_BUILD)/prims/%/test: tb/prims/tests/%_test.sv $(TB_PRIMS) tb/prims/ebr_cells.vh tb/prims/models.vlt
@@ -103,3 +103,27 @@ tb-short:
 
 tb-full:
 	$(MAKE) --no-print-directory tb-case CASE=full TB_TIME_LIMIT=7200
+
+# each planted fault in a copy of the link RTL must fail tb-links
+tb-links-mutants: tb-links
+	@passed=0; failed=0; number=0; \
+	while IFS='|' read -r file edit; do \
+	  number=$$((number + 1)); dir=$(TB_BUILD)/link_mutants/$$number; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/link/*.sv $$dir/rtl/; sed -i "$$edit" $$dir/rtl/$$file; \
+	  if cmp -s rtl/link/$$file $$dir/rtl/$$file; then \
+	    failed=$$((failed + 1)); echo "FAIL mutant $$number ($$file): edit did not apply"; continue; \
+	  fi; \
+	  if ! $(VERILATOR) $(TB_SIM_FLAGS) --Mdir $$dir/obj --top-module tb_links -o tb_links rtl/dbf_pkg.sv \
+	       $(sort $(wildcard rtl/common/*.sv)) $$dir/rtl/*.sv rtl/top/dbf_clocks.sv $(TB_COMMON) tb/top/tb_links.sv \
+	       > $$dir/build.log 2>&1; then \
+	    failed=$$((failed + 1)); echo "FAIL mutant $$number ($$file): does not build"; continue; \
+	  fi; \
+	  cp -r $(TB_BUILD)/cases/links $$dir/case; \
+	  timeout 600 $$dir/obj/tb_links +case=$(CURDIR)/$$dir/case > $$dir/run.log 2>&1; \
+	  if grep -q "^FAIL " $$dir/run.log || ! grep -q "checks passed" $$dir/run.log; then \
+	    passed=$$((passed + 1)); echo "PASS mutant $$number ($$file) caught"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL mutant $$number ($$file) not caught"; \
+	  fi; \
+	done < tb/top/link_mutants.txt; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -24,8 +24,7 @@ module tb_links;
   logic trigger;
   tb_trigger trigger_source (.trigger);
 
-  // receivers into the four link ports, every FIFO entry popped at once
-  localparam int ECLK_INDEX [4] = '{0, 1, 1, 0};
+  // receivers into the four link ports, every FIFO entry popped at once, edge clock indices as in the core
 
   logic [3:0]       rx_clk, fifo_valid, locked, ready, active;
   logic [3:0]       rx_data [4];
@@ -40,7 +39,7 @@ module tb_links;
       .frames_sent(frames_sent[k]), .dwell_ack(dwell_ack[k])
     );
 
-    dbf_rx_port #(.LINK(k), .ECLK_INDEX(ECLK_INDEX[k])) port (
+    dbf_rx_port #(.LINK(k), .ECLK_INDEX((k == 1 || k == 2) ? 1 : 0)) port (
       .clk_osc, .rst_osc, .clk_proc, .rst_proc,
       .pin_clk(rx_clk[k]), .pin_data(rx_data[k]),
       .fifo_valid(fifo_valid[k]), .fifo_data(fifo_data[k]), .fifo_pop(fifo_valid[k]),

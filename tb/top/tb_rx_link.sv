@@ -20,9 +20,10 @@ module tb_rx_link #(
   real    bit_ps;
 
   // samples of the case
-  logic [255:0] values [$];
-  logic [4:0]   flags [$];
-  bit           trigger_mark [$];
+  localparam int MAX_SAMPLES = 1 << 16;
+  logic [255:0] values [MAX_SAMPLES];
+  logic [4:0]   flags [MAX_SAMPLES];
+  bit           trigger_mark [MAX_SAMPLES];
   int           samples = 0;
 
   localparam int F_C = 0, F_D = 1, F_X = 2, F_T = 3, F_N = 4;
@@ -61,10 +62,11 @@ module tb_rx_link #(
             "N": bits[F_N] = 1'b1;
             default: ;
           endcase
-        values.push_back({word[15], word[14], word[13], word[12], word[11], word[10], word[9], word[8],
-                          word[7], word[6], word[5], word[4], word[3], word[2], word[1], word[0]});
-        flags.push_back(bits);
-        trigger_mark.push_back(1'b0);
+        if (samples == MAX_SAMPLES) $fatal(1, "tb: rx%0d.txt has more than %0d samples", LINK, MAX_SAMPLES);
+        values[samples] = {word[15], word[14], word[13], word[12], word[11], word[10], word[9], word[8],
+                           word[7], word[6], word[5], word[4], word[3], word[2], word[1], word[0]};
+        flags[samples] = bits;
+        trigger_mark[samples] = 1'b0;
         samples++;
       end
     end

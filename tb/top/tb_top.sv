@@ -170,20 +170,20 @@ module tb_top;
   end
 
   // H and V in lockstep: every period carries the same frame type and gate on both links
-  longint pending_time [2][$];
-  logic [15:0] pending_header [2][$];
+  longint      pending_time_h [$], pending_time_v [$];
+  logic [15:0] pending_header_h [$], pending_header_v [$];
   int lockstep_errors = 0, lockstep_pairs = 0;
   localparam longint LOCKSTEP_PS = 100_000;
 
-  always @(toggle[0]) begin
-    pending_time[0].push_back(frame_time[0]);
-    pending_header[0].push_back(frame_header[0]);
+  always @(toggle[0]) if (frames[0] > 0) begin
+    pending_time_h.push_back(frame_time[0]);
+    pending_header_h.push_back(frame_header[0]);
     pair_frames();
   end
 
-  always @(toggle[1]) begin
-    pending_time[1].push_back(frame_time[1]);
-    pending_header[1].push_back(frame_header[1]);
+  always @(toggle[1]) if (frames[1] > 0) begin
+    pending_time_v.push_back(frame_time[1]);
+    pending_header_v.push_back(frame_header[1]);
     pair_frames();
   end
 
@@ -193,34 +193,36 @@ module tb_top;
   endfunction
 
   task automatic pair_frames();
-    while (pending_time[0].size() > 0 && pending_time[1].size() > 0) begin : pair
-      longint th, tv;
-      th = pending_time[0][0];
-      tv = pending_time[1][0];
+    longint th, tv;
+    logic [15:0] header_h, header_v;
+    while (pending_time_h.size() > 0 && pending_time_v.size() > 0) begin
+      th = pending_time_h[0];
+      tv = pending_time_v[0];
+      header_h = pending_header_h[0];
+      header_v = pending_header_v[0];
       if (th - tv > LOCKSTEP_PS || tv - th > LOCKSTEP_PS) begin
         lockstep_errors++;
         if (lockstep_errors <= 10)
           $display("tb: %s frame at %0d ps has no partner on the other link", th < tv ? "H" : "V", th < tv ? th : tv);
         if (th < tv) begin
-          void'(pending_time[0].pop_front());
-          void'(pending_header[0].pop_front());
+          void'(pending_time_h.pop_front());
+          void'(pending_header_h.pop_front());
         end else begin
-          void'(pending_time[1].pop_front());
-          void'(pending_header[1].pop_front());
+          void'(pending_time_v.pop_front());
+          void'(pending_header_v.pop_front());
         end
       end else begin
         lockstep_pairs++;
-        if (!same_position(pending_header[0][0], pending_header[1][0])) begin
+        if (!same_position(header_h, header_v)) begin
           lockstep_errors++;
           if (lockstep_errors <= 10)
-            $display("tb: period at %0d ps carries %04x on H and %04x on V", th, pending_header[0][0],
-                     pending_header[1][0]);
+            $display("tb: period at %0d ps carries %04x on H and %04x on V", th, header_h, header_v);
         end
-        gate_zero(pending_header[0][0], th, tv);
-        void'(pending_time[0].pop_front());
-        void'(pending_header[0].pop_front());
-        void'(pending_time[1].pop_front());
-        void'(pending_header[1].pop_front());
+        gate_zero(header_h, th, tv);
+        void'(pending_time_h.pop_front());
+        void'(pending_header_h.pop_front());
+        void'(pending_time_v.pop_front());
+        void'(pending_header_v.pop_front());
       end
     end
   endtask

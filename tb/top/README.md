@@ -1,0 +1,68 @@
+# Top-level testbench
+
+The testbench (`tb_top`) drives every pin of `dbf_core` except RGMII and MDIO, and the host register bus in place of the host port. A case directory written by `python3 -m model.gen_case` supplies the reference and trigger timing, the four receivers' samples and impairments and the register writes. The bench writes what it saw back into the same directory, where `python3 -m model.check_case` compares it with the reference model.
+
+| Part | Module | Behaviour |
+|---|---|---|
+| Clocks | `tb_top` | clk_ref 10 MHz with rising edges at k x 100,000 ps, clk_osc 25 MHz from 0 |
+| Trigger | `tb_trigger` | Drives every pulse of `trigger.txt`, ringing edges included, and logs it to `trig_seen.txt` |
+| Receivers | `tb_rx_link` | Four 480 Mb/s links with a 240 MHz forwarded clock centred in the eye, return-lane decoder |
+| Output links | `tb_out_monitor` | Deserializes each link on both clock edges, finds SYNC, checks CRC and line order, dumps frames |
+| Host | `tb_top` | Issues the writes of `host.txt` in order on clk_host and logs each acknowledge |
+
+## Receiver model
+
+Receiver k takes sample n at n x 200,000 ps + sample_phase_ps + rx*k*_skew_ps and sends its frame once it is 300 ns old, so frames queue behind the link's own word clock. The forwarded clock runs at 240 MHz x (1 + rx*k*_ppm x 10^-6) and starts 1 us after time zero. A frame is started only after at least two IDLE words, which gives the 2 to 4 IDLE words between frames that the drift requires. The first sample taken after a trigger edge carries the trigger flag. The case flags act on sample n as follows:
+
+| Flag | Effect |
+|---|---|
+| C | The CRC word is sent with bit 0 inverted |
+| D | No frame is sent, the link carries IDLE words |
+| X | The forwarded clock stops low and no word is sent during the sample period |
+| T | The trigger flag is set |
+| N | The trigger flag is cleared |
+
+The return lane is sampled midway between clk_proc edges (at k x 10,000 + 5,000 ps), eight samples a bit, and the bit phase is taken again at every transition. A message is accepted when its CRC matches. The first dwell message of the run is applied whatever its sequence number, and each later one only when its number is one above the last applied. H0[7:0] carries the last applied number.
+
+## Host writes
+
+Each line of `host.txt` is issued at or after its time, holding req until ack. The status returned must be OK unless the line ends with `expect=<status>`. The value `tick` for TIMEBASE_PHASE is computed from the release of rst_proc, so that the cycle whose phase equals the value falls nearest to tick_phase_ps of `case.cfg` in every 200 ns period. `host_ack.txt` records `time_ps address data status` for every access.
+
+## Checks
+
+| Check | Passes when |
+|---|---|
+| host_acks | Every write is acknowledged within 4,096 host cycles with the expected status |
+| frame_crc | Both links delivered frames and every CRC matches |
+| framing | Every SYNC is a whole number of 24-word periods after the previous one and only IDLE words lie between frames |
+| frame_order | Each link gives at least one complete line and every line is line-start, gates 0 to 1,023, line-end |
+| lockstep | Every frame has a partner on the other link within 100 ns with the same frame type and gate |
+| latency | Gate 0 leaves at the same time on H and V for every line, equal within 2 ps for every trigger of one phase class, and within 10 ns over all lines |
+| check_case | The reference model agrees word for word |
+
+The trigger-to-first-gate time is taken from the rising trigger edge of the line (the last edge accepted by the hold-off rule) to the first bit of the gate 0 SYNC word at the pins. The 100 MHz and 120 MHz clocks share a 50 ns period, so the time is grouped by the phase of the first clk_proc edge after the trigger within those 5 cycles. Every line is written to `latency.txt` as `trigger_ps h_ps v_ps phase_class`.
+
+## Running
+
+| Target | Runs |
+|---|---|
+| `make prims-test` | The primitive model tests in `tb/prims` |
+| `make tb-links` | The four `dbf_rx_port` and both `dbf_out_link` against the receiver models and output monitors, without the rest of the core |
+| `make tb-links-mutants` | `tb-links` on copies of the link RTL with the faults of `link_mutants.txt`, each of which must fail |
+| `make tb-short` | Case short on the whole core, then the model check |
+| `make tb-case CASE=name` | Any case named in `model/cases.py` |
+| `make tb-full` | Case full (twelve lines at the 250 us PRT), with wall time and achieved rates |
+
+Each target prints `N passed, M failed` as its last line and fails if M is not zero or if the simulation did not finish. Build products and case directories are written under `$(BUILD)/tb`.
+
+## Bring-up results
+
+| Run | Result |
+|---|---|
+| `make prims-test` | 7 passed, 0 failed |
+| `make prims-mutants` | 10 planted faults, 10 caught |
+| `make tb-links` (case short, 560 us) | 7 passed, 0 failed: 2,736 frames per link received and equal to the case, 2 lines of 1,026 frames per output link equal to the bodies sent |
+| Link RTL with a planted fault (CRC seed, trigger bit dropped, lane bit order) | 3 of 3 fail `tb-links` (2, 4 and 3 checks failed) |
+| `tb_top` with a placeholder lane that sends headers and zero payload (case short) | host_acks, frame_crc, framing, frame_order, lockstep and latency pass, 1,550 writes, dwell acknowledge 2 on every receiver, trigger to first gate 104,279,300 ps on every line. check_case fails on the placeholder payload, as it must |
+
+The whole core has not run yet because `dbf_lane` does not exist, so `make tb-short` stops at the build. The bench files compile under Icarus 13 with `dbf_core` left out. The RTL does not compile under Icarus yet (an unpacked array parameter in `dbf_core` and a case statement in `dbf_host_status`).
