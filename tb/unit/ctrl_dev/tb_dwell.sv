@@ -85,6 +85,7 @@ module tb_dwell;
 
   // receiver models: word decoder, dwell message rules and acknowledgement
   string plant = "";
+  bit    trace;
   int    errors = 0;
   int    bit_phase = 0;
 
@@ -128,7 +129,6 @@ module tb_dwell;
 
     seq   = message[1][k][7:0];
     first = message[1][k][8];
-    if (plant == "trace" && k == 0) $display("%0t rx0 message seq %0d first %0d dwell %0d ack %0d", $time, seq, first, message[2][k], rx_ack[k]);
     if (first) rx_in_force_seen[k]++;
     if (!rx_lane_ok[k] || seq == rx_drop_seq[k]) return;
 
@@ -207,7 +207,7 @@ module tb_dwell;
       lines++;
       last_ctx  = line_ctx;
       last_mask = line_ctx.link_mask;
-      if (plant == "trace") $display("%0t line %0d dwell %0d prt %0d flags %h mask %h", $time, lines, line_ctx.dwell, line_ctx.prt_count, line_ctx.flags, line_ctx.link_mask);
+      if (trace) $display("%0t line %0d dwell %0d prt %0d flags %h mask %h", $time, lines, line_ctx.dwell, line_ctx.prt_count, line_ctx.flags, line_ctx.link_mask);
       // every unmasked receiver holds the message of the dwell in force
       for (int k = 0; k < 4; k++) begin
         if (!line_ctx.link_mask[k] && rx_lane_ok[k]) begin
@@ -311,6 +311,7 @@ module tb_dwell;
   // tests
   initial begin
     void'($value$plusargs("plant=%s", plant));
+    trace = $test$plusargs("trace");
 
     // two dwells follow each other with every receiver acknowledging
     begin_test("normal_change");
@@ -454,7 +455,6 @@ module tb_dwell;
     check(last_ctx.dwell == 16'd650, "dwell changed early");
     candidate = 4'hF;
     wait_cycles(4000);
-    if (plant == "trace") $display("rx0 ack %0d prev %0d/%0d live %h acks_ok %h view %0d", rx_ack[0], rx_prev_valid[0], rx_prev[0], live, acks_ok, dut.view[0]);
     trigger();
     check(live == 4'hF, "receiver did not rejoin");
     end_test();
