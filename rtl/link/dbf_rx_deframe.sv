@@ -77,6 +77,7 @@ module dbf_rx_deframe #(
   logic [11:0] header_low;
   logic [15:0] sample_i;
   logic        frame_kept;
+  logic        verdict_due, crc_match;
   logic [2:0]  bad_frames;
   logic [6:0]  since_sync;
   logic [15:0] word;
@@ -93,15 +94,16 @@ module dbf_rx_deframe #(
     fifo_abort  <= 1'b0;
 
     if (rst) begin
-      in_frame   <= 1'b0;
-      word_index <= '0;
-      crc        <= 16'hFFFF;
-      frame_kept <= 1'b0;
-      locked     <= 1'b0;
-      bit_align  <= '0;
-      bad_frames <= '0;
-      since_sync <= '0;
-      crc_errors <= '0;
+      in_frame    <= 1'b0;
+      word_index  <= '0;
+      crc         <= 16'hFFFF;
+      frame_kept  <= 1'b0;
+      verdict_due <= 1'b0;
+      locked      <= 1'b0;
+      bit_align   <= '0;
+      bad_frames  <= '0;
+      since_sync  <= '0;
+      crc_errors  <= '0;
     end else begin
       if (locked && !frame_start) begin
         if (since_sync == 7'(SYNC_TIMEOUT_WORDS - 1)) begin
@@ -141,23 +143,9 @@ module dbf_rx_deframe #(
             fifo_entry <= {4'd3, 16'h0000, word};
           end
           5'(CRC_WORD): begin
-            in_frame <= 1'b0;
-            if (crc == word) begin
-              fifo_commit <= frame_kept;
-              locked      <= 1'b1;
-              bad_frames  <= '0;
-            end else begin
-              fifo_abort <= frame_kept;
-              if (crc_errors != 16'hFFFF) crc_errors <= crc_errors + 16'd1;
-              if (locked) begin
-                if (bad_frames == 3'(BAD_FRAMES_TO_UNLOCK - 1)) begin
-                  locked     <= 1'b0;
-                  bad_frames <= '0;
-                end else begin
-                  bad_frames <= bad_frames + 3'd1;
-                end
-              end
-            end
+            in_frame    <= 1'b0;
+            verdict_due <= 1'b1;
+            crc_match   <= crc == word;
           end
           default: begin
             if (word_index[0]) begin
@@ -168,6 +156,27 @@ module dbf_rx_deframe #(
             end
           end
         endcase
+      end
+
+      // the crc verdict is taken a clock after the crc word to keep the compare off the control paths
+      if (verdict_due) begin
+        verdict_due <= 1'b0;
+        if (crc_match) begin
+          fifo_commit <= frame_kept;
+          locked      <= 1'b1;
+          bad_frames  <= '0;
+        end else begin
+          fifo_abort <= frame_kept;
+          if (crc_errors != 16'hFFFF) crc_errors <= crc_errors + 16'd1;
+          if (locked) begin
+            if (bad_frames == 3'(BAD_FRAMES_TO_UNLOCK - 1)) begin
+              locked     <= 1'b0;
+              bad_frames <= '0;
+            end else begin
+              bad_frames <= bad_frames + 3'd1;
+            end
+          end
+        end
       end
     end
   end

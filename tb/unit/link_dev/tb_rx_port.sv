@@ -175,7 +175,7 @@ module tb_rx_port;
     // a flush can cut a frame that the reader has begun, so a partial frame is dropped when ready falls
     if (rst_proc || !ready) entry_index = 10;
     if (!ready && fifo_valid) fail("fifo_valid while not ready");
-    if (fifo_valid && fifo_pop) begin
+    if (fifo_valid && fifo_pop && !rst_proc) begin
       if (fifo_data[35:32] == 4'd1) begin
         if (entry_index != 10) fail($sformatf("header after %0d entries of frame %0d", entry_index, current));
         current = int'(fifo_data[31:16]);
