@@ -108,14 +108,22 @@ module dbf_dwell (
   end
 
   // queue
+  // sequence numbers are kept in flops beside the queue memory, because the
+  // acknowledgement compares of the boundary decision start from them
   desc_t      queue [QUEUE_DEPTH];
+  logic [7:0] queue_seq [QUEUE_DEPTH];
   logic [1:0] read_index;
   logic [2:0] level;
   desc_t      head0, head1;
   logic       commit_ok;
 
-  assign head0       = queue[read_index];
-  assign head1       = queue[read_index + 2'd1];
+  always_comb begin
+    head0     = queue[read_index];
+    head0.seq = queue_seq[read_index];
+    head1     = queue[read_index + 2'd1];
+    head1.seq = queue_seq[read_index + 2'd1];
+  end
+
   assign commit_ok   = desc_commit && level != 3'(QUEUE_DEPTH);
   assign queue_full  = level == 3'(QUEUE_DEPTH);
   assign queue_level = level;
@@ -171,9 +179,14 @@ module dbf_dwell (
       post_acks_cur[k]  = !post_valid || view[k] == post.seq
                        || (post_head_valid && view[k] == post_head.seq);
       post_acks_head[k] = !post_head_valid || view[k] == post_head.seq;
-      acks_cur[k]       = !have_cur || view[k] == cur.seq
-                       || (level != '0 && view[k] == head0.seq);
-      acks_head[k]      = level == '0 || view[k] == head0.seq;
+    end
+  end
+
+  // the return lanes choose their next message a cycle late, which they allow
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < N_LINKS; k++) begin
+      acks_cur[k]  <= !have_cur || view[k] == cur.seq || (level != '0 && view[k] == head0.seq);
+      acks_head[k] <= level == '0 || view[k] == head0.seq;
     end
   end
 
@@ -198,6 +211,13 @@ module dbf_dwell (
   assign acks_ok    = decide_acks_ok;
   assign force_drop = {4{trig_accept}} & link_live & decide_uncovered;
 
+  always_ff @(posedge clk) begin
+    if (commit_ok) begin
+      queue[read_index + level[1:0]]     <= staged;
+      queue_seq[read_index + level[1:0]] <= next_seq;
+    end
+  end
+
   // queue, dwell in force and prt count
   logic [31:0] prt_now;
   logic        mismatch;
@@ -215,10 +235,7 @@ module dbf_dwell (
       waited     <= 1'b0;
       prt_count  <= '1;
     end else begin
-      if (commit_ok) begin
-        queue[read_index + level[1:0]] <= staged;
-        last_seq <= next_seq;
-      end
+      if (commit_ok) last_seq <= next_seq;
 
       if (take) read_index <= read_index + 2'd1;
       if (take && !commit_ok) level <= level - 3'd1;
