@@ -625,12 +625,14 @@ Where requests meet
        that reference and whose line start came less than 30,000 cycles
        before the write.
    * - Descriptor committed at a dwell boundary
-     - A commit acknowledged before the boundary trigger is detected takes
-       part in the decision at that trigger, and a later one waits for the
-       next. The new descriptor's message is sent only once it is queued, so
-       a descriptor committed shortly before a boundary will normally find
-       its message unacknowledged. The dwell in force then repeats with flag
-       1 until every live receiver has acknowledged.
+     - The boundary decision is registered in the cycle before the trigger
+       cycle *t0*. A commit executed before that cycle takes part in the
+       decision, and a commit in that cycle or later waits for the next
+       trigger. The new descriptor's message is sent only once it is queued,
+       so a descriptor committed shortly before a boundary will normally find
+       its message unacknowledged. The dwell in force then repeats once with
+       flag 1, and at the next trigger the descriptor is taken and every live
+       receiver that has not acknowledged it is dropped.
    * - Commit to a full queue
      - Refused with status 2. The queue and the staging words are
        unchanged.

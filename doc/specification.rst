@@ -110,10 +110,10 @@ slots per sample period. The minimum PRT is 250 us, which is 1,250 samples or
      - 3.84 Gb/s
      - 55 %
    * - Return lane
-     - 5 words (PRT message) per PRT, plus 8-word dwell messages repeated
-       until acknowledged
+     - 6 words (PRT message and idle word) per PRT, plus 9 words per dwell
+       message until acknowledged
      - 250 us / 1.28 us = 195 word times
-     - 3 % plus repeats
+     - 3 % plus dwell messages
    * - Capture to SDRAM
      - 8 taps x 32 bits x 5 MS/s = 160 MB/s
      - about 350 MB/s usable of 500 MB/s peak
@@ -317,7 +317,7 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      - RL_SYNC
    * - 1
      - [15:12] 1, [11:0] 0
-     - [15:12] 2, [11:9] 0, [8] message of the dwell in force, [7:0]
+     - [15:12] 2, [11:9] 0, [8] in force (see Protocol models), [7:0]
        sequence number
    * - 2, 3
      - PRT count [31:16], [15:0]
@@ -333,11 +333,13 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      - CRC-16
 
 A PRT message is sent after every accepted trigger and is not acknowledged,
-because its count identifies it. After it, the lane sends the message of the
-dwell in force while the receiver has not acknowledged it, and then the
-message of the next queued dwell while that is not acknowledged, back to back
-and repeated until acknowledged. Otherwise it sends RL_IDLE. Dwell messages
-carry their own sequence numbers (see Dwell scheduling).
+because its count identifies it. Otherwise the lane sends the message of the
+dwell in force while the receiver has not acknowledged it, then the message of
+the next queued dwell while that is not acknowledged, and RL_IDLE when both
+are acknowledged. Every message is followed by one RL_IDLE word, so that the
+receiver's acknowledgement reaches the board before the lane chooses its next
+message. A dwell message with its idle word takes 9 words (1,152 cycles), so a
+PRT of 25,000 cycles carries about 20 copies.
 
 Timebase and trigger
 --------------------
@@ -820,11 +822,11 @@ enabled. The scheduler applies these rules at every such trigger.
 
 A receiver applies dwell messages in sequence order and reports the sequence
 number of the last one applied in H0 of every frame, so its acknowledgement is
-cumulative. A receiver that holds no message may apply the message of the
-dwell in force (word 1 bit 8 set) out of sequence. Dwell messages have their
-own sequence space, separate from the PRT messages, so a lost dwell message
-cannot be hidden by a later PRT message (DR-05). The board forgets a
-receiver's acknowledgement while its link is out of word lock.
+cumulative. Dwell messages have their own sequence space, separate from the
+PRT messages, so a lost dwell message cannot be hidden by a later PRT message
+(DR-05). The board forgets a receiver's acknowledgement while its link is out
+of word lock. The receiver's rules, the use of word 1 bit 8 and the timing of
+the boundary decision are given under Protocol models.
 
 Host port
 ---------
@@ -862,12 +864,9 @@ exactly once and in order.
    * - 3 + 2i
      - read data (0 for a write)
 
-The board keeps the sequence number it expects next and the last response it
-sent. A command with the expected number is executed and answered, and the
-expected number advances. A command with the number of the last executed
-command is answered again with the stored response and is not executed. Any
-other number is dropped without a response. The operations of one command are
-executed in order, each as one register bus access. Health reports, capture
+The operations of one command are executed in order, each as one register bus
+access. The rules for sequence numbers, retransmission and the stored response
+are given under Protocol models, Host command channel. Health reports, capture
 readout data and the upgrade element stream are sent without acknowledgement.
 
 .. include:: protocol_models.rst
@@ -1253,9 +1252,54 @@ row.
 The transpose is partitioned by beam. Each engine reads its weights from R22
 above it and writes its beam's buffer on R46 below it, and the lane reads one
 buffer at a time through the pipelined multiplexer, so no transpose memory is
-shared between polarizations and no buffer is far from its engine. These
-regions are the starting point. The regions that close are recorded here from
-the place-and-route run records.
+shared between polarizations and no buffer is far from its engine.
+
+``constraints/floorplan.py`` constrains the cells to these regions before
+placement. A cell goes to the region with the longest matching name prefix,
+and cells that match no prefix are placed freely.
+
+.. list-table:: Regions in the floorplan script (device grid)
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Cells
+   * - beam_h, beam_v
+     - 2 to 66, 67 to 124
+     - 22 to 40
+     - beamformer of each polarization
+   * - transpose_h, transpose_v
+     - 2 to 66, 67 to 124
+     - 41 to 52
+     - transpose of each polarization
+   * - align
+     - 30 to 96
+     - 41 to 52
+     - alignment unit
+   * - lane_h, lane_v
+     - 2 to 66, 67 to 124
+     - 53 to 93
+     - compression lane of each polarization
+   * - out_h, out_v
+     - 2 to 34, 92 to 124
+     - 66 to 93
+     - output links
+   * - rx3, rx2
+     - 2 to 16
+     - 8 to 46, 44 to 93
+     - receiver link ports on the left side
+   * - rx0, rx1
+     - 110 to 124
+     - 8 to 46, 44 to 93
+     - receiver link ports on the right side
+   * - top
+     - 2 to 124
+     - 2 to 21
+     - control except the alignment unit, host port
+
+These regions are the starting point. The regions that close are recorded
+from the place-and-route run records in ``runs/``.
 
 Resources
 ---------
