@@ -31,7 +31,8 @@ module dbf_out_link (
     );
   end
 
-  // forwarded clock: rising edge with the first bit of each nibble, then moved half a bit later
+  // the forwarded clock rises with the first bit of each nibble, and 42 taps of about 25 ps
+  // move its edges to the middle of the bits
   logic clock_pattern;
 
   ODDRX2F clock_out (

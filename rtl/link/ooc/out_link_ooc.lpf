@@ -1,6 +1,3 @@
-BLOCK RESETPATHS;
-BLOCK ASYNCPATHS;
-
 FREQUENCY PORT "clk_proc" 133.0 MHz;
 FREQUENCY PORT "out_sclk" 160.0 MHz;
 FREQUENCY PORT "out_eclk" 320.0 MHz;

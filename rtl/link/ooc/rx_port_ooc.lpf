@@ -1,6 +1,3 @@
-BLOCK RESETPATHS;
-BLOCK ASYNCPATHS;
-
 FREQUENCY PORT "clk_proc" 133.0 MHz;
 FREQUENCY PORT "clk_osc" 33.0 MHz;
 FREQUENCY PORT "pin_clk" 320.0 MHz;
