@@ -762,8 +762,16 @@ the output pins, is
      - figure of the first top-level run, to be entered
      -
 
-The testbench measures this count for every line on both links. It must be
-identical for every line of a run, and it is about 104 us.
+The output link sends 120 MHz words, and the 100 MHz and 120 MHz clocks line
+up every 50 ns (5 cycles). A frame body handed over on a given clk_proc cycle
+therefore reaches the word grid with a delay that depends on the cycle's
+position among those 5, and L_OUT is constant only for triggers of one such
+phase. In the radar the trigger phase is constant, and so is the latency. The
+testbench measures the time from the trigger edge to the first bit of the
+gate-0 SYNC word for every line on both links. It must be equal within 2 ps
+for every line of one phase and on both links, and within one output word
+(8.33 ns) across phases. With a stand-in lane that sends the frame bodies on
+schedule with zero payload, case short measured 104,279,300 ps on every line.
 
 Dwell scheduling
 ----------------
