@@ -391,8 +391,9 @@ the board.
 
 The first rule stops two receivers from flagging different samples (DR-01).
 The second allows the one cycle of synchronizer uncertainty in *t0* without
-moving *B*. The host sets TIMEBASE_PHASE about 10 cycles from the trigger's
-cycle phase, which it reads from the latency registers after lock.
+moving *B*. The cycle phase counts from the release of the proc reset, so the
+host sets TIMEBASE_PHASE after every proc reset, about 10 cycles after the
+cycle phase of *t0*.
 
 A trigger pulse must be at least 30 ns wide. Ringing within TRIG_HOLDOFF of an
 accepted trigger is ignored as described above.
@@ -447,9 +448,9 @@ uncertainty does not enter it.
        or the link is dropped at a trigger because it has not acknowledged the
        dwell in force (to Locked)
 
-Every state goes to Down when word lock or FIFO ready is lost. Only a live
-link's samples reach the element bus. Every other link is masked and gives
-zeros.
+Every state goes to Down when word lock or FIFO ready is lost. A line uses
+only the links that were live at its line start, and the other links are
+masked and give zeros.
 
 A live link is checked at every accepted trigger. Its trigger-flagged header
 must arrive within ±10 cycles (half a sample) of L_k. A link that fails is
@@ -485,23 +486,17 @@ Beamforming
 -----------
 
 Each polarization has 8 beam engines. Engine *b* multiplies the 16 elements of
-a sample by the weights of beam *b* in the set named by ``eb_wset`` and
-accumulates one beam sample per sample period::
+a sample by the weights of beam *b* in the set named by ``eb_wset``,
+accumulates the products exactly (at least 37 bits), rounds and saturates I
+and Q as given under Arithmetic, and writes the beam sample into its own
+transpose buffer at ``eb_addr``. Each complex product uses three MULT18X18D
+(the three-multiplier form), which gives the same integers as the direct form.
 
-   y_b = sat(round(sum_e x_e * w_be, 15), 16)
-
-with the complex products and the sum exact (at least 37 bits) and I and Q
-rounded separately. Each complex product uses three MULT18X18D (the
-three-multiplier form), which gives the same integers as the direct form.
-Engine *b* writes its beam sample into its own transpose buffer at
-``eb_addr``.
-
-Weights are 16-bit I and Q with scale 2^15. Each engine holds 32 sets of 16
-complex weights in one EBR in 512 x 36 mode, at address
-``{set[4:0], element[3:0]}``. The host writes a weight through the second EBR
-port while the array runs. A read of the address being written in the same
-cycle gets the new weight, because the engine substitutes the written word for
-the EBR output in that case.
+Each engine holds 32 sets of 16 complex weights in one EBR in 512 x 36 mode,
+at address ``{set[4:0], element[3:0]}``. The host writes a weight through the
+second EBR port while the array runs. A read of the address being written in
+the same cycle gets the new weight, because the engine substitutes the
+written word for the EBR output in that case.
 
 Transpose and compression
 -------------------------
@@ -665,7 +660,11 @@ double-precision reference ``h = IFFT(H)``.
 
 The reference is a Hamming-weighted matched filter of a chirp that sweeps 0.8
 of the sample rate, and the figures against the unquantized design reference
-differ from these by at most 0.1 dB. The figures are those of
+differ from these by at most 0.1 dB. Above an amplitude of about 29,000 the
+second stage of the forward transform saturates for some chirp positions and
+phases, because 17 bits leave one bit of headroom over a 16-bit input, and at
+full scale this costs up to 21 dB. Below that amplitude the figure is set by
+rounding. The figures are those of
 ``python3 -m pytest model`` (test ``test_sqnr``), and each limit is 3 dB
 below the figure measured when it was set.
 
