@@ -73,6 +73,9 @@ in `runs/`.
 - The health reports and built-in test (pattern injection, SDRAM test,
   internal trigger) are not built.
 - The field upgrade is not built.
+- The cycle phase of the trigger is not readable in a register, so the host
+  cannot choose TIMEBASE_PHASE without knowing when the proc reset ended. The
+  testbench computes it from the reset release.
 - Timing is not closed until a run record in `runs/` says so.
 
 ## Reference
