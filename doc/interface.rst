@@ -191,6 +191,25 @@ the pattern 1010 from an ODDRX2F, which puts its edges on the data
 transitions, and a DELAYF of 42 taps then moves it by about half a bit
 (1,040 ps at an assumed 25 ps per tap) into the center of the eye.
 
+.. list-table:: Output budget at 480 Mb/s, each side of the eye (figures marked A are assumed)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Half unit interval
+     - 1,042
+   * - Skew between the five ODDRX2F outputs of a link (A)
+     - 100
+   * - Board skew within a link (A)
+     - 100
+   * - Variation of the 42-tap clock delay over process, voltage and
+       temperature, ±20 % (A)
+     - 208
+   * - Half the sampling window of the downstream receiver (A)
+     - 250
+   * - Remaining margin
+     - 384
+
 Trigger
 ~~~~~~~
 
