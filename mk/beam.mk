@@ -7,8 +7,10 @@ BEAM_TB     = tb/unit/beam_dev/tb_beam.sv
 BEAM_MODEL  = tb/unit/beam_dev/beam_model.py
 BEAM_SEEDS ?= 1 2
 VERILATOR  ?= verilator
+IVERILOG   ?= iverilog
+VVP        ?= vvp
 
-.PHONY: beam-lint beam-test beam-ooc beam-mutants
+.PHONY: beam-lint beam-test beam-fourstate beam-ooc beam-mutants
 
 beam-lint:
 	$(VERILATOR) --lint-only -Wall $(BEAM_VLT) $(BEAM_RTL) -v $(BEAM_CELLS) --top-module dbf_beam
@@ -20,7 +22,7 @@ $(BEAM_DIR)/sim/Vtb_beam: $(BEAM_RTL) $(BEAM_TB) $(wildcard tb/prims/*.v)
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
 # each seed must pass, and the checker must reject a copy with one flipped bit in each output file
-beam-test: $(BEAM_DIR)/sim/Vtb_beam
+beam-test: $(BEAM_DIR)/sim/Vtb_beam beam-fourstate
 	@set -e; for seed in $(BEAM_SEEDS); do \
 	  run=$(BEAM_DIR)/run$$seed; rm -rf $$run; \
 	  $(PYTHON) $(BEAM_MODEL) gen --dir $$run --seed $$seed; \
@@ -35,6 +37,19 @@ beam-test: $(BEAM_DIR)/sim/Vtb_beam
 	    echo "checker passed a corrupted $$file.txt"; exit 1; fi; \
 	  echo "corrupted $$file.txt rejected: $$(grep -m1 FAIL $$bad/check.log)"; \
 	done
+
+$(BEAM_DIR)/fourstate/tb_beam.vvp: $(BEAM_RTL) $(BEAM_TB) $(wildcard tb/prims/*.v)
+	@mkdir -p $(@D)
+	$(IVERILOG) -g2012 -o $@ -y tb/prims -Itb/prims $(BEAM_RTL) $(BEAM_TB) > $(@D)/build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/build.log; exit 1; }
+
+# four-state run through the first reads of one line, failing on any unknown control output
+beam-fourstate: $(BEAM_DIR)/fourstate/tb_beam.vvp
+	rm -rf $(BEAM_DIR)/fourstate/run
+	$(PYTHON) $(BEAM_MODEL) gen --quick --dir $(BEAM_DIR)/fourstate/run
+	timeout 300 $(VVP) -n $< +dir=$(BEAM_DIR)/fourstate/run > $(BEAM_DIR)/fourstate/run.log 2>&1 \
+	  || { tail -5 $(BEAM_DIR)/fourstate/run.log; exit 1; }
+	grep "^tb_beam:" $(BEAM_DIR)/fourstate/run.log
 
 $(BEAM_DIR)/ooc/dbf_beam.json: $(BEAM_RTL)
 	@mkdir -p $(@D)

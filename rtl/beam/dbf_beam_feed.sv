@@ -38,17 +38,22 @@ module dbf_beam_feed #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting   <= '0;
-      reading   <= '0;
-      next_slot <= 1'b0;
+      waiting        <= '0;
+      reading        <= '0;
+      wait_count     <= '0;
+      phase          <= '0;
+      block          <= '0;
+      block_base     <= '0;
+      slot_reference <= '0;
+      next_slot      <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (line_start && next_slot == 1'(s)) begin
-          waiting[s]    <= 1'b1;
-          reading[s]    <= 1'b0;
-          wait_count[s] <= 13'(WAIT_CYCLES);
-          block[s]      <= '0;
-          block_base[s] <= line_base;
+          waiting[s]        <= 1'b1;
+          reading[s]        <= 1'b0;
+          wait_count[s]     <= 13'(WAIT_CYCLES);
+          block[s]          <= '0;
+          block_base[s]     <= line_base;
           slot_reference[s] <= line_reference;
         end else if (waiting[s]) begin
           wait_count[s] <= wait_count[s] - 13'd1;
@@ -74,12 +79,27 @@ module dbf_beam_feed #(
 
   // Slots overlap in time but never in reads while line starts are at least
   // 20,108 cycles apart. Slot 0 wins if they ever do.
-  logic [1:0] active;
-  logic       pick;
+  logic        active_0, active_1;
+  logic [10:0] pick_phase;
+  logic [2:0]  pick_block;
+  logic [8:0]  pick_base;
+  logic [3:0]  pick_reference;
+
+  assign active_0 = reading[0] && !phase[0][11];
+  assign active_1 = reading[1] && !phase[1][11];
 
   always_comb begin
-    for (int s = 0; s < 2; s++) active[s] = reading[s] && phase[s] < 12'(READ_CYCLES);
-    pick = !active[0];
+    if (active_0) begin
+      pick_phase     = phase[0][10:0];
+      pick_block     = block[0];
+      pick_base      = block_base[0];
+      pick_reference = slot_reference[0];
+    end else begin
+      pick_phase     = phase[1][10:0];
+      pick_block     = block[1];
+      pick_base      = block_base[1];
+      pick_reference = slot_reference[1];
+    end
   end
 
   // read request
@@ -89,13 +109,13 @@ module dbf_beam_feed #(
 
   always_ff @(posedge clk) begin
     if (rst) request_valid <= 1'b0;
-    else request_valid <= |active;
-    request_first     <= phase[pick][7:0] == 8'd0;
-    request_last      <= phase[pick][7:0] == 8'd255;
-    request_block     <= block[pick];
-    request_reference <= slot_reference[pick];
-    rd_beam           <= phase[pick][10:8];
-    rd_addr           <= block_base[pick] + 9'(phase[pick][7:0]);
+    else request_valid <= active_0 || active_1;
+    request_first     <= pick_phase[7:0] == 8'd0;
+    request_last      <= pick_phase[7:0] == 8'd255;
+    request_block     <= pick_block;
+    request_reference <= pick_reference;
+    rd_beam           <= pick_phase[10:8];
+    rd_addr           <= pick_base + 9'(pick_phase[7:0]);
   end
 
   // line feed side band, aligned with the transpose data

@@ -57,7 +57,7 @@ def element_sample(rng, style):
     return [(rng.randint(low, high), rng.randint(low, high)) for _ in range(16)]
 
 
-def generate(out, seed):
+def generate(out, seed, quick):
     rng = random.Random(seed)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -81,6 +81,9 @@ def generate(out, seed):
     first_line = BUS_START + SAMPLE_CYCLES * 620 + 7
     line_cycles = [first_line, first_line + 25000, first_line + 45600, first_line + 65708]
     end_cycle = line_cycles[-1] + T_READ + 7 * BLOCK_PERIOD + 8 * BEAM_SLOT + 200
+    if quick:
+        line_cycles = [BUS_START + SAMPLE_CYCLES * 30 + 7]
+        end_cycle = line_cycles[0] + T_READ + 2 * BEAM_SLOT
     sample_count = (end_cycle - BUS_START) // SAMPLE_CYCLES - 2
 
     # element samples and their bus cycles
@@ -123,7 +126,7 @@ def generate(out, seed):
     run_writes = []
     busy = {c for c, _, _ in weight_writes}
     for _ in range(400):
-        sample = rng.choice(samples[700:])
+        sample = rng.choice(samples[len(samples) // 3:])
         element = rng.randrange(16)
         beam = rng.randrange(8)
         offset = rng.choice([-1, 0, 0, 0, 1])
@@ -133,7 +136,7 @@ def generate(out, seed):
         busy.add(cycle)
         run_writes.append((cycle, (beam, sample["wset"], element), random_weight(rng, "small")))
     for _ in range(200):
-        cycle = rng.randrange(LOAD_START + 5000, end_cycle - 100)
+        cycle = rng.randrange(LOAD_START + 4096, end_cycle - 100)
         if cycle in busy:
             continue
         busy.add(cycle)
@@ -313,11 +316,12 @@ def main():
     parser.add_argument("command", choices=["gen", "check", "flip"])
     parser.add_argument("--dir", type=Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--quick", action="store_true", help="one early line, for the four-state run only")
     parser.add_argument("--file", default="feed.txt")
     parser.add_argument("--line", type=int, default=5000)
     args = parser.parse_args()
     if args.command == "gen":
-        generate(args.dir, args.seed)
+        generate(args.dir, args.seed, args.quick)
         return 0
     if args.command == "flip":
         flip(args.dir / args.file, args.line)

@@ -27,6 +27,7 @@ module tb_beam;
   string dir;
   int    stim, writes, feed;
   int    cycle;
+  int    unknown = 0;
   int    fields;
   logic [31:0] value [13];
 
@@ -44,7 +45,11 @@ module tb_beam;
     forever begin
       @(negedge clk);
 
-      // outputs of this cycle
+      // outputs of this cycle, never unknown once out of reset
+      if (!rst && ^{lf_valid, lf_first, lf_last, lf_beam, lf_block, lf_reference, dut.beam_valid} === 1'bx) begin
+        $display("FAIL unknown control output in cycle %0d", cycle);
+        unknown++;
+      end
       for (int b = 0; b < 8; b++)
         if (dut.beam_valid[b])
           $fwrite(writes, "%0d %0d %03x %08x\n", cycle, b, dut.beam_addr[b], dut.beam_data[b]);
@@ -69,14 +74,16 @@ module tb_beam;
       wt_data    = value[9];
       line_start = value[10][0];
       line_base  = value[11][8:0];
-      line_ctx   = '{prt_count: 32'(cycle), dwell: 16'hA5A5, wset_h: 5'd31, wset_v: 5'd1,
-                     reference: value[12][3:0], window_start: 7'd91, link_mask: 4'hF, flags: 16'hFFFF};
+      line_ctx           = {$bits(line_ctx){1'b1}};
+      line_ctx.prt_count = 32'(cycle);
+      line_ctx.reference = value[12][3:0];
       cycle++;
     end
 
     $fclose(writes);
     $fclose(feed);
-    $display("tb_beam: %0d cycles", cycle);
+    $display("tb_beam: %0d cycles, %0d with an unknown control output", cycle, unknown);
+    if (unknown != 0) $fatal(1, "unknown control outputs");
     $finish;
   end
 
