@@ -107,21 +107,21 @@ module dbf_dwell (
     staged.message      = desc_words[3];
   end
 
-  // queue
-  // sequence numbers are kept in flops beside the queue memory, because the
+  // queue, with the sequence numbers in flops beside the memory because the
   // acknowledgement compares of the boundary decision start from them
-  desc_t      queue [QUEUE_DEPTH];
-  logic [7:0] queue_seq [QUEUE_DEPTH];
-  logic [1:0] read_index;
-  logic [2:0] level;
-  desc_t      head0, head1;
-  logic       commit_ok;
+  desc_t           queue [QUEUE_DEPTH];
+  logic [3:0][7:0] queue_seq;
+  logic [1:0]      read_index;
+  logic [2:0]      level;
+  desc_t           head0;
+  logic            commit_ok;
+  logic [1:0]      write_index;
+
+  assign write_index = read_index + level[1:0];
 
   always_comb begin
     head0     = queue[read_index];
     head0.seq = queue_seq[read_index];
-    head1     = queue[read_index + 2'd1];
-    head1.seq = queue_seq[read_index + 2'd1];
   end
 
   assign commit_ok   = desc_commit && level != 3'(QUEUE_DEPTH);
@@ -145,11 +145,10 @@ module dbf_dwell (
   end
 
   // decision for a trigger in the next cycle, registered so that the link
-  // state logic of the alignment unit starts from flops; a header or commit
-  // in the cycle before the trigger counts as arriving after it
+  // state logic of the alignment unit starts from flops; a commit in the
+  // cycle before the trigger, or a header in the two cycles before it, counts
+  // as arriving after it
   logic       trig_dwell, boundary, lagging, take_next;
-  logic       post_valid, post_head_valid;
-  desc_t      post, post_head;
   logic [3:0] post_acks_cur, post_acks_head;
   logic       decide_take, decide_wait;
   logic [3:0] decide_acks_ok, decide_uncovered;
@@ -157,38 +156,45 @@ module dbf_dwell (
   assign trig_dwell = trig_accept && lines_enable;
   assign boundary   = !have_cur || prts_left == '0;
 
-  always_comb begin
-    lagging = 1'b0;
-    for (int k = 0; k < N_LINKS; k++)
-      if (link_live[k] && view[k] != head0.seq) lagging = 1'b1;
+  // each link's acknowledgement against every entry, registered; an entry
+  // written this cycle cannot have been acknowledged, because its number has
+  // never been sent and differs from every number in use
+  logic [3:0][3:0] match;
+  logic [3:0]      match_cur, match_head0, match_head1;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < N_LINKS; k++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        match[k][e] <= view[k] == queue_seq[e] && !(commit_ok && write_index == 2'(e));
+      match_cur[k] <= view[k] == cur.seq;
+    end
   end
 
+  always_comb begin
+    for (int k = 0; k < N_LINKS; k++) begin
+      match_head0[k] = match[k][read_index];
+      match_head1[k] = match[k][read_index + 2'd1];
+    end
+  end
+
+  assign lagging   = |(link_live & ~match_head0);
   assign take_next = lines_enable && boundary && level != '0 && (!lagging || waited);
 
   // acknowledgements are judged against the queue as it stands after the
   // trigger, so that a link rejoining at a boundary has the new messages
-  always_comb begin
-    post            = take_next ? head0 : cur;
-    post_valid      = take_next || have_cur;
-    post_head       = take_next ? head1 : head0;
-    post_head_valid = take_next ? level > 3'd1 : level != '0;
-  end
+  logic [3:0] taken_acks_cur, taken_acks_head, kept_acks_cur, kept_acks_head;
 
   always_comb begin
     for (int k = 0; k < N_LINKS; k++) begin
-      post_acks_cur[k]  = !post_valid || view[k] == post.seq
-                       || (post_head_valid && view[k] == post_head.seq);
-      post_acks_head[k] = !post_head_valid || view[k] == post_head.seq;
+      taken_acks_cur[k]  = match_head0[k] || (level > 3'd1 && match_head1[k]);
+      taken_acks_head[k] = level <= 3'd1 || match_head1[k];
+      kept_acks_cur[k]   = !have_cur || match_cur[k] || (level != '0 && match_head0[k]);
+      kept_acks_head[k]  = level == '0 || match_head0[k];
     end
   end
 
-  // the return lanes choose their next message a cycle late, which they allow
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < N_LINKS; k++) begin
-      acks_cur[k]  <= !have_cur || view[k] == cur.seq || (level != '0 && view[k] == head0.seq);
-      acks_head[k] <= level == '0 || view[k] == head0.seq;
-    end
-  end
+  assign post_acks_cur  = take_next ? taken_acks_cur : kept_acks_cur;
+  assign post_acks_head = take_next ? taken_acks_head : kept_acks_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,11 +217,18 @@ module dbf_dwell (
   assign acks_ok    = decide_acks_ok;
   assign force_drop = {4{trig_accept}} & link_live & decide_uncovered;
 
+  // the return lanes choose their next message a cycle late, which they allow
   always_ff @(posedge clk) begin
-    if (commit_ok) begin
-      queue[read_index + level[1:0]]     <= staged;
-      queue_seq[read_index + level[1:0]] <= next_seq;
+    for (int k = 0; k < N_LINKS; k++) begin
+      acks_cur[k]  <= kept_acks_cur[k];
+      acks_head[k] <= kept_acks_head[k];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_ok) queue[write_index] <= staged;
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      if (commit_ok && write_index == 2'(e)) queue_seq[e] <= next_seq;
   end
 
   // queue, dwell in force and prt count

@@ -15,8 +15,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/dbf_dwell.sv" -match "*'wt_addr'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/dbf_dwell.sv" -match "*'ref_addr'*"
 
 // only the fields the acknowledgement check and the line context need are read from these
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/dbf_dwell.sv" -match "*'post'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/dbf_dwell.sv" -match "*'post_head'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/dbf_dwell.sv" -match "*'line'*"
 
 // test sequences drive stimulus with non-blocking assignments so that it changes after the clock edge
