@@ -41,8 +41,8 @@ module dbf_beam_engine #(
     .rd_data (weight_read)
   );
 
-  // The EBR read is undefined when the host writes the address being read on
-  // the same edge, so the written word is substituted two cycles later.
+  // the EBR read is undefined when the host writes the address being read on
+  // the same edge, so the written word is substituted two cycles later
   logic        collide_1, collide_2;
   logic [31:0] bypass_1, bypass_2;
 

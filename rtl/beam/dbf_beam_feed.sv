@@ -21,8 +21,8 @@ module dbf_beam_feed #(
 
   import dbf_pkg::*;
 
-  // The first read request is registered T_READ cycles after line_start, so
-  // the slot leaves its wait three cycles earlier.
+  // the first read request is registered T_READ cycles after line_start, so
+  // the slot leaves its wait three cycles earlier
   localparam int WAIT_CYCLES = T_READ - 3;
   localparam int BLOCK_STEP = BLOCK_GATES;
   localparam int READ_CYCLES = N_BEAMS * FFT_POINTS;
@@ -77,8 +77,8 @@ module dbf_beam_feed #(
     end
   end
 
-  // Slots overlap in time but never in reads while line starts are at least
-  // 20,108 cycles apart. Slot 0 wins if they ever do.
+  // slots overlap in time but never in reads while line starts are at least
+  // 20,108 cycles apart, and slot 0 wins if they ever do
   logic        active_0, active_1;
   logic [10:0] pick_phase;
   logic [2:0]  pick_block;
