@@ -60,7 +60,7 @@ module dbf_lane #(
 
   // block tags: reference and gate ring base, read once by the filter and once by the gate writer
   typedef struct packed {
-    logic [3:0]  reference;
+    logic [3:0]  ref_select;
     logic [10:0] base;
   } block_tag_t;
 
@@ -74,9 +74,9 @@ module dbf_lane #(
 
   always_ff @(posedge clk) begin
     if (feed_first) begin
-      tags[tag_write].reference <= feed_reference;
-      tags[tag_write].base <= {tag_line, 6'd0} + 11'(feed_block) * 11'd1032
-                              + 11'(feed_beam) * 11'(dbf_pkg::BLOCK_GATES);
+      tags[tag_write].ref_select <= feed_reference;
+      tags[tag_write].base <= {tag_line, 6'd0} + {feed_block[0], 10'd0} + {5'd0, feed_block, 3'd0}
+                              + {1'b0, feed_beam, 7'd0} + 11'(feed_beam);
       block_line <= tag_line;
     end
   end
@@ -96,7 +96,7 @@ module dbf_lane #(
   dbf_lane_filter filter (
     .clk, .rst,
     .in_first(spectrum_first), .in_re(spectrum_re), .in_im(spectrum_im),
-    .reference(tags[tag_filter].reference), .block_start(filter_start),
+    .ref_select(tags[tag_filter].ref_select), .block_start(filter_start),
     .ref_we, .ref_addr, .ref_data,
     .out_first(filtered_first), .out_re(filtered_re), .out_im(filtered_im)
   );

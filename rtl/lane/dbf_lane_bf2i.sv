@@ -31,12 +31,12 @@ module dbf_lane_bf2i #(
       feed_re = held_re - in_re;
       feed_im = held_im - in_im;
     end else begin
-      feed_re = in_re;
-      feed_im = in_im;
+      feed_re = (WIDTH + 1)'(in_re);
+      feed_im = (WIDTH + 1)'(in_im);
     end
   end
 
-  dbf_lane_delay #(.WIDTH(2 * WIDTH + 2), .DEPTH(SPAN)) line (
+  dbf_lane_delay #(.WIDTH(2 * WIDTH + 2), .DEPTH(SPAN)) feedback (
     .clk, .rst, .d({feed_re, feed_im}), .q({held_re, held_im})
   );
 

@@ -57,8 +57,8 @@ module dbf_lane_bf2ii #(
   logic signed [19:0] diff_re, diff_im;
   logic signed [17:0] feed_re, feed_im;
 
-  assign diff_re = held_re - minus_re;
-  assign diff_im = held_im - minus_im;
+  assign diff_re = 20'(held_re) - 20'(minus_re);
+  assign diff_im = 20'(held_im) - 20'(minus_im);
 
   always_comb begin
     if (b_second) begin
@@ -70,15 +70,15 @@ module dbf_lane_bf2ii #(
     end
   end
 
-  dbf_lane_delay #(.WIDTH(36), .DEPTH(SPAN)) line (
+  dbf_lane_delay #(.WIDTH(36), .DEPTH(SPAN)) feedback (
     .clk, .rst, .d({feed_re, feed_im}), .q({held_re, held_im})
   );
 
-  logic signed [19:0] sum_re, sum_im;
+  logic signed [18:0] sum_re, sum_im;
   logic signed [17:0] c_re, c_im;
 
-  assign sum_re = held_re + plus_re;
-  assign sum_im = held_im + plus_im;
+  assign sum_re = 19'(held_re) + plus_re;
+  assign sum_im = 19'(held_im) + plus_im;
 
   always_ff @(posedge clk) begin
     if (b_second) begin

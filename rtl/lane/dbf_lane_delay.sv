@@ -22,7 +22,9 @@ module dbf_lane_delay #(
     localparam int ADDRESS_WIDTH = $clog2(DEPTH);
     localparam logic [ADDRESS_WIDTH-1:0] READ_OFFSET = ADDRESS_WIDTH'(DEPTH - 2);
 
-    logic [WIDTH-1:0] line [2**ADDRESS_WIDTH];
+    // only the longest lines go to block RAM, to keep the lane within 16 EBRs
+    (* ram_style = DEPTH >= 128 ? "block" : "distributed" *)
+    logic [WIDTH-1:0] storage [2**ADDRESS_WIDTH];
     logic [ADDRESS_WIDTH-1:0] write_address;
     logic [WIDTH-1:0] read_data;
 
@@ -34,8 +36,8 @@ module dbf_lane_delay #(
     // the read trails the write by DEPTH - 2 so that the memory and one
     // fabric register together give exactly DEPTH cycles
     always_ff @(posedge clk) begin
-      line[write_address] <= d;
-      read_data <= line[write_address - READ_OFFSET];
+      storage[write_address] <= d;
+      read_data <= storage[write_address - READ_OFFSET];
       q <= read_data;
     end
   end

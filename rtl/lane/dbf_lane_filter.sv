@@ -4,7 +4,7 @@ module dbf_lane_filter (
   input  logic               in_first,
   input  logic signed [16:0] in_re,
   input  logic signed [16:0] in_im,
-  input  logic [3:0]         reference,
+  input  logic [3:0]         ref_select,
   output logic               block_start,
   input  logic               ref_we,
   input  logic [11:0]        ref_addr,
@@ -68,7 +68,7 @@ module dbf_lane_filter (
   always_ff @(posedge clk) begin
     if (block_start) begin
       read_bank      <= write_bank_now;
-      read_reference <= reference;
+      read_reference <= ref_select;
     end
   end
 

@@ -49,7 +49,6 @@ module dbf_lane_framer #(
   logic [4:0] step;
   logic [10:0] body;
   line_ctx_t  running_ctx;
-  logic [4:0] running_line;
   line_end_t  running_end;
   logic [10:0] gate_base;
   logic [7:0] gate_row;
@@ -114,7 +113,6 @@ module dbf_lane_framer #(
   always_ff @(posedge clk) begin
     if (launch) begin
       running_ctx  <= pending_ctx;
-      running_line <= pending_line;
       gate_base    <= {pending_line, 6'd0};
       gate_row     <= '0;
     end else if (running && step == 5'(CYCLES_PER_SAMPLE - 1) && body != 11'd0) begin
@@ -133,7 +131,7 @@ module dbf_lane_framer #(
 
   logic [2:0]  beam;
   logic [10:0] read_address;
-  logic [3:0]  word_valid;
+  logic [2:0]  word_valid;
   logic [4:0]  word [4];
   body_kind_t  kind [4];
   logic [9:0]  gate [4];
@@ -141,7 +139,7 @@ module dbf_lane_framer #(
   assign beam = 3'((step - 5'd1) >> 1);
 
   always_ff @(posedge clk) begin
-    read_address <= gate_base + 11'(beam) * 11'(BLOCK_GATES);
+    read_address <= gate_base + {1'b0, beam, 7'd0} + 11'(beam);
     word[0]      <= step;
     kind[0]      <= body == 11'd0 ? BODY_START : body == 11'(LAST_BODY) ? BODY_END : BODY_GATE;
     gate[0]      <= 10'(body - 11'd1);
@@ -154,7 +152,7 @@ module dbf_lane_framer #(
 
   always_ff @(posedge clk) begin
     if (rst) word_valid <= '0;
-    else word_valid <= {word_valid[2:0], running && step <= 5'd16};
+    else word_valid <= {word_valid[1:0], running && step <= 5'd16};
   end
 
   // gate buffer

@@ -1,0 +1,50 @@
+LANE_DIR   = $(BUILD)/lane
+LANE_RTL   = rtl/dbf_pkg.sv rtl/lane/dbf_lane_pkg.sv rtl/lane/dbf_lane_twiddle_pkg.sv \
+             rtl/lane/dbf_lane_delay.sv rtl/lane/dbf_lane_track.sv rtl/lane/dbf_lane_bf2i.sv \
+             rtl/lane/dbf_lane_bf2ii.sv rtl/lane/dbf_lane_cmul.sv rtl/lane/dbf_lane_twiddle.sv \
+             rtl/lane/dbf_lane_fft.sv rtl/lane/dbf_lane_filter.sv rtl/lane/dbf_lane_framer.sv \
+             rtl/lane/dbf_lane.sv
+LANE_FFT   = $(filter-out rtl/dbf_pkg.sv rtl/lane/dbf_lane_filter.sv rtl/lane/dbf_lane_framer.sv \
+             rtl/lane/dbf_lane.sv,$(LANE_RTL))
+LANE_VLT   = rtl/lane/dbf_lane.vlt
+LANE_DEV   = tb/unit/lane_dev
+LANE_SEEDS ?= 1 2
+VERILATOR ?= verilator
+
+.PHONY: lane-lint lane-test lane-twiddle lane-ooc
+
+lane-lint:
+	$(VERILATOR) --lint-only -Wall $(LANE_VLT) $(LANE_RTL) --top-module dbf_lane
+
+# the committed table must be what the generator writes today
+lane-twiddle:
+	@mkdir -p $(LANE_DIR)
+	$(PYTHON) rtl/lane/gen_twiddle.py --out $(LANE_DIR)/dbf_lane_twiddle_pkg.sv
+	diff -q rtl/lane/dbf_lane_twiddle_pkg.sv $(LANE_DIR)/dbf_lane_twiddle_pkg.sv
+
+$(LANE_DIR)/fft/Vfft_tb: $(LANE_FFT) $(LANE_DEV)/fft_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -j 2 --top-module fft_tb --Mdir $(@D) \
+	  $(LANE_FFT) $(LANE_DEV)/fft_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+$(LANE_DIR)/dev/Vlane_tb: $(LANE_RTL) $(LANE_DEV)/lane_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -j 2 --top-module lane_tb --Mdir $(@D) \
+	  $(LANE_RTL) $(LANE_DEV)/lane_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+lane-test: lane-twiddle $(LANE_DIR)/fft/Vfft_tb $(LANE_DIR)/dev/Vlane_tb
+	timeout 300 $(PYTHON) $(LANE_DEV)/fft_check.py --binary $(LANE_DIR)/fft/Vfft_tb --work $(LANE_DIR)/fft
+	timeout 600 $(PYTHON) $(LANE_DEV)/lane_check.py --binary $(LANE_DIR)/dev/Vlane_tb --work $(LANE_DIR)/dev
+
+$(LANE_DIR)/ooc/dbf_lane.json: $(LANE_RTL)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(LANE_DIR)/ooc/yosys.log -p "read_slang $(LANE_RTL) --top dbf_lane; \
+	  synth_ecp5 -nowidelut -top dbf_lane -json $@; tee -q -o $(LANE_DIR)/ooc/stat.txt stat"
+
+$(LANE_DIR)/ooc/report_%.json: $(LANE_DIR)/ooc/dbf_lane.json
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 133 \
+	  --seed $* --json $< --report $@ --log $(LANE_DIR)/ooc/nextpnr_$*.log > /dev/null 2>&1 \
+	  || { tail -20 $(LANE_DIR)/ooc/nextpnr_$*.log; exit 1; }
+
+lane-ooc: $(addprefix $(LANE_DIR)/ooc/report_,$(addsuffix .json,$(LANE_SEEDS)))
+	$(PYTHON) $(LANE_DEV)/ooc_summary.py --freq 133 --stat $(LANE_DIR)/ooc/stat.txt $^
