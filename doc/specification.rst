@@ -625,10 +625,14 @@ taken as ``h = IFFT(H)`` the output is
 gain when the energy of h is 1, because the forward and inverse transforms
 each shift by 4 bits in total.
 
-The gate buffer is a ring of 2,048 entries. Block *j* starts at entry
-``1,032j mod 2,048``, and gate ``129j + m`` of beam *b* is entry
-``b x 129 + m`` of the block. A lane uses at most 24 multipliers (9 in each
-transform and 3 in the reference multiply).
+The gate buffer is a ring of 2,048 entries. Time index *n* (127 to 255) of
+beam *b* in block *j* is written to entry
+``(64·line + 1,032·j + 129·b + n - 127) mod 2,048``, where line counts line
+starts modulo 32. The offset of 64 entries per line keeps block 0 of a line
+off the last gates of the previous line down to a line spacing of about
+20,100 cycles, below the hold-off floor of 20,600. A lane may use 24
+multipliers and uses 21 (9 in each transform and 3 in the reference
+multiply).
 
 Accuracy
 ~~~~~~~~
@@ -701,10 +705,9 @@ per block.
 
 The lane must have block *j* of beam 7 in the gate buffer before
 T_GATE0 + 2,580·j, when gate 129j leaves. That block's last sample is read at
-T_READ + 2,580·j + 2,047, which leaves 952 cycles. The lane latency, from the
-last sample of a block read from the transpose (including L_TR) to the last
-gate of that block written in the gate buffer, is therefore at most 950
-cycles.
+T_READ + 2,580·j + 2,047, which leaves 953 cycles. The lane latency, from the
+read of a sample from the transpose (including L_TR) to the gate-buffer write
+of the same stream position, must be at most 950 cycles.
 
 Line context
 ~~~~~~~~~~~~
@@ -755,8 +758,9 @@ the output pins, is
      - read request registered at T_READ, data on the lane feed 4 cycles
        later
    * - Lane latency (inside T_GATE0)
-     - to be entered from ``dbf_lane``, at most 950
-     -
+     - 863, 867 with L_TR
+     - feed register 1, forward FFT 299, bit reversal and reference
+       multiply 263, inverse FFT 299, gate writer 1
    * - L_FIRST_GATE
      - figure of the first top-level run, to be entered
      -
@@ -1395,10 +1399,11 @@ estimates.
   saves 22. The beamformers already use three multipliers per engine in the
   estimate (8 x 3 = 24 per polarization).
 
-A lane needs 16 EBRs: 8 for the references (16 x 256 x 32 bits), 4 for the
-gate buffer (2,048 x 32 bits), and 4 for the bit-reversal buffer and the FFT
-delay lines. The synthesized figures are recorded in the place-and-route run
-records.
+A lane has 16 EBRs in the plan and uses 15: 8 for the references (16 x 256 x
+32 bits), 4 for the gate buffer (2,048 x 32 bits), 1 for the bit-reversal
+buffer and 2 for the 128-point FFT delay lines. The shorter delay lines are in
+distributed RAM. The synthesized figures of the whole design are recorded in
+the place-and-route run records.
 
 Requirement figures
 ~~~~~~~~~~~~~~~~~~~
