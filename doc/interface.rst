@@ -640,9 +640,11 @@ Where requests meet
    * - Host write to a reference in force, or named by a line still in
        flight
      - Accepted with status 0 and in effect from the next bin that reads it.
-       Flag 6 is set in the line-end frame of every line whose context names
-       that reference and whose line start came less than 30,000 cycles
-       before the write.
+       A bin read on the same clock edge as its write has no bypass and can
+       return a corrupted value. Flag 6 is set in the line-end frame of every
+       line whose context names that reference and whose line start came
+       less than 30,000 cycles before the write, which covers every read of
+       the reference by that line.
    * - Descriptor committed at a dwell boundary
      - The boundary decision is registered in the cycle before the trigger
        cycle *t0*. A commit executed before that cycle takes part in the
