@@ -1037,7 +1037,10 @@ logic behind it is in reset.
 
 A domain's reset is held while its PLL is not locked, so the loss of clk_ref
 holds proc and both output domains in reset while the host port still
-answers (DR-11).
+answers (DR-11). The soft reset inputs of ``dbf_clocks`` (proc, out, sdram)
+are tied low in ``dbf_core``. A domain is therefore reset alone only when its
+PLL loses lock, or for rx\ *k* when its forwarded clock stops or resync is
+written.
 
 Clocks
 ------
