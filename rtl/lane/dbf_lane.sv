@@ -27,10 +27,6 @@ module dbf_lane #(
 
   import dbf_lane_pkg::*;
 
-  // lf_last is implied by the 256-sample block length
-  logic unused;
-  assign unused = lf_last;
-
   // line numbering shared by the gate writer and the framer
   logic [4:0] line_count;
   logic [4:0] line_id;

@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane_bf2ii.sv" -match "*'diff_*
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane_bf2ii.sv" -match "*'sum_*'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane_cmul.sv" -match "*'exact_*'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane_cmul.sv" -match "*'half_*'*"
+
+// a block is always 256 samples from lf_first, so lf_last is not needed
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane.sv" -match "*'lf_last'*"

@@ -28,13 +28,29 @@ module dbf_lane_cmul (
     c_plus_d  <= coef_re + coef_im;
   end
 
+  // a second operand register with no other load can be placed beside the
+  // multiplier, whose own input registers Yosys does not use
+  logic signed [16:0] a_near, b_near;
+  logic signed [17:0] a_plus_b_near;
+  logic signed [15:0] c_near;
+  logic signed [16:0] d_minus_c_near, c_plus_d_near;
+
+  always_ff @(posedge clk) begin
+    a_near         <= a;
+    b_near         <= b;
+    a_plus_b_near  <= a_plus_b;
+    c_near         <= c;
+    d_minus_c_near <= d_minus_c;
+    c_plus_d_near  <= c_plus_d;
+  end
+
   // products, one MULT18X18D each
   logic signed [33:0] k1, k2, k3;
 
   always_ff @(posedge clk) begin
-    k1 <= a_plus_b * c;
-    k2 <= a * d_minus_c;
-    k3 <= b * c_plus_d;
+    k1 <= a_plus_b_near * c_near;
+    k2 <= a_near * d_minus_c_near;
+    k3 <= b_near * c_plus_d_near;
   end
 
   logic signed [34:0] exact_re, exact_im;
@@ -61,13 +77,13 @@ module dbf_lane_cmul (
     out_im <= sat17(24'(round_im));
   end
 
-  logic [3:0] first_line;
+  logic [4:0] first_line;
 
   always_ff @(posedge clk) begin
     if (rst) first_line <= '0;
-    else first_line <= {first_line[2:0], in_first};
+    else first_line <= {first_line[3:0], in_first};
   end
 
-  assign out_first = first_line[3];
+  assign out_first = first_line[4];
 
 endmodule

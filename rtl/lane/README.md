@@ -1,0 +1,70 @@
+# Compression Lane
+
+## Design
+
+`dbf_lane` compresses the eight beams of one polarization and hands the output link one frame body per sample period. A block of 256 beam samples passes a forward FFT, a bit-reversal buffer, the reference multiply, an inverse FFT and the gate writer, at one sample per cycle and with a fixed latency. The frame-body scheduler reads the gate buffer on the line schedule, which is timed from `line_start` alone.
+
+Both transforms are the same radix-2² single-delay-feedback pipeline (`dbf_lane_fft`), built from four stages of `dbf_lane_bf2i`, `dbf_lane_bf2ii` and, in the first three stages, `dbf_lane_twiddle`. The arithmetic is that of the pseudo-code in the specification (Specification, FFT structure). The BF2I results are kept exact in 18 bits, and BF2II rounds and saturates each result to 17 bits. The BF2II feedback stores the rounded difference, so its loop holds a single adder, and the rounding constant is added to the incoming sample one register earlier. The twiddle product is formed with three multipliers, `k1 = (a + b)c`, `k2 = a(d - c)` and `k3 = b(c + d)`, where `a + b` is 18 bits and `d - c`, `c + d` are 17 bits, so every product fits one MULT18X18D. Note that the first quarter of each stage is also multiplied, by W⁰ = 32767, because the pseudo-code applies the twiddle to every point.
+
+Twiddles come from a 33-entry octant table of cos and sin over 256 points, folded by octant and scaled by 4ˢ for stage s. `gen_twiddle.py` writes the table into `dbf_lane_twiddle_pkg.sv` and stops with an error unless the folded value equals the specification's formula for every point of every stage and no rounding lies within 10⁻⁶ of a half. The inverse transform takes +j in BF2II and the conjugate twiddle.
+
+The bit-reversal buffer holds two banks of 256 spectra in one EBR. A block is read in natural bin order from the cycle after its last bin is written, while the next block fills the other bank. The reference memory (16 references of 256 bins) is read with the same bin count, and the reference of each block is the `lf_reference` that came with its first sample, so the reference switches at the first block of a line. The host writes the memory through `ref_we` at any time.
+
+## Block Tags and the Gate Ring
+
+Every block is tagged on its first sample with its reference and its gate-ring base. A tag ring of eight entries has one write pointer and two read pointers, one for the filter and one for the gate writer. At most four blocks are in the lane at a time.
+
+The gate buffer is a ring of 2,048 entries of {I, Q}. Time index n (127 to 255) of beam b in block j of a line is written to entry
+
+    (64·line + 1032·j + 129·b + n - 127) mod 2048
+
+where line is a 5-bit count of `line_start` pulses. The count is latched at block 0 of beam 0 for the writer and at `line_start` for the scheduler, so both sides agree for as long as the feed of a line starts before the next line starts. The 64-entry offset per line keeps block 0 of a line off the last gates of the previous line. With it the ring is free of overwrites down to a line spacing of about 20,100 cycles, which is below the 20,600-cycle floor of the trigger hold-off. Without it the limit would be about 22,550 cycles.
+
+## Frame Bodies
+
+A line waits in a pending slot from `line_start` until its first body and is then framed by a single sequencer, so two lines can be in flight. The sequencer issues each word four cycles ahead of `fb_data`, to cover the address register, the EBR read and its output register. Each gate frame reads one entry per beam and sends I and then Q. A `line_end_valid` report is taken by the oldest line that has none yet.
+
+| Body | First word at (cycles after `line_start`) |
+|---|---|
+| Line start | T_GATE0 - 20 |
+| Gate g | T_GATE0 + 20·g |
+| Line end | T_GATE0 + 20·1024 |
+
+## Latency
+
+The lane latency is the number of cycles from a sample on `lf_*` to the gate-buffer write of the same stream position.
+
+| Step | Cycles |
+|---|---|
+| Feed register | 1 |
+| Forward FFT (255 in the delay lines, 44 in registers) | 299 |
+| Bit reversal, reference read and multiply | 263 |
+| Inverse FFT | 299 |
+| Gate writer | 1 |
+| Total | 863 |
+
+With the transpose read latency L_TR of 4 cycles the lane takes 867 of the 950 cycles allowed. The last gate of block j of beam 7 is then written 86 cycles before the first frame body of block j.
+
+## Resources and Timing
+
+The out-of-context run uses `synth_ecp5 -nowidelut` and nextpnr-ecp5 with the static placer at 133 MHz (`make lane-ooc`).
+
+| Resource | Count |
+|---|---|
+| MULT18X18D | 21 (9 per transform, 3 for the reference) |
+| DP16KD | 15 (8 references, 4 gate buffer, 1 bit reversal, 2 for the 128-point delay lines) |
+| TRELLIS_DPR16X4 | 149 (delay lines of 8 to 64 points) |
+| LUT4 / CCU2C / TRELLIS_FF | 3,784 / 1,906 / 8,067 |
+
+Yosys does not absorb registers into the MULT18X18D, so the multiplier runs between fabric registers. Each operand is registered twice, and the second register has the multiplier as its only load so that it can be placed beside it. Without that register the path from the operand adders through the multiplier reached 128.8 and 133.5 MHz on seeds 1 and 2.
+
+## Tests
+
+`make lane-test` checks the committed twiddle table against its generator and runs two Verilator testbenches in `tb/unit/lane_dev` against a model written from the pseudo-code.
+
+| Test | Content | Result |
+|---|---|---|
+| `fft_check.py` | Six blocks per direction (impulses, full-scale constants that saturate, random, a tone, small noise) in two bursts with a 532-cycle gap | Both transforms bit-exact, latency 299 |
+| `lane_check.py` | Three lines at spacings of 20,600 and 25,000 cycles, references 3 and 5, a reference rewritten during a line, line-end reports before and after the next line start | Every word of 3,078 bodies on its cycle, no word outside them |
+
+Each check was seen to fail on a copy of the RTL with one planted fault (rounding dropped in the complex multiplier, and the per-line ring offset removed).
