@@ -55,12 +55,8 @@ module dbf_lane #(
   end
 
   // block tags: reference and gate ring base, read once by the filter and once by the gate writer
-  typedef struct packed {
-    logic [3:0]  ref_select;
-    logic [10:0] base;
-  } block_tag_t;
-
-  block_tag_t tags [8];
+  logic [3:0]  tag_reference [8];
+  logic [10:0] tag_base [8];
   logic [2:0] tag_write, tag_filter, tag_gate;
   logic [4:0] block_line;
   logic [4:0] tag_line;
@@ -70,8 +66,8 @@ module dbf_lane #(
 
   always_ff @(posedge clk) begin
     if (feed_first) begin
-      tags[tag_write].ref_select <= feed_reference;
-      tags[tag_write].base <= {tag_line, 6'd0} + {feed_block[0], 10'd0} + {5'd0, feed_block, 3'd0}
+      tag_reference[tag_write] <= feed_reference;
+      tag_base[tag_write] <= {tag_line, 6'd0} + {feed_block[0], 10'd0} + {5'd0, feed_block, 3'd0}
                               + {1'b0, feed_beam, 7'd0} + 11'(feed_beam);
       block_line <= tag_line;
     end
@@ -92,7 +88,7 @@ module dbf_lane #(
   dbf_lane_filter filter (
     .clk, .rst,
     .in_first(spectrum_first), .in_re(spectrum_re), .in_im(spectrum_im),
-    .ref_select(tags[tag_filter].ref_select), .block_start(filter_start),
+    .ref_select(tag_reference[tag_filter]), .block_start(filter_start),
     .ref_we, .ref_addr, .ref_data,
     .out_first(filtered_first), .out_re(filtered_re), .out_im(filtered_im)
   );
@@ -139,7 +135,7 @@ module dbf_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (echo_first) echo_base <= tags[tag_gate].base - 11'd127;
+    if (echo_first) echo_base <= tag_base[tag_gate] - 11'd127;
   end
 
   always_ff @(posedge clk) begin

@@ -60,15 +60,8 @@ module dbf_lane_bf2ii #(
   assign diff_re = 20'(held_re) - 20'(minus_re);
   assign diff_im = 20'(held_im) - 20'(minus_im);
 
-  always_comb begin
-    if (b_second) begin
-      feed_re = diff_re[18:1];
-      feed_im = diff_im[18:1];
-    end else begin
-      feed_re = b_re;
-      feed_im = b_im;
-    end
-  end
+  assign feed_re = b_second ? diff_re[18:1] : b_re;
+  assign feed_im = b_second ? diff_im[18:1] : b_im;
 
   dbf_lane_delay #(.WIDTH(36), .DEPTH(SPAN)) feedback (
     .clk, .rst, .d({feed_re, feed_im}), .q({held_re, held_im})

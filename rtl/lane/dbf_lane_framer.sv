@@ -34,8 +34,7 @@ module dbf_lane_framer #(
 
   line_end_t arriving_end;
 
-  assign arriving_end = '{valid: 1'b1, mask: line_end_mask, zeros: line_end_zeros,
-                          flags: line_end_flags};
+  assign arriving_end = {1'b1, line_end_mask, line_end_zeros, line_end_flags};
 
   // line waiting for its first frame
   logic       pending;
@@ -141,7 +140,9 @@ module dbf_lane_framer #(
   always_ff @(posedge clk) begin
     read_address <= gate_base + {1'b0, beam, 7'd0} + 11'(beam);
     word[0]      <= step;
-    kind[0]      <= body == 11'd0 ? BODY_START : body == 11'(LAST_BODY) ? BODY_END : BODY_GATE;
+    if (body == 11'd0) kind[0] <= BODY_START;
+    else if (body == 11'(LAST_BODY)) kind[0] <= BODY_END;
+    else kind[0] <= BODY_GATE;
     gate[0]      <= 10'(body - 11'd1);
     for (int i = 1; i < 4; i++) begin
       word[i] <= word[i-1];
