@@ -651,15 +651,15 @@ double-precision reference ``h = IFFT(H)``.
    * - 128-tap LFM chirps at full scale (32,767), compressed peak 0.95 of
        the input amplitude
      - 44.3 dB
-     - 48.8 dB
+     - 48.9 dB
      - 41.0 dB
    * - The same chirps at 29,000
-     - 64.7 dB
-     - 65.0 dB
+     - 65.3 dB
+     - 65.6 dB
      - 62.0 dB
    * - Complex Gaussian noise, sigma 8,192 (1/4 of full scale)
-     - 57.7 dB
-     - 58.0 dB
+     - 58.4 dB
+     - 58.6 dB
      - 55.0 dB
 
 The reference is a Hamming-weighted matched filter of a chirp that sweeps 0.8
