@@ -56,7 +56,7 @@ in `runs/`.
 | Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | | open | | |
 | Rejoin of a dropped link | within 10 PRTs | | open | | |
 | Rates in full-length simulation | 1,026 frames per 250 us PRT, 16 beams | | open | | |
-| Compression SQNR (chirp, noise) | measured by the reference model | | open | | |
+| Compression SQNR (chirp, noise) | measured by the reference model | 44.3 dB full-scale chirp, 65.3 dB chirp at 29,000, 58.4 dB noise | measured | 28a75ae | `python3 -m pytest model` |
 | Line coverage of the RTL | 90 % | | open | | |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | | open | | |
