@@ -56,6 +56,11 @@ The out-of-context run uses `synth_ecp5 -nowidelut` and nextpnr-ecp5 with the st
 | TRELLIS_DPR16X4 | 148 (delay lines of 8 to 64 points) |
 | LUT4 / CCU2C / TRELLIS_FF | 3,769 / 1,906 / 8,067 |
 
+| Seed | Fmax | TRELLIS_COMB |
+|---|---|---|
+| 1 | 151.6 MHz | 9,351 |
+| 2 | 142.6 MHz | 9,351 |
+
 Yosys does not absorb registers into the MULT18X18D, so the multiplier runs between fabric registers. Each operand is registered twice, and the second register has the multiplier as its only load so that it can be placed beside it. Without that register the path from the operand adders through the multiplier reached 128.8 and 133.5 MHz on seeds 1 and 2.
 
 ## Tests
