@@ -74,7 +74,7 @@ $(TB_BUILD)/links/tb_links: $(TB_LINK_RTL) $(TB_COMMON) tb/top/tb_links.sv $(TB_
 tb-links: $(TB_BUILD)/links/tb_links
 	@rm -rf $(TB_BUILD)/cases/links && mkdir -p $(TB_BUILD)/cases
 	$(PYTHON) -m model.gen_case --case short --out $(TB_BUILD)/cases/links
-	@timeout 600 $(TB_BUILD)/links/tb_links +case=$(CURDIR)/$(TB_BUILD)/cases/links > $(TB_BUILD)/links/run.log 2>&1; \
+	@timeout 600 $(TB_BUILD)/links/tb_links +case=$(abspath $(TB_BUILD)/cases/links) > $(TB_BUILD)/links/run.log 2>&1; \
 	grep -E "^(PASS|FAIL) " $(TB_BUILD)/links/run.log; \
 	passed=$$(grep -c "^PASS " $(TB_BUILD)/links/run.log); failed=$$(grep -c "^FAIL " $(TB_BUILD)/links/run.log); \
 	grep -q "checks passed" $(TB_BUILD)/links/run.log || { failed=$$((failed + 1)); echo "FAIL run: did not finish"; }; \
@@ -85,7 +85,7 @@ tb-case: $(TB_BUILD)/top/tb_top
 	@rm -rf $(TB_CASE_DIR) && mkdir -p $(TB_BUILD)/cases
 	$(PYTHON) -m model.gen_case --case $(CASE) --out $(TB_CASE_DIR)
 	@start=$$(date +%s); \
-	timeout $(TB_TIME_LIMIT) $(TB_BUILD)/top/tb_top +case=$(CURDIR)/$(TB_CASE_DIR) > $(TB_CASE_DIR)/run.log 2>&1; \
+	timeout $(TB_TIME_LIMIT) $(TB_BUILD)/top/tb_top +case=$(abspath $(TB_CASE_DIR)) > $(TB_CASE_DIR)/run.log 2>&1; \
 	end=$$(date +%s); \
 	grep -E "^(PASS|FAIL) |^tb: " $(TB_CASE_DIR)/run.log | tail -20; \
 	echo "tb: wall time $$((end - start)) s"; \
@@ -119,7 +119,7 @@ tb-links-mutants: tb-links
 	    failed=$$((failed + 1)); echo "FAIL mutant $$number ($$file): does not build"; continue; \
 	  fi; \
 	  cp -r $(TB_BUILD)/cases/links $$dir/case; \
-	  timeout 600 $$dir/obj/tb_links +case=$(CURDIR)/$$dir/case > $$dir/run.log 2>&1; \
+	  timeout 600 $$dir/obj/tb_links +case=$$(cd $$dir && pwd)/case > $$dir/run.log 2>&1; \
 	  if grep -q "^FAIL " $$dir/run.log || ! grep -q "checks passed" $$dir/run.log; then \
 	    passed=$$((passed + 1)); echo "PASS mutant $$number ($$file) caught"; \
 	  else \

@@ -46,9 +46,8 @@ def transform(re, im, inverse=False):
 
         # twiddle
         if s < 3:
+            # the first quarter is multiplied too: its twiddle quantizes to 32767/32768, not one
             for q, (w_cos, w_sin) in enumerate(stage_twiddles(length)):
-                if q == 0:
-                    continue
                 w_im = w_sin if inverse else -w_sin
                 p_re, p_im = complex_product(c_re[q], c_im[q], w_cos, w_im)
                 c_re[q] = saturate(round_shift(p_re, 15), FFT_WIDTH)

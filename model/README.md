@@ -34,8 +34,8 @@ The compressed output of one line (8 blocks, 1,024 gates) is compared with a dou
 | Input | SQNR, quantized H | SQNR, design H | Limit in the test |
 |---|---|---|---|
 | chirps, amplitude 32,767 | 44.3 dB | 44.3 dB | 41 dB |
-| chirps, amplitude 29,000 | 65.3 dB | 65.2 dB | 62 dB |
-| complex Gaussian noise | 58.4 dB | 58.4 dB | 55 dB |
+| chirps, amplitude 29,000 | 65.2 dB | 65.1 dB | 62 dB |
+| complex Gaussian noise | 58.3 dB | 58.3 dB | 55 dB |
 
 Above an amplitude of about 29,000 the forward transform saturates at stage 2 for some chirp positions and phases, because the partial sums of a 64-point sub-transform of a chirp outgrow the one bit of headroom that 17 bits leave over a 16-bit input. At full scale this costs up to 21 dB. Below it the figure is set by rounding, and quantizing H costs less than 0.1 dB. The SQNR limits do not see every rounding fault: truncating the twiddle products costs only 0.6 dB, so bit-exact agreement is left to the lane vectors.
 
