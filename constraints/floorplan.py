@@ -7,7 +7,7 @@ REGIONS = [
     ("beam_v", 67, 22, 124, 40, ["core.pol[1].beam."]),
     ("transpose_h", 2, 41, 66, 52, ["core.pol[0].beam.transpose"]),
     ("transpose_v", 67, 41, 124, 52, ["core.pol[1].beam.transpose"]),
-    ("align", 30, 41, 96, 52, ["core.ctrl.align"]),
+    ("align", 30, 41, 96, 52, ["core.ctrl.u_align", "core.ctrl.u_timebase"]),
     ("lane_h", 2, 53, 66, 93, ["core.pol[0].lane."]),
     ("lane_v", 67, 53, 124, 93, ["core.pol[1].lane."]),
     ("out_h", 2, 66, 34, 93, ["core.out_h."]),
@@ -24,18 +24,57 @@ MOVABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "CCU2C
 for name, x0, y0, x1, y1, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-counts = {name: 0 for name, *rest in REGIONS}
-for cell_name, cell in ctx.cells:
-    if cell.type not in MOVABLE:
-        continue
+def region_of(cell_name):
     best = None
     for name, x0, y0, x1, y1, prefixes in REGIONS:
         for prefix in prefixes:
             if cell_name.startswith(prefix) and (best is None or len(prefix) > best[1]):
                 best = (name, len(prefix))
-    if best is not None:
-        ctx.constrainCellToRegion(cell_name, best[0])
-        counts[best[0]] += 1
+    return best[0] if best else None
+
+
+# a carry chain must lie in one region, or the legaliser cannot place it; the packer names chain roots
+# itself, so each chain takes the region that most of its members are named for
+parent = {}
+
+
+def find(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+for net_name, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is None:
+        continue
+    # carry links, and the write ports of distributed ram to its read slices
+    carry = driver.port == "FCO"
+    if not carry and driver.cell.type != "TRELLIS_RAMW":
+        continue
+    for user in net.users:
+        if user.port == "FCI" or not carry:
+            parent[find(user.cell.name)] = find(driver.cell.name)
+
+members = {}
+for cell_name, cell in ctx.cells:
+    if cell.type in MOVABLE:
+        members.setdefault(find(cell_name), []).append(cell_name)
+
+counts = {name: 0 for name, *rest in REGIONS}
+for root, names in members.items():
+    votes = {}
+    for cell_name in names:
+        region = region_of(cell_name)
+        if region is not None:
+            votes[region] = votes.get(region, 0) + 1
+    if not votes:
+        continue
+    region = max(votes, key=votes.get)
+    for cell_name in names:
+        ctx.constrainCellToRegion(cell_name, region)
+    counts[region] += len(names)
 
 for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")

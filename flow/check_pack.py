@@ -26,7 +26,7 @@ def main():
         if match and int(match.group(2)) > int(match.group(3)):
             print(f"check_pack: over capacity: {line.strip()}", file=sys.stderr)
             return 1
-        if match and match.group(1) in ("TRELLIS_SLICE", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"):
+        if match and match.group(1) in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"):
             print("check_pack: " + line.strip())
     return 0
 

@@ -39,7 +39,7 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    placement = json.load(open(sys.argv[1]))
+    placement = json.load(open(sys.argv[1]))["cells"]
     columns, rows = 127, 96
     width, height = columns * SCALE, rows * SCALE
     pixels = [[255] * (3 * width) for _ in range(height)]
