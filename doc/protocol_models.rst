@@ -24,11 +24,11 @@ states that differ only in stale contents are merged.
    * - dwell_distribution
      - 2 receivers, queue depth 2, sequence numbers 1 to 4
      - 3,740,444
-     - 69 s
+     - 60 s
    * - dwell_pipeline
-     - 2 links, queue depth 2, sequence numbers 1 to 4
-     - 754,932
-     - 157 s
+     - 2 links, queue depth 2, sequence numbers 1 to 4, dwells of one PRT
+     - 1,353,117
+     - 210 s
 
 ``make dwell-model-mutants`` plants one fault at a time in a copy of a model
 (the list is ``model/murphi/mutants.tsv``) and fails unless the model reports
@@ -118,27 +118,44 @@ Trigger pipeline
 
 The pipeline model follows dbf_dwell and the link states of dbf_align cycle by
 cycle. Its tables are the descriptor queue as a circular buffer with a read
-index and a level, the acknowledgement register per link and the link state
-per link. In every cycle the boundary decision is computed from the registers
-and registered. In the trigger cycle *t0* the registered decision pops the
-queue, the alignment unit moves a candidate link to live or drops a live link,
-and the line context is written. The line start follows at *t0* + 1. A commit,
-a frame header or a loss of lock can arrive in any cycle, including *t0* and
-the cycle before it.
+index and a level, the sequence number of each entry, the acknowledgement
+register per link with its registered compares against every entry, and the
+link state per link. In every cycle the boundary decision is computed from
+those registers and registered. In the trigger cycle *t0* the registered
+decision pops the queue, the alignment unit moves a candidate link to live or
+drops a live link, and the line context is written. The line start follows at
+*t0* + 1. A commit, a frame header or a loss of lock can arrive in any cycle,
+including *t0* and the cycles just before it.
 
 The only bypass is that the acknowledgements that decide a rejoin or a drop
 are compared with the dwell in force and the queued dwell as they will stand
 after the trigger. There is no stall. A commit into a full queue is refused on
 the register bus. The model compares the pipeline in every cycle with the
-atomic rule of the distribution model, applied to the registers of the cycle
-before the trigger. Without the bypass a link is unmasked without the message
-of the newly queued dwell (fault ``no_rejoin_bypass``), and a level update that
-ignores a push and a pop in the same cycle loses a descriptor (fault
-``level_push_and_pop``).
+atomic rule of the distribution model, applied to the acknowledgements and
+queue level that the registered decision saw. Without the bypass a link is
+unmasked without the message of the newly queued dwell (fault
+``no_rejoin_bypass``), and a level update that ignores a push and a pop in the
+same cycle loses a descriptor (fault ``level_push_and_pop``).
 
-Triggers are at least TRIG_HOLDOFF apart. The model allows any gap of two
-cycles or more. With triggers in consecutive cycles the registered decision is
-stale and the model finds the grace counter overflowing.
+Because the decision and the compares are registered, a commit in the cycle
+before the trigger, and a frame header in the two cycles before it, count as
+arriving after the trigger. The compare of an entry written in the same cycle
+is forced false, because its number has never been sent. The model also found
+that a stale acknowledgement left over from an earlier dwell can equal a newly
+committed number once the queue wraps. This cannot happen in the system,
+because every locked link's acknowledgement is read at least once per PRT and
+lies in the window of the distribution model, and the model now assumes that
+window at every trigger. Triggers are at least TRIG_HOLDOFF apart, and the
+model allows any gap of three cycles or more. With triggers in consecutive
+cycles the registered decision is stale, and the model finds the grace counter
+overflowing.
+
+The first version of this model, with dwells of one or two PRTs and dwell
+identities twice the sequence space, ran past five minutes. It was cut to
+dwells of one PRT, so that every trigger is a boundary, and to dwell
+identities equal to the sequence numbers. It therefore leaves out triggers in
+the middle of a dwell, which the distribution model covers, and it cannot tell
+two dwells with the same number apart.
 
 Decisions
 ~~~~~~~~~
@@ -185,8 +202,7 @@ Decisions
      - sequence_wrap
 
 The decision is registered in the cycle before the trigger so that the link
-state logic of the alignment unit starts from flops. A frame header or a
-commit in that cycle therefore counts as arriving after the trigger. Each
+state logic of the alignment unit starts from flops. Each
 dwell message and PRT message on the return lane is followed by one RL_IDLE
 word, so that the receiver's acknowledgement reaches the board before the
 lane chooses its next message. Without it the same message was sent twice in

@@ -3,7 +3,7 @@ const
   RX: 2;
   SEQS: 4;
   DEPTH: 2;
-  DWELL_IDS: 2 * SEQS;
+  DWELL_IDS: SEQS;
   GRACE: 1;
 
 type
@@ -30,7 +30,6 @@ var
   -- dwell in force and boundary state
   cur: desc_t;
   waited: 0..GRACE;
-  prts_left: 0..1;
 
   -- decision registered in the cycle before a trigger
   dec_take: boolean;
@@ -41,14 +40,19 @@ var
   snap_live: array [rx_t] of boolean;
   snap_level: 0..DEPTH;
 
-  -- acknowledgements read from frame headers, cleared while unlocked
+  -- acknowledgements read from frame headers, cleared while unlocked, and
+  -- the copy a cycle old that the registered compares see
   view: array [rx_t] of seq_t;
+  view_prev: array [rx_t] of seq_t;
+  written_last: boolean;
+  written_slot: slot_t;
 
   -- link states of the alignment unit
   link: array [rx_t] of link_state_t;
 
   -- line start stage
   trig_last: boolean;
+  trig_before: boolean;
   line_start: boolean;
   ctx_dwell: dwell_t;
   ctx_underrun: boolean;
@@ -59,6 +63,13 @@ var
   ref_level: 0..DEPTH;
   ref_live: array [rx_t] of boolean;
   ref_underrun: boolean;
+
+-- registered compare of a link's acknowledgement with a queue slot
+function matches(k: rx_t; slot: slot_t): boolean;
+begin
+  return !isundefined(mem[slot].seq) & view_prev[k] = mem[slot].seq
+         & !(written_last & written_slot = slot);
+end;
 
 function seq_of(d: dwell_t): seq_t;
 begin
@@ -96,12 +107,12 @@ begin
   next_dwell := 0;
   undefine cur;
   waited := 0;
-  prts_left := 0;
   dec_take := false;
   dec_wait := false;
   snap_level := 0;
   for k: rx_t do
     view[k] := 0;
+    view_prev[k] := 0;
     link[k] := DOWN;
     dec_acks_ok[k] := true;
     dec_uncovered[k] := false;
@@ -109,7 +120,10 @@ begin
     snap_live[k] := false;
   end;
   trig_last := false;
+  trig_before := false;
   line_start := false;
+  written_last := false;
+  undefine written_slot;
   undefine ctx_dwell;
   ctx_underrun := false;
   undefine ref_cur;
@@ -119,11 +133,14 @@ begin
   ref_underrun := false;
 end;
 
-ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
+ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
   rule "clock"
-    -- triggers are at least the hold-off apart
-    !(trig & trig_last)
-    & (!last | trig)
+    -- triggers are at least the hold-off apart, and at a trigger every
+    -- locked link shows an acknowledgement the distribution model allows
+    !(trig & (trig_last | trig_before))
+    & (!trig | forall k2: rx_t do
+                 link[k2] = DOWN | (ack_possible(view[k2]) & ack_possible(snap_view[k2]))
+               end)
     & (ev = HEADER | ack = 0)
     & (ev != HEADER | (link[k] != DOWN & ack_possible(ack)))
     & (ev != LOCK | link[k] = DOWN)
@@ -133,8 +150,8 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
       boundary, take, underrun, commit_ok: boolean;
       ref_take, ref_lagging: boolean;
       ref_took: 0..1;
-      next_take, next_lagging, next_head_valid: boolean;
-      next_cur, next_head: desc_t;
+      next_take, next_lagging: boolean;
+      next_acks_cur, next_acks_head: array [rx_t] of boolean;
       force_drop, acks_ok: array [rx_t] of boolean;
       entry: desc_t;
       live_before: array [rx_t] of boolean;
@@ -163,7 +180,8 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
     undefine head1;
     if level > 0 then head0 := mem[rd]; end;
     if level > 1 then head1 := mem[(rd + 1) % DEPTH]; end;
-    boundary := isundefined(cur.seq) | prts_left = 0;
+    -- every dwell lasts one PRT, so every trigger is a boundary
+    boundary := true;
     for k2: rx_t do
       live_before[k2] := link[k2] = LIVE;
     end;
@@ -216,6 +234,22 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
       ref_live[k] := false;
     end;
 
+    -- next decision, from the registered compares and the queue before this cycle's commit
+    next_lagging := false;
+    for k2: rx_t do
+      if live_before[k2] & level > 0 & !matches(k2, rd) then next_lagging := true; end;
+    end;
+    next_take := boundary & level > 0 & (!next_lagging | waited = GRACE);
+    for k2: rx_t do
+      if next_take then
+        next_acks_cur[k2] := matches(k2, rd) | (level > 1 & matches(k2, (rd + 1) % DEPTH));
+        next_acks_head[k2] := level <= 1 | matches(k2, (rd + 1) % DEPTH);
+      else
+        next_acks_cur[k2] := isundefined(cur.seq) | view_prev[k2] = cur.seq | (level > 0 & matches(k2, rd));
+        next_acks_head[k2] := level = 0 | matches(k2, rd);
+      end;
+    end;
+
     -- register updates at the clock edge
     commit_ok := commit & level < DEPTH;
     if commit_ok then
@@ -223,24 +257,9 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
       entry.seq := seq_of(next_dwell);
       next_dwell := (next_dwell + 1) % DWELL_IDS;
       mem[(rd + level) % DEPTH] := entry;
+      written_slot := (rd + level) % DEPTH;
       ref_queue[ref_level] := entry;
       ref_level := ref_level + 1;
-    end;
-
-    -- next decision, from the registers of this cycle
-    next_lagging := false;
-    for k2: rx_t do
-      if live_before[k2] & level > 0 & view[k2] != head0.seq then next_lagging := true; end;
-    end;
-    next_take := boundary & level > 0 & (!next_lagging | waited = GRACE);
-    if next_take then
-      next_cur := head0;
-      next_head_valid := level > 1;
-      if level > 1 then next_head := head1; else undefine next_head; end;
-    else
-      next_cur := cur;
-      next_head_valid := level > 0;
-      if level > 0 then next_head := head0; else undefine next_head; end;
     end;
 
     if take then
@@ -248,9 +267,6 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
       rd := (rd + 1) % DEPTH;
       cur := cur_post;
       waited := 0;
-      prts_left := last ? 0 : 1;
-    elsif trig & !boundary then
-      prts_left := 0;
     elsif trig & dec_wait then
       waited := waited + 1;
     end;
@@ -258,10 +274,9 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
     dec_take := next_take;
     dec_wait := boundary & level > 0 & !next_take;
     for k2: rx_t do
-      dec_acks_ok[k2] := covers_cur(view[k2], next_cur, next_head_valid, next_head)
-                       & covers_head(view[k2], next_head_valid, next_head);
-      dec_uncovered[k2] := !covers_cur(view[k2], next_cur, next_head_valid, next_head);
-      snap_view[k2] := view[k2];
+      dec_acks_ok[k2] := next_acks_cur[k2] & next_acks_head[k2];
+      dec_uncovered[k2] := !next_acks_cur[k2];
+      snap_view[k2] := view_prev[k2];
       snap_live[k2] := live_before[k2];
     end;
     snap_level := level;
@@ -271,6 +286,7 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
       level := level + 1;
     end;
 
+    trig_before := trig_last;
     trig_last := trig;
     line_start := trig & !isundefined(cur_post.seq);
     if line_start then
@@ -297,6 +313,9 @@ ruleset trig: boolean; last: boolean; commit: boolean; k: rx_t; ev: event_t; ack
     end;
 
     -- acknowledgement views
+    for k2: rx_t do view_prev[k2] := view[k2]; end;
+    written_last := commit_ok;
+    if !commit_ok then undefine written_slot; end;
     if ev = LOCK_LOST then
       view[k] := 0;
     elsif ev = HEADER then

@@ -235,8 +235,16 @@ module dbf_dwell (
   logic [31:0] prt_now;
   logic        mismatch;
 
+  logic decide_mismatch;
+
   assign prt_now  = prt_count + 32'd1;
-  assign mismatch = take && head0.first_prt != prt_now;
+  assign mismatch = take && decide_mismatch;
+
+  // the head and the count are stable in the cycle before a trigger
+  always_ff @(posedge clk) begin
+    if (rst) decide_mismatch <= 1'b0;
+    else decide_mismatch <= head0.first_prt != prt_now;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
