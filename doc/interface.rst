@@ -151,10 +151,38 @@ of them outputs. The single-ended ports are on the top and bottom banks at
      - asynchronous
      - PHY interrupt, active low
 
-Until the host port is built, the RGMII and MDIO outputs are held low,
-mdio is released and phy_reset_n holds the PHY in reset. Until the capture
-controller is built, the SDRAM is held idle with CKE low, the command lines
-high, the byte masks set and the data bus released.
+Until the host port is built, the RGMII pins carry the bring-up register port
+described below, mdc is low, mdio is released and phy_reset_n holds the PHY in
+reset. Until the capture controller is built, the SDRAM is held idle with CKE
+low, the command lines high, the byte masks set and the data bus released.
+
+Bring-up register port
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dbf_host_stub`` turns the RGMII pins into a slow nibble-serial port for the
+register bus. All pins are sampled on clk_host through a two-stage
+synchronizer, so rgmii_rxc must run below a quarter of clk_host (31.25 MHz)
+and rgmii_rx_ctl and rgmii_rxd must be steady around each of its rising
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Framing
+     - Content, first nibble first
+   * - request, on rgmii_rxd
+     - one nibble per rising edge of rgmii_rxc while rgmii_rx_ctl is high,
+       the request is issued when rgmii_rx_ctl falls
+     - 15 nibbles: {we, 3'b000, address[23:0], write data[31:0]}
+   * - answer, on rgmii_txd
+     - one nibble every 4 clk_host cycles with rgmii_tx_ctl high, and
+       rgmii_txc at clk_host / 4
+     - 9 nibbles: {2'b00, status[1:0], read data[31:0]}
+
+A request with fewer than 15 nibbles is dropped without an answer, and with
+more than 15 only the last 15 count. A request that arrives while the
+previous one is still waiting for its answer from the bus is dropped.
 
 Receiver and output links
 ~~~~~~~~~~~~~~~~~~~~~~~~~

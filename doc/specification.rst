@@ -48,8 +48,9 @@ sample count, never from the arrival of data.
      - ``dbf_clocks``
      - 1
      - all
-   * - Ethernet host port (not built, ``dbf_host_stub`` holds the pins idle)
-     - 
+   * - Ethernet host port (not built, ``dbf_host_stub`` serves a bring-up
+       register port on the RGMII pins)
+     -
      - 1
      - host, eth
    * - Capture and SDRAM controller (not built)

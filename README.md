@@ -66,8 +66,9 @@ in `runs/`.
 ## Known issues
 
 - The Ethernet host port and the UDP command channel are not built.
-  `dbf_host_stub` holds the RGMII and MDIO pins idle, and the register bus is
-  driven by the testbench through `dbf_core`.
+  `dbf_host_stub` serves a slow bring-up register port on the RGMII pins
+  (interface document, Bring-up register port), and the top-level testbench
+  drives the register bus through `dbf_core`.
 - The capture unit and the SDRAM controller are not built. The SDRAM pins are
   held idle, and the capture registers return a decode error.
 - The health reports and built-in test (pattern injection, SDRAM test,
