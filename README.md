@@ -27,15 +27,18 @@ protocol models.
 make ci
 ```
 
-`make ci` is the one test command, and `.ci/run` calls it. It lints the RTL,
-runs the unit tests and the reference model's tests, runs the short
-self-checking top-level testbench against the reference model, synthesizes
-the whole design and packs it for the device. It fails on any failed check.
+`make ci` is the one test command, and `.ci/run` calls it. It checks the pin
+plan against the Trellis database, lints every area, runs the reference
+model's tests, the primitive model tests, the unit tests of every area, the
+lane vector test and the link bench, runs the short self-checking top-level
+testbench against the reference model, and synthesizes and packs the whole
+design. It runs every target, ends with a line `N passed, M failed`, and fails
+if any target failed. `make lint` and `make test` run the lint and test
+targets alone, and `make model` runs the Murphi protocol models.
 
 The full-length runs, the place and route on four seeds, coverage, the
-gate-level smoke test and the four-state run are release targets outside CI
-(`make release`, from a clean checkout). `make model` runs the Murphi protocol
-models.
+gate-level smoke test and the four-state run of the whole design belong to a
+release target outside CI, which is not written yet.
 
 ## Status
 
