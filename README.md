@@ -80,6 +80,9 @@ in `runs/`.
 - The cycle phase of the trigger is not readable in a register, so the host
   cannot choose TIMEBASE_PHASE without knowing when the proc reset ended. The
   testbench computes it from the reset release.
+- The release target is not written, so the full-length runs, the
+  four-seed place and route, coverage, the gate-level smoke test and the
+  four-state run of the whole design have no make target yet.
 - Timing is not closed until a run record in `runs/` says so.
 
 ## Reference
