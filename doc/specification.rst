@@ -13,8 +13,8 @@ reports and capture readout, and a 128 MB SDR SDRAM holds captures.
 
 The H and V chains are identical and are placed on the two halves of the die.
 Element data of both polarizations meet only in the alignment unit at the
-center. Every event of a line is timed from the board's own trigger and
-sample count, never from the arrival of data.
+center. The events of a line are timed from the board's trigger and sample
+count, not from the arrival of data.
 
 .. list-table:: Units
    :header-rows: 1
@@ -70,8 +70,7 @@ Rates
 -----
 
 The sample rate is 5 MS/s. The processing clock (clk_proc) runs at 100 MHz,
-coherent with the 10 MHz reference, so one sample period is exactly 20
-cycles. The link word clock is 120 MHz, so a link carries 24 sixteen-bit word
+coherent with the 10 MHz reference, so one sample period is 20 cycles. The link word clock is 120 MHz, so a link carries 24 sixteen-bit word
 slots per sample period. The minimum PRT is 250 us, which is 1,250 samples or
 25,000 cycles.
 
@@ -128,7 +127,7 @@ A receiver's forwarded clock may drift by up to ±200 ppm against the sample
 rate, which changes the word slots per sample by ±0.005. The receiver
 therefore sends 3 IDLE words after most frames and 2 or 4 after about one
 frame in 200. The output link clock is coherent with clk_proc and sends
-exactly 24 words per sample period.
+24 words per sample period.
 
 The capture memory holds 2^27 bytes, which is 0.84 s of record at 160 MB/s
 (less one marker record per PRT).
@@ -192,7 +191,7 @@ is set in the frame of the first sample the receiver takes after it sees the
 trigger edge. The status index cycles through the 16 words of the receiver's
 health record.
 
-The receiver link port writes every frame whose CRC checks into its FIFO as
+The receiver link port writes each frame whose CRC checks into its FIFO as
 ten 36-bit entries, and a frame with a bad CRC leaves no entry.
 
 .. list-table:: Receiver FIFO entry
@@ -215,7 +214,7 @@ ten 36-bit entries, and a frame with a bad CRC leaves no entry.
 Output link frames
 ~~~~~~~~~~~~~~~~~~
 
-An output link sends exactly one 24-word period per sample period. Each period
+An output link sends one 24-word period per sample period. Each period
 holds one frame or only IDLE words. A frame is SYNC, header, 16 payload words,
 CRC-16 over header and payload, then 5 IDLE words. A line is one line-start
 frame, 1,024 gate frames in gate order and one line-end frame, in consecutive
@@ -272,7 +271,7 @@ period.
 
 A link mask bit set means that receiver link is masked (zero-weighted). The
 line-start frame gives the mask in force at the line start. The line-end frame
-gives the OR of that mask and every link that had a missing sample in the
+gives the OR of that mask and the links that had a missing sample in the
 window, and its status flags include flags raised during the line.
 
 .. list-table:: Status flags
@@ -376,7 +375,7 @@ Trigger keep-out
 
 The trigger is asynchronous to clk_proc and to the receivers' sampling clocks,
 but in the radar its phase against the 10 MHz reference is constant. Two
-keep-out rules make the choice of sample 0 the same on every receiver and on
+keep-out rules make the choice of sample 0 the same on all receivers and on
 the board.
 
 .. list-table::
@@ -384,7 +383,7 @@ the board.
 
    * - Rule
      - Limit
-   * - Trigger edge at the board pin against every receiver's sampling instant
+   * - Trigger edge at the board pin against the receivers' sampling instants
      - at least 20 ns before or after, on either side of the span of all
        receivers' sampling instants (receiver skew up to 2 ns)
    * - Board sample tick against the nominal trigger cycle *t0*
@@ -463,7 +462,7 @@ masks change only at line starts.
 A link that has word lock and has acknowledged its dwell messages measures L_k
 at the first trigger, proves it at the second and is live from the third, so
 it rejoins within three PRTs of lock. The requirement allows ten PRTs. The
-other links are never stalled.
+other links are not stalled.
 
 Element bus
 ~~~~~~~~~~~
@@ -700,7 +699,7 @@ T_READ follows from the latest window. With ws = 91, block 0 ends at sample
 ``B + 346``, which reaches the element bus D_ALIGN = 16 samples after it is
 written, about ``20 x (347 + 16) = 7,260`` cycles after *t0* with *B* up to 20
 cycles after *t0*. T_READ = 7,400 leaves about 120 cycles for the de-skew
-read, the beam engine and the transpose write, and the same holds for every
+read, the beam engine and the transpose write, and the same holds for each
 later block because both the reads and the samples advance by 2,580 cycles
 per block.
 
@@ -725,7 +724,7 @@ line-start frame body.
 Fixed trigger-to-first-gate latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first gate frame of every line leaves both links the same number of
+The first gate frame of each line leaves both links the same number of
 cycles after the trigger, whatever the window start, link state, dwell or
 reference length, and gate 0 of all 16 beams is formed from the same element
 sample. The count, in clk_proc cycles from the first clk_proc edge that
@@ -772,8 +771,8 @@ therefore reaches the word grid with a delay that depends on the cycle's
 position among those 5, and L_OUT is constant only for triggers of one such
 phase. In the radar the trigger phase is constant, and so is the latency. The
 testbench measures the time from the trigger edge to the first bit of the
-gate-0 SYNC word for every line on both links. It must be equal within 2 ps
-for every line of one phase and on both links, and within one output word
+gate-0 SYNC word for each line on both links. It must be equal within 2 ps
+for all lines of one phase and on both links, and within one output word
 (8.33 ns) across phases. With a stand-in lane that sends the frame bodies on
 schedule with zero payload, case short measured 104,279,300 ps on every line.
 
@@ -812,7 +811,7 @@ The PRT count is 0 at the first accepted trigger after a reset of proc and
 advances at every accepted trigger, whether or not a line is produced. A line
 is produced at an accepted trigger only while CONTROL[0] (lines enable) is set
 and a dwell is in force, and descriptors are taken only while lines are
-enabled. The scheduler applies these rules at every such trigger.
+enabled. The scheduler applies these rules at such a trigger.
 
 * A dwell lasts its number of PRTs. The trigger after its last PRT is a
   boundary, and with no dwell in force every trigger is a boundary.
@@ -833,7 +832,7 @@ enabled. The scheduler applies these rules at every such trigger.
   dwell, as the queue stands after the trigger.
 
 A receiver applies dwell messages in sequence order and reports the sequence
-number of the last one applied in H0 of every frame, so its acknowledgement is
+number of the last one applied in H0 of each frame, so its acknowledgement is
 cumulative. Dwell messages have their own sequence space, separate from the
 PRT messages, so a lost dwell message cannot be hidden by a later PRT message
 (DR-05). The board forgets a receiver's acknowledgement while its link is out
@@ -986,7 +985,7 @@ and leaves the shipping units in their regions.
 Resets
 ------
 
-Each clock domain has its own synchronous reset, asserted asynchronously and
+Each clock domain has a synchronous reset of its own, asserted asynchronously and
 released synchronously (``dbf_reset_sync``, three stages) after its clock runs
 and its PLL is locked. Every valid and strobe output is low in reset. Every
 clock-crossing FIFO flushes when either side is reset and reports not ready
@@ -1030,7 +1029,7 @@ logic behind it is in reset.
        continue.
    * - osc
      - configuration only
-     - Restarts the edge clock synchronization sequencers, so every receiver
+     - Restarts the edge clock synchronization sequencers, so each receiver
        link resynchronizes and rejoins.
    * - sdram
      - host PLL locked
@@ -1155,7 +1154,7 @@ Clock crossings
      - toggle synchronizer
    * - osc to rx\ *k*
      - ECLKSYNCB stop, CLKDIVF reset, rx reset
-     - sequencer on clk_osc, rx reset through its own synchronizer
+     - sequencer on clk_osc, rx reset through a reset synchronizer in the rx domain
    * - proc to out
      - gate frame bodies
      - asynchronous FIFO, constant level because the clocks are coherent
@@ -1165,7 +1164,7 @@ Clock crossings
    * - pins to proc
      - PRT trigger
      - two-stage synchronizer
-   * - PLL lock to every domain
+   * - PLL lock to each domain
      - reset
      - ``dbf_reset_sync``
    * - proc and sdram, sdram to eth_tx, eth_rx to proc, proc to eth_tx
