@@ -1,14 +1,28 @@
 LINT_TARGETS = top-lint align-lint beam-lint dwell-lint link-lint lane-lint
 TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dwell-test link-test \
                lane-vectors-selftest lane-vectors tb-links
-CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short synth pack
+CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr synth pack
+DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
+               dr10_double_edge dr10_missing_trigger
 
-.PHONY: top-lint lint test ci
+.PHONY: top-lint lint test ci tb-dr
+
+# design review cases side by side, each in its own case folder, sharing one testbench build
+tb-dr: $(TB_BUILD)/top/tb_top
+	@mkdir -p $(TB_BUILD)/dr && rm -f $(TB_BUILD)/dr/*.rc
+	@printf '%s\n' $(DR_CASES) | xargs -P 7 -I {} sh -c \
+	  '$(MAKE) --no-print-directory tb-case CASE={} > $(TB_BUILD)/dr/{}.log 2>&1; echo "$$?" > $(TB_BUILD)/dr/{}.rc'
+	@passed=0; failed=0; \
+	for c in $(DR_CASES); do \
+	  if [ "$$(cat $(TB_BUILD)/dr/$$c.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "PASS $$c"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$c"; grep -E "^FAIL" $(TB_BUILD)/dr/$$c.log | head -5; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 TOP_LINT_DIR = $(BUILD)/lint
 top-lint:
 	@mkdir -p $(TOP_LINT_DIR)
-	verilator --lint-only -Wall --timing -Wno-PINMISSING --top-module dbf_top \
-	  tb/prims/models.vlt $(wildcard rtl/*.vlt rtl/*/*.vlt) -Itb/prims -y tb/prims \
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps -Wno-PINMISSING --top-module dbf_top \
+	  tb/prims/models.vlt $(wildcard rtl/*.vlt rtl/*/*.vlt tb/unit/*/lint.vlt) -Itb/prims -y tb/prims \
 	  $(RTL_SOURCES) > $(TOP_LINT_DIR)/top.log 2>&1 || (cat $(TOP_LINT_DIR)/top.log | head -60; false)
 	@echo "top-lint: dbf_top clean"
 
@@ -20,3 +34,27 @@ test:
 
 ci:
 	@flow/run_targets.sh $(CI_TARGETS)
+
+# release run from a clean checkout: everything in ci, the full-length and protocol runs, every unit out of
+# context, place and route on the committed seed and three others, and the bitstream
+RELEASE_SEEDS = 1 2 3 4
+OOC_TARGETS   = align-ooc beam-ooc dwell-ooc lane-ooc link-ooc
+RELEASE_OPEN  = coverage gate-smoke fourstate-top crossing-report
+
+.PHONY: release release-clean pnr-seeds $(RELEASE_OPEN)
+release: release-clean
+	@flow/run_targets.sh $(CI_TARGETS) model tb-full $(OOC_TARGETS) pnr-seeds bit $(RELEASE_OPEN)
+
+release-clean:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; false; }
+
+pnr-seeds: synth pins
+	@for seed in $(RELEASE_SEEDS); do \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_DIR)/pnr_seed$$seed.out 2>&1; \
+	  echo "$$?" > $(PNR_DIR)/pnr_seed$$seed.rc; \
+	done
+	$(PYTHON) flow/check_seeds.py $(PNR_DIR) $(RELEASE_SEEDS)
+
+# release checks that are not built yet fail rather than pass
+$(RELEASE_OPEN):
+	@echo "$@: not built yet"; false

@@ -25,19 +25,26 @@ module dbf_timebase (
   localparam logic [31:0] HOLDOFF_MIN = 32'd20600;
 
   // sample tick
-  logic [4:0] cycle_phase, cycle_phase_next, phase_limited;
+  // tick_next holds the compare for the coming cycle, so that trig_base needs no compare in its path
+  logic [4:0] cycle_phase, cycle_phase_next, cycle_phase_after, phase_limited, phase_clamped;
+  logic       tick_next;
 
-  assign phase_limited    = (phase > 5'd19) ? 5'd19 : phase;
-  assign cycle_phase_next = (cycle_phase == 5'd19) ? 5'd0 : cycle_phase + 5'd1;
+  assign phase_clamped     = (phase > 5'd19) ? 5'd19 : phase;
+  assign cycle_phase_next  = (cycle_phase == 5'd19) ? 5'd0 : cycle_phase + 5'd1;
+  assign cycle_phase_after = (cycle_phase_next == 5'd19) ? 5'd0 : cycle_phase_next + 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_phase  <= '0;
-      tick         <= 1'b0;
-      sample_count <= '0;
+      cycle_phase   <= '0;
+      phase_limited <= phase_clamped;
+      tick_next     <= (phase_clamped == 5'd1);
+      tick          <= 1'b0;
+      sample_count  <= '0;
     end else begin
-      cycle_phase <= cycle_phase_next;
-      tick        <= (cycle_phase_next == phase_limited);
+      cycle_phase   <= cycle_phase_next;
+      phase_limited <= phase_clamped;
+      tick_next     <= (cycle_phase_after == phase_limited);
+      tick          <= tick_next;
       if (tick) sample_count <= sample_count + 32'd1;
     end
   end
@@ -114,7 +121,7 @@ module dbf_timebase (
       // trig_accept is high in the next cycle t0, so look one cycle ahead for
       // the count and tick state of t0
       if (accept) begin
-        trig_base    <= sample_count + 32'(tick) + 32'((cycle_phase_next == phase_limited)) + 32'd1;
+        trig_base    <= sample_count + 32'(tick) + 32'(tick_next) + 32'd1;
         trig_phase   <= cycle_phase_next;
         trig_missing <= missing_pending;
         trig_ignored <= ignored_pending;

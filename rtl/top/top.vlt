@@ -13,3 +13,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dbf_host_stub.sv"
 
 // the divider reset and delay load are registered here and taken asynchronously by the i/o cell models
 lint_off -rule SYNCASYNCNET -file "*rtl/link/dbf_rx_port.sv"
+
+// the behavioural models of the vendor cells are not design code
+lint_off -file "*tb/prims/*"

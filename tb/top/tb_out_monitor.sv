@@ -88,7 +88,8 @@ module tb_out_monitor #(
       return;
     end
     if (w == LINK_SYNC) begin
-      if ((word_number - last_sync_word) % LINK_SLOTS != 0) begin
+      // the period grid restarts at each line-start frame, because it follows the trigger's cycle phase
+      if (expected != -1 && (word_number - last_sync_word) % LINK_SLOTS != 0) begin
         framing_errors++;
         $display("tb: %s link SYNC at %0d ps is off the 24-word period", POL == 0 ? "H" : "V", first_bit_time);
       end
