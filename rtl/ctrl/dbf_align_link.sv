@@ -215,33 +215,59 @@ module dbf_align_link (
   assign aligned   = state == CANDIDATE || state == LIVE;
 
   // de-skew write
+  // the fifo hands over only the head of a frame if the forwarded clock stops while the frame
+  // is published, so the samples are held until the status entry and written all or none
   logic [15:0] frame_count;
-  logic [2:0]  channel;
+  logic [3:0]  received;
   logic        frame_write;
+  logic [31:0] staged [8];
   logic [15:0] lead;
-  logic        lead_ok;
+  logic        lead_ok, complete;
 
-  assign lead    = frame_count - read_count;
-  assign lead_ok = lead[15:6] == '0 && lead[5:0] != '0 && lead[5:0] != '1;
+  assign lead     = frame_count - read_count;
+  assign lead_ok  = lead[15:6] == '0 && lead[5:0] != '0 && lead[5:0] != '1;
+  assign complete = status && frame_write && received == 4'd8;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_write  <= 1'b0;
+      frame_write <= 1'b0;
+      received    <= '0;
+    end else if (header) begin
+      frame_count <= remeasure ? base : index + offset;
+      frame_write <= state_next >= CHECKING;
+      received    <= '0;
+    end else if (sample && received != 4'd9) begin
+      received <= received + 4'd1;
+    end
+    if (sample && !received[3]) staged[received[2:0]] <= entry;
+  end
+
+  // write-out, one cycle ahead of the next frame's samples
+  logic [8:0]  out_count;
+  logic [2:0]  out_channel;
+  logic        out_active, out_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_active   <= 1'b0;
+      out_write    <= 1'b0;
+      out_channel  <= '0;
       write_enable <= 1'b0;
-      channel      <= '0;
     end else begin
-      if (header) begin
-        frame_count <= remeasure ? base : index + offset;
-        frame_write <= state_next >= CHECKING;
-        channel     <= '0;
-      end else if (sample) begin
-        channel <= channel + 3'd1;
+      if (complete) begin
+        out_active  <= 1'b1;
+        out_write   <= lead_ok;
+        out_count   <= frame_count[8:0];
+        out_channel <= '0;
+      end else if (out_active) begin
+        out_channel <= out_channel + 3'd1;
+        if (out_channel == 3'd7) out_active <= 1'b0;
       end
 
-      write_enable  <= sample && frame_write && lead_ok;
-      write_address <= {frame_count[5:0], channel};
-      write_data    <= {1'b1, frame_count[8:6], entry[31:0]};
+      write_enable <= out_active && out_write;
     end
+    write_address <= {out_count[5:0], out_channel};
+    write_data    <= {1'b1, out_count[8:6], staged[out_channel]};
   end
 
   // receiver dwell acknowledge and status words
