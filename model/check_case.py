@@ -23,6 +23,13 @@ REQUIRED_REJOIN_PRTS = 10
 SPECIFIED_REJOIN_TRIGGERS = 3
 PHASE_CLASS_PS = 5 * CYCLE_PS
 
+# a stopped forwarded clock also loses the frames not yet sent or not yet published by the port
+FRAME_DELAY_PS = 300_000
+FRAME_WORDS = 21
+PUBLISH_WORDS = 17
+SURELY_LOST = (FRAME_DELAY_PS + FRAME_WORDS * WORD_PS - 1) // SAMPLE_PS
+MAYBE_LOST = (FRAME_DELAY_PS + (FRAME_WORDS + PUBLISH_WORDS) * WORD_PS - 1) // SAMPLE_PS
+
 
 class Report:
     def __init__(self):
@@ -143,7 +150,7 @@ class Receivers:
         n = 0
         while n < self.samples:
             if "X" in flags[n]:
-                events.append(([n], True))
+                events.append((list(range(max(n - MAYBE_LOST, 0), max(n - SURELY_LOST, 0) + 1)), True))
                 while n < self.samples and "X" in flags[n]:
                     n += 1
                 continue
