@@ -3,11 +3,11 @@
 
 REGIONS = [
     # name, x0, y0, x1, y1, cell name prefixes
-    ("beam_h", 2, 22, 66, 40, ["core.pol[0].beam."]),
-    ("beam_v", 67, 22, 124, 40, ["core.pol[1].beam."]),
-    ("transpose_h", 2, 41, 66, 52, ["core.pol[0].beam.transpose"]),
-    ("transpose_v", 67, 41, 124, 52, ["core.pol[1].beam.transpose"]),
-    ("align", 30, 41, 96, 52, ["core.ctrl.u_align", "core.ctrl.u_timebase"]),
+    ("beam_h", 2, 22, 62, 45, ["core.pol[0].beam."]),
+    ("beam_v", 67, 22, 124, 45, ["core.pol[1].beam."]),
+    ("transpose_h", 2, 41, 62, 52, ["core.pol[0].beam.transpose", "core.pol[0].beam.feed"]),
+    ("transpose_v", 67, 41, 124, 52, ["core.pol[1].beam.transpose", "core.pol[1].beam.feed"]),
+    ("align", 40, 38, 86, 56, ["core.ctrl.u_align", "core.ctrl.u_timebase"]),
     ("lane_h", 2, 53, 66, 93, ["core.pol[0].lane."]),
     ("lane_v", 67, 53, 124, 93, ["core.pol[1].lane."]),
     ("out_h", 2, 66, 34, 93, ["core.out_h."]),
@@ -33,8 +33,8 @@ def region_of(cell_name):
     return best[0] if best else None
 
 
-# a carry chain must lie in one region, or the legaliser cannot place it; the packer names chain roots
-# itself, so each chain takes the region that most of its members are named for
+# cells that the packer ties together (carry chains, distributed ram, a lut and its flip-flop) must lie in
+# one region, or the legaliser cannot place them; each group takes the region most of its members are named for
 parent = {}
 
 
@@ -51,10 +51,11 @@ for net_name, net in ctx.nets:
         continue
     # carry links, and the write ports of distributed ram to its read slices
     carry = driver.port == "FCO"
-    if not carry and driver.cell.type != "TRELLIS_RAMW":
-        continue
+    ram = driver.cell.type == "TRELLIS_RAMW"
+    lut = driver.cell.type == "TRELLIS_COMB"
     for user in net.users:
-        if user.port == "FCI" or not carry:
+        # a lut is packed into the slice of the flip-flop it feeds, so the pair shares a region
+        if (carry and user.port == "FCI") or ram or (lut and user.cell.type == "TRELLIS_FF" and user.port == "DI"):
             parent[find(user.cell.name)] = find(driver.cell.name)
 
 members = {}
