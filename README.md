@@ -30,15 +30,18 @@ make ci
 `make ci` is the one test command, and `.ci/run` calls it. It checks the pin
 plan against the Trellis database, lints every area, runs the reference
 model's tests, the primitive model tests, the unit tests of every area, the
-lane vector test and the link bench, runs the short self-checking top-level
-testbench against the reference model, and synthesizes and packs the whole
-design. It runs every target, ends with a line `N passed, M failed`, and fails
-if any target failed. `make lint` and `make test` run the lint and test
-targets alone, and `make model` runs the Murphi protocol models.
+lane vector test and the link bench, runs the short top-level case and the
+design review cases on the self-checking testbench against the reference
+model, and synthesizes and packs the whole design. It runs every target, ends
+with a line `N passed, M failed`, and fails if any target failed. `make lint`
+and `make test` run the lint and test targets alone, and `make model` runs the
+Murphi protocol models.
 
-The full-length runs, the place and route on four seeds, coverage, the
-gate-level smoke test and the four-state run of the whole design belong to a
-release target outside CI, which is not written yet.
+`make release` runs from a clean checkout only. It adds to `make ci` the
+protocol models, the full-length case, every unit out of context, place and
+route on seeds 1 to 4 and the bitstream. Coverage, the gate-level smoke test,
+the four-state run of the whole design and the routed clock-crossing report
+are release targets that fail because they are not built yet.
 
 ## Status
 
@@ -47,15 +50,15 @@ in `runs/`.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | | open | | |
-| Receiver domains, routed | 120 and 240 MHz | | open | | |
-| Output link domains, routed | 120 and 240 MHz | | open | | |
-| clk_host and clk_sdram, routed | 125 MHz | | open | | |
-| Hold on every clock | met | | open | | |
+| clk_proc, routed | 100 MHz | 70.17 MHz | missed | 21455ad, floorplan 52b5f28 | runs/2026-12-20-pnr01-first-full |
+| Receiver domains, routed | 120 and 240 MHz | sclk 175.50 to 182.68 MHz, eclk not reported | met at 120 MHz | 21455ad | runs/2026-12-20-pnr01-first-full |
+| Output link domains, routed | 120 and 240 MHz | sclk 182.05 and 220.22 MHz, eclk not reported | met at 120 MHz | 21455ad | runs/2026-12-20-pnr01-first-full |
+| clk_host and clk_sdram, routed | 125 MHz | clk_host 130.41 MHz, SDRAM controller not built | clk_host met | 21455ad | runs/2026-12-20-pnr01-first-full |
+| Hold on every clock | met | not reported | unchecked | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Seeds meeting timing | committed seed and one of three others | | open | | |
-| LUTs | 52,000 | | open | | |
-| EBRs | 94 planned (148 estimated) | | open | | |
-| Multipliers | 90 planned (112 estimated) | | open | | |
+| LUTs | 52,000 | 34,861 without host port, capture and health | open | 21455ad | runs/2026-12-20-pnr01-first-full |
+| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | open | 21455ad | runs/2026-12-20-pnr01-first-full |
+| Multipliers | 90 planned (112 estimated) | 90 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | | open | | |
 | Rejoin of a dropped link | within 10 PRTs | | open | | |
 | Rates in full-length simulation | 1,026 frames per 250 us PRT, 16 beams | | open | | |
@@ -80,10 +83,15 @@ in `runs/`.
 - The cycle phase of the trigger is not readable in a register, so the host
   cannot choose TIMEBASE_PHASE without knowing when the proc reset ended. The
   testbench computes it from the reset release.
-- The release target is not written, so the full-length runs, the
-  four-seed place and route, coverage, the gate-level smoke test and the
-  four-state run of the whole design have no make target yet.
-- Timing is not closed until a run record in `runs/` says so.
+- Coverage, the gate-level smoke test, the four-state run of the whole
+  design and the routed clock-crossing report are not built, and their
+  release targets fail.
+- clk_proc reached 70.17 MHz against 100 MHz in the first full place and
+  route. The worst path runs from the register decode in the top region to
+  the resync flip-flops of the link ports at both edges of the die, and the
+  bridge crossing from clk_host showed 23.5 ns against about 18 ns allowed.
+  Hold was not reported. Timing is not closed until a run record in `runs/`
+  says so.
 
 ## Reference
 
