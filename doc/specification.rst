@@ -1280,17 +1280,17 @@ and cells that match no prefix are placed freely.
      - Rows
      - Cells
    * - beam_h, beam_v
-     - 2 to 66, 67 to 124
-     - 22 to 40
+     - 2 to 62, 67 to 124
+     - 22 to 45
      - beamformer of each polarization
    * - transpose_h, transpose_v
-     - 2 to 66, 67 to 124
+     - 2 to 62, 67 to 124
      - 41 to 52
-     - transpose of each polarization
+     - transpose and lane feed of each polarization
    * - align
-     - 30 to 96
-     - 41 to 52
-     - alignment unit
+     - 40 to 86
+     - 38 to 56
+     - alignment unit and timebase
    * - lane_h, lane_v
      - 2 to 66, 67 to 124
      - 53 to 93
@@ -1310,7 +1310,11 @@ and cells that match no prefix are placed freely.
    * - top
      - 2 to 124
      - 2 to 21
-     - control except the alignment unit, host port
+     - the rest of the control unit, host port
+
+Cells that the packer ties together (a carry chain, a distributed RAM, a LUT
+and the flip-flop it feeds) go to the region that most of them are named
+for, so that the legalizer can place them.
 
 These regions are the starting point. The regions that close are recorded
 from the place-and-route run records in ``runs/``.
@@ -1327,48 +1331,64 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D).
      - LUTs (estimate)
      - EBRs (requirements)
      - EBRs (plan)
+     - EBRs (placed)
      - Multipliers (requirements)
      - Multipliers (plan)
+     - Multipliers (placed)
    * - Receiver link ports
      - 6,000
      - 8
      - 8
+     - 4
+     - 0
      - 0
      - 0
    * - Cross-link alignment
      - 1,500
      - 4
      - 4
+     - 4
+     - 0
      - 0
      - 0
    * - Beamforming arrays
      - 10,000
      - 16
      - 16
+     - 16
+     - 48
      - 48
      - 48
    * - Transposes
      - 5,000
      - 64
      - 16
+     - 16
+     - 0
      - 0
      - 0
    * - Compression lanes
      - 19,000
      - 32
      - 32
+     - 30
      - 64
+     - 42
      - 42
    * - Output links
      - 2,400
      - 8
      - 2
+     - 2
+     - 0
      - 0
      - 0
    * - Capture and SDRAM
      - 3,000
      - 6
      - 6
+     - not built
+     - 0
      - 0
      - 0
    * - Host port and scheduler
@@ -1377,18 +1397,31 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D).
      - 8
      - 0
      - 0
+     - 0
+     - 0
    * - Health and test
      - 1,500
      - 2
      - 2
+     - not built
+     - 0
      - 0
      - 0
    * - Total
      - 51,900 (62 %)
      - 148 (71 %)
      - 94 (45 %)
+     - 72
      - 112 (72 %)
      - 90 (58 %)
+     - 90
+
+The placed figures are those of the first full place and route
+(runs/2026-12-20-pnr01-first-full), which used 34,861 LUTs in all. The host
+port row counts the scheduler, which is built and uses no EBR, and the
+bring-up port. For the units that are built, the plan has 78 EBRs and 90
+multipliers and the run placed 72 and 90. Each link port uses one FIFO EBR
+instead of two, and each lane 15 instead of 16 (DR-13).
 
 The plan needs 54 EBRs and 22 multipliers fewer than the requirements'
 estimates.

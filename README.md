@@ -56,8 +56,8 @@ in `runs/`.
 | clk_host and clk_sdram, routed | 125 MHz | clk_host 130.41 MHz, SDRAM controller not built | clk_host met | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Hold on every clock | met | not reported | unchecked | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Seeds meeting timing | committed seed and one of three others | | open | | |
-| LUTs | 52,000 | 34,861 without host port, capture and health | open | 21455ad | runs/2026-12-20-pnr01-first-full |
-| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | open | 21455ad | runs/2026-12-20-pnr01-first-full |
+| LUTs | 52,000 | 34,861 without host port, capture and health | within target so far | 21455ad | runs/2026-12-20-pnr01-first-full |
+| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Multipliers | 90 planned (112 estimated) | 90 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | | open | | |
 | Rejoin of a dropped link | within 10 PRTs | | open | | |
