@@ -8,6 +8,7 @@ REGIONS = [
     ("transpose_h", 2, 41, 62, 52, ["core.pol[0].beam.transpose", "core.pol[0].beam.feed"]),
     ("transpose_v", 67, 41, 124, 52, ["core.pol[1].beam.transpose", "core.pol[1].beam.feed"]),
     ("align", 40, 38, 86, 56, ["core.ctrl.u_align", "core.ctrl.u_timebase"]),
+    ("ctrl", 30, 34, 96, 58, ["core.ctrl."]),
     ("lane_h", 2, 53, 66, 93, ["core.pol[0].lane."]),
     ("lane_v", 67, 53, 124, 93, ["core.pol[1].lane."]),
     ("out_h", 2, 66, 34, 93, ["core.out_h."]),
@@ -16,7 +17,7 @@ REGIONS = [
     ("rx2", 2, 44, 16, 93, ["core.rx[2].port."]),
     ("rx0", 110, 8, 124, 46, ["core.rx[0].port."]),
     ("rx1", 110, 44, 124, 93, ["core.rx[1].port."]),
-    ("top", 2, 2, 124, 21, ["core.ctrl.", "host."]),
+    ("top", 2, 2, 124, 21, ["core.ctrl.u_bridge", "core.ctrl.u_status", "host."]),
 ]
 
 MOVABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "CCU2C", "DP16KD", "MULT18X18D", "ALU54B"}

@@ -84,21 +84,73 @@ module dbf_core (
   logic [31:0] wt_data, ref_data;
   logic [3:0]  rl_out;
 
+  logic        ebh_valid_c, ebv_valid_c, line_start_c, line_end_valid_c;
+  logic [3:0]  ebh_index_c, ebv_index_c;
+  logic [15:0] ebh_i_c, ebh_q_c, ebv_i_c, ebv_q_c;
+  logic [8:0]  ebh_addr_c, ebv_addr_c, line_base_c;
+  logic [4:0]  ebh_wset_c, ebv_wset_c;
+  line_ctx_t   line_ctx_c;
+  logic [3:0]  line_end_mask_c;
+  logic [15:0] line_end_zeros_c, line_end_flags_c;
+  logic        wt_we_c, wt_pol_c, ref_we_c, ref_pol_c;
+  logic [11:0] wt_addr_c, ref_addr_c;
+  logic [31:0] wt_data_c, ref_data_c;
+  logic [3:0][27:0] rx_lane_delay_c;
+  logic [3:0]       rx_resync_c;
+  logic [3:0][31:0] rx_status_c;
+
   dbf_ctrl ctrl (
     .clk(clk_proc), .rst(rst_proc),
     .trigger_async(prt_trigger),
     .rxf_valid, .rxf_data, .rxf_pop, .rx_locked, .rx_ready,
-    .ebh_valid, .ebh_index, .ebh_i, .ebh_q, .ebh_addr, .ebh_wset,
-    .ebv_valid, .ebv_index, .ebv_i, .ebv_q, .ebv_addr, .ebv_wset,
-    .line_start, .line_ctx, .line_base,
-    .line_end_valid, .line_end_mask, .line_end_zeros, .line_end_flags,
-    .wt_we, .wt_pol, .wt_addr, .wt_data,
-    .ref_we, .ref_pol, .ref_addr, .ref_data,
-    .rx_lane_delay, .rx_resync, .rx_status,
+    .ebh_valid(ebh_valid_c), .ebh_index(ebh_index_c), .ebh_i(ebh_i_c), .ebh_q(ebh_q_c),
+    .ebh_addr(ebh_addr_c), .ebh_wset(ebh_wset_c),
+    .ebv_valid(ebv_valid_c), .ebv_index(ebv_index_c), .ebv_i(ebv_i_c), .ebv_q(ebv_q_c),
+    .ebv_addr(ebv_addr_c), .ebv_wset(ebv_wset_c),
+    .line_start(line_start_c), .line_ctx(line_ctx_c), .line_base(line_base_c),
+    .line_end_valid(line_end_valid_c), .line_end_mask(line_end_mask_c),
+    .line_end_zeros(line_end_zeros_c), .line_end_flags(line_end_flags_c),
+    .wt_we(wt_we_c), .wt_pol(wt_pol_c), .wt_addr(wt_addr_c), .wt_data(wt_data_c),
+    .ref_we(ref_we_c), .ref_pol(ref_pol_c), .ref_addr(ref_addr_c), .ref_data(ref_data_c),
+    .rx_lane_delay(rx_lane_delay_c), .rx_resync(rx_resync_c), .rx_status(rx_status_c),
     .rl_out,
     .clk_host, .rst_host,
     .hbus_req, .hbus_we, .hbus_addr, .hbus_wdata, .hbus_ack, .hbus_rdata, .hbus_status,
     .pll_locked, .rx_active_toggle
+  );
+
+  // pipeline stages on the routes between floorplan regions; the placer puts them on the way
+  // line events move by the same two cycles for both polarizations, so the schedule stays fixed
+  dbf_pipe #(.WIDTH(1 + $bits(line_ctx_t) + 9 + 1 + 4 + 16 + 16), .STAGES(2)) line_pipe (
+    .clk(clk_proc), .rst(rst_proc),
+    .d({line_start_c, line_ctx_c, line_base_c, line_end_valid_c, line_end_mask_c, line_end_zeros_c, line_end_flags_c}),
+    .q({line_start, line_ctx, line_base, line_end_valid, line_end_mask, line_end_zeros, line_end_flags})
+  );
+
+  dbf_pipe #(.WIDTH(2 * (1 + 1 + 12 + 32)), .STAGES(2)) load_pipe (
+    .clk(clk_proc), .rst(rst_proc),
+    .d({wt_we_c, wt_pol_c, wt_addr_c, wt_data_c, ref_we_c, ref_pol_c, ref_addr_c, ref_data_c}),
+    .q({wt_we, wt_pol, wt_addr, wt_data, ref_we, ref_pol, ref_addr, ref_data})
+  );
+
+  dbf_pipe #(.WIDTH(2 * (1 + 4 + 16 + 16 + 9 + 5)), .STAGES(1)) element_pipe (
+    .clk(clk_proc), .rst(rst_proc),
+    .d({ebh_valid_c, ebh_index_c, ebh_i_c, ebh_q_c, ebh_addr_c, ebh_wset_c,
+        ebv_valid_c, ebv_index_c, ebv_i_c, ebv_q_c, ebv_addr_c, ebv_wset_c}),
+    .q({ebh_valid, ebh_index, ebh_i, ebh_q, ebh_addr, ebh_wset,
+        ebv_valid, ebv_index, ebv_i, ebv_q, ebv_addr, ebv_wset})
+  );
+
+  dbf_pipe #(.WIDTH(4 * 28 + 4), .STAGES(2)) link_control_pipe (
+    .clk(clk_proc), .rst(rst_proc),
+    .d({rx_lane_delay_c, rx_resync_c}),
+    .q({rx_lane_delay, rx_resync})
+  );
+
+  dbf_pipe #(.WIDTH(4 * 32), .STAGES(1)) link_status_pipe (
+    .clk(clk_proc), .rst(rst_proc),
+    .d(rx_status),
+    .q(rx_status_c)
   );
 
   assign {rx3_ret, rx2_ret, rx1_ret, rx0_ret} = rl_out;
