@@ -675,9 +675,13 @@ below the figure measured when it was set.
 Line schedule and fixed latency
 -------------------------------
 
-The line start (``line_start``) is asserted on the cycle after the trigger
-cycle, *t0* + 1, and carries the line context and ``line_base``. Every step
-of the line counts from it.
+The control unit asserts the line start (``line_start``) with the line
+context and ``line_base`` on the cycle after the trigger cycle, and two
+register stages in ``dbf_core`` bring it to the beamformers and lanes on
+cycle *t0* + 3. Every step of the line counts from that cycle. The element
+buses pass one register stage in ``dbf_core`` and the weight, reference and
+link-control writes two, so the placer can break the routes between floorplan
+regions.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +737,7 @@ the output pins, is
 
 ::
 
-   L_FIRST_GATE = L_SYNC + 1 + T_GATE0 + L_OUT
+   L_FIRST_GATE = L_SYNC + 3 + T_GATE0 + L_OUT
 
 .. list-table::
    :header-rows: 1
@@ -744,15 +748,18 @@ the output pins, is
    * - L_SYNC, first clk_proc edge that samples the trigger high to *t0*
      - 2
      - two-stage synchronizer, edge detector registered into trig_accept
-   * - line_start after *t0*
-     - 1
-     -
+   * - line_start at the lanes after *t0*
+     - 3
+     - 1 in ``dbf_ctrl``, 2 register stages in ``dbf_core``
    * - T_GATE0
      - 10,400
      - schedule
-   * - L_OUT, gate frame body to the first bit of SYNC at the pins
-     - to be entered from ``dbf_out_link``
-     -
+   * - L_OUT, first word of the frame body to the first bit of SYNC at the
+       pins
+     - 221.0 to 228.4 ns (22.1 to 22.8 cycles)
+     - ``tb_out_link`` at four phases of the output clocks against clk_proc,
+       varying with the cycle of the hand-over among the 5 of the 50 ns
+       pattern
    * - L_TR, transpose read latency (inside T_GATE0)
      - 4
      - read request registered at T_READ, data on the lane feed 4 cycles
@@ -761,9 +768,9 @@ the output pins, is
      - 863, 867 with L_TR
      - feed register 1, forward FFT 299, bit reversal and reference
        multiply 263, inverse FFT 299, gate writer 1
-   * - L_FIRST_GATE
-     - figure of the first top-level run, to be entered
-     -
+   * - L_FIRST_GATE, trigger edge to the first bit of the gate-0 SYNC word
+     - 104,295,967 ps on every line of case short
+     - first top-level run with the registered routes (``make tb-short``)
 
 The output link sends 120 MHz words, and the 100 MHz and 120 MHz clocks line
 up every 50 ns (5 cycles). A frame body handed over on a given clk_proc cycle
@@ -773,8 +780,9 @@ phase. In the radar the trigger phase is constant, and so is the latency. The
 testbench measures the time from the trigger edge to the first bit of the
 gate-0 SYNC word for each line on both links. It must be equal within 2 ps
 for all lines of one phase and on both links, and within one output word
-(8.33 ns) across phases. With a stand-in lane that sends the frame bodies on
-schedule with zero payload, case short measured 104,279,300 ps on every line.
+(8.33 ns) across phases. The measured figure also contains the time from the
+trigger edge to the first clk_proc edge that samples it, which is constant for
+a trigger of constant phase.
 
 Dwell scheduling
 ----------------
