@@ -1246,8 +1246,8 @@ row.
    * - Top
      - 0 to 21
      - about 19,700
-     - host port, dwell scheduler, capture and SDRAM controller, health, DSP
-       row R10 kept for the field upgrade
+     - host port, capture and SDRAM controller, health, DSP row R10 kept for
+       the field upgrade
      - 8,000 plus up to 5,190
    * - Beamformers
      - 23 to 40
@@ -1257,7 +1257,8 @@ row.
    * - Alignment and transposes
      - 41 to 52
      - about 10,800
-     - alignment at the center, transposes and de-skew buffers on EBR row R46
+     - alignment and dwell control at the center, transposes and de-skew
+       buffers on EBR row R46
      - 6,500
    * - Lanes and output
      - 53 to 93
@@ -1299,6 +1300,10 @@ and cells that match no prefix are placed freely.
      - 40 to 86
      - 38 to 56
      - alignment unit and timebase
+   * - ctrl
+     - 30 to 96
+     - 34 to 58
+     - dwell scheduler, register decode and return lanes
    * - lane_h, lane_v
      - 2 to 66, 67 to 124
      - 53 to 93
@@ -1318,7 +1323,7 @@ and cells that match no prefix are placed freely.
    * - top
      - 2 to 124
      - 2 to 21
-     - the rest of the control unit, host port
+     - register bus bridge, host status block, host port
 
 Cells that the packer ties together (a carry chain, a distributed RAM, a LUT
 and the flip-flop it feeds) go to the region that most of them are named

@@ -59,7 +59,7 @@ in `runs/`.
 | LUTs | 52,000 | 34,861 without host port, capture and health | within target so far | 21455ad | runs/2026-12-20-pnr01-first-full |
 | EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Multipliers | 90 planned (112 estimated) | 90 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | | open | | |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of case short | equal in case short | d73069d | `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | | open | | |
 | Rates in full-length simulation | 1,026 frames per 250 us PRT, 16 beams | | open | | |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.3 dB full-scale chirp, 65.3 dB chirp at 29,000, 58.4 dB noise | measured | 28a75ae | `python3 -m pytest model` |
