@@ -1178,6 +1178,13 @@ Clock crossings
    * - proc and sdram, sdram to eth_tx, eth_rx to proc, proc to eth_tx
      - capture, readout, commands (not built)
      - asynchronous FIFOs
+   * - PLLs, proc and rx\ *k* to host
+     - PLL lock, domain reset states, clock activity, clk_proc count
+     - two-stage synchronizers, toggle synchronizers for activity and count
+       (``dbf_host_status``)
+   * - pins to host
+     - bring-up register port on the RGMII pins
+     - two-stage synchronizer, rgmii_rxc sampled as data
    * - pins to host
      - PHY interrupt (not built)
      - two-stage synchronizer
