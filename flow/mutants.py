@@ -27,6 +27,19 @@ OPERATORS = {
 }
 GENERATED = ("dbf_lane_twiddle_pkg.sv",)
 
+# an rtl fault that the row's own check misses is run against the rest of ci's checks for its file
+UNIT_TESTS = [("rtl/ctrl/dbf_align", "align-test"), ("rtl/ctrl/dbf_timebase", "align-test"),
+              ("rtl/ctrl/", "dwell-test"), ("rtl/link/", "link-test"), ("rtl/beam/", "beam-test"),
+              ("rtl/lane/", "lane-vectors")]
+
+
+def checks_for(row):
+    checks = [row["check"]]
+    if row["file"].startswith("rtl/"):
+        checks.append("tb-dr")
+        checks += [test for prefix, test in UNIT_TESTS if row["file"].startswith(prefix)][:1]
+    return checks
+
 
 def tracked_files():
     listing = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True)
@@ -106,16 +119,17 @@ def run_row(row, work):
     index = int(row["line"]) - 1
     if index >= len(lines) or lines[index].strip() != row["original"]:
         return "line-gone", f"{row['file']}:{row['line']} no longer reads {row['original']!r}"
-    kind, found, replaced, check = OPERATORS[row["operator"]]
+    kind, found, replaced, _ = OPERATORS[row["operator"]]
     lines[index] = lines[index].replace(found, replaced, 1)
     open(path, "w").write("\n".join(lines))
-    log = os.path.join(folder, "check.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["make", "--no-print-directory", check, "BUILD=build"], cwd=folder,
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-    if result.returncode == 0:
-        return "missed", f"{check} passed with the fault in place (log {log})"
-    return "caught", f"{check} failed as it must"
+    for check in checks_for(row):
+        log = os.path.join(folder, f"{check}.log")
+        with open(log, "w") as handle:
+            result = subprocess.run(["make", "--no-print-directory", check, "BUILD=build"], cwd=folder,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+        if result.returncode != 0:
+            return "caught", f"{check} failed as it must"
+    return "missed", f"{', '.join(checks_for(row))} passed with the fault in place (logs in {folder})"
 
 
 def run(work, only):

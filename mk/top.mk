@@ -1,7 +1,7 @@
 LINT_TARGETS = top-lint align-lint beam-lint dwell-lint link-lint lane-lint
 TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dwell-test link-test \
                lane-vectors-selftest lane-vectors tb-links
-CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr synth pack
+CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr mutants synth pack
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger
 
@@ -58,3 +58,8 @@ pnr-seeds: synth pins
 # release checks that are not built yet fail rather than pass
 $(RELEASE_OPEN):
 	@echo "$@: not built yet"; false
+
+# planted faults drawn by flow/mutants.py into tests/mutants/table.tsv; each must make its check fail
+.PHONY: mutants
+mutants:
+	$(PYTHON) flow/mutants.py run --work $(abspath $(BUILD))/mutants
