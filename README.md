@@ -30,12 +30,14 @@ make ci
 `make ci` is the one test command, and `.ci/run` calls it. It checks the pin
 plan against the Trellis database, lints every area, runs the reference
 model's tests, the primitive model tests, the unit tests of every area, the
-lane vector test and the link bench, runs the short top-level case and the
-design review cases on the self-checking testbench against the reference
-model, and synthesizes and packs the whole design. It runs every target, ends
-with a line `N passed, M failed`, and fails if any target failed. `make lint`
-and `make test` run the lint and test targets alone, and `make model` runs the
-Murphi protocol models.
+lane vector test and the link bench, and runs the short top-level case and
+the design review cases on the self-checking testbench against the reference
+model. It then runs the planted faults of `tests/mutants/table.tsv` (drawn by
+`flow/mutants.py`, one of them in the pin constraints), each of which must
+make its check fail, and synthesizes and packs the whole design. It runs
+every target, ends with a line `N passed, M failed`, and fails if any target
+failed. `make lint` and `make test` run the lint and test targets alone, and
+`make model` runs the Murphi protocol models.
 
 `make release` runs from a clean checkout only. It adds to `make ci` the
 protocol models, the full-length case, every unit out of context, place and
