@@ -406,7 +406,9 @@ into a de-skew buffer of 64 samples per link (one EBR per link) at the board
 sample count ``index + offset_k``, where ``offset_k`` is set for link *k*
 when its latency is measured. Entries carry a valid bit and the sample count
 bits above the buffer address, so an entry that was not written for the
-sample being read is read as missing. A sample is written only if its board
+sample being read is read as missing. The eight samples of a frame are
+written together once its status entry has arrived, so a frame cut short by a
+stopped forwarded clock writes none. A sample is written only if its board
 sample count is 1 to 62 samples ahead of the sample being read. The buffer is
 read continuously at sample count ``current - D_ALIGN`` with D_ALIGN = 16
 samples, and the read schedule never restarts at a trigger. PRTs of 1,250 or
