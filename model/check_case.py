@@ -438,11 +438,11 @@ def check(case_dir):
                 if choice[k] is None:
                     continue
                 lost = window_losses(receivers, k, n0, ws, choice[k])
-                zeros += 4 * lost
+                zeros += 8 * lost
                 if lost:
                     mask |= 1 << k
-            # four element samples per link sample in one polarization, or eight if both are counted
-            if mask != end["mask"] or end["zeros"] not in (min(zeros, 0xFFFF), min(2 * zeros, 0xFFFF)):
+            # eight element samples per link sample, four of each polarization
+            if mask != end["mask"] or end["zeros"] != min(zeros, 0xFFFF):
                 continue
             tried += 1
             if touched_weights or touched_reference:

@@ -107,7 +107,7 @@ def emulate(case_dir, corrupt=None):
             point, misaligned = link.during_line(index)
             zero_from.append(point)
             lost = window_losses(receivers, k, n0, ctx.window_start, point)
-            zeros += 4 * lost
+            zeros += 8 * lost
             if lost:
                 end_mask |= 1 << k
             if misaligned:
