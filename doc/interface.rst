@@ -400,7 +400,8 @@ returns status 2, and so does a write to any register except SCRATCH.
      - HEALTH_SNAPSHOT
      - RO
      - 0
-     - last health snapshot, reads 0 until the health unit is built
+     - health snapshot (specification, Health report and built-in test),
+       reads 0 until the health unit is built
 
 Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,7 +587,7 @@ addresses 0x070000 + offset.
    * - 0x03
      - CAPTURE_LENGTH
      - RW
-     - sample records per line, 1 to 1,024
+     - sample records per line, 1 to 1,249
    * - 0x04
      - CAPTURE_STOP_DWELL
      - RW

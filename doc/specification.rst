@@ -129,8 +129,8 @@ therefore sends 3 IDLE words after most frames and 2 or 4 after about one
 frame in 200. The output link clock is coherent with clk_proc and sends
 24 words per sample period.
 
-The capture memory holds 2^27 bytes, which is 0.84 s of record at 160 MB/s
-(less one marker record per PRT).
+The capture memory holds 2^27 bytes or 4,194,304 records of 32 bytes, which
+is 3,355 lines of 1,250 records, or 0.84 s at the minimum PRT.
 
 Link words and frames
 ---------------------
@@ -917,9 +917,11 @@ The capture unit records any 8 of 64 taps into the SDRAM at the sample rate.
 
 Every record is 8 words of 32 bits, one per selected tap slot, each
 ``{I[15:0], Q[15:0]}``. For each line the unit writes one marker record and
-then CAPTURE_LENGTH sample records (1 to 1,024). Sample record *m* holds, for
-element and beam taps, board sample ``B + ws + m`` of the line and, for
-compressed taps, gate *m*.
+then CAPTURE_LENGTH sample records (1 to 1,249). Sample record *m* holds, for
+element and beam taps, board sample ``B + m`` of the line and, for compressed
+taps, gate *m* (0 from gate 1,024 on). At the minimum PRT a line then takes
+1,250 records of 32 bytes in 250 us, which is the 160 MB/s of the rates
+table.
 
 .. list-table:: Marker record
    :header-rows: 1
@@ -964,8 +966,26 @@ The health unit sends a health report datagram every HEALTH_INTERVAL
 milliseconds without acknowledgement. The report contains the host status
 block, the link status and latency registers, the counters of the control
 registers, and the last complete 16-word health record of each receiver
-(status words 0 to 15 in status-index order, from CRC-good frames only). The
-same snapshot is readable in the host status block.
+(status words 0 to 15 in status-index order, from CRC-good frames only). An
+eight-word summary of the last report is readable in the host status block
+(HEALTH_SNAPSHOT).
+
+.. list-table:: Health snapshot
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - PRT_COUNT
+   * - 1
+     - LINK_STATUS
+   * - 2 to 5
+     - CRC error count of receiver link 0 to 3 (STATUS[31:16])
+   * - 6
+     - [31:16] IGNORED_EDGES, [15:0] MISSING_TRIGGERS, each saturating at
+       65,535
+   * - 7
+     - UNDERRUNS
 
 Built-in test has three functions, selected by registers.
 
