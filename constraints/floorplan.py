@@ -20,6 +20,7 @@ REGIONS = [
     ("top", 2, 2, 124, 21, ["core.ctrl.u_bridge", "core.ctrl.u_status", "host."]),
 ]
 
+VOTERS = {"TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 MOVABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "CCU2C", "DP16KD", "MULT18X18D", "ALU54B"}
 
 for name, x0, y0, x1, y1, prefixes in REGIONS:
@@ -35,7 +36,7 @@ def region_of(cell_name):
 
 
 # cells that the packer ties together (carry chains, distributed ram, a lut and its flip-flop) must lie in
-# one region, or the legaliser cannot place them; each group takes the region most of its members are named for
+# one region, or the legaliser cannot place them; each group takes the region most of its registers are named for
 parent = {}
 
 
@@ -68,6 +69,10 @@ counts = {name: 0 for name, *rest in REGIONS}
 for root, names in members.items():
     votes = {}
     for cell_name in names:
+        # luts are named after whichever net yosys picked, often a far unit's, so only registers,
+        # memories and multipliers vote; a group of luts alone is left to the placer
+        if ctx.cells[cell_name].type not in VOTERS:
+            continue
         region = region_of(cell_name)
         if region is not None:
             votes[region] = votes.get(region, 0) + 1
