@@ -1017,7 +1017,7 @@ Resets
 
 Each clock domain has a synchronous reset of its own, asserted asynchronously and
 released synchronously (``dbf_reset_sync``, three stages) after its clock runs
-and its PLL is locked. Every valid and strobe output is low in reset. Every
+and its PLL is locked. Valid and strobe outputs are low in reset. A
 clock-crossing FIFO flushes when either side is reset and reports not ready
 to the other side until both sides are out of reset, and the register bridge
 answers for a domain in reset. No port therefore accepts a transfer while the
@@ -1123,30 +1123,47 @@ Clocks
    :header-rows: 1
 
    * - PLL
+     - Site
      - Input
      - CLKI_DIV
      - CLKFB_DIV
      - VCO
      - Outputs
    * - Processing
+     - X1/Y4 EHXPLL_UL
      - clk_ref 10 MHz
      - 1
      - 10
      - 600 MHz
-     - CLKOP_DIV 6: clk_proc 100 MHz
+     - CLKOP_DIV 6 (clk_proc 100 MHz)
    * - Host
+     - X125/Y4 EHXPLL_UR
      - clk_osc 25 MHz
      - 1
      - 5
      - 625 MHz
-     - CLKOP_DIV 5: clk_host; CLKOS_DIV 5: clk_sdram; CLKOS2_DIV 5, 180°:
-       sdram_pin_clk; CLKOS3_DIV 5, 90°: eth_txc
-   * - Output H, output V
+     - CLKOP_DIV 5 (clk_host), CLKOS_DIV 5 (clk_sdram), CLKOS2_DIV 5 at 180°
+       (sdram_pin_clk), CLKOS3_DIV 5 at 90° (eth_txc)
+   * - Output H
+     - X2/Y94 EHXPLL_LL
      - clk_ref 10 MHz
      - 1
      - 24
      - 480 MHz
-     - CLKOP_DIV 2: eclk 240 MHz; CLKOS_DIV 4: sclk 120 MHz
+     - CLKOP_DIV 2 (out_h_eclk 240 MHz), CLKOS_DIV 4 (out_h_sclk 120 MHz)
+   * - Output V
+     - X124/Y94 EHXPLL_LR
+     - clk_ref 10 MHz
+     - 1
+     - 24
+     - 480 MHz
+     - CLKOP_DIV 2 (out_v_eclk 240 MHz), CLKOS_DIV 4 (out_v_sclk 120 MHz)
+
+The processing and host PLLs sit at the corners of their input pins, and the
+output PLLs at the lower corners next to banks 6 and 3, so that each reaches
+its bank's edge clock. The output PLLs take clk_ref over the clock network.
+One VCO period of the host PLL is 72° of its outputs and one fine phase step
+9°, which sets the two shifted outputs.
 
 The processing clock and the output edge clock come from different PLLs
 because 100 MHz and 240 MHz share no VCO frequency between 400 and 800 MHz.
