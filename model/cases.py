@@ -12,6 +12,8 @@ class Dwell:
     reference: int
     window_start: int
     message: int = 0
+    commit_before_ps: int = None
+    late_prts: int = 0
 
 
 @dataclass
@@ -42,6 +44,9 @@ class Case:
     omitted_triggers: tuple = ()
     trig_missing: int = 0
     trig_holdoff: int = None
+    ignore: dict = field(default_factory=dict)
+    ref_stop: tuple = None
+    restart_dwell: int = None
     seed: int = 1
     note: str = ""
 
@@ -150,5 +155,38 @@ def _dr10_missing():
                 note="the trigger of the third line is missing and the next dwell re-anchors the PRT count")
 
 
+def _dr05_lost():
+    dwells = [Dwell(0x0C01, 2, 1, 2, 1, 30, 0x0C000001), Dwell(0x0C02, 2, 3, 4, 2, 50, 0x0C000002),
+              Dwell(0x0C03, 2, 1, 2, 1, 70, 0x0C000003, late_prts=1)]
+    return Case("dr05_lost_message", 7, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ignore={1: (2, 1), 3: (3, 50)},
+                note="receiver 1 loses one copy of dwell message 2, receiver 3 loses 50 copies of message 3")
+
+
+def _dr05_late():
+    dwells = [Dwell(0x0D01, 3, 1, 2, 1, 30, 0x0D000001),
+              Dwell(0x0D02, 2, 3, 4, 2, 50, 0x0D000002, commit_before_ps=10_000_000, late_prts=1)]
+    return Case("dr05_late_descriptor", 6, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER,
+                note="the second descriptor is committed 10 us before the boundary")
+
+
+def _dr05_rejoin():
+    dwells = [Dwell(0x0E01, 3, 1, 2, 1, 30, 0x0E000001), Dwell(0x0E02, 3, 3, 4, 2, 50, 0x0E000002),
+              Dwell(0x0E03, 3, 1, 2, 1, 10, 0x0E000003)]
+    return Case("dr05_rejoin_boundary", 9, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ignore={2: (3, 60)},
+                impairments=[("drop", 2, 1, 900, 1700)],
+                note="link 2 is down across the first boundary and loses 60 copies of the third dwell message")
+
+
+def _dr11_reference():
+    dwells = [Dwell(0x1101, 4, 1, 2, 1, 30, 0x11000001), Dwell(0x1102, 3, 3, 4, 2, 50, 0x11000002)]
+    return Case("dr11_reference_stop", 5, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ref_stop=(1, 2_400_000_000), restart_dwell=1,
+                note="clk_ref stops for 2.4 ms after the second line, in the middle of the first dwell")
+
+
 CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03(), _dr07(), _dr08(),
-                                      _dr10_double(), _dr10_missing())}
+                                      _dr10_double(), _dr10_missing(), _dr05_lost(), _dr05_late(),
+                                      _dr05_rejoin(), _dr11_reference())}

@@ -22,6 +22,8 @@ LINE_SPAN_PS = (10_400 + 20 * 1_025) * CYCLE_PS + 20_000_000
 REQUIRED_REJOIN_PRTS = 10
 SPECIFIED_REJOIN_TRIGGERS = 3
 PHASE_CLASS_PS = 5 * CYCLE_PS
+RELEASE_SETTLE_PS = 1_000_000
+ACK_MARGIN_PS = 2_000_000
 
 # a stopped forwarded clock also loses the frames not yet sent or not yet published by the port
 FRAME_DELAY_PS = 300_000
@@ -48,24 +50,45 @@ class Report:
 class HostState:
     """Register writes as the testbench acknowledged them, applied in time order."""
 
-    def __init__(self, writes, acks, report):
+    def __init__(self, writes, acks, report, resets=()):
         self.acks = acks
+        self.resets = list(resets)
         if len(acks) != len(writes):
             report.fail("host_ack.txt has %d accesses, host.txt has %d" % (len(acks), len(writes)))
+        reads = set()
         for index, ((_, address, data, expect), (_, ack_address, ack_data, status)) in enumerate(zip(writes, acks)):
-            if ack_address != address or (data != "tick" and int(data, 16) != ack_data):
+            wanted = STATUS_NAMES[expect] if expect else 0
+            if data.startswith("r:"):
+                reads.add(index)
+                value, mask = (int(v, 16) for v in data[2:].split(":"))
+                if ack_address != address:
+                    report.fail("host access %d: acknowledged %06x, expected a read of %06x" % (index, ack_address, address))
+                elif wanted == 0 and ack_data & mask != value:
+                    report.fail("host read %d of %06x gave %08x, expected %08x under mask %08x"
+                                % (index, address, ack_data, value, mask))
+            elif ack_address != address or (data != "tick" and int(data, 16) != ack_data):
                 report.fail("host access %d: acknowledged %06x %08x, expected %06x %s"
                             % (index, ack_address, ack_data, address, data))
-            wanted = STATUS_NAMES[expect] if expect else 0
             if status != wanted:
                 report.fail("host access %d to %06x returned status %d, expected %d" % (index, address, status, wanted))
-        self.good = [(t, a, d) for (t, a, d, s) in acks if s == 0]
+        self.good = [(t, a, d) for index, (t, a, d, s) in enumerate(acks) if s == 0 and index not in reads]
+
+    def reset_between(self, start_ps, stop_ps):
+        return any(start_ps < rise < stop_ps for rise, _ in self.resets)
+
+    def release_before(self, time_ps):
+        """Release of the last proc reset before time_ps, or None."""
+        releases = [fall for rise, fall in self.resets if fall < time_ps]
+        return releases[-1] if releases else None
 
     def register(self, address, before_ps, default):
         value = default
         for time_ps, a, d in self.good:
             if time_ps < before_ps and a == address:
                 value = d
+        last = [t for t, a, d in self.good if t < before_ps and a == address]
+        if last and self.reset_between(last[-1], before_ps):
+            value = default
         return value
 
     def memories(self, before_ps):
@@ -87,12 +110,20 @@ class HostState:
     def descriptors(self):
         staging = [0, 0, 0, 0]
         queue = []
+        last_ps = 0
+        epoch, seq = 0, 0
         for time_ps, address, data in self.good:
+            if self.reset_between(last_ps, time_ps):
+                staging = [0, 0, 0, 0]
+                epoch, seq = epoch + 1, 0
+            last_ps = time_ps
             if 0x060000 <= address <= 0x060003:
                 staging[address - 0x060000] = data
             elif address == 0x060004:
                 words = list(staging)
-                queue.append({"time": time_ps, "dwell": words[0] & 0xFFFF, "reference": (words[0] >> 16) & 15,
+                seq = seq % 255 + 1
+                queue.append({"time": time_ps, "epoch": epoch, "seq": seq,
+                              "dwell": words[0] & 0xFFFF, "reference": (words[0] >> 16) & 15,
                               "window_start": (words[0] >> 20) & 0x7F, "first_prt": words[1],
                               "prts": words[2] & 0xFFFF, "wset_h": (words[2] >> 16) & 31,
                               "wset_v": (words[2] >> 21) & 31})
@@ -111,6 +142,10 @@ def qualify_triggers(pulses, host):
     ignored_since = False
     last = None
     for time_ps, _ in sorted(pulses):
+        # proc in reset takes no trigger and forgets the last one
+        if any(rise <= time_ps <= fall + RELEASE_SETTLE_PS for rise, fall in host.resets):
+            last, ignored_since = None, False
+            continue
         holdoff = max(host.register(0x010002, time_ps, HOLDOFF_RESET), HOLDOFF_FLOOR)
         if last is not None and time_ps - last < holdoff * CYCLE_PS:
             ignored_since = True
@@ -180,6 +215,57 @@ class Receivers:
             if not self.delivered[link][n] or "T" in flags[n] or "N" in flags[n]:
                 return n
         return -1
+
+
+# receiver acknowledgements
+
+class Acknowledgements:
+    """Dwell messages each receiver applied, from the testbench's rx<k>_ack.txt."""
+
+    def __init__(self, case_dir):
+        self.events = []
+        for k in range(N_LINKS):
+            events = []
+            for number, fields in casefiles.data_lines(os.path.join(case_dir, "rx%d_ack.txt" % k)):
+                if len(fields) != 4 or fields[1] not in ("apply", "ignore", "lost", "unexpected"):
+                    raise CaseError("rx%d_ack.txt:%d: expected 'time event seq ack'" % (k, number))
+                events.append((int(fields[0]), fields[1], int(fields[2])))
+            self.events.append(events)
+
+    def holds(self, link, seq, before_ps):
+        held = set()
+        for time_ps, kind, value in self.events[link]:
+            if time_ps >= before_ps:
+                break
+            if kind in ("lost", "unexpected"):
+                held = set()
+            if kind == "apply":
+                held.add(value)
+        return seq in held
+
+    def ignored(self, seq, before_ps):
+        return any(kind == "ignore" and value == seq and time_ps < before_ps
+                   for events in self.events for time_ps, kind, value in events)
+
+    def unexpected(self):
+        return [(k, t, v) for k, events in enumerate(self.events) for t, kind, v in events if kind == "unexpected"]
+
+
+def read_resets(path):
+    """(rise, fall) of every proc reset after the first release."""
+    resets, rise, released = [], None, False
+    for number, fields in casefiles.data_lines(path):
+        time_ps, level = int(fields[0]), int(fields[1])
+        if level and released and rise is None:
+            rise = time_ps
+        elif not level:
+            if rise is not None:
+                resets.append((rise, time_ps))
+                rise = None
+            released = True
+    if rise is not None:
+        resets.append((rise, 1 << 62))
+    return resets
 
 
 # output frames
@@ -269,7 +355,12 @@ def check(case_dir):
     path = lambda name: os.path.join(case_dir, name)
     try:
         config = casefiles.read_config(path("case.cfg"))
-        host = HostState(casefiles.read_host(path("host.txt")), casefiles.read_host_ack(path("host_ack.txt")), report)
+        resets = read_resets(path("proc_reset.txt")) if config.get("ref_stop_ps") else []
+        if config.get("ref_stop_ps") and not resets:
+            report.fail("clk_ref stopped but proc was never reset")
+        host = HostState(casefiles.read_host(path("host.txt")), casefiles.read_host_ack(path("host_ack.txt")), report,
+                         resets)
+        acks = Acknowledgements(case_dir)
         pulses = casefiles.read_triggers(path("trig_seen.txt"))
         if sorted(pulses) != sorted(casefiles.read_triggers(path("trigger.txt"))):
             report.fail("trig_seen.txt differs from trigger.txt")
@@ -290,7 +381,11 @@ def check(case_dir):
     if count < config["lines"]:
         report.fail("%d complete lines, the case needs %d" % (count, config["lines"]))
 
+    for link, time_ps, seq in acks.unexpected():
+        report.fail("receiver %d got dwell message %d out of sequence at %d ps" % (link, seq, time_ps))
+
     previous = None
+    last_trigger_ps = -1
     dwell_index, dwell_used = 0, 0
     latencies, skews = [], []
     summary = []
@@ -327,7 +422,25 @@ def check(case_dir):
         # dwell schedule and PRT count
         expected_flags = (int(trigger["missing"]) << frames.FLAG_MISSING_TRIGGER) | (int(trigger["ignored"]) << frames.FLAG_IGNORED_EDGE)
         mismatch_free = False
-        if previous is None and number == 0:
+        restarted = number > 0 and host.reset_between(last_trigger_ps, trigger["time"])
+        last_trigger_ps = trigger["time"]
+        boundary = None
+        if restarted:
+            # proc was reset: the queue emptied and the count restarted at the first trigger after the release
+            release = host.release_before(trigger["time"])
+            epoch = sum(1 for rise, _ in host.resets if rise < trigger["time"])
+            fresh = [i for i, d in enumerate(descriptors) if d["epoch"] == epoch and d["time"] < trigger["time"]]
+            if not fresh:
+                report.fail("%s: no descriptor committed after the proc reset" % label)
+                break
+            dwell_index, dwell_used = fresh[0], 1
+            board_count = sum(1 for t in triggers[:trigger_index + 1] if t["time"] > release) - 1
+            if ctx.prt_count != descriptors[dwell_index]["first_prt"]:
+                report.fail("%s: PRT count %d after the proc reset, descriptor says %d"
+                            % (label, ctx.prt_count, descriptors[dwell_index]["first_prt"]))
+            if board_count != descriptors[dwell_index]["first_prt"]:
+                expected_flags |= 1 << frames.FLAG_PRT_MISMATCH
+        elif previous is None and number == 0:
             if not descriptors:
                 report.fail("no dwell descriptor was committed")
                 break
@@ -340,6 +453,12 @@ def check(case_dir):
             if trigger_index != previous["trigger"] + 1:
                 report.fail("%s: %d accepted triggers without a line" % (label, trigger_index - previous["trigger"] - 1))
             board_count = previous["prt"] + 1
+            following = descriptors[dwell_index + 1] if dwell_index + 1 < len(descriptors) else None
+            if following is not None and (following["epoch"] != descriptors[dwell_index]["epoch"]
+                                          or following["time"] >= trigger["time"] - ACK_MARGIN_PS):
+                following = None
+            if dwell_used >= descriptors[dwell_index]["prts"] and following is not None:
+                boundary = following
             if dwell_used < descriptors[dwell_index]["prts"]:
                 dwell_used += 1
                 expected_prt = board_count
@@ -354,7 +473,7 @@ def check(case_dir):
                 expected_prt = board_count
                 queued = dwell_index + 1 < len(descriptors) and \
                     descriptors[dwell_index + 1]["time"] < triggers[max(trigger_index - 2, 0)]["time"]
-                if queued:
+                if queued and not acks.ignored(descriptors[dwell_index + 1]["seq"], trigger["time"]):
                     report.fail("%s: dwell repeated although the next descriptor was queued two PRTs earlier" % label)
             if ctx.prt_count != expected_prt:
                 report.fail("%s: PRT count %d, expected %d" % (label, ctx.prt_count, expected_prt))
@@ -362,6 +481,37 @@ def check(case_dir):
             report.fail("%s: cannot follow the dwell schedule after a broken line" % label)
             break
         descriptor = descriptors[dwell_index]
+
+        # boundary against the acknowledgements the receivers logged
+        if boundary is not None:
+            changed = descriptor is boundary
+            live_before = [k for k in range(N_LINKS) if not previous["ctx"].link_mask >> k & 1
+                           and not previous["must_mask_next"][k]]
+            grace = previous["ctx"].flags >> frames.FLAG_UNDERRUN & 1 and \
+                boundary["time"] < triggers[previous["trigger"]]["time"] - ACK_MARGIN_PS
+            late = [k for k in live_before if not acks.holds(k, boundary["seq"], trigger["time"])]
+            early = all(acks.holds(k, boundary["seq"], trigger["time"] - ACK_MARGIN_PS) for k in live_before)
+            if grace and not changed:
+                report.fail("%s: dwell 0x%04x repeated a second time" % (label, ctx.dwell))
+            elif not grace and early and not changed:
+                report.fail("%s: dwell repeated although every live receiver had acknowledged message %d"
+                            % (label, boundary["seq"]))
+            elif not grace and late and changed:
+                report.fail("%s: dwell 0x%04x began before live links %s acknowledged message %d"
+                            % (label, boundary["dwell"], late, boundary["seq"]))
+        queued = descriptors[dwell_index + 1] if dwell_index + 1 < len(descriptors) else None
+        if queued is not None and (queued["epoch"] != descriptor["epoch"]
+                                   or queued["time"] >= trigger["time"] - ACK_MARGIN_PS):
+            queued = None
+        for k in range(N_LINKS):
+            if ctx.link_mask >> k & 1:
+                continue
+            if not acks.holds(k, descriptor["seq"], trigger["time"]):
+                report.fail("%s: link %d is live without dwell message %d" % (label, k, descriptor["seq"]))
+            rejoined = previous is not None and not restarted and previous["ctx"].link_mask >> k & 1
+            if rejoined and queued is not None and not acks.holds(k, queued["seq"], trigger["time"]):
+                report.fail("%s: link %d rejoined without the queued dwell message %d" % (label, k, queued["seq"]))
+
         for field, key in (("dwell", "dwell"), ("wset_h", "wset_h"), ("wset_v", "wset_v"),
                            ("reference", "reference"), ("window_start", "window_start")):
             if getattr(ctx, field) != descriptor[key]:
@@ -483,13 +633,18 @@ def check(case_dir):
             if not ctx.link_mask >> k & 1:
                 continue
             quiet_since = receivers.last_disturbance(k, n0 - DETECTION_SLACK)
+            release = host.release_before(trigger["time"])
+            if release is not None:
+                quiet_since = max(quiet_since, receivers.first_sample(release, k))
+            acknowledged = acks.holds(k, descriptor["seq"], trigger["time"] - ACK_MARGIN_PS) and \
+                (queued is None or acks.holds(k, queued["seq"], trigger["time"] - ACK_MARGIN_PS))
             after = [i for i, t in enumerate(triggers[:trigger_index + 1])
                      if receivers.first_sample(t["time"], k) > quiet_since + REJOIN_FRAMES + 2]
             settled = [i for i, t in enumerate(triggers[:trigger_index + 1])
                        if receivers.first_sample(t["time"], k) > quiet_since + REJOIN_FRAMES + 2 + LOCK_ALLOWANCE]
             if len(after) >= REQUIRED_REJOIN_PRTS:
                 report.fail("%s: link %d still masked %d PRTs after it returned" % (label, k, len(after)))
-            elif len(settled) >= SPECIFIED_REJOIN_TRIGGERS:
+            elif len(settled) >= SPECIFIED_REJOIN_TRIGGERS and acknowledged:
                 report.fail("%s: link %d still masked at the %s line start after it returned"
                             % (label, k, ["first", "second", "third", "fourth"][min(len(settled), 4) - 1]))
 

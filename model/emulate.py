@@ -3,7 +3,7 @@ import os
 
 from . import casefiles, frames
 from .casefiles import CYCLE_PS, N_LINKS
-from .check_case import (DETECTION_SLACK, LOCK_ALLOWANCE, PERIOD_PS, REJOIN_FRAMES, SPECIFIED_REJOIN_TRIGGERS,
+from .check_case import (ACK_MARGIN_PS, DETECTION_SLACK, LOCK_ALLOWANCE, PERIOD_PS, REJOIN_FRAMES, SPECIFIED_REJOIN_TRIGGERS,
                          HostState, Receivers, Report, expected_gates, qualify_triggers, window_losses)
 from .crc import crc16
 
@@ -17,7 +17,10 @@ def acknowledge(writes):
     acks, clock = [], 0
     for time_ps, address, data, expect in writes:
         clock = max(clock, time_ps) + ACCESS_PS
-        value = 10 if data == "tick" else int(data, 16)
+        if data.startswith("r:"):
+            value = int(data.split(":")[1], 16)
+        else:
+            value = 10 if data == "tick" else int(data, 16)
         acks.append((clock, address, value, STATUS_CODES[expect] if expect else 0))
     return acks
 
@@ -129,6 +132,12 @@ def emulate(case_dir, corrupt=None):
         for time_ps, address, data, status in acks:
             handle.write("%d %06x %08x %d\n" % (time_ps, address, data, status))
     casefiles.write_triggers(os.path.join(case_dir, "trig_seen.txt"), pulses, "emulated")
+    # every receiver applies each dwell message just early enough for the board's decision
+    for k in range(N_LINKS):
+        with open(os.path.join(case_dir, "rx%d_ack.txt" % k), "w") as handle:
+            for descriptor in descriptors:
+                handle.write("%d apply %d %d\n" % (descriptor["time"] + ACK_LEAD_PS - ACK_MARGIN_PS, descriptor["seq"],
+                                                   descriptor["seq"]))
     for pol, name in enumerate(("out_h.txt", "out_v.txt")):
         with open(os.path.join(case_dir, name), "w") as handle:
             for time_ps, body, crc_ok in outputs[pol]:

@@ -14,6 +14,8 @@ FIRST_TRIGGER_PS = 30_000_000
 SETUP_PS = 10_000_000
 COMMIT_AFTER_LEAD_IN_PS = 50_000_000
 COMMIT_AHEAD_PRTS = 2
+REF_STOP_AFTER_TRIGGER_PS = 330_000_000
+RELOCK_PS = 20_000_000
 TAIL_PS = 340_000_000
 SYNC_DELAY_PS = (15_000, 35_000)
 TICK_MARGIN_PS = (30_000, 170_000)
@@ -57,20 +59,51 @@ def descriptor_words(dwell, first_prt):
             dwell.message & 0xFFFFFFFF]
 
 
+def line_dwells(case):
+    """Dwell of each planned line, with the PRTs that a dwell repeats while the next one is not acknowledged."""
+    before = case.dwells[:case.restart_dwell] if case.ref_stop else case.dwells
+    after = case.dwells[case.restart_dwell:] if case.ref_stop else []
+    plan = []
+    for group in (before, after):
+        part = []
+        for index, dwell in enumerate(group):
+            part += [dwell] * dwell.prts
+            if index + 1 < len(group):
+                part += [dwell] * group[index + 1].late_prts
+        if group is before and case.ref_stop:
+            part = part[:case.ref_stop[0] + 1]
+        plan += part
+    return plan
+
+
+def reference_stop(case, nominal):
+    """Stop and return of clk_ref, and the triggers that give no line around it."""
+    line, length_ps = case.ref_stop
+    stop_ps = (nominal[case.lead_in + line] + REF_STOP_AFTER_TRIGGER_PS) // 100_000 * 100_000
+    return_ps = stop_ps + length_ps
+    resumed = [i for i, t in enumerate(nominal) if t > return_ps + RELOCK_PS]
+    quiet = set(range(case.lead_in + line + 1, resumed[0] + case.lead_in))
+    return stop_ps, return_ps, quiet, resumed[case.lead_in - 1]
+
+
 def plan_triggers(case):
-    line_dwells = [d for d in case.dwells for _ in range(d.prts)]
-    spare = 0
-    count = case.lead_in + case.lines + len(case.omitted_triggers) + spare
+    plan = line_dwells(case)
+    count = case.lead_in + case.lines + len(case.omitted_triggers)
+    if case.ref_stop:
+        count += 2 * case.lead_in + case.ref_stop[1] // (PRT_CYCLES * CYCLE_PS) + 2
     gaps = list(case.prt_cycles or [])
     gaps += [PRT_CYCLES] * (count - 1 - len(gaps))
     nominal = [FIRST_TRIGGER_PS + TRIGGER_AFTER_SAMPLE_PS + SAMPLE_PHASE_PS]
     for gap in gaps[:count - 1]:
         nominal.append(nominal[-1] + gap * CYCLE_PS)
+    quiet = reference_stop(case, nominal)[2] if case.ref_stop else set()
     lines = []
     for index, time_ps in enumerate(nominal):
-        if index >= case.lead_in and index not in case.omitted_triggers and len(lines) < case.lines:
-            lines.append((index, time_ps, line_dwells[min(len(lines), len(line_dwells) - 1)]))
-    return nominal, lines
+        if index >= case.lead_in and index not in case.omitted_triggers and index not in quiet \
+                and len(lines) < case.lines:
+            lines.append((index, time_ps, plan[min(len(lines), len(plan) - 1)]))
+    last = lines[-1][0] + 1
+    return nominal[:last], lines
 
 
 def first_sample(time_ps, skew_ps=0):
@@ -158,21 +191,63 @@ def host_writes(case, nominal, lines, tick_ps):
 
     first_commit = nominal[case.lead_in - 1] + COMMIT_AFTER_LEAD_IN_PS
     writes.append((first_commit, REG_CONTROL, 1, None))
+    restart_line = None
+    if case.ref_stop:
+        stop_ps, return_ps, quiet, last_lead_in = reference_stop(case, nominal)
+        restart_commit = nominal[last_lead_in] + COMMIT_AFTER_LEAD_IN_PS
+        restart_line = case.ref_stop[0] + 1
+        writes += stop_accesses(stop_ps, return_ps, restart_commit)
+        # proc returns with every register at its reset value
+        writes.append((restart_commit, REG_TRIG_MISSING, case.trig_missing, None))
+        writes.append((restart_commit, REG_TIMEBASE_PHASE, "tick", None))
+        writes.append((restart_commit, REG_CONTROL, 1, None))
     first_prt = 1000
     line = 0
-    for dwell in case.dwells:
+    for number, dwell in enumerate(case.dwells):
+        if number == case.restart_dwell and restart_line is not None:
+            first_prt += lines[restart_line][0] - lines[line][0]
+            line = restart_line
         start_ps = lines[min(line, len(lines) - 1)][1]
-        commit_ps = max(first_commit, start_ps - COMMIT_AHEAD_PRTS * PRT_CYCLES * CYCLE_PS)
+        nominal_start_ps = lines[max(min(line, len(lines) - 1) - dwell.late_prts, 0)][1]
+        floor = restart_commit if restart_line is not None and line >= restart_line else first_commit
+        if dwell.commit_before_ps is not None:
+            commit_ps = nominal_start_ps - dwell.commit_before_ps
+        else:
+            commit_ps = max(floor, nominal_start_ps - COMMIT_AHEAD_PRTS * PRT_CYCLES * CYCLE_PS)
         for word, value in enumerate(descriptor_words(dwell, first_prt)):
             writes.append((commit_ps, REG_DWELL_STAGING + word, value, None))
         writes.append((commit_ps, REG_DWELL_COMMIT, 1, None))
         # the radar counts every PRT, including one whose trigger never reached the board
         end = min(line + dwell.prts, len(lines))
+        if number + 1 < len(case.dwells):
+            end = min(end + case.dwells[number + 1].late_prts, len(lines))
         if end < len(lines):
             first_prt += lines[end][0] - lines[line][0]
         line = end
     writes.sort(key=lambda w: w[0])
     return writes
+
+
+def read(address, value, mask, expect=None):
+    return address, "r:%08x:%08x" % (value, mask), expect
+
+
+def stop_accesses(stop_ps, return_ps, restart_ps):
+    """Host status reads and refused proc accesses while clk_ref is missing, and reads once it is back."""
+    early = stop_ps + 20_000_000
+    late = return_ps - 200_000_000
+    accesses = []
+    for time_ps in (early, late):
+        accesses += [(time_ps,) + read(0x000000, 0xDBF00101, 0xFFFFFFFF),
+                     (time_ps,) + read(0x000001, 0x2, 0xF),
+                     (time_ps,) + read(0x000003, 0x1, 0x3),
+                     (time_ps,) + read(0x010000, 0, 0, "DOMAIN_RESET"),
+                     (time_ps, REG_CONTROL, 1, "DOMAIN_RESET")]
+    # two whole 1 ms windows without clk_proc
+    accesses += [(late,) + read(0x000002, 0x0F, 0x1F), (late,) + read(0x000004, 0, 0xFFFFFFFF)]
+    accesses += [(restart_ps,) + read(0x000001, 0xF, 0xF), (restart_ps,) + read(0x000003, 0x0, 0x3),
+                 (restart_ps,) + read(0x010000, 0xDBF00001, 0xFFFFFFFF)]
+    return [(t, a, d, e) for t, a, d, e in accesses]
 
 
 def generate(name, out_dir):
@@ -197,6 +272,13 @@ def generate(name, out_dir):
     os.makedirs(out_dir, exist_ok=True)
     config = {"case": name, "prt_count": len(pulses), "lines": case.lines,
               "sample_phase_ps": SAMPLE_PHASE_PS, "tick_phase_ps": tick_ps, "run_until_ps": run_until}
+    if case.ref_stop:
+        stop_ps, return_ps = reference_stop(case, nominal)[:2]
+        config["ref_stop_ps"] = stop_ps
+        config["ref_stop_length_ps"] = return_ps - stop_ps
+    for k, (seq, count) in sorted(case.ignore.items()):
+        config["rx%d_ignore_seq" % k] = seq
+        config["rx%d_ignore_count" % k] = count
     for k in range(N_LINKS):
         config["rx%d_ppm" % k] = case.ppm[k]
         config["rx%d_skew_ps" % k] = case.skew_ps[k]

@@ -9,7 +9,7 @@ from model import check_case, emulate, gen_case
 @pytest.fixture(scope="module")
 def generated(tmp_path_factory):
     root = tmp_path_factory.mktemp("cases")
-    for name in ("short", "dr02_drop"):
+    for name in ("short", "dr02_drop", "dr05_late_descriptor"):
         gen_case.generate(name, str(root / name))
     return root
 
@@ -80,3 +80,54 @@ def test_missing_output_fails(generated, tmp_path):
     os.remove(case_dir / "out_v.txt")
     report = check_case.check(str(case_dir))
     assert report.failures and "cannot read" in report.failures[0]
+
+
+def shift_acks(case_dir, seq, links, delta_ps):
+    for k in links:
+        path = case_dir / ("rx%d_ack.txt" % k)
+        rows = [line.split() for line in path.read_text().splitlines()]
+        for row in rows:
+            if row[1] == "apply" and int(row[2]) == seq:
+                row[0] = str(int(row[0]) + delta_ps)
+        path.write_text("".join(" ".join(row) + "\n" for row in rows))
+
+
+def test_late_descriptor_passes(generated, tmp_path):
+    report = run(generated, tmp_path, "dr05_late_descriptor")
+    assert report.failures == []
+    assert any("flags 0002/0002" in note for note in report.notes)
+
+
+def test_needless_repeat_is_caught(generated, tmp_path):
+    run(generated, tmp_path, "dr05_late_descriptor")
+    shift_acks(tmp_path / "dr05_late_descriptor", 2, range(4), -27_000_000)
+    report = check_case.check(str(tmp_path / "dr05_late_descriptor"))
+    assert any("repeated although every live receiver had acknowledged" in f for f in report.failures)
+
+
+def test_change_before_acknowledge_is_caught(generated, tmp_path):
+    run(generated, tmp_path, "short")
+    shift_acks(tmp_path / "short", 2, [1], 1_000_000_000)
+    report = check_case.check(str(tmp_path / "short"))
+    assert any("began before live links [1] acknowledged message 2" in f for f in report.failures)
+    assert any("link 1 is live without dwell message 2" in f for f in report.failures)
+
+
+def test_missing_acknowledge_log_fails(generated, tmp_path):
+    run(generated, tmp_path, "short")
+    os.remove(tmp_path / "short" / "rx3_ack.txt")
+    report = check_case.check(str(tmp_path / "short"))
+    assert any("rx3_ack.txt" in f for f in report.failures)
+
+
+def test_host_read_value_is_checked(generated, tmp_path):
+    case_dir = tmp_path / "short"
+    shutil.copytree(generated / "short", case_dir)
+    with open(case_dir / "host.txt", "a") as handle:
+        handle.write("900000000 000000 r:dbf00101:ffffffff\n")
+    emulate.emulate(str(case_dir))
+    assert check_case.check(str(case_dir)).failures == []
+    acks = (case_dir / "host_ack.txt").read_text().replace("000000 dbf00101", "000000 dbf00102")
+    (case_dir / "host_ack.txt").write_text(acks)
+    report = check_case.check(str(case_dir))
+    assert any("host read" in f and "gave dbf00102" in f for f in report.failures)

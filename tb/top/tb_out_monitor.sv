@@ -49,8 +49,22 @@ module tb_out_monitor #(
     return w;
   endfunction
 
+  // frame assembly
+  logic [15:0] body [19];
+  int          body_words = -1;
+  longint      sync_time;
+
+  // a stopped output clock (reference lost) ends the word alignment
+  localparam longint CLOCK_GAP_PS = 50_000;
+  longint last_edge_time = 0;
+
   always @(pin_clk) begin
     if (pin_clk === 1'b0 || pin_clk === 1'b1) begin
+      if (locked && $time - last_edge_time > CLOCK_GAP_PS) begin
+        locked = 1'b0;
+        body_words = -1;
+      end
+      last_edge_time = $time;
       for (int l = 0; l < 4; l++) lane_bits[l] = {lane_bits[l][2:0], pin_data[l] === 1'b1};
       edge_time[bit_number % 4] = $time;
       bit_number++;
@@ -68,11 +82,6 @@ module tb_out_monitor #(
       end
     end
   end
-
-  // frame assembly
-  logic [15:0] body [19];
-  int          body_words = -1;
-  longint      sync_time;
 
   // expected next frame: -1 a line-start, 0..1023 a gate, 1024 the line-end
   int expected = -1;

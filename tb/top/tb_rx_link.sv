@@ -166,12 +166,36 @@ module tb_rx_link #(
   end
 
   // return lane: sampled between clk_proc edges, eight samples per bit, realigned on every transition
+  localparam int LOST_BITS = 128;
+
   logic [15:0] shift = '0;
   logic [15:0] message [7];
   int          message_words = -1, message_length = 0, bit_count = 0, same_samples = 0;
   logic        last_level = 1'b0;
-  bit          any_applied = 1'b0;
+  bit          lane_up = 1'b0;
   int          messages_applied = 0;
+  int          ignore_seq, ignore_left;
+  integer      ack_log;
+
+  // the case can make the receiver lose deliveries of one sequence number
+  initial begin
+    ignore_seq  = int'(config_value($sformatf("rx%0d_ignore_seq", LINK), -1));
+    ignore_left = int'(config_value($sformatf("rx%0d_ignore_count", LINK), 0));
+    ack_log = $fopen(case_path($sformatf("rx%0d_ack.txt", LINK)), "w");
+  end
+
+  function automatic int next_seq(input int seq);
+    return seq == 255 ? 1 : seq + 1;
+  endfunction
+
+  function automatic int previous_seq(input int seq);
+    return seq == 1 ? 255 : seq - 1;
+  endfunction
+
+  task automatic log_ack(input string event_name, input int seq);
+    $fdisplay(ack_log, "%0d %s %0d %0d", $time, event_name, seq, dwell_ack);
+    $fflush(ack_log);
+  endtask
 
   initial begin
     dwell_ack = 0;
@@ -181,12 +205,44 @@ module tb_rx_link #(
       if (ret !== last_level) begin
         last_level = ret;
         same_samples = 0;
+        lane_up = 1'b1;
       end else begin
         same_samples++;
+      end
+      // a lane without transitions is lost, and the messages held with it
+      if (lane_up && same_samples >= RL_CYCLES_PER_BIT * LOST_BITS) begin
+        lane_up = 1'b0;
+        message_words = -1;
+        if (dwell_ack != 0) begin
+          dwell_ack = 0;
+          log_ack("lost", 0);
+        end
       end
       if (same_samples % 8 == 4) receive_bit(ret === 1'b1);
     end
   end
+
+  task automatic apply_message(input int seq, input bit in_force);
+    bit take;
+    if (dwell_ack == 0) take = in_force;
+    else if (seq == next_seq(dwell_ack)) take = 1'b1;
+    else if (seq == dwell_ack || seq == previous_seq(dwell_ack)) take = 1'b0;
+    else begin
+      // any other number means the receiver lost track of the lane
+      dwell_ack = 0;
+      log_ack("unexpected", seq);
+      take = in_force;
+    end
+    if (!take) return;
+    if (seq == ignore_seq && ignore_left > 0) begin
+      ignore_left--;
+      log_ack("ignore", seq);
+      return;
+    end
+    dwell_ack = seq;
+    messages_applied++;
+    log_ack("apply", seq);
+  endtask
 
   task automatic receive_bit(input bit value);
     logic [15:0] crc;
@@ -212,13 +268,8 @@ module tb_rx_link #(
 
     crc = 16'hFFFF;
     for (int w = 0; w < message_length - 1; w++) crc = crc16_word(crc, message[w]);
-    if (crc == message[message_length - 1] && message_length == 7) begin
-      if (!any_applied || message[0][7:0] == 8'(dwell_ack + 1)) begin
-        dwell_ack = message[0][7:0];
-        any_applied = 1'b1;
-        messages_applied++;
-      end
-    end
+    if (crc == message[message_length - 1] && message_length == 7)
+      apply_message(int'(message[0][7:0]), message[0][8]);
     message_words = -1;
     shift = '0;
   endtask

@@ -15,6 +15,19 @@ module tb_top;
 
   always #20_000 clk_osc = ~clk_osc;
 
+  // the case can stop the reference for a while
+  initial begin : reference_stop
+    longint stop_ps, length_ps;
+    stop_ps = config_value("ref_stop_ps", 0);
+    length_ps = config_value("ref_stop_length_ps", 0);
+    if (stop_ps > 0 && length_ps > 0) begin
+      #(stop_ps);
+      ref_running = 1'b0;
+      #(length_ps);
+      ref_running = 1'b1;
+    end
+  end
+
   // board
   logic       prt_trigger;
   logic [3:0] rx_clk, rx_ret;
@@ -90,7 +103,15 @@ module tb_top;
 
   // processing reset release, for the TIMEBASE_PHASE value
   longint proc_release = -1;
-  always @(negedge dut.rst_proc) proc_release = $time;
+  integer reset_log;
+
+  initial reset_log = $fopen(case_path("proc_reset.txt"), "w");
+
+  always @(dut.rst_proc) begin
+    if (dut.rst_proc === 1'b0) proc_release = $time;
+    $fdisplay(reset_log, "%0d %0d", $time, dut.rst_proc === 1'b1);
+    $fflush(reset_log);
+  end
 
   function automatic longint tick_phase_value();
     longint first_edge, tick_ps, offset;
@@ -101,6 +122,7 @@ module tb_top;
   endfunction
 
   // host bus
+  localparam int RESET_ANSWER_CYCLES = 8;
   int host_accesses = 0, host_failures = 0;
 
   initial begin : host
@@ -108,7 +130,8 @@ module tb_top;
     longint at;
     string line, data_text, expect_text;
     logic [23:0] address;
-    logic [31:0] data;
+    logic [31:0] data, read_value, read_mask, read_data;
+    bit is_read;
     int wanted;
     logic acked;
     logic [1:0] status_seen;
@@ -128,14 +151,20 @@ module tb_top;
         wanted = expect_text == "expect=DOMAIN_RESET" ? 1 : expect_text == "expect=DECODE_ERROR" ? 2 :
                  expect_text == "expect=TIMEOUT" ? 3 : 0;
         if ($time < at) #(at - $time);
-        if (data_text == "tick") data = 32'(tick_phase_value());
+        // a read is written r:value:mask, and the bits under the mask must match
+        is_read = data_text.len() > 2 && data_text.substr(0, 1) == "r:";
+        if (is_read) begin
+          data = '0;
+          count = $sscanf(data_text.substr(2, data_text.len() - 1), "%h:%h", read_value, read_mask);
+          if (count != 2) $fatal(1, "tb: host.txt read '%s' is malformed", data_text);
+        end else if (data_text == "tick") data = 32'(tick_phase_value());
         else count = $sscanf(data_text, "%h", data);
-        if (address == 24'h010002) holdoff_cycles = data;
+        if (address == 24'h010002 && !is_read) holdoff_cycles = data;
 
         @(posedge clk_host);
         #1;
         hbus_req = 1'b1;
-        hbus_we = 1'b1;
+        hbus_we = !is_read;
         hbus_addr = address;
         hbus_wdata = data;
         cycles = 0;
@@ -145,6 +174,7 @@ module tb_top;
         end while (!hbus_ack && cycles < 4096);
         acked = hbus_ack;
         status_seen = hbus_status;
+        read_data = hbus_rdata;
         #1;
         hbus_req = 1'b0;
         hbus_we = 1'b0;
@@ -155,12 +185,22 @@ module tb_top;
           $display("tb: host write %06x at %0d ps got no acknowledge", address, $time);
           $fdisplay(log, "%0d %06x %08x 3", $time, address, data);
         end else begin
-          $fdisplay(log, "%0d %06x %08x %0d", $time, address, data, status_seen);
+          $fdisplay(log, "%0d %06x %08x %0d", $time, address, is_read ? read_data : data, status_seen);
           if (int'(status_seen) != wanted) begin
             host_failures++;
             if (host_failures <= 10)
-              $display("tb: host write %06x at %0d ps returned status %0d, expected %0d", address, $time,
-                       status_seen, wanted);
+              $display("tb: host %s %06x at %0d ps returned status %0d, expected %0d", is_read ? "read" : "write",
+                       address, $time, status_seen, wanted);
+          end else if (is_read && wanted == 0 && (read_data & read_mask) != read_value) begin
+            host_failures++;
+            $display("tb: host read %06x at %0d ps gave %08x, expected %08x under mask %08x", address, $time,
+                     read_data, read_value, read_mask);
+          end
+          // a domain in reset answers at once and never stalls the bus
+          if (wanted == 1 && cycles > RESET_ANSWER_CYCLES) begin
+            host_failures++;
+            $display("tb: host access %06x at %0d ps took %0d host cycles with its domain in reset", address,
+                     $time, cycles);
           end
         end
       end
@@ -278,7 +318,7 @@ module tb_top;
     #(run_until_ps);
 
     verdict(host_failures == 0 && host_accesses > 0, "host_acks",
-            $sformatf("%0d writes, %0d with a wrong status", host_accesses, host_failures));
+            $sformatf("%0d accesses, %0d with a wrong status, value or delay", host_accesses, host_failures));
     verdict(crc_errors[0] == 0 && crc_errors[1] == 0 && frames[0] > 0 && frames[1] > 0, "frame_crc",
             $sformatf("%0d H and %0d V frames, %0d and %0d bad", frames[0], frames[1], crc_errors[0], crc_errors[1]));
     verdict(framing_errors[0] == 0 && framing_errors[1] == 0, "framing",
