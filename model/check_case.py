@@ -230,7 +230,7 @@ class Acknowledgements:
                 if len(fields) != 4 or fields[1] not in ("apply", "ignore", "lost", "unexpected"):
                     raise CaseError("rx%d_ack.txt:%d: expected 'time event seq ack'" % (k, number))
                 events.append((int(fields[0]), fields[1], int(fields[2])))
-            self.events.append(events)
+            self.events.append(sorted(events, key=lambda event: event[0]))
 
     def holds(self, link, seq, before_ps):
         held = set()
