@@ -52,12 +52,12 @@ in `runs/`.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | 70.17 MHz | missed | 21455ad, floorplan 52b5f28 | runs/2026-12-20-pnr01-first-full |
-| Receiver domains, routed | 120 and 240 MHz | sclk 175.50 to 182.68 MHz, eclk not reported | met at 120 MHz | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Output link domains, routed | 120 and 240 MHz | sclk 182.05 and 220.22 MHz, eclk not reported | met at 120 MHz | 21455ad | runs/2026-12-20-pnr01-first-full |
-| clk_host and clk_sdram, routed | 125 MHz | clk_host 130.41 MHz, SDRAM controller not built | clk_host met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Hold on every clock | met | not reported | unchecked | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Seeds meeting timing | committed seed and one of three others | | open | | |
+| clk_proc, routed | 100 MHz | 96.39 MHz (seed 1) | missed | d73069d | runs/2026-12-20-pnr02-pipelined |
+| Receiver domains, routed | 120 and 240 MHz | sclk 180.67 to 192.01 MHz, eclk not reported | sclk met | d73069d | runs/2026-12-20-pnr02-pipelined |
+| Output link domains, routed | 120 and 240 MHz | sclk 192.98 and 211.64 MHz, eclk not reported | sclk met | d73069d | runs/2026-12-20-pnr02-pipelined |
+| clk_host and clk_sdram, routed | 125 MHz | clk_host 85.17 MHz, SDRAM controller not built | missed | d73069d | runs/2026-12-20-pnr02-pipelined |
+| Hold on every clock | met | not reported | unchecked | d73069d | runs/2026-12-20-pnr02-pipelined |
+| Seeds meeting timing | committed seed and one of three others | seed 1 only, seed 2 stopped in routing | open | d73069d | runs/2026-12-20-pnr02-pipelined |
 | LUTs | 52,000 | 34,861 without host port, capture and health | within target so far | 21455ad | runs/2026-12-20-pnr01-first-full |
 | EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Multipliers | 90 planned (112 estimated) | 90 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
@@ -88,12 +88,12 @@ in `runs/`.
 - Coverage, the gate-level smoke test, the four-state run of the whole
   design and the routed clock-crossing report are not built, and their
   release targets fail.
-- clk_proc reached 70.17 MHz against 100 MHz in the first full place and
-  route. The worst path runs from the register decode in the top region to
-  the resync flip-flops of the link ports at both edges of the die, and the
-  bridge crossing from clk_host showed 23.5 ns against about 18 ns allowed.
-  Hold was not reported. Timing is not closed until a run record in `runs/`
-  says so.
+- Timing is not closed. In the second full place and route clk_proc reached
+  96.39 MHz and clk_host 85.17 MHz, because LUTs of the register read
+  multiplexer and of the shared address decode were named after link port
+  signals and placed in the link port regions at the die edges. Only
+  registers, memories and multipliers now choose a region. Hold was not
+  reported. Timing is not closed until a run record in `runs/` says so.
 
 ## Reference
 
