@@ -1372,8 +1372,11 @@ and cells that match no prefix are placed freely.
      - register bus bridge, host status block, host port
 
 Cells that the packer ties together (a carry chain, a distributed RAM, a LUT
-and the flip-flop it feeds) go to the region that most of them are named
-for, so that the legalizer can place them.
+and the flip-flop it feeds) form one group and share a region, or the
+legalizer cannot place them. Only the registers, memories and multipliers of
+a group choose its region, by the prefix of their names, because Yosys names
+a LUT after whichever of its nets it picks, often one of a distant unit. A
+group of LUTs alone is left to the placer.
 
 These regions are the starting point. The regions that close are recorded
 from the place-and-route run records in ``runs/``.
