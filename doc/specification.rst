@@ -652,21 +652,21 @@ double-precision reference ``h = IFFT(H)``.
      - Limit asserted by the model test
    * - 128-tap LFM chirps at full scale (32,767), compressed peak 0.95 of
        the input amplitude
-     - 44.3 dB
-     - 48.9 dB
+     - 44.28 dB
+     - 48.84 dB
      - 41.0 dB
    * - The same chirps at 29,000
-     - 65.3 dB
-     - 65.6 dB
+     - 65.23 dB
+     - 65.58 dB
      - 62.0 dB
    * - Complex Gaussian noise, sigma 8,192 (1/4 of full scale)
-     - 58.4 dB
-     - 58.6 dB
+     - 58.32 dB
+     - 58.65 dB
      - 55.0 dB
 
 The reference is a Hamming-weighted matched filter of a chirp that sweeps 0.8
 of the sample rate, and the figures against the unquantized design reference
-differ from these by at most 0.1 dB. Above an amplitude of about 29,000 the
+are lower by at most 0.14 dB. Above an amplitude of about 29,000 the
 second stage of the forward transform saturates for some chirp positions and
 phases, because 17 bits leave one bit of headroom over a 16-bit input, and at
 full scale this costs up to 21 dB. Below that amplitude the figure is set by

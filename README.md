@@ -64,7 +64,7 @@ in `runs/`.
 | Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of case short | equal in case short | d73069d | `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | | open | | |
 | Rates in full-length simulation | 1,026 frames per 250 us PRT, 16 beams | | open | | |
-| Compression SQNR (chirp, noise) | measured by the reference model | 44.3 dB full-scale chirp, 65.3 dB chirp at 29,000, 58.4 dB noise | measured | 28a75ae | `python3 -m pytest model` |
+| Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
 | Line coverage of the RTL | 90 % | | open | | |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | | open | | |
