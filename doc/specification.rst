@@ -666,13 +666,13 @@ double-precision reference ``h = IFFT(H)``.
 
 The reference is a Hamming-weighted matched filter of a chirp that sweeps 0.8
 of the sample rate, and the figures against the unquantized design reference
-are lower by at most 0.14 dB. Above an amplitude of about 29,000 the
-second stage of the forward transform saturates for some chirp positions and
-phases, because 17 bits leave one bit of headroom over a 16-bit input, and at
-full scale this costs up to 21 dB. Below that amplitude the figure is set by
-rounding. The figures are those of
-``python3 -m pytest model`` (test ``test_sqnr``), and each limit is 3 dB
-below the figure measured when it was set.
+are lower by at most 0.14 dB. Above an amplitude of about 29,000 the forward
+transform saturates at stage s = 2 of the pseudo-code for some chirp
+positions and phases, because 17 bits leave one bit of headroom over a 16-bit
+input, and at full scale this costs up to 21 dB. Below that amplitude the
+figure is set by rounding. The figures are those of ``python3 -m pytest
+model`` (test ``test_sqnr``), and each limit is 3 dB below the figure
+measured when it was set.
 
 Line schedule and fixed latency
 -------------------------------
