@@ -406,8 +406,9 @@ returns status 2, and so does a write to any register except SCRATCH.
 Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Word addresses 0x010000 + offset. Counters are 32 bits, saturate, and are
-cleared by writing CONTROL[1].
+Word addresses 0x010000 + offset. IGNORED_EDGES, MISSING_TRIGGERS and
+UNDERRUNS are 32-bit counters that saturate. Writing CONTROL[1] clears them
+and LINK_STATUS[15:12].
 
 .. list-table::
    :header-rows: 1
