@@ -16,6 +16,7 @@ COMMIT_AFTER_LEAD_IN_PS = 50_000_000
 COMMIT_AHEAD_PRTS = 2
 REF_STOP_AFTER_TRIGGER_PS = 330_000_000
 RELOCK_PS = 20_000_000
+RETIME_PS = 10_000_000
 TAIL_PS = 340_000_000
 SYNC_DELAY_PS = (15_000, 35_000)
 TICK_MARGIN_PS = (30_000, 170_000)
@@ -197,9 +198,9 @@ def host_writes(case, nominal, lines, tick_ps):
         restart_commit = nominal[last_lead_in] + COMMIT_AFTER_LEAD_IN_PS
         restart_line = case.ref_stop[0] + 1
         writes += stop_accesses(stop_ps, return_ps, restart_commit)
-        # proc returns with every register at its reset value
-        writes.append((restart_commit, REG_TRIG_MISSING, case.trig_missing, None))
-        writes.append((restart_commit, REG_TIMEBASE_PHASE, "tick", None))
+        # proc returns with every register at its reset value, and the tick must be set before the links measure
+        writes.append((return_ps + RETIME_PS, REG_TRIG_MISSING, case.trig_missing, None))
+        writes.append((return_ps + RETIME_PS, REG_TIMEBASE_PHASE, "tick", None))
         writes.append((restart_commit, REG_CONTROL, 1, None))
     first_prt = 1000
     line = 0
