@@ -3,7 +3,8 @@ TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dw
                lane-vectors-selftest lane-vectors tb-links
 CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr mutants synth pack
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
-               dr10_double_edge dr10_missing_trigger
+               dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
+               dr05_rejoin_boundary dr11_reference_stop
 
 .PHONY: top-lint lint test ci tb-dr
 
