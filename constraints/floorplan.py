@@ -7,7 +7,9 @@ REGIONS = [
     ("beam_v", 67, 22, 124, 45, ["core.pol[1].beam."]),
     ("transpose_h", 2, 41, 62, 52, ["core.pol[0].beam.transpose", "core.pol[0].beam.feed"]),
     ("transpose_v", 67, 41, 124, 52, ["core.pol[1].beam.transpose", "core.pol[1].beam.feed"]),
-    ("align", 40, 38, 86, 56, ["core.ctrl.u_align", "core.ctrl.u_timebase"]),
+    # the receiver fifos sit with the alignment unit, because their ebr output is unregistered
+    ("align", 40, 38, 86, 56, ["core.ctrl.u_align", "core.ctrl.u_timebase", "core.rx[0].port.fifo",
+                               "core.rx[1].port.fifo", "core.rx[2].port.fifo", "core.rx[3].port.fifo"]),
     ("ctrl", 30, 34, 96, 58, ["core.ctrl."]),
     ("lane_h", 2, 53, 66, 93, ["core.pol[0].lane."]),
     ("lane_v", 67, 53, 124, 93, ["core.pol[1].lane."]),

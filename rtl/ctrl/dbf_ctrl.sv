@@ -127,7 +127,8 @@ module dbf_ctrl (
     .link_misaligned    (link_misaligned),
     .link_latency       (link_latency),
     .dwell_in_force     (dwell_in_force),
-    .underruns          (underruns)
+    .underruns          (underruns),
+    .trigger_phase      (trig_phase)
   );
 
   // timebase
@@ -215,9 +216,18 @@ module dbf_ctrl (
   logic [31:0]     cur_message, cur_first_prt, head_message, head_first_prt;
   logic [3:0]      acks_cur, acks_head;
 
+  // the fifo word leaves the ebr array unregistered, about 5 ns after the clock, so the
+  // acknowledgement is taken a cycle later to keep the decode off the route to the dwell unit
   for (genvar k = 0; k < N_LINKS; k++) begin : g_header
-    assign header_valid[k] = rxf_valid[k] && rxf_pop[k] && rxf_data[k][35:32] == 4'd1;
-    assign header_ack[k]   = rxf_data[k][7:0];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        header_valid[k] <= 1'b0;
+        header_ack[k]   <= '0;
+      end else begin
+        header_valid[k] <= rxf_valid[k] && rxf_pop[k] && rxf_data[k][35:32] == 4'd1;
+        header_ack[k]   <= rxf_data[k][7:0];
+      end
+    end
   end
 
   dbf_dwell u_dwell (

@@ -50,7 +50,8 @@ module dbf_proc_regs (
   input  logic [3:0]       link_misaligned,
   input  logic [3:0][8:0]  link_latency,
   input  logic [15:0]      dwell_in_force,
-  input  logic [31:0]      underruns
+  input  logic [31:0]      underruns,
+  input  logic [4:0]       trigger_phase
 );
 
   import dbf_pkg::*;
@@ -115,6 +116,7 @@ module dbf_proc_regs (
           8'h10: begin read_ok = 1'b1;
                        read_value = {dwell_in_force, 12'b0, 1'b0, queue_level}; end
           8'h11: begin read_ok = 1'b1; read_value = underruns; end
+          8'h12: begin read_ok = 1'b1; read_value = 32'(trigger_phase); end
           default: ;
         endcase
       end

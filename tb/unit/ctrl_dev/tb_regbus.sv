@@ -68,7 +68,7 @@ module tb_regbus;
     .rx_lane_delay, .rx_resync, .rx_status({32'h0, 32'h0, 32'h0, 32'h0001_0003}),
     .prt_count(32'd77), .ignored_edges(32'd1), .missing_triggers(32'd2),
     .link_locked(4'hF), .link_aligned(4'h7), .line_mask(4'h8), .link_misaligned(4'h0),
-    .link_latency('{9'd4, 9'd3, 9'd2, 9'd1}), .dwell_in_force(16'd9), .underruns(32'd3)
+    .link_latency('{9'd4, 9'd3, 9'd2, 9'd1}), .dwell_in_force(16'd9), .underruns(32'd3), .trigger_phase(5'd7)
   );
 
   // queue level as the dwell unit keeps it
@@ -186,7 +186,8 @@ module tb_regbus;
     expect_read(24'h100000, BUS_OK, 32'h4030_2010);
     check(rx_lane_delay[0] == {7'h40, 7'h30, 7'h20, 7'h10}, "lane delays");
     expect_read(24'h100001, BUS_OK, 32'h0001_0003);
-    expect_read(24'h010012, BUS_DECODE_ERROR, 0);
+    expect_read(24'h010012, BUS_OK, 7);
+    expect_read(24'h010013, BUS_DECODE_ERROR, 0);
     expect_write(24'h010005, 32'h1, BUS_DECODE_ERROR);
     expect_read(24'h020000, BUS_DECODE_ERROR, 0);
     expect_read(24'h070000, BUS_DECODE_ERROR, 0);
