@@ -1,4 +1,6 @@
-"""Summarises a place-and-route run: clocks, utilisation, floorplan regions and the worst path of each clock."""
+"""Summarises a place-and-route run: clocks, utilisation, floorplan regions and the worst path of each clock.
+
+usage: run_record.py RUN_FOLDER [FLOORPLAN_USED_BY_THE_RUN]"""
 
 import json
 import os
@@ -8,8 +10,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 
 
-def load_regions():
-    source = open(os.path.join(HERE, "..", "constraints", "floorplan.py")).read()
+def load_regions(path):
+    source = open(path).read()
     scope = {}
     exec(source.split("MOVABLE")[0], scope)
     return scope["REGIONS"]
@@ -44,9 +46,10 @@ def main():
     placement_path = os.path.join(folder, "placement.json")
     if os.path.isfile(placement_path):
         placement = json.load(open(placement_path))
-        regions = load_regions()
+        floorplan = sys.argv[2] if len(sys.argv) > 2 else os.path.join(HERE, "..", "constraints", "floorplan.py")
+        regions = load_regions(floorplan)
         lines += ["", "Floorplan regions (cells of the region's own units / sites inside the rectangle)", "",
-                  "| Region | Rows | Columns | LUT | FF | EBR | MULT | Own cells outside |", "|---|---|---|---|---|---|---|---|"]
+                  "| Region | Rows | Columns | LUT | FF | EBR | MULT | Own registers, EBRs and multipliers outside |", "|---|---|---|---|---|---|---|---|"]
         for region, x0, y0, x1, y1, prefixes in regions:
             capacity = {kind: 0 for kind in KINDS}
             for key, count in placement["capacity"].items():
@@ -59,7 +62,7 @@ def main():
                 if region_of(regions, name) != region or kind not in used:
                     continue
                 used[kind] += 1
-                if not (x0 <= x <= x1 and y0 <= y <= y1):
+                if kind != "TRELLIS_COMB" and not (x0 <= x <= x1 and y0 <= y <= y1):
                     outside += 1
             cells = " | ".join(f"{used[kind]}/{capacity[kind]}" for kind in KINDS)
             lines.append(f"| {region} | {y0}-{y1} | {x0}-{x1} | {cells} | {outside} |")
