@@ -485,6 +485,11 @@ and LINK_STATUS[15:12].
      - RO
      - 0
      - PRTs repeated because the next dwell was not acknowledged
+   * - 0x12
+     - TRIGGER_PHASE
+     - RO
+     - 0
+     - [4:0] cycle phase (0 to 19) of the last accepted trigger's cycle *t0*
 
 Weights and references
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -82,9 +82,10 @@ in `runs/`.
 - The health reports and built-in test (pattern injection, SDRAM test,
   internal trigger) are not built.
 - The field upgrade is not built.
-- The cycle phase of the trigger is not readable in a register, so the host
-  cannot choose TIMEBASE_PHASE without knowing when the proc reset ended. The
-  testbench computes it from the reset release.
+- The host reads the trigger's cycle phase in TRIGGER_PHASE and must set
+  TIMEBASE_PHASE from it after every proc reset; the board does not choose the
+  phase itself. The testbench computes it from the reset release instead of
+  reading the register.
 - Coverage, the gate-level smoke test, the four-state run of the whole
   design and the routed clock-crossing report are not built, and their
   release targets fail.
