@@ -79,6 +79,7 @@ module dbf_ctrl (
   logic             desc_commit, queue_full;
   logic [2:0]       queue_level;
   logic [31:0]      prt_count, ignored_edges, missing_triggers, underruns;
+  logic [4:0]       trig_phase;
   logic [15:0]      dwell_in_force;
   logic [3:0]       link_live, link_aligned, link_misaligned, line_mask;
   logic [3:0][8:0]  link_latency;
@@ -134,7 +135,6 @@ module dbf_ctrl (
   // timebase
   logic        tick, trig_accept, trig_missing, trig_ignored;
   logic [31:0] sample_count, trig_base;
-  logic [4:0]  trig_phase;
 
   dbf_timebase u_timebase (
     .clk              (clk),
