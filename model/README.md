@@ -54,6 +54,10 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr08_window_starts` | 5 | five one-line dwells with window starts 0, 91, 45, 17 and 60 |
 | `dr10_double_edge` | 5 | a second trigger pulse 40 ns after the trigger of the second line |
 | `dr10_missing_trigger` | 6 | the trigger of the third line is missing, TRIG_MISSING is 30,000 cycles, and the second dwell's first-PRT count counts the missing PRT |
+| `dr05_lost_message` | 7 | receiver 1 loses one copy of a dwell message, and receiver 3 loses 50 copies of the next so that it acknowledges after the boundary and the dwell in force repeats once with flag 1 |
+| `dr05_late_descriptor` | 6 | a descriptor committed 10 us before a dwell boundary, so the dwell in force repeats once before the new one starts |
+| `dr05_rejoin_boundary` | 9 | link 2 stops its clock across a dwell boundary and its receiver loses 60 copies of the next message, so the link rejoins only after acknowledging it |
+| `dr11_reference_stop` | 5 | clk_ref stops for 2.4 ms in the first dwell; the bench reads the host status block and gets status 1 from proc, and a new descriptor re-anchors the PRT count after proc leaves reset |
 
 Element data are chirp echoes from five point targets, each with its own delay, arrival angle, H and V amplitude and pulse-to-pulse phase, plus Gaussian noise of 40 LSB, quantized to 16 bits. Weight sets are steering weights for a fan of eight beams with a Taylor or Hamming taper, or random weights of up to 12 % of full scale (some beams saturate). References are matched filters for the transmitted chirp or random spectra of up to 5 % of full scale. Every trigger comes 43 ns after the receivers' nominal sampling instant plus its PRT offsets, and 3 ns after a clk_proc edge, so no edge of the testbench coincides with it.
 
@@ -76,8 +80,10 @@ Lines starting with `#` are comments. Times are in ps from the start of the simu
 | `rx<k>_ppm` | offset of receiver k's forwarded clock |
 | `rx<k>_skew_ps` | receiver k's sampling skew |
 | `rx<k>_index_offset` | receiver k sends sample index n + offset modulo 2^16 in H1 |
+| `rx<k>_ignore_seq`, `rx<k>_ignore_count` | receiver k ignores this many deliveries of the dwell message with this sequence number |
+| `ref_stop_ps`, `ref_stop_length_ps` | clk_ref stops at this time for this long |
 
-`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. The data field `tick` stands for the TIMEBASE_PHASE value that puts the board's sample tick within 5 ns of `tick_phase_ps`. The testbench derives it from the cycle at which proc leaves reset, because the board's cycle phase counts from there.
+`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. A line of the form `time_ps addr r:value:mask` is a read whose data, under the mask, must equal the value. The data field `tick` stands for the TIMEBASE_PHASE value that puts the board's sample tick within 5 ns of `tick_phase_ps`. The testbench derives it from the cycle at which proc leaves reset, because the board's cycle phase counts from there.
 
 `trigger.txt` holds one pulse per line as `time_ps width_ps`. A double edge is simply a second pulse.
 
@@ -100,6 +106,8 @@ The receiver model sets the trigger flag on the first sample it takes after each
 | `host_ack.txt` | one line per host access, in order: `ack_time_ps addr data status`, with the data actually written (the value chosen for `tick`) and the bus status 0 to 3 |
 | `trig_seen.txt` | the trigger pulses driven, as in `trigger.txt` |
 | `out_h.txt`, `out_v.txt` | one line per frame received on the output link: `time_ps w1 ... w17 crc_ok`, with the time of the first bit of SYNC, words 1 to 17 in hex and crc_ok 1 if word 18 matched |
+| `rx<k>_ack.txt` | every dwell message that receiver k applied or ignored, and every loss of its return lane, with times |
+| `proc_reset.txt` | the times at which the proc reset was asserted and released |
 
 ## Checker
 
@@ -112,10 +120,11 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Host accesses | every access acknowledged in order with the expected status |
 | Framing | every frame has a good CRC and belongs to a line of 1,026 frames in consecutive 200 ns periods, and H and V send the same lines with the same headers |
 | Line and trigger | a line belongs to the last accepted trigger at least 50 us before its line-start frame, every accepted trigger while a dwell is in force has a line, and sample 0 is the first receiver sample after the trigger |
-| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1 |
+| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1; a repeat must coincide with a live receiver that had not acknowledged the next message at the trigger (from `rx<k>_ack.txt`), and two repeats in a row fail |
+| Messages | a live link holds the message of the dwell in force, and a rejoined link also holds that of the queued dwell |
 | PRT count | the first line of a dwell carries the descriptor's count, with flag 0 if the board's count differed, and later lines count accepted triggers; flag 0 is not checked on the very first line |
 | Trigger flags | flag 3 if an edge came within TRIG_HOLDOFF of the previous accepted trigger, flag 2 if accepted triggers were more than TRIG_MISSING cycles apart |
-| Line-end frame | same PRT count, flags of the line start plus flag 4 for a misaligned live link and flags 5 and 6 for writes to memories in use, mask equal to the start mask and every link with a zeroed sample in the window, zero count equal to 4 (or 8) per zeroed link sample |
+| Line-end frame | same PRT count, flags of the line start plus flag 4 for a misaligned live link and flags 5 and 6 for writes to memories in use, mask equal to the start mask and every link with a zeroed sample in the window, zero count equal to 8 per zeroed link sample |
 | Zeros | a masked link gives zeros, a live link gives zeros for every sample without a CRC-good frame and for every sample from the point it went down |
 | Going down | at the first sample of a clock stop, at the first of three or more missing frames in a row, or at a misflagged trigger (point resolved from the zero count); two missing frames in a row may or may not take a link down |
 | Masks | a link that went down is masked from the next line start, a live link with no fault stays live, and a link that has been clean since sample r is live at the third trigger that comes more than 268 samples after r and never later than ten PRTs after r |

@@ -22,7 +22,7 @@ Receiver k takes sample n at n x 200,000 ps + sample_phase_ps + rx*k*_skew_ps an
 | T | The trigger flag is set |
 | N | The trigger flag is cleared |
 
-The return lane is sampled midway between clk_proc edges (at k x 10,000 + 5,000 ps), eight samples a bit, and the bit phase is taken again at every transition. A message is accepted when its CRC matches. The first dwell message of the run is applied whatever its sequence number, and each later one only when its number is one above the last applied. H0[7:0] carries the last applied number.
+The return lane is sampled midway between clk_proc edges (at k x 10,000 + 5,000 ps), eight samples a bit, and the bit phase is taken again at every transition. A message is accepted when its CRC matches. A receiver applies a dwell message only when its number is one above the last applied (numbers run 1 to 255), and ignores repeats of its current and previous messages. While it holds nothing (acknowledge 0) it applies only a message with bit 8 of word 1 set. After 128 bit times without a transition it takes its return lane as lost and clears its acknowledge to 0. H0[7:0] carries the last applied number. A case can make a receiver ignore a number of deliveries of one message, and can stop clk_ref for a while (`case.cfg` keys in the model's README).
 
 ## Host writes
 
