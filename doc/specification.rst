@@ -394,7 +394,9 @@ The second allows the one cycle of synchronizer uncertainty in *t0* without
 moving *B*. The cycle phase counts from the release of the proc reset, so the
 host sets TIMEBASE_PHASE after every proc reset, about 10 cycles after the
 cycle phase of *t0*, which it reads in TRIGGER_PHASE once a trigger has been
-accepted.
+accepted. TIMEBASE_PHASE must be written before any link locks, because the
+alignment offsets measured at lock assume the tick where it was, and a later
+change makes every line one sample late without a flag.
 
 A trigger pulse must be at least 30 ns wide. Ringing within TRIG_HOLDOFF of an
 accepted trigger is ignored as described above.

@@ -86,6 +86,11 @@ in `runs/`.
   TIMEBASE_PHASE from it after every proc reset; the board does not choose the
   phase itself. The testbench computes it from the reset release instead of
   reading the register.
+- Writing TIMEBASE_PHASE while links are live moves the board's sample tick
+  under their alignment offsets, and later lines come out one sample late with
+  no flag (seen in a first version of the reference-stop case, which wrote it
+  after the links had locked). The register must be written before the links
+  lock; the board does not refuse a later write.
 - Coverage, the gate-level smoke test, the four-state run of the whole
   design and the routed clock-crossing report are not built, and their
   release targets fail.
