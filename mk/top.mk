@@ -49,11 +49,12 @@ release: release-clean
 release-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; false; }
 
+# the seeds run side by side, because nextpnr places and routes on one core
 pnr-seeds: synth pins
 	@for seed in $(RELEASE_SEEDS); do \
-	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_DIR)/pnr_seed$$seed.out 2>&1; \
-	  echo "$$?" > $(PNR_DIR)/pnr_seed$$seed.rc; \
-	done
+	  ( $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_DIR)/pnr_seed$$seed.out 2>&1; \
+	    echo "$$?" > $(PNR_DIR)/pnr_seed$$seed.rc ) & \
+	done; wait
 	$(PYTHON) flow/check_seeds.py $(PNR_DIR) $(RELEASE_SEEDS)
 
 # release checks that are not built yet fail rather than pass
