@@ -1348,7 +1348,7 @@ and cells that match no prefix are placed freely.
    * - align
      - 40 to 86
      - 38 to 56
-     - alignment unit and timebase
+     - alignment unit, timebase and the four receiver FIFOs
    * - ctrl
      - 30 to 96
      - 34 to 58
@@ -1381,8 +1381,13 @@ a group choose its region, by the prefix of their names, because Yosys names
 a LUT after whichever of its nets it picks, often one of a distant unit. A
 group of LUTs alone is left to the placer.
 
-These regions are the starting point. The regions that close are recorded
-from the place-and-route run records in ``runs/``.
+The receiver FIFOs sit in the alignment region rather than with their link
+ports, because the FIFO read data leave the EBR unregistered about 5 ns after
+the clock. The write side then crosses from the edge columns at 120 MHz with a
+register at each end of the route.
+
+These regions closed every clock on seed 1 of place-and-route run 04 (record
+``runs/2026-12-20-pnr04-fifo-by-align``), with clk_proc at 117.51 MHz.
 
 Resources
 ---------
