@@ -10,22 +10,22 @@ make pnr-explore SEED=1     # and SEED=2
 
 ## Result
 
-Seed 1 meets every clock. It is the first run to do so.
+Both seeds meet every clock. They are the first runs to do so.
 
-| Clock | Target (MHz) | Run 01 | Run 02 | Run 03, seed 1 | Run 04, seed 1 |
-|---|---|---|---|---|---|
-| clk_proc | 100.00 | 70.17 | 96.39 | 92.42 | 117.51 |
-| clk_host | 125.00 | 130.41 | 85.17 | 151.17 | 155.76 |
-| clk_osc | 25.00 | 196.27 | 182.35 | 177.62 | 151.98 |
-| out_h_sclk | 120.00 | 182.05 | 192.98 | 184.43 | 205.34 |
-| out_v_sclk | 120.00 | 220.22 | 211.64 | 212.27 | 212.99 |
-| rx0 sclk | 120.02 | 181.19 | 188.79 | 157.51 | 160.26 |
-| rx1 sclk | 120.02 | 182.68 | 180.67 | 175.69 | 172.00 |
-| rx2 sclk | 120.02 | 175.50 | 183.55 | 184.67 | 171.23 |
-| rx3 sclk | 120.02 | 176.49 | 192.01 | 176.87 | 197.90 |
+| Clock | Target (MHz) | Run 01 | Run 02 | Run 03, seed 1 | Run 04, seed 1 | Run 04, seed 2 |
+|---|---|---|---|---|---|---|
+| clk_proc | 100.00 | 70.17 | 96.39 | 92.42 | 117.51 | 113.79 |
+| clk_host | 125.00 | 130.41 | 85.17 | 151.17 | 155.76 | 133.48 |
+| clk_osc | 25.00 | 196.27 | 182.35 | 177.62 | 151.98 | 148.19 |
+| out_h_sclk | 120.00 | 182.05 | 192.98 | 184.43 | 205.34 | 191.94 |
+| out_v_sclk | 120.00 | 220.22 | 211.64 | 212.27 | 212.99 | 185.70 |
+| rx0 sclk | 120.02 | 181.19 | 188.79 | 157.51 | 160.26 | 167.03 |
+| rx1 sclk | 120.02 | 182.68 | 180.67 | 175.69 | 172.00 | 167.00 |
+| rx2 sclk | 120.02 | 175.50 | 183.55 | 184.67 | 171.23 | 178.28 |
+| rx3 sclk | 120.02 | 176.49 | 192.01 | 176.87 | 197.90 | 154.92 |
 
-The run used `--timing-allow-fail`, so that a miss would still be reported. Seed 2 was still routing
-when this record was written. The release runs without that option (seeds 1, 3 and 4 of `make pnr`)
+The run used `--timing-allow-fail`, so that a miss would still be reported. The figures below are
+those of seed 1. The release runs without that option (seeds 1, 3 and 4 of `make pnr`)
 have their own record. Hold is not reported by this nextpnr version, and the 240 MHz edge clocks drive
 only I/O registers, for which nextpnr gives no figure.
 
