@@ -52,22 +52,25 @@ in `runs/`.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | 96.39 MHz (seed 1) | missed | d73069d | runs/2026-12-20-pnr02-pipelined |
-| Receiver domains, routed | 120 and 240 MHz | sclk 180.67 to 192.01 MHz, eclk not reported | sclk met | d73069d | runs/2026-12-20-pnr02-pipelined |
-| Output link domains, routed | 120 and 240 MHz | sclk 192.98 and 211.64 MHz, eclk not reported | sclk met | d73069d | runs/2026-12-20-pnr02-pipelined |
-| clk_host and clk_sdram, routed | 125 MHz | clk_host 85.17 MHz, SDRAM controller not built | missed | d73069d | runs/2026-12-20-pnr02-pipelined |
-| Hold on every clock | met | not reported | unchecked | d73069d | runs/2026-12-20-pnr02-pipelined |
-| Seeds meeting timing | committed seed and one of three others | seed 1 only, seed 2 stopped in routing | open | d73069d | runs/2026-12-20-pnr02-pipelined |
-| LUTs | 52,000 | 34,861 without host port, capture and health | within target so far | 21455ad | runs/2026-12-20-pnr01-first-full |
-| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Multipliers | 90 planned (112 estimated) | 90 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of case short | equal in case short | d73069d | `make tb-short` |
-| Rejoin of a dropped link | within 10 PRTs | | open | | |
-| Rates in full-length simulation | 1,026 frames per 250 us PRT, 16 beams | | open | | |
+| clk_proc, routed | 100 MHz | 117.51 MHz (seed 1), 113.79 MHz (seed 2) | met | 6235915, floorplan 15f9bdb | runs/2026-12-20-pnr04-fifo-by-align |
+| Receiver domains, routed | 120 and 240 MHz | sclk 160.26 to 197.90 MHz (seed 1), 154.92 to 178.28 MHz (seed 2); the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| Output link domains, routed | 120 and 240 MHz | sclk 205.34 and 212.99 MHz (seed 1), eclk as above | sclk met, eclk not reported | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| clk_host and clk_sdram, routed | 125 MHz | clk_host 155.76 MHz (seed 1), 133.48 MHz (seed 2); SDRAM controller not built | clk_host met | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
+| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 and 2 met with the option given; the release runs without it are not recorded yet | open | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| LUTs | 52,000 | 35,186 TRELLIS_COMB without host port, capture and health | within target so far | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| Multipliers | 90 planned (112 estimated) | 90 | met | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines); it steps by 1.67 ns with the trigger's phase against the 50 ns common period of clk_proc and the output clock | met within one output word | 70414bb | `make tb-full` |
+| Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag and dr02_drop, and after the acknowledgement in dr05_rejoin_boundary | met in the cases | 70414bb | `make tb-dr` |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 154 s | met | 70414bb | `make tb-full` |
+| Design review cases | pass | 11 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11) | met | 70414bb | `make tb-dr` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
+| CI | about 20 minutes | 22 targets passed in 17 min 12 s from a clean clone with an empty home folder (before the four DR-05 and DR-11 cases joined `tb-dr`) | met | 3cf0732 | `.ci/run` |
 | Line coverage of the RTL | 90 % | | open | | |
 | Gate-level smoke test | passes | | open | | |
-| Four-state run after reset | no unknown control output | | open | | |
+| Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
 | Bitstream | packs | | open | | |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
@@ -94,12 +97,34 @@ in `runs/`.
 - Coverage, the gate-level smoke test, the four-state run of the whole
   design and the routed clock-crossing report are not built, and their
   release targets fail.
-- Timing is not closed. In the second full place and route clk_proc reached
-  96.39 MHz and clk_host 85.17 MHz, because LUTs of the register read
-  multiplexer and of the shared address decode were named after link port
-  signals and placed in the link port regions at the die edges. Only
-  registers, memories and multipliers now choose a region. Hold was not
-  reported. Timing is not closed until a run record in `runs/` says so.
+- Timing is met only in exploratory runs. Place and route 04 met every clock
+  on seeds 1 and 2 with `--timing-allow-fail` given, and the release runs
+  without it (seeds 1, 3 and 4) are not recorded. Hold is not reported by
+  nextpnr 0.11, and the 240 MHz edge clocks have no figure.
+- dbf_ctrl out of context reached 132.9 MHz against the 133 MHz that the flow
+  asks of a 100 MHz unit. The whole design meets clk_proc with 14 to 18 %
+  to spare.
+- The forward FFT has one bit of headroom over the 16-bit beam samples.
+  Chirps above about 29,000 (-1.1 dBFS) saturate stage 2 for some positions,
+  and the SQNR of a full-scale chirp falls to 44.3 dB against 65.2 dB at
+  29,000.
+- The order of the two 18-bit halves of a 36-bit PDPW16KD read on silicon is
+  not settled: the behavioural model follows Yosys, and nextpnr maps DO[17:0]
+  to DOB. The beam weights and transposes, the lane memories and the receiver
+  FIFOs depend on it; the output framer stores each word in both halves.
+- The output links centre their forwarded clock with 42 DELAYF taps, assuming
+  25 ps a tap; the tap size is not confirmed from the data sheet.
+- The reference memory has no read-during-write bypass. A host write on the
+  same edge as a read of that bin can give a wrong product, and only status
+  flag 6 shows it.
+- The receiver FIFO exposes the entries of a frame cut short when its
+  forwarded clock stops. The alignment unit writes a frame only when its last
+  entry arrives, but another reader of the FIFO must not assume whole frames.
+- The host cannot reset one domain by command: the soft reset inputs of
+  `dbf_clocks` are tied off. A domain resets alone only when its clock or PLL
+  lock is lost (dr11_reference_stop resets proc by stopping clk_ref).
+- No check classifies each routed clock-crossing path. The run records give
+  the worst routed path of each pair of clocks.
 
 ## Reference
 
