@@ -101,9 +101,6 @@ in `runs/`.
   on seeds 1 and 2 with `--timing-allow-fail` given, and the release runs
   without it (seeds 1, 3 and 4) are not recorded. Hold is not reported by
   nextpnr 0.11, and the 240 MHz edge clocks have no figure.
-- dbf_ctrl out of context reached 132.9 MHz against the 133 MHz that the flow
-  asks of a 100 MHz unit. The whole design meets clk_proc with 14 to 18 %
-  to spare.
 - The forward FFT has one bit of headroom over the 16-bit beam samples.
   Chirps above about 29,000 (-1.1 dBFS) saturate stage 2 for some positions,
   and the SQNR of a full-scale chirp falls to 44.3 dB against 65.2 dB at
