@@ -17,7 +17,9 @@ def seed_result(folder, seed):
     if not clocks:
         return None, f"seed {seed}: no timing in the log"
     rc_path = os.path.join(folder, f"pnr_seed{seed}.rc")
-    finished = os.path.isfile(rc_path) and open(rc_path).read().strip() == "0"
+    if not os.path.isfile(rc_path):
+        return None, f"seed {seed}: no finished release run"
+    finished = open(rc_path).read().strip() == "0"
     met = finished and all(result == "PASS" for _, result, _ in clocks.values())
     worst = min(clocks.items(), key=lambda item: item[1][0] / item[1][2])
     return met, f"seed {seed}: {'met' if met else 'missed'}, worst {worst[0]} {worst[1][0]:.1f} of {worst[1][2]:.1f} MHz"

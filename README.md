@@ -57,7 +57,7 @@ in `runs/`.
 | Output link domains, routed | 120 and 240 MHz | sclk 205.34 and 212.99 MHz (seed 1), eclk as above | sclk met, eclk not reported | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
 | clk_host and clk_sdram, routed | 125 MHz | clk_host 155.76 MHz (seed 1), 133.48 MHz (seed 2); SDRAM controller not built | clk_host met | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
-| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 and 2 met with the option given; the release runs without it are not recorded yet | open | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 and 4 met (`make pnr`); seed 2 met only with the option given; seed 3 unfinished in the router | met for seeds 1 and 4, seed 3 not reported | 6235915 | runs/2026-12-20-pnr05-release-seeds |
 | LUTs | 52,000 | 35,186 TRELLIS_COMB without host port, capture and health | within target so far | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
 | EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
 | Multipliers | 90 planned (112 estimated) | 90 | met | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
@@ -67,11 +67,11 @@ in `runs/`.
 | Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 154 s | met | 70414bb | `make tb-full` |
 | Design review cases | pass | 11 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11) | met | 70414bb | `make tb-dr` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
-| CI | about 20 minutes | 22 targets passed in 17 min 12 s from a clean clone with an empty home folder (before the four DR-05 and DR-11 cases joined `tb-dr`) | met | 3cf0732 | `.ci/run` |
+| CI | about 20 minutes | 22 targets passed in 24 min 13 s from a clean clone with an empty home folder, while three place-and-route runs shared the machine (17 min 12 s at 3cf0732, before the four DR-05 and DR-11 cases joined `tb-dr`) | over the aim | 4b42437 | `.ci/run` |
 | Line coverage of the RTL | 90 % | | open | | |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
-| Bitstream | packs | | open | | |
+| Bitstream | packs | 1.0 MB compressed from seed 1 | met | 6235915 | runs/2026-12-20-pnr05-release-seeds |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
 ## Known issues
@@ -97,10 +97,13 @@ in `runs/`.
 - Coverage, the gate-level smoke test, the four-state run of the whole
   design and the routed clock-crossing report are not built, and their
   release targets fail.
-- Timing is met only in exploratory runs. Place and route 04 met every clock
-  on seeds 1 and 2 with `--timing-allow-fail` given, and the release runs
-  without it (seeds 1, 3 and 4) are not recorded. Hold is not reported by
-  nextpnr 0.11, and the 240 MHz edge clocks have no figure.
+- Timing is met on seeds 1 and 4 without `--timing-allow-fail`, but seed 3
+  did not finish routing and is not reported, so the release rule of four
+  reported seeds is not met yet. Hold is not reported by nextpnr 0.11, and
+  the 240 MHz edge clocks have no figure.
+- CI took 24 minutes in its last clean-clone run, over the twenty it aims
+  at; the eleven design review cases (5.5 minutes side by side) and the
+  planted faults (about 5 minutes) take most of the growth.
 - The forward FFT has one bit of headroom over the 16-bit beam samples.
   Chirps above about 29,000 (-1.1 dBFS) saturate stage 2 for some positions,
   and the SQNR of a full-scale chirp falls to 44.3 dB against 65.2 dB at
