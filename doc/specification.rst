@@ -1487,7 +1487,10 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D).
      - 90
 
 The placed figures are those of the first full place and route
-(runs/2026-12-20-pnr01-first-full), which used 34,861 LUTs in all. The host
+(runs/2026-12-20-pnr01-first-full), which used 34,861 LUTs in all. Place and
+route 04 (runs/2026-12-20-pnr04-fifo-by-align), with the pipeline stages
+between regions, used 35,186 LUTs, 29,014 flip-flops, 72 EBRs and 90
+multipliers. The host
 port row counts the scheduler, which is built and uses no EBR, and the
 bring-up port. For the units that are built, the plan has 78 EBRs and 90
 multipliers and the run placed 72 and 90. Each link port uses one FIFO EBR
