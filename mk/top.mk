@@ -40,11 +40,11 @@ ci:
 # context, place and route on the committed seed and three others, and the bitstream
 RELEASE_SEEDS = 1 2 3 4
 OOC_TARGETS   = align-ooc beam-ooc dwell-ooc lane-ooc link-ooc
-RELEASE_OPEN  = coverage gate-smoke fourstate-top crossing-report
+RELEASE_OPEN  = gate-smoke fourstate-top crossing-report
 
-.PHONY: release release-clean pnr-seeds $(RELEASE_OPEN)
+.PHONY: release release-clean pnr-seeds coverage $(RELEASE_OPEN)
 release: release-clean
-	@flow/run_targets.sh $(CI_TARGETS) model tb-full $(OOC_TARGETS) pnr-seeds bit $(RELEASE_OPEN)
+	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage $(OOC_TARGETS) pnr-seeds bit $(RELEASE_OPEN)
 
 release-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; false; }
@@ -65,3 +65,23 @@ $(RELEASE_OPEN):
 .PHONY: mutants
 mutants:
 	$(PYTHON) flow/mutants.py run --work $(abspath $(BUILD))/mutants
+
+# line coverage of the rtl over the short case and the design review cases, merged over instances
+COVERAGE_DIR   = $(BUILD)/coverage
+COVERAGE_CASES = short $(DR_CASES)
+coverage: $(TB_RTL) $(TB_COMMON) tb/top/tb_top.sv $(TB_PRIMS)
+	@mkdir -p $(COVERAGE_DIR)
+	$(VERILATOR) $(TB_SIM_FLAGS) --coverage-line --Mdir $(COVERAGE_DIR)/obj --top-module tb_top -o tb_top \
+	  $(wildcard rtl/*/*.vlt) $(TB_RTL) $(TB_COMMON) tb/top/tb_top.sv > $(COVERAGE_DIR)/build.log 2>&1 \
+	  || (grep -E "^%Error" $(COVERAGE_DIR)/build.log | head -20; false)
+	@rm -f $(COVERAGE_DIR)/*.dat
+	@for c in $(COVERAGE_CASES); do \
+	  rm -rf $(COVERAGE_DIR)/$$c && $(PYTHON) -m model.gen_case --case $$c --out $(COVERAGE_DIR)/$$c > /dev/null || exit 1; \
+	done
+	@printf '%s\n' $(COVERAGE_CASES) | xargs -P 7 -I {} sh -c \
+	  'cd $(COVERAGE_DIR) && timeout 1800 ./obj/tb_top +case=$(abspath $(COVERAGE_DIR))/{} +verilator+coverage+file+{}.dat > {}.log 2>&1; grep -q "checks passed" {}.log || echo "coverage: case {} did not pass"'
+	@test $$(ls $(COVERAGE_DIR)/*.dat | wc -l) -eq $(words $(COVERAGE_CASES)) || { echo "coverage: a case wrote no data"; false; }
+	@test $$(grep -l "checks passed" $(COVERAGE_DIR)/*.log | grep -v build.log | wc -l) -eq $(words $(COVERAGE_CASES)) \
+	  || { echo "coverage: a case failed its checks"; false; }
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/*.dat
+	$(PYTHON) flow/coverage_summary.py $(COVERAGE_DIR)/merged.dat 90
