@@ -40,10 +40,12 @@ failed. `make lint` and `make test` run the lint and test targets alone, and
 `make model` runs the Murphi protocol models.
 
 `make release` runs from a clean checkout only. It adds to `make ci` the
-protocol models, the full-length case, every unit out of context, place and
-route on seeds 1 to 4 and the bitstream. Coverage, the gate-level smoke test,
-the four-state run of the whole design and the routed clock-crossing report
-are release targets that fail because they are not built yet.
+protocol models, the full-length case, line coverage of the RTL over the short
+and design review cases (`make coverage`, at least 90 %), every unit out of
+context, place and route on seeds 1 to 4 and the bitstream. The gate-level
+smoke test, the four-state run of the whole design and the routed
+clock-crossing report are release targets that fail because they are not
+built yet.
 
 ## Status
 
@@ -68,7 +70,7 @@ in `runs/`.
 | Design review cases | pass | 11 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11) | met | 70414bb | `make tb-dr` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
 | CI | about 20 minutes | 22 targets passed in 24 min 13 s from a clean clone with an empty home folder, while three place-and-route runs shared the machine (17 min 12 s at 3cf0732, before the four DR-05 and DR-11 cases joined `tb-dr`) | over the aim | 4b42437 | `.ci/run` |
-| Line coverage of the RTL | 90 % | | open | | |
+| Line coverage of the RTL | 90 % | 91.0 % of 357 Verilator line blocks, each counted once over all instances (beam 89.7 %, ctrl 82.6 %, lane 100 %, link 97.5 %), over the short case and the eleven design review cases | met | 485ea95 | `make coverage` |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
 | Bitstream | packs | 1.0 MB compressed from seed 1 | met | 6235915 | runs/2026-12-20-pnr05-release-seeds |
@@ -94,9 +96,10 @@ in `runs/`.
   no flag (seen in a first version of the reference-stop case, which wrote it
   after the links had locked). The register must be written before the links
   lock; the board does not refuse a later write.
-- Coverage, the gate-level smoke test, the four-state run of the whole
-  design and the routed clock-crossing report are not built, and their
-  release targets fail.
+- The gate-level smoke test, the four-state run of the whole design and the
+  routed clock-crossing report are not built, and their release targets
+  fail. Coverage counts Verilator line blocks, not source lines; the blocks
+  left uncovered are listed in `merged.dat.missed.txt` beside the data.
 - Timing is met on seeds 1 and 4 without `--timing-allow-fail`, but seed 3
   did not finish routing and is not reported, so the release rule of four
   reported seeds is not met yet. Hold is not reported by nextpnr 0.11, and
