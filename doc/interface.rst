@@ -440,9 +440,11 @@ and LINK_STATUS[15:12].
      - missing-trigger time-out in cycles, 0 turns the check off
    * - 0x04
      - TIMEBASE_PHASE
-     - RW
+     - RO
      - 0
-     - cycle phase of the sample tick, 0 to 19, larger values act as 19
+     - [4:0] cycle phase of the sample tick, set at the first accepted
+       trigger after a proc reset and at each re-phase, [31:16] re-phases
+       since the last clear, saturating
    * - 0x05
      - PRT_COUNT
      - RO
@@ -463,7 +465,9 @@ and LINK_STATUS[15:12].
      - RO
      - 0x0F00
      - [3:0] word locked, [7:4] aligned (Candidate or Live), [11:8] mask
-       in force, [15:12] misaligned since the last clear (sticky)
+       in force, [15:12] misaligned since the last clear, [19:16] failed the
+       dwell check since the last clear, [23:20] dropped for a missing
+       acknowledgement since the last clear (bits 12 to 23 sticky)
    * - 0x09 to 0x0C
      - LINK_LATENCY *k*
      - RO
@@ -681,14 +685,17 @@ Where requests meet
        less than 30,000 cycles before the write, which covers every read of
        the reference by that line.
    * - Descriptor committed at a dwell boundary
-     - The boundary decision is registered in the cycle before the trigger
-       cycle *t0*. A commit executed before that cycle takes part in the
-       decision, and a commit in that cycle or later waits for the next
-       trigger. The new descriptor's message is sent only once it is queued,
-       so a descriptor committed shortly before a boundary will normally find
-       its message unacknowledged. The dwell in force then repeats once with
-       flag 1, and at the next trigger the descriptor is taken and every live
-       receiver that has not acknowledged it is dropped.
+     - The dwell of the next trigger is chosen 3 cycles after *t0*. A commit
+       executed before that cycle takes part in the choice, and a commit in
+       that cycle or later waits for the next trigger. The new descriptor's
+       message is sent only once it is queued, so a descriptor committed
+       less than a PRT before a boundary will normally find its message
+       unacknowledged. The dwell in force then repeats once with flag 1, the
+       descriptor is named at the repeat, and when it comes into force every
+       live receiver that has not acknowledged it is dropped with flag 8.
+   * - Trigger while the dwell of the next trigger is being chosen
+     - Cannot occur, because accepted triggers are at least 20,600 cycles
+       apart.
    * - Commit to a full queue
      - Refused with status 2. The queue and the staging words are
        unchanged.
@@ -710,6 +717,12 @@ Where requests meet
        the command is not executed.
    * - Command with an older or unexpected sequence number
      - Dropped without a response.
+   * - Session open with a new identifier while a command of the old
+       session is being executed
+     - The open waits for the command in execution and then opens the new
+       session. Commands of the old session that follow get result 1.
+   * - Command of another session, or any command while no session is held
+     - Answered with result 1 and not executed.
    * - Host write in the first cycle after a proc reset ends
      - Refused with status 1 until the end of the proc reset has passed the
        two-stage synchronizer into the host domain, and executed with status

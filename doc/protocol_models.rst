@@ -85,13 +85,18 @@ the dwell in force. It checks these properties:
   trigger;
 * every receiver can always become live again with the queue drained.
 
-The receiver rules that the model fixes are these. A receiver applies a
+The receiver rules that the model fixes are these. A receiver takes a
 message whose sequence number follows the one it acknowledges, ignores a
 repeat of its current or previous message, and reports 0 while it holds no
-message. A receiver that holds no message applies only a message with word 1
-bit 8 set. A receiver that loses its return lane clears its acknowledgement to
-0. Any other sequence number is an error in the model, and a receiver in the
-field must treat it as a loss of the lane.
+message. A receiver that holds no message takes only a message with word 1
+bit 8 set. A receiver that loses its return lane, or is powered up, clears its
+acknowledgement to 0. A receiver that sees any other sequence number has
+missed messages that the board no longer sends, and treats it as a loss of
+the lane. It clears its acknowledgement and takes the message if bit 8 is
+set, which is always so for the message of the dwell in force. This is how a
+receiver rejoins after an outage of several dwells. The board then sends it
+the message of the dwell in force with bit 8 set and the queued message after
+it, and the receiver is live again once it has acknowledged both.
 
 The board sends each receiver the oldest message it has not acknowledged, the
 dwell in force first. It sets bit 8 on the message of the dwell in force, and

@@ -111,9 +111,10 @@ slots per sample period. The minimum PRT is 250 us, which is 1,250 samples or
      - 55 %
    * - Return lane
      - 6 words (PRT message and idle word) per PRT, plus 9 words per dwell
-       message until acknowledged
+       message until acknowledged, and repeated PRT messages up to
+       PRT_REPEAT_END
      - 250 us / 1.28 us = 195 word times
-     - 3 % plus dwell messages
+     - 3 % plus dwell messages and repeats
    * - Capture to SDRAM
      - 8 taps x 32 bits x 5 MS/s = 160 MB/s
      - about 350 MB/s usable of 500 MB/s peak
@@ -172,8 +173,9 @@ separated by 2 to 4 IDLE words.
    * - 0
      - SYNC
    * - 1
-     - H0: [15] trigger flag, [14:12] zero, [11:8] status index, [7:0] dwell
-       acknowledge (sequence number of the last dwell message applied)
+     - H0: [15] trigger flag, [14:12] dwell in use, [11:8] status index,
+       [7:0] dwell acknowledge (sequence number of the last dwell message
+       taken)
    * - 2
      - H1: sample index [15:0], incremented by one every sample, wrapping
    * - 3 + 2c, 4 + 2c
@@ -188,8 +190,10 @@ separated by 2 to 4 IDLE words.
 Receiver *k* carries columns 4k to 4k+3 of both polarizations. Channel *i*
 (0 to 3) is H element 4k+i and channel 4+i is V element 4k+i. The trigger flag
 is set in the frame of the first sample the receiver takes after it sees the
-trigger edge. The status index cycles through the 16 words of the receiver's
-health record.
+trigger edge. The dwell in use is bits [2:0] of the sequence number of the
+dwell that the receiver switched to at its last trigger, and 0 while it runs
+none. It is the same in every frame of a PRT. The status index cycles through
+the 16 words of the receiver's health record.
 
 The receiver link port writes each frame whose CRC checks into its FIFO as
 ten 36-bit entries, and a frame with a bad CRC leaves no entry.
@@ -202,8 +206,8 @@ ten 36-bit entries, and a frame with a bad CRC leaves no entry.
      - Content [31:0]
    * - 1
      - header
-     - [31:16] sample index, [15] trigger flag, [11:8] status index,
-       [7:0] dwell acknowledge
+     - [31:16] sample index, [15] trigger flag, [14:12] dwell in use,
+       [11:8] status index, [7:0] dwell acknowledge
    * - 2
      - sample, eight per frame in channel order 0 to 7
      - [31:16] I, [15:0] Q
@@ -295,7 +299,16 @@ window, and its status flags include flags raised during the line.
      - A weight set in use by this line was written during the line
    * - 6
      - A reference in use by this line was written during the line
-   * - 15 to 7
+   * - 7
+     - A live link reported a dwell in use other than the line's during this
+       line
+   * - 8
+     - A live link was dropped at this line's trigger because it had not
+       acknowledged the dwell in force
+   * - 9
+     - The sample tick was moved at this line's trigger, because the
+       trigger fell outside the keep-out window (see Trigger keep-out)
+   * - 15 to 10
      - 0
 
 Return lane
@@ -316,11 +329,12 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      - RL_SYNC
      - RL_SYNC
    * - 1
-     - [15:12] 1, [11:0] 0
+     - [15:12] 1, [11:8] 0, [7:0] next dwell (sequence number of the dwell
+       in force from the next trigger, 0 for none)
      - [15:12] 2, [11:9] 0, [8] in force (see Protocol models), [7:0]
        sequence number
    * - 2, 3
-     - PRT count [31:16], [15:0]
+     - PRT count of the trigger just accepted [31:16], [15:0]
      - dwell number, receiver message [31:16]
    * - 4
      - CRC-16
@@ -332,21 +346,37 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      -
      - CRC-16
 
-A PRT message is sent after every accepted trigger and is not acknowledged,
-because its count identifies it. Otherwise the lane sends the message of the
-dwell in force while the receiver has not acknowledged it, then the message of
-the next queued dwell while that is not acknowledged, and RL_IDLE when both
-are acknowledged. Every message is followed by one RL_IDLE word, so that the
-receiver's acknowledgement reaches the board before the lane chooses its next
-message. A dwell message with its idle word takes 9 words (1,152 cycles), so a
-PRT of 25,000 cycles carries about 20 copies.
+The PRT message tells every receiver which dwell to run from the next
+trigger. The board makes that choice once per PRT, 3 cycles after *t0* (see
+Dwell scheduling), and sends the PRT message as soon as the lane is free after
+it. The lane then sends the message of the dwell in force while the receiver
+has not acknowledged it and the message of the next queued dwell while that is
+not acknowledged. When both are acknowledged it repeats the PRT message, and
+it starts no PRT message later than PRT_REPEAT_END = 18,000 cycles after *t0*,
+so every copy has ended before the earliest next trigger at 20,600 cycles.
+After that the lane sends RL_IDLE. PRT messages are not acknowledged, because
+their count identifies them. Every message is followed by one RL_IDLE word,
+so that the receiver's acknowledgement reaches the board before the lane
+chooses its next message. A dwell message with its idle word takes 9 words
+(1,152 cycles), so a PRT of 25,000 cycles carries about 20 copies, and the
+first PRT message ends at most 1,152 + 768 cycles after the choice.
+
+A receiver switches at each trigger to the dwell named by the last PRT message
+that it received with a good CRC since its previous trigger. It keeps its
+dwell when no such message arrived, or when it does not hold the named
+message, and the board then drops it at the trigger-flagged header (see Link
+states). It reports the dwell it runs in the dwell-in-use field of its frames.
+A receiver holds the message of the dwell it runs and the messages it has
+taken after it. The board never sends a message beyond the first queued
+dwell, so a receiver that follows the PRT messages holds at most two.
 
 Timebase and trigger
 --------------------
 
-The board counts samples continuously. A 32-bit sample count advances every 20
-cycles, on the cycle at which the cycle phase (0 to 19) equals TIMEBASE_PHASE.
-This cycle is the sample tick.
+The board counts samples continuously. A 32-bit sample count advances on the
+sample tick, which comes every 20 cycles. The cycle phase counts 0 to 19 from
+the release of the proc reset, and the board places the tick against the
+trigger as given under Trigger keep-out.
 
 The PRT trigger input passes a two-stage synchronizer, and its rising edge is
 detected on clk_proc. An edge is accepted unless it comes less than
@@ -386,17 +416,30 @@ the board.
    * - Trigger edge at the board pin against the receivers' sampling instants
      - at least 20 ns before or after, on either side of the span of all
        receivers' sampling instants (receiver skew up to 2 ns)
-   * - Board sample tick against the nominal trigger cycle *t0*
-     - ``(TIMEBASE_PHASE - phase(t0)) mod 20`` from 3 to 17
+   * - Board sample tick against the trigger cycle *t0*
+     - the first tick after *t0* comes 3 to 17 cycles after it
 
 The first rule stops two receivers from flagging different samples (DR-01).
-The second allows the one cycle of synchronizer uncertainty in *t0* without
-moving *B*. The cycle phase counts from the release of the proc reset, so the
-host sets TIMEBASE_PHASE after every proc reset, about 10 cycles after the
-cycle phase of *t0*, which it reads in TRIGGER_PHASE once a trigger has been
-accepted. TIMEBASE_PHASE must be written before any link locks, because the
-alignment offsets measured at lock assume the tick where it was, and a later
-change makes every line one sample late without a flag.
+The second allows the one cycle of synchronizer uncertainty in *t0*, and a
+drift of the trigger by up to 7 cycles, without moving *B*. The board keeps
+the second rule itself. At the first accepted trigger after a reset of proc
+it places the tick 10 cycles after *t0*, in the middle of the window. At
+every later accepted trigger it checks the distance from *t0* to the next
+tick, and if that is outside 3 to 17 it moves the tick to 10 cycles after
+*t0* (a re-phase). The sample period that contains the move is shorter or
+longer than 20 cycles. A re-phase sets flag 9 of the line, is counted in
+TIMEBASE_PHASE, and returns every link in Measure or a later state to Locked,
+because the offsets it measured may be one sample wrong. The links measure
+again at the next trigger and are live from the third trigger after the
+re-phase. In the radar the trigger phase against the 10 MHz reference is
+constant, so a re-phase means that the trigger source has moved.
+
+The board's tick need not line up with the receivers' sampling instants. The
+link offsets map each receiver's flagged sample onto *B*, so only the tick's
+place against the trigger matters, and the first rule keeps every receiver's
+choice of sample constant. The phase is set from the trigger rather than from
+frame arrivals, because the link latencies are unknown until they are
+measured against *B*.
 
 A trigger pulse must be at least 30 ns wide. Ringing within TRIG_HOLDOFF of an
 accepted trigger is ignored as described above.
@@ -449,20 +492,27 @@ uncertainty does not enter it.
      - at the next accepted trigger, if the link has acknowledged the dwell
        messages of the dwell in force and of the queued dwell (to Live)
    * - Live
-     - the latency check fails (misaligned), no header arrives for 50 cycles,
-       or the link is dropped at a trigger because it has not acknowledged the
-       dwell in force (to Locked)
+     - the latency check or the dwell check fails, no header arrives for 50
+       cycles, or the link is dropped at a trigger because it has not
+       acknowledged the dwell in force (to Locked)
 
-Every state goes to Down when word lock or FIFO ready is lost. A line uses
-only the links that were live at its line start, and the other links are
+Every state goes to Down when word lock or FIFO ready is lost, and every state
+from Measure on returns to Locked at a re-phase of the sample tick. A line
+uses only the links that were live at its line start, and the other links are
 masked and give zeros.
 
 A live link is checked at every accepted trigger. Its trigger-flagged header
 must arrive within ±10 cycles (half a sample) of L_k. A link that fails is
-misaligned by a whole sample (DR-01). It leaves Live at once, so its samples
-give zeros from the first one it no longer supplies, flag 4 of the line is set
-and LINK_STATUS records it. Its mask bit is set from the next line start, and
-masks change only at line starts.
+misaligned by a whole sample (DR-01). The same header must carry the dwell in
+use of the dwell in force after this trigger, which is bits [2:0] of its
+sequence number, or 0 when no dwell is in force. Three bits
+are enough, because a live link holds only the message of the dwell in force,
+of the one before it or of the first queued dwell. A link that fails either
+check leaves Live at once, so the flagged frame is not written and its samples
+give zeros from sample *B* on. Flag 4 (latency) or flag 7 (dwell) of the line
+is set and LINK_STATUS records it. Its mask bit is set from the next line
+start, and masks change only at line starts, so the line-end frame shows the
+link in its mask.
 
 A link that has word lock and has acknowledged its dwell messages measures L_k
 at the first trigger, proves it at the second and is live from the third, so
@@ -823,34 +873,56 @@ dwell message.
 The PRT count is 0 at the first accepted trigger after a reset of proc and
 advances at every accepted trigger, whether or not a line is produced. A line
 is produced at an accepted trigger only while CONTROL[0] (lines enable) is set
-and a dwell is in force, and descriptors are taken only while lines are
-enabled. The scheduler applies these rules at such a trigger.
+and a dwell is in force.
 
-* A dwell lasts its number of PRTs. The trigger after its last PRT is a
-  boundary, and with no dwell in force every trigger is a boundary.
-* At a boundary the next queued descriptor becomes in force if every live
-  receiver has acknowledged its dwell message. Otherwise the dwell in force
-  repeats for this PRT with flag 1 (underrun), and at the next trigger the
-  descriptor becomes in force whatever the acknowledgements. The grace is one
-  PRT, which is far longer than a message takes on the return lane.
-* When a descriptor becomes in force, its first-PRT count is compared with
+The board and every receiver must change dwell at the same trigger, so the
+board chooses the dwell of each trigger one PRT ahead and names it in the PRT
+message (see Return lane). At each accepted trigger the dwell named at the
+previous trigger becomes or stays in force, and then, 3 cycles after *t0*,
+the board chooses the dwell of the next trigger by these rules.
+
+* A dwell lasts its number of PRTs. The next trigger is a boundary if the
+  dwell in force has reached its last PRT, or if no dwell is in force.
+* At a boundary the first queued descriptor is named if lines are enabled and
+  every live receiver has acknowledged its dwell message by the choice.
+  Otherwise the dwell in force is named again. It then repeats at the
+  boundary with flag 1 (underrun), and at that trigger the descriptor is
+  named whatever the acknowledgements. The grace is one PRT, which is far
+  longer than a message takes on the return lane, and a receiver that has
+  still not acknowledged is dropped when the descriptor comes into force.
+* Away from a boundary, and with no descriptor queued, the dwell in force is
+  named again. A descriptor committed after the choice waits for the next
+  one, so it must be acknowledged by the start of the last PRT of the dwell
+  before it to come into force without an underrun.
+* When a descriptor comes into force, its first-PRT count is compared with
   the board's PRT count for this trigger. On a mismatch the board takes the
   descriptor's count and sets flag 0, so the host can re-anchor the count
   after a missing trigger or a reset of proc (DR-10).
 * At every trigger, a live receiver that has acknowledged neither the message
-  of the dwell in force (after this trigger's decision) nor that of the next
-  queued dwell is dropped and rejoins by the normal path.
+  of the dwell in force (after this trigger) nor that of the next queued
+  dwell is dropped with flag 8, and LINK_STATUS records it. It rejoins by the
+  normal path once it acknowledges.
 * A receiver becomes live only if it has acknowledged the message of the
   dwell in force or of the next queued dwell, and that of the next queued
   dwell, as the queue stands after the trigger.
 
-A receiver applies dwell messages in sequence order and reports the sequence
-number of the last one applied in H0 of each frame, so its acknowledgement is
+A named descriptor comes into force at the next trigger even if lines have
+been disabled in between, because the receivers have been told to switch. A
+dwell counts only the PRTs that produce a line.
+
+A receiver whose return pair fails while its forward lanes stay good cannot
+stop the dwell sequence. The board repeats the dwell in force once, names the
+next dwell at the repeat, and drops the receiver when that dwell comes into
+force, because its acknowledgement then covers neither the dwell in force nor
+the queued one. The receiver stays masked until its return lane works again.
+
+A receiver takes dwell messages in sequence order and reports the sequence
+number of the last one taken in H0 of each frame, so its acknowledgement is
 cumulative. Dwell messages have their own sequence space, separate from the
 PRT messages, so a lost dwell message cannot be hidden by a later PRT message
 (DR-05). The board forgets a receiver's acknowledgement while its link is out
-of word lock. The receiver's rules, the use of word 1 bit 8 and the timing of
-the boundary decision are given under Protocol models.
+of word lock. The receiver's rules and the use of word 1 bit 8 are given
+under Protocol models.
 
 Host port
 ---------
@@ -868,7 +940,8 @@ exactly once and in order.
    * - 0
      - sequence number
    * - 1
-     - [7:0] number of operations *n* (1 to 64), [31:8] 0
+     - [7:0] number of operations *n* (0 to 64), [8] session open, [15:9] 0,
+       [31:16] session identifier
    * - 2 + 2i
      - operation *i*: [31] write, [23:0] word address
    * - 3 + 2i
@@ -882,16 +955,35 @@ exactly once and in order.
    * - 0
      - sequence number of the command
    * - 1
-     - [7:0] number of operations *n*
+     - [7:0] number of operations *n*, [9:8] result (0 executed, 1 no
+       session), [15:10] 0, [31:16] session identifier of the command
    * - 2 + 2i
      - operation *i*: [1:0] register bus status
    * - 3 + 2i
      - read data (0 for a write)
 
 The operations of one command are executed in order, each as one register bus
-access. The rules for sequence numbers, retransmission and the stored response
-are given under Protocol models, Host command channel. Health reports, capture
-readout data and the upgrade element stream are sent without acknowledgement.
+access. The rules for sessions, sequence numbers, retransmission and the
+stored response are given under Protocol models, Host command channel.
+
+Either end can restart without the other. The board holds one session, with
+its identifier, the next expected sequence number and the stored response. A
+command with the open bit set and an identifier other than that of the
+session in force opens a new session whatever its sequence number. It must
+carry no operations. The board takes its identifier, expects the number after
+the command's and stores its response. An open with the identifier in force
+is an ordinary command of that session, so a repeated open gets the stored
+response again. A command without the open bit whose identifier differs from
+the session in force, and every command while the board holds no session
+after a reset of the host port, is answered with result 1 and not executed.
+
+A restarted host waits for the datagram lifetime of the network, so that no
+datagram of its earlier session is still in flight, and then opens a session
+with an identifier drawn at random. A host that receives result 1 for its
+outstanding command opens a new session and sends the command again in it.
+The board may have executed a command that was outstanding when the host port
+was reset, so the host reads DWELL_STATUS before it repeats a descriptor
+commit.
 
 .. include:: protocol_models.rst
 
