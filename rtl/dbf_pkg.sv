@@ -55,6 +55,9 @@ package dbf_pkg;
   localparam int FLAG_MISALIGNED     = 4;
   localparam int FLAG_WEIGHT_IN_USE  = 5;
   localparam int FLAG_REF_IN_USE     = 6;
+  localparam int FLAG_DWELL_MISMATCH = 7;
+  localparam int FLAG_DROPPED        = 8;
+  localparam int FLAG_REPHASE        = 9;
 
   typedef struct packed {
     logic [31:0] prt_count;

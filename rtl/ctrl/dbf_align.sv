@@ -15,6 +15,8 @@ module dbf_align (
   input  logic [4:0]       wset_v,
   input  logic [3:0]       acks_ok,
   input  logic [3:0]       force_drop,
+  input  logic             rephase,
+  input  logic [2:0]       dwell_tag,
   input  logic [15:0]      rejoin_frames,
   input  logic             clear_counters,
 
@@ -45,11 +47,13 @@ module dbf_align (
   output logic [3:0]       le_mask,
   output logic [15:0]      le_zeros,
   output logic             le_misaligned,
+  output logic             le_dwell_mismatch,
 
   // link state
   output logic [3:0]       link_live,
   output logic [3:0]       link_aligned,
   output logic [3:0]       link_misaligned,
+  output logic [3:0]       link_dwell_fail,
   output logic [3:0][8:0]  link_latency,
   output logic [3:0][7:0]  link_ack,
   output logic [3:0]       link_status_valid,
@@ -95,7 +99,7 @@ module dbf_align (
   end
 
   // links and de-skew buffers
-  logic [3:0]       live_next, misaligned;
+  logic [3:0]       live_next, misaligned, dwell_mismatch;
   logic [3:0]       write_enable;
   logic [3:0][8:0]  write_address;
   logic [3:0][35:0] write_data;
@@ -119,6 +123,8 @@ module dbf_align (
       .rejoin_frames (rejoin_frames),
       .ack_ok        (acks_ok[k]),
       .force_drop    (force_drop[k]),
+      .rephase       (rephase),
+      .dwell_tag     (dwell_tag),
       .write_enable  (write_enable[k]),
       .write_address (write_address[k]),
       .write_data    (write_data[k]),
@@ -126,6 +132,7 @@ module dbf_align (
       .live_next     (live_next[k]),
       .aligned       (link_aligned[k]),
       .misaligned    (misaligned[k]),
+      .dwell_mismatch (dwell_mismatch[k]),
       .latency       (link_latency[k]),
       .ack           (link_ack[k]),
       .status_valid  (link_status_valid[k]),
@@ -146,22 +153,30 @@ module dbf_align (
     );
   end
 
-  // mask of each line and misalignment within its prt
-  logic prt_misaligned;
+  // mask of each line, and failed checks within its prt
+  logic prt_misaligned, prt_dwell_mismatch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_mask       <= '1;
-      prt_misaligned  <= 1'b0;
-      link_misaligned <= '0;
+      line_mask          <= '1;
+      prt_misaligned     <= 1'b0;
+      prt_dwell_mismatch <= 1'b0;
+      link_misaligned    <= '0;
+      link_dwell_fail    <= '0;
     end else begin
       if (trig_accept) line_mask <= ~live_next;
 
       if (trig_accept) prt_misaligned <= 1'b0;
       else if (misaligned != '0) prt_misaligned <= 1'b1;
 
+      if (trig_accept) prt_dwell_mismatch <= 1'b0;
+      else if (dwell_mismatch != '0) prt_dwell_mismatch <= 1'b1;
+
       if (clear_counters) link_misaligned <= '0;
       else link_misaligned <= link_misaligned | misaligned;
+
+      if (clear_counters) link_dwell_fail <= '0;
+      else link_dwell_fail <= link_dwell_fail | dwell_mismatch;
     end
   end
 
@@ -171,7 +186,7 @@ module dbf_align (
   logic [4:0]  pending_wset_h, pending_wset_v;
   logic [3:0]  pending_mask;
 
-  logic        in_window, window_toggle, window_misaligned;
+  logic        in_window, window_toggle, window_misaligned, window_dwell_mismatch;
   logic [10:0] window_left;
   logic [4:0]  read_wset_h, read_wset_v;
   logic [3:0]  read_mask;
@@ -186,6 +201,7 @@ module dbf_align (
       in_window         <= 1'b0;
       window_toggle     <= 1'b0;
       window_misaligned <= 1'b0;
+      window_dwell_mismatch <= 1'b0;
       window_left       <= '0;
       read_wset_h       <= '0;
       read_wset_v       <= '0;
@@ -198,6 +214,7 @@ module dbf_align (
           in_window         <= 1'b1;
           window_toggle     <= ~window_toggle;
           window_misaligned <= prt_misaligned;
+          window_dwell_mismatch <= prt_dwell_mismatch;
           window_left       <= 11'(WINDOW_SAMPLES - 1);
           read_wset_h       <= pending_wset_h;
           read_wset_v       <= pending_wset_v;
@@ -354,7 +371,7 @@ module dbf_align (
     c_missing   <= missing_now;
   end
 
-  logic        acc_open, acc_toggle, acc_misaligned;
+  logic        acc_open, acc_toggle, acc_misaligned, acc_dwell_mismatch;
   logic [15:0] acc_zeros, acc_sum;
   logic [3:0]  acc_missing, acc_mask;
   logic        new_line, end_line;
@@ -369,6 +386,8 @@ module dbf_align (
       le_mask        <= '0;
       le_zeros       <= '0;
       le_misaligned  <= 1'b0;
+      le_dwell_mismatch <= 1'b0;
+      acc_dwell_mismatch <= 1'b0;
       acc_open       <= 1'b0;
       acc_toggle     <= 1'b0;
       acc_misaligned <= 1'b0;
@@ -381,12 +400,14 @@ module dbf_align (
         le_mask       <= acc_mask | acc_missing;
         le_zeros      <= acc_zeros;
         le_misaligned <= acc_misaligned;
+        le_dwell_mismatch <= acc_dwell_mismatch;
       end
 
       if (new_line) begin
         acc_open       <= 1'b1;
         acc_toggle     <= c_toggle;
         acc_misaligned <= window_misaligned;
+        acc_dwell_mismatch <= window_dwell_mismatch;
         acc_mask       <= c_mask;
         acc_zeros      <= 16'(c_zeros);
         acc_missing    <= c_missing;

@@ -15,6 +15,8 @@ module dbf_align_link (
   input  logic [15:0] rejoin_frames,
   input  logic        ack_ok,
   input  logic        force_drop,
+  input  logic        rephase,
+  input  logic [2:0]  dwell_tag,
 
   output logic        write_enable,
   output logic [8:0]  write_address,
@@ -24,6 +26,7 @@ module dbf_align_link (
   output logic        live_next,
   output logic        aligned,
   output logic        misaligned,
+  output logic        dwell_mismatch,
   output logic [8:0]  latency,
 
   output logic [7:0]  ack,
@@ -129,6 +132,11 @@ module dbf_align_link (
   assign check_pass = check_now && flagged && in_window;
   assign check_fail = check_now && !check_pass;
 
+  // a live link must run the dwell in force
+  logic dwell_fail;
+
+  assign dwell_fail = check_now && flagged && state == LIVE && entry[14:12] != dwell_tag;
+
   logic remeasure, restart_clean, armed, armed_next;
 
   always_comb begin
@@ -137,7 +145,7 @@ module dbf_align_link (
     remeasure     = 1'b0;
     restart_clean = 1'b0;
 
-    if (!locked || (force_drop && state != DOWN)) begin
+    if (!locked || ((force_drop || rephase) && state != DOWN)) begin
       state_next = DOWN;
     end else begin
       case (state)
@@ -168,14 +176,15 @@ module dbf_align_link (
           end
         end
 
-        LIVE: if (silent || check_fail) state_next = DOWN;
+        LIVE: if (silent || check_fail || dwell_fail) state_next = DOWN;
 
         default: state_next = DOWN;
       endcase
     end
   end
 
-  assign misaligned = state == LIVE && check_fail && locked && !force_drop;
+  assign misaligned     = state == LIVE && check_fail && locked && !force_drop && !rephase;
+  assign dwell_mismatch = dwell_fail && !check_fail && locked && !force_drop && !rephase;
 
   always_ff @(posedge clk) begin
     if (rst) begin

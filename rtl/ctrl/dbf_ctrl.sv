@@ -73,7 +73,8 @@ module dbf_ctrl (
   logic [1:0]       pbus_status;
   logic             lines_enable, clear_counters;
   logic [31:0]      trig_holdoff, trig_missing_limit;
-  logic [4:0]       timebase_phase;
+  logic [4:0]       tick_phase;
+  logic [15:0]      rephases;
   logic [15:0]      rejoin_frames;
   logic [3:0][31:0] desc_words;
   logic             desc_commit, queue_full;
@@ -82,6 +83,7 @@ module dbf_ctrl (
   logic [4:0]       trig_phase;
   logic [15:0]      dwell_in_force;
   logic [3:0]       link_live, link_aligned, link_misaligned, line_mask;
+  logic [3:0]       link_dwell_fail, link_dropped;
   logic [3:0][8:0]  link_latency;
   logic [3:0][7:0]  link_ack;
   logic [3:0]       link_status_valid;
@@ -102,7 +104,8 @@ module dbf_ctrl (
     .clear_counters     (clear_counters),
     .trig_holdoff       (trig_holdoff),
     .trig_missing_limit (trig_missing_limit),
-    .timebase_phase     (timebase_phase),
+    .tick_phase         (tick_phase),
+    .rephases           (rephases),
     .rejoin_frames      (rejoin_frames),
     .desc_words         (desc_words),
     .desc_commit        (desc_commit),
@@ -126,6 +129,8 @@ module dbf_ctrl (
     .link_aligned       (link_aligned),
     .line_mask          (line_mask),
     .link_misaligned    (link_misaligned),
+    .link_dwell_fail    (link_dwell_fail),
+    .link_dropped       (link_dropped),
     .link_latency       (link_latency),
     .dwell_in_force     (dwell_in_force),
     .underruns          (underruns),
@@ -133,31 +138,34 @@ module dbf_ctrl (
   );
 
   // timebase
-  logic        tick, trig_accept, trig_missing, trig_ignored;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
   logic [31:0] sample_count, trig_base;
 
   dbf_timebase u_timebase (
     .clk              (clk),
     .rst              (rst),
     .trigger_async    (trigger_async),
-    .phase            (timebase_phase),
     .holdoff          (trig_holdoff),
     .missing_limit    (trig_missing_limit),
     .clear_counters   (clear_counters),
     .tick             (tick),
     .sample_count     (sample_count),
+    .tick_phase       (tick_phase),
     .trig_accept      (trig_accept),
     .trig_base        (trig_base),
     .trig_phase       (trig_phase),
     .trig_missing     (trig_missing),
     .trig_ignored     (trig_ignored),
+    .trig_rephase     (trig_rephase),
     .ignored_edges    (ignored_edges),
-    .missing_triggers (missing_triggers)
+    .missing_triggers (missing_triggers),
+    .rephases         (rephases)
   );
 
   // alignment
-  logic        le_valid, le_misaligned;
+  logic        le_valid, le_misaligned, le_dwell_mismatch;
   logic [3:0]  le_mask, acks_ok, force_drop;
+  logic [2:0]  dwell_tag;
   logic [15:0] le_zeros;
 
   dbf_align u_align (
@@ -173,6 +181,8 @@ module dbf_ctrl (
     .wset_v            (line_ctx.wset_v),
     .acks_ok           (acks_ok),
     .force_drop        (force_drop),
+    .rephase           (trig_accept && trig_rephase),
+    .dwell_tag         (dwell_tag),
     .rejoin_frames     (rejoin_frames),
     .clear_counters    (clear_counters),
     .rxf_valid         (rxf_valid),
@@ -197,9 +207,11 @@ module dbf_ctrl (
     .le_mask           (le_mask),
     .le_zeros          (le_zeros),
     .le_misaligned     (le_misaligned),
+    .le_dwell_mismatch (le_dwell_mismatch),
     .link_live         (link_live),
     .link_aligned      (link_aligned),
     .link_misaligned   (link_misaligned),
+    .link_dwell_fail   (link_dwell_fail),
     .link_latency      (link_latency),
     .link_ack          (link_ack),
     .link_status_valid (link_status_valid),
@@ -210,8 +222,8 @@ module dbf_ctrl (
   // dwell scheduling
   logic [3:0]      header_valid;
   logic [3:0][7:0] header_ack;
-  logic            prt_send, cur_valid, head_valid;
-  logic [7:0]      cur_seq, head_seq;
+  logic            prt_send, prt_repeat, cur_valid, head_valid;
+  logic [7:0]      cur_seq, head_seq, prt_next_seq;
   logic [15:0]     cur_dwell, head_dwell;
   logic [31:0]     cur_message, cur_first_prt, head_message, head_first_prt;
   logic [3:0]      acks_cur, acks_head;
@@ -239,6 +251,7 @@ module dbf_ctrl (
     .trig_base      (trig_base),
     .trig_missing   (trig_missing),
     .trig_ignored   (trig_ignored),
+    .trig_rephase   (trig_rephase),
     .desc_commit    (desc_commit),
     .desc_words     (desc_words),
     .queue_full     (queue_full),
@@ -249,6 +262,8 @@ module dbf_ctrl (
     .header_ack     (header_ack),
     .acks_ok        (acks_ok),
     .force_drop     (force_drop),
+    .link_dropped   (link_dropped),
+    .dwell_tag      (dwell_tag),
     .line_mask      (line_mask),
     .line_start     (line_start),
     .line_ctx       (line_ctx),
@@ -257,6 +272,7 @@ module dbf_ctrl (
     .le_mask        (le_mask),
     .le_zeros       (le_zeros),
     .le_misaligned  (le_misaligned),
+    .le_dwell_mismatch (le_dwell_mismatch),
     .line_end_valid (line_end_valid),
     .line_end_mask  (line_end_mask),
     .line_end_zeros (line_end_zeros),
@@ -267,7 +283,9 @@ module dbf_ctrl (
     .ref_we         (ref_we),
     .ref_addr       (ref_addr),
     .prt_send       (prt_send),
+    .prt_repeat     (prt_repeat),
     .prt_count      (prt_count),
+    .prt_next_seq   (prt_next_seq),
     .cur_valid      (cur_valid),
     .cur_seq        (cur_seq),
     .cur_dwell      (cur_dwell),
@@ -291,7 +309,9 @@ module dbf_ctrl (
       .clk            (clk),
       .rst            (rst),
       .prt_send       (prt_send),
+      .prt_repeat     (prt_repeat),
       .prt_count      (prt_count),
+      .prt_next_seq   (prt_next_seq),
       .cur_valid      (cur_valid),
       .cur_seq        (cur_seq),
       .cur_dwell      (cur_dwell),

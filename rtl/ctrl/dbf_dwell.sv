@@ -10,6 +10,7 @@ module dbf_dwell (
   input  logic [31:0]      trig_base,
   input  logic             trig_missing,
   input  logic             trig_ignored,
+  input  logic             trig_rephase,
 
   // descriptor staging and commit
   input  logic             desc_commit,
@@ -24,6 +25,8 @@ module dbf_dwell (
   input  logic [3:0][7:0]  header_ack,
   output logic [3:0]       acks_ok,
   output logic [3:0]       force_drop,
+  output logic [3:0]       link_dropped,
+  output logic [2:0]       dwell_tag,
 
   // line context
   input  logic [3:0]       line_mask,
@@ -36,6 +39,7 @@ module dbf_dwell (
   input  logic [3:0]       le_mask,
   input  logic [15:0]      le_zeros,
   input  logic             le_misaligned,
+  input  logic             le_dwell_mismatch,
   output logic             line_end_valid,
   output logic [3:0]       line_end_mask,
   output logic [15:0]      line_end_zeros,
@@ -50,7 +54,9 @@ module dbf_dwell (
 
   // return lane sources
   output logic             prt_send,
+  output logic             prt_repeat,
   output logic [31:0]      prt_count,
+  output logic [7:0]       prt_next_seq,
   output logic             cur_valid,
   output logic [7:0]       cur_seq,
   output logic [15:0]      cur_dwell,
@@ -75,6 +81,8 @@ module dbf_dwell (
   localparam int LINE_END_DELAY = 30000;
   localparam int QUEUE_DEPTH    = 4;
   localparam int GRACE          = 1;
+  localparam int CHOICE_DELAY   = 3;
+  localparam int PRT_REPEAT_END = 18000;
 
   typedef struct packed {
     logic [7:0]  seq;
@@ -144,17 +152,26 @@ module dbf_dwell (
     end
   end
 
-  // decision for a trigger in the next cycle, registered so that the link
-  // state logic of the alignment unit starts from flops; a commit in the
-  // cycle before the trigger, or a header in the two cycles before it, counts
-  // as arriving after it
+  // the dwell of the next trigger is chosen CHOICE_DELAY cycles after t0,
+  // once the state of this trigger has settled, and named in the prt message;
+  // armed holds the choice until the trigger, and the drop and rejoin compares
+  // are registered in every cycle so that the alignment unit starts from flops
   logic       trig_dwell, boundary, lagging, take_next;
   logic [3:0] post_acks_cur, post_acks_head;
-  logic       decide_take, decide_wait;
+  logic       armed, armed_wait;
   logic [3:0] decide_acks_ok, decide_uncovered;
+  logic [CHOICE_DELAY-1:0] trig_delay;
+  logic       choose;
 
   assign trig_dwell = trig_accept && lines_enable;
   assign boundary   = !have_cur || prts_left == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) trig_delay <= '0;
+    else trig_delay <= {trig_delay[CHOICE_DELAY-2:0], trig_accept};
+  end
+
+  assign choose = trig_delay[CHOICE_DELAY-1];
 
   // each link's acknowledgement against every entry, registered; an entry
   // written this cycle cannot have been acknowledged, because its number has
@@ -193,29 +210,37 @@ module dbf_dwell (
     end
   end
 
-  assign post_acks_cur  = take_next ? taken_acks_cur : kept_acks_cur;
-  assign post_acks_head = take_next ? taken_acks_head : kept_acks_head;
+  assign post_acks_cur  = armed ? taken_acks_cur : kept_acks_cur;
+  assign post_acks_head = armed ? taken_acks_head : kept_acks_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      decide_take      <= 1'b0;
-      decide_wait      <= 1'b0;
+      armed            <= 1'b0;
+      armed_wait       <= 1'b0;
       decide_acks_ok   <= '0;
       decide_uncovered <= '0;
     end else begin
-      decide_take      <= take_next;
-      decide_wait      <= lines_enable && boundary && level != '0 && !take_next;
+      if (choose) begin
+        armed      <= take_next;
+        armed_wait <= lines_enable && boundary && level != '0 && !take_next;
+      end else if (trig_accept) begin
+        armed      <= 1'b0;
+        armed_wait <= 1'b0;
+      end
       decide_acks_ok   <= post_acks_cur & post_acks_head;
       decide_uncovered <= ~post_acks_cur;
     end
   end
 
-  logic take, underrun;
+  // a named descriptor comes into force even if lines were disabled after the
+  // choice, because the receivers switch to it
+  logic take, underrun, dropped;
 
-  assign take       = trig_dwell && decide_take;
+  assign take       = trig_accept && armed;
   assign underrun   = trig_dwell && boundary && have_cur && !take;
   assign acks_ok    = decide_acks_ok;
   assign force_drop = {4{trig_accept}} & link_live & decide_uncovered;
+  assign dropped    = force_drop != '0;
 
   // the return lanes choose their next message a cycle late, which they allow
   always_ff @(posedge clk) begin
@@ -265,11 +290,11 @@ module dbf_dwell (
       if (take) begin
         cur       <= head0;
         have_cur  <= 1'b1;
-        prts_left <= head0.prts - 16'd1;
+        prts_left <= head0.prts - 16'(lines_enable);
         waited    <= 1'b0;
       end else if (trig_dwell && !boundary) begin
         prts_left <= prts_left - 16'd1;
-      end else if (trig_dwell && decide_wait) begin
+      end else if (trig_dwell && armed_wait) begin
         waited <= 1'(GRACE);
       end
 
@@ -286,12 +311,10 @@ module dbf_dwell (
   always_ff @(posedge clk) begin
     if (rst) begin
       line_start <= 1'b0;
-      prt_send   <= 1'b0;
       ctx        <= '0;
       line_base  <= '0;
     end else begin
       line_start <= trig_dwell && (take || have_cur);
-      prt_send   <= trig_accept;
       if (trig_dwell && (take || have_cur)) begin
         ctx.prt_count    <= mismatch ? head0.first_prt : prt_now;
         ctx.dwell        <= line.dwell;
@@ -305,6 +328,8 @@ module dbf_dwell (
         ctx.flags[FLAG_UNDERRUN]     <= underrun;
         ctx.flags[FLAG_MISSING_TRIG] <= trig_missing;
         ctx.flags[FLAG_IGNORED_EDGE] <= trig_ignored;
+        ctx.flags[FLAG_DROPPED]      <= dropped;
+        ctx.flags[FLAG_REPHASE]      <= trig_rephase;
         line_base <= 9'(trig_base) + 9'(line.window_start);
       end
     end
@@ -319,6 +344,35 @@ module dbf_dwell (
     if (rst || clear_counters) underruns <= '0;
     else if (underrun && underruns != '1) underruns <= underruns + 32'd1;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) link_dropped <= '0;
+    else link_dropped <= link_dropped | force_drop;
+  end
+
+  // prt message, sent once the choice is made and repeated while the lane is
+  // otherwise idle, until every copy ends before the earliest next trigger
+  logic [14:0] since_trigger;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prt_send      <= 1'b0;
+      prt_repeat    <= 1'b0;
+      prt_next_seq  <= '0;
+      since_trigger <= '1;
+    end else begin
+      prt_send <= choose;
+      if (choose) prt_next_seq <= take_next ? head0.seq : (have_cur ? cur.seq : '0);
+
+      if (trig_accept) since_trigger <= 15'd1;
+      else if (since_trigger != '1) since_trigger <= since_trigger + 15'd1;
+
+      if (choose) prt_repeat <= 1'b1;
+      else if (trig_accept || since_trigger == 15'(PRT_REPEAT_END - 1)) prt_repeat <= 1'b0;
+    end
+  end
+
+  assign dwell_tag = have_cur ? cur.seq[2:0] : 3'd0;
 
   // return lane sources
   assign cur_valid      = have_cur;
@@ -381,6 +435,7 @@ module dbf_dwell (
         flight[oldest].mask    <= le_mask;
         flight[oldest].zeros   <= le_zeros;
         if (le_misaligned) flight[oldest].flags[FLAG_MISALIGNED] <= 1'b1;
+        if (le_dwell_mismatch) flight[oldest].flags[FLAG_DWELL_MISMATCH] <= 1'b1;
       end
 
       if (flight[oldest].active && flight[oldest].timer == '0) begin

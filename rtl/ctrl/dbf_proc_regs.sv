@@ -16,7 +16,6 @@ module dbf_proc_regs (
   output logic             clear_counters,
   output logic [31:0]      trig_holdoff,
   output logic [31:0]      trig_missing_limit,
-  output logic [4:0]       timebase_phase,
   output logic [15:0]      rejoin_frames,
 
   // dwell queue
@@ -48,10 +47,14 @@ module dbf_proc_regs (
   input  logic [3:0]       link_aligned,
   input  logic [3:0]       line_mask,
   input  logic [3:0]       link_misaligned,
+  input  logic [3:0]       link_dwell_fail,
+  input  logic [3:0]       link_dropped,
   input  logic [3:0][8:0]  link_latency,
   input  logic [15:0]      dwell_in_force,
   input  logic [31:0]      underruns,
-  input  logic [4:0]       trigger_phase
+  input  logic [4:0]       trigger_phase,
+  input  logic [4:0]       tick_phase,
+  input  logic [15:0]      rephases
 );
 
   import dbf_pkg::*;
@@ -69,7 +72,7 @@ module dbf_proc_regs (
   // decode
   logic [31:0] read_value;
   logic        read_ok, write_ok;
-  logic        write_control, write_holdoff, write_missing, write_phase, write_rejoin;
+  logic        write_control, write_holdoff, write_missing, write_rejoin;
   logic        write_stage, write_commit, write_weight, write_reference;
   logic        write_delay, write_resync;
   logic [1:0]  link;
@@ -83,7 +86,6 @@ module dbf_proc_regs (
     write_control   = 1'b0;
     write_holdoff   = 1'b0;
     write_missing   = 1'b0;
-    write_phase     = 1'b0;
     write_rejoin    = 1'b0;
     write_stage     = 1'b0;
     write_commit    = 1'b0;
@@ -102,13 +104,13 @@ module dbf_proc_regs (
                        read_value = trig_holdoff; end
           8'h03: begin read_ok = 1'b1; write_ok = 1'b1; write_missing = 1'b1;
                        read_value = trig_missing_limit; end
-          8'h04: begin read_ok = 1'b1; write_ok = 1'b1; write_phase = 1'b1;
-                       read_value = 32'(timebase_phase); end
+          8'h04: begin read_ok = 1'b1; read_value = {rephases, 11'b0, tick_phase}; end
           8'h05: begin read_ok = 1'b1; read_value = prt_count; end
           8'h06: begin read_ok = 1'b1; read_value = ignored_edges; end
           8'h07: begin read_ok = 1'b1; read_value = missing_triggers; end
           8'h08: begin read_ok = 1'b1;
-                       read_value = {16'b0, link_misaligned, line_mask, link_aligned, link_locked}; end
+                       read_value = {8'b0, link_dropped, link_dwell_fail, link_misaligned, line_mask,
+                                     link_aligned, link_locked}; end
           8'h09, 8'h0A, 8'h0B, 8'h0C: begin read_ok = 1'b1;
                        read_value = 32'(link_latency[offset[1:0] - 2'd1]); end
           8'h0D: begin read_ok = 1'b1; write_ok = 1'b1; write_rejoin = 1'b1;
@@ -177,7 +179,6 @@ module dbf_proc_regs (
       clear_counters     <= 1'b0;
       trig_holdoff       <= 32'd24000;
       trig_missing_limit <= '0;
-      timebase_phase     <= '0;
       rejoin_frames      <= 16'd16;
       desc_words         <= '0;
       desc_commit        <= 1'b0;
@@ -192,7 +193,6 @@ module dbf_proc_regs (
         if (write_control) lines_enable <= pbus_wdata[0];
         if (write_holdoff) trig_holdoff <= pbus_wdata;
         if (write_missing) trig_missing_limit <= pbus_wdata;
-        if (write_phase)   timebase_phase <= (pbus_wdata[4:0] > 5'd19) ? 5'd19 : pbus_wdata[4:0];
         if (write_rejoin)  rejoin_frames <= pbus_wdata[15:0];
         if (write_stage)   desc_words[offset[1:0]] <= pbus_wdata;
         if (write_delay)

@@ -3,7 +3,9 @@ module dbf_return_lane (
   input  logic        rst,
 
   input  logic        prt_send,
+  input  logic        prt_repeat,
   input  logic [31:0] prt_count,
+  input  logic [7:0]  prt_next_seq,
 
   input  logic        cur_valid,
   input  logic [7:0]  cur_seq,
@@ -41,13 +43,15 @@ module dbf_return_lane (
   logic             start_prt, start_cur, start_head;
   logic [7:0][15:0] prt_words, cur_words, head_words;
 
-  assign start_prt  = prt_pending;
+  // a new prt message first, then unacknowledged dwell messages, then copies
+  // of the prt message while the repeat window is open
   assign start_cur  = !prt_pending && cur_valid && !acks_cur;
   assign start_head = !prt_pending && !start_cur && head_valid && !acks_head;
+  assign start_prt  = prt_pending || (prt_repeat && !start_cur && !start_head);
 
   // word 1 bit 8 marks a message that a receiver holding no message may
   // apply out of sequence: the dwell in force, or the queued dwell while none is
-  assign prt_words  = {48'h0, 16'h0, prt_count[15:0], prt_count[31:16], {4'd1, 12'h0}, RL_SYNC};
+  assign prt_words  = {48'h0, 16'h0, prt_count[15:0], prt_count[31:16], {4'd1, 4'd0, prt_next_seq}, RL_SYNC};
   assign cur_words  = {16'h0, cur_first_prt[15:0], cur_first_prt[31:16], cur_message[15:0],
                        cur_message[31:16], cur_dwell, {4'd2, 3'd0, 1'b1, cur_seq}, RL_SYNC};
   assign head_words = {16'h0, head_first_prt[15:0], head_first_prt[31:16], head_message[15:0],

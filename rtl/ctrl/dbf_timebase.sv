@@ -4,47 +4,57 @@ module dbf_timebase (
 
   input  logic        trigger_async,
 
-  input  logic [4:0]  phase,
   input  logic [31:0] holdoff,
   input  logic [31:0] missing_limit,
   input  logic        clear_counters,
 
   output logic        tick,
   output logic [31:0] sample_count,
+  output logic [4:0]  tick_phase,
 
   output logic        trig_accept,
   output logic [31:0] trig_base,
   output logic [4:0]  trig_phase,
   output logic        trig_missing,
   output logic        trig_ignored,
+  output logic        trig_rephase,
 
   output logic [31:0] ignored_edges,
-  output logic [31:0] missing_triggers
+  output logic [31:0] missing_triggers,
+  output logic [15:0] rephases
 );
 
   localparam logic [31:0] HOLDOFF_MIN = 32'd20600;
+  localparam logic [4:0]  TICK_AFTER  = 5'd10;
 
-  // sample tick
-  // tick_next holds the compare for the coming cycle, so that trig_base needs no compare in its path
-  logic [4:0] cycle_phase, cycle_phase_next, cycle_phase_after, phase_limited, phase_clamped;
-  logic       tick_next;
+  // cycle phase, counted from the reset release
+  logic [4:0] cycle_phase, cycle_phase_next;
 
-  assign phase_clamped     = (phase > 5'd19) ? 5'd19 : phase;
-  assign cycle_phase_next  = (cycle_phase == 5'd19) ? 5'd0 : cycle_phase + 5'd1;
-  assign cycle_phase_after = (cycle_phase_next == 5'd19) ? 5'd0 : cycle_phase_next + 5'd1;
+  assign cycle_phase_next = (cycle_phase == 5'd19) ? 5'd0 : cycle_phase + 5'd1;
+
+  // sample tick, on the cycle at which to_tick is 0; the tick is moved by
+  // loading to_tick at an accepted trigger (place)
+  logic [4:0] to_tick, to_tick_next;
+  logic       place;
+
+  always_comb begin
+    if (place) to_tick_next = TICK_AFTER;
+    else if (to_tick == '0) to_tick_next = 5'd19;
+    else to_tick_next = to_tick - 5'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_phase   <= '0;
-      phase_limited <= phase_clamped;
-      tick_next     <= (phase_clamped == 5'd1);
-      tick          <= 1'b0;
-      sample_count  <= '0;
+      cycle_phase  <= '0;
+      to_tick      <= TICK_AFTER;
+      tick         <= 1'b0;
+      tick_phase   <= TICK_AFTER;
+      sample_count <= '0;
     end else begin
-      cycle_phase   <= cycle_phase_next;
-      phase_limited <= phase_clamped;
-      tick_next     <= (cycle_phase_after == phase_limited);
-      tick          <= tick_next;
+      cycle_phase <= cycle_phase_next;
+      to_tick     <= to_tick_next;
+      tick        <= to_tick_next == '0;
+      if (place) tick_phase <= (cycle_phase_next >= 5'd10) ? cycle_phase_next - 5'd10 : cycle_phase_next + 5'd10;
       if (tick) sample_count <= sample_count + 32'd1;
     end
   end
@@ -105,7 +115,15 @@ module dbf_timebase (
     end
   end
 
-  // accepted trigger and the count of the first tick after it
+  // keep-out: the first tick after t0 must come 3 to 17 cycles after it,
+  // which is to_tick of 4 to 18 in the cycle before t0
+  logic outside;
+
+  assign outside = to_tick < 5'd4 || to_tick > 5'd18;
+  assign place   = accept && (!accepted_once || outside);
+
+  // accepted trigger and the count of the first tick after it; a tick in t0
+  // itself cannot happen inside the keep-out, and a placed tick comes after t0
   always_ff @(posedge clk) begin
     if (rst) begin
       trig_accept     <= 1'b0;
@@ -113,18 +131,18 @@ module dbf_timebase (
       trig_phase      <= '0;
       trig_missing    <= 1'b0;
       trig_ignored    <= 1'b0;
+      trig_rephase    <= 1'b0;
       missing_pending <= 1'b0;
       ignored_pending <= 1'b0;
     end else begin
       trig_accept <= accept;
 
-      // trig_accept is high in the next cycle t0, so look one cycle ahead for
-      // the count and tick state of t0
       if (accept) begin
-        trig_base    <= sample_count + 32'(tick) + 32'(tick_next) + 32'd1;
+        trig_base    <= sample_count + 32'(tick) + 32'd1;
         trig_phase   <= cycle_phase_next;
         trig_missing <= missing_pending;
         trig_ignored <= ignored_pending;
+        trig_rephase <= accepted_once && outside;
       end
 
       if (accept) missing_pending <= 1'b0;
@@ -140,7 +158,9 @@ module dbf_timebase (
     if (rst || clear_counters) begin
       ignored_edges    <= '0;
       missing_triggers <= '0;
+      rephases         <= '0;
     end else begin
+      if (trig_accept && trig_rephase && rephases != '1) rephases <= rephases + 16'd1;
       if (ignore && ignored_edges != '1) ignored_edges <= ignored_edges + 32'd1;
       if (missing && missing_triggers != '1) missing_triggers <= missing_triggers + 32'd1;
     end
