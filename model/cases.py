@@ -45,6 +45,13 @@ class Case:
     trig_missing: int = 0
     trig_holdoff: int = None
     ignore: dict = field(default_factory=dict)
+    prt_loss: dict = field(default_factory=dict)
+    ret_fail: dict = field(default_factory=dict)
+    cable_out: dict = field(default_factory=dict)
+    power_cycle: dict = field(default_factory=dict)
+    sample_phase_ps: int = 60_000
+    trigger_shift: tuple = None
+    reads: list = field(default_factory=list)
     ref_stop: tuple = None
     restart_dwell: int = None
     seed: int = 1
@@ -135,10 +142,12 @@ def _dr07():
 
 
 def _dr08():
+    # the message of a dwell goes out only once the dwell before it is in force, so after a dwell of one PRT
+    # the next one cannot be acknowledged by the choice and the short dwell repeats once
     starts = (0, 91, 45, 17, 60)
-    dwells = [Dwell(0x0801 + i, 1, 0, 0, 1, ws, 0x80000000 + i) for i, ws in enumerate(starts)]
-    return Case("dr08_window_starts", 5, dwells, standard_weights((0, 0), (1, 0)), standard_references(*both((1,))),
-                targets=WEATHER, note="one line at each of five window starts")
+    dwells = [Dwell(0x0801 + i, 1, 0, 0, 1, ws, 0x80000000 + i, late_prts=int(i > 0)) for i, ws in enumerate(starts)]
+    return Case("dr08_window_starts", 9, dwells, standard_weights((0, 0), (1, 0)), standard_references(*both((1,))),
+                targets=WEATHER, note="five one-PRT dwells at five window starts, each but the last repeated once")
 
 
 def _dr10_double():
@@ -165,10 +174,10 @@ def _dr05_lost():
 
 def _dr05_late():
     dwells = [Dwell(0x0D01, 3, 1, 2, 1, 30, 0x0D000001),
-              Dwell(0x0D02, 2, 3, 4, 2, 50, 0x0D000002, commit_before_ps=10_000_000, late_prts=1)]
+              Dwell(0x0D02, 2, 3, 4, 2, 50, 0x0D000002, commit_before_ps=5_000_000, late_prts=1)]
     return Case("dr05_late_descriptor", 6, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
                 standard_references(*both((1, 2))), targets=WEATHER,
-                note="the second descriptor is committed 10 us before the boundary")
+                note="the second descriptor is committed 5 us before the choice of the boundary's dwell")
 
 
 def _dr05_rejoin():
@@ -187,6 +196,87 @@ def _dr11_reference():
                 note="clk_ref stops for 2.4 ms after the second line, in the middle of the first dwell")
 
 
+LINK_STATUS = 0x010008
+TIMEBASE_PHASE = 0x010004
+NO_REPHASE = (TIMEBASE_PHASE, 0x00000000, 0xFFFF0000)
+
+
+def _dr14_split():
+    dwells = [Dwell(0x1401, 2, 1, 2, 1, 30, 0x14000001), Dwell(0x1402, 2, 3, 4, 2, 50, 0x14000002, late_prts=1),
+              Dwell(0x1403, 2, 1, 2, 1, 70, 0x14000003)]
+    return Case("dr14_split_switch", 6, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ignore={3: (2, 0, 1, 30_000_000)},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)],
+                note="receiver 3 loses every copy of dwell message 2 until 30 us after the choice, so all four "
+                     "receivers run the first dwell once more")
+
+
+def _dr14_lost_prt():
+    dwells = [Dwell(0x1411, 3, 1, 2, 1, 30, 0x14100001), Dwell(0x1412, 4, 3, 4, 2, 50, 0x14100002)]
+    return Case("dr14_lost_prt_message", 7, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, prt_loss={1: 2},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00020000, 0x00FFF000)],
+                note="receiver 1 loses every PRT message of the last PRT of the first dwell and keeps running it")
+
+
+def _dr15_return_pair():
+    dwells = [Dwell(0x1501 + i, 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 + 20 * i, 0x15000001 + i,
+                    late_prts=int(i == 1)) for i in range(4)]
+    return Case("dr15_return_pair", 9, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ret_fail={2: (0, 5_000_000, True)},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00400000, 0x00FFF000)],
+                note="receiver 2's return pair fails 5 us after the first trigger and carries noise from then on")
+
+
+def _dr15_return_stuck():
+    dwells = [Dwell(0x1511 + i, 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 + 20 * i, 0x15100001 + i)
+              for i in range(3)]
+    return Case("dr15_return_stuck", 6, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ret_fail={2: (0, 5_000_000, False)},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00400000, 0x00FFF000)],
+                note="receiver 2's return pair goes quiet 5 us after the first trigger, so the receiver forgets its "
+                     "messages")
+
+
+def _dr16_phase(name, shift_ps):
+    base = _short()
+    base.name = name
+    base.sample_phase_ps = 60_000 + shift_ps
+    base.reads = [NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)]
+    base.note = "case short with the trigger and the receivers' sampling moved by %d ps" % shift_ps
+    return base
+
+
+def _dr16_rephase():
+    dwells = [Dwell(0x1601, 7, 1, 2, 1, 30, 0x16000001)]
+    return Case("dr16_rephase", 7, dwells, standard_weights((0, 1), (1, 2)), standard_references(*both((1,))),
+                targets=WEATHER, trigger_shift=(5, 100_000),
+                reads=[(TIMEBASE_PHASE, 0x00010000, 0xFFFF0000), (LINK_STATUS, 0x00000000, 0x00FFF000)],
+                note="the trigger source moves 100 ns later from the third line on")
+
+
+def _dr17_long_outage():
+    dwells = [Dwell(0x1701 + i, 1 if 1 <= i <= 6 else 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i,
+                    0x17000001 + i, late_prts=int(2 <= i <= 7)) for i in range(8)]
+    return Case("dr17_long_outage", 16, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, cable_out={1: (1, 200, 11 * 1250)},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)],
+                note="receiver 1's cable is out over six one-PRT dwells")
+
+
+def _dr17_power_cycle():
+    dwells = [Dwell(0x1711 + i, 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i, 0x17100001 + i)
+              for i in range(4)]
+    return Case("dr17_power_cycle", 8, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, power_cycle={0: (1, 400, 3 * 1250, 0x5A5A)},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)],
+                note="receiver 0 is powered off for three PRTs and returns with new sample indices")
+
+
 CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03(), _dr07(), _dr08(),
                                       _dr10_double(), _dr10_missing(), _dr05_lost(), _dr05_late(),
-                                      _dr05_rejoin(), _dr11_reference())}
+                                      _dr05_rejoin(), _dr11_reference(), _dr14_split(), _dr14_lost_prt(),
+                                      _dr15_return_pair(), _dr15_return_stuck(), _dr16_rephase(),
+                                      _dr16_phase("dr16_phase_early", -10_000), _dr16_phase("dr16_phase_edge", -3_000),
+                                      _dr16_phase("dr16_phase_late", 80_000), _dr17_long_outage(),
+                                      _dr17_power_cycle())}

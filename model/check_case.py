@@ -24,6 +24,11 @@ SPECIFIED_REJOIN_TRIGGERS = 3
 PHASE_CLASS_PS = 5 * CYCLE_PS
 RELEASE_SETTLE_PS = 1_000_000
 ACK_MARGIN_PS = 2_000_000
+CHOICE_PS = 60_000
+TICK_AFTER_T0 = 10
+TICK_WINDOW = (3, 17)
+SYNC_CYCLES = 2
+EDGE_UNSURE_PS = 1_000
 
 # a stopped forwarded clock also loses the frames not yet sent or not yet published by the port
 FRAME_DELAY_PS = 300_000
@@ -137,14 +142,15 @@ class HostState:
 # triggers
 
 def qualify_triggers(pulses, host):
-    """Accepted trigger times with the ignored-edge and missing-trigger flags of each."""
+    """Accepted trigger times with the ignored-edge, missing-trigger and re-phase flags of each."""
     accepted = []
     ignored_since = False
     last = None
+    tick = None
     for time_ps, _ in sorted(pulses):
-        # proc in reset takes no trigger and forgets the last one
+        # proc in reset takes no trigger and forgets the last one and its tick
         if any(rise <= time_ps <= fall + RELEASE_SETTLE_PS for rise, fall in host.resets):
-            last, ignored_since = None, False
+            last, ignored_since, tick = None, False, None
             continue
         holdoff = max(host.register(0x010002, time_ps, HOLDOFF_RESET), HOLDOFF_FLOOR)
         if last is not None and time_ps - last < holdoff * CYCLE_PS:
@@ -152,7 +158,20 @@ def qualify_triggers(pulses, host):
             continue
         limit = host.register(0x010003, time_ps, 0)
         missing = last is not None and limit != 0 and time_ps - last > limit * CYCLE_PS
-        accepted.append({"time": time_ps, "ignored": ignored_since, "missing": missing})
+        # t0 is two cycles after the first clk_proc edge that samples the trigger high
+        t0 = time_ps // CYCLE_PS + 1 + SYNC_CYCLES
+        rephase, unsure = False, False
+        if tick is None:
+            tick = t0 + TICK_AFTER_T0
+        else:
+            distance = (tick - t0) % 20 or 20
+            rephase = not TICK_WINDOW[0] <= distance <= TICK_WINDOW[1]
+            near_edge = min(time_ps % CYCLE_PS, CYCLE_PS - time_ps % CYCLE_PS) < EDGE_UNSURE_PS
+            unsure = near_edge and distance in (TICK_WINDOW[0] - 1, TICK_WINDOW[0], TICK_WINDOW[1], TICK_WINDOW[1] + 1)
+            if rephase:
+                tick = t0 + TICK_AFTER_T0
+        accepted.append({"time": time_ps, "ignored": ignored_since, "missing": missing, "rephase": rephase,
+                         "rephase_unsure": unsure})
         ignored_since = False
         last = time_ps
     return accepted
@@ -220,28 +239,61 @@ class Receivers:
 # receiver acknowledgements
 
 class Acknowledgements:
-    """Dwell messages each receiver applied, from the testbench's rx<k>_ack.txt."""
+    """Dwell messages each receiver applied, from the testbench's rx<k>_ack.txt, and the dwell it ran at each
+    trigger, from rx<k>_dwell.txt."""
 
     def __init__(self, case_dir):
-        self.events = []
+        self.events, self.values, self.uses = [], [], []
         for k in range(N_LINKS):
             events = []
             for number, fields in casefiles.data_lines(os.path.join(case_dir, "rx%d_ack.txt" % k)):
-                if len(fields) != 4 or fields[1] not in ("apply", "ignore", "lost", "unexpected"):
+                if len(fields) != 4 or fields[1] not in ("apply", "ignore", "lost", "unexpected", "power"):
                     raise CaseError("rx%d_ack.txt:%d: expected 'time event seq ack'" % (k, number))
-                events.append((int(fields[0]), fields[1], int(fields[2])))
-            self.events.append(sorted(events, key=lambda event: event[0]))
+                events.append((int(fields[0]), fields[1], int(fields[2]), int(fields[3])))
+            events.sort(key=lambda event: event[0])
+            self.events.append([event[:3] for event in events])
+            self.values.append([(event[0], event[3]) for event in events])
+            uses = []
+            for number, fields in casefiles.data_lines(os.path.join(case_dir, "rx%d_dwell.txt" % k)):
+                if len(fields) != 4 or fields[1] not in ("use", "power"):
+                    raise CaseError("rx%d_dwell.txt:%d: expected 'time use seq named'" % (k, number))
+                uses.append((int(fields[0]), int(fields[2])))
+            self.uses.append(sorted(uses))
 
     def holds(self, link, seq, before_ps):
         held = set()
         for time_ps, kind, value in self.events[link]:
             if time_ps >= before_ps:
                 break
-            if kind in ("lost", "unexpected"):
+            if kind in ("lost", "unexpected", "power"):
                 held = set()
             if kind == "apply":
                 held.add(value)
         return seq in held
+
+    def acknowledge_values(self, link, start_ps, stop_ps):
+        """Every acknowledgement the receiver reported between the two times."""
+        values = [0]
+        for time_ps, value in self.values[link]:
+            if time_ps < start_ps:
+                values = [value]
+            elif time_ps < stop_ps:
+                values.append(value)
+        return values
+
+    def covers(self, link, seqs, time_ps):
+        """(surely, possibly): the board's view of the acknowledgement at time_ps is one of seqs."""
+        values = self.acknowledge_values(link, time_ps - ACK_MARGIN_PS, time_ps)
+        inside = [value in seqs for value in values]
+        return all(inside), any(inside)
+
+    def dwell_in_use(self, link, time_ps):
+        use = 0
+        for at, seq in self.uses[link]:
+            if at > time_ps + EDGE_UNSURE_PS:
+                break
+            use = seq
+        return use
 
     def ignored(self, seq, before_ps):
         return any(kind == "ignore" and value == seq and time_ps < before_ps
@@ -249,6 +301,13 @@ class Acknowledgements:
 
     def unexpected(self):
         return [(k, t, v) for k, events in enumerate(self.events) for t, kind, v in events if kind == "unexpected"]
+
+
+def next_descriptor(descriptors, index):
+    """The descriptor queued behind descriptors[index], if it belongs to the same proc epoch."""
+    if index + 1 < len(descriptors) and descriptors[index + 1]["epoch"] == descriptors[index]["epoch"]:
+        return descriptors[index + 1]
+    return None
 
 
 def read_resets(path):
@@ -382,9 +441,11 @@ def check(case_dir):
         report.fail("%d complete lines, the case needs %d" % (count, config["lines"]))
 
     for link, time_ps, seq in acks.unexpected():
-        report.fail("receiver %d got dwell message %d out of sequence at %d ps" % (link, seq, time_ps))
+        if not any(config.get("rx%d_%s" % (link, key)) for key in ("ret_fail_ps", "power_off_ps")):
+            report.fail("receiver %d got dwell message %d out of sequence at %d ps" % (link, seq, time_ps))
 
     previous = None
+    disturbances = [[] for _ in range(N_LINKS)]
     last_trigger_ps = -1
     dwell_index, dwell_used = 0, 0
     latencies, skews = [], []
@@ -421,6 +482,8 @@ def check(case_dir):
 
         # dwell schedule and PRT count
         expected_flags = (int(trigger["missing"]) << frames.FLAG_MISSING_TRIGGER) | (int(trigger["ignored"]) << frames.FLAG_IGNORED_EDGE)
+        flexible = 0
+        repeat, head_queued = False, False
         mismatch_free = False
         restarted = number > 0 and host.reset_between(last_trigger_ps, trigger["time"])
         last_trigger_ps = trigger["time"]
@@ -453,74 +516,117 @@ def check(case_dir):
             if trigger_index != previous["trigger"] + 1:
                 report.fail("%s: %d accepted triggers without a line" % (label, trigger_index - previous["trigger"] - 1))
             board_count = previous["prt"] + 1
-            following = descriptors[dwell_index + 1] if dwell_index + 1 < len(descriptors) else None
-            if following is not None and (following["epoch"] != descriptors[dwell_index]["epoch"]
-                                          or following["time"] >= trigger["time"] - ACK_MARGIN_PS):
-                following = None
-            if dwell_used >= descriptors[dwell_index]["prts"] and following is not None:
-                boundary = following
-            if dwell_used < descriptors[dwell_index]["prts"]:
+            current = descriptors[dwell_index]
+            head = next_descriptor(descriptors, dwell_index)
+            # the dwell of this trigger was chosen 3 cycles after the previous one, by the links live then
+            choice_ps = triggers[previous["trigger"]]["time"] + CHOICE_PS
+            live = [k for k in range(N_LINKS) if not previous["ctx"].link_mask >> k & 1]
+            queued_at_choice = head is not None and head["time"] < choice_ps
+            grace = previous["repeat"] and previous["head_queued"]
+            if dwell_used < current["prts"]:
+                if ctx.dwell != current["dwell"]:
+                    report.fail("%s: dwell 0x%04x in the middle of dwell 0x%04x" % (label, ctx.dwell, current["dwell"]))
                 dwell_used += 1
                 expected_prt = board_count
-            elif dwell_index + 1 < len(descriptors) and ctx.dwell == descriptors[dwell_index + 1]["dwell"] \
-                    and descriptors[dwell_index + 1]["time"] < trigger["time"]:
+            elif queued_at_choice and ctx.dwell == head["dwell"]:
+                late = [k for k in live if not acks.covers(k, (head["seq"],), choice_ps)[1]]
+                if late and not grace:
+                    report.fail("%s: dwell 0x%04x began before live links %s acknowledged message %d"
+                                % (label, head["dwell"], late, head["seq"]))
                 dwell_index, dwell_used = dwell_index + 1, 1
                 expected_prt = descriptors[dwell_index]["first_prt"]
                 if expected_prt != board_count:
                     expected_flags |= 1 << frames.FLAG_PRT_MISMATCH
             else:
+                if ctx.dwell != current["dwell"]:
+                    report.fail("%s: dwell 0x%04x follows dwell 0x%04x, expected it again or 0x%04x"
+                                % (label, ctx.dwell, current["dwell"], head["dwell"] if head else 0))
                 expected_flags |= 1 << frames.FLAG_UNDERRUN
                 expected_prt = board_count
-                queued = dwell_index + 1 < len(descriptors) and \
-                    descriptors[dwell_index + 1]["time"] < triggers[max(trigger_index - 2, 0)]["time"]
-                if queued and not acks.ignored(descriptors[dwell_index + 1]["seq"], trigger["time"]):
-                    report.fail("%s: dwell repeated although the next descriptor was queued two PRTs earlier" % label)
+                repeat, head_queued = True, queued_at_choice
+                early = head is not None and head["time"] < choice_ps - ACK_MARGIN_PS and \
+                    all(acks.covers(k, (head["seq"],), choice_ps - ACK_MARGIN_PS)[0] for k in live)
+                if grace:
+                    report.fail("%s: dwell 0x%04x repeated a second time" % (label, ctx.dwell))
+                elif early:
+                    report.fail("%s: dwell repeated although every live receiver had acknowledged message %d by the "
+                                "choice" % (label, head["seq"]))
             if ctx.prt_count != expected_prt:
                 report.fail("%s: PRT count %d, expected %d" % (label, ctx.prt_count, expected_prt))
         else:
             report.fail("%s: cannot follow the dwell schedule after a broken line" % label)
             break
         descriptor = descriptors[dwell_index]
-
-        # boundary against the acknowledgements the receivers logged
-        if boundary is not None:
-            changed = descriptor is boundary
-            live_before = [k for k in range(N_LINKS) if not previous["ctx"].link_mask >> k & 1
-                           and not previous["must_mask_next"][k]]
-            grace = previous["ctx"].flags >> frames.FLAG_UNDERRUN & 1 and \
-                boundary["time"] < triggers[previous["trigger"]]["time"] - ACK_MARGIN_PS
-            late = [k for k in live_before if not acks.holds(k, boundary["seq"], trigger["time"])]
-            early = all(acks.holds(k, boundary["seq"], trigger["time"] - ACK_MARGIN_PS) for k in live_before)
-            if grace and not changed:
-                report.fail("%s: dwell 0x%04x repeated a second time" % (label, ctx.dwell))
-            elif not grace and early and not changed:
-                report.fail("%s: dwell repeated although every live receiver had acknowledged message %d"
-                            % (label, boundary["seq"]))
-            elif not grace and late and changed:
-                report.fail("%s: dwell 0x%04x began before live links %s acknowledged message %d"
-                            % (label, boundary["dwell"], late, boundary["seq"]))
-        queued = descriptors[dwell_index + 1] if dwell_index + 1 < len(descriptors) else None
-        if queued is not None and (queued["epoch"] != descriptor["epoch"]
-                                   or queued["time"] >= trigger["time"] - ACK_MARGIN_PS):
+        queued = next_descriptor(descriptors, dwell_index)
+        if queued is not None and queued["time"] >= trigger["time"] - ACK_MARGIN_PS:
             queued = None
+        covered_seqs = (descriptor["seq"],) + ((queued["seq"],) if queued else ())
+
+        # a live link that acknowledged neither message in use is dropped at the trigger with flag 8
+        drop_maybe = [False] * N_LINKS
+        if previous is not None and not restarted and previous["trigger"] == trigger_index - 1:
+            for k in range(N_LINKS):
+                if previous["ctx"].link_mask >> k & 1 or previous["must_mask_next"][k]:
+                    continue
+                surely, possibly = acks.covers(k, covered_seqs, trigger["time"])
+                if not possibly:
+                    expected_flags |= 1 << frames.FLAG_DROPPED
+                    if not ctx.link_mask >> k & 1:
+                        report.fail("%s: link %d acknowledged neither message %s but was not dropped"
+                                    % (label, k, list(covered_seqs)))
+                if not surely:
+                    drop_maybe[k] = True
+                    flexible |= 1 << frames.FLAG_DROPPED
+                    if ctx.link_mask >> k & 1:
+                        disturbances[k].append(n0)
+
+        # a re-phase of the sample tick sends every link back to Locked
+        if trigger["rephase"] or trigger["rephase_unsure"]:
+            if trigger["rephase"]:
+                expected_flags |= 1 << frames.FLAG_REPHASE
+                if ctx.link_mask != 0xF:
+                    report.fail("%s: the sample tick was re-phased but the mask is %x" % (label, ctx.link_mask))
+            else:
+                flexible |= 1 << frames.FLAG_REPHASE
+            for k in range(N_LINKS):
+                disturbances[k].append(n0)
+
         for k in range(N_LINKS):
             if ctx.link_mask >> k & 1:
                 continue
-            if not acks.holds(k, descriptor["seq"], trigger["time"]):
+            if not (acks.holds(k, descriptor["seq"], trigger["time"]) or
+                    (queued is not None and acks.holds(k, queued["seq"], trigger["time"]))):
                 report.fail("%s: link %d is live without dwell message %d" % (label, k, descriptor["seq"]))
             rejoined = previous is not None and not restarted and previous["ctx"].link_mask >> k & 1
             if rejoined and queued is not None and not acks.holds(k, queued["seq"], trigger["time"]):
                 report.fail("%s: link %d rejoined without the queued dwell message %d" % (label, k, queued["seq"]))
+
+        # every live link must run the line's dwell, and one that reports another is dropped at its flagged header
+        dwell_events = [[] for _ in range(N_LINKS)]
+        for k in range(N_LINKS):
+            if ctx.link_mask >> k & 1:
+                continue
+            use = acks.dwell_in_use(k, trigger["time"])
+            if use == descriptor["seq"]:
+                continue
+            if (use ^ descriptor["seq"]) & 7:
+                dwell_events[k].append(([n0], True, "dwell", trigger["time"]))
+                disturbances[k].append(n0)
+                report.note("%s: link %d runs dwell message %d, the line dwell message %d" % (label, k, use,
+                                                                                               descriptor["seq"]))
+            else:
+                report.fail("%s: link %d runs dwell message %d under dwell message %d, which has the same tag"
+                            % (label, k, use, descriptor["seq"]))
 
         for field, key in (("dwell", "dwell"), ("wset_h", "wset_h"), ("wset_v", "wset_v"),
                            ("reference", "reference"), ("window_start", "window_start")):
             if getattr(ctx, field) != descriptor[key]:
                 report.fail("%s: %s %d, descriptor 0x%04x says %d"
                             % (label, field, getattr(ctx, field), descriptor["dwell"], descriptor[key]))
-        flags_seen = ctx.flags
+        flags_seen = ctx.flags & ~flexible
         if mismatch_free:
             flags_seen &= ~(1 << frames.FLAG_PRT_MISMATCH)
-        if flags_seen != expected_flags:
+        if flags_seen != expected_flags & ~flexible:
             report.fail("%s: line-start flags 0x%04x, expected 0x%04x" % (label, ctx.flags, expected_flags))
         if end["prt_count"] != ctx.prt_count:
             report.fail("%s: line-end PRT count %d differs from the line start" % (label, end["prt_count"]))
@@ -532,7 +638,7 @@ def check(case_dir):
             report.fail("%s: window runs past the receiver data" % label)
             break
         options = []
-        misaligned = False
+        misaligned, wrong_dwell = False, False
         must_mask_next = [False] * N_LINKS
         may_stay_live = [True] * N_LINKS
         for k in range(N_LINKS):
@@ -540,14 +646,17 @@ def check(case_dir):
                 options.append([None])
                 continue
             points, certain_seen = [], False
-            for event in events[k]:
+            for event in sorted(events[k] + dwell_events[k], key=lambda e: e[0][0]):
                 first = event[0][0]
                 if first < n0 - DETECTION_SLACK:
                     continue
                 if first >= next_n0 - DETECTION_SLACK:
                     break
                 if len(event) > 2 and event[3] == trigger["time"]:
-                    misaligned = True
+                    if event[2] == "dwell":
+                        wrong_dwell = True
+                    else:
+                        misaligned = True
                 if event[1]:
                     must_mask_next[k] = True
                     may_stay_live[k] = False
@@ -565,7 +674,7 @@ def check(case_dir):
                               for a, _ in late_writes)
         touched_reference = any((a >> 16) in (4, 5) and ((a >> 8) & 15) == ctx.reference for a, _ in late_writes)
         during = (int(misaligned) << frames.FLAG_MISALIGNED) | (int(touched_weights) << frames.FLAG_WEIGHT_IN_USE) | \
-            (int(touched_reference) << frames.FLAG_REFERENCE_IN_USE)
+            (int(touched_reference) << frames.FLAG_REFERENCE_IN_USE) | (int(wrong_dwell) << frames.FLAG_WRONG_DWELL)
         if end["flags"] != ctx.flags | during:
             report.fail("%s: line-end flags 0x%04x, expected 0x%04x" % (label, end["flags"], ctx.flags | during))
 
@@ -576,7 +685,8 @@ def check(case_dir):
         if missing_keys:
             report.fail("%s: uses weights or reference bins that were never written, e.g. %s" % (label, missing_keys[0]))
             previous = {"trigger": trigger_index, "prt": ctx.prt_count, "ctx": ctx, "end": end, "n0": n0,
-                        "must_mask_next": must_mask_next, "may_stay_live": may_stay_live}
+                        "must_mask_next": must_mask_next, "may_stay_live": may_stay_live, "repeat": repeat,
+                        "head_queued": head_queued}
             continue
 
         matched = None
@@ -626,13 +736,15 @@ def check(case_dir):
                 masked = ctx.link_mask >> k & 1
                 if previous["must_mask_next"][k] and not masked:
                     report.fail("%s: link %d went down in the previous line but is not masked" % (label, k))
-                if not was_masked and previous["may_stay_live"][k] and masked and \
-                        not any(e[1] is False and previous["n0"] - DETECTION_SLACK <= e[0][0] < n0 for e in events[k]):
+                excused = drop_maybe[k] or trigger["rephase"] or trigger["rephase_unsure"] or \
+                    any(e[1] is False and previous["n0"] - DETECTION_SLACK <= e[0][0] < n0 for e in events[k])
+                if not was_masked and previous["may_stay_live"][k] and masked and not excused:
                     report.fail("%s: link %d was live with no fault but is masked" % (label, k))
         for k in range(N_LINKS):
             if not ctx.link_mask >> k & 1:
                 continue
             quiet_since = receivers.last_disturbance(k, n0 - DETECTION_SLACK)
+            quiet_since = max([quiet_since] + [d for d in disturbances[k] if d < n0 - DETECTION_SLACK])
             release = host.release_before(trigger["time"])
             if release is not None:
                 quiet_since = max(quiet_since, receivers.first_sample(release, k))
@@ -642,7 +754,7 @@ def check(case_dir):
                      if receivers.first_sample(t["time"], k) > quiet_since + REJOIN_FRAMES + 2]
             settled = [i for i, t in enumerate(triggers[:trigger_index + 1])
                        if receivers.first_sample(t["time"], k) > quiet_since + REJOIN_FRAMES + 2 + LOCK_ALLOWANCE]
-            if len(after) >= REQUIRED_REJOIN_PRTS:
+            if len(after) >= REQUIRED_REJOIN_PRTS and acknowledged:
                 report.fail("%s: link %d still masked %d PRTs after it returned" % (label, k, len(after)))
             elif len(settled) >= SPECIFIED_REJOIN_TRIGGERS and acknowledged:
                 report.fail("%s: link %d still masked at the %s line start after it returned"
@@ -652,7 +764,8 @@ def check(case_dir):
                        % (label, ctx.prt_count, ctx.dwell, ws, ctx.reference, ctx.wset_h, ctx.wset_v, ctx.link_mask,
                           end["mask"], end["zeros"], ctx.flags, end["flags"], "match" if matched is not None else "MISMATCH"))
         previous = {"trigger": trigger_index, "prt": ctx.prt_count, "ctx": ctx, "end": end, "n0": n0,
-                    "must_mask_next": must_mask_next, "may_stay_live": may_stay_live}
+                    "must_mask_next": must_mask_next, "may_stay_live": may_stay_live, "repeat": repeat,
+                    "head_queued": head_queued}
 
     check_latency(latencies, skews, report)
     for line in summary:

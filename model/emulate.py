@@ -3,12 +3,12 @@ import os
 
 from . import casefiles, frames
 from .casefiles import CYCLE_PS, N_LINKS
-from .check_case import (ACK_MARGIN_PS, DETECTION_SLACK, LOCK_ALLOWANCE, PERIOD_PS, REJOIN_FRAMES, SPECIFIED_REJOIN_TRIGGERS,
+from .check_case import (DETECTION_SLACK, LOCK_ALLOWANCE, PERIOD_PS, REJOIN_FRAMES, SPECIFIED_REJOIN_TRIGGERS,
                          HostState, Receivers, Report, expected_gates, qualify_triggers, window_losses)
 from .crc import crc16
 
 ACCESS_PS = 160_000
-ACK_LEAD_PS = 30_000_000
+ACK_DELAY_PS = 5_000_000
 LINE_START_DELAY_PS = 10_425 * CYCLE_PS - PERIOD_PS
 STATUS_CODES = {"OK": 0, "DOMAIN_RESET": 1, "DECODE_ERROR": 2, "TIMEOUT": 3}
 
@@ -69,32 +69,49 @@ def emulate(case_dir, corrupt=None):
     enable_ps = min((t for t, a, d in host.good if a == 0x010001 and d & 1), default=None)
 
     outputs = [[], []]
-    in_force, used, queue_head, prt = None, 0, 0, 0
+    in_force, named, used, queue_head, prt, waited = None, None, 0, 0, 0, False
+    head_since = descriptors[0]["time"] if descriptors else 0
+    acknowledged = {}
+    uses = []
     for index, trigger in enumerate(triggers):
         time_ps = trigger["time"]
         for link in links:
             link.at_line_start(index)
         board_count = prt + 1
         flags = (int(trigger["missing"]) << frames.FLAG_MISSING_TRIGGER) | (int(trigger["ignored"]) << frames.FLAG_IGNORED_EDGE)
-        ready = queue_head < len(descriptors) and descriptors[queue_head]["time"] < time_ps - ACK_LEAD_PS
-        if in_force is None or used >= in_force["prts"]:
-            if ready:
-                in_force, used = descriptors[queue_head], 0
-                queue_head += 1
-                prt = in_force["first_prt"]
-                if prt != board_count:
-                    flags |= 1 << frames.FLAG_PRT_MISMATCH
-            elif in_force is not None:
-                flags |= 1 << frames.FLAG_UNDERRUN
-                prt = board_count
+
+        # the dwell named at the previous trigger comes into force
+        if named is not None and named is not in_force:
+            in_force, used = named, 0
+            queue_head += 1
+            head_since = time_ps
+            prt = in_force["first_prt"]
+            if prt != board_count:
+                flags |= 1 << frames.FLAG_PRT_MISMATCH
         else:
+            if in_force is not None and used >= in_force["prts"]:
+                flags |= 1 << frames.FLAG_UNDERRUN
             prt = board_count
-        if in_force is None or enable_ps is None or enable_ps > time_ps:
-            prt = board_count
+        uses.append((time_ps, in_force["seq"] if in_force else 0))
+        enabled = enable_ps is not None and enable_ps < time_ps
+        line = in_force is not None and enabled
+        if line:
+            used += 1
+
+        # every receiver takes the queued message a fixed time after the board starts to send it
+        head = descriptors[queue_head] if queue_head < len(descriptors) else None
+        if head is not None and head["time"] < time_ps:
+            acknowledged.setdefault(head["seq"], max(head["time"], head_since) + ACK_DELAY_PS)
+        boundary = in_force is None or used >= in_force["prts"]
+        take = enabled and boundary and head is not None and head["time"] < time_ps and \
+            (waited or acknowledged[head["seq"]] < time_ps)
+        waited = enabled and boundary and head is not None and head["time"] < time_ps and not take
+        named = head if take else in_force
+
+        if not line:
             for link in links:
                 link.during_line(index)
             continue
-        used += 1
 
         mask = sum(1 << k for k, link in enumerate(links) if not link.live)
         ctx = frames.LineContext(prt_count=prt, dwell=in_force["dwell"], wset_h=in_force["wset_h"],
@@ -132,12 +149,13 @@ def emulate(case_dir, corrupt=None):
         for time_ps, address, data, status in acks:
             handle.write("%d %06x %08x %d\n" % (time_ps, address, data, status))
     casefiles.write_triggers(os.path.join(case_dir, "trig_seen.txt"), pulses, "emulated")
-    # every receiver applies each dwell message just early enough for the board's decision
     for k in range(N_LINKS):
         with open(os.path.join(case_dir, "rx%d_ack.txt" % k), "w") as handle:
-            for descriptor in descriptors:
-                handle.write("%d apply %d %d\n" % (descriptor["time"] + ACK_LEAD_PS - ACK_MARGIN_PS, descriptor["seq"],
-                                                   descriptor["seq"]))
+            for seq, time_ps in sorted(acknowledged.items(), key=lambda item: item[1]):
+                handle.write("%d apply %d %d\n" % (time_ps, seq, seq))
+        with open(os.path.join(case_dir, "rx%d_dwell.txt" % k), "w") as handle:
+            for time_ps, seq in uses:
+                handle.write("%d use %d %d\n" % (time_ps, seq, seq))
     for pol, name in enumerate(("out_h.txt", "out_v.txt")):
         with open(os.path.join(case_dir, name), "w") as handle:
             for time_ps, body, crc_ok in outputs[pol]:

@@ -22,6 +22,9 @@ FLAG_IGNORED_EDGE = 3
 FLAG_MISALIGNED = 4
 FLAG_WEIGHT_IN_USE = 5
 FLAG_REFERENCE_IN_USE = 6
+FLAG_WRONG_DWELL = 7
+FLAG_DROPPED = 8
+FLAG_REPHASE = 9
 
 
 class FrameError(ValueError):
@@ -36,13 +39,15 @@ class ReceiverFrame:
     trigger: bool = False
     status_index: int = 0
     dwell_ack: int = 0
+    dwell_in_use: int = 0
     status: int = 0
     samples_i: list = field(default_factory=lambda: [0] * 8)
     samples_q: list = field(default_factory=lambda: [0] * 8)
 
 
 def encode_receiver_frame(frame, idle_words=3):
-    body = [(int(frame.trigger) << 15) | ((frame.status_index & 0xF) << 8) | (frame.dwell_ack & 0xFF),
+    body = [(int(frame.trigger) << 15) | ((frame.dwell_in_use & 7) << 12) | ((frame.status_index & 0xF) << 8) |
+            (frame.dwell_ack & 0xFF),
             frame.index & 0xFFFF]
     for c in range(8):
         body += [int(to_unsigned(frame.samples_i[c], 16)), int(to_unsigned(frame.samples_q[c], 16))]
@@ -56,11 +61,9 @@ def decode_receiver_frame(words):
     body = list(words[1:20])
     if crc16(body) != words[20]:
         raise FrameError("CRC")
-    if body[0] & 0x7000:
-        raise FrameError("reserved bits of H0")
     data = wrap(np.array(body[2:18]), 16)
     return ReceiverFrame(index=body[1], trigger=bool(body[0] >> 15), status_index=(body[0] >> 8) & 0xF,
-                         dwell_ack=body[0] & 0xFF, status=body[18],
+                         dwell_ack=body[0] & 0xFF, dwell_in_use=(body[0] >> 12) & 7, status=body[18],
                          samples_i=[int(v) for v in data[0::2]], samples_q=[int(v) for v in data[1::2]])
 
 

@@ -7,19 +7,18 @@ from . import casefiles, signals
 from .cases import CASES, PRT_CYCLES
 from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS
 
-SAMPLE_PHASE_PS = 60_000
 TRIGGER_AFTER_SAMPLE_PS = 43_000
 TRIGGER_WIDTH_PS = 50_000
 FIRST_TRIGGER_PS = 30_000_000
 SETUP_PS = 10_000_000
 COMMIT_AFTER_LEAD_IN_PS = 50_000_000
 COMMIT_AHEAD_PRTS = 2
+COMMIT_AFTER_TRIGGER_PS = 20_000_000
+READS_AFTER_LAST_PS = 300_000_000
 REF_STOP_AFTER_TRIGGER_PS = 330_000_000
 RELOCK_PS = 20_000_000
 RETIME_PS = 10_000_000
 TAIL_PS = 340_000_000
-SYNC_DELAY_PS = (15_000, 35_000)
-TICK_MARGIN_PS = (30_000, 170_000)
 FULL_SCALE = 32767
 
 REG_CONTROL = 0x010001
@@ -94,9 +93,12 @@ def plan_triggers(case):
         count += 2 * case.lead_in + case.ref_stop[1] // (PRT_CYCLES * CYCLE_PS) + 2
     gaps = list(case.prt_cycles or [])
     gaps += [PRT_CYCLES] * (count - 1 - len(gaps))
-    nominal = [FIRST_TRIGGER_PS + TRIGGER_AFTER_SAMPLE_PS + SAMPLE_PHASE_PS]
+    nominal = [FIRST_TRIGGER_PS + TRIGGER_AFTER_SAMPLE_PS + case.sample_phase_ps]
     for gap in gaps[:count - 1]:
         nominal.append(nominal[-1] + gap * CYCLE_PS)
+    if case.trigger_shift:
+        first, shift_ps = case.trigger_shift
+        nominal = [t + (shift_ps if i >= first else 0) for i, t in enumerate(nominal)]
     quiet = reference_stop(case, nominal)[2] if case.ref_stop else set()
     lines = []
     for index, time_ps in enumerate(nominal):
@@ -107,20 +109,12 @@ def plan_triggers(case):
     return nominal[:last], lines
 
 
-def first_sample(time_ps, skew_ps=0):
-    return (time_ps - SAMPLE_PHASE_PS - skew_ps) // SAMPLE_PS + 1
+def first_sample(case, time_ps, skew_ps=0):
+    return (time_ps - case.sample_phase_ps - skew_ps) // SAMPLE_PS + 1
 
 
-def tick_phase(trigger_times):
-    """Centre of the sample-tick phases that keep every t0 3 to 17 cycles before a tick."""
-    phases = [(t - SAMPLE_PHASE_PS) % SAMPLE_PS for t in trigger_times]
-    earliest = min(phases) + SYNC_DELAY_PS[0]
-    latest = max(phases) + SYNC_DELAY_PS[1]
-    low = latest + TICK_MARGIN_PS[0]
-    high = earliest + TICK_MARGIN_PS[1]
-    if low > high:
-        raise casefiles.CaseError("trigger phases span too much for one sample-tick phase")
-    return (SAMPLE_PHASE_PS + (low + high) // 2) % SAMPLE_PS
+def sample_time(case, n, link):
+    return n * SAMPLE_PS + case.sample_phase_ps + case.skew_ps[link]
 
 
 def element_data(case, nominal, samples, rng):
@@ -131,7 +125,7 @@ def element_data(case, nominal, samples, rng):
     for index, time_ps in enumerate(nominal):
         if index in case.omitted_triggers:
             continue
-        n0 = first_sample(time_ps)
+        n0 = first_sample(case, time_ps)
         for target in case.targets:
             start = n0 + target.delay
             stop = min(start + len(chirp), samples)
@@ -157,7 +151,7 @@ def receiver_flags(case, lines, samples):
     for item in case.impairments:
         kind, link, line = item[0], item[1], item[2]
         _, time_ps, dwell = lines[line]
-        n0 = first_sample(time_ps, case.skew_ps[link])
+        n0 = first_sample(case, time_ps, case.skew_ps[link])
         if kind == "C":
             mark(link, n0 + dwell.window_start + item[3], item[4], "C")
         elif kind == "drop":
@@ -165,16 +159,47 @@ def receiver_flags(case, lines, samples):
         elif kind == "misflag":
             mark(link, n0, 1, "N")
             mark(link, n0 + 1, 1, "T")
+    for link, (line, offset, length) in case.cable_out.items():
+        mark(link, first_sample(case, lines[line][1], case.skew_ps[link]) + offset, length, "X")
+    for link, (line, offset, length, _) in case.power_cycle.items():
+        mark(link, first_sample(case, lines[line][1], case.skew_ps[link]) + offset, length, "X")
     return flags
 
 
-def host_writes(case, nominal, lines, tick_ps):
+def receiver_settings(case, nominal, lines):
+    """case.cfg keys of the return-lane and power impairments."""
+    config = {}
+    for k, setting in sorted(case.ignore.items()):
+        config["rx%d_ignore_seq" % k] = setting[0]
+        config["rx%d_ignore_count" % k] = setting[1]
+        if len(setting) > 2:
+            config["rx%d_ignore_until_ps" % k] = lines[setting[2]][1] + setting[3]
+    for k, line in sorted(case.prt_loss.items()):
+        config["rx%d_prt_loss_from_ps" % k] = lines[line][1]
+        config["rx%d_prt_loss_until_ps" % k] = nominal[lines[line][0] + 1]
+    for k, (line, offset_ps, noise) in sorted(case.ret_fail.items()):
+        config["rx%d_ret_fail_ps" % k] = lines[line][1] + offset_ps
+        config["rx%d_ret_noise" % k] = int(noise)
+    for k, (line, offset, length) in sorted(case.cable_out.items()):
+        start = first_sample(case, lines[line][1], case.skew_ps[k]) + offset
+        config["rx%d_ret_fail_ps" % k] = sample_time(case, start, k)
+        config["rx%d_ret_return_ps" % k] = sample_time(case, start + length, k)
+    for k, (line, offset, length, index_offset) in sorted(case.power_cycle.items()):
+        start = first_sample(case, lines[line][1], case.skew_ps[k]) + offset
+        config["rx%d_power_off_ps" % k] = sample_time(case, start, k)
+        config["rx%d_power_on_ps" % k] = sample_time(case, start + length, k)
+        config["rx%d_power_index_offset" % k] = index_offset
+    return config
+
+
+def host_writes(case, nominal, lines):
     writes = []
     time_ps = SETUP_PS
     if case.trig_holdoff is not None:
         writes.append((time_ps, REG_TRIG_HOLDOFF, case.trig_holdoff, None))
     writes.append((time_ps, REG_TRIG_MISSING, case.trig_missing, None))
-    writes.append((time_ps, REG_TIMEBASE_PHASE, "tick", None))
+    # the board places its own sample tick, so the register refuses writes
+    writes.append((time_ps, REG_TIMEBASE_PHASE, 10, "DECODE_ERROR"))
 
     for (pol, wset), spec in sorted(case.weight_sets.items()):
         w_i, w_q = weight_values(spec)
@@ -190,17 +215,17 @@ def host_writes(case, nominal, lines, tick_ps):
     # an address outside the map must answer with a decode error
     writes.append((time_ps, 0x070000, 0, "DECODE_ERROR"))
 
-    first_commit = nominal[case.lead_in - 1] + COMMIT_AFTER_LEAD_IN_PS
+    # the first dwell is chosen at the last lead-in trigger, one PRT before it starts
+    first_commit = nominal[case.lead_in - 2] + COMMIT_AFTER_LEAD_IN_PS
     writes.append((first_commit, REG_CONTROL, 1, None))
     restart_line = None
     if case.ref_stop:
         stop_ps, return_ps, quiet, last_lead_in = reference_stop(case, nominal)
-        restart_commit = nominal[last_lead_in] + COMMIT_AFTER_LEAD_IN_PS
+        restart_commit = nominal[last_lead_in - 1] + COMMIT_AFTER_LEAD_IN_PS
         restart_line = case.ref_stop[0] + 1
         writes += stop_accesses(stop_ps, return_ps, restart_commit)
-        # proc returns with every register at its reset value, and the tick must be set before the links measure
+        # proc returns with every register at its reset value
         writes.append((return_ps + RETIME_PS, REG_TRIG_MISSING, case.trig_missing, None))
-        writes.append((return_ps + RETIME_PS, REG_TIMEBASE_PHASE, "tick", None))
         writes.append((restart_commit, REG_CONTROL, 1, None))
     first_prt = 1000
     line = 0
@@ -212,9 +237,11 @@ def host_writes(case, nominal, lines, tick_ps):
         nominal_start_ps = lines[max(min(line, len(lines) - 1) - dwell.late_prts, 0)][1]
         floor = restart_commit if restart_line is not None and line >= restart_line else first_commit
         if dwell.commit_before_ps is not None:
-            commit_ps = nominal_start_ps - dwell.commit_before_ps
+            # counted back from the choice, one PRT before the dwell's nominal start
+            choice_ps = lines[max(min(line, len(lines) - 1) - dwell.late_prts - 1, 0)][1]
+            commit_ps = choice_ps - dwell.commit_before_ps
         else:
-            commit_ps = max(floor, nominal_start_ps - COMMIT_AHEAD_PRTS * PRT_CYCLES * CYCLE_PS)
+            commit_ps = max(floor, nominal_start_ps - COMMIT_AHEAD_PRTS * PRT_CYCLES * CYCLE_PS + COMMIT_AFTER_TRIGGER_PS)
         for word, value in enumerate(descriptor_words(dwell, first_prt)):
             writes.append((commit_ps, REG_DWELL_STAGING + word, value, None))
         writes.append((commit_ps, REG_DWELL_COMMIT, 1, None))
@@ -225,6 +252,8 @@ def host_writes(case, nominal, lines, tick_ps):
         if end < len(lines):
             first_prt += lines[end][0] - lines[line][0]
         line = end
+    reads_ps = nominal[-1] + READS_AFTER_LAST_PS
+    writes += [(reads_ps,) + read(address, value, mask) for address, value, mask in case.reads]
     writes.sort(key=lambda w: w[0])
     return writes
 
@@ -264,29 +293,26 @@ def generate(name, out_dir):
     pulses.sort()
 
     run_until = nominal[-1] + TAIL_PS
-    samples = (run_until - SAMPLE_PHASE_PS) // SAMPLE_PS + 2
-    tick_ps = tick_phase([t for i, t in enumerate(nominal) if i not in case.omitted_triggers])
+    samples = (run_until - case.sample_phase_ps) // SAMPLE_PS + 2
 
     data = element_data(case, nominal, samples, rng)
     flags = receiver_flags(case, lines, samples)
 
     os.makedirs(out_dir, exist_ok=True)
     config = {"case": name, "prt_count": len(pulses), "lines": case.lines,
-              "sample_phase_ps": SAMPLE_PHASE_PS, "tick_phase_ps": tick_ps, "run_until_ps": run_until}
+              "sample_phase_ps": case.sample_phase_ps, "run_until_ps": run_until}
     if case.ref_stop:
         stop_ps, return_ps = reference_stop(case, nominal)[:2]
         config["ref_stop_ps"] = stop_ps
         config["ref_stop_length_ps"] = return_ps - stop_ps
-    for k, (seq, count) in sorted(case.ignore.items()):
-        config["rx%d_ignore_seq" % k] = seq
-        config["rx%d_ignore_count" % k] = count
+    config.update(receiver_settings(case, nominal, lines))
     for k in range(N_LINKS):
         config["rx%d_ppm" % k] = case.ppm[k]
         config["rx%d_skew_ps" % k] = case.skew_ps[k]
         config["rx%d_index_offset" % k] = case.index_offset[k]
     casefiles.write_config(os.path.join(out_dir, "case.cfg"), config, header + "; " + case.note)
     casefiles.write_triggers(os.path.join(out_dir, "trigger.txt"), pulses, header)
-    casefiles.write_host(os.path.join(out_dir, "host.txt"), host_writes(case, nominal, lines, tick_ps), header)
+    casefiles.write_host(os.path.join(out_dir, "host.txt"), host_writes(case, nominal, lines), header)
     for k in range(N_LINKS):
         channels = np.concatenate([data[:, 0, 4 * k:4 * k + 4], data[:, 1, 4 * k:4 * k + 4]], axis=1)
         casefiles.write_receiver(os.path.join(out_dir, "rx%d.txt" % k), flags[k],

@@ -17,6 +17,7 @@ module tb_rx_link #(
   localparam longint FRAME_DELAY_PS = 300_000;
 
   longint sample_phase_ps, skew_ps, index_offset, ppm, run_until_ps;
+  longint power_off_ps, power_on_ps, index_offset_after;
   real    bit_ps;
 
   // samples of the case
@@ -27,6 +28,13 @@ module tb_rx_link #(
   int           samples = 0;
 
   localparam int F_C = 0, F_D = 1, F_X = 2, F_T = 3, F_N = 4;
+
+  // dwell messages held, oldest first: the one of the dwell in use and those taken after it
+  int held [$];
+  int running = 0, running_before = 0;
+  longint switch_sample = 0;
+  int named = 0;
+  bit named_valid = 1'b0;
 
   initial begin : load
     integer file, count;
@@ -40,6 +48,9 @@ module tb_rx_link #(
     index_offset    = config_value($sformatf("rx%0d_index_offset", LINK), 0);
     ppm             = config_value($sformatf("rx%0d_ppm", LINK), 0);
     run_until_ps    = config_value("run_until_ps", 0);
+    power_off_ps    = config_value($sformatf("rx%0d_power_off_ps", LINK), 0);
+    power_on_ps     = config_value($sformatf("rx%0d_power_on_ps", LINK), 0);
+    index_offset_after = config_value($sformatf("rx%0d_power_index_offset", LINK), index_offset);
     bit_ps          = 1.0e12 / (480.0e6 * (1.0 + ppm * 1.0e-6));
 
     file = $fopen(case_path($sformatf("rx%0d.txt", LINK)), "r");
@@ -77,11 +88,16 @@ module tb_rx_link #(
     return n * SAMPLE_PS + sample_phase_ps + skew_ps;
   endfunction
 
+  function automatic bit powered_at(input longint t);
+    return power_off_ps == 0 || t < power_off_ps || t >= power_on_ps;
+  endfunction
+
   // the first sample taken after each trigger edge carries the flag
   always @(posedge trigger) begin : mark
     longint n;
     n = ($time - sample_phase_ps - skew_ps) / SAMPLE_PS + 1;
     if (n < samples) trigger_mark[n] = 1'b1;
+    if (powered_at($time)) switch_dwell(n);
   end
 
   function automatic bit stopped_at(input longint t);
@@ -100,8 +116,8 @@ module tb_rx_link #(
     status_index = 4'(n);
     flag = (trigger_mark[n] || flags[n][F_T]) && !flags[n][F_N];
     frame[0] = LINK_SYNC;
-    frame[1] = {flag, 3'b000, status_index, 8'(dwell_ack)};
-    frame[2] = 16'(n + index_offset);
+    frame[1] = {flag, 3'(n >= switch_sample ? running : running_before), status_index, 8'(dwell_ack)};
+    frame[2] = 16'(n + (power_off_ps != 0 && sample_time(n) >= power_on_ps ? index_offset_after : index_offset));
     for (int w = 0; w < 16; w++) frame[3 + w] = values[n][16 * w +: 16];
     frame[19] = {4'(LINK), 4'h5, status_index, 4'hA};
     crc = 16'hFFFF;
@@ -175,13 +191,23 @@ module tb_rx_link #(
   bit          lane_up = 1'b0;
   int          messages_applied = 0;
   int          ignore_seq, ignore_left;
-  integer      ack_log;
+  longint      ignore_until_ps, prt_loss_from_ps, prt_loss_until_ps;
+  longint      ret_fail_ps, ret_return_ps;
+  bit          ret_noise;
+  integer      ack_log, dwell_log;
 
-  // the case can make the receiver lose deliveries of one sequence number
+  // impairments of the return lane chosen by the case
   initial begin
-    ignore_seq  = int'(config_value($sformatf("rx%0d_ignore_seq", LINK), -1));
-    ignore_left = int'(config_value($sformatf("rx%0d_ignore_count", LINK), 0));
-    ack_log = $fopen(case_path($sformatf("rx%0d_ack.txt", LINK)), "w");
+    ignore_seq        = int'(config_value($sformatf("rx%0d_ignore_seq", LINK), -1));
+    ignore_left       = int'(config_value($sformatf("rx%0d_ignore_count", LINK), 0));
+    ignore_until_ps   = config_value($sformatf("rx%0d_ignore_until_ps", LINK), 0);
+    prt_loss_from_ps  = config_value($sformatf("rx%0d_prt_loss_from_ps", LINK), 0);
+    prt_loss_until_ps = config_value($sformatf("rx%0d_prt_loss_until_ps", LINK), 0);
+    ret_fail_ps       = config_value($sformatf("rx%0d_ret_fail_ps", LINK), 0);
+    ret_return_ps     = config_value($sformatf("rx%0d_ret_return_ps", LINK), 0);
+    ret_noise         = config_value($sformatf("rx%0d_ret_noise", LINK), 0) != 0;
+    ack_log   = $fopen(case_path($sformatf("rx%0d_ack.txt", LINK)), "w");
+    dwell_log = $fopen(case_path($sformatf("rx%0d_dwell.txt", LINK)), "w");
   end
 
   function automatic int next_seq(input int seq);
@@ -197,13 +223,73 @@ module tb_rx_link #(
     $fflush(ack_log);
   endtask
 
-  initial begin
+  function automatic bit holds(input int seq);
+    foreach (held[i]) if (held[i] == seq) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic forget_messages(input string event_name, input int seq);
     dwell_ack = 0;
+    held.delete();
+    log_ack(event_name, seq);
+  endtask
+
+  // at a trigger, run the dwell named by the last good PRT message if it is held, else keep the old one
+  task automatic switch_dwell(input longint n);
+    running_before = running;
+    switch_sample = n;
+    if (named_valid && (named == 0 || holds(named))) begin
+      running = named;
+      while (held.size() > 0 && held[0] != running && holds(running)) void'(held.pop_front());
+    end
+    $fdisplay(dwell_log, "%0d use %0d %0d", $time, running, named_valid ? named : -1);
+    $fflush(dwell_log);
+    named_valid = 1'b0;
+  endtask
+
+  function automatic bit lane_failed(input longint t);
+    return ret_fail_ps != 0 && t >= ret_fail_ps && (ret_return_ps == 0 || t < ret_return_ps);
+  endfunction
+
+  // a failed pair either stays quiet or picks up noise that never forms a good message
+  logic [15:0] noise = 16'hACE1;
+  int          noise_cycles = 0;
+
+  function automatic logic lane_level(input longint t);
+    if (!powered_at(t)) return 1'b0;
+    if (!lane_failed(t)) return ret;
+    if (!ret_noise) return 1'b0;
+    return noise[0];
+  endfunction
+
+  initial begin : receive
+    logic level;
+    bit was_powered;
+    dwell_ack = 0;
+    was_powered = 1'b1;
     #5000;
     forever begin
       #(CYCLE_PS);
-      if (ret !== last_level) begin
-        last_level = ret;
+      noise_cycles++;
+      if (noise_cycles % RL_CYCLES_PER_BIT == 0) noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
+
+      // power cycle: the receiver comes back holding no message and running no dwell
+      if (!powered_at($time)) was_powered = 1'b0;
+      else if (!was_powered) begin
+        was_powered = 1'b1;
+        lane_up = 1'b0;
+        message_words = -1;
+        running = 0;
+        running_before = 0;
+        named_valid = 1'b0;
+        forget_messages("power", 0);
+        $fdisplay(dwell_log, "%0d power 0 -1", $time);
+        $fflush(dwell_log);
+      end
+
+      level = lane_level($time);
+      if (level !== last_level) begin
+        last_level = level;
         same_samples = 0;
         lane_up = 1'b1;
       end else begin
@@ -213,12 +299,10 @@ module tb_rx_link #(
       if (lane_up && same_samples >= RL_CYCLES_PER_BIT * LOST_BITS) begin
         lane_up = 1'b0;
         message_words = -1;
-        if (dwell_ack != 0) begin
-          dwell_ack = 0;
-          log_ack("lost", 0);
-        end
+        named_valid = 1'b0;
+        if (dwell_ack != 0 || held.size() > 0) forget_messages("lost", 0);
       end
-      if (same_samples % 8 == 4) receive_bit(ret === 1'b1);
+      if (same_samples % 8 == 4) receive_bit(level === 1'b1);
     end
   end
 
@@ -228,20 +312,26 @@ module tb_rx_link #(
     else if (seq == next_seq(dwell_ack)) take = 1'b1;
     else if (seq == dwell_ack || seq == previous_seq(dwell_ack)) take = 1'b0;
     else begin
-      // any other number means the receiver lost track of the lane
-      dwell_ack = 0;
-      log_ack("unexpected", seq);
+      // messages were missed that the board no longer sends, so start again from the one in force
+      forget_messages("unexpected", seq);
       take = in_force;
     end
     if (!take) return;
-    if (seq == ignore_seq && ignore_left > 0) begin
-      ignore_left--;
+    if (seq == ignore_seq && (ignore_left > 0 || $time < ignore_until_ps)) begin
+      if (ignore_left > 0) ignore_left--;
       log_ack("ignore", seq);
       return;
     end
     dwell_ack = seq;
+    held.push_back(seq);
     messages_applied++;
     log_ack("apply", seq);
+  endtask
+
+  task automatic prt_message(input int next_dwell);
+    if ($time >= prt_loss_from_ps && $time < prt_loss_until_ps) return;
+    named = next_dwell;
+    named_valid = 1'b1;
   endtask
 
   task automatic receive_bit(input bit value);
@@ -268,8 +358,10 @@ module tb_rx_link #(
 
     crc = 16'hFFFF;
     for (int w = 0; w < message_length - 1; w++) crc = crc16_word(crc, message[w]);
-    if (crc == message[message_length - 1] && message_length == 7)
-      apply_message(int'(message[0][7:0]), message[0][8]);
+    if (crc == message[message_length - 1]) begin
+      if (message_length == 7) apply_message(int'(message[0][7:0]), message[0][8]);
+      else prt_message(int'(message[0][7:0]));
+    end
     message_words = -1;
     shift = '0;
   endtask

@@ -101,25 +101,15 @@ module tb_top;
       accepted.push_back($time);
   end
 
-  // processing reset release, for the TIMEBASE_PHASE value
-  longint proc_release = -1;
+  // processing resets, for the checker
   integer reset_log;
 
   initial reset_log = $fopen(case_path("proc_reset.txt"), "w");
 
   always @(dut.rst_proc) begin
-    if (dut.rst_proc === 1'b0) proc_release = $time;
     $fdisplay(reset_log, "%0d %0d", $time, dut.rst_proc === 1'b1);
     $fflush(reset_log);
   end
-
-  function automatic longint tick_phase_value();
-    longint first_edge, tick_ps, offset;
-    tick_ps = config_value("tick_phase_ps", 0);
-    first_edge = ((proc_release + CYCLE_PS - 1) / CYCLE_PS) * CYCLE_PS;
-    offset = (((tick_ps - first_edge) % SAMPLE_PS) + SAMPLE_PS) % SAMPLE_PS;
-    return ((offset + CYCLE_PS / 2) / CYCLE_PS + 1) % 20;
-  endfunction
 
   // host bus
   localparam int RESET_ANSWER_CYCLES = 8;
@@ -157,8 +147,7 @@ module tb_top;
           data = '0;
           count = $sscanf(data_text.substr(2, data_text.len() - 1), "%h:%h", read_value, read_mask);
           if (count != 2) $fatal(1, "tb: host.txt read '%s' is malformed", data_text);
-        end else if (data_text == "tick") data = 32'(tick_phase_value());
-        else count = $sscanf(data_text, "%h", data);
+        end else count = $sscanf(data_text, "%h", data);
         if (address == 24'h010002 && !is_read) holdoff_cycles = data;
 
         @(posedge clk_host);
