@@ -20,12 +20,25 @@ $(ALIGN_DIR)/sim/Vtb_align: $(ALIGN_RTL) $(ALIGN_VLT) $(ALIGN_TB)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_align --Mdir $(@D) \
 	  $(ALIGN_VLT) $(ALIGN_RTL) $(ALIGN_TB) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+$(ALIGN_DIR)/sim/timebase/Vtb_timebase: rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/ctrl/dbf_timebase.sv \
+                                        $(ALIGN_VLT) tb/unit/align_dev/tb_timebase.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_timebase --Mdir $(@D) \
+	  $(ALIGN_VLT) $(filter %.sv,$^) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+$(ALIGN_DIR)/sim/rules/Vtb_align_rules: $(ALIGN_RTL) $(ALIGN_VLT) tb/unit/align_dev/tb_align_rules.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_align_rules --Mdir $(@D) \
+	  $(ALIGN_VLT) $(ALIGN_RTL) tb/unit/align_dev/tb_align_rules.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
 $(ALIGN_DIR)/icarus/reset.vvp: $(ALIGN_RTL) tb/unit/align_dev/tb_align_reset.sv
 	@mkdir -p $(@D)
 	$(IVERILOG) -g2012 -o $@ -s tb_align_reset $(ALIGN_RTL) tb/unit/align_dev/tb_align_reset.sv
 
-# the second run feeds one receiver's data a sample late and must fail
-align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp
+# the planted runs feed one receiver's data a sample late, expect the placed
+# tick a cycle late and expect the dwell check to drop the wrong link, and each must fail
+align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp \
+            $(ALIGN_DIR)/sim/timebase/Vtb_timebase $(ALIGN_DIR)/sim/rules/Vtb_align_rules
 	timeout 60 $(VVP) -n $(ALIGN_DIR)/icarus/reset.vvp > $(ALIGN_DIR)/icarus/reset.log 2>&1 || { cat $(ALIGN_DIR)/icarus/reset.log; exit 1; }
 	grep -q '^PASS' $(ALIGN_DIR)/icarus/reset.log || { cat $(ALIGN_DIR)/icarus/reset.log; exit 1; }
 	timeout 300 $< > $(ALIGN_DIR)/sim/run.log 2>&1 || { tail -40 $(ALIGN_DIR)/sim/run.log; exit 1; }
@@ -35,6 +48,20 @@ align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp
 	  echo "skewed receiver was not caught"; exit 1; fi
 	grep -q '^FAIL' $(ALIGN_DIR)/sim/skew.log
 	@echo "skewed receiver caught: $$(grep '^FAIL' $(ALIGN_DIR)/sim/skew.log)"
+	timeout 300 $(ALIGN_DIR)/sim/timebase/Vtb_timebase > $(ALIGN_DIR)/sim/timebase/run.log 2>&1 \
+	  || { tail -30 $(ALIGN_DIR)/sim/timebase/run.log; exit 1; }
+	grep '^test ' $(ALIGN_DIR)/sim/timebase/run.log
+	grep -q '^PASS' $(ALIGN_DIR)/sim/timebase/run.log || { tail -30 $(ALIGN_DIR)/sim/timebase/run.log; exit 1; }
+	timeout 300 $(ALIGN_DIR)/sim/rules/Vtb_align_rules > $(ALIGN_DIR)/sim/rules/run.log 2>&1 \
+	  || { tail -30 $(ALIGN_DIR)/sim/rules/run.log; exit 1; }
+	grep -E '^(test|dwell_check|rephase_relock)' $(ALIGN_DIR)/sim/rules/run.log
+	grep -q '^PASS' $(ALIGN_DIR)/sim/rules/run.log || { tail -30 $(ALIGN_DIR)/sim/rules/run.log; exit 1; }
+	timeout 300 $(ALIGN_DIR)/sim/timebase/Vtb_timebase +plant=tick_after_11 > $(ALIGN_DIR)/sim/timebase/plant.log 2>&1; \
+	  grep -q '^FAIL' $(ALIGN_DIR)/sim/timebase/plant.log || { echo "planted tick expectation was not caught"; exit 1; }
+	@echo "planted tick expectation caught: $$(grep -m1 '^error' $(ALIGN_DIR)/sim/timebase/plant.log)"
+	timeout 300 $(ALIGN_DIR)/sim/rules/Vtb_align_rules +plant=wrong_link > $(ALIGN_DIR)/sim/rules/plant.log 2>&1; \
+	  grep -q '^FAIL' $(ALIGN_DIR)/sim/rules/plant.log || { echo "planted dwell check expectation was not caught"; exit 1; }
+	@echo "planted dwell check expectation caught: $$(grep -m1 '^error' $(ALIGN_DIR)/sim/rules/plant.log)"
 
 $(ALIGN_DIR)/ooc/%.netlist.json: $(ALIGN_RTL)
 	@mkdir -p $(@D)

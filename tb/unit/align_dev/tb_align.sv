@@ -5,7 +5,6 @@ module tb_align;
   localparam int N_TRIGGERS   = 37;
   localparam int MAX_SAMPLES  = 50000;
   localparam int WINDOW       = (N_BLOCKS - 1) * BLOCK_GATES + FFT_POINTS;
-  localparam int PHASE        = 7;
   localparam int HOLDOFF      = 24000;
   localparam int MISSING      = 26000;
   localparam int LINE_END_DUE = T_GATE0 + 20 * 1000;
@@ -31,27 +30,30 @@ module tb_align;
 
   // timebase
   logic        trigger_async = 1'b0;
-  logic        tick, trig_accept, trig_missing, trig_ignored;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
   logic [31:0] sample_count, trig_base, ignored_edges, missing_triggers;
-  logic [4:0]  trig_phase;
+  logic [4:0]  trig_phase, tick_phase;
+  logic [15:0] rephases;
 
   dbf_timebase u_timebase (
     .clk              (clk),
     .rst              (rst),
     .trigger_async    (trigger_async),
-    .phase            (5'(PHASE)),
     .holdoff          (32'(HOLDOFF)),
     .missing_limit    (32'(MISSING)),
     .clear_counters   (1'b0),
     .tick             (tick),
     .sample_count     (sample_count),
+    .tick_phase       (tick_phase),
     .trig_accept      (trig_accept),
     .trig_base        (trig_base),
     .trig_phase       (trig_phase),
     .trig_missing     (trig_missing),
     .trig_ignored     (trig_ignored),
+    .trig_rephase     (trig_rephase),
     .ignored_edges    (ignored_edges),
-    .missing_triggers (missing_triggers)
+    .missing_triggers (missing_triggers),
+    .rephases         (rephases)
   );
 
   // alignment
@@ -68,9 +70,9 @@ module tb_align;
   logic [8:0]       ebh_addr, ebv_addr;
   logic [4:0]       ebh_wset, ebv_wset;
   logic [3:0]       line_mask, le_mask;
-  logic             le_valid, le_misaligned;
+  logic             le_valid, le_misaligned, le_dwell_mismatch;
   logic [15:0]      le_zeros;
-  logic [3:0]       link_live, link_aligned, link_misaligned, link_status_valid;
+  logic [3:0]       link_live, link_aligned, link_misaligned, link_dwell_fail, link_status_valid;
   logic [3:0][8:0]  link_latency;
   logic [3:0][7:0]  link_ack;
   logic [3:0][3:0]  link_status_index;
@@ -89,6 +91,8 @@ module tb_align;
     .wset_v            (wset_v),
     .acks_ok           (acks_ok),
     .force_drop        (force_drop),
+    .rephase           (trig_accept && trig_rephase),
+    .dwell_tag         (3'd0),
     .rejoin_frames     (16'd16),
     .clear_counters    (1'b0),
     .rxf_valid         (rxf_valid),
@@ -113,9 +117,11 @@ module tb_align;
     .le_mask           (le_mask),
     .le_zeros          (le_zeros),
     .le_misaligned     (le_misaligned),
+    .le_dwell_mismatch (le_dwell_mismatch),
     .link_live         (link_live),
     .link_aligned      (link_aligned),
     .link_misaligned   (link_misaligned),
+    .link_dwell_fail   (link_dwell_fail),
     .link_latency      (link_latency),
     .link_ack          (link_ack),
     .link_status_valid (link_status_valid),
@@ -164,6 +170,7 @@ module tb_align;
   int trig_of_accept[N_TRIGGERS];
   bit ignored_flag[N_TRIGGERS], missing_flag[N_TRIGGERS];
   int misaligned_cycle[4][$];
+  int dwell_mismatch_lines = 0;
 
   logic [3:0] h_valid_history[8];
   logic [8:0] h_addr_history[8];
@@ -192,19 +199,22 @@ module tb_align;
     level_value.push_back(1'b0);
   endtask
 
-  // schedule built after the first tick, so that receiver sampling and
-  // trigger phases are placed against the board timebase
+  // schedule built from the first tick after reset, so that receiver sampling
+  // and trigger phases are placed against the board timebase
   task automatic build_schedule(int tick_cycle);
     int nominal, jitter, rise, n;
 
-    // ticks at tau, receivers sample 3 cycles before, triggers 8 before
+    // receivers sample 3 cycles before the reset ticks, and the pins rise
+    // midway between their samples
     sample_zero = tick_cycle - 3 + 20 * 10;
-    nominal = sample_zero + 20 * 200 - 5;
+    nominal = sample_zero + 20 * 200 + 10;
 
+    // the first trigger places the tick 10 cycles after t0, and a 25,010-cycle
+    // prt alone would move t0 by half a sample and re-phase it, so the pin
+    // wanders by 5 cycles around one phase and every t0 stays inside 3 to 17
     for (int t = 0; t < N_TRIGGERS; t++) begin
       jitter = int'($urandom_range(2)) - 1;
-      trig_cycle[t] = nominal + jitter;
-      nominal += (t % 2 == 0) ? 25000 : 25010;
+      trig_cycle[t] = nominal + 25000 * t + ((t % 4 == 1) ? -5 : (t % 4 == 2) ? 5 : 0) + jitter;
     end
 
     for (int t = 0; t < N_TRIGGERS; t++) begin
@@ -409,8 +419,10 @@ module tb_align;
     h_valid_history[0] = {3'b0, ebh_valid};
     h_addr_history[0]  = ebh_addr;
     h_index_history[0] = ebh_index;
-    if (ebv_valid != h_valid_history[4][0] ||
-        (ebv_valid && (ebv_index != h_index_history[4] || ebv_addr != h_addr_history[4])))
+    // the sample period that contains the tick placed at the first trigger is cut short
+    if (!(accepted == 1 && cycle - 1 - t0_cycle < 40) &&
+        (ebv_valid != h_valid_history[4][0] ||
+         (ebv_valid && (ebv_index != h_index_history[4] || ebv_addr != h_addr_history[4]))))
       fail("v bus is not 4 cycles behind the h bus");
 
     for (int k = 0; k < 4; k++)
@@ -428,6 +440,7 @@ module tb_align;
         line_end_mask[t]       = int'(le_mask);
         line_end_zeros[t]      = int'(le_zeros);
         line_end_misaligned[t] = le_misaligned;
+        if (le_dwell_mismatch) dwell_mismatch_lines++;
         if (cycle - 1 >= line_cycle[l] + LINE_END_DUE) fail($sformatf("line %0d end is late", t));
 
         zeros = 0;
@@ -549,6 +562,11 @@ module tb_align;
         fail($sformatf("trigger %0d: missing-trigger flag %0d", t, missing_flag[t]));
     end
     if (accepted != N_TRIGGERS - 1) fail($sformatf("%0d triggers accepted", accepted));
+
+    // every receiver reports tag 0, as does the board with no dwell in force
+    if (rephases != 0) fail($sformatf("%0d re-phases with the trigger inside the keep-out", rephases));
+    if (link_dwell_fail != 0 || dwell_mismatch_lines != 0)
+      fail($sformatf("dwell check failures %b on %0d lines", link_dwell_fail, dwell_mismatch_lines));
 
     for (int k = 0; k < 4; k++)
       $display("link %0d: latency %0d cycles from the tick of B, model link delay %0d, live %0d",
