@@ -73,12 +73,13 @@ $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus: $(DWELL_VLT) $(DWELL_TB_REGBUS)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_regbus --Mdir $(@D) \
 	  $(DWELL_VLT) $(DWELL_TB_REGBUS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-# the planted runs use a receiver that ignores the in-force mark and a bridge
-# check that expects a request to survive a proc reset, and both must fail
+# the planted runs use a receiver that ignores the in-force mark, a choice
+# expected a cycle late and a bridge check that expects a request to survive
+# a proc reset, and each must fail
 dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus
 	timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
-	grep '^test ' $(DWELL_DIR)/sim/tb_dwell/run.log
+	grep -E '^(test|prt_repeats)' $(DWELL_DIR)/sim/tb_dwell/run.log
 	grep -q '^PASS' $(DWELL_DIR)/sim/tb_dwell/run.log
 	timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus > $(DWELL_DIR)/sim/tb_regbus/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_regbus/run.log; exit 1; }
@@ -88,6 +89,10 @@ dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_r
 	  echo "receiver applying any message was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/plant.log
 	@echo "planted receiver caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/plant.log)"
+	if timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=choice_at_4 > $(DWELL_DIR)/sim/tb_dwell/choice.log 2>&1; then \
+	  echo "choice expected a cycle late was not caught"; exit 1; fi
+	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/choice.log
+	@echo "planted choice caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/choice.log)"
 	if timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus +plant=expect_survive > $(DWELL_DIR)/sim/tb_regbus/plant.log 2>&1; then \
 	  echo "planted bridge expectation was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/plant.log

@@ -49,8 +49,10 @@ module tb_regbus;
 
   logic             lines_enable, clear_counters, desc_commit, queue_full;
   logic [31:0]      trig_holdoff, trig_missing_limit;
-  logic [4:0]       timebase_phase;
   logic [15:0]      rejoin_frames;
+  logic [4:0]       tick_phase = 5'd0;
+  logic [15:0]      rephases = '0;
+  logic [3:0]       link_dwell_fail = '0, link_dropped = '0;
   logic [3:0][31:0] desc_words;
   logic [2:0]       queue_level;
   logic             wt_we, wt_pol, ref_we, ref_pol;
@@ -62,13 +64,15 @@ module tb_regbus;
   dbf_proc_regs regs (
     .clk(clk_proc), .rst(rst_proc),
     .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
-    .lines_enable, .clear_counters, .trig_holdoff, .trig_missing_limit, .timebase_phase, .rejoin_frames,
+    .lines_enable, .clear_counters, .trig_holdoff, .trig_missing_limit, .rejoin_frames,
     .desc_words, .desc_commit, .queue_full, .queue_level,
     .wt_we, .wt_pol, .wt_addr, .wt_data, .ref_we, .ref_pol, .ref_addr, .ref_data,
     .rx_lane_delay, .rx_resync, .rx_status({32'h0, 32'h0, 32'h0, 32'h0001_0003}),
     .prt_count(32'd77), .ignored_edges(32'd1), .missing_triggers(32'd2),
     .link_locked(4'hF), .link_aligned(4'h7), .line_mask(4'h8), .link_misaligned(4'h0),
-    .link_latency('{9'd4, 9'd3, 9'd2, 9'd1}), .dwell_in_force(16'd9), .underruns(32'd3), .trigger_phase(5'd7)
+    .link_dwell_fail, .link_dropped,
+    .link_latency('{9'd4, 9'd3, 9'd2, 9'd1}), .dwell_in_force(16'd9), .underruns(32'd3), .trigger_phase(5'd7),
+    .tick_phase, .rephases
   );
 
   // queue level as the dwell unit keeps it
@@ -191,6 +195,26 @@ module tb_regbus;
     expect_write(24'h010005, 32'h1, BUS_DECODE_ERROR);
     expect_read(24'h020000, BUS_DECODE_ERROR, 0);
     expect_read(24'h070000, BUS_DECODE_ERROR, 0);
+    end_test();
+
+    // the board places the tick itself, so TIMEBASE_PHASE only reports it
+    begin_test("timebase_phase_read_only");
+    tick_phase = 5'd13;
+    rephases   = 16'h1234;
+    repeat (4) @(posedge clk_proc_free);
+    expect_read(24'h010004, BUS_OK, 32'h1234_000D);
+    expect_write(24'h010004, 32'h0000_0005, BUS_DECODE_ERROR);
+    expect_read(24'h010004, BUS_OK, 32'h1234_000D);
+    tick_phase = 5'd19;
+    rephases   = 16'hFFFF;
+    repeat (4) @(posedge clk_proc_free);
+    expect_read(24'h010004, BUS_OK, 32'hFFFF_0013);
+    link_dwell_fail = 4'h6;
+    link_dropped    = 4'h9;
+    repeat (4) @(posedge clk_proc_free);
+    expect_read(24'h010008, BUS_OK, 32'h0096_087F);
+    link_dwell_fail = 4'h0;
+    link_dropped    = 4'h0;
     end_test();
 
     begin_test("weight_write");
