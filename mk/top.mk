@@ -4,14 +4,16 @@ TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dw
 CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr mutants synth pack
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
-               dr05_rejoin_boundary dr11_reference_stop
+               dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
+               dr15_return_pair dr15_return_stuck dr16_phase_before dr16_phase_at dr16_phase_after \
+               dr16_phase_edge dr16_rephase dr17_long_outage dr17_power_cycle
 
 .PHONY: top-lint lint test ci tb-dr
 
 # design review cases side by side, each in its own case folder, sharing one testbench build
 tb-dr: $(TB_BUILD)/top/tb_top
 	@mkdir -p $(TB_BUILD)/dr && rm -f $(TB_BUILD)/dr/*.rc
-	@printf '%s\n' $(DR_CASES) | xargs -P 7 -I {} sh -c \
+	@printf '%s\n' $(DR_CASES) | xargs -P 12 -I {} sh -c \
 	  '$(MAKE) --no-print-directory tb-case CASE={} > $(TB_BUILD)/dr/{}.log 2>&1; echo "$$?" > $(TB_BUILD)/dr/{}.rc'
 	@passed=0; failed=0; \
 	for c in $(DR_CASES); do \

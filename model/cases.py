@@ -127,7 +127,8 @@ def _dr02():
 
 
 def _dr03():
-    prts = [25_000, 25_000, 25_000, 25_001, 25_010, 24_999, 25_000, 25_001, 25_000, 25_000]
+    # the trigger drifts by up to 6 cycles either way from the first, inside the 7 that need no re-phase
+    prts = [25_000, 25_000, 24_995, 25_001, 25_010, 24_999, 25_000, 25_001, 24_990, 25_000]
     dwells = [Dwell(0x0501, 8, 2, 3, 1, 91, 0xE0000001)]
     return Case("dr03_prt_jitter", 8, dwells, standard_weights((0, 2), (1, 3)), standard_references(*both((1,))),
                 prt_cycles=prts, targets=WEATHER,
@@ -241,7 +242,7 @@ def _dr15_return_stuck():
 def _dr16_phase(name, shift_ps):
     base = _short()
     base.name = name
-    base.sample_phase_ps = 60_000 + shift_ps
+    base.sample_phase_ps = (60_000 + shift_ps) % 200_000
     base.reads = [NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)]
     base.note = "case short with the trigger and the receivers' sampling moved by %d ps" % shift_ps
     return base
@@ -256,12 +257,13 @@ def _dr16_rephase():
 
 
 def _dr17_long_outage():
-    dwells = [Dwell(0x1701 + i, 1 if 1 <= i <= 6 else 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i,
-                    0x17000001 + i, late_prts=int(2 <= i <= 7)) for i in range(8)]
-    return Case("dr17_long_outage", 16, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
-                standard_references(*both((1, 2))), targets=WEATHER, cable_out={1: (1, 200, 11 * 1250)},
+    # every dwell but the last lasts one PRT, so each repeats once before the next (see dr08)
+    dwells = [Dwell(0x1701 + i, 1 if i < 6 else 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i,
+                    0x17000001 + i, late_prts=int(i > 0)) for i in range(7)]
+    return Case("dr17_long_outage", 14, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, cable_out={1: (0, 200, 10 * 1250)},
                 reads=[NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)],
-                note="receiver 1's cable is out over six one-PRT dwells")
+                note="receiver 1's cable is out for ten PRTs over six one-PRT dwells")
 
 
 def _dr17_power_cycle():
@@ -277,6 +279,7 @@ CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03
                                       _dr10_double(), _dr10_missing(), _dr05_lost(), _dr05_late(),
                                       _dr05_rejoin(), _dr11_reference(), _dr14_split(), _dr14_lost_prt(),
                                       _dr15_return_pair(), _dr15_return_stuck(), _dr16_rephase(),
-                                      _dr16_phase("dr16_phase_early", -10_000), _dr16_phase("dr16_phase_edge", -3_000),
-                                      _dr16_phase("dr16_phase_late", 80_000), _dr17_long_outage(),
+                                      _dr16_phase("dr16_phase_before", 130_000), _dr16_phase("dr16_phase_at", 140_000),
+                                      _dr16_phase("dr16_phase_after", 150_000), _dr16_phase("dr16_phase_edge", 137_000),
+                                      _dr17_long_outage(),
                                       _dr17_power_cycle())}

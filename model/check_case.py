@@ -646,7 +646,12 @@ def check(case_dir):
                 options.append([None])
                 continue
             points, certain_seen = [], False
-            for event in sorted(events[k] + dwell_events[k], key=lambda e: e[0][0]):
+            # a re-phase at the next trigger may cut the end of this window, which is still being read
+            tail = []
+            if trigger_index + 1 < len(triggers) and (triggers[trigger_index + 1]["rephase"] or
+                                                      triggers[trigger_index + 1]["rephase_unsure"]):
+                tail = [(list(range(next_n0 - DETECTION_SLACK - 1, next_n0 + 1)), False)]
+            for event in sorted(events[k] + dwell_events[k] + tail, key=lambda e: e[0][0]):
                 first = event[0][0]
                 if first < n0 - DETECTION_SLACK:
                     continue
@@ -744,7 +749,7 @@ def check(case_dir):
             if not ctx.link_mask >> k & 1:
                 continue
             quiet_since = receivers.last_disturbance(k, n0 - DETECTION_SLACK)
-            quiet_since = max([quiet_since] + [d for d in disturbances[k] if d < n0 - DETECTION_SLACK])
+            quiet_since = max([quiet_since] + [d for d in disturbances[k] if d <= n0])
             release = host.release_before(trigger["time"])
             if release is not None:
                 quiet_since = max(quiet_since, receivers.first_sample(release, k))

@@ -51,17 +51,27 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr02_drop` | 9 | link 2 stops its clock from sample 750 of the second line's window for 900 samples |
 | `dr03_prt_jitter` | 8 | PRTs of 25,000, 25,001 and 25,010 cycles and one PRT one cycle short |
 | `dr07_dwell_change` | 4 | dwell change at the minimum PRT with new weight sets, reference and window start (91 to 0) |
-| `dr08_window_starts` | 5 | five one-line dwells with window starts 0, 91, 45, 17 and 60 |
+| `dr08_window_starts` | 9 | five one-PRT dwells with window starts 0, 91, 45, 17 and 60, each but the last repeated once with flag 1 |
 | `dr10_double_edge` | 5 | a second trigger pulse 40 ns after the trigger of the second line |
 | `dr10_missing_trigger` | 6 | the trigger of the third line is missing, TRIG_MISSING is 30,000 cycles, and the second dwell's first-PRT count counts the missing PRT |
 | `dr05_lost_message` | 7 | receiver 1 loses one copy of a dwell message, and receiver 3 loses 50 copies of the next so that it acknowledges after the boundary and the dwell in force repeats once with flag 1 |
-| `dr05_late_descriptor` | 6 | a descriptor committed 10 us before a dwell boundary, so the dwell in force repeats once before the new one starts |
+| `dr05_late_descriptor` | 6 | a descriptor committed 5 us before the choice for a dwell boundary, so the dwell in force repeats once before the new one starts |
 | `dr05_rejoin_boundary` | 9 | link 2 stops its clock across a dwell boundary and its receiver loses 60 copies of the next message, so the link rejoins only after acknowledging it |
 | `dr11_reference_stop` | 5 | clk_ref stops for 2.4 ms in the first dwell; the bench reads the host status block and gets status 1 from proc, and a new descriptor re-anchors the PRT count after proc leaves reset |
+| `dr14_split_switch` | 6 | receiver 3 loses every copy of the second dwell's message until 30 us after the choice, so the first dwell repeats once and all four receivers stay on it |
+| `dr14_lost_prt_message` | 7 | receiver 1 loses every PRT message of the PRT before a boundary, keeps the old dwell, and is dropped at its flagged header with flag 7 |
+| `dr15_return_pair` | 9 | receiver 2's return pair carries noise from the first line on, so it keeps its acknowledgement: one repeat, the next dwell, receiver 2 dropped with flag 8, then two changes without a repeat |
+| `dr15_return_stuck` | 6 | receiver 2's return pair goes quiet, the receiver clears its acknowledgement and is dropped with flag 8 at the next trigger, and the dwells go on without a repeat |
+| `dr16_phase_before`, `dr16_phase_at`, `dr16_phase_after`, `dr16_phase_edge` | 3 | case short with the trigger and the receivers' sampling moved so that t0 falls on cycle phases 9, 10 and 11 after the proc reset, and exactly on a clk_proc edge between 9 and 10 |
+| `dr16_rephase` | 7 | the trigger source moves 100 ns later at the third line: flag 9, every link masked from that line and live again at the third trigger after it, TIMEBASE_PHASE[31:16] reads 1 |
+| `dr17_long_outage` | 14 | receiver 1's cable (link and return pair) is out for ten PRTs, over six one-PRT dwells, and rejoins |
+| `dr17_power_cycle` | 8 | receiver 0 is off for three PRTs and returns with acknowledgement 0, no dwell and new sample indices |
 
 Element data are chirp echoes from five point targets, each with its own delay, arrival angle, H and V amplitude and pulse-to-pulse phase, plus Gaussian noise of 40 LSB, quantized to 16 bits. Weight sets are steering weights for a fan of eight beams with a Taylor or Hamming taper, or random weights of up to 12 % of full scale (some beams saturate). References are matched filters for the transmitted chirp or random spectra of up to 5 % of full scale. Every trigger comes 43 ns after the receivers' nominal sampling instant plus its PRT offsets, and 3 ns after a clk_proc edge, so no edge of the testbench coincides with it.
 
-A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 50 us after the third. The run ends 340 us after the last trigger.
+A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 50 us after the second, so that it is chosen at the third. Later descriptors are committed 20 us after the trigger two PRTs before their first line, and a dwell that must repeat has the repeats counted in its successor's `late_prts`. Every case writes TIMEBASE_PHASE once and expects status 2, and the new cases read TIMEBASE_PHASE[31:16] and LINK_STATUS[23:12] at the end. The run ends 340 us after the last trigger.
+
+The choice of each dwell one PRT ahead changes two of the earlier cases. A dwell's message goes out only once it is the first queued descriptor, which is when the dwell before it comes into force. After a dwell of one PRT the next one therefore cannot be acknowledged by the choice 3 cycles later, and the short dwell repeats once with flag 1 (`dr08_window_starts` now has nine lines, `dr17_long_outage` repeats each of its one-PRT dwells). The late descriptor of `dr05_late_descriptor` is committed 5 us before the choice instead of 10 us before the trigger, because 10 us before the trigger now falls a whole PRT after the choice.
 
 ### Files written by the generator
 
@@ -75,15 +85,17 @@ Lines starting with `#` are comments. Times are in ps from the start of the simu
 | `prt_count` | number of trigger pulses in `trigger.txt` |
 | `lines` | complete lines the checker needs on each link |
 | `sample_phase_ps` | receiver sample n is taken at n x 200,000 + sample_phase_ps + skew |
-| `tick_phase_ps` | wanted time of the board's sample tick, modulo 200,000 ps |
 | `run_until_ps` | end of the simulation |
 | `rx<k>_ppm` | offset of receiver k's forwarded clock |
 | `rx<k>_skew_ps` | receiver k's sampling skew |
 | `rx<k>_index_offset` | receiver k sends sample index n + offset modulo 2^16 in H1 |
-| `rx<k>_ignore_seq`, `rx<k>_ignore_count` | receiver k ignores this many deliveries of the dwell message with this sequence number |
+| `rx<k>_ignore_seq`, `rx<k>_ignore_count`, `rx<k>_ignore_until_ps` | receiver k ignores this many deliveries of the dwell message with this sequence number, and every delivery before the given time |
+| `rx<k>_prt_loss_from_ps`, `rx<k>_prt_loss_until_ps` | receiver k loses every PRT message in this span |
+| `rx<k>_ret_fail_ps`, `rx<k>_ret_return_ps`, `rx<k>_ret_noise` | receiver k's return pair fails over this span (no return for 0), quiet or with noise (1) |
+| `rx<k>_power_off_ps`, `rx<k>_power_on_ps`, `rx<k>_power_index_offset` | receiver k is off over this span and returns with this sample index offset |
 | `ref_stop_ps`, `ref_stop_length_ps` | clk_ref stops at this time for this long |
 
-`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. A line of the form `time_ps addr r:value:mask` is a read whose data, under the mask, must equal the value. The data field `tick` stands for the TIMEBASE_PHASE value that puts the board's sample tick within 5 ns of `tick_phase_ps`. The testbench derives it from the cycle at which proc leaves reset, because the board's cycle phase counts from there.
+`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. A line of the form `time_ps addr r:value:mask` is a read whose data, under the mask, must equal the value.
 
 `trigger.txt` holds one pulse per line as `time_ps width_ps`. A double edge is simply a second pulse.
 
@@ -103,10 +115,11 @@ The receiver model sets the trigger flag on the first sample it takes after each
 
 | File | Content |
 |---|---|
-| `host_ack.txt` | one line per host access, in order: `ack_time_ps addr data status`, with the data actually written (the value chosen for `tick`) and the bus status 0 to 3 |
+| `host_ack.txt` | one line per host access, in order: `ack_time_ps addr data status`, with the data written or read and the bus status 0 to 3 |
 | `trig_seen.txt` | the trigger pulses driven, as in `trigger.txt` |
 | `out_h.txt`, `out_v.txt` | one line per frame received on the output link: `time_ps w1 ... w17 crc_ok`, with the time of the first bit of SYNC, words 1 to 17 in hex and crc_ok 1 if word 18 matched |
-| `rx<k>_ack.txt` | every dwell message that receiver k applied or ignored, and every loss of its return lane, with times |
+| `rx<k>_ack.txt` | every dwell message that receiver k applied or ignored, and every clear of its acknowledgement (lane lost, unexpected number, power-up), with times and the acknowledgement after it |
+| `rx<k>_dwell.txt` | the dwell message that receiver k runs from each trigger edge on, and the number that the last PRT message named |
 | `proc_reset.txt` | the times at which the proc reset was asserted and released |
 
 ## Checker
@@ -120,14 +133,17 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Host accesses | every access acknowledged in order with the expected status |
 | Framing | every frame has a good CRC and belongs to a line of 1,026 frames in consecutive 200 ns periods, and H and V send the same lines with the same headers |
 | Line and trigger | a line belongs to the last accepted trigger at least 50 us before its line-start frame, every accepted trigger while a dwell is in force has a line, and sample 0 is the first receiver sample after the trigger |
-| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1; a repeat must coincide with a live receiver that had not acknowledged the next message at the trigger (from `rx<k>_ack.txt`), and two repeats in a row fail |
-| Messages | a live link holds the message of the dwell in force, and a rejoined link also holds that of the queued dwell |
+| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1. The choice is made 60 ns after the trigger before (3 cycles after t0) by the links unmasked at that line's start. A change needs the descriptor committed and acknowledged by every such link by the choice (from `rx<k>_ack.txt`), unless the line before was a repeat chosen with the descriptor queued. A repeat fails if every such link had acknowledged 2 us before the choice, and a second repeat with the descriptor queued fails |
+| Drops | a link live at the previous trigger whose acknowledgement equals neither the dwell in force nor the queued dwell is masked from this line start and the line carries flag 8; within 2 us of a change either outcome passes |
+| Dwell in use | every link unmasked at the line start runs the line's dwell message (from `rx<k>_dwell.txt`); one whose tag [2:0] differs must be dropped in this line with flag 7 in the line-end frame, its mask bit and zeros from sample 0, and one that differs with the same tag fails |
+| Re-phase | the board's tick is placed 10 cycles after t0 of the first trigger after a proc reset (t0 two cycles after the first clk_proc edge after the trigger). A later trigger whose next tick is not 3 to 17 cycles after its t0 moves it, and its line must carry flag 9 and mask every link |
+| Messages | a live link holds the message of the dwell in force or of the queued dwell, and a rejoined link also holds that of the queued dwell |
 | PRT count | the first line of a dwell carries the descriptor's count, with flag 0 if the board's count differed, and later lines count accepted triggers; flag 0 is not checked on the very first line |
 | Trigger flags | flag 3 if an edge came within TRIG_HOLDOFF of the previous accepted trigger, flag 2 if accepted triggers were more than TRIG_MISSING cycles apart |
-| Line-end frame | same PRT count, flags of the line start plus flag 4 for a misaligned live link and flags 5 and 6 for writes to memories in use, mask equal to the start mask and every link with a zeroed sample in the window, zero count equal to 8 per zeroed link sample |
+| Line-end frame | same PRT count, flags of the line start plus flag 4 for a misaligned live link, flag 7 for a live link on another dwell and flags 5 and 6 for writes to memories in use, mask equal to the start mask and every link with a zeroed sample in the window, zero count equal to 8 per zeroed link sample |
 | Zeros | a masked link gives zeros, a live link gives zeros for every sample without a CRC-good frame and for every sample from the point it went down |
 | Going down | at the first sample of a clock stop, at the first of three or more missing frames in a row, or at a misflagged trigger (point resolved from the zero count); two missing frames in a row may or may not take a link down |
-| Masks | a link that went down is masked from the next line start, a live link with no fault stays live, and a link that has been clean since sample r is live at the third trigger that comes more than 268 samples after r and never later than ten PRTs after r |
+| Masks | a link that went down is masked from the next line start, a live link with no fault stays live, and a link that has been clean since sample r (the last fault, dwell drop, flag-8 drop or re-phase) and has acknowledged its messages is live at the third trigger that comes more than 268 samples after r and never later than ten PRTs after r |
 | Payload | every gate word of every beam equals the model's |
 | Latency | the time from trigger to first gate frame is the same within 1 ns for every trigger at the same phase modulo 50 ns, and within one output word (8.33 ns) plus 1 ns for all triggers on each link, and the H to V offset is constant within 1 ns |
 
