@@ -50,6 +50,7 @@ class Case:
     cable_out: dict = field(default_factory=dict)
     power_cycle: dict = field(default_factory=dict)
     sample_phase_ps: int = 60_000
+    trigger_after_sample_ps: int = 43_000
     trigger_shift: tuple = None
     reads: list = field(default_factory=list)
     ref_stop: tuple = None
@@ -127,11 +128,12 @@ def _dr02():
 
 
 def _dr03():
-    # the trigger drifts by up to 6 cycles either way from the first, inside the 7 that need no re-phase
-    prts = [25_000, 25_000, 24_995, 25_001, 25_010, 24_999, 25_000, 25_001, 24_990, 25_000]
+    # the trigger drifts from 5 cycles early to 6 late, inside the 7 that need no re-phase, and starts 103 ns
+    # after the sampling instants so that it keeps 20 ns from them throughout
+    prts = [25_000, 25_000, 24_995, 25_001, 25_010, 24_999, 25_000, 24_994, 25_001, 25_000]
     dwells = [Dwell(0x0501, 8, 2, 3, 1, 91, 0xE0000001)]
     return Case("dr03_prt_jitter", 8, dwells, standard_weights((0, 2), (1, 3)), standard_references(*both((1,))),
-                prt_cycles=prts, targets=WEATHER,
+                prt_cycles=prts, targets=WEATHER, trigger_after_sample_ps=103_000,
                 note="PRTs of 25,000, 25,001 and 25,010 cycles with one cycle of jitter")
 
 

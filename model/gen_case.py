@@ -7,7 +7,6 @@ from . import casefiles, signals
 from .cases import CASES, PRT_CYCLES
 from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS
 
-TRIGGER_AFTER_SAMPLE_PS = 43_000
 TRIGGER_WIDTH_PS = 50_000
 FIRST_TRIGGER_PS = 30_000_000
 SETUP_PS = 10_000_000
@@ -93,7 +92,7 @@ def plan_triggers(case):
         count += 2 * case.lead_in + case.ref_stop[1] // (PRT_CYCLES * CYCLE_PS) + 2
     gaps = list(case.prt_cycles or [])
     gaps += [PRT_CYCLES] * (count - 1 - len(gaps))
-    nominal = [FIRST_TRIGGER_PS + TRIGGER_AFTER_SAMPLE_PS + case.sample_phase_ps]
+    nominal = [FIRST_TRIGGER_PS + case.trigger_after_sample_ps + case.sample_phase_ps]
     for gap in gaps[:count - 1]:
         nominal.append(nominal[-1] + gap * CYCLE_PS)
     if case.trigger_shift:

@@ -49,7 +49,7 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `full` | 12 | three dwells of four lines, all links live, link clocks between -200 and +200 ppm |
 | `dr01_misflag` | 8 | receiver 1 flags the trigger of the third line one sample late |
 | `dr02_drop` | 9 | link 2 stops its clock from sample 750 of the second line's window for 900 samples |
-| `dr03_prt_jitter` | 8 | PRTs of 25,000, 25,001 and 25,010 cycles and one PRT one cycle short |
+| `dr03_prt_jitter` | 8 | PRTs of 25,000, 25,001 and 25,010 cycles, one cycle short and 5 and 6 cycles short, so that the trigger drifts from 5 cycles early to 6 late against the first, with the trigger 103 ns after the sampling instants |
 | `dr07_dwell_change` | 4 | dwell change at the minimum PRT with new weight sets, reference and window start (91 to 0) |
 | `dr08_window_starts` | 9 | five one-PRT dwells with window starts 0, 91, 45, 17 and 60, each but the last repeated once with flag 1 |
 | `dr10_double_edge` | 5 | a second trigger pulse 40 ns after the trigger of the second line |
@@ -71,7 +71,7 @@ Element data are chirp echoes from five point targets, each with its own delay, 
 
 A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 50 us after the second, so that it is chosen at the third. Later descriptors are committed 20 us after the trigger two PRTs before their first line, and a dwell that must repeat has the repeats counted in its successor's `late_prts`. Every case writes TIMEBASE_PHASE once and expects status 2, and the new cases read TIMEBASE_PHASE[31:16] and LINK_STATUS[23:12] at the end. The run ends 340 us after the last trigger.
 
-The choice of each dwell one PRT ahead changes two of the earlier cases. A dwell's message goes out only once it is the first queued descriptor, which is when the dwell before it comes into force. After a dwell of one PRT the next one therefore cannot be acknowledged by the choice 3 cycles later, and the short dwell repeats once with flag 1 (`dr08_window_starts` now has nine lines, `dr17_long_outage` repeats each of its one-PRT dwells). The late descriptor of `dr05_late_descriptor` is committed 5 us before the choice instead of 10 us before the trigger, because 10 us before the trigger now falls a whole PRT after the choice.
+The choice of each dwell one PRT ahead changes two of the earlier cases. A dwell's message goes out only once it is the first queued descriptor, which is when the dwell before it comes into force. After a dwell of one PRT the next one therefore cannot be acknowledged by the choice 3 cycles later, and the short dwell repeats once with flag 1 (`dr08_window_starts` now has nine lines, `dr17_long_outage` repeats each of its one-PRT dwells). The late descriptor of `dr05_late_descriptor` is committed 5 us before the choice instead of 10 us before the trigger, because 10 us before the trigger now falls a whole PRT after the choice. The trigger of `dr03_prt_jitter` used to drift 11 cycles from the first trigger, which now moves the board's tick (flag 9, every link masked for three lines), so its PRTs were changed to drift 5 cycles early to 6 late. A drift beyond 7 cycles is covered by `dr16_rephase`.
 
 ### Files written by the generator
 
