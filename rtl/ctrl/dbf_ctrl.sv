@@ -181,7 +181,7 @@ module dbf_ctrl (
     .wset_v            (line_ctx.wset_v),
     .acks_ok           (acks_ok),
     .force_drop        (force_drop),
-    .rephase           (trig_accept && trig_rephase),
+    .rephase           (trig_rephase),
     .dwell_tag         (dwell_tag),
     .rejoin_frames     (rejoin_frames),
     .clear_counters    (clear_counters),

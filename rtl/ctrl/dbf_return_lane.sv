@@ -41,13 +41,37 @@ module dbf_return_lane (
   logic             prt_pending;
 
   logic             start_prt, start_cur, start_head;
+  logic             next_prt, next_cur, next_head;
   logic [7:0][15:0] prt_words, cur_words, head_words;
 
   // a new prt message first, then unacknowledged dwell messages, then copies
-  // of the prt message while the repeat window is open
-  assign start_cur  = !prt_pending && cur_valid && !acks_cur;
-  assign start_head = !prt_pending && !start_cur && head_valid && !acks_head;
-  assign start_prt  = prt_pending || (prt_repeat && !start_cur && !start_head);
+  // of the prt message while the repeat window is open; the choice is
+  // registered a cycle ahead of the word end to keep the queue compares off
+  // the message load
+  assign next_cur  = !prt_pending && cur_valid && !acks_cur;
+  assign next_head = !prt_pending && !next_cur && head_valid && !acks_head;
+  assign next_prt  = prt_pending || (prt_repeat && !next_cur && !next_head);
+
+  // next word of the message, settled long before the word end
+  logic [15:0] next_word;
+  logic        next_last;
+
+  always_ff @(posedge clk) begin
+    next_word <= words[word_index + 3'd1];
+    next_last <= word_index + 3'd1 == last_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_prt  <= 1'b0;
+      start_cur  <= 1'b0;
+      start_head <= 1'b0;
+    end else begin
+      start_prt  <= next_prt;
+      start_cur  <= next_cur;
+      start_head <= next_head;
+    end
+  end
 
   // word 1 bit 8 marks a message that a receiver holding no message may
   // apply out of sequence: the dwell in force, or the queued dwell while none is
@@ -82,13 +106,13 @@ module dbf_return_lane (
       if (word_end) begin
         if (busy && word_index != last_index) begin
           word_index <= word_index + 3'd1;
-          if (word_index + 3'd1 == last_index) begin
+          if (next_last) begin
             shifter <= crc;
             busy    <= 1'b0;
             gap     <= 1'b1;
           end else begin
-            shifter <= words[word_index + 3'd1];
-            crc     <= crc16_word(crc, words[word_index + 3'd1]);
+            shifter <= next_word;
+            crc     <= crc16_word(crc, next_word);
           end
         end else if (gap) begin
           // one idle word after each message lets the receiver's acknowledgement

@@ -135,14 +135,14 @@ module dbf_timebase (
       missing_pending <= 1'b0;
       ignored_pending <= 1'b0;
     end else begin
-      trig_accept <= accept;
+      trig_accept  <= accept;
+      trig_rephase <= accept && accepted_once && outside;
 
       if (accept) begin
         trig_base    <= sample_count + 32'(tick) + 32'd1;
         trig_phase   <= cycle_phase_next;
         trig_missing <= missing_pending;
         trig_ignored <= ignored_pending;
-        trig_rephase <= accepted_once && outside;
       end
 
       if (accept) missing_pending <= 1'b0;
@@ -160,7 +160,7 @@ module dbf_timebase (
       missing_triggers <= '0;
       rephases         <= '0;
     end else begin
-      if (trig_accept && trig_rephase && rephases != '1) rephases <= rephases + 16'd1;
+      if (trig_rephase && rephases != '1) rephases <= rephases + 16'd1;
       if (ignore && ignored_edges != '1) ignored_edges <= ignored_edges + 32'd1;
       if (missing && missing_triggers != '1) missing_triggers <= missing_triggers + 32'd1;
     end
