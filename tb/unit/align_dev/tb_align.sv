@@ -91,7 +91,7 @@ module tb_align;
     .wset_v            (wset_v),
     .acks_ok           (acks_ok),
     .force_drop        (force_drop),
-    .rephase           (trig_accept && trig_rephase),
+    .rephase           (trig_rephase),
     .dwell_tag         (3'd0),
     .rejoin_frames     (16'd16),
     .clear_counters    (1'b0),

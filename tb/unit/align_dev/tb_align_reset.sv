@@ -36,7 +36,7 @@ module tb_align_reset;
     .tick (tick), .sample_count (sample_count[15:0]),
     .trig_accept (trig_accept), .trig_base (trig_base[15:0]),
     .line_start (1'b0), .window_start (7'd0), .wset_h (5'd0), .wset_v (5'd0),
-    .acks_ok (4'hF), .force_drop (4'h0), .rephase (trig_accept && trig_rephase), .dwell_tag (3'd0),
+    .acks_ok (4'hF), .force_drop (4'h0), .rephase (trig_rephase), .dwell_tag (3'd0),
     .rejoin_frames (16'd16), .clear_counters (1'b0),
     .rxf_valid (4'h0), .rxf_data ('0), .rxf_pop (rxf_pop), .rx_locked (4'hF), .rx_ready (4'hF),
     .ebh_valid (ebh_valid), .ebh_index (ebh_index), .ebh_i (ebh_i), .ebh_q (ebh_q),

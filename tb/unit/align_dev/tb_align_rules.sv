@@ -54,7 +54,7 @@ module tb_align_rules;
     .clk, .rst, .tick, .sample_count (sample_count[15:0]),
     .trig_accept, .trig_base (trig_base[15:0]),
     .line_start, .window_start (7'd0), .wset_h (5'd0), .wset_v (5'd0),
-    .acks_ok (4'hF), .force_drop (4'h0), .rephase (trig_accept && trig_rephase), .dwell_tag,
+    .acks_ok (4'hF), .force_drop (4'h0), .rephase (trig_rephase), .dwell_tag,
     .rejoin_frames (16'd16), .clear_counters,
     .rxf_valid, .rxf_data, .rxf_pop, .rx_locked, .rx_ready (4'hF),
     .ebh_valid, .ebh_index, .ebh_i, .ebh_q, .ebh_addr, .ebh_wset,
@@ -316,10 +316,15 @@ module tb_align_rules;
 
     // a live link that reports another dwell in use leaves Live at its flagged
     // header; a matching tag, and tag 0 with no dwell in force, keep it live
-    begin_test("dwell_check", 9);
-    for (int t = 4; t < 9; t++) board_tag[t] = (t < 6) ? 5 : 6;
+    begin_test("dwell_check", 12);
+
+    // link 2 differs from the board in bit 2 of the tag at trigger 4, and
+    // link 1 in bit 0 at trigger 8
+    for (int t = 4; t < 12; t++) board_tag[t] = (t < 6) ? 5 : (t < 8) ? 6 : 2;
     for (int k = 0; k < 4; k++)
-      for (int t = 4; t < 9; t++) rx_tag[k][t] = (t == 4 && k == 2) ? 4 : board_tag[t];
+      for (int t = 4; t < 12; t++) rx_tag[k][t] = board_tag[t];
+    rx_tag[2][4] = 1;
+    rx_tag[1][8] = 3;
     run_to(3);
     check(link_live == 4'hF, $sformatf("links %h live at the fourth trigger with tag 0", link_live));
     run_to(4);
@@ -331,18 +336,25 @@ module tb_align_rules;
     check(link_misaligned == '0 && misaligned_pulses == 0, "dwell mismatch counted as misaligned");
     run_to(7);
     check(link_live == 4'hF, $sformatf("links %h live at the third trigger after the mismatch", link_live));
+    run_to(8);
+    wait (cycle > t0_cycle[8] + 400);
+    check(link_live == 4'hD && link_dwell_fail == 4'b0110, $sformatf("live links %h, failures %b after the second mismatch",
+                                                                     link_live, link_dwell_fail));
+    run_to(11);
+    check(link_live == 4'hF, $sformatf("links %h live at the end", link_live));
     finish_run();
 
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < 11; t++) begin
       check(le_seen[t], $sformatf("line %0d has no line end", t));
-      check(le_dwell_of[t] == (t == 4), $sformatf("line %0d dwell mismatch flag %0d", t, le_dwell_of[t]));
+      check(le_dwell_of[t] == (t == 4 || t == 8), $sformatf("line %0d dwell mismatch flag %0d", t, le_dwell_of[t]));
       check(!le_misaligned_of[t], $sformatf("line %0d misaligned flag", t));
     end
-    check(mismatch_pulses[2] == 1 && mismatch_pulses[0] + mismatch_pulses[1] + mismatch_pulses[3] == 0,
+    check(mismatch_pulses[2] == 1 && mismatch_pulses[1] == 1 && mismatch_pulses[0] + mismatch_pulses[3] == 0,
           $sformatf("dwell mismatches %0d %0d %0d %0d", mismatch_pulses[0], mismatch_pulses[1],
                     mismatch_pulses[2], mismatch_pulses[3]));
-    check(line_mask_at[4] == 0 && line_mask_at[5] == 4 && line_mask_at[6] == 4 && line_mask_at[7] == 0,
-          $sformatf("line masks %h %h %h %h", line_mask_at[4], line_mask_at[5], line_mask_at[6], line_mask_at[7]));
+    for (int t = 4; t < 11; t++)
+      check(line_mask_at[t] == ((t == 5 || t == 6) ? 4 : (t == 9 || t == 10) ? 2 : 0),
+            $sformatf("line %0d mask %h", t, line_mask_at[t]));
 
     // the flagged frame is not written, so link 2 gives zeros from sample B on
     window_counts(2, 4, zeros, data, first_zero);
@@ -356,13 +368,13 @@ module tb_align_rules;
       window_counts(k, 4, zeros, data, first_zero);
       check(zeros == 0 && data == 8 * WINDOW, $sformatf("line 4 link %0d: %0d zeros %0d data", k, zeros, data));
     end
-    for (int t = 2; t < 8; t++)
-      if (t != 4) check(le_zeros_of[t] == 0 && le_mask_of[t] == line_mask_at[t],
+    for (int t = 2; t < 11; t++)
+      if (t != 4 && t != 8) check(le_zeros_of[t] == 0 && le_mask_of[t] == line_mask_at[t],
                         $sformatf("line %0d end mask %h zeros %0d", t, le_mask_of[t], le_zeros_of[t]));
 
     $display("dwell_check: link 2 left live %0d cycles after its flagged header, line 4 end mask %h zeros %0d",
              live_fall[2] - flagged_arrival[2][4], le_mask_of[4], le_zeros_of[4]);
-    check(link_dwell_fail == 4'b0100, "dwell check failure not sticky");
+    check(link_dwell_fail == 4'b0110, "dwell check failures not sticky");
     @(negedge clk);
     clear_counters = 1'b1;
     @(negedge clk);

@@ -30,6 +30,7 @@ module tb_timebase;
   int release_cycle = -1;
   int t0 = -1;
   int accepts = 0;
+  int rephase_alone = 0;
   int ticks[$];
   int tick_counts[$];
   logic        rst_last = 1'b1, tick_last = 1'b0;
@@ -44,6 +45,7 @@ module tb_timebase;
     if (tick_last) tick_counts.push_back(int'(sample_count));
     tick_last = tick;
     if (tick) ticks.push_back(cycle);
+    if (trig_rephase && !trig_accept) rephase_alone++;
     if (trig_accept) begin
       t0             = cycle;
       accept_rephase = trig_rephase;
@@ -201,6 +203,10 @@ module tb_timebase;
     repeat (2) @(posedge clk);
     check(rephases == 16'd0, "clear left the rephase count");
     $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+
+    test_name = "rephase_pulse";
+    check(rephase_alone == 0, $sformatf("trig_rephase high without trig_accept in %0d cycles", rephase_alone));
+    $display("test %s: %s", test_name, (rephase_alone == 0) ? "pass" : "FAIL");
 
     if (errors == 0) $display("PASS");
     else $display("FAIL %0d errors", errors);

@@ -933,4 +933,11 @@ module tb_dwell;
     $finish;
   end
 
+  initial begin
+    #50ms;
+    $display("error: time-out in test %s", test_name);
+    $display("FAIL: time-out");
+    $fatal(1, "tb_dwell timed out");
+  end
+
 endmodule
