@@ -83,3 +83,20 @@ Each target prints `N passed, M failed` as its last line and fails if M is not z
 | `tb_top` with a placeholder lane that sends headers and zero payload (case short) | host_acks, frame_crc, framing, frame_order, lockstep and latency pass, 1,550 writes, dwell acknowledge 2 on every receiver, trigger to first gate 104,279,300 ps on every line. check_case fails on the placeholder payload, as it must |
 
 The whole core has not run yet because `dbf_lane` does not exist, so `make tb-short` stops at the build. The bench files compile under Icarus 13 with `dbf_core` left out. The RTL does not compile under Icarus yet (an unpacked array parameter in `dbf_core` and a case statement in `dbf_host_status`).
+
+## Design review cases against the dwell-naming RTL
+
+The cases were run on `dbf_core` as committed with the dwell naming, the dwell check and the board-placed tick, and on a copy in which `dbf_rx_deframe` passes H0[14:12] into the FIFO header entry. The committed link port writes those bits as 0, so from the first dwell on every live link fails the dwell check at its flagged header (flag 7, all four links masked, LINK_STATUS[19:16] = 0xF), and every case with a dwell fails `check_case` on the committed RTL.
+
+| Run | Result |
+|---|---|
+| Committed RTL, case short | fails: line 0 has flag 7 and line-end mask 0xF, lines 1 and 2 are masked |
+| Link port passing H0[14:12], short, dr01 to dr11 and the ten new cases (23 runs) | all pass, except the first form of dr03 (below) |
+| Phase sweep (`dr16_phase_*`) | TIMEBASE_PHASE[4:0] reads 19, 0, 1 and 19 (the edge variant is taken at the coincident edge), no link masked, gate words identical to case short on both links, latency constant within each run |
+| `dr16_rephase` | flag 9 on line 2, mask 0xF on lines 2 to 4, live again on line 5, TIMEBASE_PHASE 0x00010010 |
+| `dr15_return_pair` | one repeat (line 2), the next dwell on line 3 with flag 8 and link 2 masked, two later changes without a repeat, LINK_STATUS[23:20] = 0x4 |
+
+The first form of dr03, with the trigger drifting 11 cycles from the first, re-phased the tick at line 2 as specified. Line 1, whose window (start 91) runs to the next trigger, then ended with mask 0xF and 96 zeroed element samples, and about 800 gate words of block 7 on each link differ from the model for any common zero point, so the samples read after a re-phase are not plain zeros. The case now drifts within 7 cycles, and no case covers a re-phase after a line of window start 91.
+
+Planted wrong outputs in copies of the passing runs are each caught by `check_case`: a receiver that logs the new dwell one trigger early (dr14_split_switch), an acknowledgement moved before the choice (dr14_split_switch, repeat needless), flag 7 cleared and the dropped link unmasked (dr14_lost_prt_message), flag 8 cleared (dr15_return_pair), flag 9 cleared (dr16_rephase), and a rejoin one line late (dr17_power_cycle).
+
