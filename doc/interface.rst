@@ -685,12 +685,12 @@ Where requests meet
        less than 30,000 cycles before the write, which covers every read of
        the reference by that line.
    * - Descriptor committed at a dwell boundary
-     - The dwell of the next trigger is chosen 3 cycles after *t0*. A commit
-       executed before that cycle takes part in the choice, and a commit in
-       that cycle or later waits for the next trigger. The new descriptor's
-       message is sent only once it is queued, so a descriptor committed
-       less than a PRT before a boundary will normally find its message
-       unacknowledged. The dwell in force then repeats once with flag 1, the
+     - The dwell of the next trigger is chosen 12,000 cycles after *t0*. A
+       commit executed before that cycle takes part in the choice, and a
+       commit in that cycle or later waits for the next trigger. The new
+       descriptor's message is sent only once it is queued, so a descriptor
+       committed just before the choice in the last PRT of the dwell before
+       it will normally find its message unacknowledged. The dwell in force then repeats once with flag 1, the
        descriptor is named at the repeat, and when it comes into force every
        live receiver that has not acknowledged it is dropped with flag 8.
    * - Trigger while the dwell of the next trigger is being chosen

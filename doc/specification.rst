@@ -347,9 +347,9 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      - CRC-16
 
 The PRT message tells every receiver which dwell to run from the next
-trigger. The board makes that choice once per PRT, 3 cycles after *t0* (see
-Dwell scheduling), and sends the PRT message as soon as the lane is free after
-it. The lane then sends the message of the dwell in force while the receiver
+trigger. The board makes that choice once per PRT, CHOICE_AT = 12,000 cycles
+after *t0* (see Dwell scheduling), and sends the PRT message as soon as the
+lane is free after it. The lane then sends the message of the dwell in force while the receiver
 has not acknowledged it and the message of the next queued dwell while that is
 not acknowledged. When both are acknowledged it repeats the PRT message, and
 it starts no PRT message later than PRT_REPEAT_END = 18,000 cycles after *t0*,
@@ -359,7 +359,8 @@ their count identifies them. Every message is followed by one RL_IDLE word,
 so that the receiver's acknowledgement reaches the board before the lane
 chooses its next message. A dwell message with its idle word takes 9 words
 (1,152 cycles), so a PRT of 25,000 cycles carries about 20 copies, and the
-first PRT message ends at most 1,152 + 768 cycles after the choice.
+first PRT message ends at most 1,152 + 768 cycles after the choice, which is
+6,680 cycles before the earliest next trigger.
 
 A receiver switches at each trigger to the dwell named by the last PRT message
 that it received with a good CRC since its previous trigger. It keeps its
@@ -878,8 +879,13 @@ and a dwell is in force.
 The board and every receiver must change dwell at the same trigger, so the
 board chooses the dwell of each trigger one PRT ahead and names it in the PRT
 message (see Return lane). At each accepted trigger the dwell named at the
-previous trigger becomes or stays in force, and then, 3 cycles after *t0*,
-the board chooses the dwell of the next trigger by these rules.
+previous trigger becomes or stays in force, and then, CHOICE_AT = 12,000 cycles
+after *t0*, the board chooses the dwell of the next trigger by these rules. The
+choice comes this late because the message of a dwell queued behind a
+one-PRT dwell is sent only once that dwell is in force, and it then has about
+ten message times to be acknowledged. It comes this early so that the PRT
+message and its copies reach the receivers before the earliest next trigger
+at 20,600 cycles.
 
 * A dwell lasts its number of PRTs. The next trigger is a boundary if the
   dwell in force has reached its last PRT, or if no dwell is in force.
@@ -892,7 +898,7 @@ the board chooses the dwell of the next trigger by these rules.
   still not acknowledged is dropped when the descriptor comes into force.
 * Away from a boundary, and with no descriptor queued, the dwell in force is
   named again. A descriptor committed after the choice waits for the next
-  one, so it must be acknowledged by the start of the last PRT of the dwell
+  one, so it must be acknowledged 120 us into the last PRT of the dwell
   before it to come into force without an underrun.
 * When a descriptor comes into force, its first-PRT count is compared with
   the board's PRT count for this trigger. On a mismatch the board takes the
@@ -911,10 +917,13 @@ been disabled in between, because the receivers have been told to switch. A
 dwell counts only the PRTs that produce a line.
 
 A receiver whose return pair fails while its forward lanes stay good cannot
-stop the dwell sequence. The board repeats the dwell in force once, names the
-next dwell at the repeat, and drops the receiver when that dwell comes into
-force, because its acknowledgement then covers neither the dwell in force nor
-the queued one. The receiver stays masked until its return lane works again.
+stop the dwell sequence. A receiver that notices the loss clears its
+acknowledgement (see Protocol models) and is dropped at the next trigger. One
+that does not notice keeps its acknowledgement, so the board repeats the dwell
+in force once at the next boundary, names the next dwell at the repeat, and
+drops the receiver when that dwell comes into force, because its
+acknowledgement then covers neither the dwell in force nor the queued one.
+Either way the receiver stays masked until its return lane works again.
 
 A receiver takes dwell messages in sequence order and reports the sequence
 number of the last one taken in H0 of each frame, so its acknowledgement is

@@ -81,7 +81,7 @@ module dbf_dwell (
   localparam int LINE_END_DELAY = 30000;
   localparam int QUEUE_DEPTH    = 4;
   localparam int GRACE          = 1;
-  localparam int CHOICE_DELAY   = 3;
+  localparam int CHOICE_AT      = 12000;
   localparam int PRT_REPEAT_END = 18000;
 
   typedef struct packed {
@@ -152,26 +152,33 @@ module dbf_dwell (
     end
   end
 
-  // the dwell of the next trigger is chosen CHOICE_DELAY cycles after t0,
-  // once the state of this trigger has settled, and named in the prt message;
-  // armed holds the choice until the trigger, and the drop and rejoin compares
-  // are registered in every cycle so that the alignment unit starts from flops
-  logic       trig_dwell, boundary, lagging, take_next;
-  logic [3:0] post_acks_cur, post_acks_head;
-  logic       armed, armed_wait;
-  logic [3:0] decide_acks_ok, decide_uncovered;
-  logic [CHOICE_DELAY-1:0] trig_delay;
-  logic       choose;
+  // the dwell of the next trigger is chosen CHOICE_AT cycles after t0 and
+  // named in the prt message. That is late enough for the message of a dwell
+  // queued behind a one-prt dwell, which is sent only once that dwell is in
+  // force, and early enough for the prt message to reach the receivers before
+  // the earliest next trigger. armed holds the choice until the trigger, and
+  // the drop and rejoin compares are registered in every cycle so that the
+  // alignment unit starts from flops
+  logic        trig_dwell, boundary, lagging, take_next;
+  logic [3:0]  post_acks_cur, post_acks_head;
+  logic        armed, armed_wait;
+  logic [3:0]  decide_acks_ok, decide_uncovered;
+  logic [14:0] since_trigger;
+  logic        choose;
 
   assign trig_dwell = trig_accept && lines_enable;
   assign boundary   = !have_cur || prts_left == '0;
 
   always_ff @(posedge clk) begin
-    if (rst) trig_delay <= '0;
-    else trig_delay <= {trig_delay[CHOICE_DELAY-2:0], trig_accept};
+    if (rst) begin
+      since_trigger <= '1;
+      choose        <= 1'b0;
+    end else begin
+      if (trig_accept) since_trigger <= 15'd1;
+      else if (since_trigger != '1) since_trigger <= since_trigger + 15'd1;
+      choose <= !trig_accept && since_trigger == 15'(CHOICE_AT - 1);
+    end
   end
-
-  assign choose = trig_delay[CHOICE_DELAY-1];
 
   // each link's acknowledgement against every entry, registered; an entry
   // written this cycle cannot have been acknowledged, because its number has
@@ -352,20 +359,14 @@ module dbf_dwell (
 
   // prt message, sent once the choice is made and repeated while the lane is
   // otherwise idle, until every copy ends before the earliest next trigger
-  logic [14:0] since_trigger;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      prt_send      <= 1'b0;
-      prt_repeat    <= 1'b0;
-      prt_next_seq  <= '0;
-      since_trigger <= '1;
+      prt_send     <= 1'b0;
+      prt_repeat   <= 1'b0;
+      prt_next_seq <= '0;
     end else begin
       prt_send <= choose;
       if (choose) prt_next_seq <= take_next ? head0.seq : (have_cur ? cur.seq : '0);
-
-      if (trig_accept) since_trigger <= 15'd1;
-      else if (since_trigger != '1) since_trigger <= since_trigger + 15'd1;
 
       if (choose) prt_repeat <= 1'b1;
       else if (trig_accept || since_trigger == 15'(PRT_REPEAT_END - 1)) prt_repeat <= 1'b0;

@@ -74,7 +74,7 @@ module dbf_rx_deframe #(
   logic [4:0]  word_index;
   logic [15:0] crc;
   logic        trigger_flag;
-  logic [11:0] header_low;
+  logic [14:0] header_low;
   logic [15:0] sample_i;
   logic        frame_kept;
   logic        verdict_due, crc_match;
@@ -132,11 +132,11 @@ module dbf_rx_deframe #(
           5'd0: ;
           5'd1: begin
             trigger_flag <= word[15];
-            header_low   <= word[11:0];
+            header_low   <= word[14:0];
           end
           5'd2: begin
             fifo_write <= frame_kept;
-            fifo_entry <= {4'd1, word, trigger_flag, 3'b000, header_low};
+            fifo_entry <= {4'd1, word, trigger_flag, header_low};
           end
           5'd19: begin
             fifo_write <= frame_kept;
