@@ -428,7 +428,10 @@ it places the tick 10 cycles after *t0*, in the middle of the window. At
 every later accepted trigger it checks the distance from *t0* to the next
 tick, and if that is outside 3 to 17 it moves the tick to 10 cycles after
 *t0* (a re-phase). The sample period that contains the move is shorter or
-longer than 20 cycles. A re-phase sets flag 9 of the line, is counted in
+longer than 20 cycles, and can be as short as 10. A short period cuts the
+element bus sample in it, so the last samples of a line whose window is still
+open can be wrong rather than zero. That line's end frame shows every link in
+its mask, because every link leaves Live at the re-phase. A re-phase sets flag 9 of the line, is counted in
 TIMEBASE_PHASE, and returns every link in Measure or a later state to Locked,
 because the offsets it measured may be one sample wrong. The links measure
 again at the next trigger and are live from the third trigger after the
