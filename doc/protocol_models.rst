@@ -18,9 +18,11 @@ states that differ only in stale contents are merged.
      - States
      - Time
    * - host_channel
-     - sequence space 8, 3 datagrams in flight each way, 2 payloads
-     - 89,001
-     - 2 s
+     - sequence space 6, lifetime 1 command, 3 session identifiers, 3
+       commands and 2 responses in flight, 2 payloads, one host restart and
+       one reset of the host port
+     - 1,492,611
+     - 55 s
    * - dwell_distribution
      - 2 receivers, queue depth 2, sequence numbers 1 to 4
      - 3,740,444
@@ -38,14 +40,14 @@ Host command channel
 ~~~~~~~~~~~~~~~~~~~~
 
 The host has at most one command outstanding. It retransmits the outstanding
-command with the same sequence number and payload until it accepts a response,
-and it accepts only a response that carries the outstanding sequence number. A
-response with an older number is a duplicate and is dropped. The board keeps
-the sequence number it expects and the response of the last command it
-executed. A command with the expected number is executed and the number
-advances, a command with the number just below it gets the stored response
-again, and any other number within the half of the space behind the expected
-number is dropped.
+command with the same session identifier, sequence number and payload until
+it accepts a response, and it accepts only a response that carries the
+outstanding sequence number and its own session identifier. The board holds
+one session with its identifier, the sequence number it expects and the
+response of the last command it executed. A command of that session with the
+expected number is executed and the number advances, a command with the number
+just below it gets the stored response again, and any other number within the
+half of the space behind the expected number is dropped.
 
 With one stored response a window of one command is required. With two
 commands outstanding, a lost response to the first leaves the host
@@ -53,17 +55,87 @@ retransmitting a number that the board no longer answers. The model removes
 the resend of the stored response (fault ``no_stored_response``) and finds the
 host stuck for ever, which is the same failure.
 
-The model lets the network lose, duplicate and reorder datagrams in both
-directions. A datagram is assumed to leave the network within LIFE = 2
-commands of the newest one, and the sequence space must then hold at least
-2·(LIFE + 1) numbers, so that every datagram still in flight lies in the half
-behind the expected number. With a space of 4 the model executes a stale
-command (fault ``small_sequence_space``). The 32-bit space leaves a margin of
-about 2·10\ :sup:`9` commands over any real datagram lifetime. The model
-checks that each command is executed once and in order, that every accepted
-response matches its command and that the host can always complete its
-command. It starts with host and board agreeing on the next number, so the
-recovery of the number after a reset of the host port is not covered.
+The session rules of the Host port section are kept, and the model needs two
+more rules on the datagram lifetime:
+
+* for the datagram lifetime after a reset of its host port the board answers
+  no command;
+* a host that receives result 1 less than the datagram lifetime after it last
+  sent an open of its session waits until that lifetime has passed before it
+  opens a new session.
+
+Both keep an open that is still in flight from reopening a session that the
+board has lost. Without the first rule, a copy of an open sent before the
+reset reopens the session at a number that the host has already passed, and a
+copy of a command that was executed and answered runs again (fault
+``board_without_lifetime``). Without the second, a host that was still
+retransmitting its open when the board was reset accepts a response from
+before the reset and gets result 1 for its first command. An open that it sent
+after the reset then reopens the old session, and the refused command runs
+after the host has the response to its next open (fault
+``refusal_without_open_lifetime``).
+
+The host learns of a reset of the host port only through result 1, and a
+command answered with result 1 may have been executed. It may have run before
+the reset, or after it in its own session when that session was opened less
+than a lifetime before the reset. It never runs after the host has the
+response to its next open. Each command is therefore executed at most once
+within a session, but a refused command can run once in its old session and
+once more in the new one. This is the reason the host reads DWELL_STATUS in
+the new session before it repeats a descriptor commit, and that read sees
+every earlier run.
+
+The network loses, duplicates and reorders datagrams in both directions, with
+up to 3 commands and 2 responses in flight. In each run the host can restart
+once and the board can reset its host port once, at any point. A datagram is
+assumed to leave the network within LIFE = 1 command of the newest one, and a
+datagram of an earlier session within LIFE commands after the next open. A
+datagram still in flight then lags the expected number by at most LIFE + 1,
+and the sequence space must hold more than 2·(LIFE + 1) numbers so that this
+lag lies in the half behind. The model uses 6 numbers, and with 4 it executes
+a stale command (fault ``small_sequence_space``). The 32-bit space leaves a
+margin of about 2·10\ :sup:`9` commands over any real datagram lifetime.
+
+The three lifetime waits are conditions on the network. A restarted host opens
+only when nothing is in flight, a refused host opens once no open of its
+session is in flight, and the board answers again once no command sent before
+its reset is in flight. Session identifiers are a scalarset of 3. The host
+draws one that differs from the session in force and from every identifier in
+flight, which stands for the random 16-bit draw.
+
+The model checks these properties:
+
+* a command is executed only at the expected number of its own session and
+  while the host waits for it, or, if it was refused or lost in a host
+  restart, before the host has the response to its next open;
+* within a session each command is executed at most once;
+* every accepted response matches its command, and the response to an open
+  is accepted only after the board has opened that session;
+* in the host's session the board is at most one command ahead of the host;
+* from every state the host can reach an open session with no command
+  outstanding.
+
+A restart always leads back to an open session, so the last property has
+force in the states where the run's restart and reset are spent. There a board
+that drops the commands of a session it no longer holds, instead of answering
+result 1, leaves the host retransmitting for ever (fault ``no_refusal``). A
+board that takes an open with the identifier in force as a new open sets the
+expected number back (fault ``open_in_force_reopens``), and a board that
+executes a repeat again runs the command twice (fault ``repeat_executes``). A
+restarted host that opens without waiting lets a copy of its earlier open
+reopen the old session, and the lost command runs after the host has the
+response to its new open (fault ``restart_without_lifetime``). A host that ignores the session
+identifier of a response takes a response of the old session for the answer
+to its open (fault ``response_without_session``).
+
+The model leaves out the operations of a command and their register bus
+status, for which one payload of 2 values stands. It also leaves out a drawn
+identifier that equals the session in force. A restarted host cannot know
+that identifier, so this happens with a probability of 2\ :sup:`-16` per
+restart. The open is then an ordinary command of the session in force, and
+unless its number is the expected one or the one below it the board never
+answers it. With LIFE = 2 and 8 sequence numbers the run passed 11 million
+states in 150 s without finishing, so the lifetime was cut to one command.
 
 Dwell message distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
