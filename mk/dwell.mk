@@ -77,19 +77,19 @@ $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus: $(DWELL_VLT) $(DWELL_TB_REGBUS)
 # expected a cycle late and a bridge check that expects a request to survive
 # a proc reset, and each must fail
 dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus
-	timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
+	timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
-	grep -E '^(test|prt_repeats)' $(DWELL_DIR)/sim/tb_dwell/run.log
+	grep -E '^(test|prt_repeats|one_prt)' $(DWELL_DIR)/sim/tb_dwell/run.log
 	grep -q '^PASS' $(DWELL_DIR)/sim/tb_dwell/run.log
 	timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus > $(DWELL_DIR)/sim/tb_regbus/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_regbus/run.log; exit 1; }
 	grep '^test ' $(DWELL_DIR)/sim/tb_regbus/run.log
 	grep -q '^PASS' $(DWELL_DIR)/sim/tb_regbus/run.log
-	if timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=apply_any > $(DWELL_DIR)/sim/tb_dwell/plant.log 2>&1; then \
+	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=apply_any > $(DWELL_DIR)/sim/tb_dwell/plant.log 2>&1; then \
 	  echo "receiver applying any message was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/plant.log
 	@echo "planted receiver caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/plant.log)"
-	if timeout 600 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=choice_at_4 > $(DWELL_DIR)/sim/tb_dwell/choice.log 2>&1; then \
+	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=choice_at_12001 > $(DWELL_DIR)/sim/tb_dwell/choice.log 2>&1; then \
 	  echo "choice expected a cycle late was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/choice.log
 	@echo "planted choice caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/choice.log)"

@@ -5,8 +5,9 @@ module tb_dwell;
   import dbf_pkg::*;
 
   localparam int PRT_REPEAT_END = 18000;
-  localparam int CHOICE_DELAY   = 3;
+  localparam int CHOICE_DELAY   = 12000;
   localparam int PRT_COPY       = 6 * 16 * RL_CYCLES_PER_BIT;
+  localparam int PRT            = 20600;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -414,6 +415,27 @@ module tb_dwell;
     end
   endtask
 
+  // wait for the cycle a given number of cycles after the last t0
+  task automatic wait_until(input int after_t0);
+    while (cycle < t0 + after_t0) @(negedge clk);
+  endtask
+
+  // trigger one prt after the last, the shortest spacing the timebase accepts
+  task automatic next_trigger(input int commit_after = -1);
+    wait_until(PRT - 2);
+    trigger(commit_after);
+  endtask
+
+  // commit executed in the cycle a given number of cycles after t0
+  task automatic commit_at(input int after_t0, input logic [15:0] dwell, input logic [15:0] prts,
+                           input logic [31:0] first_prt);
+    wait_until(after_t0 - 1);
+    stage(dwell, prts, first_prt);
+    desc_commit = 1'b1;
+    @(negedge clk);
+    desc_commit = 1'b0;
+  endtask
+
   // a receiver that restarts forgets its messages and runs no dwell
   task automatic restart_receiver(input int k);
     rx_ack[k] = 8'd0;
@@ -449,81 +471,115 @@ module tb_dwell;
   // tests
   initial begin
     message_t copies [$];
-    int       others, others_last, window_end, first_end, t_a, t_b, gap;
-    int       boundary_hits, boundary_misses, lead;
+    int       others, others_last, window_end, first_end, t_a, t_b;
+    int       boundary_hits, boundary_misses, lead, acked_at;
     bit       named_now;
 
     void'($value$plusargs("plant=%s", plant));
     trace = $test$plusargs("trace");
 
     // two dwells follow each other with every receiver acknowledging; each
-    // is named at the trigger before the one that brings it into force
+    // is named at the choice one prt before the trigger that brings it into force
     begin_test("normal_change");
     join_all(4'hF);
-    commit(16'd100, 16'd2, 32'd2);
-    commit(16'd101, 16'd1, 32'd4);
-    wait_cycles(4000);
-    trigger();
-    check(lines == 0 && prt_next_seq == 8'd1, "first dwell not named at its choice");
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd100 && last_ctx.prt_count == 32'd2 && last_ctx.flags == '0, "first dwell not taken");
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd100 && last_ctx.prt_count == 32'd3 && prt_next_seq == 8'd2, "second prt of the first dwell");
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd101 && last_ctx.flags == '0 && live == 4'hF, "second dwell not taken cleanly");
-    wait_cycles(2000);
-    check(rx_prt[0] == 32'd4 && rx_named[0] == 8'd2, "prt message count and next dwell");
+    commit(16'd100, 16'd2, 32'd1);
+    commit(16'd101, 16'd1, 32'd3);
+    wait_until(CHOICE_DELAY + 10);
+    check(lines == 0 && !cur_valid && prt_next_seq == 8'd1, "first dwell not named at its choice");
+    next_trigger();
+    check(last_ctx.dwell == 16'd100 && last_ctx.prt_count == 32'd1 && last_ctx.flags == '0, "first dwell not taken");
+    wait_until(CHOICE_DELAY + 10);
+    check(prt_next_seq == 8'd1, "dwell in force not named again");
+    next_trigger();
+    check(last_ctx.dwell == 16'd100 && last_ctx.prt_count == 32'd2, "second prt of the first dwell");
+    wait_until(CHOICE_DELAY + 10);
+    check(prt_next_seq == 8'd2, "second dwell not named in the last prt of the first");
+    next_trigger();
+    check(last_ctx.dwell == 16'd101 && last_ctx.prt_count == 32'd3 && last_ctx.flags == '0 && live == 4'hF,
+          "second dwell not taken cleanly");
+    wait_until(CHOICE_DELAY + 2000);
+    check(rx_prt[0] == 32'd3 && rx_named[0] == 8'd2, "prt message count and next dwell");
     end_test();
 
-    // a descriptor committed after the choice in the last prt of a dwell
-    // misses the boundary, so the dwell repeats once (choice at t0 + 3)
+    // a descriptor committed in the choice cycle of the last prt of a dwell
+    // misses the boundary, so the dwell repeats once
     begin_test("late_descriptor");
     join_all(4'hF);
-    commit(16'd200, 16'd1, 32'd2);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd200 && !last_ctx.flags[FLAG_UNDERRUN], "first dwell");
-    wait_cycles(100);
-    commit(16'd201, 16'd1, 32'd3);
-    wait_cycles(3900);
-    trigger();
+    commit(16'd200, 16'd1, 32'd1);
+    next_trigger();
+    check(last_ctx.dwell == 16'd200 && last_ctx.flags == '0, "first dwell");
+    commit_at(CHOICE_DELAY, 16'd201, 16'd1, 32'd2);
+    next_trigger();
     check(last_ctx.dwell == 16'd200 && last_ctx.flags[FLAG_UNDERRUN], "late descriptor was taken");
     check(live == 4'hF, "a link was dropped for a late descriptor");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd201 && !last_ctx.flags[FLAG_UNDERRUN], "descriptor not taken after the repeat");
-    check(last_ctx.flags[FLAG_PRT_MISMATCH] && last_ctx.prt_count == 32'd3, "count not re-anchored after the repeat");
+    check(last_ctx.flags[FLAG_PRT_MISMATCH] && last_ctx.prt_count == 32'd2, "count not re-anchored after the repeat");
     check(live == 4'hF && !last_ctx.flags[FLAG_DROPPED], "a link was dropped");
+    end_test();
+
+    // one-prt dwells queued together: each message goes out only once the
+    // dwell before it is in force, and the dwell follows without a repeat if
+    // every live receiver acknowledges it by the choice. Receiver 1 then holds
+    // its headers back until 100 cycles before the choice, and once until 100
+    // cycles after it, which must cost exactly one repeat
+    begin_test("one_prt_dwell_then_next");
+    join_all(4'hF);
+    commit(16'd1100, 16'd1, 32'd1);
+    commit(16'd1101, 16'd1, 32'd2);
+    commit(16'd1102, 16'd1, 32'd3);
+    commit(16'd1103, 16'd1, 32'd5);
+    wait_until(PRT - 10);
+    check(rx_ack == {4{8'd1}}, "second message sent before the first dwell was in force");
+    next_trigger();
+    check(last_ctx.dwell == 16'd1100 && last_ctx.flags == '0, "first dwell");
+    acked_at = -1;
+    while (cycle < t0 + CHOICE_DELAY && acked_at < 0) begin
+      @(negedge clk);
+      if (acks_head == 4'hF) acked_at = cycle - t0;
+    end
+    check(acked_at > 0, "second message not acknowledged by the choice");
+    $display("one_prt_dwell_then_next: second message acknowledged by every receiver at t0 + %0d", acked_at);
+    next_trigger();
+    check(last_ctx.dwell == 16'd1101 && last_ctx.flags == '0 && underruns == '0, "second dwell did not follow cleanly");
+
+    rx_header_hold[1] = 1'b1;
+    wait_until(CHOICE_DELAY - 100);
+    rx_header_hold[1] = 1'b0;
+    next_trigger();
+    check(last_ctx.dwell == 16'd1102 && last_ctx.flags == '0 && underruns == '0,
+          "acknowledgement 100 cycles before the choice was not counted");
+
+    rx_header_hold[1] = 1'b1;
+    wait_until(CHOICE_DELAY + 100);
+    rx_header_hold[1] = 1'b0;
+    next_trigger();
+    check(last_ctx.dwell == 16'd1102 && last_ctx.flags == 16'(1 << FLAG_UNDERRUN) && live == 4'hF,
+          "acknowledgement 100 cycles after the choice did not repeat the dwell once");
+    wait_until(CHOICE_DELAY + 10);
+    check(prt_next_seq == 8'd4, "next dwell not named at the repeat");
+    next_trigger();
+    check(last_ctx.dwell == 16'd1103 && last_ctx.flags == '0 && live == 4'hF && underruns == 32'd1,
+          "dwell after the repeat");
     end_test();
 
     // receiver 2 never gets the next message: one repeat, then it is dropped
     begin_test("lost_message");
     join_all(4'hF);
-    commit(16'd300, 16'd1, 32'd2);
-    wait_cycles(4000);
-    trigger();
     rx_drop_seq[2] = 8'd2;
+    commit(16'd300, 16'd1, 32'd1);
     commit(16'd301, 16'd1, 32'd3);
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd300 && !last_ctx.flags[FLAG_UNDERRUN], "first dwell");
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd300 && last_ctx.flags[FLAG_UNDERRUN], "dwell not repeated");
-    wait_cycles(4000);
-    trigger();
-    check(last_ctx.dwell == 16'd301 && live == 4'hB && last_ctx.link_mask == 4'h4 && last_ctx.flags[FLAG_DROPPED],
+    next_trigger();
+    check(last_ctx.dwell == 16'd300 && last_ctx.flags == '0, "first dwell");
+    next_trigger();
+    check(last_ctx.dwell == 16'd300 && last_ctx.flags == 16'(1 << FLAG_UNDERRUN) && live == 4'hF, "dwell not repeated");
+    next_trigger();
+    check(last_ctx.dwell == 16'd301 && live == 4'hB && last_ctx.link_mask == 4'h4 && last_ctx.flags == 16'(1 << FLAG_DROPPED),
           "unacknowledged receiver not dropped at the second boundary");
     check(underruns == 32'd1, "underrun count");
     rx_drop_seq[2] = 8'd0;
     candidate = 4'hF;
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(live == 4'hF, "receiver did not rejoin once it acknowledged");
     end_test();
 
@@ -531,164 +587,139 @@ module tb_dwell;
     // boundary at the same trigger brings a further queued dwell
     begin_test("rejoin_across_boundary");
     join_all(4'h7);
-    commit(16'd400, 16'd2, 32'd2);
-    commit(16'd401, 16'd2, 32'd4);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
+    commit(16'd400, 16'd2, 32'd1);
+    commit(16'd401, 16'd2, 32'd3);
+    next_trigger();
+    next_trigger();
+    wait_until(CHOICE_DELAY + 10);
     check(last_ctx.dwell == 16'd400 && prt_next_seq == 8'd2, "second dwell not named");
-    wait_cycles(3900);
+    wait_until(PRT - 100);
     candidate = 4'hF;
-    commit(16'd402, 16'd1, 32'd6);
+    commit(16'd402, 16'd1, 32'd5);
     // the third dwell's message has not gone out yet
     check(rx_ack[3] == 8'd2, "receiver 3 should hold the first queued message only");
-    trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd401, "boundary not taken");
     check(!live[3], "link unmasked without the queued dwell's message");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(live == 4'hF && last_ctx.dwell == 16'd401, "link did not rejoin after acknowledging");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(live == 4'hF && last_ctx.dwell == 16'd402 && last_ctx.flags == '0, "third dwell");
     end_test();
 
-    // a live receiver whose acknowledgement falls back is masked at the next line start
+    // a live receiver whose acknowledgement falls back after the choice is
+    // masked at the next line start
     begin_test("lane_loss_before_trigger");
     join_all(4'hF);
-    commit(16'd500, 16'd4, 32'd2);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
+    commit(16'd500, 16'd4, 32'd1);
+    next_trigger();
+    wait_until(PRT - 100);
     rx_lane_ok[1] = 1'b0;
     restart_receiver(1);
-    wait_cycles(100);
-    trigger();
+    next_trigger();
     check(!live[1] && live == 4'hD, "receiver without the dwell in force kept live");
     check(last_ctx.dwell == 16'd500 && !last_ctx.flags[FLAG_UNDERRUN], "dwell changed");
     check(last_ctx.flags[FLAG_DROPPED] && link_dropped == 4'h2, "drop not flagged");
     rx_lane_ok[1] = 1'b1;
     candidate = 4'hF;
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(live == 4'hF && !last_ctx.flags[FLAG_DROPPED], "receiver did not rejoin after its lane came back");
     end_test();
 
-    // a restarted receiver takes only the message marked in force
+    // a restarted receiver takes only the message marked in force; it loses
+    // lock 300 cycles before the trigger, too late to catch up before it
     begin_test("in_force_flag");
     join_all(4'hF);
-    commit(16'd600, 16'd2, 32'd2);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(10);
-    commit(16'd601, 16'd1, 32'd4);
-    wait_cycles(3000);
+    commit(16'd600, 16'd2, 32'd1);
+    next_trigger();
+    commit(16'd601, 16'd1, 32'd3);
+    wait_until(PRT - 300);
     restart_receiver(0);
+    rx_in_force_seen[0] = 0;
     link_locked[0] = 1'b0;
     wait_cycles(20);
     link_locked[0] = 1'b1;
-    trigger();
+    next_trigger();
     check(!live[0], "restarted link kept live");
     candidate = 4'hF;
-    wait_cycles(4000);
+    wait_until(CHOICE_DELAY + 10);
     check(rx_in_force_seen[0] > 0, "no message marked in force");
     check(rx_ack[0] == 8'd2 && rx_prev_valid[0] && rx_prev[0] == 16'd600, "restarted receiver did not catch up in order");
-    trigger();
-    check(live == 4'hF && last_ctx.dwell == 16'd601, "restarted receiver did not rejoin");
+    check(prt_next_seq == 8'd2, "next dwell not named without the restarted receiver");
+    next_trigger();
+    check(live == 4'hF && last_ctx.dwell == 16'd601 && last_ctx.flags == '0, "restarted receiver did not rejoin");
     end_test();
 
     // a receiver that forgot its messages while the board still reads its old
     // acknowledgement must not take the queued message out of sequence
     begin_test("stale_view_restart");
     join_all(4'hF);
-    commit(16'd650, 16'd3, 32'd2);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(200);
+    commit(16'd650, 16'd3, 32'd1);
+    next_trigger();
+    wait_until(200);
     rx_header_hold[0] = 1'b1;
     wait_cycles(40);
     restart_receiver(0);
-    commit(16'd651, 16'd1, 32'd5);
-    wait_cycles(3000);
+    commit(16'd651, 16'd1, 32'd4);
+    wait_until(PRT - 100);
     rx_header_hold[0] = 1'b0;
-    wait_cycles(100);
-    trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd650, "dwell changed early");
+    check(!live[0] && last_ctx.flags == 16'(1 << FLAG_DROPPED), "restarted receiver not dropped");
     candidate = 4'hF;
-    wait_cycles(4000);
-    trigger();
-    check(live == 4'hF, "receiver did not rejoin");
+    next_trigger();
+    check(live == 4'hF && last_ctx.dwell == 16'd650, "receiver did not rejoin");
+    next_trigger();
+    check(live == 4'hF && last_ctx.dwell == 16'd651 && last_ctx.flags == '0, "queued dwell not taken cleanly");
     end_test();
 
     // a commit in the trigger cycle of a boundary is queued behind the taken descriptor
     begin_test("commit_at_trigger");
     join_all(4'hF);
-    commit(16'd700, 16'd2, 32'd2);
-    commit(16'd701, 16'd2, 32'd4);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    stage(16'd702, 16'd1, 32'd6);
-    trigger(0);
+    commit(16'd700, 16'd2, 32'd1);
+    commit(16'd701, 16'd2, 32'd3);
+    next_trigger();
+    next_trigger();
+    stage(16'd702, 16'd1, 32'd5);
+    next_trigger(0);
     check(last_ctx.dwell == 16'd701 && queue_level == 3'd1 && head_dwell == 16'd702, "queue after a commit at the trigger");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd701 && last_ctx.flags == '0, "second prt of the dwell taken at the commit");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd702 && last_ctx.flags == '0 && live == 4'hF, "committed descriptor lost");
     end_test();
 
-    // sequence numbers run 1 to 255 and skip 0 on the wrap; each dwell lasts
-    // two prts, because a dwell's message goes out only once the dwell before
-    // it is in force and must be acknowledged by the choice in its last prt
+    // sequence numbers run 1 to 255 and skip 0 on the wrap; every dwell lasts
+    // one prt, so each message goes out only once the dwell before it is in force
     begin_test("sequence_wrap");
     join_all(4'hF);
-    commit(16'd1000, 16'd2, 32'd2);
+    commit(16'd1000, 16'd1, 32'd1);
     for (int d = 0; d < 260; d++) begin
-      wait_cycles(2600);
-      trigger();
-      commit(16'(1001 + d), 16'd2, 32'(2 * d + 4));
-      wait_cycles(2600);
-      trigger();
-      if (last_ctx.dwell != 16'(1000 + d) || last_ctx.flags != '0 || live != 4'hF) begin
+      commit(16'(1001 + d), 16'd1, 32'(d + 2));
+      next_trigger();
+      if (last_ctx.dwell != 16'(1000 + d) || last_ctx.prt_count != 32'(d + 1) || last_ctx.flags != '0 || live != 4'hF) begin
         check(1'b0, $sformatf("dwell %0d not taken cleanly", d));
         break;
       end
       if (d == 254) check(cur_seq == 8'd255, "sequence 255");
       if (d == 255) check(cur_seq == 8'd1, "sequence after 255");
     end
+    check(underruns == '0, "a one-prt dwell repeated");
     end_test();
 
     // host writes to a set or reference of a line in flight flag its line end
     begin_test("in_use_flags");
     join_all(4'hF);
-    commit(16'd800, 16'd2, 32'd2, 5'd7, 4'd3);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(100);
+    commit(16'd800, 16'd2, 32'd1, 5'd7, 4'd3);
+    next_trigger();
+    wait_until(100);
     wt_addr = {3'd0, 5'd7, 4'd2};
     wt_pol  = 1'b1;
     wt_we   = 1'b1;
     @(negedge clk);
     wt_we   = 1'b0;
     wt_addr = {3'd0, 5'd8, 4'd2};
-    wait_cycles(25000 - 108);
-    trigger();
+    next_trigger();
     ref_addr = {4'd3, 8'd9};
     ref_we   = 1'b1;
     @(negedge clk);
@@ -702,27 +733,24 @@ module tb_dwell;
     check(line_end_flags == 16'h0040, $sformatf("second line flags %h", line_end_flags));
     end_test();
 
-    // a commit before t0 + 3 takes part in the choice, one at t0 + 3 or later
-    // waits; with no live link nothing has to be acknowledged
-    for (int offset = 0; offset < 6; offset++) begin
-      begin_test($sformatf("commit_at_t0_plus_%0d", offset));
+    // a commit before the choice takes part in it, one in the choice cycle or
+    // later waits; with no live link nothing has to be acknowledged
+    for (int offset = -3; offset < 3; offset++) begin
+      begin_test($sformatf("commit_at_t0_plus_%0d", CHOICE_DELAY + offset));
       trigger();
-      wait_cycles(4000);
-      stage(16'd900, 16'd1, 32'd2);
-      trigger(offset);
-      check(commit_cycle == t0 + offset, $sformatf("commit at %0d, t0 %0d", commit_cycle, t0));
+      commit_at(CHOICE_DELAY + offset, 16'd900, 16'd1, 32'd1);
+      check(commit_cycle == t0 + CHOICE_DELAY + offset, $sformatf("commit at %0d, t0 %0d", commit_cycle, t0));
       named_now = commit_cycle < t0 + CHOICE_DELAY;
-      if (plant == "choice_at_4") named_now = commit_cycle < t0 + CHOICE_DELAY + 1;
-      wait_cycles(10);
+      if (plant == "choice_at_12001") named_now = commit_cycle < t0 + CHOICE_DELAY + 1;
+      wait_until(CHOICE_DELAY + 10);
       check(prt_next_seq == (named_now ? 8'd1 : 8'd0), $sformatf("named %0d", prt_next_seq));
-      wait_cycles(4000);
+      wait_until(CHOICE_DELAY + 2000);
       check(rx_named == {4{named_now ? 8'd1 : 8'd0}}, "receivers were not told the named dwell");
       check(!cur_valid && lines == 0, "descriptor in force before it was named");
-      trigger();
+      next_trigger();
       check(cur_valid == named_now && lines == (named_now ? 1 : 0), "named dwell not in force at the next trigger");
       check(rx_running == {4{named_now ? 8'd1 : 8'd0}}, "receivers did not switch with the board");
-      wait_cycles(4000);
-      trigger();
+      next_trigger();
       check(cur_valid && cur_dwell == 16'd900 && lines == (named_now ? 2 : 1), "descriptor not in force a trigger later");
       end_test();
     end
@@ -731,29 +759,26 @@ module tb_dwell;
     // trigger, and a dwell counts only the prts that produce a line
     begin_test("lines_disabled_after_choice");
     join_all(4'hF);
-    commit(16'd950, 16'd2, 32'd2);
-    commit(16'd951, 16'd1, 32'd5);
-    wait_cycles(4000);
-    trigger();
+    commit(16'd950, 16'd2, 32'd1);
+    commit(16'd951, 16'd1, 32'd4);
+    wait_until(CHOICE_DELAY + 10);
     check(prt_next_seq == 8'd1, "first dwell not named");
-    wait_cycles(100);
+    wait_until(CHOICE_DELAY + 100);
     lines_enable = 1'b0;
-    wait_cycles(3900);
-    trigger();
+    next_trigger();
     check(cur_valid && cur_dwell == 16'd950 && queue_level == 3'd1 && lines == 0,
           "named descriptor not in force with lines disabled");
     check(rx_running == {4{8'd1}} && live == 4'hF, "receivers or links lost the named dwell");
+    wait_until(CHOICE_DELAY + 10);
     check(prt_next_seq == 8'd1, "dwell in force not named again");
-    wait_cycles(100);
     lines_enable = 1'b1;
-    wait_cycles(3900);
-    trigger();
-    check(lines == 1 && last_ctx.dwell == 16'd950 && last_ctx.prt_count == 32'd3, "first line of the dwell");
-    wait_cycles(4000);
-    trigger();
-    check(lines == 2 && last_ctx.dwell == 16'd950 && prt_next_seq == 8'd2, "second line of the dwell");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
+    check(lines == 1 && last_ctx.dwell == 16'd950 && last_ctx.prt_count == 32'd2, "first line of the dwell");
+    next_trigger();
+    check(lines == 2 && last_ctx.dwell == 16'd950, "second line of the dwell");
+    wait_until(CHOICE_DELAY + 10);
+    check(prt_next_seq == 8'd2, "next dwell not named after two lines");
+    next_trigger();
     check(lines == 3 && last_ctx.dwell == 16'd951 && last_ctx.flags == '0, "next dwell after two lines");
     end_test();
 
@@ -762,35 +787,28 @@ module tb_dwell;
     // the receiver is dropped when that dwell comes into force
     begin_test("return_pair_failure");
     join_all(4'hF);
-    commit(16'd960, 16'd2, 32'd2);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
+    commit(16'd960, 16'd2, 32'd1);
+    next_trigger();
     rx_lane_ok[2] = 1'b0;
-    wait_cycles(100);
-    commit(16'd961, 16'd2, 32'd5);
-    wait_cycles(3900);
-    trigger();
+    commit(16'd961, 16'd2, 32'd4);
+    next_trigger();
     check(last_ctx.dwell == 16'd960 && last_ctx.flags == '0, "last prt of the first dwell");
+    wait_until(CHOICE_DELAY + 10);
     check(prt_next_seq == 8'd1, "dwell in force not named again at the boundary");
-    commit(16'd962, 16'd1, 32'd7);
-    wait_cycles(4000);
-    trigger();
+    commit(16'd962, 16'd1, 32'd6);
+    next_trigger();
     check(last_ctx.dwell == 16'd960 && last_ctx.flags == 16'(1 << FLAG_UNDERRUN) && live == 4'hF,
           "dwell in force did not repeat once");
+    wait_until(CHOICE_DELAY + 10);
     check(prt_next_seq == 8'd2, "next dwell not named at the repeat");
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd961 && dwell_tag == 3'd2, "named dwell not in force");
     check(live == 4'hB && last_ctx.link_mask == 4'h4, "receiver without a return pair not dropped");
     check(last_ctx.flags == 16'(1 << FLAG_DROPPED), $sformatf("line flags %h at the drop", last_ctx.flags));
     check(link_dropped == 4'h4, $sformatf("dropped links %h", link_dropped));
     check(rx_running[2] == 8'd1, "receiver without a return pair switched");
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
-    trigger();
+    next_trigger();
+    next_trigger();
     check(last_ctx.dwell == 16'd962 && last_ctx.flags == '0 && underruns == 32'd1, "later boundary repeated");
     check(link_dropped == 4'h4, "dropped links not sticky");
     @(negedge clk);
@@ -807,34 +825,28 @@ module tb_dwell;
     boundary_hits = 0;
     boundary_misses = 0;
     join_all(4'hF);
-    commit(16'd970, 16'd40, 32'd2);
-    wait_cycles(4000);
-    trigger();
+    commit(16'd970, 16'd40, 32'd1);
     // triggers at several phases of the lane words; receiver 3 ignores the
-    // queued dwell's message through prts 6 and 7 and takes it in prt 8, and
-    // a receiver restarted shortly before some triggers keeps its lane busy
-    // across the trigger, which delays the first copy and moves the last one
-    // up to the end of the window
-    for (int p = 2; p < 11; p++) begin
-      gap = 25000 + 23 * p - 6;
-      if (p >= 3 && p != 7 && p != 9) begin
-        lead = ((p % 2 == 1) ? 720 : 800) + 37 * p;
-        wait_cycles(gap - lead);
+    // queued dwell's message through prts 6 and 7 and takes it after the
+    // choice in prt 8, and a receiver restarted shortly before some choices
+    // keeps its lane busy across the choice, which delays the first copy and
+    // moves the last one up to the end of the window
+    for (int p = 1; p < 11; p++) begin
+      wait_until(25000 + 23 * p - 8);
+      trigger();
+      if (p < 6 || p == 7 || p == 9) begin
+        lead = ((p % 2 == 1) ? 480 : 620) + 11 * p;
+        wait_until(CHOICE_DELAY - lead);
         restart_receiver(p % 3);
-        gap = lead;
       end
-      if (p == 7) begin
+      if (p == 6) begin
         rx_drop_seq[3] = 8'd2;
         commit(16'd971, 16'd1, 32'd50);
-        gap -= 2;
       end
-      if (p == 9) begin
-        wait_cycles(9000);
+      if (p == 8) begin
+        wait_until(CHOICE_DELAY + 1000);
         rx_drop_seq[3] = 8'd0;
-        gap -= 9000;
       end
-      wait_cycles(gap);
-      trigger();
     end
     wait_cycles(25000);
     for (int p = 1; p < t0_list.size() - 1; p++) begin
@@ -875,10 +887,8 @@ module tb_dwell;
                 $sformatf("lane %0d stopped repeating at t0 + %0d", k, copies[copies.size() - 1].start - t_a));
 
         // a pending dwell message holds the repeats back
-        if (k == 3 && p == 6) check(copies.size() == 1 && others > 10,
-                                    $sformatf("lane 3 sent %0d copies and %0d dwell messages with one pending", copies.size(), others));
-        if (k == 3 && p == 7) check(copies.size() == 1 && others > 10,
-                                    $sformatf("lane 3 sent %0d copies and %0d dwell messages with one pending", copies.size(), others));
+        if (k == 3 && (p == 6 || p == 7)) check(copies.size() == 1 && others > 5,
+                                              $sformatf("lane 3 sent %0d copies and %0d dwell messages with one pending", copies.size(), others));
         if (k == 3 && p == 8) check(copies.size() > 1 && others > 0,
                                     $sformatf("lane 3 sent %0d copies and %0d dwell messages after the acknowledgement", copies.size(), others));
         if (copies[copies.size() - 1].start > window_end - 128) boundary_hits++;
@@ -901,21 +911,19 @@ module tb_dwell;
     // flag 9 at a re-phase trigger, flag 7 from the alignment unit's line end
     begin_test("line_flags");
     join_all(4'hF);
-    commit(16'd980, 16'd3, 32'd2);
-    wait_cycles(4000);
-    trigger();
-    wait_cycles(4000);
+    commit(16'd980, 16'd3, 32'd1);
+    wait_until(PRT - 2);
     trig_rephase = 1'b1;
     trigger();
     trig_rephase = 1'b0;
     check(last_ctx.flags == 16'(1 << FLAG_REPHASE), $sformatf("flags %h at the re-phase", last_ctx.flags));
-    wait_cycles(20000);
+    wait_until(20000);
     le_valid = 1'b1;
     le_dwell_mismatch = 1'b1;
     @(negedge clk);
     le_valid = 1'b0;
     le_dwell_mismatch = 1'b0;
-    trigger();
+    next_trigger();
     check(last_ctx.flags == '0, $sformatf("flags %h after the re-phase", last_ctx.flags));
     wait(line_end_valid);
     @(negedge clk);
@@ -934,7 +942,7 @@ module tb_dwell;
   end
 
   initial begin
-    #50ms;
+    #120ms;
     $display("error: time-out in test %s", test_name);
     $display("FAIL: time-out");
     $fatal(1, "tb_dwell timed out");
