@@ -986,16 +986,23 @@ carry no operations. The board takes its identifier, expects the number after
 the command's and stores its response. An open with the identifier in force
 is an ordinary command of that session, so a repeated open gets the stored
 response again. A command without the open bit whose identifier differs from
-the session in force, and every command while the board holds no session
-after a reset of the host port, is answered with result 1 and not executed.
+the session in force, or any command but an open while the board holds no
+session, is answered with result 1 and not executed. Within a session a
+number other than the expected one and the one below it is dropped without a
+response. For one datagram lifetime (HOST_LIFETIME = 2 s) after a reset of the
+host port the board answers no command, so that an open sent before the reset
+cannot reopen the lost session.
 
-A restarted host waits for the datagram lifetime of the network, so that no
-datagram of its earlier session is still in flight, and then opens a session
-with an identifier drawn at random. A host that receives result 1 for its
-outstanding command opens a new session and sends the command again in it.
-The board may have executed a command that was outstanding when the host port
-was reset, so the host reads DWELL_STATUS before it repeats a descriptor
-commit.
+A restarted host waits for HOST_LIFETIME, so that no datagram of its earlier
+session is still in flight, and then opens a session with an identifier
+drawn at random. If the open goes unanswered through its retries, the host
+opens again with a new identifier, because the one it drew can equal the
+session in force. A host that receives result 1 opens a new session and
+sends the command again in it. If it sent an open of the refused session less
+than HOST_LIFETIME before, it first waits until that time has passed. A
+command answered with result 1 may still have been executed, before the reset
+or in its own session, so the host reads DWELL_STATUS before it repeats a
+descriptor commit.
 
 .. include:: protocol_models.rst
 
