@@ -835,7 +835,7 @@ module tb_dwell;
       wait_until(25000 + 23 * p - 8);
       trigger();
       if (p < 6 || p == 7 || p == 9) begin
-        lead = ((p % 2 == 1) ? 480 : 620) + 11 * p;
+        lead = ((p % 2 == 1) ? 480 : 680) + 11 * p;
         wait_until(CHOICE_DELAY - lead);
         restart_receiver(p % 3);
       end
