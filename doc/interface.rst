@@ -441,10 +441,10 @@ and LINK_STATUS[15:12].
    * - 0x04
      - TIMEBASE_PHASE
      - RO
-     - 0
-     - [4:0] cycle phase of the sample tick, set at the first accepted
-       trigger after a proc reset and at each re-phase, [31:16] re-phases
-       since the last clear, saturating
+     - 0x0000000A
+     - [4:0] cycle phase of the sample tick in use, [5] phase fixed by
+       TICK_CONTROL, [31:16] triggers outside the keep-out window since the
+       last clear, saturating
    * - 0x05
      - PRT_COUNT
      - RO
@@ -494,6 +494,14 @@ and LINK_STATUS[15:12].
      - RO
      - 0
      - [4:0] cycle phase (0 to 19) of the last accepted trigger's cycle *t0*
+   * - 0x13
+     - TICK_CONTROL
+     - RW
+     - 0
+     - [4:0] cycle phase for the sample tick, values above 19 act as 19,
+       [5] fixed. A write with [5] set moves the tick to the written phase
+       at once and returns every link from Measure on to Locked. A write
+       with [5] clear returns to automatic placement at the next trigger.
 
 Weights and references
 ~~~~~~~~~~~~~~~~~~~~~~

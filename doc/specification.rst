@@ -306,8 +306,8 @@ window, and its status flags include flags raised during the line.
      - A live link was dropped at this line's trigger because it had not
        acknowledged the dwell in force
    * - 9
-     - The sample tick was moved at this line's trigger, because the
-       trigger fell outside the keep-out window (see Trigger keep-out)
+     - This line's trigger fell outside the keep-out window, and with
+       automatic placement the sample tick was moved (see Trigger keep-out)
    * - 15 to 10
      - 0
 
@@ -444,6 +444,21 @@ place against the trigger matters, and the first rule keeps every receiver's
 choice of sample constant. The phase is set from the trigger rather than from
 frame arrivals, because the link latencies are unknown until they are
 measured against *B*.
+
+This holds while the trigger keeps one position against the 200 ns sample
+period, which is so when every PRT is a multiple of 200 ns. A PRT that is an
+odd multiple of 100 ns puts alternate triggers at two positions 100 ns apart.
+They split the sample period into two intervals, and the first tick after
+each trigger is the same tick only if the tick lies in the same interval as
+the receivers' sampling instants. The board cannot tell which interval that
+is, so the host then fixes the phase by writing TICK_CONTROL with bit 5 set.
+The written phase must put both trigger positions 3 to 7 and 13 to 17 cycles
+before a tick, with the tick in the receivers' interval. The tick moves at
+once, every link from Measure on returns to Locked, and the board no longer
+places the tick itself. A trigger outside 3 to 17 cycles then sets flag 9 and
+is counted without moving the tick. A write with bit 5 clear returns to
+automatic placement, and the next accepted trigger places the tick as after a
+reset. A proc reset also returns to automatic placement.
 
 A trigger pulse must be at least 30 ns wide. Ringing within TRIG_HOLDOFF of an
 accepted trigger is ignored as described above.

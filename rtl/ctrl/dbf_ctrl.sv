@@ -73,7 +73,8 @@ module dbf_ctrl (
   logic [1:0]       pbus_status;
   logic             lines_enable, clear_counters;
   logic [31:0]      trig_holdoff, trig_missing_limit;
-  logic [4:0]       tick_phase;
+  logic [4:0]       tick_phase, phase_value;
+  logic             phase_write, phase_fixed;
   logic [15:0]      rephases;
   logic [15:0]      rejoin_frames;
   logic [3:0][31:0] desc_words;
@@ -104,6 +105,9 @@ module dbf_ctrl (
     .clear_counters     (clear_counters),
     .trig_holdoff       (trig_holdoff),
     .trig_missing_limit (trig_missing_limit),
+    .phase_write        (phase_write),
+    .phase_fixed        (phase_fixed),
+    .phase_value        (phase_value),
     .tick_phase         (tick_phase),
     .rephases           (rephases),
     .rejoin_frames      (rejoin_frames),
@@ -138,13 +142,16 @@ module dbf_ctrl (
   );
 
   // timebase
-  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved;
   logic [31:0] sample_count, trig_base;
 
   dbf_timebase u_timebase (
     .clk              (clk),
     .rst              (rst),
     .trigger_async    (trigger_async),
+    .phase_write      (phase_write),
+    .phase_fixed      (phase_fixed),
+    .phase_value      (phase_value),
     .holdoff          (trig_holdoff),
     .missing_limit    (trig_missing_limit),
     .clear_counters   (clear_counters),
@@ -157,6 +164,7 @@ module dbf_ctrl (
     .trig_missing     (trig_missing),
     .trig_ignored     (trig_ignored),
     .trig_rephase     (trig_rephase),
+    .tick_moved       (tick_moved),
     .ignored_edges    (ignored_edges),
     .missing_triggers (missing_triggers),
     .rephases         (rephases)
@@ -181,7 +189,7 @@ module dbf_ctrl (
     .wset_v            (line_ctx.wset_v),
     .acks_ok           (acks_ok),
     .force_drop        (force_drop),
-    .rephase           (trig_rephase),
+    .rephase           (tick_moved),
     .dwell_tag         (dwell_tag),
     .rejoin_frames     (rejoin_frames),
     .clear_counters    (clear_counters),

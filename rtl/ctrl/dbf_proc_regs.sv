@@ -16,6 +16,9 @@ module dbf_proc_regs (
   output logic             clear_counters,
   output logic [31:0]      trig_holdoff,
   output logic [31:0]      trig_missing_limit,
+  output logic             phase_write,
+  output logic             phase_fixed,
+  output logic [4:0]       phase_value,
   output logic [15:0]      rejoin_frames,
 
   // dwell queue
@@ -72,7 +75,7 @@ module dbf_proc_regs (
   // decode
   logic [31:0] read_value;
   logic        read_ok, write_ok;
-  logic        write_control, write_holdoff, write_missing, write_rejoin;
+  logic        write_control, write_holdoff, write_missing, write_phase, write_rejoin;
   logic        write_stage, write_commit, write_weight, write_reference;
   logic        write_delay, write_resync;
   logic [1:0]  link;
@@ -86,6 +89,7 @@ module dbf_proc_regs (
     write_control   = 1'b0;
     write_holdoff   = 1'b0;
     write_missing   = 1'b0;
+    write_phase     = 1'b0;
     write_rejoin    = 1'b0;
     write_stage     = 1'b0;
     write_commit    = 1'b0;
@@ -104,7 +108,7 @@ module dbf_proc_regs (
                        read_value = trig_holdoff; end
           8'h03: begin read_ok = 1'b1; write_ok = 1'b1; write_missing = 1'b1;
                        read_value = trig_missing_limit; end
-          8'h04: begin read_ok = 1'b1; read_value = {rephases, 11'b0, tick_phase}; end
+          8'h04: begin read_ok = 1'b1; read_value = {rephases, 10'b0, phase_fixed, tick_phase}; end
           8'h05: begin read_ok = 1'b1; read_value = prt_count; end
           8'h06: begin read_ok = 1'b1; read_value = ignored_edges; end
           8'h07: begin read_ok = 1'b1; read_value = missing_triggers; end
@@ -119,6 +123,8 @@ module dbf_proc_regs (
                        read_value = {dwell_in_force, 12'b0, 1'b0, queue_level}; end
           8'h11: begin read_ok = 1'b1; read_value = underruns; end
           8'h12: begin read_ok = 1'b1; read_value = 32'(trigger_phase); end
+          8'h13: begin read_ok = 1'b1; write_ok = 1'b1; write_phase = 1'b1;
+                       read_value = {26'b0, phase_fixed, phase_value}; end
           default: ;
         endcase
       end
@@ -179,6 +185,9 @@ module dbf_proc_regs (
       clear_counters     <= 1'b0;
       trig_holdoff       <= 32'd24000;
       trig_missing_limit <= '0;
+      phase_write        <= 1'b0;
+      phase_fixed        <= 1'b0;
+      phase_value        <= '0;
       rejoin_frames      <= 16'd16;
       desc_words         <= '0;
       desc_commit        <= 1'b0;
@@ -188,11 +197,16 @@ module dbf_proc_regs (
       clear_counters <= do_write && write_control && pbus_wdata[1];
       desc_commit    <= do_write && write_commit;
       rx_resync      <= '0;
+      phase_write    <= do_write && write_phase;
 
       if (do_write) begin
         if (write_control) lines_enable <= pbus_wdata[0];
         if (write_holdoff) trig_holdoff <= pbus_wdata;
         if (write_missing) trig_missing_limit <= pbus_wdata;
+        if (write_phase) begin
+          phase_fixed <= pbus_wdata[5];
+          phase_value <= pbus_wdata[4:0];
+        end
         if (write_rejoin)  rejoin_frames <= pbus_wdata[15:0];
         if (write_stage)   desc_words[offset[1:0]] <= pbus_wdata;
         if (write_delay)

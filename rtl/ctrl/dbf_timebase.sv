@@ -4,6 +4,10 @@ module dbf_timebase (
 
   input  logic        trigger_async,
 
+  input  logic        phase_write,
+  input  logic        phase_fixed,
+  input  logic [4:0]  phase_value,
+
   input  logic [31:0] holdoff,
   input  logic [31:0] missing_limit,
   input  logic        clear_counters,
@@ -18,6 +22,7 @@ module dbf_timebase (
   output logic        trig_missing,
   output logic        trig_ignored,
   output logic        trig_rephase,
+  output logic        tick_moved,
 
   output logic [31:0] ignored_edges,
   output logic [31:0] missing_triggers,
@@ -32,13 +37,19 @@ module dbf_timebase (
 
   assign cycle_phase_next = (cycle_phase == 5'd19) ? 5'd0 : cycle_phase + 5'd1;
 
-  // sample tick, on the cycle at which to_tick is 0; the tick is moved by
-  // loading to_tick at an accepted trigger (place)
-  logic [4:0] to_tick, to_tick_next;
-  logic       place;
+  // sample tick, on the cycle at which to_tick is 0. It is placed by loading
+  // to_tick at an accepted trigger (place), or set to a written phase (set)
+  logic [4:0] to_tick, to_tick_next, set_value, set_distance;
+  logic       place, set, fixed, placed;
+
+  assign set          = phase_write && phase_fixed;
+  assign set_value    = (phase_value > 5'd19) ? 5'd19 : phase_value;
+  assign set_distance = (set_value >= cycle_phase_next) ? set_value - cycle_phase_next
+                                                        : set_value + 5'd20 - cycle_phase_next;
 
   always_comb begin
-    if (place) to_tick_next = TICK_AFTER;
+    if (set) to_tick_next = set_distance;
+    else if (place) to_tick_next = TICK_AFTER;
     else if (to_tick == '0) to_tick_next = 5'd19;
     else to_tick_next = to_tick - 5'd1;
   end
@@ -54,8 +65,23 @@ module dbf_timebase (
       cycle_phase <= cycle_phase_next;
       to_tick     <= to_tick_next;
       tick        <= to_tick_next == '0;
-      if (place) tick_phase <= (cycle_phase_next >= 5'd10) ? cycle_phase_next - 5'd10 : cycle_phase_next + 5'd10;
+      if (set) tick_phase <= set_value;
+      else if (place) tick_phase <= (cycle_phase_next >= 5'd10) ? cycle_phase_next - 5'd10 : cycle_phase_next + 5'd10;
       if (tick) sample_count <= sample_count + 32'd1;
+    end
+  end
+
+  // a write of the phase chooses fixed or automatic placement, and after a
+  // return to automatic the next trigger places the tick as after a reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fixed  <= 1'b0;
+      placed <= 1'b0;
+    end else if (phase_write) begin
+      fixed  <= phase_fixed;
+      placed <= 1'b0;
+    end else if (place) begin
+      placed <= 1'b1;
     end
   end
 
@@ -120,7 +146,7 @@ module dbf_timebase (
   logic outside;
 
   assign outside = to_tick < 5'd4 || to_tick > 5'd18;
-  assign place   = accept && (!accepted_once || outside);
+  assign place   = accept && !phase_write && !fixed && (!placed || outside);
 
   // accepted trigger and the count of the first tick after it; a tick in t0
   // itself cannot happen inside the keep-out, and a placed tick comes after t0
@@ -132,11 +158,13 @@ module dbf_timebase (
       trig_missing    <= 1'b0;
       trig_ignored    <= 1'b0;
       trig_rephase    <= 1'b0;
+      tick_moved      <= 1'b0;
       missing_pending <= 1'b0;
       ignored_pending <= 1'b0;
     end else begin
       trig_accept  <= accept;
-      trig_rephase <= accept && accepted_once && outside;
+      trig_rephase <= accept && !phase_write && outside && (fixed || placed);
+      tick_moved   <= set || (place && placed);
 
       if (accept) begin
         trig_base    <= sample_count + 32'(tick) + 32'd1;

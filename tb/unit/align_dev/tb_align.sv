@@ -30,7 +30,7 @@ module tb_align;
 
   // timebase
   logic        trigger_async = 1'b0;
-  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved;
   logic [31:0] sample_count, trig_base, ignored_edges, missing_triggers;
   logic [4:0]  trig_phase, tick_phase;
   logic [15:0] rephases;
@@ -39,6 +39,9 @@ module tb_align;
     .clk              (clk),
     .rst              (rst),
     .trigger_async    (trigger_async),
+    .phase_write      (1'b0),
+    .phase_fixed      (1'b0),
+    .phase_value      (5'd0),
     .holdoff          (32'(HOLDOFF)),
     .missing_limit    (32'(MISSING)),
     .clear_counters   (1'b0),
@@ -51,6 +54,7 @@ module tb_align;
     .trig_missing     (trig_missing),
     .trig_ignored     (trig_ignored),
     .trig_rephase     (trig_rephase),
+    .tick_moved       (tick_moved),
     .ignored_edges    (ignored_edges),
     .missing_triggers (missing_triggers),
     .rephases         (rephases)
@@ -91,7 +95,7 @@ module tb_align;
     .wset_v            (wset_v),
     .acks_ok           (acks_ok),
     .force_drop        (force_drop),
-    .rephase           (trig_rephase),
+    .rephase           (tick_moved),
     .dwell_tag         (3'd0),
     .rejoin_frames     (16'd16),
     .clear_counters    (1'b0),

@@ -6,13 +6,14 @@ module tb_align_reset;
 
   always #5 clk = ~clk;
 
-  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved;
   logic [31:0] sample_count, trig_base, ignored_edges, missing_triggers;
   logic [4:0]  trig_phase, tick_phase;
   logic [15:0] rephases;
 
   dbf_timebase u_timebase (
     .clk (clk), .rst (rst), .trigger_async (trigger_async),
+    .phase_write (1'b0), .phase_fixed (1'b0), .phase_value (5'd0), .tick_moved (tick_moved),
     .holdoff (32'd24000), .missing_limit (32'd30000), .clear_counters (1'b0),
     .tick (tick), .sample_count (sample_count), .tick_phase (tick_phase),
     .trig_accept (trig_accept), .trig_base (trig_base), .trig_phase (trig_phase),
@@ -36,7 +37,7 @@ module tb_align_reset;
     .tick (tick), .sample_count (sample_count[15:0]),
     .trig_accept (trig_accept), .trig_base (trig_base[15:0]),
     .line_start (1'b0), .window_start (7'd0), .wset_h (5'd0), .wset_v (5'd0),
-    .acks_ok (4'hF), .force_drop (4'h0), .rephase (trig_rephase), .dwell_tag (3'd0),
+    .acks_ok (4'hF), .force_drop (4'h0), .rephase (tick_moved), .dwell_tag (3'd0),
     .rejoin_frames (16'd16), .clear_counters (1'b0),
     .rxf_valid (4'h0), .rxf_data ('0), .rxf_pop (rxf_pop), .rx_locked (4'hF), .rx_ready (4'hF),
     .ebh_valid (ebh_valid), .ebh_index (ebh_index), .ebh_i (ebh_i), .ebh_q (ebh_q),
@@ -52,7 +53,7 @@ module tb_align_reset;
   );
 
   // the first cycle after reset must already drive known controls
-  wire [63:0] controls = {tick, trig_accept, trig_missing, trig_ignored, trig_rephase, ebh_valid, ebv_valid,
+  wire [64:0] controls = {tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved, ebh_valid, ebv_valid,
                           le_valid, le_dwell_mismatch, rxf_pop, line_mask, link_live, link_aligned,
                           link_misaligned, link_dwell_fail, link_status_valid, tick_phase, rephases, 3'b0};
   wire [127:0] data = {ebh_index, ebh_i, ebh_q, ebh_addr, ebh_wset,

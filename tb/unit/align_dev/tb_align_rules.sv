@@ -17,13 +17,14 @@ module tb_align_rules;
   // timebase
   logic        trigger_async = 1'b0;
   logic        clear_counters = 1'b0;
-  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved;
   logic [31:0] sample_count, trig_base, ignored_edges, missing_triggers;
   logic [4:0]  tick_phase, trig_phase;
   logic [15:0] rephases;
 
   dbf_timebase u_timebase (
     .clk, .rst, .trigger_async,
+    .phase_write (1'b0), .phase_fixed (1'b0), .phase_value (5'd0), .tick_moved,
     .holdoff (32'd24000), .missing_limit (32'd0), .clear_counters,
     .tick, .sample_count, .tick_phase,
     .trig_accept, .trig_base, .trig_phase, .trig_missing, .trig_ignored, .trig_rephase,
@@ -54,7 +55,7 @@ module tb_align_rules;
     .clk, .rst, .tick, .sample_count (sample_count[15:0]),
     .trig_accept, .trig_base (trig_base[15:0]),
     .line_start, .window_start (7'd0), .wset_h (5'd0), .wset_v (5'd0),
-    .acks_ok (4'hF), .force_drop (4'h0), .rephase (trig_rephase), .dwell_tag,
+    .acks_ok (4'hF), .force_drop (4'h0), .rephase (tick_moved), .dwell_tag,
     .rejoin_frames (16'd16), .clear_counters,
     .rxf_valid, .rxf_data, .rxf_pop, .rx_locked, .rx_ready (4'hF),
     .ebh_valid, .ebh_index, .ebh_i, .ebh_q, .ebh_addr, .ebh_wset,

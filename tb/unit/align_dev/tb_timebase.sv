@@ -19,9 +19,10 @@ module tb_timebase;
 
   dbf_timebase dut (
     .clk, .rst, .trigger_async,
+    .phase_write (1'b0), .phase_fixed (1'b0), .phase_value (5'd0),
     .holdoff (32'd24000), .missing_limit (32'd0), .clear_counters,
     .tick, .sample_count, .tick_phase,
-    .trig_accept, .trig_base, .trig_phase, .trig_missing, .trig_ignored, .trig_rephase,
+    .trig_accept, .trig_base, .trig_phase, .trig_missing, .trig_ignored, .trig_rephase, .tick_moved,
     .ignored_edges, .missing_triggers, .rephases
   );
 
@@ -34,7 +35,7 @@ module tb_timebase;
   int ticks[$];
   int tick_counts[$];
   logic        rst_last = 1'b1, tick_last = 1'b0;
-  logic        accept_rephase;
+  logic        accept_rephase, tick_moved;
   logic [31:0] accept_base;
   logic [4:0]  accept_phase;
 

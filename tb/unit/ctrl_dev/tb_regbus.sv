@@ -51,6 +51,8 @@ module tb_regbus;
   logic [31:0]      trig_holdoff, trig_missing_limit;
   logic [15:0]      rejoin_frames;
   logic [4:0]       tick_phase = 5'd0;
+  logic             phase_write, phase_fixed;
+  logic [4:0]       phase_value;
   logic [15:0]      rephases = '0;
   logic [3:0]       link_dwell_fail = '0, link_dropped = '0;
   logic [3:0][31:0] desc_words;
@@ -64,7 +66,8 @@ module tb_regbus;
   dbf_proc_regs regs (
     .clk(clk_proc), .rst(rst_proc),
     .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
-    .lines_enable, .clear_counters, .trig_holdoff, .trig_missing_limit, .rejoin_frames,
+    .lines_enable, .clear_counters, .trig_holdoff, .trig_missing_limit, .phase_write, .phase_fixed, .phase_value,
+    .rejoin_frames,
     .desc_words, .desc_commit, .queue_full, .queue_level,
     .wt_we, .wt_pol, .wt_addr, .wt_data, .ref_we, .ref_pol, .ref_addr, .ref_data,
     .rx_lane_delay, .rx_resync, .rx_status({32'h0, 32'h0, 32'h0, 32'h0001_0003}),
@@ -191,7 +194,8 @@ module tb_regbus;
     check(rx_lane_delay[0] == {7'h40, 7'h30, 7'h20, 7'h10}, "lane delays");
     expect_read(24'h100001, BUS_OK, 32'h0001_0003);
     expect_read(24'h010012, BUS_OK, 7);
-    expect_read(24'h010013, BUS_DECODE_ERROR, 0);
+    expect_read(24'h010013, BUS_OK, 0);
+    expect_read(24'h010014, BUS_DECODE_ERROR, 0);
     expect_write(24'h010005, 32'h1, BUS_DECODE_ERROR);
     expect_read(24'h020000, BUS_DECODE_ERROR, 0);
     expect_read(24'h070000, BUS_DECODE_ERROR, 0);
