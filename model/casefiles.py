@@ -7,12 +7,24 @@ from .arith import to_unsigned, wrap
 N_LINKS = 4
 SAMPLE_PS = 200_000
 CYCLE_PS = 10_000
+SYNC_CYCLES = 2
+CHOICE_AT = 12_000
 FLAG_LETTERS = "CDXTN"
 STATUS_NAMES = {"OK": 0, "DOMAIN_RESET": 1, "DECODE_ERROR": 2, "TIMEOUT": 3}
 
 
 class CaseError(RuntimeError):
     pass
+
+
+def trigger_cycle(time_ps):
+    """t0, the cycle whose edge sees the synchronized trigger: two cycles after the first edge that samples it."""
+    return time_ps // CYCLE_PS + 1 + SYNC_CYCLES
+
+
+def choice_time(time_ps):
+    """Time of the cycle in which the board chooses the next trigger's dwell; a commit before it takes part."""
+    return (trigger_cycle(time_ps) + CHOICE_AT) * CYCLE_PS
 
 
 def data_lines(path):

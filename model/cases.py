@@ -145,12 +145,11 @@ def _dr07():
 
 
 def _dr08():
-    # the message of a dwell goes out only once the dwell before it is in force, so after a dwell of one PRT
-    # the next one cannot be acknowledged by the choice and the short dwell repeats once
+    # the message of each dwell goes out once the dwell before it is in force and is taken well before the choice
     starts = (0, 91, 45, 17, 60)
-    dwells = [Dwell(0x0801 + i, 1, 0, 0, 1, ws, 0x80000000 + i, late_prts=int(i > 0)) for i, ws in enumerate(starts)]
-    return Case("dr08_window_starts", 9, dwells, standard_weights((0, 0), (1, 0)), standard_references(*both((1,))),
-                targets=WEATHER, note="five one-PRT dwells at five window starts, each but the last repeated once")
+    dwells = [Dwell(0x0801 + i, 1, 0, 0, 1, ws, 0x80000000 + i) for i, ws in enumerate(starts)]
+    return Case("dr08_window_starts", 5, dwells, standard_weights((0, 0), (1, 0)), standard_references(*both((1,))),
+                targets=WEATHER, note="five one-PRT dwells at five window starts, one line each")
 
 
 def _dr10_double():
@@ -171,8 +170,9 @@ def _dr05_lost():
     dwells = [Dwell(0x0C01, 2, 1, 2, 1, 30, 0x0C000001), Dwell(0x0C02, 2, 3, 4, 2, 50, 0x0C000002),
               Dwell(0x0C03, 2, 1, 2, 1, 70, 0x0C000003, late_prts=1)]
     return Case("dr05_lost_message", 7, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
-                standard_references(*both((1, 2))), targets=WEATHER, ignore={1: (2, 1), 3: (3, 50)},
-                note="receiver 1 loses one copy of dwell message 2, receiver 3 loses 50 copies of message 3")
+                standard_references(*both((1, 2))), targets=WEATHER, ignore={1: (2, 1), 3: (3, 35)},
+                note="receiver 1 loses one copy of dwell message 2, receiver 3 loses 35 copies of message 3 and "
+                     "takes it after the choice at the boundary")
 
 
 def _dr05_late():
@@ -180,7 +180,7 @@ def _dr05_late():
               Dwell(0x0D02, 2, 3, 4, 2, 50, 0x0D000002, commit_before_ps=5_000_000, late_prts=1)]
     return Case("dr05_late_descriptor", 6, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
                 standard_references(*both((1, 2))), targets=WEATHER,
-                note="the second descriptor is committed 5 us before the choice of the boundary's dwell")
+                note="the second descriptor is committed 5 us before the choice in the last PRT of the first dwell")
 
 
 def _dr05_rejoin():
@@ -251,21 +251,24 @@ def _dr16_phase(name, shift_ps):
 
 
 def _dr16_rephase():
-    dwells = [Dwell(0x1601, 7, 1, 2, 1, 30, 0x16000001)]
+    # window start 91 keeps the second line's window open at the re-phase, which may cut its last samples
+    dwells = [Dwell(0x1601, 7, 1, 2, 1, 91, 0x16000001)]
     return Case("dr16_rephase", 7, dwells, standard_weights((0, 1), (1, 2)), standard_references(*both((1,))),
-                targets=WEATHER, trigger_shift=(5, 100_000),
+                targets=WEATHER, trigger_shift=(5, 110_000),
                 reads=[(TIMEBASE_PHASE, 0x00010000, 0xFFFF0000), (LINK_STATUS, 0x00000000, 0x00FFF000)],
-                note="the trigger source moves 100 ns later from the third line on")
+                note="the trigger source moves 110 ns later from the third line on, while the window of the "
+                     "second line is still open")
 
 
 def _dr17_long_outage():
-    # every dwell but the last lasts one PRT, so each repeats once before the next (see dr08)
-    dwells = [Dwell(0x1701 + i, 1 if i < 6 else 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i,
-                    0x17000001 + i, late_prts=int(i > 0)) for i in range(7)]
-    return Case("dr17_long_outage", 14, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
-                standard_references(*both((1, 2))), targets=WEATHER, cable_out={1: (0, 200, 10 * 1250)},
+    # five dwells pass during the outage, more than a receiver holds, and the link is live again at the third
+    # trigger after the cable returns
+    dwells = [Dwell(0x1701 + i, 1 if i < 6 else 3, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i,
+                    0x17000001 + i) for i in range(7)]
+    return Case("dr17_long_outage", 9, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, cable_out={1: (0, 200, 5 * 1250)},
                 reads=[NO_REPHASE, (LINK_STATUS, 0x00000000, 0x00FFF000)],
-                note="receiver 1's cable is out for ten PRTs over six one-PRT dwells")
+                note="receiver 1's cable is out for five PRTs, over five one-PRT dwells")
 
 
 def _dr17_power_cycle():

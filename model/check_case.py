@@ -6,7 +6,7 @@ import sys
 import numpy as np
 
 from . import casefiles, chain, frames
-from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, STATUS_NAMES, CaseError
+from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, STATUS_NAMES, CaseError, choice_time, trigger_cycle
 
 PERIOD_PS = 20 * CYCLE_PS
 HOLDOFF_RESET = 24_000
@@ -24,10 +24,9 @@ SPECIFIED_REJOIN_TRIGGERS = 3
 PHASE_CLASS_PS = 5 * CYCLE_PS
 RELEASE_SETTLE_PS = 1_000_000
 ACK_MARGIN_PS = 2_000_000
-CHOICE_PS = 60_000
+DOWN_DETECT_PS = 5_000_000
 TICK_AFTER_T0 = 10
 TICK_WINDOW = (3, 17)
-SYNC_CYCLES = 2
 EDGE_UNSURE_PS = 1_000
 
 # a stopped forwarded clock also loses the frames not yet sent or not yet published by the port
@@ -158,8 +157,7 @@ def qualify_triggers(pulses, host):
             continue
         limit = host.register(0x010003, time_ps, 0)
         missing = last is not None and limit != 0 and time_ps - last > limit * CYCLE_PS
-        # t0 is two cycles after the first clk_proc edge that samples the trigger high
-        t0 = time_ps // CYCLE_PS + 1 + SYNC_CYCLES
+        t0 = trigger_cycle(time_ps)
         rephase, unsure = False, False
         if tick is None:
             tick = t0 + TICK_AFTER_T0
@@ -195,6 +193,9 @@ class Receivers:
 
     def first_sample(self, time_ps, link):
         return (time_ps - self.phase - self.skew[link]) // SAMPLE_PS + 1
+
+    def sample_time(self, n, link):
+        return n * SAMPLE_PS + self.phase + self.skew[link]
 
     def down_events(self, link, triggers):
         """(sample, certain) points at which a live link goes down."""
@@ -379,8 +380,9 @@ def parse_line(chunk, label, report):
 
 # expected line
 
-def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx):
-    """zero_from[k] is None for a masked link, else the first sample index from which link k gives zeros."""
+def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx, fill_from=None):
+    """zero_from[k] is None for a masked link, else the first sample index from which link k gives zeros.
+    fill_from maps a link to the first sample that carries a fixed non-zero pattern instead."""
     samples = n0 + ws + np.arange(chain.WINDOW_SAMPLES)
     elements_i = np.zeros((2, chain.WINDOW_SAMPLES, 16), dtype=np.int64)
     elements_q = np.zeros_like(elements_i)
@@ -392,6 +394,10 @@ def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx):
             channels = slice(4 * pol, 4 * pol + 4)
             elements_i[pol, :, 4 * k:4 * k + 4] = np.where(valid[:, None], receivers.data_i[k][samples, channels], 0)
             elements_q[pol, :, 4 * k:4 * k + 4] = np.where(valid[:, None], receivers.data_q[k][samples, channels], 0)
+    for k, first in (fill_from or {}).items():
+        filled = samples >= first
+        elements_i[:, filled, 4 * k:4 * k + 4] = 20_000
+        elements_q[:, filled, 4 * k:4 * k + 4] = -20_000
     result = []
     for pol, wset in ((0, ctx.wset_h), (1, ctx.wset_v)):
         w = np.array([[weights[(pol, b, wset, e)] for e in range(16)] for b in range(8)])
@@ -399,6 +405,22 @@ def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx):
         h = np.array([references[(pol, ctx.reference, k)] for k in range(256)])
         result.append(chain.compress_line(beam_i.T, beam_q.T, h[:, 0], h[:, 1]))
     return result
+
+
+def drop_choices(options, cut_points):
+    """Every combination of drop points, with the links cut by a re-phase all cut at one common sample."""
+    common = sorted(set().union(*cut_points))
+    if not common:
+        yield from itertools.product(*options)
+        return
+    seen = set()
+    for point in [None] + common:
+        per_link = [[p for p in choices if p is None or p not in cut_points[k]] + ([point] if point in cut_points[k] else [])
+                    for k, choices in enumerate(options)]
+        for choice in itertools.product(*per_link):
+            if choice not in seen:
+                seen.add(choice)
+                yield choice
 
 
 def window_losses(receivers, link, n0, ws, zero_from):
@@ -518,9 +540,15 @@ def check(case_dir):
             board_count = previous["prt"] + 1
             current = descriptors[dwell_index]
             head = next_descriptor(descriptors, dwell_index)
-            # the dwell of this trigger was chosen 3 cycles after the previous one, by the links live then
-            choice_ps = triggers[previous["trigger"]]["time"] + CHOICE_PS
+            # the dwell of this trigger was chosen CHOICE_AT cycles after the previous one, by the links live then
+            choice_ps = choice_time(triggers[previous["trigger"]]["time"])
+            # a link that went down in the previous line before the choice no longer counts, and one whose
+            # down point is close to the choice may count or not
             live = [k for k in range(N_LINKS) if not previous["ctx"].link_mask >> k & 1]
+            surely_live = [k for k in live if not any(receivers.sample_time(down[0], k) < choice_ps
+                                                      for down in previous["downs"][k])]
+            maybe_live = [k for k in live if not any(certain and receivers.sample_time(last, k) + DOWN_DETECT_PS < choice_ps
+                                                     for _, last, certain in previous["downs"][k])]
             queued_at_choice = head is not None and head["time"] < choice_ps
             grace = previous["repeat"] and previous["head_queued"]
             if dwell_used < current["prts"]:
@@ -529,7 +557,7 @@ def check(case_dir):
                 dwell_used += 1
                 expected_prt = board_count
             elif queued_at_choice and ctx.dwell == head["dwell"]:
-                late = [k for k in live if not acks.covers(k, (head["seq"],), choice_ps)[1]]
+                late = [k for k in surely_live if not acks.covers(k, (head["seq"],), choice_ps)[1]]
                 if late and not grace:
                     report.fail("%s: dwell 0x%04x began before live links %s acknowledged message %d"
                                 % (label, head["dwell"], late, head["seq"]))
@@ -545,7 +573,7 @@ def check(case_dir):
                 expected_prt = board_count
                 repeat, head_queued = True, queued_at_choice
                 early = head is not None and head["time"] < choice_ps - ACK_MARGIN_PS and \
-                    all(acks.covers(k, (head["seq"],), choice_ps - ACK_MARGIN_PS)[0] for k in live)
+                    all(acks.covers(k, (head["seq"],), choice_ps - ACK_MARGIN_PS)[0] for k in maybe_live)
                 if grace:
                     report.fail("%s: dwell 0x%04x repeated a second time" % (label, ctx.dwell))
                 elif early:
@@ -641,6 +669,8 @@ def check(case_dir):
         misaligned, wrong_dwell = False, False
         must_mask_next = [False] * N_LINKS
         may_stay_live = [True] * N_LINKS
+        downs = [[] for _ in range(N_LINKS)]
+        cut_points = [set() for _ in range(N_LINKS)]
         for k in range(N_LINKS):
             if ctx.link_mask >> k & 1:
                 options.append([None])
@@ -650,23 +680,27 @@ def check(case_dir):
             tail = []
             if trigger_index + 1 < len(triggers) and (triggers[trigger_index + 1]["rephase"] or
                                                       triggers[trigger_index + 1]["rephase_unsure"]):
-                tail = [(list(range(next_n0 - DETECTION_SLACK - 1, next_n0 + 1)), False)]
+                tail = [(list(range(next_n0 - DETECTION_SLACK - 1, next_n0 + 1)), False, "rephase")]
             for event in sorted(events[k] + dwell_events[k] + tail, key=lambda e: e[0][0]):
                 first = event[0][0]
                 if first < n0 - DETECTION_SLACK:
                     continue
                 if first >= next_n0 - DETECTION_SLACK:
                     break
-                if len(event) > 2 and event[3] == trigger["time"]:
+                if len(event) > 3 and event[3] == trigger["time"]:
                     if event[2] == "dwell":
                         wrong_dwell = True
                     else:
                         misaligned = True
+                downs[k].append((event[0][0], event[0][-1], event[1]))
                 if event[1]:
                     must_mask_next[k] = True
                     may_stay_live[k] = False
                 if not certain_seen:
-                    points += [max(p, n0 + ws) for p in event[0] if p < window_end]
+                    kept = [max(p, n0 + ws) for p in event[0] if p < window_end]
+                    if len(event) > 2 and event[2] == "rephase":
+                        cut_points[k] = set(kept) - set(points)
+                    points += kept
                     certain_seen = event[1]
             choices = sorted(set(points))
             if not certain_seen or not points:
@@ -691,12 +725,13 @@ def check(case_dir):
             report.fail("%s: uses weights or reference bins that were never written, e.g. %s" % (label, missing_keys[0]))
             previous = {"trigger": trigger_index, "prt": ctx.prt_count, "ctx": ctx, "end": end, "n0": n0,
                         "must_mask_next": must_mask_next, "may_stay_live": may_stay_live, "repeat": repeat,
-                        "head_queued": head_queued}
+                        "head_queued": head_queued, "downs": downs}
             continue
 
         matched = None
         tried = 0
-        for choice in itertools.product(*options):
+        first_fit = None
+        for choice in drop_choices(options, cut_points):
             zeros = 0
             mask = ctx.link_mask
             for k in range(N_LINKS):
@@ -710,22 +745,36 @@ def check(case_dir):
             if mask != end["mask"] or end["zeros"] != min(zeros, 0xFFFF):
                 continue
             tried += 1
+            first_fit = first_fit or choice
             if touched_weights or touched_reference:
                 matched = choice
                 report.note("%s: payload not compared, memories written during the line" % label)
                 break
             expected = expected_gates(receivers, n0, ws, choice, weights, references, ctx)
-            if all(np.array_equal(expected[pol][0], parsed[pol]["i"]) and np.array_equal(expected[pol][1], parsed[pol]["q"])
-                   for pol in range(2)):
+            # a re-phase can shorten the sample period in which the links leave Live, so the element bus sample
+            # in it is not zeros: the gates that depend on samples from that point on are not compared
+            cut = {k: choice[k] for k in range(N_LINKS) if choice[k] in cut_points[k] and end["mask"] >> k & 1}
+            damaged = [np.zeros(expected[pol][0].shape, dtype=bool) for pol in range(2)]
+            if cut:
+                other = expected_gates(receivers, n0, ws, choice, weights, references, ctx, fill_from=cut)
+                damaged = [(expected[pol][0] != other[pol][0]) | (expected[pol][1] != other[pol][1]) for pol in range(2)]
+            if all(np.array_equal(expected[pol][0][~damaged[pol]], parsed[pol]["i"][~damaged[pol]]) and
+                   np.array_equal(expected[pol][1][~damaged[pol]], parsed[pol]["q"][~damaged[pol]]) for pol in range(2)):
                 matched = choice
+                if cut:
+                    differ = sum(int(((expected[pol][0] != parsed[pol]["i"]) | (expected[pol][1] != parsed[pol]["q"])).sum())
+                                 for pol in range(2))
+                    report.note("%s: the re-phase at the next trigger cut links %s from sample %s of the window on; "
+                                "%d gate words that depend on those samples are not compared, %d of them differ"
+                                % (label, sorted(cut), sorted(set(p - n0 - ws for p in cut.values())),
+                                   sum(int(d.sum()) for d in damaged), differ))
                 break
         if matched is None:
             if tried == 0:
                 report.fail("%s: line-end mask %x and zero count %d fit no drop point the rules allow"
                             % (label, end["mask"], end["zeros"]))
             else:
-                choice = next(itertools.product(*options))
-                expected = expected_gates(receivers, n0, ws, choice, weights, references, ctx)
+                expected = expected_gates(receivers, n0, ws, first_fit, weights, references, ctx)
                 for pol in range(2):
                     wrong = np.argwhere((expected[pol][0] != parsed[pol]["i"]) | (expected[pol][1] != parsed[pol]["q"]))
                     if len(wrong):
@@ -770,7 +819,7 @@ def check(case_dir):
                           end["mask"], end["zeros"], ctx.flags, end["flags"], "match" if matched is not None else "MISMATCH"))
         previous = {"trigger": trigger_index, "prt": ctx.prt_count, "ctx": ctx, "end": end, "n0": n0,
                     "must_mask_next": must_mask_next, "may_stay_live": may_stay_live, "repeat": repeat,
-                    "head_queued": head_queued}
+                    "head_queued": head_queued, "downs": downs}
 
     check_latency(latencies, skews, report)
     for line in summary:

@@ -2,7 +2,7 @@ import argparse
 import os
 
 from . import casefiles, frames
-from .casefiles import CYCLE_PS, N_LINKS
+from .casefiles import CYCLE_PS, N_LINKS, choice_time
 from .check_case import (DETECTION_SLACK, LOCK_ALLOWANCE, PERIOD_PS, REJOIN_FRAMES, SPECIFIED_REJOIN_TRIGGERS,
                          HostState, Receivers, Report, expected_gates, qualify_triggers, window_losses)
 from .crc import crc16
@@ -99,13 +99,15 @@ def emulate(case_dir, corrupt=None):
             used += 1
 
         # every receiver takes the queued message a fixed time after the board starts to send it
+        choice_ps = choice_time(time_ps)
         head = descriptors[queue_head] if queue_head < len(descriptors) else None
-        if head is not None and head["time"] < time_ps:
+        if head is not None and head["time"] < choice_ps:
             acknowledged.setdefault(head["seq"], max(head["time"], head_since) + ACK_DELAY_PS)
         boundary = in_force is None or used >= in_force["prts"]
-        take = enabled and boundary and head is not None and head["time"] < time_ps and \
-            (waited or acknowledged[head["seq"]] < time_ps)
-        waited = enabled and boundary and head is not None and head["time"] < time_ps and not take
+        ready = enable_ps is not None and enable_ps < choice_ps and boundary and head is not None and \
+            head["time"] < choice_ps
+        take = ready and (waited or acknowledged[head["seq"]] < choice_ps)
+        waited = ready and not take
         named = head if take else in_force
 
         if not line:

@@ -139,14 +139,14 @@ def parse_body(body):
 
 # return lane
 
-def prt_message(prt_count):
-    body = [1 << 12, (prt_count >> 16) & 0xFFFF, prt_count & 0xFFFF]
+def prt_message(prt_count, next_dwell):
+    body = [(1 << 12) | (next_dwell & 0xFF), (prt_count >> 16) & 0xFFFF, prt_count & 0xFFFF]
     return [RL_SYNC] + body + [crc16(body)]
 
 
-def dwell_message(sequence, dwell, message, first_prt):
-    body = [(2 << 12) | (sequence & 0xFF), dwell & 0xFFFF, (message >> 16) & 0xFFFF, message & 0xFFFF,
-            (first_prt >> 16) & 0xFFFF, first_prt & 0xFFFF]
+def dwell_message(sequence, dwell, message, first_prt, in_force=False):
+    body = [(2 << 12) | (int(in_force) << 8) | (sequence & 0xFF), dwell & 0xFFFF,
+            (message >> 16) & 0xFFFF, message & 0xFFFF, (first_prt >> 16) & 0xFFFF, first_prt & 0xFFFF]
     return [RL_SYNC] + body + [crc16(body)]
 
 
@@ -161,8 +161,12 @@ def decode_return_message(words):
     if crc16(body) != words[length - 1]:
         raise FrameError("CRC")
     if kind == 1:
-        return {"kind": "prt", "prt_count": (body[1] << 16) | body[2]}
-    return {"kind": "dwell", "sequence": body[0] & 0xFF, "dwell": body[1],
+        if body[0] & 0x0F00:
+            raise FrameError("reserved bits in PRT message")
+        return {"kind": "prt", "next_dwell": body[0] & 0xFF, "prt_count": (body[1] << 16) | body[2]}
+    if body[0] & 0x0E00:
+        raise FrameError("reserved bits in dwell message")
+    return {"kind": "dwell", "sequence": body[0] & 0xFF, "in_force": bool(body[0] >> 8 & 1), "dwell": body[1],
             "message": (body[2] << 16) | body[3], "first_prt": (body[4] << 16) | body[5]}
 
 

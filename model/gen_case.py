@@ -5,12 +5,12 @@ import numpy as np
 
 from . import casefiles, signals
 from .cases import CASES, PRT_CYCLES
-from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS
+from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, choice_time
 
 TRIGGER_WIDTH_PS = 50_000
 FIRST_TRIGGER_PS = 30_000_000
 SETUP_PS = 10_000_000
-COMMIT_AFTER_LEAD_IN_PS = 50_000_000
+COMMIT_AFTER_LEAD_IN_PS = 20_000_000
 COMMIT_AHEAD_PRTS = 2
 COMMIT_AFTER_TRIGGER_PS = 20_000_000
 READS_AFTER_LAST_PS = 300_000_000
@@ -172,7 +172,7 @@ def receiver_settings(case, nominal, lines):
         config["rx%d_ignore_seq" % k] = setting[0]
         config["rx%d_ignore_count" % k] = setting[1]
         if len(setting) > 2:
-            config["rx%d_ignore_until_ps" % k] = lines[setting[2]][1] + setting[3]
+            config["rx%d_ignore_until_ps" % k] = choice_time(lines[setting[2]][1]) + setting[3]
     for k, line in sorted(case.prt_loss.items()):
         config["rx%d_prt_loss_from_ps" % k] = lines[line][1]
         config["rx%d_prt_loss_until_ps" % k] = nominal[lines[line][0] + 1]
@@ -215,12 +215,12 @@ def host_writes(case, nominal, lines):
     writes.append((time_ps, 0x070000, 0, "DECODE_ERROR"))
 
     # the first dwell is chosen at the last lead-in trigger, one PRT before it starts
-    first_commit = nominal[case.lead_in - 2] + COMMIT_AFTER_LEAD_IN_PS
+    first_commit = nominal[case.lead_in - 1] + COMMIT_AFTER_LEAD_IN_PS
     writes.append((first_commit, REG_CONTROL, 1, None))
     restart_line = None
     if case.ref_stop:
         stop_ps, return_ps, quiet, last_lead_in = reference_stop(case, nominal)
-        restart_commit = nominal[last_lead_in - 1] + COMMIT_AFTER_LEAD_IN_PS
+        restart_commit = nominal[last_lead_in] + COMMIT_AFTER_LEAD_IN_PS
         restart_line = case.ref_stop[0] + 1
         writes += stop_accesses(stop_ps, return_ps, restart_commit)
         # proc returns with every register at its reset value
@@ -236,8 +236,8 @@ def host_writes(case, nominal, lines):
         nominal_start_ps = lines[max(min(line, len(lines) - 1) - dwell.late_prts, 0)][1]
         floor = restart_commit if restart_line is not None and line >= restart_line else first_commit
         if dwell.commit_before_ps is not None:
-            # counted back from the choice, one PRT before the dwell's nominal start
-            choice_ps = lines[max(min(line, len(lines) - 1) - dwell.late_prts - 1, 0)][1]
+            # counted back from the choice one PRT before the dwell's nominal start
+            choice_ps = choice_time(lines[max(min(line, len(lines) - 1) - dwell.late_prts - 1, 0)][1])
             commit_ps = choice_ps - dwell.commit_before_ps
         else:
             commit_ps = max(floor, nominal_start_ps - COMMIT_AHEAD_PRTS * PRT_CYCLES * CYCLE_PS + COMMIT_AFTER_TRIGGER_PS)

@@ -3,7 +3,7 @@ import shutil
 
 import pytest
 
-from model import check_case, emulate, gen_case
+from model import casefiles, check_case, emulate, gen_case
 
 
 @pytest.fixture(scope="module")
@@ -111,6 +111,27 @@ def test_change_before_acknowledge_is_caught(generated, tmp_path):
     report = check_case.check(str(tmp_path / "short"))
     assert any("began before live links [1] acknowledged message 2" in f for f in report.failures)
     assert any("link 1 is live without dwell message 2" in f for f in report.failures)
+
+
+def set_ack(case_dir, seq, link, time_ps):
+    path = case_dir / ("rx%d_ack.txt" % link)
+    rows = [line.split() for line in path.read_text().splitlines()]
+    for row in rows:
+        if row[1] == "apply" and int(row[2]) == seq:
+            row[0] = str(time_ps)
+    path.write_text("".join(" ".join(row) + "\n" for row in rows))
+
+
+@pytest.mark.parametrize("offset_ps, caught", [(-10_000_000, False), (10_000_000, True)])
+def test_acknowledge_is_taken_at_the_choice(generated, tmp_path, offset_ps, caught):
+    # the second dwell of short comes into force at line 2, chosen 12,000 cycles after the trigger of line 1
+    run(generated, tmp_path, "short")
+    case_dir = tmp_path / "short"
+    line_1 = casefiles.read_triggers(str(case_dir / "trigger.txt"))[4][0]
+    set_ack(case_dir, 2, 1, casefiles.choice_time(line_1) + offset_ps)
+    report = check_case.check(str(case_dir))
+    assert any("began before live links [1] acknowledged message 2" in f for f in report.failures) == caught
+    assert caught or report.failures == []
 
 
 def test_missing_acknowledge_log_fails(generated, tmp_path):

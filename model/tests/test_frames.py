@@ -56,14 +56,26 @@ def test_line_frame_reserved_bits():
 def test_return_lane_messages():
     message = frames.dwell_message(0x81, 0x0102, 0xDEADBEEF, 123456789)
     assert len(message) == 8 and message[1] == 0x2081
-    assert frames.decode_return_message(message) == {"kind": "dwell", "sequence": 0x81, "dwell": 0x0102,
-                                                     "message": 0xDEADBEEF, "first_prt": 123456789}
-    message = frames.prt_message(70000)
-    assert len(message) == 5
-    assert frames.decode_return_message(message) == {"kind": "prt", "prt_count": 70000}
+    assert frames.decode_return_message(message) == {"kind": "dwell", "sequence": 0x81, "in_force": False,
+                                                     "dwell": 0x0102, "message": 0xDEADBEEF, "first_prt": 123456789}
+    message = frames.dwell_message(0x07, 0x0103, 0x01234567, 5, in_force=True)
+    assert message[1] == 0x2107
+    assert frames.decode_return_message(message)["in_force"] is True
+    message = frames.prt_message(70000, 0x5C)
+    assert len(message) == 5 and message[1] == 0x105C
+    assert frames.decode_return_message(message) == {"kind": "prt", "next_dwell": 0x5C, "prt_count": 70000}
+    assert frames.decode_return_message(frames.prt_message(3, 0))["next_dwell"] == 0
     message[2] ^= 1
     with pytest.raises(frames.FrameError):
         frames.decode_return_message(message)
+
+
+def test_return_lane_reserved_bits():
+    for message, bit in ((frames.prt_message(70000, 1), 0x0100), (frames.dwell_message(1, 2, 3, 4), 0x0200)):
+        body = message[1:-1]
+        body[0] |= bit
+        with pytest.raises(frames.FrameError):
+            frames.decode_return_message([message[0]] + body + [crc16(body)])
 
 
 def test_lane_mapping():

@@ -51,11 +51,11 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr02_drop` | 9 | link 2 stops its clock from sample 750 of the second line's window for 900 samples |
 | `dr03_prt_jitter` | 8 | PRTs of 25,000, 25,001 and 25,010 cycles, one cycle short and 5 and 6 cycles short, so that the trigger drifts from 5 cycles early to 6 late against the first, with the trigger 103 ns after the sampling instants |
 | `dr07_dwell_change` | 4 | dwell change at the minimum PRT with new weight sets, reference and window start (91 to 0) |
-| `dr08_window_starts` | 9 | five one-PRT dwells with window starts 0, 91, 45, 17 and 60, each but the last repeated once with flag 1 |
+| `dr08_window_starts` | 5 | five one-PRT dwells with window starts 0, 91, 45, 17 and 60, one line each |
 | `dr10_double_edge` | 5 | a second trigger pulse 40 ns after the trigger of the second line |
 | `dr10_missing_trigger` | 6 | the trigger of the third line is missing, TRIG_MISSING is 30,000 cycles, and the second dwell's first-PRT count counts the missing PRT |
-| `dr05_lost_message` | 7 | receiver 1 loses one copy of a dwell message, and receiver 3 loses 50 copies of the next so that it acknowledges after the boundary and the dwell in force repeats once with flag 1 |
-| `dr05_late_descriptor` | 6 | a descriptor committed 5 us before the choice for a dwell boundary, so the dwell in force repeats once before the new one starts |
+| `dr05_lost_message` | 7 | receiver 1 loses one copy of a dwell message, and receiver 3 loses 35 copies of the next so that it acknowledges after the choice at the boundary and the dwell in force repeats once with flag 1 |
+| `dr05_late_descriptor` | 6 | a descriptor committed 5 us before the choice in the last PRT of the dwell before it, so the dwell in force repeats once before the new one starts |
 | `dr05_rejoin_boundary` | 9 | link 2 stops its clock across a dwell boundary and its receiver loses 60 copies of the next message, so the link rejoins only after acknowledging it |
 | `dr11_reference_stop` | 5 | clk_ref stops for 2.4 ms in the first dwell; the bench reads the host status block and gets status 1 from proc, and a new descriptor re-anchors the PRT count after proc leaves reset |
 | `dr14_split_switch` | 6 | receiver 3 loses every copy of the second dwell's message until 30 us after the choice, so the first dwell repeats once and all four receivers stay on it |
@@ -63,15 +63,15 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr15_return_pair` | 9 | receiver 2's return pair carries noise from the first line on, so it keeps its acknowledgement: one repeat, the next dwell, receiver 2 dropped with flag 8, then two changes without a repeat |
 | `dr15_return_stuck` | 6 | receiver 2's return pair goes quiet, the receiver clears its acknowledgement and is dropped with flag 8 at the next trigger, and the dwells go on without a repeat |
 | `dr16_phase_before`, `dr16_phase_at`, `dr16_phase_after`, `dr16_phase_edge` | 3 | case short with the trigger and the receivers' sampling moved so that t0 falls on cycle phases 9, 10 and 11 after the proc reset, and exactly on a clk_proc edge between 9 and 10 |
-| `dr16_rephase` | 7 | the trigger source moves 100 ns later at the third line: flag 9, every link masked from that line and live again at the third trigger after it, TIMEBASE_PHASE[31:16] reads 1 |
-| `dr17_long_outage` | 14 | receiver 1's cable (link and return pair) is out for ten PRTs, over six one-PRT dwells, and rejoins |
+| `dr16_rephase` | 7 | the trigger source moves 110 ns later at the third line: flag 9, every link masked from that line and live again at the third trigger after it, TIMEBASE_PHASE[31:16] reads 1. The window (start 91) of the line before is still open at the re-phase |
+| `dr17_long_outage` | 9 | receiver 1's cable (link and return pair) is out for five PRTs, over five one-PRT dwells, and rejoins |
 | `dr17_power_cycle` | 8 | receiver 0 is off for three PRTs and returns with acknowledgement 0, no dwell and new sample indices |
 
 Element data are chirp echoes from five point targets, each with its own delay, arrival angle, H and V amplitude and pulse-to-pulse phase, plus Gaussian noise of 40 LSB, quantized to 16 bits. Weight sets are steering weights for a fan of eight beams with a Taylor or Hamming taper, or random weights of up to 12 % of full scale (some beams saturate). References are matched filters for the transmitted chirp or random spectra of up to 5 % of full scale. Every trigger comes 43 ns after the receivers' nominal sampling instant plus its PRT offsets, and 3 ns after a clk_proc edge, so no edge of the testbench coincides with it.
 
-A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 50 us after the second, so that it is chosen at the third. Later descriptors are committed 20 us after the trigger two PRTs before their first line, and a dwell that must repeat has the repeats counted in its successor's `late_prts`. Every case writes TIMEBASE_PHASE once and expects status 2, and the new cases read TIMEBASE_PHASE[31:16] and LINK_STATUS[23:12] at the end. The run ends 340 us after the last trigger.
+A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 20 us after the third, so that it is chosen 100 us later at the choice of that trigger. Later descriptors are committed 20 us after the trigger two PRTs before their first line, and a dwell that must repeat has the repeats counted in its successor's `late_prts`. Every case writes TIMEBASE_PHASE once and expects status 2, and the new cases read TIMEBASE_PHASE[31:16] and LINK_STATUS[23:12] at the end. The run ends 340 us after the last trigger.
 
-The choice of each dwell one PRT ahead changes two of the earlier cases. A dwell's message goes out only once it is the first queued descriptor, which is when the dwell before it comes into force. After a dwell of one PRT the next one therefore cannot be acknowledged by the choice 3 cycles later, and the short dwell repeats once with flag 1 (`dr08_window_starts` now has nine lines, `dr17_long_outage` repeats each of its one-PRT dwells). The late descriptor of `dr05_late_descriptor` is committed 5 us before the choice instead of 10 us before the trigger, because 10 us before the trigger now falls a whole PRT after the choice. The trigger of `dr03_prt_jitter` used to drift 11 cycles from the first trigger, which now moves the board's tick (flag 9, every link masked for three lines), so its PRTs were changed to drift 5 cycles early to 6 late. A drift beyond 7 cycles is covered by `dr16_rephase`.
+The board chooses the dwell of the next trigger 12,000 cycles (120 us) after t0, and the generator places every commit that a case times against the choice from that point (`commit_before_ps`, and the time in `ignore` that follows the line number). A dwell's message goes out only once it is the first queued descriptor, which is when the dwell before it comes into force, so after a dwell of one PRT the message of the next one has about 120 us to be taken, and no one-PRT dwell repeats. The trigger of `dr03_prt_jitter` used to drift 11 cycles from the first trigger, which moves the board's tick (flag 9, every link masked for three lines), so its PRTs drift 5 cycles early to 6 late. A drift beyond 7 cycles is covered by `dr16_rephase`.
 
 ### Files written by the generator
 
@@ -133,7 +133,7 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Host accesses | every access acknowledged in order with the expected status |
 | Framing | every frame has a good CRC and belongs to a line of 1,026 frames in consecutive 200 ns periods, and H and V send the same lines with the same headers |
 | Line and trigger | a line belongs to the last accepted trigger at least 50 us before its line-start frame, every accepted trigger while a dwell is in force has a line, and sample 0 is the first receiver sample after the trigger |
-| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1. The choice is made 60 ns after the trigger before (3 cycles after t0) by the links unmasked at that line's start. A change needs the descriptor committed and acknowledged by every such link by the choice (from `rx<k>_ack.txt`), unless the line before was a repeat chosen with the descriptor queued. A repeat fails if every such link had acknowledged 2 us before the choice, and a second repeat with the descriptor queued fails |
+| Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1. The choice is made in cycle t0 + 12,000 of the trigger before, by the links unmasked at that line's start that have not gone down before the choice. A change needs the descriptor committed before the choice and acknowledged by every link that was surely live then (from `rx<k>_ack.txt`), unless the line before was a repeat chosen with the descriptor queued. A repeat fails if every link that may have been live had acknowledged 2 us before the choice, and a second repeat with the descriptor queued fails |
 | Drops | a link live at the previous trigger whose acknowledgement equals neither the dwell in force nor the queued dwell is masked from this line start and the line carries flag 8; within 2 us of a change either outcome passes |
 | Dwell in use | every link unmasked at the line start runs the line's dwell message (from `rx<k>_dwell.txt`); one whose tag [2:0] differs must be dropped in this line with flag 7 in the line-end frame, its mask bit and zeros from sample 0, and one that differs with the same tag fails |
 | Re-phase | the board's tick is placed 10 cycles after t0 of the first trigger after a proc reset (t0 two cycles after the first clk_proc edge after the trigger). A later trigger whose next tick is not 3 to 17 cycles after its t0 moves it, and its line must carry flag 9 and mask every link |
@@ -144,7 +144,7 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Zeros | a masked link gives zeros, a live link gives zeros for every sample without a CRC-good frame and for every sample from the point it went down |
 | Going down | at the first sample of a clock stop, at the first of three or more missing frames in a row, or at a misflagged trigger (point resolved from the zero count); two missing frames in a row may or may not take a link down |
 | Masks | a link that went down is masked from the next line start, a live link with no fault stays live, and a link that has been clean since sample r (the last fault, dwell drop, flag-8 drop or re-phase) and has acknowledged its messages is live at the third trigger that comes more than 268 samples after r and never later than ten PRTs after r |
-| Payload | every gate word of every beam equals the model's |
+| Payload | every gate word of every beam equals the model's. When the next trigger re-phases the tick while the window is open, every link may be cut at one common sample, and the gate words that depend on the samples from that point on are not compared if the line-end mask and zero count show the cut. The log names the line, the point and how many words were left out |
 | Latency | the time from trigger to first gate frame is the same within 1 ns for every trigger at the same phase modulo 50 ns, and within one output word (8.33 ns) plus 1 ns for all triggers on each link, and the H to V offset is constant within 1 ns |
 
 The latency rule allows one output word because a gate frame body handed over at a given proc cycle reaches the 120 MHz output word grid with a quantization that repeats every 5 proc cycles. Triggers at one phase modulo 50 ns see the same quantization, so a latency change of one proc cycle always shows between them. Across phases it shows only if it exceeds the one-word spread, and dr03_prt_jitter is the only case with more than one phase.
