@@ -9,17 +9,19 @@ module tb_timebase;
   logic rst = 1'b1;
   logic trigger_async = 1'b0;
   logic clear_counters = 1'b0;
+  logic phase_write = 1'b0, phase_fixed = 1'b0;
+  logic [4:0] phase_value = '0;
 
   always #5 clk = ~clk;
 
-  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase;
+  logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved;
   logic [31:0] sample_count, trig_base, ignored_edges, missing_triggers;
   logic [4:0]  tick_phase, trig_phase;
   logic [15:0] rephases;
 
   dbf_timebase dut (
     .clk, .rst, .trigger_async,
-    .phase_write (1'b0), .phase_fixed (1'b0), .phase_value (5'd0),
+    .phase_write, .phase_fixed, .phase_value,
     .holdoff (32'd24000), .missing_limit (32'd0), .clear_counters,
     .tick, .sample_count, .tick_phase,
     .trig_accept, .trig_base, .trig_phase, .trig_missing, .trig_ignored, .trig_rephase, .tick_moved,
@@ -35,7 +37,8 @@ module tb_timebase;
   int ticks[$];
   int tick_counts[$];
   logic        rst_last = 1'b1, tick_last = 1'b0;
-  logic        accept_rephase, tick_moved;
+  logic        accept_rephase;
+  int moves[$];
   logic [31:0] accept_base;
   logic [4:0]  accept_phase;
 
@@ -47,6 +50,7 @@ module tb_timebase;
     tick_last = tick;
     if (tick) ticks.push_back(cycle);
     if (trig_rephase && !trig_accept) rephase_alone++;
+    if (tick_moved) moves.push_back(cycle);
     if (trig_accept) begin
       t0             = cycle;
       accept_rephase = trig_rephase;
@@ -55,6 +59,8 @@ module tb_timebase;
       accepts++;
     end
   end
+
+  int write_values[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 25, 31};
 
   string plant = "";
   int    errors = 0;
@@ -81,6 +87,7 @@ module tb_timebase;
     repeat (5) @(negedge clk);
     ticks.delete();
     tick_counts.delete();
+    moves.delete();
     accepts = 0;
     rephase_count = 0;
     rst = 1'b0;
@@ -106,8 +113,11 @@ module tb_timebase;
   endtask
 
   // the first accepted trigger after a reset places the tick without a flag;
-  // a later one re-phases only if the next tick is outside 3 to 17 cycles
-  task automatic expect_trigger(input bit first_after_reset, output int first_tick);
+  // a later one re-phases only if the next tick is outside 3 to 17 cycles,
+  // and with a fixed phase it is flagged and counted but the tick stays
+  typedef enum {PLACE, AUTO, FIXED} trigger_mode_t;
+
+  task automatic expect_trigger(input trigger_mode_t mode, output int first_tick);
     int old_next, distance, first, index, expected_first, expected_phase;
     bit placed, flagged;
 
@@ -117,8 +127,8 @@ module tb_timebase;
     distance = old_next - t0;
     if (distance == 0) distance = 20;
     last_distance = distance;
-    flagged = !first_after_reset && (distance < 3 || distance > 17);
-    placed  = first_after_reset || flagged;
+    flagged = mode != PLACE && (distance < 3 || distance > 17);
+    placed  = mode == PLACE || (mode == AUTO && flagged);
     if (flagged) rephase_count++;
     expected_first = placed ? t0 + TICK_AFTER : t0 + distance;
     if (plant == "tick_after_11" && placed) expected_first = t0 + TICK_AFTER + 1;
@@ -136,9 +146,15 @@ module tb_timebase;
           $sformatf("trigger phase %0d at %0d cycles after the release", accept_phase, t0 - release_cycle));
     if (index >= 0 && index < tick_counts.size())
       check(accept_base == 32'(tick_counts[index]),
-            $sformatf("trigger base %0d, count after the tick %0d", accept_base, tick_counts[index]));
+            $sformatf("trigger base %0d, count after the tick %0d, distance %0d", accept_base, tick_counts[index], distance));
     else
       check(1'b0, "no count after the first tick");
+
+    // tick_moved comes with a re-phase under automatic placement only
+    if (mode != PLACE)
+      check((moves.size() > 0 && moves[$] == t0) == (mode == AUTO && flagged),
+            $sformatf("tick_moved %0d at t0 %0d, mode %s, distance %0d", moves.size() > 0 && moves[$] == t0, t0,
+                      mode.name(), distance));
 
     // one short or long sample period where the tick moved, 20 cycles elsewhere
     for (int i = 1; i < ticks.size(); i++)
@@ -146,8 +162,49 @@ module tb_timebase;
         check(ticks[i] - ticks[i - 1] == 20, $sformatf("tick interval %0d at %0d", ticks[i] - ticks[i - 1], ticks[i]));
   endtask
 
+  // the tick register takes the written phase as proc_regs drives it: the
+  // value and bit 5 change with the one-cycle write pulse and then hold
+  task automatic write_phase(input bit fixed, input int value, output int write_cycle);
+    @(negedge clk);
+    phase_write = 1'b1;
+    phase_fixed = fixed;
+    phase_value = 5'(value);
+    write_cycle = cycle + 1;
+    @(negedge clk);
+    phase_write = 1'b0;
+  endtask
+
+  // the first tick after a fixed write is on the next cycle of the written
+  // phase, then every 20 cycles, with one tick_moved pulse
+  task automatic expect_fixed_write(input int value, input int write_cycle, input int moves_before,
+                                    output int distance);
+    int target, expected_first, index, pulses;
+    target = (value > 19) ? 19 : value;
+    while (cycle < write_cycle + 70) @(posedge clk);
+
+    expected_first = -1;
+    for (int c = write_cycle + 1; c <= write_cycle + 20 && expected_first < 0; c++)
+      if ((c - release_cycle) % 20 == target) expected_first = c;
+    if (plant == "fixed_late") expected_first++;
+    distance = expected_first - write_cycle - 1;
+
+    index = first_tick_after(write_cycle);
+    check(index >= 0 && ticks[index] == expected_first,
+          $sformatf("value %0d written at %0d: first tick at %0d, expected %0d", value, write_cycle,
+                    (index < 0) ? -1 : ticks[index], expected_first));
+    if (index >= 0)
+      for (int i = index + 1; i < ticks.size(); i++)
+        check(ticks[i] - ticks[i - 1] == 20, $sformatf("tick interval %0d at %0d after a write", ticks[i] - ticks[i - 1], ticks[i]));
+    check(int'(tick_phase) == target, $sformatf("tick phase %0d after writing %0d", tick_phase, value));
+
+    pulses = 0;
+    foreach (moves[i]) if (moves[i] > write_cycle) pulses++;
+    check(moves.size() == moves_before + 1 && pulses == 1,
+          $sformatf("%0d tick_moved pulses after writing %0d", pulses, value));
+  endtask
+
   initial begin
-    int first_t0, first_tick, second_tick, delta;
+    int first_t0, first_tick, second_tick, delta, write_cycle;
     bit late;
     bit phase_seen[20];
     bit distance_seen[21];
@@ -167,17 +224,17 @@ module tb_timebase;
       pulse_at(release_cycle + 200 + run / 2, late);
       wait_accept(1);
       phase_seen[accept_phase] = 1'b1;
-      expect_trigger(1'b1, first_tick);
+      expect_trigger(PLACE, first_tick);
       first_t0 = t0;
 
       pulse_at(first_t0 - 2 + PRT + delta, !late);
       wait_accept(2);
-      expect_trigger(1'b0, second_tick);
+      expect_trigger(AUTO, second_tick);
       distance_seen[last_distance % 20] = 1'b1;
 
       pulse_at(t0 - 2 + PRT, late);
       wait_accept(3);
-      expect_trigger(1'b0, second_tick);
+      expect_trigger(AUTO, second_tick);
     end
     foreach (phase_seen[p]) check(phase_seen[p], $sformatf("no first trigger at phase %0d", p));
     for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no later trigger at distance %0d", d));
@@ -189,12 +246,12 @@ module tb_timebase;
     restart();
     pulse_at(cycle + 100, 1'b0);
     wait_accept(1);
-    expect_trigger(1'b1, first_tick);
+    expect_trigger(PLACE, first_tick);
     for (int i = 0; i < 3; i++) begin
       pulse_at(t0 - 2 + PRT + 10, 1'b0);
       wait_accept(i + 2);
       check(accept_rephase, $sformatf("trigger %0d moved by half a sample did not re-phase", i + 2));
-      expect_trigger(1'b0, first_tick);
+      expect_trigger(AUTO, first_tick);
     end
     check(rephases == 16'd3, $sformatf("%0d rephases, expected 3", rephases));
     @(negedge clk);
@@ -203,6 +260,117 @@ module tb_timebase;
     clear_counters = 1'b0;
     repeat (2) @(posedge clk);
     check(rephases == 16'd0, "clear left the rephase count");
+    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+
+    // a fixed write at every distance from the current tick, for every phase
+    // and for values above 19, after an automatic placement
+    test_name = "fixed_write_phase";
+    test_errors = errors;
+    restart();
+    pulse_at(cycle + 100, 1'b0);
+    wait_accept(1);
+    expect_trigger(PLACE, first_tick);
+    for (int d = 0; d < 20; d++) distance_seen[d] = 1'b0;
+    foreach (write_values[v]) begin
+      for (int d = 0; d < 20; d++) begin
+        int target, moves_before, distance;
+        target = (write_values[v] > 19) ? 19 : write_values[v];
+        do @(negedge clk);
+        while ((target - (cycle + 2 - release_cycle) % 20 + 20) % 20 != d);
+        moves_before = moves.size();
+        write_phase(1'b1, write_values[v], write_cycle);
+        expect_fixed_write(write_values[v], write_cycle, moves_before, distance);
+        distance_seen[distance] = 1'b1;
+      end
+    end
+    for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no fixed write %0d cycles before its tick", d));
+    check(rephases == 0 && accepts == 1, "fixed writes counted a re-phase or a trigger");
+    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+
+    // fixed from before the first trigger, then a trigger at every distance
+    // from the tick: outside 3 to 17 flags and counts, and the tick never moves
+    test_name = "fixed_triggers";
+    test_errors = errors;
+    restart();
+    write_phase(1'b1, 7, write_cycle);
+    expect_fixed_write(7, write_cycle, 0, delta);
+    for (int d = 0; d < 20; d++) distance_seen[d] = 1'b0;
+    pulse_at(cycle + 100, 1'b0);
+    wait_accept(1);
+    expect_trigger(FIXED, first_tick);
+    distance_seen[last_distance % 20] = 1'b1;
+    for (int i = 0; i < 19; i++) begin
+      pulse_at(t0 - 2 + PRT + 1, i[0]);
+      wait_accept(i + 2);
+      expect_trigger(FIXED, first_tick);
+      distance_seen[last_distance % 20] = 1'b1;
+      check(tick_phase == 5'd7, $sformatf("tick phase %0d after trigger %0d", tick_phase, i + 2));
+    end
+    for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no fixed-mode trigger at distance %0d", d));
+    check(moves.size() == 1, $sformatf("%0d tick_moved pulses, expected the write's only", moves.size()));
+    check(rephase_count == 5 && int'(rephases) == 5, $sformatf("%0d triggers counted outside, expected 5", rephases));
+    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+
+    // a write with bit 5 clear leaves the tick where it is, and the next
+    // trigger at any distance places it as after a reset; the one after that
+    // re-phases as usual
+    test_name = "return_to_automatic";
+    test_errors = errors;
+    restart();
+    pulse_at(cycle + 100, 1'b0);
+    wait_accept(1);
+    expect_trigger(PLACE, first_tick);
+    for (int d = 0; d < 20; d++) distance_seen[d] = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      int moves_before, count_before, accepts_before, old_tick;
+      moves_before = moves.size();
+      write_phase(1'b1, (7 * i + 3) % 20, write_cycle);
+      expect_fixed_write((7 * i + 3) % 20, write_cycle, moves_before, delta);
+
+      moves_before = moves.size();
+      old_tick = ticks[$];
+      write_phase(1'b0, 2 * i, write_cycle);
+      repeat (100) @(posedge clk);
+      check(moves.size() == moves_before, "tick_moved on a write with bit 5 clear");
+      check(ticks[first_tick_after(old_tick - 1)] == old_tick, "tick grid lost at a write with bit 5 clear");
+      for (int j = first_tick_after(old_tick); j < ticks.size(); j++)
+        check(ticks[j] - ticks[j - 1] == 20, $sformatf("tick interval %0d at %0d after a write with bit 5 clear",
+                                                       ticks[j] - ticks[j - 1], ticks[j]));
+      check(int'(tick_phase) == (7 * i + 3) % 20, "tick phase changed by a write with bit 5 clear");
+
+      // the next trigger i cycles before a tick of the fixed phase
+      count_before = rephase_count;
+      accepts_before = accepts;
+      pulse_at(t0 - 2 + PRT + ((7 * i + 3) % 20 - i - (t0 - release_cycle) % 20 + 40) % 20, i[0]);
+      wait_accept(accepts_before + 1);
+      expect_trigger(PLACE, first_tick);
+      distance_seen[last_distance % 20] = 1'b1;
+      check(rephase_count == count_before, "placement after the return counted");
+
+      pulse_at(t0 - 2 + PRT + 10, !i[0]);
+      wait_accept(accepts_before + 2);
+      expect_trigger(AUTO, first_tick);
+      check(accept_rephase, "trigger half a sample off after the return did not re-phase");
+    end
+    for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no return at distance %0d", d));
+    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+
+    // a proc reset returns to automatic placement, even while bit 5 is still
+    // driven high
+    test_name = "reset_to_automatic";
+    test_errors = errors;
+    write_phase(1'b1, 4, write_cycle);
+    repeat (30) @(posedge clk);
+    restart();
+    check(tick_phase == 5'd10, $sformatf("tick phase %0d after the reset", tick_phase));
+    check(phase_fixed && phase_value == 5'd4, "write inputs changed");
+    pulse_at(cycle + 100, 1'b0);
+    wait_accept(1);
+    expect_trigger(PLACE, first_tick);
+    pulse_at(t0 - 2 + PRT + 10, 1'b1);
+    wait_accept(2);
+    expect_trigger(AUTO, first_tick);
+    check(accept_rephase && moves.size() == 1, "trigger half a sample off after the reset did not re-phase");
     $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
 
     test_name = "rephase_pulse";
