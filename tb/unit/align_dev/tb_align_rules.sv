@@ -17,6 +17,8 @@ module tb_align_rules;
   // timebase
   logic        trigger_async = 1'b0;
   logic        clear_counters = 1'b0;
+  logic        phase_write = 1'b0, phase_fixed = 1'b0;
+  logic [4:0]  phase_value = '0;
   logic        tick, trig_accept, trig_missing, trig_ignored, trig_rephase, tick_moved;
   logic [31:0] sample_count, trig_base, ignored_edges, missing_triggers;
   logic [4:0]  tick_phase, trig_phase;
@@ -24,7 +26,7 @@ module tb_align_rules;
 
   dbf_timebase u_timebase (
     .clk, .rst, .trigger_async,
-    .phase_write (1'b0), .phase_fixed (1'b0), .phase_value (5'd0), .tick_moved,
+    .phase_write, .phase_fixed, .phase_value, .tick_moved,
     .holdoff (32'd24000), .missing_limit (32'd0), .clear_counters,
     .tick, .sample_count, .tick_phase,
     .trig_accept, .trig_base, .trig_phase, .trig_missing, .trig_ignored, .trig_rephase,
@@ -118,6 +120,9 @@ module tb_align_rules;
   int t0_cycle[MAX_TRIGGERS];
   int base[MAX_TRIGGERS];
   bit rephase_seen[MAX_TRIGGERS];
+  int phase_of[MAX_TRIGGERS];
+  int live_cycles;
+  int moved_pulses;
   int line_mask_at[MAX_TRIGGERS];
   int live_fall[4];
   int mismatch_pulses[4];
@@ -197,6 +202,7 @@ module tb_align_rules;
       t0_cycle[accepts]     = cycle;
       base[accepts]         = int'(trig_base);
       rephase_seen[accepts] = trig_rephase;
+      phase_of[accepts]     = int'(trig_phase);
       dwell_tag            <= 3'(board_tag[accepts]);
       accepts++;
     end
@@ -208,6 +214,8 @@ module tb_align_rules;
       if (u_align.misaligned[k]) misaligned_pulses++;
     end
     live_last = link_live;
+    if (link_live != '0) live_cycles++;
+    if (tick_moved) moved_pulses++;
 
     if (ebh_valid) observe(1'b0, ebh_index, ebh_addr, ebh_i, ebh_q);
     if (ebv_valid) observe(1'b1, ebv_index, ebv_addr, ebv_i, ebv_q);
@@ -259,6 +267,10 @@ module tb_align_rules;
       le_seen[t] = 1'b0;
     end
     misaligned_pulses = 0;
+    live_cycles = 0;
+    moved_pulses = 0;
+    phase_fixed = 1'b0;
+    phase_value = '0;
     data_errors = 0;
     accepts = 0;
     line_ends = 0;
@@ -274,6 +286,25 @@ module tb_align_rules;
       trig_pin[t] = sample_zero + 20 * 150 + PIN_AFTER_SAMPLE + t * PRT;
       flagged_sample[t] = 151 + t * (PRT / 20);
     end
+  endtask
+
+  // PRTs of 25,010 and 24,990 cycles in turn put odd triggers 10 cycles
+  // later against the sample period than even ones
+  task automatic alternate_triggers();
+    for (int t = 0; t < n_triggers; t++) begin
+      trig_pin[t] = sample_zero + 20 * 150 + PIN_AFTER_SAMPLE + (t / 2) * 2 * PRT + (t % 2) * (PRT + 10);
+      flagged_sample[t] = (trig_pin[t] - sample_zero) / 20 + 1;
+    end
+  endtask
+
+  // the write as proc_regs drives it, with bit 5 and the value held after
+  task automatic write_phase(input bit fixed, input int value);
+    @(negedge clk);
+    phase_write = 1'b1;
+    phase_fixed = fixed;
+    phase_value = 5'(value);
+    @(negedge clk);
+    phase_write = 1'b0;
   endtask
 
   task automatic run_to(input int t);
@@ -310,6 +341,7 @@ module tb_align_rules;
   initial begin
     int zeros, data, first_zero, wrong_link;
     int latency_before[4];
+    int first_phase, fixed_phase, moves_before;
 
     void'($value$plusargs("plant=%s", plant));
     wrong_link = (plant == "wrong_link") ? 1 : 2;
@@ -425,13 +457,82 @@ module tb_align_rules;
              link_latency[0], link_latency[1], link_latency[2], link_latency[3]);
     end_test();
 
+    // PRTs that alternate 10 cycles about a multiple of the sample period
+    // under automatic placement: every trigger after the first is outside the
+    // keep-out, re-phases and keeps every link masked
+    begin_test("alternate_automatic", 8);
+    alternate_triggers();
+    run_to(7);
+    finish_run();
+    for (int t = 0; t < 8; t++) begin
+      check(rephase_seen[t] == (t > 0), $sformatf("trigger %0d rephase flag %0d", t, rephase_seen[t]));
+      check(line_mask_at[t] == 15, $sformatf("line %0d mask %h", t, line_mask_at[t]));
+    end
+    check(rephases == 16'd7 && moved_pulses == 7, $sformatf("%0d re-phases, %0d tick moves", rephases, moved_pulses));
+    check(live_cycles == 0, $sformatf("a link was live for %0d cycles", live_cycles));
+    first_phase = phase_of[0];
+    $display("alternate_automatic: first trigger at phase %0d, %0d re-phases, no link live", first_phase, rephases);
+    end_test();
+
+    // the same triggers with the tick fixed 15 cycles after the even triggers
+    // and 5 after the odd ones, on the receivers' side of both: no trigger is
+    // flagged and the links stay live; a rewrite of the phase while they are
+    // live sends them to Locked and they are live again at the third trigger
+    begin_test("alternate_fixed", 12);
+    alternate_triggers();
+    fixed_phase = (first_phase + 15) % 20;
+    if (plant == "fixed_wrong_interval") fixed_phase = (first_phase + 5) % 20;
+    write_phase(1'b1, fixed_phase);
+    run_to(4);
+    wait (cycle > t0_cycle[4] + 12000);
+    check(link_live == 4'hF && live_fall[0] + live_fall[1] + live_fall[2] + live_fall[3] == -4,
+          $sformatf("links %h live before the rewrite", link_live));
+    for (int k = 0; k < 4; k++) latency_before[k] = int'(link_latency[k]);
+    moves_before = moved_pulses;
+    write_phase(1'b1, fixed_phase);
+    repeat (5) @(posedge clk);
+    check(moved_pulses == moves_before + 1, "no tick_moved pulse at the rewrite");
+    check(link_live == '0 && link_aligned == '0, $sformatf("links %h live, %h aligned after the rewrite", link_live, link_aligned));
+    run_to(5);
+    check(line_mask_at[5] == 15, $sformatf("line 5 mask %h after the rewrite", line_mask_at[5]));
+    run_to(6);
+    check(link_live == '0, $sformatf("links %h live at the second trigger after the rewrite", link_live));
+    run_to(7);
+    check(link_live == 4'hF, $sformatf("links %h live at the third trigger after the rewrite", link_live));
+    for (int k = 0; k < 4; k++)
+      check(int'(link_latency[k]) == latency_before[k],
+            $sformatf("link %0d latency %0d after the rewrite, %0d before", k, link_latency[k], latency_before[k]));
+    finish_run();
+
+    check(phase_of[0] == first_phase && phase_of[1] == (first_phase + 10) % 20,
+          $sformatf("trigger phases %0d and %0d", phase_of[0], phase_of[1]));
+    check(rephases == 16'd0 && moved_pulses == 2, $sformatf("%0d triggers counted outside, %0d tick moves", rephases, moved_pulses));
+    check(tick_phase == 5'(fixed_phase), $sformatf("tick phase %0d", tick_phase));
+    for (int t = 0; t < 12; t++) begin
+      check(!rephase_seen[t], $sformatf("trigger %0d flagged outside the keep-out", t));
+      check(le_seen[t] && !le_misaligned_of[t], $sformatf("line %0d end missing or misaligned", t));
+      if (t == 2 || t == 3 || t >= 7) begin
+        check(line_mask_at[t] == 0 && le_mask_of[t] == 0 && le_zeros_of[t] == 0,
+              $sformatf("line %0d mask %h, end mask %h zeros %0d", t, line_mask_at[t], le_mask_of[t], le_zeros_of[t]));
+        for (int k = 0; k < 4; k++) begin
+          window_counts(k, t, zeros, data, first_zero);
+          check(zeros == 0 && data == 8 * WINDOW, $sformatf("line %0d link %0d: %0d zeros %0d data", t, k, zeros, data));
+        end
+      end
+    end
+    check(le_mask_of[4] == 15 && line_mask_at[6] == 15, $sformatf("line 4 end mask %h, line 6 mask %h", le_mask_of[4], line_mask_at[6]));
+    check(link_dwell_fail == '0 && link_misaligned == '0 && misaligned_pulses == 0, "a link failed with the phase fixed");
+    $display("alternate_fixed: tick phase %0d, triggers at %0d and %0d, latencies %0d %0d %0d %0d, lines 2, 3 and 7 to 11 live",
+             fixed_phase, phase_of[0], phase_of[1], link_latency[0], link_latency[1], link_latency[2], link_latency[3]);
+    end_test();
+
     if (errors == 0) $display("PASS");
     else $display("FAIL %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #10ms;
+    #30ms;
     $display("FAIL: time-out");
     $finish;
   end

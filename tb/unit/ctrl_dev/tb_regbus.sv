@@ -99,6 +99,19 @@ module tb_regbus;
     end
   end
 
+  // phase port capture
+  int          phase_writes = 0;
+  logic        last_phase_fixed;
+  logic [4:0]  last_phase_value;
+
+  always @(posedge clk_proc) begin
+    if (phase_write) begin
+      phase_writes++;
+      last_phase_fixed = phase_fixed;
+      last_phase_value = phase_value;
+    end
+  end
+
   // access helpers
   string plant = "";
   int    errors = 0;
@@ -219,6 +232,42 @@ module tb_regbus;
     expect_read(24'h010008, BUS_OK, 32'h0096_087F);
     link_dwell_fail = 4'h0;
     link_dropped    = 4'h0;
+    end_test();
+
+    // TICK_CONTROL keeps bits 5:0 as written and sends one write pulse to the
+    // timebase, which saturates the phase itself; TIMEBASE_PHASE[5] follows bit 5
+    begin_test("tick_control");
+    tick_phase = 5'd19;
+    rephases   = 16'h0002;
+    phase_writes = 0;
+    expect_write(24'h010013, 32'h0000_002D, BUS_OK);
+    check(phase_writes == 1 && last_phase_fixed && last_phase_value == 5'd13,
+          $sformatf("%0d phase writes, fixed %0d value %0d", phase_writes, last_phase_fixed, last_phase_value));
+    expect_read(24'h010013, BUS_OK, 32'h0000_002D);
+    expect_read(24'h010004, BUS_OK, 32'h0002_0033);
+    check(phase_writes == 1 && phase_fixed && phase_value == 5'd13, "phase port changed after the write");
+    expect_write(24'h010013, 32'hFFFF_FFD9, BUS_OK);
+    check(phase_writes == 2 && !last_phase_fixed && last_phase_value == 5'd25,
+          $sformatf("%0d phase writes, fixed %0d value %0d", phase_writes, last_phase_fixed, last_phase_value));
+    expect_read(24'h010013, BUS_OK, (plant == "phase_saturated") ? 32'h0000_0013 : 32'h0000_0019);
+    expect_read(24'h010004, BUS_OK, 32'h0002_0013);
+    expect_write(24'h010013, 32'h0000_003F, BUS_OK);
+    check(phase_writes == 3 && last_phase_fixed && last_phase_value == 5'd31, "write of 0x3F");
+    expect_read(24'h010013, BUS_OK, 32'h0000_003F);
+    expect_read(24'h010004, BUS_OK, 32'h0002_0033);
+    expect_write(24'h010002, 32'd24000, BUS_OK);
+    expect_write(24'h010004, 32'h0000_0000, BUS_DECODE_ERROR);
+    expect_write(24'h010014, 32'h0000_0000, BUS_DECODE_ERROR);
+    check(phase_writes == 3, $sformatf("%0d phase writes after reads and other writes, expected 3", phase_writes));
+    rst_proc <= 1'b1;
+    repeat (6) @(posedge clk_host);
+    rst_proc <= 1'b0;
+    repeat (10) @(posedge clk_host);
+    check(!phase_fixed && phase_value == 5'd0 && phase_writes == 3, "phase port after a proc reset");
+    expect_read(24'h010013, BUS_OK, 32'h0000_0000);
+    expect_read(24'h010004, BUS_OK, 32'h0002_0013);
+    tick_phase = 5'd0;
+    rephases   = 16'h0000;
     end_test();
 
     begin_test("weight_write");
