@@ -36,7 +36,9 @@ $(ALIGN_DIR)/icarus/reset.vvp: $(ALIGN_RTL) tb/unit/align_dev/tb_align_reset.sv
 	$(IVERILOG) -g2012 -o $@ -s tb_align_reset $(ALIGN_RTL) tb/unit/align_dev/tb_align_reset.sv
 
 # the planted runs feed one receiver's data a sample late, expect the placed
-# tick a cycle late and expect the dwell check to drop the wrong link, and each must fail
+# tick and the fixed tick a cycle late, expect the dwell check to drop the wrong
+# link and fix the tick on the wrong side of the receivers' sampling instants,
+# and each must fail
 align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp \
             $(ALIGN_DIR)/sim/timebase/Vtb_timebase $(ALIGN_DIR)/sim/rules/Vtb_align_rules
 	timeout 60 $(VVP) -n $(ALIGN_DIR)/icarus/reset.vvp > $(ALIGN_DIR)/icarus/reset.log 2>&1 || { cat $(ALIGN_DIR)/icarus/reset.log; exit 1; }
@@ -54,14 +56,20 @@ align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp \
 	grep -q '^PASS' $(ALIGN_DIR)/sim/timebase/run.log || { tail -30 $(ALIGN_DIR)/sim/timebase/run.log; exit 1; }
 	timeout 300 $(ALIGN_DIR)/sim/rules/Vtb_align_rules > $(ALIGN_DIR)/sim/rules/run.log 2>&1 \
 	  || { tail -30 $(ALIGN_DIR)/sim/rules/run.log; exit 1; }
-	grep -E '^(test|dwell_check|rephase_relock)' $(ALIGN_DIR)/sim/rules/run.log
+	grep -E '^(test|dwell_check|rephase_relock|alternate)' $(ALIGN_DIR)/sim/rules/run.log
 	grep -q '^PASS' $(ALIGN_DIR)/sim/rules/run.log || { tail -30 $(ALIGN_DIR)/sim/rules/run.log; exit 1; }
 	timeout 300 $(ALIGN_DIR)/sim/timebase/Vtb_timebase +plant=tick_after_11 > $(ALIGN_DIR)/sim/timebase/plant.log 2>&1; \
 	  grep -q '^FAIL' $(ALIGN_DIR)/sim/timebase/plant.log || { echo "planted tick expectation was not caught"; exit 1; }
 	@echo "planted tick expectation caught: $$(grep -m1 '^error' $(ALIGN_DIR)/sim/timebase/plant.log)"
+	timeout 300 $(ALIGN_DIR)/sim/timebase/Vtb_timebase +plant=fixed_late > $(ALIGN_DIR)/sim/timebase/fixed.log 2>&1; \
+	  grep -q '^error: fixed_write_phase' $(ALIGN_DIR)/sim/timebase/fixed.log || { echo "planted fixed tick expectation was not caught"; exit 1; }
+	@echo "planted fixed tick expectation caught: $$(grep -m1 '^error: fixed_write_phase' $(ALIGN_DIR)/sim/timebase/fixed.log)"
 	timeout 300 $(ALIGN_DIR)/sim/rules/Vtb_align_rules +plant=wrong_link > $(ALIGN_DIR)/sim/rules/plant.log 2>&1; \
 	  grep -q '^FAIL' $(ALIGN_DIR)/sim/rules/plant.log || { echo "planted dwell check expectation was not caught"; exit 1; }
 	@echo "planted dwell check expectation caught: $$(grep -m1 '^error' $(ALIGN_DIR)/sim/rules/plant.log)"
+	timeout 300 $(ALIGN_DIR)/sim/rules/Vtb_align_rules +plant=fixed_wrong_interval > $(ALIGN_DIR)/sim/rules/interval.log 2>&1; \
+	  grep -q '^error: alternate_fixed' $(ALIGN_DIR)/sim/rules/interval.log || { echo "tick fixed on the wrong side was not caught"; exit 1; }
+	@echo "tick fixed on the wrong side caught: $$(grep -m1 '^error: alternate_fixed' $(ALIGN_DIR)/sim/rules/interval.log)"
 
 $(ALIGN_DIR)/ooc/%.netlist.json: $(ALIGN_RTL)
 	@mkdir -p $(@D)

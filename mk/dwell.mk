@@ -74,8 +74,8 @@ $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus: $(DWELL_VLT) $(DWELL_TB_REGBUS)
 	  $(DWELL_VLT) $(DWELL_TB_REGBUS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 # the planted runs use a receiver that ignores the in-force mark, a choice
-# expected a cycle late and a bridge check that expects a request to survive
-# a proc reset, and each must fail
+# expected a cycle late, a bridge check that expects a request to survive
+# a proc reset and a TICK_CONTROL read expected saturated, and each must fail
 dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus
 	timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
@@ -97,3 +97,7 @@ dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_r
 	  echo "planted bridge expectation was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/plant.log
 	@echo "planted bridge expectation caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_regbus/plant.log)"
+	if timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus +plant=phase_saturated > $(DWELL_DIR)/sim/tb_regbus/phase.log 2>&1; then \
+	  echo "planted TICK_CONTROL expectation was not caught"; exit 1; fi
+	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/phase.log
+	@echo "planted TICK_CONTROL expectation caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_regbus/phase.log)"
