@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-from . import casefiles, chain, frames
+from . import casefiles, chain, fft, frames
 from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, STATUS_NAMES, CaseError, choice_time, trigger_cycle
 
 PERIOD_PS = 20 * CYCLE_PS
@@ -380,9 +380,8 @@ def parse_line(chunk, label, report):
 
 # expected line
 
-def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx, fill_from=None):
-    """zero_from[k] is None for a masked link, else the first sample index from which link k gives zeros.
-    fill_from maps a link to the first sample that carries a fixed non-zero pattern instead."""
+def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx):
+    """zero_from[k] is None for a masked link, else the first sample index from which link k gives zeros."""
     samples = n0 + ws + np.arange(chain.WINDOW_SAMPLES)
     elements_i = np.zeros((2, chain.WINDOW_SAMPLES, 16), dtype=np.int64)
     elements_q = np.zeros_like(elements_i)
@@ -394,10 +393,6 @@ def expected_gates(receivers, n0, ws, zero_from, weights, references, ctx, fill_
             channels = slice(4 * pol, 4 * pol + 4)
             elements_i[pol, :, 4 * k:4 * k + 4] = np.where(valid[:, None], receivers.data_i[k][samples, channels], 0)
             elements_q[pol, :, 4 * k:4 * k + 4] = np.where(valid[:, None], receivers.data_q[k][samples, channels], 0)
-    for k, first in (fill_from or {}).items():
-        filled = samples >= first
-        elements_i[:, filled, 4 * k:4 * k + 4] = 20_000
-        elements_q[:, filled, 4 * k:4 * k + 4] = -20_000
     result = []
     for pol, wset in ((0, ctx.wset_h), (1, ctx.wset_v)):
         w = np.array([[weights[(pol, b, wset, e)] for e in range(16)] for b in range(8)])
@@ -421,6 +416,15 @@ def drop_choices(options, cut_points):
             if choice not in seen:
                 seen.add(choice)
                 yield choice
+
+
+def gates_from_sample(first):
+    """Gates of every overlap-save block that reads window sample first or a later one."""
+    gates = np.zeros(chain.N_GATES, dtype=bool)
+    for block in range(chain.N_BLOCKS):
+        if block * chain.BLOCK_GATES + fft.POINTS > first:
+            gates[block * chain.BLOCK_GATES:(block + 1) * chain.BLOCK_GATES] = True
+    return gates
 
 
 def window_losses(receivers, link, n0, ws, zero_from):
@@ -754,10 +758,10 @@ def check(case_dir):
             # a re-phase can shorten the sample period in which the links leave Live, so the element bus sample
             # in it is not zeros: the gates that depend on samples from that point on are not compared
             cut = {k: choice[k] for k in range(N_LINKS) if choice[k] in cut_points[k] and end["mask"] >> k & 1}
-            damaged = [np.zeros(expected[pol][0].shape, dtype=bool) for pol in range(2)]
+            damaged = np.zeros(expected[0][0].shape, dtype=bool)
             if cut:
-                other = expected_gates(receivers, n0, ws, choice, weights, references, ctx, fill_from=cut)
-                damaged = [(expected[pol][0] != other[pol][0]) | (expected[pol][1] != other[pol][1]) for pol in range(2)]
+                damaged[:, gates_from_sample(min(cut.values()) - n0 - ws)] = True
+            damaged = [damaged, damaged]
             if all(np.array_equal(expected[pol][0][~damaged[pol]], parsed[pol]["i"][~damaged[pol]]) and
                    np.array_equal(expected[pol][1][~damaged[pol]], parsed[pol]["q"][~damaged[pol]]) for pol in range(2)):
                 matched = choice

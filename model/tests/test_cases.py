@@ -152,3 +152,12 @@ def test_host_read_value_is_checked(generated, tmp_path):
     (case_dir / "host_ack.txt").write_text(acks)
     report = check_case.check(str(case_dir))
     assert any("host read" in f and "gave dbf00102" in f for f in report.failures)
+
+
+def test_rephase_cut_spares_earlier_blocks():
+    # block 7 reads window samples 903 to 1,158 and block 6 samples 774 to 1,029
+    gates = check_case.gates_from_sample(1156)
+    assert gates[903:].all() and not gates[:903].any()
+    gates = check_case.gates_from_sample(1029)
+    assert gates[774:].all() and not gates[:774].any()
+    assert not check_case.gates_from_sample(1030)[:903].any()

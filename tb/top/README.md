@@ -84,19 +84,33 @@ Each target prints `N passed, M failed` as its last line and fails if M is not z
 
 The whole core has not run yet because `dbf_lane` does not exist, so `make tb-short` stops at the build. The bench files compile under Icarus 13 with `dbf_core` left out. The RTL does not compile under Icarus yet (an unpacked array parameter in `dbf_core` and a case statement in `dbf_host_status`).
 
-## Design review cases against the dwell-naming RTL
+## Design review cases with the choice at t0 + 12,000
 
-The cases were run on `dbf_core` as committed with the dwell naming, the dwell check and the board-placed tick, and on a copy in which `dbf_rx_deframe` passes H0[14:12] into the FIFO header entry. The committed link port writes those bits as 0, so from the first dwell on every live link fails the dwell check at its flagged header (flag 7, all four links masked, LINK_STATUS[19:16] = 0xF), and every case with a dwell fails `check_case` on the committed RTL.
+The cases were run with `make tb-dr` (12 side by side) on the committed RTL with the choice 12,000 cycles after t0, the link port passing H0[14:12] and TICK_CONTROL, and `make tb-short` on its own. Every case passes. Wall times are those of the tb-dr run, in which each case shared the machine with eleven others.
 
-| Run | Result |
-|---|---|
-| Committed RTL, case short | fails: line 0 has flag 7 and line-end mask 0xF, lines 1 and 2 are masked |
-| Link port passing H0[14:12], short, dr01 to dr11 and the ten new cases (23 runs) | all pass, except the first form of dr03 (below) |
-| Phase sweep (`dr16_phase_*`) | TIMEBASE_PHASE[4:0] reads 19, 0, 1 and 19 (the edge variant is taken at the coincident edge), no link masked, gate words identical to case short on both links, latency constant within each run |
-| `dr16_rephase` | flag 9 on line 2, mask 0xF on lines 2 to 4, live again on line 5, TIMEBASE_PHASE 0x00010010 |
-| `dr15_return_pair` | one repeat (line 2), the next dwell on line 3 with flag 8 and link 2 masked, two later changes without a repeat, LINK_STATUS[23:20] = 0x4 |
+| Case | Wall time | Result |
+|---|---|---|
+| `dr01_misflag` | 143 s | pass |
+| `dr02_drop` | 170 s | pass |
+| `dr03_prt_jitter` | 147 s | pass |
+| `dr07_dwell_change` | 88 s | pass |
+| `dr08_window_starts` | 102 s | pass, five lines with window starts 0, 91, 45, 17 and 60 and no repeat |
+| `dr10_double_edge` | 115 s | pass |
+| `dr10_missing_trigger` | 122 s | pass, flag 2 on line 2, the second dwell at PRT count 1005 with flag 0 |
+| `dr05_lost_message` | 133 s | pass, receiver 3 takes message 3 80 us after the choice at the boundary, one repeat (line 4) |
+| `dr05_late_descriptor` | 120 s | pass, commit 4.6 us before the choice, acknowledgement 6.2 us after it, one repeat (line 3) |
+| `dr05_rejoin_boundary` | 164 s | pass, link 2 masked on lines 2 to 6 and live on line 7 |
+| `dr11_reference_stop` | 230 s | pass |
+| `dr14_split_switch` | 114 s | pass, receiver 3 takes message 2 33 us after the choice, one repeat (line 2) |
+| `dr14_lost_prt_message` | 125 s | pass, link 1 on dwell message 1 under message 2 at line 3, flag 7 and mask 0x2 at its end |
+| `dr15_return_pair` | 145 s | pass, one repeat (line 2), flag 8 and link 2 masked from line 3, two later changes without a repeat |
+| `dr15_return_stuck` | 118 s | pass, flag 8 and link 2 masked from line 1 |
+| `dr16_phase_before`, `_at`, `_after`, `_edge` | 83, 94, 86 and 82 s | pass |
+| `dr16_rephase` | 118 s | pass, flag 9 on line 2, mask 0xF on lines 2 to 4, live again on line 5, line 1 cut by the re-phase (below) |
+| `dr17_long_outage` | 141 s | pass, link 1 masked on lines 1 to 7 and live on line 8 |
+| `dr17_power_cycle` | 125 s | pass, link 0 masked on lines 2 to 6 and live on line 7 |
+| `short` (tb-short alone) | 92 s | pass |
 
-The first form of dr03, with the trigger drifting 11 cycles from the first, re-phased the tick at line 2 as specified. Line 1, whose window (start 91) runs to the next trigger, then ended with mask 0xF and 96 zeroed element samples, and about 800 gate words of block 7 on each link differ from the model for any common zero point, so the samples read after a re-phase are not plain zeros. The case now drifts within 7 cycles, and no case covers a re-phase after a line of window start 91.
+`dr16_rephase` moves the trigger 110 ns later, so the board shortens one sample period. Line 1 (window start 91) ends with mask 0xF and 96 zeroed element samples, which puts the cut at window sample 1,156 on every link. Outside block 7 every gate word equals the model's, and in block 7, which reads window samples 903 to 1,158, 1,631 of the 1,936 gate words differ. With a shift of 100 ns the same line ended with the same mask and count and no word differed.
 
-Planted wrong outputs in copies of the passing runs are each caught by `check_case`: a receiver that logs the new dwell one trigger early (dr14_split_switch), an acknowledgement moved before the choice (dr14_split_switch, repeat needless), flag 7 cleared and the dropped link unmasked (dr14_lost_prt_message), flag 8 cleared (dr15_return_pair), flag 9 cleared (dr16_rephase), and a rejoin one line late (dr17_power_cycle).
-
+The checker's changes were each seen to fail on a planted input. With the choice taken 60 ns after the trigger, an acknowledgement 10 us before the choice at t0 + 12,000 fails the schedule check (`test_acknowledge_is_taken_at_the_choice`). On a copy of the dr16_rephase run, a gate word changed in line 1 outside block 7 fails, one changed in block 7 passes with the log line that names the cut, the same change with the line-end mask and zero count cleared fails with 716 and 737 words differing, and a word changed in block 7 of line 5, which no re-phase follows, fails. A PRT message encoder that drops the next-dwell field fails `test_return_lane_messages`.
