@@ -144,7 +144,7 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Zeros | a masked link gives zeros, a live link gives zeros for every sample without a CRC-good frame and for every sample from the point it went down |
 | Going down | at the first sample of a clock stop, at the first of three or more missing frames in a row, or at a misflagged trigger (point resolved from the zero count); two missing frames in a row may or may not take a link down |
 | Masks | a link that went down is masked from the next line start, a live link with no fault stays live, and a link that has been clean since sample r (the last fault, dwell drop, flag-8 drop or re-phase) and has acknowledged its messages is live at the third trigger that comes more than 268 samples after r and never later than ten PRTs after r |
-| Payload | every gate word of every beam equals the model's. When the next trigger re-phases the tick while the window is open, every link may be cut at one common sample, and the gate words that depend on the samples from that point on are not compared if the line-end mask and zero count show the cut. The log names the line, the point and how many words were left out |
+| Payload | every gate word of every beam equals the model's. When the next trigger re-phases the tick while the window is open, every link may be cut at one common sample, and the gate words of every overlap-save block that reads a sample from that point on are not compared if the line-end mask and zero count show the cut. The log names the line, the point and how many words were left out and how many of them differ |
 | Latency | the time from trigger to first gate frame is the same within 1 ns for every trigger at the same phase modulo 50 ns, and within one output word (8.33 ns) plus 1 ns for all triggers on each link, and the H to V offset is constant within 1 ns |
 
 The latency rule allows one output word because a gate frame body handed over at a given proc cycle reaches the 120 MHz output word grid with a quantization that repeats every 5 proc cycles. Triggers at one phase modulo 50 ns see the same quantization, so a latency change of one proc cycle always shows between them. Across phases it shows only if it exceeds the one-word spread, and dr03_prt_jitter is the only case with more than one phase.
