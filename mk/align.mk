@@ -56,7 +56,7 @@ align-test: $(ALIGN_DIR)/sim/Vtb_align $(ALIGN_DIR)/icarus/reset.vvp \
 	grep -q '^PASS' $(ALIGN_DIR)/sim/timebase/run.log || { tail -30 $(ALIGN_DIR)/sim/timebase/run.log; exit 1; }
 	timeout 300 $(ALIGN_DIR)/sim/rules/Vtb_align_rules > $(ALIGN_DIR)/sim/rules/run.log 2>&1 \
 	  || { tail -30 $(ALIGN_DIR)/sim/rules/run.log; exit 1; }
-	grep -E '^(test|dwell_check|rephase_relock|alternate)' $(ALIGN_DIR)/sim/rules/run.log
+	grep -E '^(test|dwell_check|rephase_relock|alternate|return)' $(ALIGN_DIR)/sim/rules/run.log
 	grep -q '^PASS' $(ALIGN_DIR)/sim/rules/run.log || { tail -30 $(ALIGN_DIR)/sim/rules/run.log; exit 1; }
 	timeout 300 $(ALIGN_DIR)/sim/timebase/Vtb_timebase +plant=tick_after_11 > $(ALIGN_DIR)/sim/timebase/plant.log 2>&1; \
 	  grep -q '^FAIL' $(ALIGN_DIR)/sim/timebase/plant.log || { echo "planted tick expectation was not caught"; exit 1; }

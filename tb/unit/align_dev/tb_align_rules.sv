@@ -231,6 +231,8 @@ module tb_align_rules;
     end
   end
 
+  int return_after[2] = '{3, 17};
+
   // checks
   string plant = "";
   int    errors = 0;
@@ -525,6 +527,42 @@ module tb_align_rules;
     $display("alternate_fixed: tick phase %0d, triggers at %0d and %0d, latencies %0d %0d %0d %0d, lines 2, 3 and 7 to 11 live",
              fixed_phase, phase_of[0], phase_of[1], link_latency[0], link_latency[1], link_latency[2], link_latency[3]);
     end_test();
+
+    // a write with bit 5 clear while the links are live: the next trigger
+    // places the tick 10 cycles after t0 without a flag or a relock. The move
+    // of up to 7 cycles stays inside the 10-cycle latency tolerance, so the
+    // links stay live, every sample keeps its place, and LINK_LATENCY keeps
+    // the value measured against the fixed tick
+    foreach (return_after[i]) begin
+      begin_test($sformatf("return_while_live_%0d", return_after[i]), 9);
+      write_phase(1'b1, (first_phase + return_after[i]) % 20);
+      run_to(3);
+      wait (cycle > t0_cycle[3] + 12000);
+      check(link_live == 4'hF, $sformatf("links %h live before the return", link_live));
+      for (int k = 0; k < 4; k++) latency_before[k] = int'(link_latency[k]);
+      write_phase(1'b0, 0);
+      run_to(4);
+      check(tick_phase == 5'((phase_of[4] + 10) % 20), $sformatf("tick phase %0d after the return, trigger at %0d",
+                                                                  tick_phase, phase_of[4]));
+      run_to(5);
+      wait (cycle > t0_cycle[5] + 400);
+      for (int k = 0; k < 4; k++)
+        check(int'(link_latency[k]) == latency_before[k],
+              $sformatf("link %0d latency %0d after the return, %0d before", k, link_latency[k], latency_before[k]));
+      finish_run();
+      check(rephases == 16'd0 && moved_pulses == 1, $sformatf("%0d counted outside, %0d tick moves", rephases, moved_pulses));
+      check(live_fall[0] + live_fall[1] + live_fall[2] + live_fall[3] == -4, "a link left Live");
+      for (int t = 0; t < 9; t++) begin
+        check(!rephase_seen[t], $sformatf("trigger %0d flagged outside the keep-out", t));
+        if (t >= 2)
+          check(le_seen[t] && line_mask_at[t] == 0 && le_mask_of[t] == 0 && le_zeros_of[t] == 0,
+                $sformatf("line %0d mask %h, end mask %h zeros %0d", t, line_mask_at[t], le_mask_of[t], le_zeros_of[t]));
+      end
+      check(link_dwell_fail == '0 && link_misaligned == '0 && misaligned_pulses == 0, "a link failed at the return");
+      $display("return_while_live: tick %0d cycles after t0 before the return, 10 after, latencies %0d %0d %0d %0d kept",
+               return_after[i], link_latency[0], link_latency[1], link_latency[2], link_latency[3]);
+      end_test();
+    end
 
     if (errors == 0) $display("PASS");
     else $display("FAIL %0d errors", errors);
