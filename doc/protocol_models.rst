@@ -24,9 +24,10 @@ states that differ only in stale contents are merged.
      - 1,492,611
      - 55 s
    * - dwell_distribution
-     - 2 receivers, queue depth 2, sequence numbers 1 to 4
-     - 3,740,444
-     - 60 s
+     - 2 receivers, queue depth 2, sequence numbers 1 to 5, outages of up to
+       2 dwells, lines always enabled
+     - 3,646,623
+     - 127 s
    * - dwell_pipeline
      - 2 links, queue depth 2, sequence numbers 1 to 4, dwells of one PRT
      - 1,353,117
@@ -140,22 +141,31 @@ states in 150 s without finishing, so the lifetime was cut to one command.
 Dwell message distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model contains the dwell queue, the dwell in force, the acknowledgement
-that the board last read from each receiver, the live set, and receivers that
-apply messages by the rules below. Dwell messages are lost freely, links drop
-and lock again, and a receiver can lose its return lane. The host appends
-descriptors at any time, and each trigger may or may not be the last PRT of
-the dwell in force. It checks these properties:
+The model contains the dwell queue, the dwell in force, the dwell named for
+the next trigger, the acknowledgement that the board last read from each
+receiver, the live set, and receivers that take messages and switch dwells by
+the rules below. At each trigger the named dwell comes into force, the masks
+change, the receivers switch, the board chooses the dwell of the next trigger
+and the dwell check is made, in that order, because the choice 3 cycles after
+*t0* always comes before the trigger-flagged header. Every copy of a PRT
+message can be lost at every receiver. Links drop and lock again, and a return
+lane can be lost, which the receiver sees, or noisy, which it does not, for
+any number of PRTs or for good. The host appends descriptors at any time, and
+each PRT may be the last of its dwell. It checks these properties:
 
-* a dwell becomes in force only when every live receiver has acknowledged its
-  message, or after the dwell in force has repeated once with the underrun
-  flag;
+* a descriptor is named only when every live receiver has acknowledged its
+  message, or after the dwell in force has repeated once;
+* a dwell repeats at most once at a boundary, also while a receiver's return
+  lane is lost or noisy;
 * a live receiver holds the message of the dwell in force, with the same dwell
   number that the board sent under that sequence number;
-* a receiver is unmasked only at a trigger and only when it holds the messages
-  of the dwell in force and of the queued dwell as the queue stands after that
-  trigger;
-* every receiver can always become live again with the queue drained.
+* a receiver is unmasked only when it holds the messages of the dwell in force
+  and of the queued dwell as the queue stands after that trigger;
+* after the dwell check every live receiver runs the dwell in force, and a
+  receiver that received the PRT message and holds the named message is never
+  dropped by the check;
+* every receiver can always become live again with the queue drained, also
+  after an outage of several dwells.
 
 The receiver rules that the model fixes are these. A receiver takes a
 message whose sequence number follows the one it acknowledges, ignores a
@@ -170,28 +180,71 @@ receiver rejoins after an outage of several dwells. The board then sends it
 the message of the dwell in force with bit 8 set and the queued message after
 it, and the receiver is live again once it has acknowledged both.
 
+At a trigger the receiver runs the dwell named by the last good PRT message
+since its previous trigger if it holds that message. Otherwise it runs the
+oldest message it holds, which is the dwell it already runs whenever it still
+holds that dwell's message, and no dwell if it holds none. It holds at most
+two messages and lets the older one go when it takes a third. A receiver that
+instead keeps a dwell whose message it no longer holds can run an old dwell
+for many dwells and is made live when that dwell's number matches the dwell
+in force in the dwell-in-use field (fault ``keep_dwell_unheld``). Under this
+rule a receiver that can be made live runs the dwell in force, the one before
+it, the queued one or no dwell, and the field must tell those four apart. The model codes the dwell in use as 0 for none and as a value that
+differs for any three numbers in a row. With bits [2:0] of the number, a
+receiver that lost its messages just before a trigger runs no dwell, reports
+0 as number 8 does, and stays live (fault ``dwell_code_low_bits``).
+
 The board sends each receiver the oldest message it has not acknowledged, the
 dwell in force first. It sets bit 8 on the message of the dwell in force, and
 on the message of the queued dwell while no dwell is in force. It compares
 acknowledgements only for equality with the two sequence numbers in use, so
-the numbers in flight must all differ. A receiver can be one message behind
-the dwell in force while the queue holds further descriptors, so the space
-must exceed the queue depth by 2. With numbers 1 to 3 and depth 2 the model
-unmasks a receiver whose old acknowledgement equals the new queued number
-(fault ``small_sequence_space``). The 255 numbers of the RTL cover depth 4.
+the numbers in flight must all differ. A receiver on a noisy lane keeps its
+acknowledgement while the board moves on. The model treats a noisy lane that
+outlasts OUTAGE = 2 dwells as lost, which stands for an outage of up to 253
+dwells, and then needs 5 numbers, so that neither the receiver's number nor
+the board's view of it wraps onto a number in use. With numbers 1 to 3 the
+model unmasks a receiver whose old acknowledgement equals the new queued
+number (fault ``small_sequence_space``). A receiver that drops the clear on
+an unexpected number never acknowledges again (fault
+``no_clear_on_unexpected``).
 
-The model assumes that a receiver with a working return lane receives at least
-one copy of a dwell message in every PRT in which the board has one to send,
-and that the board reads every locked link's acknowledgement at least once per
-PRT. A dwell message takes 8 words of 128 cycles, so a PRT of 25,000 cycles
-holds about 20 copies. PRT messages are not modelled beyond that use of the
-lane, because they carry no sequence number and are never acknowledged. A
-receiver restart is modelled as a link drop followed by a loss of the return
-lane. The rejoin path of the alignment unit is reduced to lock and candidate,
-and the dwell length to one or two PRTs.
+A receiver whose return lane fails for good is dropped when the next dwell
+comes into force, after one repeat, and the sequence goes on. A board that
+repeats until every live receiver has acknowledged repeats twice (fault
+``repeat_until_acknowledged``). A receiver that
+switches at the first PRT of its next descriptor instead of by the PRT
+message runs the queued dwell at a repeat, and a board that takes its choice
+at the boundary trigger puts a dwell in force that the PRT message did not
+name. Both drop receivers that did everything right (faults
+``switch_at_first_prt`` and ``choice_at_boundary``). Without the drop for a
+missing acknowledgement the model finds no error, because every such receiver
+runs another dwell and fails the dwell check at the same trigger.
+
+The model assumes that a receiver with a working return lane receives at
+least one copy of a dwell message in every PRT in which the board has one to
+send. The board reads an acknowledgement as soon as it changes, except after
+a receiver clears it, when the read may come after the next trigger. One
+return lane fails at a time. The numbers are renumbered after every trigger
+so that the dwell in force is dwell 0, and the receivers are a scalarset, so
+states that differ only by a rotation of the numbers or an exchange of the
+receivers are merged. A receiver restart is modelled as a link drop followed
+by a loss of the return lane, after which the receiver runs no dwell from its
+next trigger. The rejoin path of the alignment unit is reduced to lock and
+candidate. Lines are always enabled, so the rule that a named descriptor comes
+into force after lines have been disabled is not covered. A version that
+disabled lines for one PRT at a time checked 8,199,342 states in 269 s
+without an error, too close to the limit to be kept.
 
 Trigger pipeline
 ~~~~~~~~~~~~~~~~
+
+The pipeline model still follows the earlier rule, in which the boundary
+decision is registered in the cycle before the trigger, and does not contain
+the choice 3 cycles after *t0*. A version with the choice registered at
+*t0* + 3, a cycle count since the trigger and the acknowledgement compares
+taken against the registered choice passed 1,770,000 states in 520 s on one
+thread without an error and without finishing, and needs a further cut before
+it can replace the one described below.
 
 The pipeline model follows dbf_dwell and the link states of dbf_align cycle by
 cycle. Its tables are the descriptor queue as a circular buffer with a read
@@ -277,9 +330,28 @@ Decisions
    * - Old acknowledgements alias new sequence numbers.
      - Numbers 1 to 255, 0 never sent.
      - sequence_wrap
+   * - A receiver that missed the PRT messages of several dwells keeps an
+       old dwell whose message it no longer holds, and is made live when the
+       dwell-in-use field of that dwell matches the dwell in force.
+     - A receiver runs the named dwell if it holds its message, otherwise the
+       oldest message it holds, and no dwell if it holds none. It holds at
+       most two messages.
+     - none yet
+   * - A receiver that lost its messages just before a trigger runs no dwell,
+       reports 0, and passes the check against a dwell whose number is a
+       multiple of 8.
+     - The dwell in use is 0 for none and 1 + (n - 1) mod 7 for number n,
+       which differs for any three numbers in a row, also across 255 to 1.
+     - none yet
+   * - A receiver on a noisy lane that misses 254 dwells or more sees the
+       current number again and takes nothing.
+     - Not covered. The model assumes a receiver sees such an outage as a
+       loss of its lane.
+     - none
 
-The decision is registered in the cycle before the trigger so that the link
-state logic of the alignment unit starts from flops. Each
+The choice of the next dwell is registered 3 cycles after *t0*, so that the
+link state logic of the alignment unit and the PRT message start from flops.
+Each
 dwell message and PRT message on the return lane is followed by one RL_IDLE
 word, so that the receiver's acknowledgement reaches the board before the
 lane chooses its next message. Without it the same message was sent twice in
