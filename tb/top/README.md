@@ -86,31 +86,31 @@ The whole core has not run yet because `dbf_lane` does not exist, so `make tb-sh
 
 ## Design review cases with the choice at t0 + 12,000
 
-The cases were run with `make tb-dr` (12 side by side) on the committed RTL with the choice 12,000 cycles after t0, the link port passing H0[14:12] and TICK_CONTROL, and `make tb-short` on its own. Every case passes. Wall times are those of the tb-dr run, in which each case shared the machine with eleven others.
+The cases were run with `make tb-dr` (12 side by side) on the committed RTL with the choice 12,000 cycles after t0, the link port passing H0[14:12] and TICK_CONTROL, and `make tb-short` on its own. All 22 cases pass, and tb-dr took 316 s. Wall times are those of the tb-dr run, in which each case shared the machine with eleven others, and `dr11_reference_stop` is the only case above 3 minutes, because clk_ref must stay away for two whole 1 ms status windows.
 
 | Case | Wall time | Result |
 |---|---|---|
-| `dr01_misflag` | 143 s | pass |
-| `dr02_drop` | 170 s | pass |
-| `dr03_prt_jitter` | 147 s | pass |
-| `dr07_dwell_change` | 88 s | pass |
-| `dr08_window_starts` | 102 s | pass, five lines with window starts 0, 91, 45, 17 and 60 and no repeat |
-| `dr10_double_edge` | 115 s | pass |
-| `dr10_missing_trigger` | 122 s | pass, flag 2 on line 2, the second dwell at PRT count 1005 with flag 0 |
-| `dr05_lost_message` | 133 s | pass, receiver 3 takes message 3 80 us after the choice at the boundary, one repeat (line 4) |
-| `dr05_late_descriptor` | 120 s | pass, commit 4.6 us before the choice, acknowledgement 6.2 us after it, one repeat (line 3) |
-| `dr05_rejoin_boundary` | 164 s | pass, link 2 masked on lines 2 to 6 and live on line 7 |
-| `dr11_reference_stop` | 230 s | pass |
-| `dr14_split_switch` | 114 s | pass, receiver 3 takes message 2 33 us after the choice, one repeat (line 2) |
-| `dr14_lost_prt_message` | 125 s | pass, link 1 on dwell message 1 under message 2 at line 3, flag 7 and mask 0x2 at its end |
-| `dr15_return_pair` | 145 s | pass, one repeat (line 2), flag 8 and link 2 masked from line 3, two later changes without a repeat |
-| `dr15_return_stuck` | 118 s | pass, flag 8 and link 2 masked from line 1 |
-| `dr16_phase_before`, `_at`, `_after`, `_edge` | 83, 94, 86 and 82 s | pass |
-| `dr16_rephase` | 118 s | pass, flag 9 on line 2, mask 0xF on lines 2 to 4, live again on line 5, line 1 cut by the re-phase (below) |
-| `dr17_long_outage` | 141 s | pass, link 1 masked on lines 1 to 7 and live on line 8 |
-| `dr17_power_cycle` | 125 s | pass, link 0 masked on lines 2 to 6 and live on line 7 |
-| `short` (tb-short alone) | 92 s | pass |
+| `dr01_misflag` | 170 s | pass |
+| `dr02_drop` | 178 s | pass |
+| `dr03_prt_jitter` | 160 s | pass |
+| `dr07_dwell_change` | 101 s | pass |
+| `dr08_window_starts` | 123 s | pass, five lines with window starts 0, 91, 45, 17 and 60 and no repeat |
+| `dr10_double_edge` | 113 s | pass |
+| `dr10_missing_trigger` | 151 s | pass, flag 2 on line 2, the second dwell at PRT count 1005 with flag 0 |
+| `dr05_lost_message` | 148 s | pass, receiver 3 takes message 3 80 us after the choice at the boundary, one repeat (line 4) |
+| `dr05_late_descriptor` | 137 s | pass, commit 4.6 us before the choice, acknowledgement 6.2 us after it, one repeat (line 3) |
+| `dr05_rejoin_boundary` | 182 s | pass, link 2 masked on lines 2 to 6 and live on line 7 |
+| `dr11_reference_stop` | 246 s | pass |
+| `dr14_split_switch` | 134 s | pass, receiver 3 takes message 2 33 us after the choice, one repeat (line 2) |
+| `dr14_lost_prt_message` | 133 s | pass, link 1 on dwell message 1 under message 2 at line 3, flag 7 and mask 0x2 at its end |
+| `dr15_return_pair` | 151 s | pass, one repeat (line 2), flag 8 and link 2 masked from line 3, two later changes without a repeat |
+| `dr15_return_stuck` | 114 s | pass, flag 8 and link 2 masked from line 1 |
+| `dr16_phase_before`, `_at`, `_after`, `_edge` | 88, 86, 81 and 80 s | pass |
+| `dr16_rephase` | 124 s | pass, flag 9 on line 2, mask 0xF on lines 2 to 4, live again on line 5, line 1 cut by the re-phase (below) |
+| `dr17_long_outage` | 138 s | pass, link 1 masked on lines 1 to 7 and live on line 8 |
+| `dr17_power_cycle` | 117 s | pass, link 0 masked on lines 2 to 6 and live on line 7 |
+| `short` (tb-short alone) | 84 s | pass |
 
 `dr16_rephase` moves the trigger 110 ns later, so the board shortens one sample period. Line 1 (window start 91) ends with mask 0xF and 96 zeroed element samples, which puts the cut at window sample 1,156 on every link. Outside block 7 every gate word equals the model's, and in block 7, which reads window samples 903 to 1,158, 1,631 of the 1,936 gate words differ. With a shift of 100 ns the same line ended with the same mask and count and no word differed.
 
-The checker's changes were each seen to fail on a planted input. With the choice taken 60 ns after the trigger, an acknowledgement 10 us before the choice at t0 + 12,000 fails the schedule check (`test_acknowledge_is_taken_at_the_choice`). On a copy of the dr16_rephase run, a gate word changed in line 1 outside block 7 fails, one changed in block 7 passes with the log line that names the cut, the same change with the line-end mask and zero count cleared fails with 716 and 737 words differing, and a word changed in block 7 of line 5, which no re-phase follows, fails. A PRT message encoder that drops the next-dwell field fails `test_return_lane_messages`.
+The checker's changes were each seen to fail on a planted input. With the choice taken 60 ns after the trigger, an acknowledgement 10 us before the choice at t0 + 12,000 fails the schedule check (`test_acknowledge_is_taken_at_the_choice`). On a copy of the dr16_rephase run, a gate word changed in line 1 outside block 7 fails, one changed in block 7 passes with the log line that names the cut, the same change with the line-end mask and zero count cleared fails with 716 and 737 words differing, and a word changed in block 7 of line 5, which no re-phase follows, fails. A PRT message encoder that drops the next-dwell field fails `test_return_lane_messages`. On a copy of the dr17_long_outage run with receiver 1's acknowledgement of message 2 removed, the change to dwell 0x1702 at line 1 passes as it is, because the link went down 40 us after the trigger and before the choice, and fails once the clock stop and the lane loss are moved to 170 us after the trigger.
