@@ -146,7 +146,8 @@ module tb_timebase;
           $sformatf("trigger phase %0d at %0d cycles after the release", accept_phase, t0 - release_cycle));
     if (index >= 0 && index < tick_counts.size())
       check(accept_base == 32'(tick_counts[index]),
-            $sformatf("trigger base %0d, count after the tick %0d, distance %0d", accept_base, tick_counts[index], distance));
+            $sformatf("trigger base %0d at t0 %0d, count after the tick at %0d is %0d, distance %0d",
+                      accept_base, t0, ticks[index], tick_counts[index], distance));
     else
       check(1'b0, "no count after the first tick");
 
