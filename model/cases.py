@@ -55,6 +55,8 @@ class Case:
     reads: list = field(default_factory=list)
     ref_stop: tuple = None
     restart_dwell: int = None
+    tick_control: bool = False
+    all_live: bool = False
     seed: int = 1
     note: str = ""
 
@@ -201,6 +203,7 @@ def _dr11_reference():
 
 LINK_STATUS = 0x010008
 TIMEBASE_PHASE = 0x010004
+TRIGGER_PHASE = 0x010012
 NO_REPHASE = (TIMEBASE_PHASE, 0x00000000, 0xFFFF0000)
 
 
@@ -260,6 +263,17 @@ def _dr16_rephase():
                      "second line is still open")
 
 
+def _dr16_fixed(name, tick_control):
+    # positions 100 ns apart, one cycle of jitter, 43 to 153 ns after the sampling instants
+    prts = [25_010, 24_990, 25_010, 25_001, 24_990, 25_000, 25_010, 24_999]
+    dwells = [Dwell(0x1621, 6, 2, 3, 1, 91, 0x16200001)]
+    reads = [(TIMEBASE_PHASE, 0x00000020, 0xFFFF0020), (TRIGGER_PHASE, 0, 0), (LINK_STATUS, 0x00000000, 0x00FFF000)]
+    return Case(name, 6, dwells, standard_weights((0, 2), (1, 3)), standard_references(*both((1,))),
+                prt_cycles=prts, targets=WEATHER, tick_control=tick_control, all_live=True, reads=reads,
+                note="PRTs of 25,010, 24,990, 25,000 and 25,001 cycles with the sample tick %s"
+                     % ("fixed by TICK_CONTROL" if tick_control else "placed by the board"))
+
+
 def _dr17_long_outage():
     # five dwells pass during the outage, more than a receiver holds, and the link is live again at the third
     # trigger after the cable returns
@@ -286,5 +300,6 @@ CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03
                                       _dr15_return_pair(), _dr15_return_stuck(), _dr16_rephase(),
                                       _dr16_phase("dr16_phase_before", 130_000), _dr16_phase("dr16_phase_at", 140_000),
                                       _dr16_phase("dr16_phase_after", 150_000), _dr16_phase("dr16_phase_edge", 137_000),
-                                      _dr17_long_outage(),
+                                      _dr16_fixed("dr16_fixed_phase", True),
+                                      _dr16_fixed("dr16_fixed_phase_auto", False), _dr17_long_outage(),
                                       _dr17_power_cycle())}

@@ -28,6 +28,9 @@ DOWN_DETECT_PS = 5_000_000
 TICK_AFTER_T0 = 10
 TICK_WINDOW = (3, 17)
 EDGE_UNSURE_PS = 1_000
+TICK_CONTROL = 0x010013
+TRIGGER_PHASE = 0x010012
+TICK_FIXED = 0x20
 
 # a stopped forwarded clock also loses the frames not yet sent or not yet published by the port
 FRAME_DELAY_PS = 300_000
@@ -70,12 +73,17 @@ class HostState:
                 elif wanted == 0 and ack_data & mask != value:
                     report.fail("host read %d of %06x gave %08x, expected %08x under mask %08x"
                                 % (index, address, ack_data, value, mask))
-            elif ack_address != address or (data != "tick" and int(data, 16) != ack_data):
+            elif data.startswith("tick:"):
+                if ack_address != address or not ack_data & TICK_FIXED or ack_data >> 6:
+                    report.fail("host access %d: acknowledged %06x %08x, expected a fixed tick written to %06x"
+                                % (index, ack_address, ack_data, address))
+            elif ack_address != address or int(data, 16) != ack_data:
                 report.fail("host access %d: acknowledged %06x %08x, expected %06x %s"
                             % (index, ack_address, ack_data, address, data))
             if status != wanted:
                 report.fail("host access %d to %06x returned status %d, expected %d" % (index, address, status, wanted))
         self.good = [(t, a, d) for index, (t, a, d, s) in enumerate(acks) if s == 0 and index not in reads]
+        self.read_values = [(t, a, d) for index, (t, a, d, s) in enumerate(acks) if s == 0 and index in reads]
 
     def reset_between(self, start_ps, stop_ps):
         return any(start_ps < rise < stop_ps for rise, _ in self.resets)
@@ -140,8 +148,31 @@ class HostState:
 
 # triggers
 
-def qualify_triggers(pulses, host):
-    """Accepted trigger times with the ignored-edge, missing-trigger and re-phase flags of each."""
+def fixed_tick(host, pulses, report):
+    """Time of the TICK_CONTROL write and the clk_proc edge slot (index mod 20) of the tick it fixed, or None."""
+    writes = [(t, d) for t, a, d in host.good if a == TICK_CONTROL]
+    if not writes:
+        return None
+
+    # one fixed write before the first trigger is all the model follows
+    write_ps, value = writes[0]
+    if len(writes) > 1 or not value & TICK_FIXED or any(t <= write_ps for t, _ in pulses) or host.resets:
+        report.fail("TICK_CONTROL written %d times, last %08x, which the checker does not model" % (len(writes), value))
+        return None
+
+    # TRIGGER_PHASE gives the cycle phase of the last t0, which ties the written phase to the edge index
+    reads = [(t, d) for t, a, d in host.read_values if a == TRIGGER_PHASE]
+    earlier = [t for t, _ in pulses if reads and t < reads[-1][0]]
+    if not earlier:
+        report.fail("TICK_CONTROL was written but TRIGGER_PHASE was not read after a trigger")
+        return None
+    read_ps, phase = reads[-1]
+    return write_ps, (min(value & 0x1F, 19) + trigger_cycle(max(earlier)) - phase) % 20
+
+
+def qualify_triggers(pulses, host, fixed=None):
+    """Accepted trigger times with the ignored-edge, missing-trigger and re-phase flags of each, and with a fixed
+    tick whether the trigger is outside the keep-out."""
     accepted = []
     ignored_since = False
     last = None
@@ -158,8 +189,11 @@ def qualify_triggers(pulses, host):
         limit = host.register(0x010003, time_ps, 0)
         missing = last is not None and limit != 0 and time_ps - last > limit * CYCLE_PS
         t0 = trigger_cycle(time_ps)
-        rephase, unsure = False, False
-        if tick is None:
+        rephase, unsure, outside = False, False, False
+        if fixed is not None and time_ps > fixed[0]:
+            distance = (fixed[1] - t0) % 20 or 20
+            outside = not TICK_WINDOW[0] <= distance <= TICK_WINDOW[1]
+        elif tick is None:
             tick = t0 + TICK_AFTER_T0
         else:
             distance = (tick - t0) % 20 or 20
@@ -169,7 +203,7 @@ def qualify_triggers(pulses, host):
             if rephase:
                 tick = t0 + TICK_AFTER_T0
         accepted.append({"time": time_ps, "ignored": ignored_since, "missing": missing, "rephase": rephase,
-                         "rephase_unsure": unsure})
+                         "rephase_unsure": unsure, "outside": outside})
         ignored_since = False
         last = time_ps
     return accepted
@@ -455,7 +489,11 @@ def check(case_dir):
         report.fail("cannot read the case: %s" % error)
         return report
 
-    triggers = qualify_triggers(pulses, host)
+    triggers = qualify_triggers(pulses, host, fixed_tick(host, pulses, report))
+    for trigger in triggers:
+        if trigger["outside"]:
+            report.fail("trigger at %d ps is outside the keep-out of the fixed tick, which the checker does not model"
+                        % trigger["time"])
     descriptors = host.descriptors()
     events = [receivers.down_events(k, triggers) for k in range(N_LINKS)]
 
@@ -490,6 +528,9 @@ def check(case_dir):
         if ctx != ctx_v or {k: v for k, v in end.items() if k != "pol"} != {k: v for k, v in end_v.items() if k != "pol"}:
             report.fail("%s: H and V headers differ" % label)
         skews.append(v_line["time"] - h_line["time"])
+        if config.get("all_live") and (ctx.link_mask or end["mask"]):
+            report.fail("%s: mask %x at the start and %x at the end, the case has every link live on every line"
+                        % (label, ctx.link_mask, end["mask"]))
 
         # trigger of this line
         candidates = [i for i, t in enumerate(triggers) if t["time"] <= h_line["time"] - TRIGGER_TO_LINE_START_PS]

@@ -2,9 +2,10 @@ import argparse
 import os
 
 from . import casefiles, frames
-from .casefiles import CYCLE_PS, N_LINKS, choice_time
+from .casefiles import CYCLE_PS, N_LINKS, choice_time, trigger_cycle
 from .check_case import (DETECTION_SLACK, LOCK_ALLOWANCE, PERIOD_PS, REJOIN_FRAMES, SPECIFIED_REJOIN_TRIGGERS,
-                         HostState, Receivers, Report, expected_gates, qualify_triggers, window_losses)
+                         TICK_FIXED, TRIGGER_PHASE, HostState, Receivers, Report, expected_gates, fixed_tick,
+                         qualify_triggers, window_losses)
 from .crc import crc16
 
 ACCESS_PS = 160_000
@@ -13,14 +14,20 @@ LINE_START_DELAY_PS = 10_425 * CYCLE_PS - PERIOD_PS
 STATUS_CODES = {"OK": 0, "DOMAIN_RESET": 1, "DECODE_ERROR": 2, "TIMEOUT": 3}
 
 
-def acknowledge(writes):
+def acknowledge(writes, pulses=()):
     acks, clock = [], 0
     for time_ps, address, data, expect in writes:
         clock = max(clock, time_ps) + ACCESS_PS
-        if data.startswith("r:"):
+        earlier = [t for t, _ in pulses if t < clock]
+        # the emulated board counts its cycle phase from time zero, so a slot is its own phase
+        if data.startswith("r:") and address == TRIGGER_PHASE and earlier:
+            value = trigger_cycle(max(earlier)) % 20
+        elif data.startswith("r:"):
             value = int(data.split(":")[1], 16)
+        elif data.startswith("tick:"):
+            value = TICK_FIXED | int(data[5:])
         else:
-            value = 10 if data == "tick" else int(data, 16)
+            value = int(data, 16)
         acks.append((clock, address, value, STATUS_CODES[expect] if expect else 0))
     return acks
 
@@ -59,10 +66,13 @@ class LinkState:
 def emulate(case_dir, corrupt=None):
     config = casefiles.read_config(os.path.join(case_dir, "case.cfg"))
     writes = casefiles.read_host(os.path.join(case_dir, "host.txt"))
-    acks = acknowledge(writes)
-    host = HostState(writes, acks, Report())
     pulses = casefiles.read_triggers(os.path.join(case_dir, "trigger.txt"))
-    triggers = qualify_triggers(pulses, host)
+    acks = acknowledge(writes, pulses)
+    host = HostState(writes, acks, Report())
+    report = Report()
+    triggers = qualify_triggers(pulses, host, fixed_tick(host, pulses, report))
+    if report.failures:
+        raise casefiles.CaseError("; ".join(report.failures))
     receivers = Receivers(case_dir, config)
     links = [LinkState(receivers, k, triggers) for k in range(N_LINKS)]
     descriptors = host.descriptors()

@@ -5,7 +5,7 @@ import numpy as np
 
 from . import casefiles, signals
 from .cases import CASES, PRT_CYCLES
-from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, choice_time
+from .casefiles import CYCLE_PS, N_LINKS, SAMPLE_PS, choice_time, trigger_cycle
 
 TRIGGER_WIDTH_PS = 50_000
 FIRST_TRIGGER_PS = 30_000_000
@@ -24,6 +24,8 @@ REG_CONTROL = 0x010001
 REG_TRIG_HOLDOFF = 0x010002
 REG_TRIG_MISSING = 0x010003
 REG_TIMEBASE_PHASE = 0x010004
+REG_TICK_CONTROL = 0x010013
+TICK_WINDOW = (3, 17)
 REG_DWELL_STAGING = 0x060000
 REG_DWELL_COMMIT = 0x060004
 
@@ -116,6 +118,22 @@ def sample_time(case, n, link):
     return n * SAMPLE_PS + case.sample_phase_ps + case.skew_ps[link]
 
 
+def tick_slot(case, nominal):
+    """Cycle slot (clk_proc edge index mod 20) of a fixed sample tick that every trigger's t0 leaves 3 to 17 cycles
+    before it, with the first tick after each trigger on the same receiver sample, and with the widest margin."""
+    triggers = [t for i, t in enumerate(nominal) if i not in case.omitted_triggers]
+    best = None
+    for slot in range(20):
+        distances = [(slot - trigger_cycle(t)) % 20 or 20 for t in triggers]
+        margin = min(min(d - TICK_WINDOW[0], TICK_WINDOW[1] - d) for d in distances)
+        offsets = {(trigger_cycle(t) + d - slot) // 20 - first_sample(case, t) for t, d in zip(triggers, distances)}
+        if margin >= 0 and len(offsets) == 1 and (best is None or margin > best[0]):
+            best = (margin, slot)
+    if best is None:
+        raise casefiles.CaseError("no sample-tick phase suits every trigger of case %s" % case.name)
+    return best[1]
+
+
 def element_data(case, nominal, samples, rng):
     """Complex element samples (samples, 2 polarizations, 16 columns) before quantization."""
     chirp = signals.lfm_chirp()
@@ -199,6 +217,9 @@ def host_writes(case, nominal, lines):
     writes.append((time_ps, REG_TRIG_MISSING, case.trig_missing, None))
     # the board places its own sample tick, so the register refuses writes
     writes.append((time_ps, REG_TIMEBASE_PHASE, 10, "DECODE_ERROR"))
+    # the bench turns the slot into the cycle phase counted from the proc reset release, and sets bit 5
+    if case.tick_control:
+        writes.append((time_ps, REG_TICK_CONTROL, "tick:%d" % tick_slot(case, nominal), None))
 
     for (pol, wset), spec in sorted(case.weight_sets.items()):
         w_i, w_q = weight_values(spec)
@@ -300,6 +321,8 @@ def generate(name, out_dir):
     os.makedirs(out_dir, exist_ok=True)
     config = {"case": name, "prt_count": len(pulses), "lines": case.lines,
               "sample_phase_ps": case.sample_phase_ps, "run_until_ps": run_until}
+    if case.all_live:
+        config["all_live"] = 1
     if case.ref_stop:
         stop_ps, return_ps = reference_stop(case, nominal)[:2]
         config["ref_stop_ps"] = stop_ps

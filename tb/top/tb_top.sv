@@ -111,6 +111,24 @@ module tb_top;
     $fflush(reset_log);
   end
 
+  // cycle phase of the timebase, counted like the RTL from the proc reset release, for a fixed tick written as
+  // tick:<slot>, where the slot is the clk_proc edge index mod 20
+  int     proc_phase = 0;
+  longint proc_edge_ps = 0;
+
+  always @(posedge dut.clk_proc) begin
+    proc_phase <= dut.rst_proc ? 0 : (proc_phase + 1) % 20;
+    proc_edge_ps <= $time;
+  end
+
+  function automatic logic [31:0] tick_control_value(int slot);
+    longint edge_index;
+    if (dut.rst_proc !== 1'b0) $fatal(1, "tb: tick:%0d written with proc in reset", slot);
+    if (proc_edge_ps % CYCLE_PS != 0) $fatal(1, "tb: clk_proc edge at %0d ps is off the 10 ns grid", proc_edge_ps);
+    edge_index = proc_edge_ps / CYCLE_PS;
+    return 32'h20 | 32'((proc_phase + slot - int'(edge_index % 20) + 20) % 20);
+  endfunction
+
   // host bus
   localparam int RESET_ANSWER_CYCLES = 8;
   int host_accesses = 0, host_failures = 0;
@@ -147,6 +165,10 @@ module tb_top;
           data = '0;
           count = $sscanf(data_text.substr(2, data_text.len() - 1), "%h:%h", read_value, read_mask);
           if (count != 2) $fatal(1, "tb: host.txt read '%s' is malformed", data_text);
+        end else if (data_text.len() > 5 && data_text.substr(0, 4) == "tick:") begin
+          count = $sscanf(data_text.substr(5, data_text.len() - 1), "%d", read_value);
+          if (count != 1) $fatal(1, "tb: host.txt tick '%s' is malformed", data_text);
+          data = tick_control_value(int'(read_value));
         end else count = $sscanf(data_text, "%h", data);
         if (address == 24'h010002 && !is_read) holdoff_cycles = data;
 
