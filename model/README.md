@@ -64,6 +64,8 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr15_return_stuck` | 6 | receiver 2's return pair goes quiet, the receiver clears its acknowledgement and is dropped with flag 8 at the next trigger, and the dwells go on without a repeat |
 | `dr16_phase_before`, `dr16_phase_at`, `dr16_phase_after`, `dr16_phase_edge` | 3 | case short with the trigger and the receivers' sampling moved so that t0 falls on cycle phases 9, 10 and 11 after the proc reset, and exactly on a clk_proc edge between 9 and 10 |
 | `dr16_rephase` | 7 | the trigger source moves 110 ns later at the third line: flag 9, every link masked from that line and live again at the third trigger after it, TIMEBASE_PHASE[31:16] reads 1. The window (start 91) of the line before is still open at the re-phase |
+| `dr16_fixed_phase` | 6 | PRTs of 25,010 and 24,990 cycles in turn, with one of 25,001, one of 25,000 and one of 24,999, so the trigger takes two positions 100 ns apart with one cycle of jitter. TICK_CONTROL fixes the tick before the first trigger, every link is live on every line, and TIMEBASE_PHASE reads bit 5 set and [31:16] 0 |
+| `dr16_fixed_phase_auto` | 6 | the same without the TICK_CONTROL write, which must fail: it is not in tb-dr |
 | `dr17_long_outage` | 9 | receiver 1's cable (link and return pair) is out for five PRTs, over five one-PRT dwells, and rejoins |
 | `dr17_power_cycle` | 8 | receiver 0 is off for three PRTs and returns with acknowledgement 0, no dwell and new sample indices |
 
@@ -72,6 +74,8 @@ Element data are chirp echoes from five point targets, each with its own delay, 
 A case runs three triggers before its first line, which give the links time to lock and become live, and commits the first dwell 20 us after the third, so that it is chosen 100 us later at the choice of that trigger. Later descriptors are committed 20 us after the trigger two PRTs before their first line, and a dwell that must repeat has the repeats counted in its successor's `late_prts`. Every case writes TIMEBASE_PHASE once and expects status 2, and the new cases read TIMEBASE_PHASE[31:16] and LINK_STATUS[23:12] at the end. The run ends 340 us after the last trigger.
 
 The board chooses the dwell of the next trigger 12,000 cycles (120 us) after t0, and the generator places every commit that a case times against the choice from that point (`commit_before_ps`, and the time in `ignore` that follows the line number). A dwell's message goes out only once it is the first queued descriptor, which is when the dwell before it comes into force, so after a dwell of one PRT the message of the next one has about 120 us to be taken, and no one-PRT dwell repeats. The trigger of `dr03_prt_jitter` used to drift 11 cycles from the first trigger, which moves the board's tick (flag 9, every link masked for three lines), so its PRTs drift 5 cycles early to 6 late. A drift beyond 7 cycles is covered by `dr16_rephase`.
+
+A case with `tick_control` set writes TICK_CONTROL as `tick:<slot>` in `host.txt`, where the slot is the clk_proc edge index modulo 20 (edge k at k x 10,000 ps) on which the tick must fall. The generator takes the slot that puts the first tick after every t0 3 to 17 cycles after it with the widest margin, among those for which the first tick after each trigger and the receivers' first sample after it keep one offset. That offset is constant only for a tick in the receivers' interval. The testbench turns the slot into the cycle phase counted from the proc reset release and sets bit 5. In `dr16_fixed_phase` the slot is 8, and the triggers' t0 fall 4 to 15 cycles before the tick.
 
 ### Files written by the generator
 
@@ -94,8 +98,9 @@ Lines starting with `#` are comments. Times are in ps from the start of the simu
 | `rx<k>_ret_fail_ps`, `rx<k>_ret_return_ps`, `rx<k>_ret_noise` | receiver k's return pair fails over this span (no return for 0), quiet or with noise (1) |
 | `rx<k>_power_off_ps`, `rx<k>_power_on_ps`, `rx<k>_power_index_offset` | receiver k is off over this span and returns with this sample index offset |
 | `ref_stop_ps`, `ref_stop_length_ps` | clk_ref stops at this time for this long |
+| `all_live` | 1 when every link must be unmasked at the start and end of every line |
 
-`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. A line of the form `time_ps addr r:value:mask` is a read whose data, under the mask, must equal the value.
+`host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench issues each write on the host register bus at or after its time, in file order, one at a time. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. A line of the form `time_ps addr r:value:mask` is a read whose data, under the mask, must equal the value, and `tick:<slot>` is the fixed tick described above.
 
 `trigger.txt` holds one pulse per line as `time_ps width_ps`. A double edge is simply a second pulse.
 
@@ -137,6 +142,8 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Drops | a link live at the previous trigger whose acknowledgement equals neither the dwell in force nor the queued dwell is masked from this line start and the line carries flag 8; within 2 us of a change either outcome passes |
 | Dwell in use | every link unmasked at the line start runs the line's dwell message (from `rx<k>_dwell.txt`); one whose tag [2:0] differs must be dropped in this line with flag 7 in the line-end frame, its mask bit and zeros from sample 0, and one that differs with the same tag fails |
 | Re-phase | the board's tick is placed 10 cycles after t0 of the first trigger after a proc reset (t0 two cycles after the first clk_proc edge after the trigger). A later trigger whose next tick is not 3 to 17 cycles after its t0 moves it, and its line must carry flag 9 and mask every link |
+| Fixed tick | a TICK_CONTROL write must be acknowledged with bit 5 set. The written phase is tied to the clk_proc edges by the last TRIGGER_PHASE read, which gives the cycle phase of the last trigger's t0, and then no trigger may come outside 3 to 17 cycles before the tick. Only one write with bit 5 set before the first trigger and without a proc reset is modelled, and anything else fails |
+| All live | with `all_live`, every line starts and ends with mask 0 |
 | Messages | a live link holds the message of the dwell in force or of the queued dwell, and a rejoined link also holds that of the queued dwell |
 | PRT count | the first line of a dwell carries the descriptor's count, with flag 0 if the board's count differed, and later lines count accepted triggers; flag 0 is not checked on the very first line |
 | Trigger flags | flag 3 if an edge came within TRIG_HOLDOFF of the previous accepted trigger, flag 2 if accepted triggers were more than TRIG_MISSING cycles apart |
@@ -147,7 +154,7 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Payload | every gate word of every beam equals the model's. When the next trigger re-phases the tick while the window is open, every link may be cut at one common sample, and the gate words of every overlap-save block that reads a sample from that point on are not compared if the line-end mask and zero count show the cut. The log names the line, the point and how many words were left out and how many of them differ |
 | Latency | the time from trigger to first gate frame is the same within 1 ns for every trigger at the same phase modulo 50 ns, and within one output word (8.33 ns) plus 1 ns for all triggers on each link, and the H to V offset is constant within 1 ns |
 
-The latency rule allows one output word because a gate frame body handed over at a given proc cycle reaches the 120 MHz output word grid with a quantization that repeats every 5 proc cycles. Triggers at one phase modulo 50 ns see the same quantization, so a latency change of one proc cycle always shows between them. Across phases it shows only if it exceeds the one-word spread, and dr03_prt_jitter is the only case with more than one phase.
+The latency rule allows one output word because a gate frame body handed over at a given proc cycle reaches the 120 MHz output word grid with a quantization that repeats every 5 proc cycles. Triggers at one phase modulo 50 ns see the same quantization, so a latency change of one proc cycle always shows between them. Across phases it shows only if it exceeds the one-word spread, and dr03_prt_jitter and dr16_fixed_phase are the only cases with more than one phase.
 
 `python3 -m model.emulate --case DIR` writes the testbench files from the model, with acknowledgement after 160 ns per access, a fixed latency and the link states of the specification. The checker tests run it on generated cases, pass on its output and fail on output with one changed gate word, one line delayed by one cycle, a dropped link left unmasked, a wrong zero count, a bus error and a missing file.
 

@@ -43,7 +43,7 @@ Each receiver writes `rx<k>_ack.txt` (`time event seq ack` for every message tak
 
 ## Host writes
 
-Each line of `host.txt` is issued at or after its time, holding req until ack. The status returned must be OK unless the line ends with `expect=<status>`. A read (`r:value:mask`) must return the value under the mask. `host_ack.txt` records `time_ps address data status` for every access, and `proc_reset.txt` every change of the proc reset.
+Each line of `host.txt` is issued at or after its time, holding req until ack. The status returned must be OK unless the line ends with `expect=<status>`. A read (`r:value:mask`) must return the value under the mask. A write of `tick:<slot>` sets bit 5 and the cycle phase of the clk_proc edge slot (edge index modulo 20), which the bench finds by counting clk_proc edges from the proc reset release as the timebase does. The bench stops if such a write comes while proc is in reset or when clk_proc edges are off the 10 ns grid. `host_ack.txt` records `time_ps address data status` for every access, and `proc_reset.txt` every change of the proc reset.
 
 ## Checks
 
@@ -114,3 +114,21 @@ The cases were run with `make tb-dr` (12 side by side) on the committed RTL with
 `dr16_rephase` moves the trigger 110 ns later, so the board shortens one sample period. Line 1 (window start 91) ends with mask 0xF and 96 zeroed element samples, which puts the cut at window sample 1,156 on every link. Outside block 7 every gate word equals the model's, and in block 7, which reads window samples 903 to 1,158, 1,631 of the 1,936 gate words differ. With a shift of 100 ns the same line ended with the same mask and count and no word differed.
 
 The checker's changes were each seen to fail on a planted input. With the choice taken 60 ns after the trigger, an acknowledgement 10 us before the choice at t0 + 12,000 fails the schedule check (`test_acknowledge_is_taken_at_the_choice`). On a copy of the dr16_rephase run, a gate word changed in line 1 outside block 7 fails, one changed in block 7 passes with the log line that names the cut, the same change with the line-end mask and zero count cleared fails with 716 and 737 words differing, and a word changed in block 7 of line 5, which no re-phase follows, fails. A PRT message encoder that drops the next-dwell field fails `test_return_lane_messages`. On a copy of the dr17_long_outage run with receiver 1's acknowledgement of message 2 removed, the change to dwell 0x1702 at line 1 passes as it is, because the link went down 40 us after the trigger and before the choice, and fails once the clock stop and the lane loss are moved to 170 us after the trigger.
+
+## Fixed sample-tick phase
+
+`dr16_fixed_phase` was run with `make tb-case` on the committed RTL, side by side with `dr16_fixed_phase_auto`. Its PRTs of 25,010 and 24,990 cycles put the trigger at two positions 100 ns apart, 43 and 143 ns after the sampling instants, and one PRT each of 25,001, 25,000 and 24,999 cycles add a cycle of jitter. The host writes TICK_CONTROL 10 us after the start, before the first trigger.
+
+| Run | Wall time | Result |
+|---|---|---|
+| `dr16_fixed_phase` | 120 s | 7 passed. Six lines with mask 0/0, flags 0x0001 on line 0 and 0 on the rest, every gate word equal to the model's, trigger to first gate 104,294,300 ps on four lines and 104,295,967 ps on two, one value per phase class |
+| `dr16_fixed_phase_auto` | 116 s | host_acks and check_case fail as they must. Flag 9 on lines 0, 2 and 4, mask 0xF on every line |
+
+| Register | `dr16_fixed_phase` | `dr16_fixed_phase_auto` |
+|---|---|---|
+| TICK_CONTROL written | 0x0000002B | not written |
+| TIMEBASE_PHASE read | 0x0000002B | 0x00050011 |
+| TRIGGER_PHASE read | 0x00000006 | 0x00000006 |
+| LINK_STATUS read | 0x000000FF | 0x00000F0F |
+
+The generator chose clk_proc edge slot 8, and the bench wrote phase 11. TRIGGER_PHASE gives phase 6 for the last trigger, whose t0 is on slot 3, which puts phase 11 on slot 8, so the bench's count of the cycle phase agrees with the timebase. The t0 of every trigger lies 4, 5, 14 or 15 cycles before the tick. Without the write the board re-phased five times, and the checker reports the TIMEBASE_PHASE read (`host read 777 of 010004 gave 00050011, expected 00000020 under mask ffff0020`) and every line (`line 0: mask f at the start and f at the end, the case has every link live on every line`). On a copy of the emulated run with the acknowledged TICK_CONTROL value changed from 0x28 to 0x2E, the checker fails four triggers as outside the keep-out of the fixed tick. A trigger outside the keep-out with a fixed tick, which sets flag 9 without moving the tick, is not modelled and fails the checker.
