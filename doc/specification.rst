@@ -458,7 +458,9 @@ once, every link from Measure on returns to Locked, and the board no longer
 places the tick itself. A trigger outside 3 to 17 cycles then sets flag 9 and
 is counted without moving the tick. A write with bit 5 clear returns to
 automatic placement, and the next accepted trigger places the tick as after a
-reset. A proc reset also returns to automatic placement.
+reset. That placement moves the tick by at most 7 cycles within the sample of
+*B*, so live links stay live, but their latency may be off by as much until
+they next measure it. A proc reset also returns to automatic placement.
 
 A trigger pulse must be at least 30 ns wide. Ringing within TRIG_HOLDOFF of an
 accepted trigger is ignored as described above.

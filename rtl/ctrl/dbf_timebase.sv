@@ -148,8 +148,8 @@ module dbf_timebase (
   assign outside = to_tick < 5'd4 || to_tick > 5'd18;
   assign place   = accept && !phase_write && !fixed && (!placed || outside);
 
-  // accepted trigger and the count of the first tick after it; a tick in t0
-  // itself cannot happen inside the keep-out, and a placed tick comes after t0
+  // accepted trigger and the count of the first tick after it; with a fixed
+  // phase a tick can fall in t0 itself, and then it is not the first after t0
   always_ff @(posedge clk) begin
     if (rst) begin
       trig_accept     <= 1'b0;
@@ -167,7 +167,7 @@ module dbf_timebase (
       tick_moved   <= set || (place && placed);
 
       if (accept) begin
-        trig_base    <= sample_count + 32'(tick) + 32'd1;
+        trig_base    <= sample_count + 32'(tick) + 32'(to_tick_next == '0) + 32'd1;
         trig_phase   <= cycle_phase_next;
         trig_missing <= missing_pending;
         trig_ignored <= ignored_pending;
