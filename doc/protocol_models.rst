@@ -35,7 +35,7 @@ states that differ only in stale contents are merged.
 
 ``make dwell-model-mutants`` plants one fault at a time in a copy of a model
 (the list is ``model/murphi/mutants.tsv``) and fails unless the model reports
-an error for every one. All nine were caught.
+an error for every one. All 21 were caught.
 
 Host command channel
 ~~~~~~~~~~~~~~~~~~~~
