@@ -27,7 +27,7 @@ states that differ only in stale contents are merged.
      - 2 receivers, queue depth 2, sequence numbers 1 to 5, outages of up to
        2 dwells, lines always enabled
      - 3,646,623
-     - 127 s
+     - 133 s
    * - dwell_pipeline
      - 2 links, queue depth 2, sequence numbers 1 to 4, dwells of one PRT
      - 1,353,117
