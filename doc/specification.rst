@@ -190,9 +190,11 @@ separated by 2 to 4 IDLE words.
 Receiver *k* carries columns 4k to 4k+3 of both polarizations. Channel *i*
 (0 to 3) is H element 4k+i and channel 4+i is V element 4k+i. The trigger flag
 is set in the frame of the first sample the receiver takes after it sees the
-trigger edge. The dwell in use is bits [2:0] of the sequence number of the
-dwell that the receiver switched to at its last trigger, and 0 while it runs
-none. It is the same in every frame of a PRT. The status index cycles through
+trigger edge. The dwell in use codes the sequence number *n* of the dwell
+that the receiver runs since its last trigger as 1 + ((*n* - 1) mod 7), and
+is 0 while it runs none. Any three consecutive sequence numbers, 254, 255 and
+1 among them, get different codes, and none of them gets the code of no
+dwell. It is the same in every frame of a PRT. The status index cycles through
 the 16 words of the receiver's health record.
 
 The receiver link port writes each frame whose CRC checks into its FIFO as
@@ -362,14 +364,17 @@ chooses its next message. A dwell message with its idle word takes 9 words
 first PRT message ends at most 1,152 + 768 cycles after the choice, which is
 6,680 cycles before the earliest next trigger.
 
-A receiver switches at each trigger to the dwell named by the last PRT message
-that it received with a good CRC since its previous trigger. It keeps its
-dwell when no such message arrived, or when it does not hold the named
-message, and the board then drops it at the trigger-flagged header (see Link
-states). It reports the dwell it runs in the dwell-in-use field of its frames.
-A receiver holds the message of the dwell it runs and the messages it has
-taken after it. The board never sends a message beyond the first queued
-dwell, so a receiver that follows the PRT messages holds at most two.
+A receiver holds at most two dwell messages and drops the older one when it
+takes a third. At each trigger it runs the dwell named by the last PRT message
+that it received with a good CRC since its previous trigger, if it holds that
+message. Otherwise it runs the dwell of the older message it holds, or none if
+it holds none, and the board drops it at the trigger-flagged header if that
+differs from the dwell in force (see Link states). The board never sends a
+message beyond the first queued dwell, so two are enough for a receiver that
+follows the PRT messages. A receiver that receives no good PRT message before
+4 triggers in a row treats it as a loss of its return lane (see Protocol
+models), because a lane that fails unnoticed would otherwise let its
+acknowledgement age until the sequence numbers wrap.
 
 Timebase and trigger
 --------------------
@@ -525,10 +530,10 @@ masked and give zeros.
 A live link is checked at every accepted trigger. Its trigger-flagged header
 must arrive within ±10 cycles (half a sample) of L_k. A link that fails is
 misaligned by a whole sample (DR-01). The same header must carry the dwell in
-use of the dwell in force after this trigger, which is bits [2:0] of its
-sequence number, or 0 when no dwell is in force. Three bits
-are enough, because a live link holds only the message of the dwell in force,
-of the one before it or of the first queued dwell. A link that fails either
+use of the dwell in force after this trigger, or 0 when no dwell is in
+force. The code of three bits is enough, because a live link runs the dwell
+in force, the one before it, the first queued dwell or none, and these four
+get different codes. A link that fails either
 check leaves Live at once, so the flagged frame is not written and its samples
 give zeros from sample *B* on. Flag 4 (latency) or flag 7 (dwell) of the line
 is set and LINK_STATUS records it. Its mask bit is set from the next line

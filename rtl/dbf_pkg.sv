@@ -80,4 +80,12 @@ package dbf_pkg;
     return c;
   endfunction
 
+  // dwell in use as carried in H0[14:12]: 0 for none, otherwise 1 to 7, so
+  // that any three consecutive sequence numbers (1 to 255, wrapping) differ
+  function automatic logic [2:0] dwell_code(input logic [7:0] seq);
+    logic [7:0] below;
+    below = seq - 8'd1;
+    return (seq == '0) ? 3'd0 : 3'(below % 8'd7) + 3'd1;
+  endfunction
+
 endpackage

@@ -373,7 +373,10 @@ module dbf_dwell (
     end
   end
 
-  assign dwell_tag = have_cur ? cur.seq[2:0] : 3'd0;
+  always_ff @(posedge clk) begin
+    if (rst) dwell_tag <= '0;
+    else dwell_tag <= have_cur ? dwell_code(cur.seq) : 3'd0;
+  end
 
   // return lane sources
   assign cur_valid      = have_cur;
