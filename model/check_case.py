@@ -273,6 +273,11 @@ class Receivers:
 
 # receiver acknowledgements
 
+HELD_MAX = 2
+QUIET_TRIGGERS = 4
+CLEARS = ("lost", "unexpected", "power", "quiet")
+
+
 class Acknowledgements:
     """Dwell messages each receiver applied, from the testbench's rx<k>_ack.txt, and the dwell it ran at each
     trigger, from rx<k>_dwell.txt."""
@@ -282,7 +287,7 @@ class Acknowledgements:
         for k in range(N_LINKS):
             events = []
             for number, fields in casefiles.data_lines(os.path.join(case_dir, "rx%d_ack.txt" % k)):
-                if len(fields) != 4 or fields[1] not in ("apply", "ignore", "lost", "unexpected", "power"):
+                if len(fields) != 4 or fields[1] not in ("apply", "ignore") + CLEARS:
                     raise CaseError("rx%d_ack.txt:%d: expected 'time event seq ack'" % (k, number))
                 events.append((int(fields[0]), fields[1], int(fields[2]), int(fields[3])))
             events.sort(key=lambda event: event[0])
@@ -292,19 +297,70 @@ class Acknowledgements:
             for number, fields in casefiles.data_lines(os.path.join(case_dir, "rx%d_dwell.txt" % k)):
                 if len(fields) != 4 or fields[1] not in ("use", "power"):
                     raise CaseError("rx%d_dwell.txt:%d: expected 'time use seq named'" % (k, number))
-                uses.append((int(fields[0]), int(fields[2])))
+                uses.append((int(fields[0]), fields[1], int(fields[2]), int(fields[3])))
             self.uses.append(sorted(uses))
 
-    def holds(self, link, seq, before_ps):
-        held = set()
-        for time_ps, kind, value in self.events[link]:
+    def history(self, link):
+        """Message and trigger events of one receiver in time order; at equal times a clear or a power-up comes
+        before the switch, which the receiver makes after it."""
+        merged = [(t, 0 if kind in CLEARS else 1, kind, seq, None) for t, kind, seq in self.events[link]]
+        merged += [(t, 2, kind, seq, named) for t, kind, seq, named in self.uses[link]]
+        return sorted(merged, key=lambda item: item[:2])
+
+    def held_at(self, link, before_ps):
+        """Messages the receiver holds just before before_ps, oldest first: at most two, and none older than the
+        message of the dwell it switched to."""
+        held = []
+        for time_ps, _, kind, seq, _ in self.history(link):
             if time_ps >= before_ps:
                 break
-            if kind in ("lost", "unexpected", "power"):
-                held = set()
-            if kind == "apply":
-                held.add(value)
-        return seq in held
+            if kind in CLEARS:
+                held = []
+            elif kind == "apply":
+                held = (held + [seq])[-HELD_MAX:]
+            elif kind == "use" and seq in held:
+                held = held[held.index(seq):]
+        return held
+
+    def holds(self, link, seq, before_ps):
+        return seq in self.held_at(link, before_ps)
+
+    def rule_failures(self, link):
+        """Where the receiver model broke the receiver rules: the dwell run at a trigger must be the named one if
+        held, else the older message held, else none, and the fourth trigger in a row without a good PRT message
+        must clear the messages."""
+        failures = []
+        held, quiet = [], 0
+        for time_ps, _, kind, seq, named in self.history(link):
+            if kind == "quiet" and quiet != QUIET_TRIGGERS - 1:
+                failures.append("receiver %d cleared its messages at %d ps after %d triggers without a PRT message"
+                                % (link, time_ps, quiet + 1))
+            if kind in ("lost", "power"):
+                quiet = 0
+            if kind in CLEARS:
+                held = []
+            elif kind == "apply":
+                held = (held + [seq])[-HELD_MAX:]
+            elif kind == "use":
+                quiet = quiet + 1 if named < 0 else 0
+                if quiet == QUIET_TRIGGERS:
+                    quiet = 0
+                    if held:
+                        failures.append("receiver %d kept messages %s at %d ps, the fourth trigger in a row without "
+                                        "a PRT message" % (link, held, time_ps))
+                        held = []
+                if named == 0:
+                    expected = 0
+                elif named in held:
+                    expected = named
+                else:
+                    expected = held[0] if held else 0
+                if seq != expected:
+                    failures.append("receiver %d ran dwell message %d from %d ps, the rules give %d (held %s, named %s)"
+                                    % (link, seq, time_ps, expected, held, named if named >= 0 else "none"))
+                if seq in held:
+                    held = held[held.index(seq):]
+        return failures
 
     def acknowledge_values(self, link, start_ps, stop_ps):
         """Every acknowledgement the receiver reported between the two times."""
@@ -324,7 +380,7 @@ class Acknowledgements:
 
     def dwell_in_use(self, link, time_ps):
         use = 0
-        for at, seq in self.uses[link]:
+        for at, _, seq, _ in self.uses[link]:
             if at > time_ps + EDGE_UNSURE_PS:
                 break
             use = seq
@@ -504,6 +560,9 @@ def check(case_dir):
     if count < config["lines"]:
         report.fail("%d complete lines, the case needs %d" % (count, config["lines"]))
 
+    for k in range(N_LINKS):
+        for failure in acks.rule_failures(k):
+            report.fail(failure)
     for link, time_ps, seq in acks.unexpected():
         if not any(config.get("rx%d_%s" % (link, key)) for key in ("ret_fail_ps", "power_off_ps")):
             report.fail("receiver %d got dwell message %d out of sequence at %d ps" % (link, seq, time_ps))
@@ -682,13 +741,13 @@ def check(case_dir):
             use = acks.dwell_in_use(k, trigger["time"])
             if use == descriptor["seq"]:
                 continue
-            if (use ^ descriptor["seq"]) & 7:
+            if frames.dwell_code(use) != frames.dwell_code(descriptor["seq"]):
                 dwell_events[k].append(([n0], True, "dwell", trigger["time"]))
                 disturbances[k].append(n0)
                 report.note("%s: link %d runs dwell message %d, the line dwell message %d" % (label, k, use,
                                                                                                descriptor["seq"]))
             else:
-                report.fail("%s: link %d runs dwell message %d under dwell message %d, which has the same tag"
+                report.fail("%s: link %d runs dwell message %d under dwell message %d, which has the same code"
                             % (label, k, use, descriptor["seq"]))
 
         for field, key in (("dwell", "dwell"), ("wset_h", "wset_h"), ("wset_v", "wset_v"),

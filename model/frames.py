@@ -33,6 +33,11 @@ class FrameError(ValueError):
 
 # receiver link frame
 
+def dwell_code(seq):
+    """Dwell in use as H0[14:12] carries it: 0 for none, and a code that differs for any three numbers in a row."""
+    return 0 if seq == 0 else 1 + (seq - 1) % 7
+
+
 @dataclass
 class ReceiverFrame:
     index: int

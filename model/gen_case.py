@@ -194,9 +194,11 @@ def receiver_settings(case, nominal, lines):
     for k, line in sorted(case.prt_loss.items()):
         config["rx%d_prt_loss_from_ps" % k] = lines[line][1]
         config["rx%d_prt_loss_until_ps" % k] = nominal[lines[line][0] + 1]
-    for k, (line, offset_ps, noise) in sorted(case.ret_fail.items()):
+    for k, (line, offset_ps, noise, *back) in sorted(case.ret_fail.items()):
         config["rx%d_ret_fail_ps" % k] = lines[line][1] + offset_ps
         config["rx%d_ret_noise" % k] = int(noise)
+        if back:
+            config["rx%d_ret_return_ps" % k] = lines[back[0]][1] + back[1]
     for k, (line, offset, length) in sorted(case.cable_out.items()):
         start = first_sample(case, lines[line][1], case.skew_ps[k]) + offset
         config["rx%d_ret_fail_ps" % k] = sample_time(case, start, k)

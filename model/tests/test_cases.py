@@ -3,7 +3,7 @@ import shutil
 
 import pytest
 
-from model import casefiles, check_case, emulate, gen_case
+from model import casefiles, check_case, emulate, frames, gen_case
 
 
 @pytest.fixture(scope="module")
@@ -161,3 +161,75 @@ def test_rephase_cut_spares_earlier_blocks():
     gates = check_case.gates_from_sample(1029)
     assert gates[774:].all() and not gates[:774].any()
     assert not check_case.gates_from_sample(1030)[:903].any()
+
+
+def test_dwell_code():
+    assert [frames.dwell_code(n) for n in (0, 1, 7, 8, 15, 254, 255)] == [0, 1, 7, 1, 1, 2, 3]
+    for n in range(1, 256):
+        run = [n, n % 255 + 1, (n + 1) % 255 + 1]
+        codes = {frames.dwell_code(s) for s in run}
+        assert len(codes) == 3 and 0 not in codes
+
+
+@pytest.fixture(scope="module")
+def dwell_code_case(tmp_path_factory):
+    root = tmp_path_factory.mktemp("dwell_code")
+    gen_case.generate("dr14_dwell_code", str(root / "dr14_dwell_code"))
+    emulate.emulate(str(root / "dr14_dwell_code"))
+    return root / "dr14_dwell_code"
+
+
+def edit_log(case_dir, name, edit):
+    path = case_dir / name
+    rows = [line.split() for line in path.read_text().splitlines()]
+    path.write_text("".join(" ".join(row) + "\n" for row in edit(rows)))
+
+
+def line_trigger(case_dir, line):
+    # three lead-in triggers come before line 0
+    return casefiles.read_triggers(str(case_dir / "trigger.txt"))[3 + line][0]
+
+
+def test_no_dwell_under_message_8_is_dropped(dwell_code_case, tmp_path):
+    # bits [2:0] of 8 are those of no dwell, so only the new code makes the board drop this receiver
+    case_dir = tmp_path / "case"
+    shutil.copytree(dwell_code_case, case_dir)
+    assert check_case.check(str(case_dir)).failures == []
+    trigger_ps = line_trigger(case_dir, 10)
+    quiet = range(line_trigger(case_dir, 7), trigger_ps + 1)
+    edit_log(case_dir, "rx2_dwell.txt", lambda rows: [
+        [r[0], r[1], "0" if int(r[0]) == trigger_ps else r[2], "-1" if int(r[0]) in quiet else r[3]] for r in rows])
+    edit_log(case_dir, "rx2_ack.txt", lambda rows: rows + [[str(trigger_ps), "quiet", "0", "0"],
+                                                           [str(trigger_ps + 30_000_000), "apply", "8", "8"]])
+    report = check_case.check(str(case_dir))
+    assert any("line 10: line-end flags 0x0000, expected 0x0080" in f for f in report.failures)
+    assert not any("receiver 2" in f for f in report.failures)
+
+
+def test_receiver_rules_are_checked(dwell_code_case, tmp_path):
+    case_dir = tmp_path / "case"
+    shutil.copytree(dwell_code_case, case_dir)
+    triggers = [line_trigger(case_dir, line) for line in (7, 8, 9, 10)]
+
+    # four triggers without a PRT message, and the receiver keeps messages 7 and 8
+    edit_log(case_dir, "rx2_dwell.txt", lambda rows: [
+        [r[0], r[1], "7" if int(r[0]) in triggers else r[2], "-1" if int(r[0]) in triggers else r[3]]
+        for r in rows])
+    report = check_case.check(str(case_dir))
+    assert any("receiver 2 kept messages [7, 8]" in f for f in report.failures)
+
+    # a clear after three such triggers
+    edit_log(case_dir, "rx2_ack.txt", lambda rows: rows + [[str(triggers[2]), "quiet", "0", "0"]])
+    report = check_case.check(str(case_dir))
+    assert any("receiver 2 cleared its messages" in f and "after 3 triggers" in f for f in report.failures)
+
+    # without a PRT message the receiver must run the older message it holds, not the newer
+    shutil.rmtree(case_dir)
+    shutil.copytree(dwell_code_case, case_dir)
+    edit_log(case_dir, "rx1_dwell.txt", lambda rows: [
+        [r[0], r[1], r[2], "-1" if int(r[0]) == triggers[1] else r[3]] for r in rows])
+    assert check_case.check(str(case_dir)).failures == []
+    edit_log(case_dir, "rx1_dwell.txt", lambda rows: [
+        [r[0], r[1], "8" if int(r[0]) == triggers[1] else r[2], r[3]] for r in rows])
+    report = check_case.check(str(case_dir))
+    assert any("receiver 1 ran dwell message 8" in f and "the rules give 7" in f for f in report.failures)

@@ -29,12 +29,16 @@ module tb_rx_link #(
 
   localparam int F_C = 0, F_D = 1, F_X = 2, F_T = 3, F_N = 4;
 
-  // dwell messages held, oldest first: the one of the dwell in use and those taken after it
+  // dwell messages held, oldest first, two at most
+  localparam int HELD_MAX = 2;
+  localparam int QUIET_TRIGGERS = 4;
+
   int held [$];
   int running = 0, running_before = 0;
   longint switch_sample = 0;
   int named = 0;
   bit named_valid = 1'b0;
+  int quiet_triggers = 0;
 
   initial begin : load
     integer file, count;
@@ -116,7 +120,7 @@ module tb_rx_link #(
     status_index = 4'(n);
     flag = (trigger_mark[n] || flags[n][F_T]) && !flags[n][F_N];
     frame[0] = LINK_SYNC;
-    frame[1] = {flag, 3'(n >= switch_sample ? running : running_before), status_index, 8'(dwell_ack)};
+    frame[1] = {flag, dwell_code(8'(n >= switch_sample ? running : running_before)), status_index, 8'(dwell_ack)};
     frame[2] = 16'(n + (power_off_ps != 0 && sample_time(n) >= power_on_ps ? index_offset_after : index_offset));
     for (int w = 0; w < 16; w++) frame[3 + w] = values[n][16 * w +: 16];
     frame[19] = {4'(LINK), 4'h5, status_index, 4'hA};
@@ -234,14 +238,22 @@ module tb_rx_link #(
     log_ack(event_name, seq);
   endtask
 
-  // at a trigger, run the dwell named by the last good PRT message if it is held, else keep the old one
+  // at a trigger, run the named dwell if its message is held, else the older message held, else none
   task automatic switch_dwell(input longint n);
     running_before = running;
     switch_sample = n;
-    if (named_valid && (named == 0 || holds(named))) begin
-      running = named;
-      while (held.size() > 0 && held[0] != running && holds(running)) void'(held.pop_front());
+
+    // four triggers in a row without a good PRT message count as a lost return lane
+    quiet_triggers = named_valid ? 0 : quiet_triggers + 1;
+    if (quiet_triggers == QUIET_TRIGGERS) begin
+      quiet_triggers = 0;
+      if (dwell_ack != 0 || held.size() > 0) forget_messages("quiet", 0);
     end
+
+    if (named_valid && named == 0) running = 0;
+    else if (named_valid && holds(named)) running = named;
+    else running = held.size() > 0 ? held[0] : 0;
+    while (held.size() > 0 && held[0] != running && holds(running)) void'(held.pop_front());
     $fdisplay(dwell_log, "%0d use %0d %0d", $time, running, named_valid ? named : -1);
     $fflush(dwell_log);
     named_valid = 1'b0;
@@ -282,6 +294,7 @@ module tb_rx_link #(
         running = 0;
         running_before = 0;
         named_valid = 1'b0;
+        quiet_triggers = 0;
         forget_messages("power", 0);
         $fdisplay(dwell_log, "%0d power 0 -1", $time);
         $fflush(dwell_log);
@@ -300,6 +313,7 @@ module tb_rx_link #(
         lane_up = 1'b0;
         message_words = -1;
         named_valid = 1'b0;
+        quiet_triggers = 0;
         if (dwell_ack != 0 || held.size() > 0) forget_messages("lost", 0);
       end
       if (same_samples % 8 == 4) receive_bit(level === 1'b1);
@@ -323,6 +337,7 @@ module tb_rx_link #(
       return;
     end
     dwell_ack = seq;
+    if (held.size() == HELD_MAX) void'(held.pop_front());
     held.push_back(seq);
     messages_applied++;
     log_ack("apply", seq);

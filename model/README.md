@@ -60,6 +60,7 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr11_reference_stop` | 5 | clk_ref stops for 2.4 ms in the first dwell; the bench reads the host status block and gets status 1 from proc, and a new descriptor re-anchors the PRT count after proc leaves reset |
 | `dr14_split_switch` | 6 | receiver 3 loses every copy of the second dwell's message until 30 us after the choice, so the first dwell repeats once and all four receivers stay on it |
 | `dr14_lost_prt_message` | 7 | receiver 1 loses every PRT message of the PRT before a boundary, keeps the old dwell, and is dropped at its flagged header with flag 7 |
+| `dr14_dwell_code` | 14 | six one-PRT dwells, dwell 7 over four PRTs and dwell 8. Receiver 2 takes message 8, and its return pair then carries noise from the end of the PRT messages of line 6 until 20 us after the trigger of line 10. It runs dwell 7 without PRT messages, and at the fourth trigger without one (line 10, dwell 8 in force) it clears its messages and runs none. Bits [2:0] of 8 equal the code of no dwell, and the code of the specification (1 for 8) drops it with flag 7. It is live again at line 13, and LINK_STATUS[19:16] reads 0x4 |
 | `dr15_return_pair` | 9 | receiver 2's return pair carries noise from the first line on, so it keeps its acknowledgement: one repeat, the next dwell, receiver 2 dropped with flag 8, then two changes without a repeat |
 | `dr15_return_stuck` | 6 | receiver 2's return pair goes quiet, the receiver clears its acknowledgement and is dropped with flag 8 at the next trigger, and the dwells go on without a repeat |
 | `dr16_phase_before`, `dr16_phase_at`, `dr16_phase_after`, `dr16_phase_edge` | 3 | case short with the trigger and the receivers' sampling moved so that t0 falls on cycle phases 9, 10 and 11 after the proc reset, and exactly on a clk_proc edge between 9 and 10 |
@@ -123,7 +124,7 @@ The receiver model sets the trigger flag on the first sample it takes after each
 | `host_ack.txt` | one line per host access, in order: `ack_time_ps addr data status`, with the data written or read and the bus status 0 to 3 |
 | `trig_seen.txt` | the trigger pulses driven, as in `trigger.txt` |
 | `out_h.txt`, `out_v.txt` | one line per frame received on the output link: `time_ps w1 ... w17 crc_ok`, with the time of the first bit of SYNC, words 1 to 17 in hex and crc_ok 1 if word 18 matched |
-| `rx<k>_ack.txt` | every dwell message that receiver k applied or ignored, and every clear of its acknowledgement (lane lost, unexpected number, power-up), with times and the acknowledgement after it |
+| `rx<k>_ack.txt` | every dwell message that receiver k applied or ignored, and every clear of its acknowledgement (lane lost, unexpected number, power-up, four triggers without a PRT message), with times and the acknowledgement after it |
 | `rx<k>_dwell.txt` | the dwell message that receiver k runs from each trigger edge on, and the number that the last PRT message named |
 | `proc_reset.txt` | the times at which the proc reset was asserted and released |
 
@@ -140,11 +141,12 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 | Line and trigger | a line belongs to the last accepted trigger at least 50 us before its line-start frame, every accepted trigger while a dwell is in force has a line, and sample 0 is the first receiver sample after the trigger |
 | Dwell schedule | a dwell lasts its number of PRTs, takes its descriptor's dwell number, weight sets, reference and window start, and is followed by the next committed descriptor or repeated with flag 1. The choice is made in cycle t0 + 12,000 of the trigger before, by the links unmasked at that line's start that have not gone down before the choice. A change needs the descriptor committed before the choice and acknowledged by every link that was surely live then (from `rx<k>_ack.txt`), unless the line before was a repeat chosen with the descriptor queued. A repeat fails if every link that may have been live had acknowledged 2 us before the choice, and a second repeat with the descriptor queued fails |
 | Drops | a link live at the previous trigger whose acknowledgement equals neither the dwell in force nor the queued dwell is masked from this line start and the line carries flag 8; within 2 us of a change either outcome passes |
-| Dwell in use | every link unmasked at the line start runs the line's dwell message (from `rx<k>_dwell.txt`); one whose tag [2:0] differs must be dropped in this line with flag 7 in the line-end frame, its mask bit and zeros from sample 0, and one that differs with the same tag fails |
+| Dwell in use | every link unmasked at the line start runs the line's dwell message (from `rx<k>_dwell.txt`). One whose code 1 + ((n - 1) mod 7), 0 for none, differs must be dropped in this line with flag 7 in the line-end frame, its mask bit and zeros from sample 0, and one that differs with the same code fails |
+| Receiver rules | the receiver logs obey the receiver rules. At each trigger a receiver runs the dwell named by the last PRT message if it holds that message, else the older of the two messages it holds, else none, and at the fourth trigger in a row without a PRT message it clears what it holds. A receiver holds the last two messages it took and none older than the dwell it switched to |
 | Re-phase | the board's tick is placed 10 cycles after t0 of the first trigger after a proc reset (t0 two cycles after the first clk_proc edge after the trigger). A later trigger whose next tick is not 3 to 17 cycles after its t0 moves it, and its line must carry flag 9 and mask every link |
 | Fixed tick | a TICK_CONTROL write must be acknowledged with bit 5 set. The written phase is tied to the clk_proc edges by the last TRIGGER_PHASE read, which gives the cycle phase of the last trigger's t0, and then no trigger may come outside 3 to 17 cycles before the tick. Only one write with bit 5 set before the first trigger and without a proc reset is modelled, and anything else fails |
 | All live | with `all_live`, every line starts and ends with mask 0 |
-| Messages | a live link holds the message of the dwell in force or of the queued dwell, and a rejoined link also holds that of the queued dwell |
+| Messages | a live link holds the message of the dwell in force or of the queued dwell, and a rejoined link also holds that of the queued dwell, counting only the messages the receiver still holds |
 | PRT count | the first line of a dwell carries the descriptor's count, with flag 0 if the board's count differed, and later lines count accepted triggers; flag 0 is not checked on the very first line |
 | Trigger flags | flag 3 if an edge came within TRIG_HOLDOFF of the previous accepted trigger, flag 2 if accepted triggers were more than TRIG_MISSING cycles apart |
 | Line-end frame | same PRT count, flags of the line start plus flag 4 for a misaligned live link, flag 7 for a live link on another dwell and flags 5 and 6 for writes to memories in use, mask equal to the start mask and every link with a zeroed sample in the window, zero count equal to 8 per zeroed link sample |

@@ -26,9 +26,10 @@ The return lane is sampled midway between clk_proc edges (at k x 10,000 + 5,000 
 
 - It takes a dwell message whose number is one above its acknowledgement (numbers run 1 to 255) and ignores repeats of its current and previous messages. While it holds nothing (acknowledgement 0) it takes only a message with bit 8 of word 1 set.
 - Any other number means that it missed messages the board no longer sends. It clears its acknowledgement and takes the message if bit 8 is set.
-- After 128 bit times without a transition it takes its return lane as lost and clears its acknowledgement and the messages it holds. A power-up does the same.
-- Each good PRT message names the dwell of the next trigger. At a trigger edge the receiver switches to the dwell named by the last such message since the previous edge, if it holds that message, and otherwise keeps its dwell. It forgets the messages taken before the new dwell's.
-- H0[14:12] of every frame carries bits [2:0] of the dwell in use, taken for the sample at which the switch applies, so the flagged frame is the first with the new dwell. H0[7:0] carries the acknowledgement.
+- It holds the last two messages it took.
+- After 128 bit times without a transition it takes its return lane as lost and clears its acknowledgement and the messages it holds. A power-up does the same, and so does the fourth trigger edge in a row without a good PRT message since the edge before. The count of such edges restarts after it and after a lost lane.
+- Each good PRT message names the dwell of the next trigger. At a trigger edge the receiver runs the dwell named by the last such message since the previous edge if it holds that message, and otherwise the older message it holds, or none. A name of 0 means none. It forgets the messages taken before the new dwell's. At the fourth edge without a PRT message the messages are cleared first, so the receiver runs none from that edge.
+- H0[14:12] of every frame carries the dwell in use as `dwell_code` of `dbf_pkg` gives it (1 + ((n - 1) mod 7), 0 for none), taken for the sample at which the switch applies, so the flagged frame is the first with the new dwell. H0[7:0] carries the acknowledgement.
 
 A case can impair the return lane and the receiver through these `case.cfg` keys (receiver k):
 
@@ -36,10 +37,10 @@ A case can impair the return lane and the receiver through these `case.cfg` keys
 |---|---|
 | `rx<k>_ignore_seq`, `rx<k>_ignore_count`, `rx<k>_ignore_until_ps` | Copies of this dwell message that the receiver would take are lost, this many of them and every copy before the given time |
 | `rx<k>_prt_loss_from_ps`, `rx<k>_prt_loss_until_ps` | Every PRT message that ends in this span is lost |
-| `rx<k>_ret_fail_ps`, `rx<k>_ret_return_ps`, `rx<k>_ret_noise` | The return pair fails at the first time and works again at the second (0 for never). A failed pair is quiet, or with `ret_noise` 1 carries noise that keeps toggling but never forms a good message, so the receiver does not notice the failure and keeps its acknowledgement |
+| `rx<k>_ret_fail_ps`, `rx<k>_ret_return_ps`, `rx<k>_ret_noise` | The return pair fails at the first time and works again at the second (0 for never). A failed pair is quiet, or with `ret_noise` 1 carries noise that keeps toggling but never forms a good message, so the receiver does not notice the failure and keeps its acknowledgement until the fourth trigger |
 | `rx<k>_power_off_ps`, `rx<k>_power_on_ps`, `rx<k>_power_index_offset` | The receiver is off over this span. It returns with acknowledgement 0, no dwell in use and this sample index offset. The forwarded clock stop is written as X flags in `rx<k>.txt` |
 
-Each receiver writes `rx<k>_ack.txt` (`time event seq ack` for every message taken or lost and every clear, with event `apply`, `ignore`, `lost`, `unexpected` or `power`) and `rx<k>_dwell.txt` (`time use seq named` at every trigger edge, with the dwell it runs from then on and the number named by the last PRT message, -1 when none arrived).
+Each receiver writes `rx<k>_ack.txt` (`time event seq ack` for every message taken or lost and every clear, with event `apply`, `ignore`, `lost`, `unexpected`, `power` or `quiet`) and `rx<k>_dwell.txt` (`time use seq named` at every trigger edge, with the dwell it runs from then on and the number named by the last PRT message, -1 when none arrived).
 
 ## Host writes
 
