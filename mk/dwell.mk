@@ -73,13 +73,27 @@ $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus: $(DWELL_VLT) $(DWELL_TB_REGBUS)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_regbus --Mdir $(@D) \
 	  $(DWELL_VLT) $(DWELL_TB_REGBUS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+# tb_dwell again, on a package that codes the dwell in use as bits [2:0]
+$(DWELL_DIR)/sim/low_bits/dbf_pkg.sv: rtl/dbf_pkg.sv
+	@mkdir -p $(@D)
+	sed -e '/dwell_code(input/,/endfunction/{/dwell_code(input\|endfunction/!d}' \
+	    -e '/dwell_code(input/a\    return seq[2:0];' $< > $@.tmp
+	! cmp -s $< $@.tmp
+	mv $@.tmp $@
+
+$(DWELL_DIR)/sim/low_bits/Vtb_dwell: $(DWELL_VLT) $(DWELL_DIR)/sim/low_bits/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv,$(DWELL_TB_DWELL))
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_dwell --Mdir $(@D) \
+	  $^ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
 # the planted runs use a receiver that ignores the in-force mark, a choice
-# expected a cycle late, a bridge check that expects a request to survive
-# a proc reset and a TICK_CONTROL read expected saturated, and each must fail
-dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus
+# expected a cycle late, a package with the dwell in use as bits [2:0], a
+# bridge check that expects a request to survive a proc reset and a
+# TICK_CONTROL read expected saturated, and each must fail
+dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus \
+            $(DWELL_DIR)/sim/low_bits/Vtb_dwell
 	timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
-	grep -E '^(test|prt_repeats|one_prt)' $(DWELL_DIR)/sim/tb_dwell/run.log
+	grep -E '^(test|prt_repeats|one_prt|dwell_code)' $(DWELL_DIR)/sim/tb_dwell/run.log
 	grep -q '^PASS' $(DWELL_DIR)/sim/tb_dwell/run.log
 	timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus > $(DWELL_DIR)/sim/tb_regbus/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_regbus/run.log; exit 1; }
@@ -93,6 +107,10 @@ dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_r
 	  echo "choice expected a cycle late was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/choice.log
 	@echo "planted choice caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/choice.log)"
+	if timeout 120 $(DWELL_DIR)/sim/low_bits/Vtb_dwell > $(DWELL_DIR)/sim/low_bits/run.log 2>&1; then \
+	  echo "dwell in use as bits [2:0] was not caught"; exit 1; fi
+	grep -q '^error: dwell_code_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log
+	@echo "bits [2:0] caught: $$(grep -m1 '^error: dwell_code_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log)"
 	if timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus +plant=expect_survive > $(DWELL_DIR)/sim/tb_regbus/plant.log 2>&1; then \
 	  echo "planted bridge expectation was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/plant.log

@@ -8,6 +8,7 @@ module tb_dwell;
   localparam int CHOICE_DELAY   = 12000;
   localparam int PRT_COPY       = 6 * 16 * RL_CYCLES_PER_BIT;
   localparam int PRT            = 20600;
+  localparam int TAG_DELAY      = 2;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -107,6 +108,7 @@ module tb_dwell;
   logic [3:0][7:0]  rx_named;
   logic [3:0]       rx_named_fresh;
   logic [3:0][7:0]  rx_running;
+  int               rx_prt_missed [4];
   int               rx_prt_messages [4];
   int               rx_crc_errors [4];
   int               rx_out_of_order [4];
@@ -187,14 +189,27 @@ module tb_dwell;
     end
   endtask
 
-  // a receiver switches at each trigger to the dwell named by the last prt
-  // message it received since the previous trigger, if it holds that message
+  // dwell in use as the receivers code it, written out apart from the package
+  function automatic logic [2:0] use_code(input logic [7:0] seq);
+    return (seq == 8'd0) ? 3'd0 : 3'((int'(seq) - 1) % 7 + 1);
+  endfunction
+
+  // a receiver runs the dwell named by the last prt message since its
+  // previous trigger if it holds that message, else the dwell it runs while
+  // it still holds its message, else its older message, else none
   task automatic receivers_switch();
     for (int k = 0; k < 4; k++) begin
-      if (rx_named_fresh[k]) begin
-        if (rx_named[k] == 8'd0) rx_running[k] = 8'd0;
-        else if (holds(k, rx_named[k])) rx_running[k] = rx_named[k];
+      if (rx_named_fresh[k]) rx_prt_missed[k] = 0;
+      else rx_prt_missed[k]++;
+      if (rx_prt_missed[k] == 4) begin
+        rx_ack[k] = 8'd0;
+        rx_prev_valid[k] = 1'b0;
       end
+
+      if (rx_named_fresh[k] && rx_named[k] == 8'd0) rx_running[k] = 8'd0;
+      else if (rx_named_fresh[k] && holds(k, rx_named[k])) rx_running[k] = rx_named[k];
+      else if (rx_ack[k] == 8'd0) rx_running[k] = 8'd0;
+      else if (!holds(k, rx_running[k])) rx_running[k] = rx_prev_valid[k] ? rx_prev_seq[k] : rx_ack[k];
       rx_named_fresh[k] = 1'b0;
     end
   endtask
@@ -208,6 +223,7 @@ module tb_dwell;
   logic [7:0]  named_before = '0;
   logic        prt_repeat_last = 1'b0;
   int          naming_errors = 0;
+  logic [2:0]  tag_last = '0;
 
   always @(posedge clk) begin
     cycle++;
@@ -216,6 +232,7 @@ module tb_dwell;
       bit_phase = 0;
       t0 = -1;
       named = '0;
+      tag_last = '0;
       prt_repeat_last = 1'b0;
       for (int k = 0; k < 4; k++) begin
         word_count[k] = 0;
@@ -259,6 +276,23 @@ module tb_dwell;
         naming_errors++;
         $display("error: dwell %0d in force at the trigger at %0d, %0d was named", cur_valid ? cur_seq : 8'd0, t0, named_before);
       end
+      // the code changes only right after a trigger, and every live receiver
+      // reports it by the time its flagged header could arrive
+      if (dwell_tag != tag_last && (t0 < 0 || cycle != t0 + TAG_DELAY)) begin
+        errors++;
+        $display("error: dwell in use changed from %0d to %0d at t0 + %0d", tag_last, dwell_tag, cycle - t0);
+      end
+      tag_last = dwell_tag;
+      if (t0 >= 0 && cycle == t0 + 40) begin
+        for (int k = 0; k < 4; k++) begin
+          if (live[k] && rx_lane_ok[k] && use_code(rx_running[k]) != dwell_tag) begin
+            errors++;
+            $display("error: receiver %0d live and reports dwell in use %0d after the trigger at %0d, board %0d",
+                     k, use_code(rx_running[k]), t0, dwell_tag);
+          end
+        end
+      end
+
       if (prt_send) begin
         named = prt_next_seq;
         if (cycle != t0 + CHOICE_DELAY + 1) begin
@@ -348,6 +382,7 @@ module tb_dwell;
       rx_named[k] = '0;
       rx_named_fresh[k] = 1'b0;
       rx_running[k] = '0;
+      rx_prt_missed[k] = 0;
       rx_prt_messages[k] = 0;
       rx_crc_errors[k] = 0;
       rx_out_of_order[k] = 0;
@@ -472,7 +507,9 @@ module tb_dwell;
   initial begin
     message_t copies [$];
     int       others, others_last, window_end, first_end, t_a, t_b;
-    int       boundary_hits, boundary_misses, lead, acked_at;
+    int       boundary_hits, boundary_misses, lead, acked_at, n1, n2;
+    logic [2:0] code_of [256];
+    logic [2:0] code_none;
     bit       named_now;
 
     void'($value$plusargs("plant=%s", plant));
@@ -707,6 +744,39 @@ module tb_dwell;
     check(underruns == '0, "a one-prt dwell repeated");
     end_test();
 
+    // one-prt dwells run the sequence numbers from 1 to 255 and back to 1;
+    // the dwell in use must follow the code, never give a number the code of
+    // no dwell, and tell apart any three numbers in a row
+    begin_test("dwell_code_wrap");
+    foreach (code_of[n]) code_of[n] = '0;
+    join_all(4'hF);
+    code_none = dwell_tag;
+    check(!cur_valid && code_none == 3'd0, $sformatf("dwell in use %0d with no dwell in force", code_none));
+    commit(16'd1500, 16'd1, 32'd1);
+    for (int d = 0; d < 256; d++) begin
+      commit(16'(1501 + d), 16'd1, 32'(d + 2));
+      next_trigger();
+      if (!cur_valid || cur_seq != 8'(d % 255 + 1) || last_ctx.flags != '0 || live != 4'hF) begin
+        check(1'b0, $sformatf("dwell %0d in force as number %0d", d, cur_seq));
+        break;
+      end
+      if (dwell_tag != use_code(cur_seq)) begin
+        check(1'b0, $sformatf("number %0d gives dwell in use %0d, expected %0d", cur_seq, dwell_tag, use_code(cur_seq)));
+      end
+      if (d < 255) code_of[cur_seq] = dwell_tag;
+      else check(dwell_tag == code_of[1], $sformatf("number 1 gives %0d after the wrap, %0d before", dwell_tag, code_of[1]));
+    end
+    for (int n = 1; n < 256; n++) begin
+      n1 = n % 255 + 1;
+      n2 = n1 % 255 + 1;
+      if (code_of[n] == code_none || code_of[n] == code_of[n1] || code_of[n] == code_of[n2])
+        check(1'b0, $sformatf("numbers %0d %0d %0d give %0d %0d %0d, no dwell %0d",
+                              n, n1, n2, code_of[n], code_of[n1], code_of[n2], code_none));
+    end
+    $display("dwell_code_wrap: numbers 253 254 255 1 2 give %0d %0d %0d %0d %0d, no dwell %0d",
+             code_of[253], code_of[254], code_of[255], code_of[1], code_of[2], code_none);
+    end_test();
+
     // host writes to a set or reference of a line in flight flag its line end
     begin_test("in_use_flags");
     join_all(4'hF);
@@ -802,7 +872,7 @@ module tb_dwell;
     wait_until(CHOICE_DELAY + 10);
     check(prt_next_seq == 8'd2, "next dwell not named at the repeat");
     next_trigger();
-    check(last_ctx.dwell == 16'd961 && dwell_tag == 3'd2, "named dwell not in force");
+    check(last_ctx.dwell == 16'd961 && cur_seq == 8'd2 && dwell_tag == use_code(8'd2), "named dwell not in force");
     check(live == 4'hB && last_ctx.link_mask == 4'h4, "receiver without a return pair not dropped");
     check(last_ctx.flags == 16'(1 << FLAG_DROPPED), $sformatf("line flags %h at the drop", last_ctx.flags));
     check(link_dropped == 4'h4, $sformatf("dropped links %h", link_dropped));
@@ -942,7 +1012,7 @@ module tb_dwell;
   end
 
   initial begin
-    #120ms;
+    #200ms;
     $display("error: time-out in test %s", test_name);
     $display("FAIL: time-out");
     $fatal(1, "tb_dwell timed out");
