@@ -245,18 +245,19 @@ def _dr15_return_stuck():
 
 
 def _dr14_dwell_code():
-    # dwell 8 is committed 150 us after the trigger of line 5, so its message goes out once dwell 7 is in force.
-    # Receiver 2's pair turns noisy after that, so the receiver keeps messages 7 and 8 and runs 7 without PRT
-    # messages, and at the fourth trigger, where dwell 8 comes into force, it clears them and runs none
+    # dwell 8 is committed 150 us after the trigger of line 5, so its message goes out as soon as dwell 7 is in
+    # force. Receiver 2's pair turns noisy 50 us into line 6, after it has taken message 8 and before the PRT
+    # messages, so it runs dwell 7 on the older message at lines 7 to 9, and at line 10, the fourth trigger without
+    # a PRT message and the first of dwell 8, it clears its messages and runs none
     dwells = [Dwell(0x1431 + i, 1, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 10 * i, 0x14300001 + i)
               for i in range(6)]
     dwells += [Dwell(0x1437, 4, 1, 2, 1, 60, 0x14300007),
                Dwell(0x1438, 6, 3, 4, 2, 70, 0x14300008, commit_before_ps=970_000_000)]
     return Case("dr14_dwell_code", 14, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
-                standard_references(*both((1, 2))), targets=WEATHER, ret_fail={2: (6, 200_000_000, True, 10, 20_000_000)},
+                standard_references(*both((1, 2))), targets=WEATHER, ret_fail={2: (6, 50_000_000, True, 10, 20_000_000)},
                 reads=[NO_REPHASE, (LINK_STATUS, 0x00040000, 0x00FFFF00)],
-                note="receiver 2's return pair carries noise from the last PRT message of line 6 to 20 us after the "
-                     "trigger of line 10, where dwell message 8 comes into force and the receiver runs none")
+                note="receiver 2's return pair carries noise from 50 us after the trigger of line 6 to 20 us after "
+                     "that of line 10, where dwell message 8 comes into force and the receiver runs none")
 
 
 def _dr16_phase(name, shift_ps):

@@ -60,7 +60,7 @@ Above an amplitude of about 29,000 the forward transform saturates at stage 2 fo
 | `dr11_reference_stop` | 5 | clk_ref stops for 2.4 ms in the first dwell; the bench reads the host status block and gets status 1 from proc, and a new descriptor re-anchors the PRT count after proc leaves reset |
 | `dr14_split_switch` | 6 | receiver 3 loses every copy of the second dwell's message until 30 us after the choice, so the first dwell repeats once and all four receivers stay on it |
 | `dr14_lost_prt_message` | 7 | receiver 1 loses every PRT message of the PRT before a boundary, keeps the old dwell, and is dropped at its flagged header with flag 7 |
-| `dr14_dwell_code` | 14 | six one-PRT dwells, dwell 7 over four PRTs and dwell 8. Receiver 2 takes message 8, and its return pair then carries noise from the end of the PRT messages of line 6 until 20 us after the trigger of line 10. It runs dwell 7 without PRT messages, and at the fourth trigger without one (line 10, dwell 8 in force) it clears its messages and runs none. Bits [2:0] of 8 equal the code of no dwell, and the code of the specification (1 for 8) drops it with flag 7. It is live again at line 13, and LINK_STATUS[19:16] reads 0x4 |
+| `dr14_dwell_code` | 14 | six one-PRT dwells, dwell 7 over four PRTs and dwell 8. Receiver 2 takes message 8, and its return pair then carries noise from 50 us after the trigger of line 6, before its PRT messages, until 20 us after the trigger of line 10. It runs dwell 7 without PRT messages, and at the fourth trigger without one (line 10, dwell 8 in force) it clears its messages and runs none. Bits [2:0] of 8 equal the code of no dwell, and the code of the specification (1 for 8) drops it with flag 7. It is live again at line 13, and LINK_STATUS[19:16] reads 0x4 |
 | `dr15_return_pair` | 9 | receiver 2's return pair carries noise from the first line on, so it keeps its acknowledgement: one repeat, the next dwell, receiver 2 dropped with flag 8, then two changes without a repeat |
 | `dr15_return_stuck` | 6 | receiver 2's return pair goes quiet, the receiver clears its acknowledgement and is dropped with flag 8 at the next trigger, and the dwells go on without a repeat |
 | `dr16_phase_before`, `dr16_phase_at`, `dr16_phase_after`, `dr16_phase_edge` | 3 | case short with the trigger and the receivers' sampling moved so that t0 falls on cycle phases 9, 10 and 11 after the proc reset, and exactly on a clk_proc edge between 9 and 10 |
@@ -158,7 +158,7 @@ The checker does not predict the RTL's timing of masks and dwell changes to the 
 
 The latency rule allows one output word because a gate frame body handed over at a given proc cycle reaches the 120 MHz output word grid with a quantization that repeats every 5 proc cycles. Triggers at one phase modulo 50 ns see the same quantization, so a latency change of one proc cycle always shows between them. Across phases it shows only if it exceeds the one-word spread, and dr03_prt_jitter and dr16_fixed_phase are the only cases with more than one phase.
 
-`python3 -m model.emulate --case DIR` writes the testbench files from the model, with acknowledgement after 160 ns per access, a fixed latency and the link states of the specification. The checker tests run it on generated cases, pass on its output and fail on output with one changed gate word, one line delayed by one cycle, a dropped link left unmasked, a wrong zero count, a bus error and a missing file.
+`python3 -m model.emulate --case DIR` writes the testbench files from the model, with acknowledgement after 160 ns per access, a fixed latency and the link states of the specification. The checker tests run it on generated cases, pass on its output and fail on output with one changed gate word, one line delayed by one cycle, a dropped link left unmasked, a wrong zero count, a bus error and a missing file. On `dr14_dwell_code` they fail when the receiver logs show receiver 2 running no dwell under message 8 and the output does not drop it, a receiver keeping its messages at the fourth trigger without a PRT message or clearing them at the third, and a receiver without a PRT message running the newer of its two messages.
 
 ## Lane vectors
 
