@@ -88,29 +88,30 @@ $(DWELL_DIR)/sim/low_bits/Vtb_dwell: $(DWELL_VLT) $(DWELL_DIR)/sim/low_bits/dbf_
 # the planted runs use a receiver that ignores the in-force mark, a choice
 # expected a cycle late, a package with the dwell in use as bits [2:0], a
 # bridge check that expects a request to survive a proc reset and a
-# TICK_CONTROL read expected saturated, and each must fail
+# TICK_CONTROL read expected saturated, and each must fail. tb_dwell stops at
+# its first failing test in these runs
 dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus \
             $(DWELL_DIR)/sim/low_bits/Vtb_dwell
 	timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
-	grep -E '^(test|prt_repeats|one_prt|dwell_code)' $(DWELL_DIR)/sim/tb_dwell/run.log
+	grep -E '^(test|prt_repeats|one_prt|sequence_wrap)' $(DWELL_DIR)/sim/tb_dwell/run.log
 	grep -q '^PASS' $(DWELL_DIR)/sim/tb_dwell/run.log
 	timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus > $(DWELL_DIR)/sim/tb_regbus/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_regbus/run.log; exit 1; }
 	grep '^test ' $(DWELL_DIR)/sim/tb_regbus/run.log
 	grep -q '^PASS' $(DWELL_DIR)/sim/tb_regbus/run.log
-	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=apply_any > $(DWELL_DIR)/sim/tb_dwell/plant.log 2>&1; then \
+	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=apply_any +stop > $(DWELL_DIR)/sim/tb_dwell/plant.log 2>&1; then \
 	  echo "receiver applying any message was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/plant.log
 	@echo "planted receiver caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/plant.log)"
-	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=choice_at_12001 > $(DWELL_DIR)/sim/tb_dwell/choice.log 2>&1; then \
+	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=choice_at_12001 +stop > $(DWELL_DIR)/sim/tb_dwell/choice.log 2>&1; then \
 	  echo "choice expected a cycle late was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/choice.log
 	@echo "planted choice caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/choice.log)"
-	if timeout 120 $(DWELL_DIR)/sim/low_bits/Vtb_dwell > $(DWELL_DIR)/sim/low_bits/run.log 2>&1; then \
+	if timeout 120 $(DWELL_DIR)/sim/low_bits/Vtb_dwell +stop > $(DWELL_DIR)/sim/low_bits/run.log 2>&1; then \
 	  echo "dwell in use as bits [2:0] was not caught"; exit 1; fi
-	grep -q '^error: dwell_code_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log
-	@echo "bits [2:0] caught: $$(grep -m1 '^error: dwell_code_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log)"
+	grep -q '^error: sequence_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log
+	@echo "bits [2:0] caught: $$(grep -m1 '^error: sequence_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log)"
 	if timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus +plant=expect_survive > $(DWELL_DIR)/sim/tb_regbus/plant.log 2>&1; then \
 	  echo "planted bridge expectation was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/plant.log

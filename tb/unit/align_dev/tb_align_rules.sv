@@ -35,7 +35,7 @@ module tb_align_rules;
 
   // alignment
   logic             line_start = 1'b0;
-  logic [2:0]       dwell_tag = '0;
+  logic [2:0]       dwell_tag = '0, board_code = '0;
   logic [3:0]       rxf_valid = '0, rxf_pop, rx_locked = '1;
   logic [3:0][35:0] rxf_data = '0;
 
@@ -72,8 +72,8 @@ module tb_align_rules;
   int sample_zero;
   int trig_pin[MAX_TRIGGERS];
   int n_triggers;
-  int rx_tag[4][MAX_TRIGGERS];
-  int board_tag[MAX_TRIGGERS];
+  int rx_seq[4][MAX_TRIGGERS];
+  int board_seq[MAX_TRIGGERS];
   int lock_from[4];
   bit running = 1'b0;
 
@@ -95,13 +95,18 @@ module tb_align_rules;
     return t;
   endfunction
 
+  // dwell in use as the receivers code it, written out apart from the package
+  function automatic int use_code(int seq);
+    return (seq == 0) ? 0 : (seq - 1) % 7 + 1;
+  endfunction
+
   task automatic send_frame(int n);
     int t, arrival, tag;
     bit flag;
     t = sample_trigger(n);
     flag = t >= 0 && flagged_sample[t] == n;
     for (int k = 0; k < 4; k++) begin
-      tag = (t < 0) ? 0 : rx_tag[k][t];
+      tag = (t < 0) ? 0 : use_code(rx_seq[k][t]);
       arrival = cycle + latency_model[k];
       if (flag) flagged_arrival[k][t] = arrival;
       pending_time[k].push_back(arrival);
@@ -196,14 +201,15 @@ module tb_align_rules;
       rx_locked[k] <= !running || cycle >= lock_from[k];
     end
 
-    // dwell stand-in: a line at every trigger, the tag of the dwell in force from t0 + 1
+    // dwell stand-in: a line at every trigger, the code of the dwell in force from t0 + 2
     line_start <= trig_accept;
+    dwell_tag  <= board_code;
     if (trig_accept && accepts < MAX_TRIGGERS) begin
       t0_cycle[accepts]     = cycle;
       base[accepts]         = int'(trig_base);
       rephase_seen[accepts] = trig_rephase;
       phase_of[accepts]     = int'(trig_phase);
-      dwell_tag            <= 3'(board_tag[accepts]);
+      board_code           <= dwell_code(8'(board_seq[accepts]));
       accepts++;
     end
     if (line_start) line_mask_at[accepts - 1] = int'(line_mask);
@@ -262,10 +268,10 @@ module tb_align_rules;
       live_fall[k] = -1;
       mismatch_pulses[k] = 0;
       lock_from[k] = 0;
-      for (int t = 0; t < MAX_TRIGGERS; t++) rx_tag[k][t] = 0;
+      for (int t = 0; t < MAX_TRIGGERS; t++) rx_seq[k][t] = 0;
     end
     for (int t = 0; t < MAX_TRIGGERS; t++) begin
-      board_tag[t] = 0;
+      board_seq[t] = 0;
       le_seen[t] = 1'b0;
     end
     misaligned_pulses = 0;
@@ -350,18 +356,18 @@ module tb_align_rules;
     repeat (10) @(posedge clk);
 
     // a live link that reports another dwell in use leaves Live at its flagged
-    // header; a matching tag, and tag 0 with no dwell in force, keep it live
+    // header; a matching code, and 0 with no dwell in force, keep it live
     begin_test("dwell_check", 12);
 
-    // link 2 differs from the board in bit 2 of the tag at trigger 4, and
-    // link 1 in bit 0 at trigger 8
-    for (int t = 4; t < 12; t++) board_tag[t] = (t < 6) ? 5 : (t < 8) ? 6 : 2;
+    // dwells 6, 7 and 8 from trigger 4; link 2 still runs dwell 5 at trigger
+    // 4, and link 1 runs none at trigger 8, where bits [2:0] of 8 would match
+    for (int t = 4; t < 12; t++) board_seq[t] = (t < 6) ? 6 : (t < 8) ? 7 : 8;
     for (int k = 0; k < 4; k++)
-      for (int t = 4; t < 12; t++) rx_tag[k][t] = board_tag[t];
-    rx_tag[2][4] = 1;
-    rx_tag[1][8] = 3;
+      for (int t = 4; t < 12; t++) rx_seq[k][t] = board_seq[t];
+    rx_seq[2][4] = 5;
+    rx_seq[1][8] = 0;
     run_to(3);
-    check(link_live == 4'hF, $sformatf("links %h live at the fourth trigger with tag 0", link_live));
+    check(link_live == 4'hF, $sformatf("links %h live at the fourth trigger with no dwell", link_live));
     run_to(4);
     wait (cycle > t0_cycle[4] + 400);
     check(link_live == ~(4'b1 << wrong_link), $sformatf("live links %h after the mismatch", link_live));

@@ -408,6 +408,10 @@ module tb_dwell;
       end
     end
     $display("test %s: %s", test_name, (errors + naming_errors == test_errors) ? "pass" : "FAIL");
+    if (errors + naming_errors != test_errors && $test$plusargs("stop")) begin
+      $display("FAIL %0d errors", errors + naming_errors);
+      $fatal(1, "tb_dwell stopped at the first failing test");
+    end
   endtask
 
   task automatic check(input logic condition, input string what);
@@ -727,45 +731,30 @@ module tb_dwell;
     end_test();
 
     // sequence numbers run 1 to 255 and skip 0 on the wrap; every dwell lasts
-    // one prt, so each message goes out only once the dwell before it is in force
+    // one prt, so each message goes out only once the dwell before it is in
+    // force. The dwell in use must follow the code, never give a number the
+    // code of no dwell, and tell apart any three numbers in a row
     begin_test("sequence_wrap");
-    join_all(4'hF);
-    commit(16'd1000, 16'd1, 32'd1);
-    for (int d = 0; d < 260; d++) begin
-      commit(16'(1001 + d), 16'd1, 32'(d + 2));
-      next_trigger();
-      if (last_ctx.dwell != 16'(1000 + d) || last_ctx.prt_count != 32'(d + 1) || last_ctx.flags != '0 || live != 4'hF) begin
-        check(1'b0, $sformatf("dwell %0d not taken cleanly", d));
-        break;
-      end
-      if (d == 254) check(cur_seq == 8'd255, "sequence 255");
-      if (d == 255) check(cur_seq == 8'd1, "sequence after 255");
-    end
-    check(underruns == '0, "a one-prt dwell repeated");
-    end_test();
-
-    // one-prt dwells run the sequence numbers from 1 to 255 and back to 1;
-    // the dwell in use must follow the code, never give a number the code of
-    // no dwell, and tell apart any three numbers in a row
-    begin_test("dwell_code_wrap");
     foreach (code_of[n]) code_of[n] = '0;
     join_all(4'hF);
     code_none = dwell_tag;
     check(!cur_valid && code_none == 3'd0, $sformatf("dwell in use %0d with no dwell in force", code_none));
-    commit(16'd1500, 16'd1, 32'd1);
-    for (int d = 0; d < 256; d++) begin
-      commit(16'(1501 + d), 16'd1, 32'(d + 2));
+    commit(16'd1000, 16'd1, 32'd1);
+    for (int d = 0; d < 260; d++) begin
+      commit(16'(1001 + d), 16'd1, 32'(d + 2));
       next_trigger();
-      if (!cur_valid || cur_seq != 8'(d % 255 + 1) || last_ctx.flags != '0 || live != 4'hF) begin
-        check(1'b0, $sformatf("dwell %0d in force as number %0d", d, cur_seq));
+      if (last_ctx.dwell != 16'(1000 + d) || last_ctx.prt_count != 32'(d + 1) || last_ctx.flags != '0 || live != 4'hF
+          || !cur_valid || cur_seq != 8'(d % 255 + 1)) begin
+        check(1'b0, $sformatf("dwell %0d not taken cleanly, number %0d", d, cur_seq));
         break;
       end
-      if (dwell_tag != use_code(cur_seq)) begin
+      if (dwell_tag != use_code(cur_seq))
         check(1'b0, $sformatf("number %0d gives dwell in use %0d, expected %0d", cur_seq, dwell_tag, use_code(cur_seq)));
-      end
       if (d < 255) code_of[cur_seq] = dwell_tag;
-      else check(dwell_tag == code_of[1], $sformatf("number 1 gives %0d after the wrap, %0d before", dwell_tag, code_of[1]));
+      else if (dwell_tag != code_of[cur_seq])
+        check(1'b0, $sformatf("number %0d gives %0d after the wrap, %0d before", cur_seq, dwell_tag, code_of[cur_seq]));
     end
+    check(underruns == '0, "a one-prt dwell repeated");
     for (int n = 1; n < 256; n++) begin
       n1 = n % 255 + 1;
       n2 = n1 % 255 + 1;
@@ -773,7 +762,7 @@ module tb_dwell;
         check(1'b0, $sformatf("numbers %0d %0d %0d give %0d %0d %0d, no dwell %0d",
                               n, n1, n2, code_of[n], code_of[n1], code_of[n2], code_none));
     end
-    $display("dwell_code_wrap: numbers 253 254 255 1 2 give %0d %0d %0d %0d %0d, no dwell %0d",
+    $display("sequence_wrap: numbers 253 254 255 1 2 give dwell in use %0d %0d %0d %0d %0d, no dwell %0d",
              code_of[253], code_of[254], code_of[255], code_of[1], code_of[2], code_none);
     end_test();
 
@@ -1012,7 +1001,7 @@ module tb_dwell;
   end
 
   initial begin
-    #200ms;
+    #120ms;
     $display("error: time-out in test %s", test_name);
     $display("FAIL: time-out");
     $fatal(1, "tb_dwell timed out");
