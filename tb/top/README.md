@@ -133,3 +133,19 @@ The checker's changes were each seen to fail on a planted input. With the choice
 | LINK_STATUS read | 0x000000FF | 0x00000F0F |
 
 The generator chose clk_proc edge slot 8, and the bench wrote phase 11. TRIGGER_PHASE gives phase 6 for the last trigger, whose t0 is on slot 3, which puts phase 11 on slot 8, so the bench's count of the cycle phase agrees with the timebase. The t0 of every trigger lies 4, 5, 14 or 15 cycles before the tick. Without the write the board re-phased five times, and the checker reports the TIMEBASE_PHASE read (`host read 777 of 010004 gave 00050011, expected 00000020 under mask ffff0020`) and every line (`line 0: mask f at the start and f at the end, the case has every link live on every line`). On a copy of the emulated run with the acknowledged TICK_CONTROL value changed from 0x28 to 0x2E, the checker fails four triggers as outside the keep-out of the fixed tick. A trigger outside the keep-out with a fixed tick, which sets flag 9 without moving the tick, is not modelled and fails the checker.
+
+## Design review cases with the dwell-in-use code
+
+The receiver model sends the dwell in use as 1 + ((n - 1) mod 7), holds two messages, runs the older one when no PRT message arrived and clears its messages at the fourth trigger without one. `make tb-dr` (12 side by side) and `make tb-short` were run on the committed RTL, and all 24 cases and short pass. tb-dr took 373 s, `dr11_reference_stop` took 254 s and `dr14_dwell_code` 220 s, and the other cases took 93 to 171 s. `short` alone took 92 s.
+
+In `dr14_dwell_code` receiver 2 took message 8 at 2,290,785,000 ps and ran dwell 7 on the older message at the three triggers after the noise began. At the trigger of line 10 it logged `quiet` and ran none. The board saw acknowledgement 8 at that trigger, so no flag 8 was set, and line 10 ended with flag 7, mask 0x4 and 9,272 zeroed element samples. Link 2 was masked on lines 11 and 12 and live on line 13, and LINK_STATUS read 0x000400FF. With bits [2:0] the receiver's field (0) would have equalled that of message 8. `dr15_return_pair` now also clears receiver 2's messages at line 4, four triggers after its pair turned noisy, and passes as before.
+
+| Case | Wall time | Result |
+|---|---|---|
+| `dr14_dwell_code` | 220 s | pass, flag 7 and mask 0x4 at the end of line 10, live again on line 13 |
+| `dr15_return_pair` | 167 s | pass |
+| `dr17_long_outage` | 164 s | pass |
+| `dr17_power_cycle` | 135 s | pass |
+| `short` (alone) | 92 s | pass |
+
+`dr14_dwell_code` needs 14 lines, because dwell 8 comes into force only after seven dwells of at least one line each, the four-trigger rule takes three more and the rejoin three, and it runs above 2.5 minutes. The new checks were each seen to fail on planted receiver logs (`test_no_dwell_under_message_8_is_dropped`, `test_receiver_rules_are_checked`). The case was not run on RTL with the bits [2:0] code.
