@@ -499,8 +499,9 @@ and LINK_STATUS[15:12].
      - RW
      - 0
      - [4:0] cycle phase for the sample tick, values above 19 act as 19,
-       [5] fixed. A write with [5] set moves the tick to the written phase
-       at once and returns every link from Measure on to Locked. A write
+       [5] fixed. A write with [5] set moves the tick to the first cycle of
+       the written phase from the second cycle after the write, and returns
+       every link from Measure on to Locked. A write
        with [5] clear returns to automatic placement at the next trigger.
 
 Weights and references

@@ -458,9 +458,10 @@ each trigger is the same tick only if the tick lies in the same interval as
 the receivers' sampling instants. The board cannot tell which interval that
 is, so the host then fixes the phase by writing TICK_CONTROL with bit 5 set.
 The written phase must put both trigger positions 3 to 7 and 13 to 17 cycles
-before a tick, with the tick in the receivers' interval. The tick moves at
-once, every link from Measure on returns to Locked, and the board no longer
-places the tick itself. A trigger outside 3 to 17 cycles then sets flag 9 and
+before a tick, with the tick in the receivers' interval. The cycle after the
+write has no tick, and the next tick falls on the first cycle of the written
+phase after it. Every link from Measure on returns to Locked, and the board
+no longer places the tick itself. A trigger outside 3 to 17 cycles then sets flag 9 and
 is counted without moving the tick. A write with bit 5 clear returns to
 automatic placement, and the next accepted trigger places the tick as after a
 reset. That placement moves the tick by at most 7 cycles within the sample of

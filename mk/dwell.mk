@@ -110,8 +110,8 @@ dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_r
 	@echo "planted choice caught: $$(grep -m1 '^error' $(DWELL_DIR)/sim/tb_dwell/choice.log)"
 	if timeout 120 $(DWELL_DIR)/sim/low_bits/Vtb_dwell +stop > $(DWELL_DIR)/sim/low_bits/run.log 2>&1; then \
 	  echo "dwell in use as bits [2:0] was not caught"; exit 1; fi
-	grep -q '^error: sequence_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log
-	@echo "bits [2:0] caught: $$(grep -m1 '^error: sequence_wrap: numbers' $(DWELL_DIR)/sim/low_bits/run.log)"
+	grep -qE '^error: (sequence_wrap: numbers|receiver [0-3] live and reports dwell in use)' $(DWELL_DIR)/sim/low_bits/run.log
+	@echo "bits [2:0] caught: $$(grep -m1 -E '^error: (sequence_wrap: numbers|receiver [0-3] live and reports)' $(DWELL_DIR)/sim/low_bits/run.log)"
 	if timeout 300 $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus +plant=expect_survive > $(DWELL_DIR)/sim/tb_regbus/plant.log 2>&1; then \
 	  echo "planted bridge expectation was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_regbus/plant.log

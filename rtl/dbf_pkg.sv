@@ -81,11 +81,18 @@ package dbf_pkg;
   endfunction
 
   // dwell in use as carried in H0[14:12]: 0 for none, otherwise 1 to 7, so
-  // that any three consecutive sequence numbers (1 to 255, wrapping) differ
+  // that any three consecutive sequence numbers (1 to 255, wrapping) differ.
+  // The modulo by 7 folds octal digits, because 8 is 1 modulo 7, to avoid a
+  // divider
   function automatic logic [2:0] dwell_code(input logic [7:0] seq);
     logic [7:0] below;
-    below = seq - 8'd1;
-    return (seq == '0) ? 3'd0 : 3'(below % 8'd7) + 3'd1;
+    logic [4:0] digits;
+    logic [3:0] folded;
+    below  = seq - 8'd1;
+    digits = 5'(below[2:0]) + 5'(below[5:3]) + 5'(below[7:6]);
+    folded = 4'(digits[2:0]) + 4'(digits[4:3]);
+    if (folded >= 4'd7) folded = folded - 4'd7;
+    return (seq == '0) ? 3'd0 : folded[2:0] + 3'd1;
   endfunction
 
 endpackage

@@ -97,12 +97,14 @@ module dbf_align_link (
   logic        silent;
 
   assign contiguous = have_last && index == next_index;
-  assign silent     = silence > SILENCE_LIMIT;
 
+  // silent is the registered form of silence > SILENCE_LIMIT, to keep the
+  // compare off the state logic
   always_ff @(posedge clk) begin
     if (rst || !locked) begin
       have_last <= 1'b0;
       silence   <= '0;
+      silent    <= 1'b0;
     end else begin
       if (header) begin
         next_index <= index + 16'd1;
@@ -110,6 +112,7 @@ module dbf_align_link (
       end
       if (header) silence <= '0;
       else if (!silent) silence <= silence + 6'd1;
+      silent <= !header && silence >= SILENCE_LIMIT;
     end
   end
 

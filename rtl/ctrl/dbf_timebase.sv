@@ -38,17 +38,17 @@ module dbf_timebase (
   assign cycle_phase_next = (cycle_phase == 5'd19) ? 5'd0 : cycle_phase + 5'd1;
 
   // sample tick, on the cycle at which to_tick is 0. It is placed by loading
-  // to_tick at an accepted trigger (place), or set to a written phase (set)
-  logic [4:0] to_tick, to_tick_next, set_value, set_distance;
-  logic       place, set, fixed, placed;
+  // to_tick at an accepted trigger (place). A fixed write holds the tick off
+  // (waiting) from the cycle after the write until the cycle phase reaches the
+  // written value, so the compare starts from registers
+  logic [4:0] to_tick, to_tick_next, set_value;
+  logic       place, waiting, arrive, fixed, placed;
 
-  assign set          = phase_write && phase_fixed;
-  assign set_value    = (phase_value > 5'd19) ? 5'd19 : phase_value;
-  assign set_distance = (set_value >= cycle_phase_next) ? set_value - cycle_phase_next
-                                                        : set_value + 5'd20 - cycle_phase_next;
+  assign arrive = waiting && cycle_phase_next == set_value;
 
   always_comb begin
-    if (set) to_tick_next = set_distance;
+    if (arrive) to_tick_next = '0;
+    else if (waiting || (phase_write && phase_fixed)) to_tick_next = 5'd31;
     else if (place) to_tick_next = TICK_AFTER;
     else if (to_tick == '0) to_tick_next = 5'd19;
     else to_tick_next = to_tick - 5'd1;
@@ -65,7 +65,7 @@ module dbf_timebase (
       cycle_phase <= cycle_phase_next;
       to_tick     <= to_tick_next;
       tick        <= to_tick_next == '0;
-      if (set) tick_phase <= set_value;
+      if (arrive) tick_phase <= set_value;
       else if (place) tick_phase <= (cycle_phase_next >= 5'd10) ? cycle_phase_next - 5'd10 : cycle_phase_next + 5'd10;
       if (tick) sample_count <= sample_count + 32'd1;
     end
@@ -75,13 +75,24 @@ module dbf_timebase (
   // return to automatic the next trigger places the tick as after a reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      fixed  <= 1'b0;
-      placed <= 1'b0;
-    end else if (phase_write) begin
-      fixed  <= phase_fixed;
-      placed <= 1'b0;
-    end else if (place) begin
-      placed <= 1'b1;
+      fixed     <= 1'b0;
+      placed    <= 1'b0;
+      waiting   <= 1'b0;
+      set_value <= '0;
+    end else begin
+      if (phase_write) begin
+        fixed  <= phase_fixed;
+        placed <= 1'b0;
+      end else if (place) begin
+        placed <= 1'b1;
+      end
+
+      if (phase_write) begin
+        waiting   <= phase_fixed;
+        set_value <= (phase_value > 5'd19) ? 5'd19 : phase_value;
+      end else if (arrive) begin
+        waiting <= 1'b0;
+      end
     end
   end
 
@@ -146,10 +157,20 @@ module dbf_timebase (
   logic outside;
 
   assign outside = to_tick < 5'd4 || to_tick > 5'd18;
-  assign place   = accept && !phase_write && !fixed && (!placed || outside);
+  assign place   = accept && !phase_write && !waiting && !fixed && (!placed || outside);
 
   // accepted trigger and the count of the first tick after it; with a fixed
-  // phase a tick can fall in t0 itself, and then it is not the first after t0
+  // phase a tick can fall in t0 itself, and then it is not the first after t0.
+  // An automatic placement never puts a tick in t0, which keeps accept out of
+  // the count's carry
+  logic tick_at_t0;
+
+  always_comb begin
+    if (waiting) tick_at_t0 = arrive;
+    else if (phase_write) tick_at_t0 = !phase_fixed && to_tick == 5'd1;
+    else tick_at_t0 = fixed && to_tick == 5'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       trig_accept     <= 1'b0;
@@ -164,10 +185,10 @@ module dbf_timebase (
     end else begin
       trig_accept  <= accept;
       trig_rephase <= accept && !phase_write && outside && (fixed || placed);
-      tick_moved   <= set || (place && placed);
+      tick_moved   <= (phase_write && phase_fixed) || (place && placed);
 
       if (accept) begin
-        trig_base    <= sample_count + 32'(tick) + 32'(to_tick_next == '0) + 32'd1;
+        trig_base    <= sample_count + 32'(tick) + 32'(tick_at_t0) + 32'd1;
         trig_phase   <= cycle_phase_next;
         trig_missing <= missing_pending;
         trig_ignored <= ignored_pending;

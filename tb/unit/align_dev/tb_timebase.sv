@@ -175,8 +175,9 @@ module tb_timebase;
     phase_write = 1'b0;
   endtask
 
-  // the first tick after a fixed write is on the next cycle of the written
-  // phase, then every 20 cycles, with one tick_moved pulse
+  // the first tick after a fixed write is on the written phase's first cycle
+  // from the second after the write, then every 20 cycles, with one
+  // tick_moved pulse
   task automatic expect_fixed_write(input int value, input int write_cycle, input int moves_before,
                                     output int distance);
     int target, expected_first, index, pulses;
@@ -184,10 +185,10 @@ module tb_timebase;
     while (cycle < write_cycle + 70) @(posedge clk);
 
     expected_first = -1;
-    for (int c = write_cycle + 1; c <= write_cycle + 20 && expected_first < 0; c++)
+    for (int c = write_cycle + 2; c <= write_cycle + 21 && expected_first < 0; c++)
       if ((c - release_cycle) % 20 == target) expected_first = c;
     if (plant == "fixed_late") expected_first++;
-    distance = expected_first - write_cycle - 1;
+    distance = expected_first - write_cycle - 2;
 
     index = first_tick_after(write_cycle);
     check(index >= 0 && ticks[index] == expected_first,
