@@ -6,11 +6,9 @@ const
   DWELL_IDS: 2 * SEQS;
   GRACE: 1;
 
-  -- dwell-in-use codes, 0 for none and distinct for any three numbers in a row
-  USE_CODES: SEQS + 1;
-
-  -- dwells a receiver can miss before it sees its lane as lost, standing for up to 253
-  OUTAGE: 2;
+  -- triggers in a row without a PRT message before a receiver sees its lane
+  -- as lost, standing for 4
+  SILENT: 2;
 
 type
   rx_t: scalarset(RX);
@@ -28,12 +26,14 @@ type
     prev: dwell_t;
     run: desc_t;
     heard: seq_t;
+    silent: 0..SILENT-1;
   end;
 
 var
   -- board
   cur: desc_t;
   named: desc_t;
+  chosen: boolean;
   take_next: boolean;
   queue: array [qindex_t] of desc_t;
   level: 0..QUEUE_DEPTH;
@@ -77,10 +77,18 @@ begin
   return !isundefined(cur.seq);
 end;
 
-function use_code(d: desc_t): 0..USE_CODES-1;
+-- 1 + ((n - 1) mod 7) in the link, which tells apart the numbers that a live
+-- receiver can run (checked at the dwell check), so the model compares numbers
+function use_code(d: desc_t): seq_t;
 begin
   if isundefined(d.seq) then return 0; end;
-  return (d.seq - 1) % (USE_CODES - 1) + 1;
+  return d.seq;
+end;
+
+function near_cur(d: desc_t): boolean;
+begin
+  return isundefined(d.seq) | !in_force() | d.seq = cur.seq | d.seq = pred(cur.seq)
+         | d.seq = succ(cur.seq);
 end;
 
 function same_dwell(a: desc_t; b: desc_t): boolean;
@@ -148,6 +156,7 @@ begin
   rx[k].ack := 0;
   undefine rx[k].dwell;
   undefine rx[k].prev;
+  rx[k].silent := 0;
 end;
 
 procedure receive(k: rx_t; m: desc_t; first: boolean);
@@ -254,6 +263,7 @@ startstate
 begin
   undefine cur;
   undefine named;
+  chosen := false;
   take_next := false;
   undefine queue;
   level := 0;
@@ -272,6 +282,7 @@ begin
     undefine rx[k].prev;
     undefine rx[k].run;
     undefine rx[k].heard;
+    rx[k].silent := 0;
     fed[k] := false;
     lapse[k] := 0;
   end;
@@ -305,9 +316,11 @@ ruleset k: rx_t do
     if lapse[k] > 0 & holds_cur(k) then lapse[k] := 0; end;
   end;
 
-  -- any copy of the PRT message may be lost
+  -- sent from the choice on, and any copy may be lost. A lane that passes a
+  -- copy is taken to pass one of the many dwell message copies of the PRT too
   rule "board sends PRT message"
-    lane[k] = LANE_UP & isundefined(rx[k].heard)
+    chosen & lane[k] = LANE_UP & isundefined(rx[k].heard)
+    & (fed[k] | !has_message(k))
   ==>
   begin
     if isundefined(named.seq) then
@@ -371,19 +384,48 @@ ruleset k: rx_t do
 
 end;
 
--- trigger, the dwell named at the last one comes into force and the next is chosen
+-- choice of the next trigger's dwell, once per PRT after the dwell check
+rule "board chooses the next dwell"
+  !chosen
+==>
+var lagging: boolean;
+begin
+  if (!in_force() | at_last) & level > 0 then
+    lagging := false;
+    for k: rx_t do
+      if live[k] & !acks_head(k) then lagging := true; end;
+    end;
+    if !lagging | waited = GRACE then
+      assert !lagging | repeats = GRACE "dwell named without every acknowledgement before it repeated";
+      named := queue[0];
+      take_next := true;
+    else
+      repeats := repeats + 1;
+      assert repeats <= GRACE "dwell repeated more than once at a boundary";
+      waited := waited + 1;
+      named := cur;
+    end;
+  else
+    named := cur;
+  end;
+  chosen := true;
+end;
+
+-- trigger, the named dwell comes into force
 ruleset last: boolean do
   rule "trigger"
-    (forall k: rx_t do
-       (lane[k] != LANE_UP | !has_message(k) | fed[k])
-     end)
+    chosen
+    & (forall k: rx_t do
+         (lane[k] != LANE_UP | !has_message(k) | fed[k])
+       end)
   ==>
   var take: boolean;
-      lagging: boolean;
       followed: array [rx_t] of boolean;
+      silenced: array [rx_t] of boolean;
   begin
     take := take_next;
     take_next := false;
+    chosen := false;
 
     -- named dwell into force
     if take then
@@ -396,17 +438,8 @@ ruleset last: boolean do
       end;
       undefine queue[QUEUE_DEPTH - 1];
       level := level - 1;
-
-      -- a noisy lane that outlasts OUTAGE dwells is seen as lost
-      for k: rx_t do
-        if rx[k].ack != 0 & (cur.dwell + DWELL_IDS - rx[k].dwell) % DWELL_IDS = OUTAGE + 1 then
-          assert lane[k] = LANE_NOISY "acknowledgement left behind on a working lane";
-          lane[k] := LANE_DOWN;
-          forget(k);
-          lapse[k] := 1;
-        end;
-      end;
     end;
+    undefine named;
     if in_force() & last then at_last := true; end;
 
     -- masks, against the dwell in force and the queue after the trigger
@@ -421,34 +454,26 @@ ruleset last: boolean do
       end;
     end;
 
-    -- receivers switch
+    -- receivers switch, and one that heard no PRT message at SILENT triggers
+    -- in a row sees its lane as lost
     for k: rx_t do
-      follow(k, followed[k]);
-    end;
-
-    -- dwell of the next trigger
-    if (!in_force() | at_last) & level > 0 then
-      lagging := false;
-      for k: rx_t do
-        if live[k] & !acks_head(k) then lagging := true; end;
-      end;
-      if !lagging | waited = GRACE then
-        assert !lagging | repeats = GRACE "dwell named without every acknowledgement before it repeated";
-        named := queue[0];
-        take_next := true;
+      silenced[k] := false;
+      if !isundefined(rx[k].heard) | rx[k].ack = 0 then
+        rx[k].silent := 0;
+      elsif rx[k].silent < SILENT - 1 then
+        rx[k].silent := rx[k].silent + 1;
       else
-        repeats := repeats + 1;
-        assert repeats <= GRACE "dwell repeated more than once at a boundary";
-        waited := waited + 1;
-        named := cur;
+        rx[k].silent := 0;
+        silenced[k] := true;
+        forget(k);
       end;
-    else
-      named := cur;
+      follow(k, followed[k]);
     end;
 
     -- dwell check at the flagged header
     for k: rx_t do
       if live[k] then
+        assert near_cur(rx[k].run) "live receiver runs a dwell that its dwell-in-use code cannot tell apart";
         if use_code(rx[k].run) != use_code(cur) then
           assert !followed[k] "receiver dropped although it switched to the named dwell";
           live[k] := false;
@@ -459,14 +484,16 @@ ruleset last: boolean do
     end;
 
     for k: rx_t do
-      if lapse[k] = 2 then
+      if silenced[k] then
+        lapse[k] := 1;
+      elsif lapse[k] = 2 then
         assert !live[k] | holds_cur(k) "receiver left live a whole PRT after losing its return lane";
         lapse[k] := 0;
       elsif lapse[k] = 1 then
         lapse[k] := 2;
       end;
 
-      if link_up[k] then view[k] := rx[k].ack; end;
+      if link_up[k] & !silenced[k] then view[k] := rx[k].ack; end;
       dropped[k] := false;
       fed[k] := false;
     end;

@@ -7,7 +7,7 @@ const
   GRACE: 1;
 
 type
-  rx_t: 0..RX-1;
+  rx_t: scalarset(RX);
   seq_t: 0..SEQS;
   dwell_t: 0..DWELL_IDS-1;
   slot_t: 0..DEPTH-1;
@@ -31,13 +31,17 @@ var
   cur: desc_t;
   waited: 0..GRACE;
 
-  -- decision registered in the cycle before a trigger
-  dec_take: boolean;
-  dec_wait: boolean;
+  -- choice registered once per PRT
+  chosen: boolean;
+  choose_last: boolean;
+  choose_before: boolean;
+  armed: boolean;
+  armed_wait: boolean;
+
+  -- rejoin and drop compares, registered in every cycle
   dec_acks_ok: array [rx_t] of boolean;
   dec_uncovered: array [rx_t] of boolean;
   snap_view: array [rx_t] of seq_t;
-  snap_live: array [rx_t] of boolean;
   snap_level: 0..DEPTH;
 
   -- acknowledgements read from frame headers, cleared while unlocked, and
@@ -50,19 +54,15 @@ var
   -- link states of the alignment unit
   link: array [rx_t] of link_state_t;
 
-  -- line start stage
   trig_last: boolean;
   trig_before: boolean;
-  line_start: boolean;
-  ctx_dwell: dwell_t;
-  ctx_underrun: boolean;
 
-  -- reference: the atomic rule applied to the state of the trigger cycle
+  -- reference: the atomic rule applied to what the choice and the trigger saw
+  ref_take: boolean;
   ref_cur: desc_t;
   ref_queue: array [slot_t] of desc_t;
   ref_level: 0..DEPTH;
   ref_live: array [rx_t] of boolean;
-  ref_underrun: boolean;
 
 -- registered compare of a link's acknowledgement with a queue slot
 function matches(k: rx_t; slot: slot_t): boolean;
@@ -107,8 +107,12 @@ begin
   next_dwell := 0;
   undefine cur;
   waited := 0;
-  dec_take := false;
-  dec_wait := false;
+  chosen := true;
+  choose_last := false;
+  choose_before := false;
+  armed := false;
+  armed_wait := false;
+  ref_take := false;
   snap_level := 0;
   for k: rx_t do
     view[k] := 0;
@@ -117,38 +121,38 @@ begin
     dec_acks_ok[k] := true;
     dec_uncovered[k] := false;
     snap_view[k] := 0;
-    snap_live[k] := false;
   end;
   trig_last := false;
   trig_before := false;
-  line_start := false;
   written_last := false;
   undefine written_slot;
-  undefine ctx_dwell;
-  ctx_underrun := false;
   undefine ref_cur;
   undefine ref_queue;
   ref_level := 0;
   for k: rx_t do ref_live[k] := false; end;
-  ref_underrun := false;
 end;
 
-ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
+ruleset trig: boolean; choose: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
   rule "clock"
-    -- triggers are at least the hold-off apart, and at a trigger every
-    -- locked link shows an acknowledgement the distribution model allows
-    !(trig & (trig_last | trig_before))
+    -- the choice falls once per PRT, after the state of the trigger has
+    -- settled and at least two cycles before the next trigger, and the first
+    -- trigger after reset comes with nothing chosen
+    (ev = HEADER | ack = 0)
+    & !(trig & choose)
+    & (!trig | (chosen & !choose_last & !choose_before))
+    & (!choose | (!chosen & !trig_last & !trig_before))
+    & (ev != LOCK | link[k] = DOWN)
+    & (ev != PROMOTE | link[k] = LOCKED)
+    & (ev != HEADER | (link[k] != DOWN & ack_possible(ack)))
+    -- at a trigger every locked link shows an acknowledgement the
+    -- distribution model allows
     & (!trig | forall k2: rx_t do
                  link[k2] = DOWN | (ack_possible(view[k2]) & ack_possible(snap_view[k2]))
                end)
-    & (ev = HEADER | ack = 0)
-    & (ev != HEADER | (link[k] != DOWN & ack_possible(ack)))
-    & (ev != LOCK | link[k] = DOWN)
-    & (ev != PROMOTE | link[k] = LOCKED)
   ==>
   var head0, head1, cur_post: desc_t;
       boundary, take, underrun, commit_ok: boolean;
-      ref_take, ref_lagging: boolean;
+      ref_lagging, ref_underrun: boolean;
       ref_took: 0..1;
       next_take, next_lagging: boolean;
       next_acks_cur, next_acks_head: array [rx_t] of boolean;
@@ -156,15 +160,6 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
       entry: desc_t;
       live_before: array [rx_t] of boolean;
   begin
-    -- checks of the line start cycle against the reference
-    if line_start then
-      if isundefined(ref_cur.seq) then
-        error "line started without a dwell in force";
-      end;
-      assert ctx_dwell = ref_cur.dwell "line context names the wrong dwell";
-      assert ctx_underrun = ref_underrun "underrun flag differs";
-      assert cur = ref_cur "dwell in force differs";
-    end;
     for k2: rx_t do
       assert (link[k2] = LIVE) = ref_live[k2] "link mask differs";
     end;
@@ -186,28 +181,40 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
       live_before[k2] := link[k2] = LIVE;
     end;
 
-    -- outputs of the decision registers
-    take := trig & dec_take;
+    -- the choice, from the registered compares and the queue before this cycle's commit
+    next_lagging := false;
+    for k2: rx_t do
+      if live_before[k2] & level > 0 & !matches(k2, rd) then next_lagging := true; end;
+    end;
+    next_take := boundary & level > 0 & (!next_lagging | waited = GRACE);
+
+    -- outputs of the registers
+    take := trig & armed;
     underrun := trig & boundary & !isundefined(cur.seq) & !take;
     for k2: rx_t do
-      acks_ok[k2] := dec_acks_ok[k2];
-      force_drop[k2] := trig & live_before[k2] & dec_uncovered[k2];
+      acks_ok[k2] := false;
+      force_drop[k2] := false;
+      if trig then
+        acks_ok[k2] := dec_acks_ok[k2];
+        force_drop[k2] := live_before[k2] & dec_uncovered[k2];
+      end;
     end;
     if take then cur_post := head0; else cur_post := cur; end;
 
-    -- reference: the atomic rule on the registers of the cycle before the trigger
-    if trig then
-      ref_take := false;
-      ref_underrun := false;
-      if boundary then
-        ref_lagging := false;
-        for k2: rx_t do
-          if snap_live[k2] & snap_level > 0 & snap_view[k2] != ref_queue[0].seq then ref_lagging := true; end;
-        end;
-        ref_take := snap_level > 0 & (!ref_lagging | waited = GRACE);
-        ref_underrun := !ref_take & !isundefined(ref_cur.seq);
+    -- reference: the atomic rule at the choice, on the acknowledgements its compares saw
+    if choose then
+      ref_lagging := false;
+      for k2: rx_t do
+        if ref_live[k2] & ref_level > 0 & view_prev[k2] != ref_queue[0].seq then ref_lagging := true; end;
       end;
+      ref_take := ref_level > 0 & (!ref_lagging | waited = GRACE);
+    end;
+
+    -- reference at the trigger: the named dwell into force, and the masks on
+    -- the acknowledgements of the cycle before against the queue after it
+    if trig then
       ref_took := 0;
+      ref_underrun := !ref_take & !isundefined(ref_cur.seq);
       if ref_take then
         ref_took := 1;
         ref_cur := ref_queue[0];
@@ -217,6 +224,7 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
         undefine ref_queue[DEPTH - 1];
         ref_level := ref_level - 1;
       end;
+      ref_take := false;
       for k2: rx_t do
         if ref_live[k2] then
           if ev = LOCK_LOST & k = k2 then
@@ -234,14 +242,19 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
       ref_live[k] := false;
     end;
 
-    -- next decision, from the registered compares and the queue before this cycle's commit
-    next_lagging := false;
-    for k2: rx_t do
-      if live_before[k2] & level > 0 & !matches(k2, rd) then next_lagging := true; end;
+    -- line context as it is registered, against the reference
+    if trig & !isundefined(cur_post.seq) then
+      if isundefined(ref_cur.seq) then
+        error "line started without a dwell in force";
+      end;
+      assert cur_post.dwell = ref_cur.dwell "line context names the wrong dwell";
+      assert underrun = ref_underrun "underrun flag differs";
+      assert cur_post = ref_cur "dwell in force differs";
     end;
-    next_take := boundary & level > 0 & (!next_lagging | waited = GRACE);
+
+    -- rejoin and drop compares against the queue as it will stand after the trigger
     for k2: rx_t do
-      if next_take then
+      if armed then
         next_acks_cur[k2] := matches(k2, rd) | (level > 1 & matches(k2, (rd + 1) % DEPTH));
         next_acks_head[k2] := level <= 1 | matches(k2, (rd + 1) % DEPTH);
       else
@@ -267,17 +280,26 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
       rd := (rd + 1) % DEPTH;
       cur := cur_post;
       waited := 0;
-    elsif trig & dec_wait then
+    elsif trig & armed_wait then
       waited := waited + 1;
     end;
 
-    dec_take := next_take;
-    dec_wait := boundary & level > 0 & !next_take;
+    if choose then
+      armed := next_take;
+      armed_wait := boundary & level > 0 & !next_take;
+      chosen := true;
+    elsif trig then
+      armed := false;
+      armed_wait := false;
+      chosen := false;
+    end;
+    choose_before := choose_last;
+    choose_last := choose;
+
     for k2: rx_t do
       dec_acks_ok[k2] := next_acks_cur[k2] & next_acks_head[k2];
       dec_uncovered[k2] := !next_acks_cur[k2];
       snap_view[k2] := view_prev[k2];
-      snap_live[k2] := live_before[k2];
     end;
     snap_level := level;
     if take & !commit_ok then
@@ -288,13 +310,13 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
 
     trig_before := trig_last;
     trig_last := trig;
-    line_start := trig & !isundefined(cur_post.seq);
-    if line_start then
-      ctx_dwell := cur_post.dwell;
-      ctx_underrun := underrun;
-    else
-      undefine ctx_dwell;
-      ctx_underrun := false;
+
+    -- what only the next trigger reads is left undefined where none can follow
+    if !chosen | choose_last | choose_before then
+      undefine dec_acks_ok;
+      undefine dec_uncovered;
+      undefine snap_view;
+      undefine snap_level;
     end;
 
     -- alignment unit link states
@@ -323,4 +345,3 @@ ruleset trig: boolean; commit: boolean; k: rx_t; ev: event_t; ack: seq_t do
     end;
   end;
 end;
-
