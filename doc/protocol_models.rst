@@ -24,18 +24,18 @@ states that differ only in stale contents are merged.
      - 1,492,611
      - 55 s
    * - dwell_distribution
-     - 2 receivers, queue depth 2, sequence numbers 1 to 5, outages of up to
-       2 dwells, lines always enabled
-     - 3,646,623
-     - 133 s
+     - 2 receivers, queue depth 2, sequence numbers 1 to 5, lane loss after
+       2 triggers without a PRT message, lines always enabled
+     - 4,639,577
+     - 148 s
    * - dwell_pipeline
      - 2 links, queue depth 2, sequence numbers 1 to 4, dwells of one PRT
-     - 1,353,117
-     - 210 s
+     - 446,248
+     - 107 s
 
 ``make dwell-model-mutants`` plants one fault at a time in a copy of a model
 (the list is ``model/murphi/mutants.tsv``) and fails unless the model reports
-an error for every one. All 21 were caught.
+an error for every one. All 23 were caught.
 
 Host command channel
 ~~~~~~~~~~~~~~~~~~~~
@@ -145,13 +145,15 @@ The model contains the dwell queue, the dwell in force, the dwell named for
 the next trigger, the acknowledgement that the board last read from each
 receiver, the live set, and receivers that take messages and switch dwells by
 the rules below. At each trigger the named dwell comes into force, the masks
-change, the receivers switch, the board chooses the dwell of the next trigger
-and the dwell check is made, in that order, because the choice 3 cycles after
-*t0* always comes before the trigger-flagged header. Every copy of a PRT
-message can be lost at every receiver. Links drop and lock again, and a return
-lane can be lost, which the receiver sees, or noisy, which it does not, for
-any number of PRTs or for good. The host appends descriptors at any time, and
-each PRT may be the last of its dwell. It checks these properties:
+change, the receivers switch and the dwell check is made at the flagged
+header. The board chooses the dwell of the next trigger in a step of its own,
+which can fall anywhere between that trigger and the next, so an
+acknowledgement read before the choice counts toward it and one read after it
+does not. The PRT message is sent only after the choice, and every copy of it
+can be lost at every receiver. Links drop and lock again, and a return lane
+can be lost, which the receiver sees, or noisy, which it does not, for any
+number of PRTs or for good. The host appends descriptors at any time, and each
+PRT may be the last of its dwell. The model checks these properties:
 
 * a descriptor is named only when every live receiver has acknowledged its
   message, or after the dwell in force has repeated once;
@@ -161,141 +163,172 @@ each PRT may be the last of its dwell. It checks these properties:
   number that the board sent under that sequence number;
 * a receiver is unmasked only when it holds the messages of the dwell in force
   and of the queued dwell as the queue stands after that trigger;
-* after the dwell check every live receiver runs the dwell in force, and a
-  receiver that received the PRT message and holds the named message is never
-  dropped by the check;
+* at the dwell check a live receiver runs the dwell in force, the one before
+  it, the queued one or no dwell, and after the check every live receiver
+  runs the dwell in force;
+* a receiver that received the PRT message and holds the named message is
+  never dropped by the check;
 * every receiver can always become live again with the queue drained, also
   after an outage of several dwells.
 
-The receiver rules that the model fixes are these. A receiver takes a
-message whose sequence number follows the one it acknowledges, ignores a
-repeat of its current or previous message, and reports 0 while it holds no
-message. A receiver that holds no message takes only a message with word 1
-bit 8 set. A receiver that loses its return lane, or is powered up, clears its
-acknowledgement to 0. A receiver that sees any other sequence number has
-missed messages that the board no longer sends, and treats it as a loss of
-the lane. It clears its acknowledgement and takes the message if bit 8 is
-set, which is always so for the message of the dwell in force. This is how a
-receiver rejoins after an outage of several dwells. The board then sends it
-the message of the dwell in force with bit 8 set and the queued message after
-it, and the receiver is live again once it has acknowledged both.
+A receiver takes a message whose sequence number follows the one it
+acknowledges, ignores a repeat of its current or previous message, and
+reports 0 while it holds no message. A receiver that holds no message takes
+only a message with word 1 bit 8 set. A receiver that loses its return lane,
+or is powered up, clears its acknowledgement to 0. A receiver that sees any
+other sequence number has missed messages that the board no longer sends, and
+treats it as a loss of the lane. It clears its acknowledgement and takes the
+message if bit 8 is set, which is always so for the message of the dwell in
+force. This is how a receiver rejoins after an outage of several dwells. The
+board then sends it the message of the dwell in force with bit 8 set and the
+queued message after it, and the receiver is live again once it has
+acknowledged both. A receiver that drops the clear on an unexpected number
+keeps its old acknowledgement and is unmasked without the messages it
+acknowledges (fault ``no_clear_on_unexpected``).
 
-At a trigger the receiver runs the dwell named by the last good PRT message
-since its previous trigger if it holds that message. Otherwise it runs the
-oldest message it holds, which is the dwell it already runs whenever it still
-holds that dwell's message, and no dwell if it holds none. It holds at most
-two messages and lets the older one go when it takes a third. A receiver that
-instead keeps a dwell whose message it no longer holds can run an old dwell
-for many dwells and is made live when that dwell's number matches the dwell
-in force in the dwell-in-use field (fault ``keep_dwell_unheld``). Under this
-rule a receiver that can be made live runs the dwell in force, the one before
-it, the queued one or no dwell, and the field must tell those four apart. The model codes the dwell in use as 0 for none and as a value that
-differs for any three numbers in a row. With bits [2:0] of the number, a
-receiver that lost its messages just before a trigger runs no dwell, reports
-0 as number 8 does, and stays live (fault ``dwell_code_low_bits``).
+At a trigger a receiver switches as given under Return lane. When it switches
+to the newer of the two messages it holds, it lets the older one go, so the
+older message it holds is that of the dwell it runs unless it could not
+switch. Under this rule a live receiver runs one of the four dwells listed in
+the properties, and any three consecutive numbers and no dwell get different
+codes. The model therefore compares sequence numbers in place of the code,
+and the property fails if a live receiver runs any other dwell. A receiver
+that instead keeps a dwell whose message it no longer holds can run an old
+dwell for many dwells and be live while it does, and the code of such a dwell
+can match that of the dwell in force (fault ``keep_dwell_unheld``). With bits
+[2:0] of the number as the code, a receiver that lost its messages just
+before a trigger runs no dwell, reports 0 as number 8 does, and stays live
+(fault ``dwell_code_low_bits``, in which number 4 of the model stands for 8).
+
+A receiver that hears no PRT message at SILENT triggers in a row forgets its
+messages as on a loss of its lane, and runs no dwell from that trigger. The
+board's view of its acknowledgement can then lag the newest number in use by
+at most SILENT + 3 numbers. One is for the message that it had not yet taken
+when its lane failed, one for each trigger up to and including the one after
+it clears, because the board may read the clear only after that trigger, and
+one for the queued dwell. In the system that is 7 of the 255 numbers. The
+model has 5 numbers and counts SILENT = 2 triggers. With SILENT = 3 it
+reports a receiver unmasked without the messages it acknowledged. Without the
+rule a receiver on a noisy lane keeps its acknowledgement while the board
+moves on, and the same error is reported (fault ``no_silent_lane_loss``).
 
 The board sends each receiver the oldest message it has not acknowledged, the
 dwell in force first. It sets bit 8 on the message of the dwell in force, and
 on the message of the queued dwell while no dwell is in force. It compares
 acknowledgements only for equality with the two sequence numbers in use, so
-the numbers in flight must all differ. A receiver on a noisy lane keeps its
-acknowledgement while the board moves on. The model treats a noisy lane that
-outlasts OUTAGE = 2 dwells as lost, which stands for an outage of up to 253
-dwells, and then needs 5 numbers, so that neither the receiver's number nor
-the board's view of it wraps onto a number in use. With numbers 1 to 3 the
-model unmasks a receiver whose old acknowledgement equals the new queued
-number (fault ``small_sequence_space``). A receiver that drops the clear on
-an unexpected number never acknowledges again (fault
-``no_clear_on_unexpected``).
+the numbers in flight must all differ. With numbers 1 to 3 the model unmasks
+a receiver whose old acknowledgement equals the new queued number (fault
+``small_sequence_space``).
 
 A receiver whose return lane fails for good is dropped when the next dwell
 comes into force, after one repeat, and the sequence goes on. A board that
 repeats until every live receiver has acknowledged repeats twice (fault
-``repeat_until_acknowledged``). A receiver that
-switches at the first PRT of its next descriptor instead of by the PRT
-message runs the queued dwell at a repeat, and a board that takes its choice
-at the boundary trigger puts a dwell in force that the PRT message did not
-name. Both drop receivers that did everything right (faults
-``switch_at_first_prt`` and ``choice_at_boundary``). Without the drop for a
-missing acknowledgement the model finds no error, because every such receiver
-runs another dwell and fails the dwell check at the same trigger.
+``repeat_until_acknowledged``). A receiver that switches at the first PRT of
+its next descriptor instead of by the PRT message runs the queued dwell at a
+repeat, and a board that decides at the boundary trigger instead of taking its
+choice puts a dwell in force that the PRT message did not name. Both drop
+receivers that did everything right (faults ``switch_at_first_prt`` and
+``choice_at_boundary``). Without the drop for a missing acknowledgement the
+model finds no error, because every such receiver runs another dwell and
+fails the dwell check at the same trigger.
 
 The model assumes that a receiver with a working return lane receives at
 least one copy of a dwell message in every PRT in which the board has one to
-send. The board reads an acknowledgement as soon as it changes, except after
-a receiver clears it, when the read may come after the next trigger. One
-return lane fails at a time. The numbers are renumbered after every trigger
-so that the dwell in force is dwell 0, and the receivers are a scalarset, so
-states that differ only by a rotation of the numbers or an exchange of the
-receivers are merged. A receiver restart is modelled as a link drop followed
-by a loss of the return lane, after which the receiver runs no dwell from its
-next trigger. The rejoin path of the alignment unit is reduced to lock and
+send. It also assumes that a lane that passes a copy of the PRT message passes
+a copy of a dwell message that the board has for it in the same PRT, because a
+receiver that has not acknowledged gets about 19 dwell message copies for
+each copy of the PRT message. Without this second assumption the model finds
+a lane that passes only PRT messages. The receiver then counts no silent
+trigger, its acknowledgement ages, and the board unmasks it with an old
+message once the numbers wrap. In the system that takes 254 dwells in which
+every dwell message copy is lost and a PRT message copy arrives at least once
+in every 4 PRTs, and no receiver rule covers it.
+
+The board reads an acknowledgement as soon as it changes, except after a
+receiver clears it, when the read may come after the next trigger. One return
+lane fails at a time. The numbers are renumbered after every trigger so that
+the dwell in force is dwell 0, and the receivers are a scalarset, so states
+that differ only by a rotation of the numbers or an exchange of the receivers
+are merged. A receiver restart is modelled as a link drop followed by a loss
+of the return lane, after which the receiver runs no dwell from its next
+trigger. The rejoin path of the alignment unit is reduced to lock and
 candidate. Lines are always enabled, so the rule that a named descriptor comes
-into force after lines have been disabled is not covered. A version that
-disabled lines for one PRT at a time checked 8,199,342 states in 269 s
-without an error, too close to the limit to be kept.
+into force after lines have been disabled is not covered. An earlier version,
+with the choice made at the trigger, that disabled lines for one PRT at a time
+checked 8,199,342 states in 269 s without an error, too close to the limit to
+be kept.
 
 Trigger pipeline
 ~~~~~~~~~~~~~~~~
-
-The pipeline model still follows the earlier rule, in which the boundary
-decision is registered in the cycle before the trigger, and does not contain
-the choice 3 cycles after *t0*. A version with the choice registered at
-*t0* + 3, a cycle count since the trigger and the acknowledgement compares
-taken against the registered choice passed 1,770,000 states in 520 s on one
-thread without an error and without finishing, and needs a further cut before
-it can replace the one described below.
 
 The pipeline model follows dbf_dwell and the link states of dbf_align cycle by
 cycle. Its tables are the descriptor queue as a circular buffer with a read
 index and a level, the sequence number of each entry, the acknowledgement
 register per link with its registered compares against every entry, and the
-link state per link. In every cycle the boundary decision is computed from
-those registers and registered. In the trigger cycle *t0* the registered
-decision pops the queue, the alignment unit moves a candidate link to live or
-drops a live link, and the line context is written. The line start follows at
-*t0* + 1. A commit, a frame header or a loss of lock can arrive in any cycle,
-including *t0* and the cycles just before it.
+link state per link. The choice of the next trigger's dwell is registered once
+per PRT and held until the trigger, which clears it. The choice reads the
+registered compares and the queue level before the commit of its own cycle.
+In every cycle the compares that decide a drop or a rejoin are taken against
+the queue as it will stand after the trigger, according to the held choice,
+and registered. In the trigger cycle *t0* the held choice pops the queue, the
+alignment unit moves a candidate link to live or drops a live link, and the
+line context is written.
+
+The choice cycle stands for CHOICE_AT. In the model it can fall in any cycle
+from *t0* + 3 to three cycles before the next trigger, and a commit, a frame
+header or a loss of lock can arrive in any cycle before or after it,
+including the choice cycle itself, *t0* and the cycles just before it. The
+cycles between the choice and the trigger let the registered compares see
+the held choice, and CHOICE_AT leaves 8,600 of them before the earliest next
+trigger.
+The first trigger after a reset comes with nothing chosen, as in dbf_dwell,
+and takes no descriptor.
 
 The only bypass is that the acknowledgements that decide a rejoin or a drop
 are compared with the dwell in force and the queued dwell as they will stand
-after the trigger. There is no stall. A commit into a full queue is refused on
-the register bus. The model compares the pipeline in every cycle with the
-atomic rule of the distribution model, applied to the acknowledgements and
-queue level that the registered decision saw. Without the bypass a link is
-unmasked without the message of the newly queued dwell (fault
-``no_rejoin_bypass``), and a level update that ignores a push and a pop in the
-same cycle loses a descriptor (fault ``level_push_and_pop``).
+after the trigger. There is no stall. A commit into a full queue is refused
+on the register bus. The model checks the pipeline against the atomic rules
+of the distribution model in every cycle. The choice is checked against the
+rule applied to the acknowledgements and queue level that its compares saw,
+and the masks, the dwell in force and the line context at each trigger
+against the rule applied to the acknowledgements of the cycle before. Without
+the bypass a link is unmasked without the message of the newly queued dwell
+(fault ``no_rejoin_bypass``). A level update that ignores a push and a pop in
+the same cycle loses a descriptor (fault ``level_push_and_pop``). A board
+that decides at the trigger from the compares of that cycle, instead of
+taking the held choice, takes descriptors that the choice did not name (fault
+``choice_at_trigger``).
 
-Because the decision and the compares are registered, a commit in the cycle
-before the trigger, and a frame header in the two cycles before it, count as
-arriving after the trigger. The compare of an entry written in the same cycle
-is forced false, because its number has never been sent. The model also found
-that a stale acknowledgement left over from an earlier dwell can equal a newly
-committed number once the queue wraps. This cannot happen in the system,
-because every locked link's acknowledgement is read at least once per PRT and
-lies in the window of the distribution model, and the model now assumes that
-window at every trigger. Triggers are at least TRIG_HOLDOFF apart, and the
-model allows any gap of three cycles or more. With triggers in consecutive
-cycles the registered decision is stale, and the model finds the grace counter
-overflowing.
+Because the compares are registered, a frame header in the choice cycle or
+the cycle before it counts as arriving after the choice. A commit in the
+cycle before the trigger, and a frame header in the two cycles before it,
+count as arriving after the trigger. The compare of an entry written in the
+same cycle is forced false, because its number has never been sent. The
+model also found that a stale acknowledgement left over from an earlier dwell
+can equal a newly committed number once the queue wraps. This cannot happen
+in the system, because every locked link's acknowledgement is read at least
+once per PRT and lies in the window of the distribution model, and the model
+assumes that window at every trigger.
 
-The first version of this model, with dwells of one or two PRTs and dwell
-identities twice the sequence space, ran past five minutes. It was cut to
-dwells of one PRT, so that every trigger is a boundary, and to dwell
-identities equal to the sequence numbers. It therefore leaves out triggers in
-the middle of a dwell, which the distribution model covers, and it cannot tell
-two dwells with the same number apart.
+The model is cut to dwells of one PRT, so that every trigger is a boundary,
+and to dwell identities equal to the sequence numbers. It therefore leaves out
+triggers in the middle of a dwell, which the distribution model covers, and
+it cannot tell two dwells with the same number apart. The links are a
+scalarset, and the registers that only a trigger reads are left undefined in
+the cycles after which no trigger can come. Without that, the model passed
+1,220,000 states in 208 s with its queue still growing.
 
 Decisions
 ~~~~~~~~~
+
+Unit tests are in tb/unit/ctrl_dev unless another place is named.
 
 .. list-table::
    :header-rows: 1
 
    * - Case found
      - Decision
-     - Test in tb/unit/ctrl_dev
+     - Test
    * - A receiver loses its return lane after the board last read its
        acknowledgement and before a trigger, and is unmasked or kept live with
        a stale acknowledgement.
@@ -333,29 +366,35 @@ Decisions
    * - A receiver that missed the PRT messages of several dwells keeps an
        old dwell whose message it no longer holds, and is made live when the
        dwell-in-use field of that dwell matches the dwell in force.
-     - A receiver runs the named dwell if it holds its message, otherwise the
-       oldest message it holds, and no dwell if it holds none. It holds at
-       most two messages.
-     - none yet
+     - Decided. A receiver runs the named dwell if it holds its message,
+       otherwise the older message it holds, and no dwell if it holds none.
+       It holds at most two messages.
+     - dwell_check in tb/unit/align_dev, dr14_dwell_code at top level
    * - A receiver that lost its messages just before a trigger runs no dwell,
        reports 0, and passes the check against a dwell whose number is a
        multiple of 8.
-     - The dwell in use is 0 for none and 1 + (n - 1) mod 7 for number n,
-       which differs for any three numbers in a row, also across 255 to 1.
-     - none yet
+     - Decided. The dwell in use is 0 for none and 1 + ((n - 1) mod 7) for
+       number n, which differs for any three numbers in a row, also across
+       255 to 1.
+     - sequence_wrap, dwell_check in tb/unit/align_dev, dr14_dwell_code at
+       top level
    * - A receiver on a noisy lane that misses 254 dwells or more sees the
        current number again and takes nothing.
-     - Not covered. The model assumes a receiver sees such an outage as a
-       loss of its lane.
+     - Decided. A receiver that receives no good PRT message before 4
+       triggers in a row treats it as a loss of its return lane.
+     - dr14_dwell_code and dr15_return_pair at top level
+   * - A lane that passes PRT messages and loses every dwell message lets
+       the acknowledgement age without a silent trigger.
+     - Not covered. The model assumes that such a lane passes a dwell message
+       in the same PRT.
      - none
 
-The choice of the next dwell is registered 3 cycles after *t0*, so that the
-link state logic of the alignment unit and the PRT message start from flops.
-Each
-dwell message and PRT message on the return lane is followed by one RL_IDLE
-word, so that the receiver's acknowledgement reaches the board before the
-lane chooses its next message. Without it the same message was sent twice in
-the stale_view_restart test.
+The choice of the next dwell is registered once per PRT and the drop and
+rejoin compares in every cycle, so that the link state logic of the alignment
+unit and the PRT message start from flops. Each dwell message and PRT message
+on the return lane is followed by one RL_IDLE word, so that the receiver's
+acknowledgement reaches the board before the lane chooses its next message.
+Without it the same message was sent twice in the stale_view_restart test.
 
 Register bus across a proc reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
