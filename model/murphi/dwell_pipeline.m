@@ -54,6 +54,7 @@ var
   -- link states of the alignment unit
   link: array [rx_t] of link_state_t;
 
+  -- trigger hold-off
   trig_last: boolean;
   trig_before: boolean;
 
