@@ -364,17 +364,22 @@ chooses its next message. A dwell message with its idle word takes 9 words
 first PRT message ends at most 1,152 + 768 cycles after the choice, which is
 6,680 cycles before the earliest next trigger.
 
-A receiver holds at most two dwell messages and drops the older one when it
-takes a third. At each trigger it runs the dwell named by the last PRT message
-that it received with a good CRC since its previous trigger, if it holds that
-message. Otherwise it runs the dwell of the older message it holds, or none if
-it holds none, and the board drops it at the trigger-flagged header if that
+A receiver holds at most two dwell messages, normally that of the dwell it
+runs and the one taken after it. It drops the older one when it takes a third,
+and when it switches to the newer one. At each trigger it runs the dwell named
+by the last PRT message that it received with a good CRC since its previous
+trigger, if it holds that message. Otherwise it runs the dwell of the older
+message it holds, which is its present dwell while it still holds it, or none
+if it holds none, and the board drops it at the trigger-flagged header if that
 differs from the dwell in force (see Link states). The board never sends a
 message beyond the first queued dwell, so two are enough for a receiver that
-follows the PRT messages. A receiver that receives no good PRT message before
-4 triggers in a row treats it as a loss of its return lane (see Protocol
-models), because a lane that fails unnoticed would otherwise let its
-acknowledgement age until the sequence numbers wrap.
+follows the PRT messages.
+
+Two rules stop a return lane that fails unnoticed from letting a receiver's
+acknowledgement age until the sequence numbers wrap. A receiver that receives
+no good PRT message before 4 triggers in a row, or a PRT message that names a
+dwell other than none, its acknowledged one or the one before or after it,
+treats this as a loss of its return lane (see Protocol models).
 
 Timebase and trigger
 --------------------
