@@ -54,26 +54,27 @@ in `runs/`.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | 117.51 MHz (seed 1), 113.79 MHz (seed 2) | met | 6235915, floorplan 15f9bdb | runs/2026-12-20-pnr04-fifo-by-align |
-| Receiver domains, routed | 120 and 240 MHz | sclk 160.26 to 197.90 MHz (seed 1), 154.92 to 178.28 MHz (seed 2); the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
-| Output link domains, routed | 120 and 240 MHz | sclk 205.34 and 212.99 MHz (seed 1), eclk as above | sclk met, eclk not reported | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
-| clk_host and clk_sdram, routed | 125 MHz | clk_host 155.76 MHz (seed 1), 133.48 MHz (seed 2); SDRAM controller not built | clk_host met | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| clk_proc, routed | 100 MHz | 114.94, 112.04, 115.23 and 115.86 MHz (seeds 1 to 4) | met | 33a492f, floorplan 15f9bdb | runs/2026-12-20-pnr06-dwell-naming |
+| Receiver domains, routed | 120 and 240 MHz | sclk 138.68 to 198.29 MHz over seeds 1 to 4; the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
+| Output link domains, routed | 120 and 240 MHz | sclk 192.23 to 205.80 MHz over seeds 1 to 4, eclk as above | sclk met, eclk not reported | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
+| clk_host and clk_sdram, routed | 125 MHz | clk_host 154.18 to 157.41 MHz over seeds 1 to 4; SDRAM controller not built | clk_host met | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
-| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 and 4 met (`make pnr`); seed 2 met only with the option given; seed 3 unfinished in the router | met for seeds 1 and 4, seed 3 not reported | 6235915 | runs/2026-12-20-pnr05-release-seeds |
-| LUTs | 52,000 | 35,186 TRELLIS_COMB without host port, capture and health | within target so far | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
-| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
-| Multipliers | 90 planned (112 estimated) | 90 | met | 6235915 | runs/2026-12-20-pnr04-fifo-by-align |
+| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 to 4 met (`make pnr-seeds`) | met | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
+| LUTs | 52,000 | 35,399 TRELLIS_COMB without host port, capture and health | within target so far | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
+| EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
+| Multipliers | 90 planned (112 estimated) | 90 | met | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines); it steps by 1.67 ns with the trigger's phase against the 50 ns common period of clk_proc and the output clock | met within one output word | 70414bb | `make tb-full` |
-| Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag and dr02_drop, and after the acknowledgement in dr05_rejoin_boundary | met in the cases | 70414bb | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 154 s | met | 70414bb | `make tb-full` |
-| Design review cases | pass | 11 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11) | met | 70414bb | `make tb-dr` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines); it steps by 1.67 ns with the trigger's phase against the 50 ns common period of clk_proc and the output clock (104,294,300 and 104,295,967 ps for the two trigger positions of dr16_fixed_phase) | met within one output word | b1b059f | `make tb-full` |
+| Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle | met in the cases | 077f674 | `make tb-dr` |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 195 s | met | b1b059f | `make tb-full` |
+| Design review cases | pass | 24 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11, 14 three times, 15 twice, 16 six times, 17 twice), 391 s side by side | met | 077f674 | `make tb-dr` in `.ci/run` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
-| CI | about 20 minutes | 22 targets passed in 24 min 13 s from a clean clone with an empty home folder, while three place-and-route runs shared the machine (17 min 12 s at 3cf0732, before the four DR-05 and DR-11 cases joined `tb-dr`) | over the aim | 4b42437 | `.ci/run` |
+| CI | about 20 minutes | 22 targets passed in 30 min 49 s from a clean clone with an empty home folder, while four place-and-route runs and a coverage run shared the machine; the targets' own times add to 30 min 45 s, of which the planted faults take 476 s and the 24 design review cases 391 s | over the aim | 077f674 | `.ci/run` |
 | Line coverage of the RTL | 90 % | 91.0 % of 357 Verilator line blocks, each counted once over all instances (beam 89.7 %, ctrl 82.6 %, lane 100 %, link 97.5 %), over the short case and the eleven design review cases | met | 485ea95 | `make coverage` |
+| Protocol models | no error, every planted fault caught | host_channel 1,492,611 states (60 s), dwell_distribution 4,639,577 (148 s), dwell_pipeline 446,248 (107 s); 23 of 23 planted faults caught | met | 19259e1 | `make model`, `make dwell-model-mutants` |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
-| Bitstream | packs | 1.0 MB compressed from seed 1 | met | 6235915 | runs/2026-12-20-pnr05-release-seeds |
+| Bitstream | packs | 1.0 MB compressed from seed 1 | met | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
 ## Known issues
@@ -87,26 +88,45 @@ in `runs/`.
 - The health reports and built-in test (pattern injection, SDRAM test,
   internal trigger) are not built.
 - The field upgrade is not built.
-- The host reads the trigger's cycle phase in TRIGGER_PHASE and must set
-  TIMEBASE_PHASE from it after every proc reset; the board does not choose the
-  phase itself. The testbench computes it from the reset release instead of
-  reading the register.
-- Writing TIMEBASE_PHASE while links are live moves the board's sample tick
-  under their alignment offsets, and later lines come out one sample late with
-  no flag (seen in a first version of the reference-stop case, which wrote it
-  after the links had locked). The register must be written before the links
-  lock; the board does not refuse a later write.
+- A re-phase of the sample tick (a trigger more than 7 cycles from where the
+  tick was placed) can shorten one sample period to 10 cycles. The element
+  bus sample in it is cut, so the last samples of a line whose window is
+  still open can be wrong rather than zero; that line's end frame shows every
+  link in its mask, and the next line carries flag 9 (dr16_rephase).
+- PRTs that are odd multiples of 100 ns put the trigger at two positions. The
+  board cannot find the receivers' side of them, so the host must fix the
+  tick phase in TICK_CONTROL from its knowledge of the receivers' sampling
+  instants; with automatic placement every other trigger re-phases and the
+  links stay masked (dr16_fixed_phase and its `_auto` variant).
+- After a return from a fixed phase to automatic placement, live links keep
+  latencies measured on the old tick, up to 7 cycles off, until they next
+  measure.
+- The receivers' side of the dwell protocol (switching only to the dwell named
+  in the PRT message, the dwell-in-use code, the two held messages, clearing
+  on an unexpected sequence number or after four triggers without a PRT
+  message) exists only in the testbench's receiver models. The rule that a
+  PRT message naming a far dwell counts as a loss of the lane is in the
+  specification only: the committed distribution model assumes instead that
+  a lane passing a PRT message also passes a dwell message of that PRT (a
+  scratch copy with the rule found no error in 5,950,905 states), and the
+  testbench receivers do not apply it.
+- The trigger pipeline model runs one-PRT dwells only, and the distribution
+  model keeps lines enabled, so a named dwell coming into force after lines
+  were disabled is checked only by the unit test lines_disabled_after_choice.
+- The host session rules (session open, result 1, the two lifetime waits) are
+  specified and checked in the host_channel Murphi model only, because the
+  host port is not built. A command answered with result 1 may have been
+  executed, before a reset of the host port or in its own session.
 - The gate-level smoke test, the four-state run of the whole design and the
   routed clock-crossing report are not built, and their release targets
   fail. Coverage counts Verilator line blocks, not source lines; the blocks
   left uncovered are listed in `merged.dat.missed.txt` beside the data.
-- Timing is met on seeds 1 and 4 without `--timing-allow-fail`, but seed 3
-  did not finish routing and is not reported, so the release rule of four
-  reported seeds is not met yet. Hold is not reported by nextpnr 0.11, and
-  the 240 MHz edge clocks have no figure.
-- CI took 24 minutes in its last clean-clone run, over the twenty it aims
-  at; the eleven design review cases (5.5 minutes side by side) and the
-  planted faults (about 5 minutes) take most of the growth.
+- Hold is not reported by nextpnr 0.11, and the 240 MHz edge clocks have no
+  figure.
+- CI took 30 minutes in its last clean-clone run, with four place-and-route
+  runs sharing the machine, over the twenty it aims at. Its targets run one
+  after another; the planted faults (476 s) and the 24 design review cases
+  (391 s side by side) take most of it.
 - The forward FFT has one bit of headroom over the 16-bit beam samples.
   Chirps above about 29,000 (-1.1 dBFS) saturate stage 2 for some positions,
   and the SQNR of a full-scale chirp falls to 44.3 dB against 65.2 dB at
