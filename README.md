@@ -70,7 +70,7 @@ in `runs/`.
 | Design review cases | pass | 24 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11, 14 three times, 15 twice, 16 six times, 17 twice), 391 s side by side | met | 077f674 | `make tb-dr` in `.ci/run` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
 | CI | about 20 minutes | 22 targets passed in 30 min 49 s from a clean clone with an empty home folder, while four place-and-route runs and a coverage run shared the machine; the targets' own times add to 30 min 45 s, of which the planted faults take 476 s and the 24 design review cases 391 s | over the aim | 077f674 | `.ci/run` |
-| Line coverage of the RTL | 90 % | 91.0 % of 357 Verilator line blocks, each counted once over all instances (beam 89.7 %, ctrl 82.6 %, lane 100 %, link 97.5 %), over the short case and the eleven design review cases | met | 485ea95 | `make coverage` |
+| Line coverage of the RTL | 90 % | 92.1 % of 382 Verilator line blocks, each counted once over all instances (beam 89.7 %, ctrl 86.1 %, lane 100 %, link 97.5 %), over the short case and the 24 design review cases | met | b1b059f | `make coverage` |
 | Protocol models | no error, every planted fault caught | host_channel 1,492,611 states (60 s), dwell_distribution 4,639,577 (148 s), dwell_pipeline 446,248 (107 s); 23 of 23 planted faults caught | met | 19259e1 | `make model`, `make dwell-model-mutants` |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
