@@ -3,6 +3,7 @@
 import json
 import os
 import sys
+import tempfile
 
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
@@ -208,13 +209,17 @@ def main():
     lpf = os.path.join(here, "pins.lpf")
     table = os.path.join(here, "..", "doc", "pins.rst")
     if check_only:
-        expected = os.path.join(os.environ.get("TMPDIR", "/tmp"), "pins.lpf.check")
+        # a file of its own, because checks can run side by side
+        handle, expected = tempfile.mkstemp(suffix=".lpf")
+        os.close(handle)
         write_lpf(rows, expected)
         with open(expected) as new, open(lpf) as old:
-            if new.read() != old.read():
-                print("pinplan: constraints/pins.lpf differs from the plan; rerun constraints/pinplan.py",
-                      file=sys.stderr)
-                return 1
+            same = new.read() == old.read()
+        os.remove(expected)
+        if not same:
+            print("pinplan: constraints/pins.lpf differs from the plan; rerun constraints/pinplan.py",
+                  file=sys.stderr)
+            return 1
     else:
         write_lpf(rows, lpf)
         write_table(rows, table)

@@ -2,6 +2,8 @@ LINT_TARGETS = top-lint align-lint beam-lint dwell-lint link-lint lane-lint
 TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dwell-test link-test \
                lane-vectors-selftest lane-vectors tb-links
 CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr mutants synth pack
+# the same targets in three lanes that run side by side and share no build products
+CI_LANES     = pins $(LINT_TARGETS) $(TEST_TARGETS) :: tb-short tb-dr :: mutants synth pack
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
@@ -36,7 +38,7 @@ test:
 	@flow/run_targets.sh $(TEST_TARGETS)
 
 ci:
-	@flow/run_targets.sh $(CI_TARGETS)
+	@flow/run_targets.sh $(CI_LANES)
 
 # release run from a clean checkout: everything in ci, the full-length and protocol runs, every unit out of
 # context, place and route on the committed seed and three others, and the bitstream
