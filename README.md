@@ -34,9 +34,11 @@ lane vector test and the link bench, and runs the short top-level case and
 the design review cases on the self-checking testbench against the reference
 model. It then runs the planted faults of `tests/mutants/table.tsv` (drawn by
 `flow/mutants.py`, one of them in the pin constraints), each of which must
-make its check fail, and synthesizes and packs the whole design. It runs
-every target, ends with a line `N passed, M failed`, and fails if any target
-failed. `make lint` and `make test` run the lint and test targets alone, and
+make its check fail, and synthesizes and packs the whole design. The
+targets run in three lanes side by side (checks and unit tests, top-level
+cases, planted faults with synthesis and pack), each target's output is
+printed whole once all lanes finish, and the run ends with a line `N passed,
+M failed` and fails if any target failed. `make lint` and `make test` run the lint and test targets alone, and
 `make model` runs the Murphi protocol models.
 
 `make release` runs from a clean checkout only. It adds to `make ci` the
@@ -69,7 +71,7 @@ in `runs/`.
 | Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 195 s | met | b1b059f | `make tb-full` |
 | Design review cases | pass | 24 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11, 14 three times, 15 twice, 16 six times, 17 twice), 391 s side by side | met | 077f674 | `make tb-dr` in `.ci/run` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
-| CI | about 20 minutes | 22 targets passed in 30 min 49 s from a clean clone with an empty home folder, while four place-and-route runs and a coverage run shared the machine; the targets' own times add to 30 min 45 s, of which the planted faults take 476 s and the 24 design review cases 391 s | over the aim | 077f674 | `.ci/run` |
+| CI | about 20 minutes | 22 targets passed in 13 min 39 s from a clean clone with an empty home folder, in three lanes side by side (the longest, planted faults with synthesis and pack, 13 min 34 s) | met | ca09555 | `.ci/run` |
 | Line coverage of the RTL | 90 % | 92.1 % of 382 Verilator line blocks, each counted once over all instances (beam 89.7 %, ctrl 86.1 %, lane 100 %, link 97.5 %), over the short case and the 24 design review cases | met | b1b059f | `make coverage` |
 | Protocol models | no error, every planted fault caught | host_channel 1,492,611 states (60 s), dwell_distribution 4,639,577 (148 s), dwell_pipeline 446,248 (107 s); 23 of 23 planted faults caught | met | 19259e1 | `make model`, `make dwell-model-mutants` |
 | Gate-level smoke test | passes | | open | | |
@@ -123,10 +125,6 @@ in `runs/`.
   left uncovered are listed in `merged.dat.missed.txt` beside the data.
 - Hold is not reported by nextpnr 0.11, and the 240 MHz edge clocks have no
   figure.
-- CI took 30 minutes in its last clean-clone run, with four place-and-route
-  runs sharing the machine, over the twenty it aims at. Its targets run one
-  after another; the planted faults (476 s) and the 24 design review cases
-  (391 s side by side) take most of it.
 - The forward FFT has one bit of headroom over the 16-bit beam samples.
   Chirps above about 29,000 (-1.1 dBFS) saturate stage 2 for some positions,
   and the SQNR of a full-scale chirp falls to 44.3 dB against 65.2 dB at
