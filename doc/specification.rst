@@ -348,21 +348,21 @@ RL_SYNC and ends with a CRC-16 over all words after RL_SYNC.
      -
      - CRC-16
 
-The PRT message tells every receiver which dwell to run from the next
-trigger. The board makes that choice once per PRT, CHOICE_AT = 12,000 cycles
-after *t0* (see Dwell scheduling), and sends the PRT message as soon as the
-lane is free after it. The lane then sends the message of the dwell in force while the receiver
-has not acknowledged it and the message of the next queued dwell while that is
-not acknowledged. When both are acknowledged it repeats the PRT message, and
-it starts no PRT message later than PRT_REPEAT_END = 18,000 cycles after *t0*,
-so every copy has ended before the earliest next trigger at 20,600 cycles.
-After that the lane sends RL_IDLE. PRT messages are not acknowledged, because
-their count identifies them. Every message is followed by one RL_IDLE word,
-so that the receiver's acknowledgement reaches the board before the lane
-chooses its next message. A dwell message with its idle word takes 9 words
-(1,152 cycles), so a PRT of 25,000 cycles carries about 20 copies, and the
-first PRT message ends at most 1,152 + 768 cycles after the choice, which is
-6,680 cycles before the earliest next trigger.
+The PRT message tells every receiver which dwell to run from the next trigger.
+The board makes that choice once per PRT, CHOICE_AT = 12,000 cycles after *t0*
+(see Dwell scheduling), and sends the PRT message as soon as the lane is free
+after it. The lane then sends the message of the dwell in force while the
+receiver has not acknowledged it and the message of the next queued dwell
+while that is not acknowledged. When both are acknowledged it repeats the PRT
+message, and it starts no PRT message later than PRT_REPEAT_END = 18,000
+cycles after *t0*, so every copy has ended before the earliest next trigger at
+20,600 cycles. After that the lane sends RL_IDLE. PRT messages are not
+acknowledged, because their count identifies them. Every message is followed
+by one RL_IDLE word, so that the receiver's acknowledgement reaches the board
+before the lane chooses its next message. A dwell message with its idle word
+takes 9 words (1,152 cycles), so a PRT of 25,000 cycles carries about 20
+copies, and the first PRT message ends at most 1,152 + 768 cycles after the
+choice, which is 6,680 cycles before the earliest next trigger.
 
 A receiver holds at most two dwell messages, normally that of the dwell it
 runs and the one taken after it. It drops the older one when it takes a third,
