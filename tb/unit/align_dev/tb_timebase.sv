@@ -76,6 +76,15 @@ module tb_timebase;
     end
   endtask
 
+  task automatic begin_test(input string name);
+    test_name   = name;
+    test_errors = errors;
+  endtask
+
+  task automatic end_test();
+    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+  endtask
+
   function automatic int first_tick_after(int c);
     foreach (ticks[i]) if (ticks[i] > c) return i;
     return -1;
@@ -216,8 +225,7 @@ module tb_timebase;
     // every phase of the first trigger against the reset release, with the pin
     // edge early and late in its cycle, then a later trigger at every distance
     // from the tick and a third a whole number of samples after it
-    test_name = "first_and_later";
-    test_errors = errors;
+    begin_test("first_and_later");
     for (int run = 0; run < 40; run++) begin
       late  = run[0];
       delta = run % 20;
@@ -240,11 +248,10 @@ module tb_timebase;
     end
     foreach (phase_seen[p]) check(phase_seen[p], $sformatf("no first trigger at phase %0d", p));
     for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no later trigger at distance %0d", d));
-    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+    end_test();
 
     // three re-phases in a row, then a clear
-    test_name = "rephase_count";
-    test_errors = errors;
+    begin_test("rephase_count");
     restart();
     pulse_at(cycle + 100, 1'b0);
     wait_accept(1);
@@ -262,12 +269,11 @@ module tb_timebase;
     clear_counters = 1'b0;
     repeat (2) @(posedge clk);
     check(rephases == 16'd0, "clear left the rephase count");
-    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+    end_test();
 
     // a fixed write at every distance from the current tick, for every phase
     // and for values above 19, after an automatic placement
-    test_name = "fixed_write_phase";
-    test_errors = errors;
+    begin_test("fixed_write_phase");
     restart();
     pulse_at(cycle + 100, 1'b0);
     wait_accept(1);
@@ -287,12 +293,11 @@ module tb_timebase;
     end
     for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no fixed write %0d cycles before its tick", d));
     check(rephases == 0 && accepts == 1, "fixed writes counted a re-phase or a trigger");
-    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+    end_test();
 
     // fixed from before the first trigger, then a trigger at every distance
     // from the tick: outside 3 to 17 flags and counts, and the tick never moves
-    test_name = "fixed_triggers";
-    test_errors = errors;
+    begin_test("fixed_triggers");
     restart();
     write_phase(1'b1, 7, write_cycle);
     expect_fixed_write(7, write_cycle, 0, delta);
@@ -311,13 +316,12 @@ module tb_timebase;
     for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no fixed-mode trigger at distance %0d", d));
     check(moves.size() == 1, $sformatf("%0d tick_moved pulses, expected the write's only", moves.size()));
     check(rephase_count == 5 && int'(rephases) == 5, $sformatf("%0d triggers counted outside, expected 5", rephases));
-    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+    end_test();
 
     // a write with bit 5 clear leaves the tick where it is, and the next
     // trigger at any distance places it as after a reset; the one after that
     // re-phases as usual
-    test_name = "return_to_automatic";
-    test_errors = errors;
+    begin_test("return_to_automatic");
     restart();
     pulse_at(cycle + 100, 1'b0);
     wait_accept(1);
@@ -355,12 +359,11 @@ module tb_timebase;
       check(accept_rephase, "trigger half a sample off after the return did not re-phase");
     end
     for (int d = 0; d < 20; d++) check(distance_seen[d], $sformatf("no return at distance %0d", d));
-    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+    end_test();
 
     // a proc reset returns to automatic placement, even while bit 5 is still
     // driven high
-    test_name = "reset_to_automatic";
-    test_errors = errors;
+    begin_test("reset_to_automatic");
     write_phase(1'b1, 4, write_cycle);
     repeat (30) @(posedge clk);
     restart();
@@ -373,11 +376,11 @@ module tb_timebase;
     wait_accept(2);
     expect_trigger(AUTO, first_tick);
     check(accept_rephase && moves.size() == 1, "trigger half a sample off after the reset did not re-phase");
-    $display("test %s: %s", test_name, (errors == test_errors) ? "pass" : "FAIL");
+    end_test();
 
-    test_name = "rephase_pulse";
+    begin_test("rephase_pulse");
     check(rephase_alone == 0, $sformatf("trig_rephase high without trig_accept in %0d cycles", rephase_alone));
-    $display("test %s: %s", test_name, (rephase_alone == 0) ? "pass" : "FAIL");
+    end_test();
 
     if (errors == 0) $display("PASS");
     else $display("FAIL %0d errors", errors);
