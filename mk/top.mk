@@ -1,9 +1,12 @@
 LINT_TARGETS = top-lint align-lint beam-lint dwell-lint link-lint lane-lint
 TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dwell-test link-test \
                lane-vectors-selftest lane-vectors tb-links
-CI_TARGETS   = pins $(LINT_TARGETS) $(TEST_TARGETS) tb-short tb-dr mutants synth pack
-# the same targets in three lanes that run side by side and share no build products
-CI_LANES     = pins $(LINT_TARGETS) $(TEST_TARGETS) :: tb-short tb-dr :: mutants synth pack
+# ci runs three lanes side by side, which share no build products
+CI_CHECKS    = pins $(LINT_TARGETS) $(TEST_TARGETS)
+CI_CASES     = tb-short tb-dr
+CI_BUILDS    = mutants synth pack
+CI_TARGETS   = $(CI_CHECKS) $(CI_CASES) $(CI_BUILDS)
+CI_LANES     = $(CI_CHECKS) :: $(CI_CASES) :: $(CI_BUILDS)
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
