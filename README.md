@@ -66,9 +66,9 @@ in `runs/`.
 | EBRs | 94 planned (148 estimated) | 72 without host port, capture and health | within plan so far | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
 | Multipliers | 90 planned (112 estimated) | 90 | met | 33a492f | runs/2026-12-20-pnr06-dwell-naming |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines); it steps by 1.67 ns with the trigger's phase against the 50 ns common period of clk_proc and the output clock (104,294,300 and 104,295,967 ps for the two trigger positions of dr16_fixed_phase) | met within one output word | b1b059f | `make tb-full` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines); it steps by 1.67 ns with the trigger's phase against the 50 ns common period of clk_proc and the output clock (104,294,300 and 104,295,967 ps for the two trigger positions of dr16_fixed_phase) | met within one output word | b1b059f | runs/2026-12-20-tbfull-dwell-naming |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle | met in the cases | 077f674 | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 195 s | met | b1b059f | `make tb-full` |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 195 s | met | b1b059f | runs/2026-12-20-tbfull-dwell-naming |
 | Design review cases | pass | 24 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11, 14 three times, 15 twice, 16 six times, 17 twice), 391 s side by side | met | 077f674 | `make tb-dr` in `.ci/run` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
 | CI | about 20 minutes | 22 targets passed in 13 min 39 s from a clean clone with an empty home folder, in three lanes side by side (the longest, planted faults with synthesis and pack, 13 min 34 s) | met | ca09555 | `.ci/run` |

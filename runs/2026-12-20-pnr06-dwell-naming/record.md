@@ -50,7 +50,8 @@ Source core.ctrl.g_return[1].u_lane.words_TRELLIS_FF_Q_69.LSR
 2.06 ns logic, 7.12 ns routing
 ```
 
-The lane now registers its choice and its next word a cycle ahead (commit 3c87abf), because it
+Only that run's log and report were kept, not its placement picture. The lane now registers its
+choice and its next word a cycle ahead (commit 3c87abf), because it
 chooses only at word ends 128 cycles apart. Out of context at 133 MHz, dbf_ctrl then showed two more
 slow paths before this run: the dwell-in-use code, whose modulo by 7 synthesized a divider (60.6 MHz),
 and the fixed-phase write, which put a clamp, compare and subtract in front of the tick counter. The
