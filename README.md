@@ -71,7 +71,7 @@ in `runs/`.
 | Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; input 5.120 Gb/s, output 2.10 Gb/s per PRT (0.973 Gb/s per link while sending a line); 3.87 ms simulated in 195 s | met | b1b059f | runs/2026-12-20-tbfull-dwell-naming |
 | Design review cases | pass | 24 cases (DR-01, 02, 03, 05 three times, 07, 08, 10 twice, 11, 14 three times, 15 twice, 16 six times, 17 twice), 391 s side by side | met | 077f674 | `make tb-dr` in `.ci/run` |
 | Compression SQNR (chirp, noise) | measured by the reference model | 44.28 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds) | measured | 3c83437 | `python3 -m pytest model`, 37 passed |
-| CI | about 20 minutes | 22 targets passed in 13 min 39 s from a clean clone with an empty home folder, in three lanes side by side (the longest, planted faults with synthesis and pack, 13 min 34 s) | met | ca09555 | `.ci/run` |
+| CI | about 20 minutes | 22 targets passed in 13 min 50 s from a clean clone with an empty home folder, in three lanes side by side (all lanes finished in 825 s) | met | c3fcd25 | `.ci/run` |
 | Line coverage of the RTL | 90 % | 92.1 % of 382 Verilator line blocks, each counted once over all instances (beam 89.7 %, ctrl 86.1 %, lane 100 %, link 97.5 %), over the short case and the 24 design review cases | met | b1b059f | `make coverage` |
 | Protocol models | no error, every planted fault caught | host_channel 1,492,611 states (60 s), dwell_distribution 4,639,577 (148 s), dwell_pipeline 446,248 (107 s); 23 of 23 planted faults caught | met | 19259e1 | `make model`, `make dwell-model-mutants` |
 | Gate-level smoke test | passes | | open | | |
