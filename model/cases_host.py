@@ -1,0 +1,2 @@
+def host_cases():
+    return []
