@@ -35,7 +35,7 @@ $(ETH_DIR)/sim/planted/tb: tb/unit/eth_dev/tb_eth_loop.sv $(ETH_DIR)/sim/planted
 eth-test: $(ETH_DIR)/sim/tb_eth_loop/tb $(ETH_DIR)/sim/planted/tb
 	timeout 300 $(ETH_DIR)/sim/tb_eth_loop/tb > $(ETH_DIR)/sim/tb_eth_loop/run.log 2>&1 \
 	  || { tail -30 $(ETH_DIR)/sim/tb_eth_loop/run.log; exit 1; }
-	grep -E '^(udp|arp|echo|line rate|full|soft|speed)' $(ETH_DIR)/sim/tb_eth_loop/run.log
+	grep -E '^(udp|arp|echo|line rate|full|soft|speed|drop)' $(ETH_DIR)/sim/tb_eth_loop/run.log
 	grep -q '^PASS' $(ETH_DIR)/sim/tb_eth_loop/run.log
 	if timeout 300 $(ETH_DIR)/sim/planted/tb > $(ETH_DIR)/sim/planted/run.log 2>&1; then \
 	  echo "planted udp checksum fault was not caught"; exit 1; fi

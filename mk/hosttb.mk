@@ -1,6 +1,6 @@
 HOSTTB_DIR  = $(BUILD)/hosttb
 HOSTTB_BENCH = tb/top/tb_eth_pkg.sv tb/top/tb_eth_phy.sv tb/top/tb_eth_host_core.sv tb/top/tb_eth_host.sv
-HOSTTB_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv $(sort $(wildcard rtl/host/*.sv))
+HOSTTB_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv $(sort $(wildcard rtl/host/*.sv))
 HOSTTB_TB   = tb/unit/host_dev/tb_host_dev.sv
 HOSTTB_VLT  = tb/unit/host_dev/lint.vlt
 # -fno-life: Verilator 5.046 loses writes made after a delay inside the bench's tasks without it

@@ -15,6 +15,7 @@ module dbf_readout (
   output logic        ro_valid,
   output logic [31:0] ro_data,
   output logic        ro_last,
+  output logic        ro_drop,
   input  logic        ro_ready,
 
   // sdram read port, clk_sdram
@@ -26,6 +27,29 @@ module dbf_readout (
 );
 
   localparam int DATAGRAM_WORDS = 256;
+
+  // stream to the transmit arbiter through a register slice
+  logic        src_valid, src_last, src_drop, src_ready, slice_empty;
+  logic [31:0] src_data;
+
+  dbf_skid #(.WIDTH(34)) u_slice (
+    .clk(clk_host), .rst(rst_host),
+    .in_valid(src_valid), .in_data({src_drop, src_last, src_data}), .in_ready(src_ready),
+    .out_valid(ro_valid), .out_data({ro_drop, ro_last, ro_data}), .out_ready(ro_ready),
+    .empty(slice_empty)
+  );
+
+  // start request registered off the host block
+  logic        start_seen, start_nonzero;
+  logic [24:3] start_address;
+  logic [25:3] start_words;
+
+  always_ff @(posedge clk_host) begin
+    start_seen    <= ro_start && !rst_host;
+    start_address <= ro_address[24:3];
+    start_words   <= ro_words[25:3];
+    start_nonzero <= ro_words[25:3] != '0;
+  end
 
   // fifo sdram to host
   logic        fifo_wr_ready, fifo_valid, fifo_pop, fifo_ready;
@@ -54,14 +78,21 @@ module dbf_readout (
   );
 
   // datagrams: address word, count word, then the data words
-  typedef enum logic [1:0] {IDLE, ADDRESS, COUNT, DATA} state_t;
+  typedef enum logic [2:0] {IDLE, ADDRESS, COUNT, DATA, DROP} state_t;
 
   state_t      state;
+  logic        busy;
   logic [24:0] address;
   logic [25:0] words_left;
   logic [8:0]  datagram, data_left;
   logic        enough, fifo_up, last_word;
   logic [1:0]  settle;
+
+  // a datagram is begun once its address word has entered the slice and until its last word does
+  logic        begun;
+
+  assign begun = state == COUNT || (state == ADDRESS && src_ready)
+              || (state == DATA && !(src_ready && fifo_valid && last_word));
 
   // datagram size and fill check are registered, and settle for two cycles after words_left moves
   always_ff @(posedge clk_host) begin
@@ -73,7 +104,7 @@ module dbf_readout (
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       state         <= IDLE;
-      ro_busy       <= 1'b0;
+      busy          <= 1'b0;
       ro_words_sent <= '0;
       start_req     <= 1'b0;
       words_left    <= '0;
@@ -87,27 +118,27 @@ module dbf_readout (
 
       case (state)
         IDLE: begin
-          if (ro_busy && words_left == '0) ro_busy <= 1'b0;
-          else if (ro_busy && settle == '0 && enough) state <= ADDRESS;
-          else if (ro_start && !ro_busy && !start_req && !ack_seen && fifo_up && ro_words[25:3] != '0) begin
-            ro_busy       <= 1'b1;
+          if (busy && words_left == '0) busy <= 1'b0;
+          else if (busy && settle == '0 && enough) state <= ADDRESS;
+          else if (start_seen && !busy && !start_req && !ack_seen && fifo_up && start_nonzero) begin
+            busy          <= 1'b1;
             ro_words_sent <= '0;
             start_req     <= 1'b1;
-            start_record  <= ro_address[24:3];
-            start_records <= ro_words[25:3];
-            address       <= {ro_address[24:3], 3'd0};
-            words_left    <= {ro_words[25:3], 3'd0};
+            start_record  <= start_address;
+            start_records <= start_words;
+            address       <= {start_address, 3'd0};
+            words_left    <= {start_words, 3'd0};
             settle        <= 2'd3;
           end
         end
-        ADDRESS: if (ro_ready) state <= COUNT;
+        ADDRESS: if (src_ready) state <= COUNT;
         COUNT: begin
           data_left <= datagram;
           last_word <= 1'b0;
-          if (ro_ready) state <= DATA;
+          if (src_ready) state <= DATA;
         end
         DATA: begin
-          if (ro_ready && fifo_valid) begin
+          if (src_ready && fifo_valid) begin
             data_left     <= data_left - 9'd1;
             last_word     <= data_left == 9'd2;
             ro_words_sent <= ro_words_sent + 26'd1;
@@ -119,24 +150,30 @@ module dbf_readout (
             end
           end
         end
+        DROP: if (src_ready) state <= IDLE;
         default: state <= IDLE;
       endcase
 
-      // an sdram reset flushes the fifo and ends the readout
-      if (!fifo_up && (ro_busy || state != IDLE)) begin
-        state      <= IDLE;
-        ro_busy    <= 1'b0;
+      // an sdram reset flushes the fifo and ends the readout. A datagram already begun
+      // is closed with a drop word, so the transmitter discards it and frees the arbiter
+      if (!fifo_up && (busy || state != IDLE) && state != DROP) begin
+        state      <= begun ? DROP : IDLE;
+        busy       <= 1'b0;
         start_req  <= 1'b0;
         words_left <= '0;
       end
     end
   end
 
-  assign ro_valid = state == ADDRESS || state == COUNT || (state == DATA && fifo_valid);
-  assign ro_data  = state == ADDRESS ? {7'd0, address}
-                  : state == COUNT ? {16'd0, 7'd0, datagram}
-                  : fifo_data;
-  assign ro_last  = state == DATA && last_word;
-  assign fifo_pop = state == DATA && ro_ready;
+  // busy until the last word has left the slice
+  assign ro_busy = busy || state != IDLE || !slice_empty;
+
+  assign src_valid = state == ADDRESS || state == COUNT || state == DROP || (state == DATA && fifo_valid);
+  assign src_data  = state == ADDRESS ? {7'd0, address}
+                   : state == COUNT ? {16'd0, 7'd0, datagram}
+                   : fifo_data;
+  assign src_last  = (state == DATA && last_word) || state == DROP;
+  assign src_drop  = state == DROP;
+  assign fifo_pop  = state == DATA && src_ready;
 
 endmodule

@@ -26,6 +26,7 @@ module dbf_eth (
   input  logic              udp_tx_valid,
   input  logic [31:0]       udp_tx_data,
   input  logic              udp_tx_last,
+  input  logic              udp_tx_drop,
   input  logic [47:0]       udp_tx_dst_mac,
   input  logic [31:0]       udp_tx_dst_ip,
   input  logic [15:0]       udp_tx_dst_port,
@@ -124,7 +125,7 @@ module dbf_eth (
 
   dbf_eth_tx tx (
     .clk(clk_host), .rst(rst_local), .cfg_mac, .cfg_ip, .link_ok,
-    .udp_tx_valid, .udp_tx_data, .udp_tx_last, .udp_tx_dst_mac, .udp_tx_dst_ip, .udp_tx_dst_port,
+    .udp_tx_valid, .udp_tx_data, .udp_tx_last, .udp_tx_drop, .udp_tx_dst_mac, .udp_tx_dst_ip, .udp_tx_dst_port,
     .udp_tx_src_port, .udp_tx_ready,
     .reply_request, .reply_echo, .reply_mac, .reply_ip, .reply_length, .reply_checksum,
     .reply_offset, .reply_data(fifo_data), .reply_done,

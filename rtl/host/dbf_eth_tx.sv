@@ -8,6 +8,7 @@ module dbf_eth_tx (
   input  logic        udp_tx_valid,
   input  logic [31:0] udp_tx_data,
   input  logic        udp_tx_last,
+  input  logic        udp_tx_drop,
   input  logic [47:0] udp_tx_dst_mac,
   input  logic [31:0] udp_tx_dst_ip,
   input  logic [15:0] udp_tx_dst_port,
@@ -182,7 +183,7 @@ module dbf_eth_tx (
           write_sum      <= '0;
           write_too_long <= 1'b0;
           write_limit    <= 1'b0;
-          if (write_too_long || write_limit) begin
+          if (write_too_long || write_limit || udp_tx_drop) begin
             event_pulse[3] <= 1'b1;
           end else begin
             slot_full[write_slot] <= 1'b1;

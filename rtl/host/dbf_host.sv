@@ -38,6 +38,7 @@ module dbf_host #(
   input  logic        ro_valid,
   input  logic [31:0] ro_data,
   input  logic        ro_last,
+  input  logic        ro_drop,
   output logic        ro_ready,
   output logic        ro_start,
   output logic [24:0] ro_address,
@@ -56,7 +57,7 @@ module dbf_host #(
   logic [31:0]       udp_rx_data, udp_rx_src_ip;
   logic [15:0]       udp_rx_bytes, udp_rx_src_port;
   logic [47:0]       udp_rx_src_mac;
-  logic              udp_tx_valid, udp_tx_last, udp_tx_ready;
+  logic              udp_tx_valid, udp_tx_last, udp_tx_drop, udp_tx_ready;
   logic [31:0]       udp_tx_data, udp_tx_dst_ip;
   logic [47:0]       udp_tx_dst_mac;
   logic [15:0]       udp_tx_dst_port, udp_tx_src_port;
@@ -73,7 +74,7 @@ module dbf_host #(
     .cfg_mac, .cfg_ip, .cfg_port,
     .udp_rx_valid, .udp_rx_data, .udp_rx_last, .udp_rx_bytes,
     .udp_rx_src_mac, .udp_rx_src_ip, .udp_rx_src_port, .udp_rx_ready,
-    .udp_tx_valid, .udp_tx_data, .udp_tx_last,
+    .udp_tx_valid, .udp_tx_data, .udp_tx_last, .udp_tx_drop,
     .udp_tx_dst_mac, .udp_tx_dst_ip, .udp_tx_dst_port, .udp_tx_src_port, .udp_tx_ready,
     .eth_link, .eth_count, .eth_count_clear, .eth_rx_soft_reset
   );
@@ -92,12 +93,12 @@ module dbf_host #(
     .clk_host, .rst_host,
     .udp_rx_valid, .udp_rx_data, .udp_rx_last, .udp_rx_bytes,
     .udp_rx_src_mac, .udp_rx_src_ip, .udp_rx_src_port, .udp_rx_ready,
-    .udp_tx_valid, .udp_tx_data, .udp_tx_last,
+    .udp_tx_valid, .udp_tx_data, .udp_tx_last, .udp_tx_drop,
     .udp_tx_dst_mac, .udp_tx_dst_ip, .udp_tx_dst_port, .udp_tx_src_port, .udp_tx_ready,
     .cfg_mac, .cfg_ip, .cfg_port, .eth_link, .eth_count, .eth_count_clear, .eth_rx_soft_reset,
     .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
     .sbus_req, .sbus_we, .sbus_addr, .sbus_wdata, .sbus_ack, .sbus_rdata, .sbus_status,
-    .ro_valid, .ro_data, .ro_last, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
+    .ro_valid, .ro_data, .ro_last, .ro_drop, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
     .pll_locked, .clock_toggle, .domain_reset, .soft_reset, .rst_service,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio), .phy_reset_n, .phy_int_n
   );

@@ -27,11 +27,13 @@ module dbf_host_tx (
   input  logic        ro_valid,
   input  logic [31:0] ro_data,
   input  logic        ro_last,
+  input  logic        ro_drop,
   output logic        ro_ready,
 
   output logic        udp_tx_valid,
   output logic [31:0] udp_tx_data,
   output logic        udp_tx_last,
+  output logic        udp_tx_drop,
   output logic [47:0] udp_tx_dst_mac,
   output logic [31:0] udp_tx_dst_ip,
   output logic [15:0] udp_tx_dst_port,
@@ -44,9 +46,9 @@ module dbf_host_tx (
   typedef enum logic [1:0] { IDLE, RESPONSE, HEALTH, READOUT } source_t;
 
   // the choice is made in one cycle and the destination loaded in the next,
-  // before the first word passes; the words leave through an output register
+  // before the first word passes; the words leave through a register slice
   source_t     source;
-  logic        loading, in_ready, chosen_valid, chosen_last;
+  logic        loading, in_ready, chosen_valid, chosen_last, chosen_drop, out_empty;
   logic [31:0] chosen_data;
 
   always_comb begin
@@ -55,40 +57,47 @@ module dbf_host_tx (
         chosen_valid = resp_valid && !loading;
         chosen_data  = resp_data;
         chosen_last  = resp_last;
+        chosen_drop  = 1'b0;
       end
       HEALTH: begin
         chosen_valid = health_valid && !loading;
         chosen_data  = health_data;
         chosen_last  = health_last;
+        chosen_drop  = 1'b0;
       end
       READOUT: begin
         chosen_valid = ro_valid && !loading;
         chosen_data  = ro_data;
         chosen_last  = ro_last;
+        chosen_drop  = ro_drop;
       end
       default: begin
         chosen_valid = 1'b0;
         chosen_data  = '0;
         chosen_last  = 1'b0;
+        chosen_drop  = 1'b0;
       end
     endcase
   end
 
-  assign in_ready     = !udp_tx_valid || udp_tx_ready;
+  dbf_skid #(.WIDTH(34)) u_slice (
+    .clk, .rst,
+    .in_valid(chosen_valid), .in_data({chosen_drop, chosen_last, chosen_data}), .in_ready,
+    .out_valid(udp_tx_valid), .out_data({udp_tx_drop, udp_tx_last, udp_tx_data}), .out_ready(udp_tx_ready),
+    .empty(out_empty)
+  );
+
   assign resp_ready   = source == RESPONSE && !loading && in_ready;
   assign health_ready = source == HEALTH && !loading && in_ready;
   assign ro_ready     = source == READOUT && !loading && in_ready;
   assign service_busy = source == HEALTH || source == READOUT;
 
-  // the next choice waits until the last word has left the output register,
+  // the next choice waits until the last word has left the slice,
   // so a session opened meanwhile changes only the next datagram
   always_ff @(posedge clk) begin
     if (rst) begin
       source          <= IDLE;
       loading         <= 1'b0;
-      udp_tx_valid    <= 1'b0;
-      udp_tx_data     <= '0;
-      udp_tx_last     <= 1'b0;
       udp_tx_dst_mac  <= '0;
       udp_tx_dst_ip   <= '0;
       udp_tx_dst_port <= '0;
@@ -96,13 +105,7 @@ module dbf_host_tx (
     end else begin
       loading <= 1'b0;
 
-      if (in_ready) begin
-        udp_tx_valid <= chosen_valid;
-        udp_tx_data  <= chosen_data;
-        udp_tx_last  <= chosen_last;
-      end
-
-      if (source == IDLE && !udp_tx_valid) begin
+      if (source == IDLE && out_empty) begin
         if (resp_valid) begin
           source  <= RESPONSE;
           loading <= 1'b1;

@@ -237,7 +237,7 @@ module dbf_core #(
   );
 
   // host port
-  logic        ro_valid, ro_last, ro_ready, ro_start, ro_busy;
+  logic        ro_valid, ro_last, ro_drop, ro_ready, ro_start, ro_busy;
   logic [31:0] ro_data;
   logic [24:0] ro_address;
   logic [25:0] ro_words, ro_words_sent;
@@ -253,7 +253,7 @@ module dbf_core #(
     .pbus_req(hbus_req), .pbus_we(hbus_we), .pbus_addr(hbus_addr), .pbus_wdata(hbus_wdata),
     .pbus_ack(hbus_ack), .pbus_rdata(hbus_rdata), .pbus_status(hbus_status),
     .sbus_req, .sbus_we, .sbus_addr, .sbus_wdata, .sbus_ack, .sbus_rdata, .sbus_status,
-    .ro_valid, .ro_data, .ro_last, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
+    .ro_valid, .ro_data, .ro_last, .ro_drop, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
     .pll_locked, .clock_toggle({proc_div_toggle, rx_active_toggle}), .domain_reset, .soft_reset, .rst_service
   );
 
@@ -295,7 +295,7 @@ module dbf_core #(
   dbf_readout readout (
     .clk_host, .rst_host(rst_service), .clk_sdram, .rst_sdram,
     .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
-    .ro_valid, .ro_data, .ro_last, .ro_ready,
+    .ro_valid, .ro_data, .ro_last, .ro_drop, .ro_ready,
     .rd_req, .rd_addr, .rd_ack, .rd_valid, .rd_data
   );
 

@@ -86,7 +86,7 @@ module tb_capture_unit #(
   logic [25:0] ro_words = '0;
   logic        ro_busy;
   logic [25:0] ro_words_sent;
-  logic        ro_valid, ro_last;
+  logic        ro_valid, ro_last, ro_drop;
   logic [31:0] ro_data;
   logic        ro_ready = 1'b0;
 
@@ -133,7 +133,7 @@ module tb_capture_unit #(
     dbf_readout readout (
       .clk_host, .rst_host, .clk_sdram, .rst_sdram,
       .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
-      .ro_valid, .ro_data, .ro_last, .ro_ready,
+      .ro_valid, .ro_data, .ro_last, .ro_drop, .ro_ready,
       .rd_req, .rd_addr, .rd_ack, .rd_valid, .rd_data
     );
     assign sdram_ready = init_done;

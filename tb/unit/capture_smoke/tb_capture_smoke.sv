@@ -54,7 +54,7 @@ module tb_capture_smoke;
   logic [7:0]  wr_mask;
   logic [31:0] wr_data;
 
-  logic        ro_start = 1'b0, ro_busy, ro_valid, ro_last, ro_ready = 1'b0;
+  logic        ro_start = 1'b0, ro_busy, ro_valid, ro_last, ro_drop, ro_ready = 1'b0;
   logic [24:0] ro_address = '0;
   logic [25:0] ro_words = '0, ro_words_sent;
   logic [31:0] ro_data;
@@ -341,6 +341,56 @@ module tb_capture_smoke;
     end
   endtask
 
+  // readout cut by an sdram reset in its second datagram: the datagram must end in a drop word
+  task automatic readout_cut(input int words);
+    int index, drops, sent_datagrams;
+    bit cut;
+    @(negedge clk_host);
+    ro_address = '0;
+    ro_words   = 26'(words);
+    ro_start   = 1'b1;
+    @(negedge clk_host);
+    ro_start = 1'b0;
+    index = 0;
+    drops = 0;
+    sent_datagrams = 0;
+    cut = 1'b0;
+    forever begin
+      @(negedge clk_host);
+      if (cut && !ro_busy && !ro_valid) break;
+      ro_ready = ($urandom % 8) != 0;
+      if (ro_valid && ro_ready) begin
+        if (ro_drop && !ro_last) begin
+          $display("FAIL drop word without last");
+          failures++;
+        end
+        index++;
+        if (ro_last) begin
+          if (ro_drop) drops++;
+          else sent_datagrams++;
+          index = 0;
+        end
+        if (!cut && sent_datagrams == 1 && index == 100) begin
+          cut = 1'b1;
+          fork
+            begin
+              @(posedge clk_sdram);
+              rst_sdram <= 1'b1;
+              repeat (16) @(posedge clk_sdram);
+              rst_sdram <= 1'b0;
+            end
+          join_none
+        end
+      end
+    end
+    ro_ready = 1'b0;
+    if (drops != 1 || sent_datagrams != 1 || ro_words_sent >= 26'(words)) begin
+      $display("FAIL cut readout: %0d whole datagrams, %0d dropped, %0d words sent", sent_datagrams, drops,
+               ro_words_sent);
+      failures++;
+    end else $display("cut readout: datagram 2 closed by a drop word after %0d words", ro_words_sent);
+  endtask
+
   // sequence
   string dir;
   bit    loss;
@@ -397,6 +447,13 @@ module tb_capture_smoke;
     $fclose(file);
 
     if (!loss) readout(0, 8 * MEMORY_RECORDS);
+
+    // a reset of the sdram domain in the middle of a datagram, then a whole readout again
+    if (!loss) begin
+      readout_cut(1024);
+      repeat (200) @(posedge clk_host);
+      readout(0, 8 * (LENGTH + 1));
+    end
 
     file = $fopen({dir, "/lines.txt"}, "w");
     for (int n = 0; n < N_LINES; n++)

@@ -35,7 +35,7 @@ module dbf_eth_ooc (
     .cfg_mac(control[47:0]), .cfg_ip(control[79:48]), .cfg_port(control[95:80]),
     .udp_rx_valid, .udp_rx_data, .udp_rx_last, .udp_rx_bytes, .udp_rx_src_mac, .udp_rx_src_ip,
     .udp_rx_src_port, .udp_rx_ready(control[96]),
-    .udp_tx_valid(control[97]), .udp_tx_data(control[129:98]), .udp_tx_last(control[130]),
+    .udp_tx_valid(control[97]), .udp_tx_data(control[129:98]), .udp_tx_last(control[130]), .udp_tx_drop(control[198]),
     .udp_tx_dst_mac({control[199:160], control[7:0]}), .udp_tx_dst_ip(control[163:132]),
     .udp_tx_dst_port(control[179:164]), .udp_tx_src_port(control[195:180]), .udp_tx_ready,
     .eth_link, .eth_count, .eth_count_clear(control[196]), .eth_rx_soft_reset(control[197])

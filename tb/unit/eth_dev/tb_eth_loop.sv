@@ -43,7 +43,7 @@ module tb_eth_loop;
   wire [31:0]       udp_rx_data, udp_rx_src_ip;
   wire [15:0]       udp_rx_bytes, udp_rx_src_port;
   wire [47:0]       udp_rx_src_mac;
-  reg               udp_tx_valid = 1'b0, udp_tx_last = 1'b0;
+  reg               udp_tx_valid = 1'b0, udp_tx_last = 1'b0, udp_tx_drop = 1'b0;
   reg  [31:0]       udp_tx_data = '0;
   reg  [47:0]       udp_tx_dst_mac = '0;
   reg  [31:0]       udp_tx_dst_ip = '0;
@@ -58,7 +58,7 @@ module tb_eth_loop;
     .cfg_mac(BOARD_MAC), .cfg_ip(BOARD_IP), .cfg_port(BOARD_PORT),
     .udp_rx_valid, .udp_rx_data, .udp_rx_last, .udp_rx_bytes, .udp_rx_src_mac, .udp_rx_src_ip,
     .udp_rx_src_port, .udp_rx_ready(rx_ready),
-    .udp_tx_valid, .udp_tx_data, .udp_tx_last, .udp_tx_dst_mac, .udp_tx_dst_ip, .udp_tx_dst_port,
+    .udp_tx_valid, .udp_tx_data, .udp_tx_last, .udp_tx_drop, .udp_tx_dst_mac, .udp_tx_dst_ip, .udp_tx_dst_port,
     .udp_tx_src_port(BOARD_PORT), .udp_tx_ready,
     .eth_link, .eth_count, .eth_count_clear(1'b0), .eth_rx_soft_reset(soft_reset)
   );
@@ -408,6 +408,31 @@ module tb_eth_loop;
     phy_idle(100);
     $display("speed: refused at 100 Mb/s, transmitter silent");
 
+    // a datagram whose last word carries the drop mark is discarded whole and counted
+    sent_before = eth_count[14];
+    tx_lock.get(1);
+    for (int i = 0; i < 20; i++) begin
+      udp_tx_valid    <= 1'b1;
+      udp_tx_data     <= 32'(i);
+      udp_tx_last     <= i == 19;
+      udp_tx_drop     <= i == 19;
+      udp_tx_dst_mac  <= HOST_MAC;
+      udp_tx_dst_ip   <= HOST_IP;
+      udp_tx_dst_port <= HOST_PORT;
+      @(posedge clk_host);
+      while (!udp_tx_ready) @(posedge clk_host);
+    end
+    udp_tx_valid <= 1'b0;
+    udp_tx_drop  <= 1'b0;
+    tx_lock.put(1);
+    burst(1, 8);
+    repeat (2000) @(posedge clk_host);
+    check(eth_count[14] - sent_before == 1, "drop: datagram not counted as discarded");
+    reply = take_frame("drop: next datagram");
+    if (reply.size() != 0) check(get16(reply, 38) == 8 + 32, $sformatf("drop: frame of %0d bytes sent", get16(reply, 38)));
+    check(sent_frames.size() == 0, "drop: the dropped datagram came through");
+    $display("drop: marked datagram discarded and counted, next one sent");
+
     // soft reset in the middle of a frame: that frame is lost, the next one passes
     fork
       phy_send(ipv4(BOARD_MAC, BOARD_IP, 8'd17, udp(BOARD_PORT, pattern(600, 3))), 1'b0);
@@ -428,7 +453,7 @@ module tb_eth_loop;
     check(shortest_gap >= 12, $sformatf("shortest gap %0d bytes", shortest_gap));
     check(eth_count[0] == 1, $sformatf("fcs errors %0d", eth_count[0]));
     check(eth_count[10] == 1 && eth_count[11] == 1, "arp and echo reply counts");
-    check(eth_count[12] == 7 && eth_count[13] == 13, $sformatf("datagram counts %0d %0d", eth_count[12], eth_count[13]));
+    check(eth_count[12] == 7 && eth_count[13] == 14, $sformatf("datagram counts %0d %0d", eth_count[12], eth_count[13]));
     check(eth_count[15] == 9, $sformatf("frames taken %0d", eth_count[15]));
     for (int i = 0; i < 16; i++) $display("count %2d: %0d", i, eth_count[i]);
 

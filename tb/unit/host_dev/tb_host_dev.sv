@@ -77,7 +77,7 @@ module tb_host_dev;
   int          bus_errors = 0;
 
   // readout source
-  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_ready, ro_start, ro_busy = 1'b0;
+  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_drop = 1'b0, ro_ready, ro_start, ro_busy = 1'b0;
   logic [31:0] ro_data = '0;
   logic [24:0] ro_address;
   logic [25:0] ro_words, ro_words_sent = '0;
@@ -93,7 +93,7 @@ module tb_host_dev;
     .mdc, .mdio, .phy_reset_n, .phy_int_n(1'b1),
     .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
     .sbus_req, .sbus_we, .sbus_addr, .sbus_wdata, .sbus_ack, .sbus_rdata, .sbus_status,
-    .ro_valid, .ro_data, .ro_last, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
+    .ro_valid, .ro_data, .ro_last, .ro_drop, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
     .pll_locked(4'hF), .clock_toggle(5'h0), .domain_reset(16'h0), .soft_reset
   );
 

@@ -41,7 +41,7 @@ module dbf_host_ooc (
     .pbus_ack(control[0]), .pbus_rdata(control[32:1]), .pbus_status(control[34:33]),
     .sbus_req, .sbus_we, .sbus_addr, .sbus_wdata,
     .sbus_ack(control[35]), .sbus_rdata(control[67:36]), .sbus_status(control[69:68]),
-    .ro_valid(control[70]), .ro_data(control[102:71]), .ro_last(control[103]), .ro_ready,
+    .ro_valid(control[70]), .ro_data(control[102:71]), .ro_last(control[103]), .ro_drop(control[156]), .ro_ready,
     .ro_start, .ro_address, .ro_words, .ro_busy(control[104]), .ro_words_sent(control[130:105]),
     .pll_locked(control[134:131]), .clock_toggle(control[139:135]), .domain_reset(control[155:140]),
     .soft_reset

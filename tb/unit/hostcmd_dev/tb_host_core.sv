@@ -17,7 +17,7 @@ module tb_host_core;
   logic [31:0]       rx_data = '0, rx_src_ip = 32'hC0A80105;
   logic [15:0]       rx_bytes = '0, rx_src_port = 16'd40000;
   logic [47:0]       rx_src_mac = 48'h0200_0000_0005;
-  logic              tx_valid, tx_last, tx_ready;
+  logic              tx_valid, tx_last, tx_drop, tx_ready;
   logic [31:0]       tx_data, tx_dst_ip;
   logic [47:0]       tx_dst_mac;
   logic [15:0]       tx_dst_port, tx_src_port;
@@ -38,7 +38,7 @@ module tb_host_core;
   logic [1:0]  sbus_status = '0;
 
   // readout source
-  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_ready, ro_start, ro_busy = 1'b0;
+  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_drop = 1'b0, ro_ready, ro_start, ro_busy = 1'b0;
   logic [31:0] ro_data = '0;
   logic [24:0] ro_address;
   logic [25:0] ro_words, ro_words_sent = '0;
@@ -63,13 +63,13 @@ module tb_host_core;
     .udp_rx_valid(rx_valid), .udp_rx_data(rx_data), .udp_rx_last(rx_last), .udp_rx_bytes(rx_bytes),
     .udp_rx_src_mac(rx_src_mac), .udp_rx_src_ip(rx_src_ip), .udp_rx_src_port(rx_src_port),
     .udp_rx_ready(rx_ready),
-    .udp_tx_valid(tx_valid), .udp_tx_data(tx_data), .udp_tx_last(tx_last), .udp_tx_dst_mac(tx_dst_mac),
+    .udp_tx_valid(tx_valid), .udp_tx_data(tx_data), .udp_tx_last(tx_last), .udp_tx_drop(tx_drop), .udp_tx_dst_mac(tx_dst_mac),
     .udp_tx_dst_ip(tx_dst_ip), .udp_tx_dst_port(tx_dst_port), .udp_tx_src_port(tx_src_port),
     .udp_tx_ready(tx_ready),
     .cfg_mac, .cfg_ip, .cfg_port, .eth_link(4'b1101), .eth_count, .eth_count_clear, .eth_rx_soft_reset,
     .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
     .sbus_req, .sbus_we, .sbus_addr, .sbus_wdata, .sbus_ack, .sbus_rdata, .sbus_status,
-    .ro_valid, .ro_data, .ro_last, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
+    .ro_valid, .ro_data, .ro_last, .ro_drop, .ro_ready, .ro_start, .ro_address, .ro_words, .ro_busy, .ro_words_sent,
     .pll_locked(4'b0111), .clock_toggle('0), .domain_reset(16'h0030), .soft_reset,
     .mdc, .mdio_out, .mdio_oe, .mdio_in, .phy_reset_n, .phy_int_n
   );
@@ -185,6 +185,7 @@ module tb_host_core;
     throttle_now = tx_throttle;
     #1;
     if (tx_valid && tx_ready) begin
+      check(!tx_drop, "datagram word marked for drop");
       tx_words.push_back(tx_data);
       if (tx_last) begin
         datagram_t d;

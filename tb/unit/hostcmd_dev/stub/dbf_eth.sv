@@ -23,6 +23,7 @@ module dbf_eth (
   input  logic              udp_tx_valid,
   input  logic [31:0]       udp_tx_data,
   input  logic              udp_tx_last,
+  input  logic              udp_tx_drop,
   input  logic [47:0]       udp_tx_dst_mac,
   input  logic [31:0]       udp_tx_dst_ip,
   input  logic [15:0]       udp_tx_dst_port,
@@ -50,7 +51,7 @@ module dbf_eth (
 
   logic unused;
   assign unused = ^{rgmii_rxc, rgmii_rx_ctl, rgmii_rxd, clk_host, rst_host, cfg_mac, cfg_ip, cfg_port,
-                    udp_rx_ready, udp_tx_valid, udp_tx_data, udp_tx_last, udp_tx_dst_mac, udp_tx_dst_ip,
+                    udp_rx_ready, udp_tx_valid, udp_tx_data, udp_tx_last, udp_tx_drop, udp_tx_dst_mac, udp_tx_dst_ip,
                     udp_tx_dst_port, udp_tx_src_port, eth_count_clear, eth_rx_soft_reset};
 
 endmodule
