@@ -1402,6 +1402,11 @@ port below except the RGMII pins, runs on clk_host. It serves only
      - in
      - 1, 32, 1
      - payload to send, first payload byte in [31:24]
+   * - udp_tx_drop
+     - in
+     - 1
+     - with udp_tx_last, discards the datagram and counts it as discarded
+       (the word that carries it is not part of the payload)
    * - udp_tx_dst_mac, udp_tx_dst_ip, udp_tx_dst_port, udp_tx_src_port
      - in
      - 48, 32, 16, 16
@@ -1638,8 +1643,8 @@ within 33 cycles, and events in the 16 cycles after the pulse are lost.
    * - 13
      - datagrams sent
    * - 14
-     - datagrams discarded by the transmitter (eth_link not 1101, or more
-       than 368 words)
+     - datagrams discarded by the transmitter (eth_link not 1101, more
+       than 368 words, or closed by udp_tx_drop)
    * - 15
      - frames taken from the receive buffer by the host side
 
@@ -1768,10 +1773,18 @@ SDRAM read port (``rd_req``, ``rd_addr``, ``rd_ack``, ``rd_valid``,
 words in its FIFO to the host side, and holds it with ``rd_addr`` until
 ``rd_ack``.
 
-``ro_busy`` is high from ``ro_start`` until the last datagram has been handed
-over, and ``ro_words_sent`` counts the data words handed over since the last
-``ro_start``. A ``ro_start`` while busy is ignored. A reset of the SDRAM domain
-during a readout ends it (``ro_busy`` falls with fewer words sent).
+``ro_start``, ``ro_address`` and ``ro_words`` are registered on entry, and the
+datagram words leave through a register slice, so ``ro_ready`` reaches no
+counter of the engine in the same cycle. ``ro_busy`` is high from the cycle
+after ``ro_start`` until the last datagram has left the slice, and
+``ro_words_sent`` counts the data words handed to the slice since the last
+``ro_start``. A ``ro_start`` while busy is ignored.
+
+A reset of the SDRAM domain during a readout ends it, and ``ro_busy`` falls
+with fewer words sent. A datagram already begun is closed by one more word with
+``ro_last`` and ``ro_drop`` set, which the transmit arbiter passes on as
+``udp_tx_drop``. The Ethernet layer then discards the datagram whole and counts
+it with the datagrams discarded, and the arbiter is free for the next one.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -2150,6 +2163,11 @@ Where requests meet
        cut. Readout datagrams wait during the reset.
    * - READOUT_CONTROL start while a readout runs
      - Refused with status 2. The readout in progress continues.
+   * - SOFT_RESET[3] or a loss of clk_sdram during a readout
+     - The readout ends with READOUT_STATUS[0] clear and READOUT_SENT below
+       READOUT_WORDS. A datagram being sent is discarded whole, never cut,
+       and counted with the datagrams discarded. The host asks again for the
+       range from the address of the last whole datagram.
    * - MDIO_CONTROL start while an access runs or before the PHY is ready
      - Refused with status 2.
    * - HEALTH_INTERVAL written while a report is being built
