@@ -285,12 +285,17 @@ module dbf_capture #(
     stream_end  <= stream_m == length;
     stream_last <= stream_m + 11'd1 == length;
   end
-  logic [1:0]  start_match;
+  logic [1:0]  start_match, sample_equal;
+
+  // the address compare is registered ahead of sample_done, on the line sample of the next cycle
+  always_ff @(posedge clk)
+    for (int j = 0; j < 2; j++)
+      sample_equal[j] <= (new_line && newest == 1'(j) ? new_sample[8:0] : line[j].sample[8:0]) == sample_addr;
 
   always_comb begin
     for (int j = 0; j < 2; j++)
       start_match[j] = line[j].busy && !line[j].samples_done && !(stream_run && stream_line == 1'(j))
-                       && line[j].sample[8:0] == sample_addr && !line[j].cut;
+                       && sample_equal[j] && !line[j].cut;
   end
 
   // a line is ready for its marker once its line end, line-end frame and sample stream are in;
@@ -523,7 +528,6 @@ module dbf_capture #(
   end
 
   // the sample bank of a stream emission is that of the sample that caused it
-
   always_ff @(posedge clk) sample_bank <= sample_addr[1:0];
 
   // a request overwritten before the serializer took it is lost too

@@ -77,17 +77,17 @@ module dbf_capture_taps (
 
   // V beam 7 is normally the last tap of a sample to arrive; the sample is taken two cycles
   // later, so any other tap of it may come as late as that
-  logic [1:0]      done_pipe;
-  logic [1:0][8:0] addr_pipe;
+  logic [1:0] done_pipe;
 
+  // the address is held from a cycle before sample_done until the next sample's last tap,
+  // so compares on it can be registered ahead of sample_done
   always_ff @(posedge clk) begin
     if (rst) done_pipe <= '0;
     else done_pipe <= {done_pipe[0], btv_valid && btv_beam == 3'd7};
-    addr_pipe <= {addr_pipe[0], btv_addr};
+    if (btv_valid && btv_beam == 3'd7) sample_addr <= btv_addr;
   end
 
   assign sample_done = done_pipe[1];
-  assign sample_addr = addr_pipe[1];
 
   // gate frames: word 0 header, then beam b I in word 1 + 2b and Q in word 2 + 2b
   logic [1:0][4:0] word;

@@ -99,12 +99,19 @@ module dbf_clocks (
 
   assign pll_locked = {out_v_lock, out_h_lock, host_lock, proc_lock};
 
-  // soft resets held for 16 host cycles, which covers at least 12 cycles of every target clock
+  // soft resets held for 16 host cycles, which covers at least 12 cycles of every target clock.
+  // Each counter takes the host reset through its own register, because the counters sit
+  // beside their domains all over the die. The out-of-range term keeps synthesis from merging
+  // the sixteen registers into one
   logic [15:0][4:0] soft_count;
+  logic [15:0]      soft_clear;
+
+  always_ff @(posedge clk_host)
+    for (int d = 0; d < 16; d++) soft_clear[d] <= rst_host || soft_count[d] > 5'd16;
 
   always_ff @(posedge clk_host) begin
     for (int d = 0; d < 16; d++) begin
-      if (rst_host) begin
+      if (soft_clear[d]) begin
         soft_count[d] <= '0;
         soft_hold[d]  <= 1'b0;
       end else begin
