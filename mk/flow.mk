@@ -27,6 +27,7 @@ $(SYNTH_DIR)/dbf_top.json: FORCE
 	  $(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -p "read_verilog -lib $(IO_CELLS); \
 	  read_slang $(CELLS_BB) $(RTL_SOURCES) --top dbf_top; \
 	  synth_ecp5 -nowidelut -top dbf_top -json $@; tee -q -o $(SYNTH_DIR)/stat.txt stat"
+	$(PYTHON) flow/strip_carry_out.py $@
 	$(PYTHON) flow/check_synth.py $(SYNTH_DIR)
 
 pack: synth pins

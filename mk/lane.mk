@@ -11,16 +11,18 @@ LANE_DEV   = tb/unit/lane_dev
 LANE_SEEDS ?= 1 2
 VERILATOR ?= verilator
 
-.PHONY: lane-lint lane-test lane-twiddle lane-ooc lane-faults
+.PHONY: lane-lint lane-test lane-twiddle lane-ooc lane-faults lane-gls
 
 lane-lint:
 	$(VERILATOR) --lint-only -Wall $(LANE_VLT) $(LANE_RTL) --top-module dbf_lane
 
-# the committed table must be what the generator writes today
+# the committed table must be what the generator writes today, and Yosys must
+# load the same words into the coefficient memories
 lane-twiddle:
 	@mkdir -p $(LANE_DIR)
 	$(PYTHON) rtl/lane/gen_twiddle.py --out $(LANE_DIR)/dbf_lane_twiddle_pkg.sv
 	diff -q rtl/lane/dbf_lane_twiddle_pkg.sv $(LANE_DIR)/dbf_lane_twiddle_pkg.sv
+	$(PYTHON) $(LANE_DEV)/twiddle_rom_check.py --yosys $(YOSYS)
 
 $(LANE_DIR)/fft/Vfft_tb: $(LANE_FFT) $(LANE_DEV)/fft_tb.sv
 	@mkdir -p $(@D)
@@ -53,7 +55,7 @@ lane-ooc: $(addprefix $(LANE_DIR)/ooc/report_,$(addsuffix .json,$(LANE_SEEDS)))
 LANE_FAULT = $(LANE_DIR)/fault
 
 lane-faults:
-	@rm -rf $(LANE_FAULT) && mkdir -p $(LANE_FAULT)/bypass $(LANE_FAULT)/narrow
+	@rm -rf $(LANE_FAULT) && mkdir -p $(LANE_FAULT)/bypass $(LANE_FAULT)/narrow $(LANE_FAULT)/table
 	cp $(LANE_RTL) $(LANE_FAULT)/bypass/
 	sed -i 's/assign reference_word = collide_2 ? bypass_2 : reference_hold;/assign reference_word = reference_hold;/' \
 	  $(LANE_FAULT)/bypass/dbf_lane_filter.sv
@@ -76,3 +78,31 @@ lane-faults:
 	  --work $(LANE_FAULT)/narrow > $(LANE_FAULT)/narrow/check.log 2>&1; then \
 	  echo "lane-faults: forward stage 2 at 17 bits, fft_check passed"; false; \
 	else grep "forward block" $(LANE_FAULT)/narrow/check.log; echo "lane-faults: forward stage 2 at 17 bits, caught"; fi
+	cp rtl/lane/dbf_lane_twiddle_pkg.sv rtl/lane/dbf_lane_cmul.sv rtl/lane/dbf_lane_twiddle.sv $(LANE_FAULT)/table/
+	sed -i "s/32'h7D8AE707, 32'h7642CF04/32'h7D8AE707, 32'h7642CF05/" $(LANE_FAULT)/table/dbf_lane_twiddle_pkg.sv
+	! cmp -s rtl/lane/dbf_lane_twiddle_pkg.sv $(LANE_FAULT)/table/dbf_lane_twiddle_pkg.sv
+	@if $(PYTHON) $(LANE_DEV)/twiddle_rom_check.py --yosys $(YOSYS) --rtl $(LANE_FAULT)/table \
+	  > $(LANE_FAULT)/table/check.log 2>&1; then \
+	  echo "lane-faults: one twiddle word changed, twiddle_rom_check passed"; false; \
+	else grep "wrong" $(LANE_FAULT)/table/check.log; echo "lane-faults: one twiddle word changed, caught"; fi
+
+# gate level: both transforms as Yosys netlists, with the LUT, carry and flip-flop models of Yosys
+# and the project's EBR and multiplier models, through fft_check.py in Icarus (about 10 minutes)
+LANE_GLS     = $(LANE_DIR)/gls
+LANE_LATTICE = $(shell $(YOSYS)-config --datdir)/lattice
+IVERILOG    ?= iverilog
+
+$(LANE_GLS)/fft_%.v: $(LANE_FFT)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(LANE_GLS)/$*.log -p "read_slang $(LANE_FFT) --top dbf_lane_fft \
+	  -G INVERSE=$(if $(filter inverse,$*),1,0) -G WIDTH=$(if $(filter inverse,$*),17,18); \
+	  synth_ecp5 -nowidelut -top dbf_lane_fft; rename dbf_lane_fft dbf_lane_fft_$*; write_verilog -noattr $@"
+
+$(LANE_GLS)/fft_tb.vvp: $(LANE_GLS)/fft_forward.v $(LANE_GLS)/fft_inverse.v $(LANE_DEV)/fft_netlist.sv $(LANE_DEV)/fft_tb.sv
+	$(IVERILOG) -g2012 -o $@ -I$(LANE_LATTICE) -Itb/prims -s fft_tb $(LANE_DEV)/lattice_cells.v \
+	  tb/prims/DP16KD.v tb/prims/MULT18X18D.v $^ > $(LANE_GLS)/build.log 2>&1 || { tail -20 $(LANE_GLS)/build.log; exit 1; }
+
+lane-gls: $(LANE_GLS)/fft_tb.vvp
+	printf '#!/bin/sh\nexec vvp -n %s "$$@"\n' $(CURDIR)/$< > $(LANE_GLS)/run.sh && chmod +x $(LANE_GLS)/run.sh
+	@rm -rf $(LANE_GLS)/work && mkdir -p $(LANE_GLS)/work
+	timeout 1800 $(PYTHON) $(LANE_DEV)/fft_check.py --binary $(LANE_GLS)/run.sh --work $(LANE_GLS)/work

@@ -72,13 +72,14 @@ module dbf_beam_engine #(
   assign last_1  = index_1 == 4'd15;
 
   // control pipeline, stages 2 to 8
-  logic [8:2]      valid_pipe, first_pipe, last_pipe;
+  logic [8:2]      valid_pipe, last_pipe;
+  logic [7:2]      first_pipe;
   logic [8:2][8:0] addr_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) valid_pipe <= '0;
     else valid_pipe <= {valid_pipe[7:2], run_1};
-    first_pipe <= {first_pipe[7:2], first_1};
+    first_pipe <= {first_pipe[6:2], first_1};
     last_pipe  <= {last_pipe[7:2], last_1};
     addr_pipe  <= {addr_pipe[7:2], addr_1};
   end
@@ -149,16 +150,32 @@ module dbf_beam_engine #(
   end
 
   // accumulate, stage 9
-  logic signed [ACC_WIDTH-1:0] acc_re, acc_im;
+  // the sum starts at half an output step, so rounding is a plain truncation
+  localparam logic signed [ACC_WIDTH-1:0] ROUND_HALF = ACC_WIDTH'(1) << 14;
+
+  logic signed [ACC_WIDTH-1:0] acc_re, acc_im, sum_re, sum_im;
+  logic signed [ACC_WIDTH-16:0] total_re_9, total_im_9;
   logic                        done_9;
   logic [8:0]                  addr_9;
 
+  assign sum_re = acc_re + ACC_WIDTH'(prod_re_8);
+  assign sum_im = acc_im + ACC_WIDTH'(prod_im_8);
+
+  // the start value is loaded through the registers' synchronous set and
+  // reset while the first element waits in stage 7, so no multiplexer sits in
+  // front of the adder. The element leaving stage 8 on that edge belongs to
+  // the previous sample, whose sum therefore goes to total_9 and not to acc.
   always_ff @(posedge clk) begin
-    if (valid_pipe[8]) begin
-      acc_re <= (first_pipe[8] ? '0 : acc_re) + ACC_WIDTH'(prod_re_8);
-      acc_im <= (first_pipe[8] ? '0 : acc_im) + ACC_WIDTH'(prod_im_8);
+    if (first_pipe[7]) begin
+      acc_re <= ROUND_HALF;
+      acc_im <= ROUND_HALF;
+    end else if (valid_pipe[8]) begin
+      acc_re <= sum_re;
+      acc_im <= sum_im;
     end
-    addr_9 <= addr_pipe[8];
+    total_re_9 <= sum_re[ACC_WIDTH-1:15];
+    total_im_9 <= sum_im[ACC_WIDTH-1:15];
+    addr_9     <= addr_pipe[8];
   end
 
   always_ff @(posedge clk) begin
@@ -166,14 +183,14 @@ module dbf_beam_engine #(
     else done_9 <= valid_pipe[8] && last_pipe[8];
   end
 
-  // round half up, stage 10
+  // rounded result, stage 10
   logic signed [ACC_WIDTH-16:0] round_re_10, round_im_10;
   logic                         done_10;
   logic [8:0]                   addr_10;
 
   always_ff @(posedge clk) begin
-    round_re_10 <= acc_re[ACC_WIDTH-1:15] + (ACC_WIDTH-15)'(acc_re[14]);
-    round_im_10 <= acc_im[ACC_WIDTH-1:15] + (ACC_WIDTH-15)'(acc_im[14]);
+    round_re_10 <= total_re_9;
+    round_im_10 <= total_im_9;
     addr_10     <= addr_9;
   end
 
@@ -183,10 +200,10 @@ module dbf_beam_engine #(
   end
 
   // saturate, stage 11
+  // range check on the sign bits, so that no carry chain is spent on it
   function automatic logic [15:0] saturate(input logic signed [ACC_WIDTH-16:0] value);
-    if (value > 32767) return 16'h7FFF;
-    else if (value < -32768) return 16'h8000;
-    else return value[15:0];
+    if (value[ACC_WIDTH-16:15] == {(ACC_WIDTH-30){value[ACC_WIDTH-16]}}) return value[15:0];
+    return value[ACC_WIDTH-16] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   always_ff @(posedge clk) begin

@@ -15,3 +15,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane_cmul.sv" -match "*'half_*'
 
 // a block is always 256 samples from lf_first, so lf_last is not needed
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane.sv" -match "*'lf_last'*"
+
+// each form of the complex product reads only its own coefficient operands
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/dbf_lane_cmul.sv" -match "*'coef_*'*"

@@ -47,7 +47,7 @@ module dbf_lane_bf2ii #(
 
   // the rounding constant is added ahead of the loop to keep one adder in it
   logic signed [IN_WIDTH-1:0] b_re, b_im;
-  logic signed [IN_WIDTH:0]   minus_re, minus_im, plus_re, plus_im;
+  logic signed [IN_WIDTH:0]   minus_re, minus_im;
   logic                       b_second;
 
   always_ff @(posedge clk) begin
@@ -55,8 +55,6 @@ module dbf_lane_bf2ii #(
     b_im     <= turn_im;
     minus_re <= (IN_WIDTH + 1)'(turn_re) - (IN_WIDTH + 1)'(1);
     minus_im <= (IN_WIDTH + 1)'(turn_im) - (IN_WIDTH + 1)'(1);
-    plus_re  <= (IN_WIDTH + 1)'(turn_re) + (IN_WIDTH + 1)'(1);
-    plus_im  <= (IN_WIDTH + 1)'(turn_im) + (IN_WIDTH + 1)'(1);
     b_second <= turn_second;
   end
 
@@ -74,11 +72,12 @@ module dbf_lane_bf2ii #(
     .clk, .rst, .d({feed_re, feed_im}), .q({held_re, held_im})
   );
 
+  // the rounding constant goes in as the carry of the sum's own adder
   logic signed [IN_WIDTH:0]   sum_re, sum_im;
   logic signed [IN_WIDTH-1:0] c_re, c_im;
 
-  assign sum_re = (IN_WIDTH + 1)'(held_re) + plus_re;
-  assign sum_im = (IN_WIDTH + 1)'(held_im) + plus_im;
+  assign sum_re = (IN_WIDTH + 1)'(held_re) + (IN_WIDTH + 1)'(b_re) + (IN_WIDTH + 1)'(1);
+  assign sum_im = (IN_WIDTH + 1)'(held_im) + (IN_WIDTH + 1)'(b_im) + (IN_WIDTH + 1)'(1);
 
   always_ff @(posedge clk) begin
     if (b_second) begin

@@ -9,6 +9,8 @@ module dbf_lane_cmul #(
   input  logic signed [IN_WIDTH-1:0]  in_im,
   input  logic signed [15:0]          coef_re,
   input  logic signed [15:0]          coef_im,
+  input  logic signed [16:0]          coef_diff,
+  input  logic signed [16:0]          coef_sum,
   output logic                        out_first,
   output logic signed [OUT_WIDTH-1:0] out_re,
   output logic signed [OUT_WIDTH-1:0] out_im
@@ -23,7 +25,8 @@ module dbf_lane_cmul #(
   logic signed [34:0] exact_re, exact_im;
 
   if (IN_WIDTH <= 17) begin : g_three
-    // operands, three-multiplier form
+    // operands, three-multiplier form, with d - c and c + d taken from the
+    // twiddle tables
     logic signed [IN_WIDTH-1:0] a, b;
     logic signed [IN_WIDTH:0]   a_plus_b;
     logic signed [15:0]         c;
@@ -34,8 +37,8 @@ module dbf_lane_cmul #(
       b         <= in_im;
       a_plus_b  <= (IN_WIDTH + 1)'(in_re) + (IN_WIDTH + 1)'(in_im);
       c         <= coef_re;
-      d_minus_c <= 17'(coef_im) - 17'(coef_re);
-      c_plus_d  <= 17'(coef_re) + 17'(coef_im);
+      d_minus_c <= coef_diff;
+      c_plus_d  <= coef_sum;
     end
 
     // a second operand register with no other load can be placed beside the

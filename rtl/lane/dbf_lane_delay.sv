@@ -22,11 +22,16 @@ module dbf_lane_delay #(
     localparam int ADDRESS_WIDTH = $clog2(DEPTH);
     localparam logic [ADDRESS_WIDTH-1:0] READ_OFFSET = ADDRESS_WIDTH'(DEPTH - 2);
 
-    // only the longest lines go to block RAM, to keep the lane within 16 EBRs
-    (* ram_style = DEPTH >= 128 ? "block" : "distributed" *)
-    logic [WIDTH-1:0] storage [2**ADDRESS_WIDTH];
+    // one EBR is 36 bits wide, and the bits above it go to a register chain
+    localparam int RAM_WIDTH   = WIDTH > 36 ? 36 : WIDTH;
+    localparam int EXTRA_WIDTH = WIDTH - RAM_WIDTH;
+
+    // every line of 8 points or more is in block RAM, because distributed RAM
+    // and its read multiplexers cost about 1,000 LUTs per lane
+    (* ram_style = "block" *)
+    logic [RAM_WIDTH-1:0] storage [2**ADDRESS_WIDTH];
     logic [ADDRESS_WIDTH-1:0] write_address;
-    logic [WIDTH-1:0] read_data;
+    logic [RAM_WIDTH-1:0] read_data;
 
     always_ff @(posedge clk) begin
       if (rst) write_address <= '0;
@@ -36,9 +41,20 @@ module dbf_lane_delay #(
     // the read trails the write by DEPTH - 2 so that the memory and one
     // fabric register together give exactly DEPTH cycles
     always_ff @(posedge clk) begin
-      storage[write_address] <= d;
+      storage[write_address] <= d[RAM_WIDTH-1:0];
       read_data <= storage[write_address - READ_OFFSET];
-      q <= read_data;
+      q[RAM_WIDTH-1:0] <= read_data;
+    end
+
+    if (EXTRA_WIDTH > 0) begin : g_extra
+      logic [EXTRA_WIDTH-1:0] extra [DEPTH];
+
+      always_ff @(posedge clk) begin
+        extra[0] <= d[WIDTH-1:RAM_WIDTH];
+        for (int i = 1; i < DEPTH; i++) extra[i] <= extra[i-1];
+      end
+
+      assign q[WIDTH-1:RAM_WIDTH] = extra[DEPTH-1];
     end
   end
 

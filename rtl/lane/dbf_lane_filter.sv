@@ -119,6 +119,7 @@ module dbf_lane_filter (
     .in_first(first_line[1]),
     .in_re(spectrum_hold[35:18]), .in_im(spectrum_hold[17:0]),
     .coef_re(reference_word[31:16]), .coef_im(reference_word[15:0]),
+    .coef_diff('0), .coef_sum('0),
     .out_first, .out_re, .out_im
   );
 

@@ -17,62 +17,61 @@ module dbf_lane_twiddle #(
   import dbf_lane_twiddle_pkg::*;
 
   localparam int QUARTER_BITS = 6 - 2 * STAGE;
+  localparam int INDEX_BITS   = QUARTER_BITS + 2;
 
-  logic [7:0] count, position;
+  logic [7:0] count;
 
-  assign position = in_first ? 8'd0 : count;
-
+  // the count reloads through the registers' set and reset, as in dbf_lane_track
   always_ff @(posedge clk) begin
-    if (rst) count <= '0;
-    else count <= position + 1'b1;
+    if (rst || in_first) count <= 8'd1;
+    else count <= count + 1'b1;
   end
 
-  // exponent n*m on the 256-point circle, m = 0, 2, 1, 3 by quarter
-  logic [QUARTER_BITS-1:0] n;
-  logic [1:0]              quarter;
-  logic [7:0]              product;
-  logic [7:0]              exponent;
+  // {re, im} by stage position from the generated tables, in EBRs for
+  // stages 0 and 1 and in LUTs for the 16 entries of stage 2
+  (* rom_style = STAGE < 2 ? "block" : "logic" *)
+  logic [31:0] coefficients [2**INDEX_BITS];
 
-  assign n       = position[QUARTER_BITS-1:0];
-  assign quarter = position[QUARTER_BITS+1:QUARTER_BITS];
-
-  always_comb begin
-    case (quarter)
-      2'd0:    product = 8'd0;
-      2'd1:    product = 8'(n) << 1;
-      2'd2:    product = 8'(n);
-      default: product = 8'(n) + (8'(n) << 1);
-    endcase
+  if (STAGE == 0) begin : g_table_0
+    initial for (int i = 0; i < 256; i++) coefficients[i] = TWIDDLE_0[INVERSE][i];
+  end else if (STAGE == 1) begin : g_table_1
+    initial for (int i = 0; i < 64; i++) coefficients[i] = TWIDDLE_1[INVERSE][i];
+  end else begin : g_table_2
+    initial for (int i = 0; i < 16; i++) coefficients[i] = TWIDDLE_2[INVERSE][i];
   end
 
-  always_ff @(posedge clk) exponent <= product << (2 * STAGE);
-
-  // octant table
-  logic [2:0]  octant;
-  logic [5:0]  index;
-  logic [31:0] entry;
-
-  assign index = exponent[5] ? 6'd32 - 6'(exponent[4:0]) : 6'(exponent[4:0]);
+  logic [INDEX_BITS-1:0] index;
+  logic [31:0]           entry;
+  logic signed [15:0]    coef_re, coef_im;
+  logic signed [16:0]    coef_diff, coef_sum;
 
   always_ff @(posedge clk) begin
-    octant <= exponent[7:5];
-    entry  <= octant_entry(index);
+    index              <= in_first ? '0 : count[INDEX_BITS-1:0];
+    entry              <= coefficients[index];
+    {coef_re, coef_im} <= entry;
   end
 
-  // fold into the octant, W = cos -/+ j sin
-  logic               swap, cos_negate, sin_negate;
-  logic signed [15:0] cos_pick, sin_pick;
-  logic signed [15:0] coef_re, coef_im;
+  // the three-multiplier product also reads d - c and c + d from a table
+  if (IN_WIDTH <= 17) begin : g_sums
+    (* rom_style = STAGE < 2 ? "block" : "logic" *)
+    logic [33:0] sums [2**INDEX_BITS];
+    logic [33:0] sums_entry;
 
-  assign swap       = octant[0] ^ octant[1];
-  assign cos_negate = octant[2] ^ octant[1];
-  assign sin_negate = octant[2] ^ !INVERSE;
-  assign cos_pick   = swap ? entry[15:0] : entry[31:16];
-  assign sin_pick   = swap ? entry[31:16] : entry[15:0];
+    if (STAGE == 0) begin : g_table_0
+      initial for (int i = 0; i < 256; i++) sums[i] = TWIDDLE_SUMS_0[INVERSE][i];
+    end else if (STAGE == 1) begin : g_table_1
+      initial for (int i = 0; i < 64; i++) sums[i] = TWIDDLE_SUMS_1[INVERSE][i];
+    end else begin : g_table_2
+      initial for (int i = 0; i < 16; i++) sums[i] = TWIDDLE_SUMS_2[INVERSE][i];
+    end
 
-  always_ff @(posedge clk) begin
-    coef_re <= cos_negate ? -cos_pick : cos_pick;
-    coef_im <= sin_negate ? -sin_pick : sin_pick;
+    always_ff @(posedge clk) begin
+      sums_entry            <= sums[index];
+      {coef_diff, coef_sum} <= sums_entry;
+    end
+  end else begin : g_no_sums
+    assign coef_diff = '0;
+    assign coef_sum  = '0;
   end
 
   // data waits for its coefficient
@@ -97,7 +96,7 @@ module dbf_lane_twiddle #(
   dbf_lane_cmul #(.IN_WIDTH(IN_WIDTH), .OUT_WIDTH(OUT_WIDTH)) multiply (
     .clk, .rst,
     .in_first(wait_first[2]), .in_re(wait_re[2]), .in_im(wait_im[2]),
-    .coef_re, .coef_im,
+    .coef_re, .coef_im, .coef_diff, .coef_sum,
     .out_first, .out_re, .out_im
   );
 

@@ -36,7 +36,8 @@ module dbf_rx_delay_ctrl (
           2'd1: move[l] <= want[l];
           2'd2: begin
             move[l] <= 1'b0;
-            if (move[l]) taps[l] <= direction[l] ? taps[l] - 7'd1 : taps[l] + 7'd1;
+            // one adder steps both ways, since adding all ones is a step down
+            if (move[l]) taps[l] <= taps[l] + {{6{direction[l]}}, 1'b1};
           end
           default: ;
         endcase

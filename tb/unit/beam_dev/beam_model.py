@@ -100,6 +100,10 @@ def generate(out, seed, quick):
             kind = "gap"
         elif n % 97 == 20:
             kind = "skip"
+        elif n % 97 == 60:
+            kind = "cut"
+        elif n % 97 == 70:
+            kind = "abutting"
         sample_wset = wset
         if n % 211 == 100:
             sample_wset = 31
@@ -116,11 +120,19 @@ def generate(out, seed, quick):
             cycles = [start + e + (1 if e >= 8 else 0) for e in range(16)]
         elif kind == "skip":
             cycles = [start + e - (1 if e >= 8 else 0) for e in range(16)]
+        elif kind == "cut":
+            # ten elements, then the next sample's index 0 on the following cycle; the missing
+            # elements keep the cycle of the tenth so that no weight write is taken early
+            cycles = [start + 10 + min(e, 9) for e in range(16)]
+        elif kind == "abutting":
+            # a whole sample that ends on the cycle before the next one starts
+            cycles = [start + 4 + e for e in range(16)]
         else:
             cycles = [start + e for e in range(16)]
-        present = [not ((kind == "late_start" and e < 5) or (kind == "skip" and e == 8)) for e in range(16)]
+        present = [not ((kind == "late_start" and e < 5) or (kind == "skip" and e == 8) or (kind == "cut" and e >= 10))
+                   for e in range(16)]
         samples.append({"n": n, "wset": sample_wset, "elements": elements, "cycles": cycles,
-                        "present": present, "complete": kind == "full"})
+                        "present": present, "complete": kind in ("full", "abutting")})
 
     # host writes while running, some aimed at the exact cycle of an engine read
     run_writes = []

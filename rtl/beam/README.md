@@ -37,7 +37,9 @@ The element is x = a + jb (`eb_i`, `eb_q`) and the weight is w = c + jd (`wt_dat
 | real | b (16 bits), c + d (17 bits) | re = k - b(c + d) |
 | imaginary | a (16 bits), d - c (17 bits) | im = k + a(d - c) |
 
-Every operand fits 18 bits signed and every product 33 bits. The accumulator is 37 bits wide. With all elements and weights at -32768 in both parts, each imaginary product is 2^31 and the sum of 16 is 2^35, which needs 37 bits signed. The result is `sat(round(acc, 15), 16)` for I and Q, with round(acc, 15) formed as `acc[36:15] + acc[14]`.
+Every operand fits 18 bits signed and every product 33 bits. The accumulator is 37 bits wide. With all elements and weights at -32768 in both parts, each imaginary product is 2^31 and the sum of 16 is 2^35, which needs 37 bits signed. The result is `sat(round(acc, 15), 16)` for I and Q. The accumulator starts at 2^14 instead of 0, so round(acc, 15) = `acc[36:15] + acc[14]` is the truncation `acc[36:15]` of the biased sum, and the saturation tests the seven bits above bit 15 for a common sign.
+
+The start value is loaded through the synchronous set and reset of the accumulator registers on the edge where the first element of a sample enters stage 8, so no multiplexer sits in front of the adder. The element that leaves stage 8 on that edge, the last of the previous sample or of one that was cut short, is lost to the accumulator, so the adder output is also registered every cycle (`total_9`) and the rounded result is taken from there.
 
 An engine writes a beam sample only after it has seen indices 0 to 15 on 16 consecutive valid cycles. A sample that starts late, skips an index or has a gap is dropped, and the buffer keeps its previous word at that address. The write strobe is high 12 cycles after the cycle in which element 15 is on the bus, and the buffer is written at the end of that cycle.
 
@@ -63,11 +65,13 @@ Out-of-context place and route of one `dbf_beam` (`make beam-ooc`, synth_ecp5 -n
 
 | Figure | Value |
 |---|---|
-| Fmax (clk) | 181.1 MHz against 133 MHz (seeds 2 and 3: 161.9 and 183.6 MHz) |
-| LUTs placed (TRELLIS_COMB) | 3,990 |
-| Flip-flops | 3,255 |
+| Fmax (clk) | 206.5 MHz against 133 MHz (seeds 2 and 3: 192.9 and 218.4 MHz) |
+| LUTs placed (TRELLIS_COMB) | 2,988 |
+| Flip-flops | 3,875 |
 | EBR | 16 |
 | MULT18X18D | 24 |
+
+Before the rounding moved into the start value of the accumulator and the start value into the registers' set and reset, the unit placed 3,990 LUTs and 3,255 flip-flops and reached 181.1 MHz on seed 1. Each engine now has two 22-bit registers more (`total_9`) and one 22-bit adder and one 37-bit multiplexer less per part.
 
 The first attempt inferred the multipliers with fabric registers on both sides and reached 128 MHz, limited by the 3.5 ns combinational multiplier and the route from a shared operand register to a distant DSP. With the three internal multiplier registers on, the critical path moved to the accumulator carry chain.
 
@@ -80,9 +84,9 @@ The PDPW16KD output order is not settled. nextpnr connects DO[17:0] to DOB, whil
 | Target | What runs | Result |
 |---|---|---|
 | `beam-lint` | Verilator -Wall, waivers with reasons in `dbf_beam.vlt` | no warnings |
-| `beam-test` | Two seeds of 105,923 cycles each, exact integer model in Python | 41,000 engine writes and 65,536 lane feed cycles per seed, no mismatch |
+| `beam-test` | Two seeds of 105,923 cycles each, exact integer model in Python | 40,568 engine writes and 65,536 lane feed cycles per seed, no mismatch |
 | `beam-fourstate` | Icarus, reset and the first reads of one line (8,619 cycles) | no unknown control output |
-| `beam-mutants` | Eight planted RTL faults, each run against seed 1 | all eight caught |
+| `beam-mutants` | Nine planted RTL faults, each run against seed 1 | all nine caught |
 | `beam-ooc` | Place and route as above, fails below 133 MHz or on a wrong EBR or multiplier count | passes |
 
-The stimulus covers weight sets with full-scale, small and corner values, element samples at every scale, saturation in both directions, rounding ties, the 2^35 accumulator corner, about 400 host writes aimed at the cycle of an engine read or the cycle either side (about 250 on the same cycle), and dropped samples. The four lines start at the minimum PRT, at the minimum hold-off and at the 20,108-cycle spacing where the reads of two lines are back to back. `beam-test` also checks that the model rejects a copy of each output file with one bit flipped.
+The stimulus covers weight sets with full-scale, small and corner values, element samples at every scale, saturation in both directions, rounding ties, the 2^35 accumulator corner, about 400 host writes aimed at the cycle of an engine read or the cycle either side (about 250 on the same cycle), dropped samples, samples cut short after ten elements with the next sample on the following cycle, and whole samples that end on the cycle before the next one starts. The four lines start at the minimum PRT, at the minimum hold-off and at the 20,108-cycle spacing where the reads of two lines are back to back. `beam-test` also checks that the model rejects a copy of each output file with one bit flipped.
