@@ -129,8 +129,11 @@ def run_row(row, work):
     for check in checks_for(row):
         log = os.path.join(folder, f"{check}.log")
         with open(log, "w") as handle:
-            result = subprocess.run(["make", "--no-print-directory", check, "BUILD=build"], cwd=folder,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+            try:
+                result = subprocess.run(["make", "--no-print-directory", check, "BUILD=build"], cwd=folder,
+                                        stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+            except subprocess.TimeoutExpired:
+                return "timed-out", f"{check} did not finish within 1,800 s, so the fault is undecided"
         if result.returncode != 0:
             return "caught", f"{check} failed as it must"
     return "missed", f"{', '.join(checks_for(row))} passed with the fault in place (logs in {folder})"
@@ -149,7 +152,7 @@ def run(work, only):
             print(f"SKIP {row['id']}: listed as equivalent")
             continue
         chosen.append(row)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=6) as pool:
         verdicts = list(pool.map(lambda row: run_row(row, work), chosen))
     caught = failed = 0
     for row, (verdict, text) in zip(chosen, verdicts):

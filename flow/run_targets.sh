@@ -20,8 +20,9 @@ lanes+=("$lane")
 results=$(mktemp -d)
 trap 'rm -rf "$results"' EXIT
 
-# run_lane TARGETS SHOW: SHOW 1 prints as it goes, 0 keeps each target's log
+# run_lane TARGETS SHOW [NUMBER]: SHOW 1 prints as it goes, 0 keeps each target's log
 run_lane() {
+  lane_start=$(date +%s)
   for target in $1; do
     start=$(date +%s)
     if [ "$2" = 1 ]; then
@@ -37,6 +38,7 @@ run_lane() {
     fi
     [ "$2" = 1 ] && echo "=== $target $(cat "$results/$target.result")"
   done
+  [ -n "${3:-}" ] && echo "$(( $(date +%s) - lane_start ))" > "$results/lane$3.time"
   return 0
 }
 
@@ -44,9 +46,11 @@ start_all=$(date +%s)
 if [ "${#lanes[@]}" -eq 1 ]; then
   run_lane "${lanes[0]}" 1
 else
+  number=0
   for lane in "${lanes[@]}"; do
-    echo "lane:$lane"
-    run_lane "$lane" 0 &
+    number=$((number + 1))
+    echo "lane $number:$lane"
+    run_lane "$lane" 0 "$number" &
   done
   wait
 fi
@@ -69,6 +73,14 @@ for lane in "${lanes[@]}"; do
   done
 done
 if [ "${#lanes[@]}" -gt 1 ]; then
+  number=0
+  for lane in "${lanes[@]}"; do
+    number=$((number + 1))
+    set -- $lane
+    names=$1
+    [ "$#" -gt 1 ] && names="$1 to ${!#}"
+    echo "lane $number ($names) took $(cat "$results/lane$number.time" 2>/dev/null || echo "an unknown time") s"
+  done
   echo "all lanes finished in $(( $(date +%s) - start_all )) s"
 fi
 if [ "$failed" -ne 0 ]; then

@@ -54,8 +54,13 @@ TB_LINK_RTL := rtl/dbf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildc
                rtl/top/dbf_clocks.sv
 TB_COMMON := tb/top/tb_case_pkg.sv tb/models/sdram_model.sv tb/top/tb_sdram_pins.sv tb/top/tb_trigger.sv tb/top/tb_rx_link.sv tb/top/tb_out_monitor.sv \
              tb/top/tb_eth_pkg.sv tb/top/tb_eth_phy.sv tb/top/tb_eth_host_core.sv tb/top/tb_eth_host.sv
-# -fno-life: without it verilator 5.046 drops writes made after a delay inside the host model's tasks
-TB_SIM_FLAGS := $(TB_VFLAGS) -Wno-fatal -fno-life tb/prims/models.vlt tb/models/models.vlt -Itb/prims -y tb/prims
+# -fno-life: without it verilator 5.046 drops writes made after a delay inside the host model's tasks.
+# The model is compiled with -O2 rather than verilator's -Os, which shortens a top-level case by about a
+# quarter; verilator's own -O3 is not used, because with it the board answers no ARP request.
+# --no-sched-zero-delay: no delay of the bench or the primitive models is zero at run time, and without
+# the option verilator 5.046 schedules the whole design for #0 delays
+TB_SIM_FLAGS := $(TB_VFLAGS) -Wno-fatal -fno-life --no-sched-zero-delay -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
+                tb/prims/models.vlt tb/models/models.vlt -Itb/prims -y tb/prims
 CASE ?= short
 TB_CASE_DIR := $(TB_BUILD)/cases/$(CASE)
 TB_TIME_LIMIT ?= 3600

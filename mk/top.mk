@@ -4,15 +4,16 @@ TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dw
                lane-vectors-selftest lane-vectors lane-test lane-faults tb-links \
                eth-test host-test hosttb-test sdram-smoke capture-smoke capture-fault \
                sdram-model-test sdram-unit capture-unit capture-full
-# ci runs its lanes side by side, which share no build products
+# ci runs its lanes side by side, which share no build products; the top-level cases (tb-short, the design
+# review and the capture cases) run as one pool on one testbench build, the longest lane
 CI_CHECKS    = pins $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test
 CI_UNITS     = link-test lane-vectors-selftest lane-vectors lane-test lane-faults tb-links
 CI_HOST      = eth-test host-test hosttb-test sdram-smoke capture-smoke capture-fault
 CI_CAPTURE   = sdram-model-test sdram-unit capture-unit capture-full
-CI_CASES     = tb-short tb-dr
-CI_BUILDS    = mutants synth pack
-CI_TARGETS   = $(CI_CHECKS) $(CI_UNITS) $(CI_HOST) $(CI_CAPTURE) $(CI_CASES) $(CI_BUILDS)
-CI_LANES     = $(CI_CHECKS) :: $(CI_UNITS) :: $(CI_HOST) :: $(CI_CAPTURE) :: $(CI_CASES) :: $(CI_BUILDS)
+CI_CASES     = tb-top tb-cases
+CI_BUILDS    = synth pack
+CI_TARGETS   = $(CI_CHECKS) $(CI_UNITS) $(CI_HOST) $(CI_CAPTURE) $(CI_CASES) mutants $(CI_BUILDS)
+CI_LANES     = $(CI_CASES) :: mutants :: $(CI_BUILDS) :: $(CI_CHECKS) :: $(CI_UNITS) :: $(CI_HOST) :: $(CI_CAPTURE)
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \

@@ -39,13 +39,14 @@ module DELAYF #(
 
 `ifdef VERILATOR
   // each edge travels in a process of its own, because Verilator holds the always block for the whole
-  // delay of an intra-assignment delay and would drop the edges that arrive meanwhile
+  // delay of an intra-assignment delay and would drop the edges that arrive meanwhile; zero taps pass the
+  // edge at once, because the bench is built with --no-sched-zero-delay
   always @(A)
     fork
       automatic logic value = A;
       automatic integer delay_ps = taps * tap_ps;
       begin
-        #(delay_ps);
+        if (delay_ps > 0) #(delay_ps);
         delayed = value;
       end
     join_none

@@ -153,14 +153,15 @@ module EHXPLLL #(
   longint index_op, index_os, index_os2, index_os3;
   integer epoch_op, epoch_os, epoch_os2, epoch_os3;
 
-  // output generators, every edge placed from the anchor so no error accumulates
+  // output generators, every edge placed from the anchor so no error accumulates; an edge due within half a
+  // picosecond is taken at once, as the rounded delay would be, because the bench forbids a #0 at run time
   if (CLKOP_ENABLE == "ENABLED") begin : gen_op
     always begin
       wait (run);
       epoch_op = epoch;
       index_op = first_half(OFFSET_OP, CLKOP_DIV);
       while (run && epoch == epoch_op) begin
-        #(half_time(OFFSET_OP, CLKOP_DIV, index_op) - $realtime);
+        if (half_time(OFFSET_OP, CLKOP_DIV, index_op) - $realtime >= 0.5) #(half_time(OFFSET_OP, CLKOP_DIV, index_op) - $realtime);
         if (run && epoch == epoch_op) op = (index_op % 2 == 0);
         index_op = index_op + 1;
       end
@@ -174,7 +175,7 @@ module EHXPLLL #(
       epoch_os = epoch;
       index_os = first_half(OFFSET_OS, CLKOS_DIV);
       while (run && epoch == epoch_os) begin
-        #(half_time(OFFSET_OS, CLKOS_DIV, index_os) - $realtime);
+        if (half_time(OFFSET_OS, CLKOS_DIV, index_os) - $realtime >= 0.5) #(half_time(OFFSET_OS, CLKOS_DIV, index_os) - $realtime);
         if (run && epoch == epoch_os) os = (index_os % 2 == 0);
         index_os = index_os + 1;
       end
@@ -188,7 +189,7 @@ module EHXPLLL #(
       epoch_os2 = epoch;
       index_os2 = first_half(OFFSET_OS2, CLKOS2_DIV);
       while (run && epoch == epoch_os2) begin
-        #(half_time(OFFSET_OS2, CLKOS2_DIV, index_os2) - $realtime);
+        if (half_time(OFFSET_OS2, CLKOS2_DIV, index_os2) - $realtime >= 0.5) #(half_time(OFFSET_OS2, CLKOS2_DIV, index_os2) - $realtime);
         if (run && epoch == epoch_os2) os2 = (index_os2 % 2 == 0);
         index_os2 = index_os2 + 1;
       end
@@ -202,7 +203,7 @@ module EHXPLLL #(
       epoch_os3 = epoch;
       index_os3 = first_half(OFFSET_OS3, CLKOS3_DIV);
       while (run && epoch == epoch_os3) begin
-        #(half_time(OFFSET_OS3, CLKOS3_DIV, index_os3) - $realtime);
+        if (half_time(OFFSET_OS3, CLKOS3_DIV, index_os3) - $realtime >= 0.5) #(half_time(OFFSET_OS3, CLKOS3_DIV, index_os3) - $realtime);
         if (run && epoch == epoch_os3) os3 = (index_os3 % 2 == 0);
         index_os3 = index_os3 + 1;
       end

@@ -113,6 +113,19 @@ module tb_rx_link #(
   // frame of sample n, words 0 to 20
   logic [15:0] frame [21];
 
+  // planted fault for the checks: +rx_flip=<link>:<sample> inverts the top bit of that sample's first
+  // payload word under a good CRC
+  int flip_sample = -1;
+
+  initial begin : planted_fault
+    string text;
+    int link, sample;
+    if ($value$plusargs("rx_flip=%s", text) && $sscanf(text, "%d:%d", link, sample) == 2 && link == LINK) begin
+      flip_sample = sample;
+      $display("tb: rx%0d sends sample %0d with its first payload word altered", LINK, sample);
+    end
+  end
+
   task automatic build_frame(input int n);
     logic [15:0] crc;
     logic [3:0]  status_index;
@@ -123,6 +136,7 @@ module tb_rx_link #(
     frame[1] = {flag, dwell_code(8'(n >= switch_sample ? running : running_before)), status_index, 8'(dwell_ack)};
     frame[2] = 16'(n + (power_off_ps != 0 && sample_time(n) >= power_on_ps ? index_offset_after : index_offset));
     for (int w = 0; w < 16; w++) frame[3 + w] = values[n][16 * w +: 16];
+    if (n == flip_sample) frame[3][15] = !frame[3][15];
     frame[19] = {4'(LINK), 4'h5, status_index, 4'hA};
     crc = 16'hFFFF;
     for (int w = 1; w < 20; w++) crc = crc16_word(crc, frame[w]);
@@ -136,13 +150,11 @@ module tb_rx_link #(
   logic [15:0] word = LINK_IDLE;
   real         start_ps;
   longint      bit_index = 0;
-  bit          was_stopped = 1'b0;
 
   // pins: each lane and the clock reach the port with their own delay and a fresh random jitter on every edge
   localparam real PIN_BASE_PS = 2000.0;
+  localparam int  CLOCK_PIN = 4;
 
-  logic        ideal_clk;
-  logic [3:0]  ideal_data;
   real         lane_skew_ps [4];
   real         insertion_ps, jitter_ps;
 
@@ -158,27 +170,32 @@ module tb_rx_link #(
     return longint'(PIN_BASE_PS + delay_ps + jitter_ps * ($urandom_range(1000, 0) / 1000.0 - 0.5));
   endfunction
 
-  for (genvar l = 0; l < 4; l++) begin : lane_pin
-    always @(ideal_data[l])
-      fork
-        automatic logic   level = ideal_data[l];
-        automatic longint delay_ps = edge_delay(lane_skew_ps[l]);
-        begin
-          #(delay_ps);
-          pin_data[l] = level;
-        end
-      join_none
-  end
+  // edges on their way to the pins, lanes 0 to 3 and the clock, each pin's edges in time order because the
+  // jitter is far below a bit time; a ring of 16 holds the six at most that one pin has in flight
+  localparam int RING = 16;
 
-  always @(ideal_clk)
-    fork
-      automatic logic   level = ideal_clk;
-      automatic longint delay_ps = edge_delay(insertion_ps);
-      begin
-        #(delay_ps);
-        pin_clk = level;
-      end
-    join_none
+  longint due_ps [5][RING];
+  logic   due_level [5][RING];
+  int     due_first [5] = '{default: 0}, due_count [5] = '{default: 0};
+  logic   sent_level [5] = '{default: 1'b0};
+
+  // spread of the delays given, for the end of run report
+  longint delay_low [5] = '{default: 1 << 40}, delay_high [5] = '{default: -(1 << 40)};
+  longint delayed_edges [5] = '{default: 0};
+
+  task automatic send_level(input int pin, input logic level, input longint at);
+    longint delay_ps;
+    if (level === sent_level[pin]) return;
+    sent_level[pin] = level;
+    delay_ps = edge_delay(pin == CLOCK_PIN ? insertion_ps : lane_skew_ps[pin]);
+    if (delay_ps < delay_low[pin]) delay_low[pin] = delay_ps;
+    if (delay_ps > delay_high[pin]) delay_high[pin] = delay_ps;
+    delayed_edges[pin]++;
+    if (due_count[pin] == RING) $fatal(1, "tb: rx%0d pin %0d has more than %0d edges in flight", LINK, pin, RING);
+    due_ps[pin][(due_first[pin] + due_count[pin]) & (RING - 1)] = at + delay_ps;
+    due_level[pin][(due_first[pin] + due_count[pin]) & (RING - 1)] = level;
+    due_count[pin]++;
+  endtask
 
   task automatic next_word(input longint now);
     while (next_sample < samples && sample_time(next_sample) + FRAME_DELAY_PS <= now &&
@@ -201,33 +218,58 @@ module tb_rx_link #(
     end
   endtask
 
-  initial begin
-    pin_clk = 1'b0;
-    pin_data = 4'h0;
-    ideal_clk = 1'b0;
-    ideal_data = 4'h0;
-    frames_sent = 0;
-    start_ps = 1_000_000.0 + LINK * 777.0;
-    #(start_ps);
-    forever begin : send
-      longint now;
-      bit stopped;
-      now = $time;
-      stopped = stopped_at(now);
-      if (stopped) begin
-        ideal_clk = 1'b0;
+  // the four bits of a word, at the time of its first bit: a bit sets the lanes at its start and turns the
+  // clock over at its middle, and a stopped link holds the clock low
+  task automatic send_word();
+    longint at;
+    for (int b = 0; b < 4; b++) begin
+      at = longint'(start_ps + bit_index * bit_ps);
+      if (stopped_at(at)) begin
+        send_level(CLOCK_PIN, 1'b0, at);
         frame_word = -1;
         idle_words = 0;
       end else begin
-        if (bit_index % 4 == 0) next_word(now);
-        for (int l = 0; l < 4; l++) ideal_data[l] = word[4 * l + 3 - 32'(bit_index % 4)];
+        if (b == 0) next_word(at);
+        for (int l = 0; l < 4; l++) send_level(l, word[4 * l + 3 - b], at);
+        send_level(CLOCK_PIN, !sent_level[CLOCK_PIN], longint'(start_ps + (bit_index + 0.5) * bit_ps));
       end
-      #(start_ps + (bit_index + 0.5) * bit_ps - $realtime);
-      if (!stopped) ideal_clk = ~ideal_clk;
       bit_index++;
-      #(start_ps + bit_index * bit_ps - $realtime);
+    end
+  endtask
+
+  // one process drives all five pins, waking for the next edge due or the next word
+  initial begin : send
+    longint word_ps, edge_ps;
+    pin_clk = 1'b0;
+    pin_data = 4'h0;
+    frames_sent = 0;
+    start_ps = 1_000_000.0 + LINK * 777.0;
+    forever begin
+      edge_ps = -1;
+      for (int p = 0; p < 5; p++)
+        if (due_count[p] > 0 && (edge_ps < 0 || due_ps[p][due_first[p]] < edge_ps)) edge_ps = due_ps[p][due_first[p]];
+      word_ps = longint'(start_ps + bit_index * bit_ps);
+      if (edge_ps >= 0 && edge_ps <= word_ps) begin
+        if (edge_ps > $time) #(edge_ps - $time);
+        for (int p = 0; p < 5; p++)
+          if (due_count[p] > 0 && due_ps[p][due_first[p]] <= edge_ps) begin
+            if (p == CLOCK_PIN) pin_clk = due_level[p][due_first[p]];
+            else pin_data[p] = due_level[p][due_first[p]];
+            due_first[p] = (due_first[p] + 1) & (RING - 1);
+            due_count[p]--;
+          end
+      end else begin
+        if (word_ps > $time) #(word_ps - $time);
+        send_word();
+      end
     end
   end
+
+  final
+    $display("tb: rx%0d pin delays in ps (lanes 0 to 3, clock): %0d to %0d, %0d to %0d, %0d to %0d, %0d to %0d, %0d to %0d over %0d %0d %0d %0d %0d edges",
+             LINK, delay_low[0], delay_high[0], delay_low[1], delay_high[1], delay_low[2], delay_high[2],
+             delay_low[3], delay_high[3], delay_low[4], delay_high[4], delayed_edges[0], delayed_edges[1],
+             delayed_edges[2], delayed_edges[3], delayed_edges[4]);
 
   // return lane: sampled between clk_proc edges, eight samples per bit, realigned on every transition
   localparam int LOST_BITS = 128;

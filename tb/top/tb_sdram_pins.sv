@@ -27,9 +27,12 @@ module tb_sdram_pins #(
   real  clock_flight = CLOCK_FLIGHT;
   logic chip_clk;
 
-  // the flight time can come from case.cfg, so the delay is not a constant
+  // the flight time can come from case.cfg, so the delay is not a constant; a zero flight takes no delay at
+  // all, so that the bench never executes a #0
   /* verilator lint_off ZERODLY */
-  always @(sdram_clk) chip_clk <= #(clock_flight) sdram_clk;
+  always @(sdram_clk)
+    if (clock_flight > 0.0) chip_clk <= #(clock_flight) sdram_clk;
+    else chip_clk <= sdram_clk;
   /* verilator lint_on ZERODLY */
 
   sdram_model #(.NAME("sdram_low"), .T_BOARD(DATA_FLIGHT)) chip_low (

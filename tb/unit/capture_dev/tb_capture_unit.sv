@@ -475,6 +475,7 @@ module tb_capture_unit #(
   always @(posedge clk_host) begin
     host_cycle++;
     if (ro_valid && ro_ready) begin
+      if (ro_drop) error("readout datagram closed by a drop word");
       if (datagram_word == 0) begin
         if (ro_data[24:0] !== readout_next || ro_data[31:25] != '0)
           error($sformatf("datagram address %h, expected %h", ro_data, readout_next));
