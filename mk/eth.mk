@@ -1,5 +1,5 @@
 ETH_DIR   = $(BUILD)/eth
-ETH_RTL   = rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv \
+ETH_RTL   = rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv \
             rtl/host/dbf_eth_rgmii_rx.sv rtl/host/dbf_eth_rx_reset.sv rtl/host/dbf_eth_mac_rx.sv \
             rtl/host/dbf_eth_ram.sv rtl/host/dbf_eth_rx_fifo.sv rtl/host/dbf_eth_rx.sv rtl/host/dbf_eth_tx.sv \
             rtl/host/dbf_eth_mac_tx.sv rtl/host/dbf_eth_counters.sv rtl/host/dbf_eth.sv
@@ -10,7 +10,7 @@ ETH_SIM   = $(VERILATOR) --binary --timing --timescale 1ps/1ps -O2 -j 2 -Wno-fat
             +incdir+tb/prims
 VERILATOR ?= verilator
 
-.PHONY: eth-lint eth-test eth-prims eth-ooc
+.PHONY: eth-lint eth-test eth-counters eth-prims eth-ooc
 
 eth-lint:
 	$(VERILATOR) --lint-only -Wall $(ETH_VLT) $(ETH_RTL) $(ETH_CELLS) --top-module dbf_eth
@@ -41,6 +41,26 @@ eth-test: $(ETH_DIR)/sim/tb_eth_loop/tb $(ETH_DIR)/sim/planted/tb
 	  echo "planted udp checksum fault was not caught"; exit 1; fi
 	grep -q '^FAIL' $(ETH_DIR)/sim/planted/run.log
 	@echo "planted udp checksum fault caught: $$(grep -m1 '^error' $(ETH_DIR)/sim/planted/run.log)"
+
+# the counter ring against a saturating count, from preset values next to both carries,
+# and a copy whose high half is never seen full, which must fail
+ETH_COUNTERS_PLANT = s/high_full    <= \&ring\[1\]\[31:16\];/high_full    <= 1'b0;/
+
+$(ETH_DIR)/counters/%/tb: tb/unit/eth_dev/tb_eth_counters.sv rtl/host/dbf_eth_counters.sv
+	@mkdir -p $(@D)
+	if [ $* = planted ]; then sed "$(ETH_COUNTERS_PLANT)" rtl/host/dbf_eth_counters.sv > $(@D)/dbf_eth_counters.sv; \
+	  ! cmp -s rtl/host/dbf_eth_counters.sv $(@D)/dbf_eth_counters.sv; \
+	else cp rtl/host/dbf_eth_counters.sv $(@D)/dbf_eth_counters.sv; fi
+	$(ETH_SIM) --top-module tb_eth_counters --Mdir $(@D)/obj -o ../tb $(@D)/dbf_eth_counters.sv $< \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+eth-counters: $(ETH_DIR)/counters/unit/tb $(ETH_DIR)/counters/planted/tb
+	timeout 120 $(ETH_DIR)/counters/unit/tb > $(ETH_DIR)/counters/unit/run.log 2>&1 \
+	  || { tail -30 $(ETH_DIR)/counters/unit/run.log; exit 1; }
+	grep -q '^PASS' $(ETH_DIR)/counters/unit/run.log
+	timeout 120 $(ETH_DIR)/counters/planted/tb > $(ETH_DIR)/counters/planted/run.log 2>&1 || true
+	grep -q '^FAIL' $(ETH_DIR)/counters/planted/run.log
+	@echo "counters pass; planted high-half fault caught: $$(grep -m1 '^error' $(ETH_DIR)/counters/planted/run.log)"
 
 # the new primitive models and a swapped-edge copy of each, which must fail
 ETH_PRIM_SIM = $(VERILATOR) --binary --timing --timescale 1ps/1ps -Wno-PINMISSING -j 2
@@ -74,10 +94,13 @@ $(ETH_DIR)/ooc/dbf_eth_ooc.json: tb/unit/eth_dev/dbf_eth_ooc.sv $(ETH_RTL)
 	$(YOSYS) -q -l $(ETH_DIR)/ooc/yosys.log -p "read_slang $(ETH_CELLS) $(ETH_RTL) $< --top dbf_eth_ooc; \
 	  synth_ecp5 -nowidelut -top dbf_eth_ooc -json $@"
 
-$(ETH_DIR)/ooc/report.json: $(ETH_DIR)/ooc/dbf_eth_ooc.json tb/unit/eth_dev/eth_ooc.lpf
+$(ETH_DIR)/ooc/report.json: $(ETH_DIR)/ooc/dbf_eth_ooc.json tb/unit/eth_dev/eth_ooc.lpf tb/unit/hostcmd_dev/worst_endpoints.py
+	ENDPOINT_OUT=$(ETH_DIR)/ooc/endpoints.txt \
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --placer static --seed $(SEED) --json $< \
-	  --lpf tb/unit/eth_dev/eth_ooc.lpf --timing-allow-fail --report $@ --log $(ETH_DIR)/ooc/nextpnr.log
+	  --lpf tb/unit/eth_dev/eth_ooc.lpf --timing-allow-fail --report $@ --log $(ETH_DIR)/ooc/nextpnr.log \
+	  --post-route tb/unit/hostcmd_dev/worst_endpoints.py
 
 eth-ooc: $(ETH_DIR)/ooc/report.json $(ETH_DIR)/ooc/dbf_eth.stat.txt
+	cat $(ETH_DIR)/ooc/endpoints.txt
 	$(PYTHON) tb/unit/eth_dev/ooc_check.py --freq 167 --clock clk_host --clock rgmii_rxc \
 	  --stat $(ETH_DIR)/ooc/dbf_eth.stat.txt $<

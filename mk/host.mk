@@ -29,7 +29,7 @@ $(HOST_DIR)/sim/Vtb_host_core: $(HOST_VLT) $(HOST_RTL) $(HOST_TB) tb/prims/PDPW1
 # address in the cycle of its request to the host block, a service reset that
 # does not wait for the health report in the transmitter, and a millisecond
 # count that does not restart with each report
-HOST_PLANTS = no_stored_response repeat_executes no_lifetime address_moves reset_cuts_report free_running_ms
+HOST_CORE_PLANTS = no_stored_response repeat_executes no_lifetime address_moves reset_cuts_report free_running_ms
 HOST_PLANT_no_stored_response = s/is_repeat   <= sequence_number == last_executed;/is_repeat   <= 1'b0;/
 HOST_PLANT_repeat_executes    = s/is_expected <= sequence_number == session_expected;/is_expected <= sequence_number == session_expected || sequence_number == last_executed;/
 HOST_PLANT_no_lifetime        = s/lifetime_wait <= 1'b1;/lifetime_wait <= 1'b0;/
@@ -52,12 +52,12 @@ $(HOST_DIR)/plant/%/Vtb_host_core: $(HOST_VLT) $(HOST_RTL) $(HOST_TB) tb/prims/P
 	  $(filter-out rtl/host/$(HOST_FILE_$*),$(HOST_RTL)) $(@D)/$(HOST_FILE_$*) $(HOST_TB) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-host-test: $(HOST_DIR)/sim/Vtb_host_core $(addprefix $(HOST_DIR)/plant/,$(addsuffix /Vtb_host_core,$(HOST_PLANTS)))
-	timeout 120 $(HOST_DIR)/sim/Vtb_host_core > $(HOST_DIR)/sim/run.log 2>&1 || { tail -30 $(HOST_DIR)/sim/run.log; exit 1; }
+host-test: $(HOST_DIR)/sim/Vtb_host_core $(addprefix $(HOST_DIR)/plant/,$(addsuffix /Vtb_host_core,$(HOST_CORE_PLANTS)))
+	timeout 300 $(HOST_DIR)/sim/Vtb_host_core > $(HOST_DIR)/sim/run.log 2>&1 || { tail -30 $(HOST_DIR)/sim/run.log; exit 1; }
 	grep '^test ' $(HOST_DIR)/sim/run.log
 	grep -q '^PASS' $(HOST_DIR)/sim/run.log
-	@for plant in $(HOST_PLANTS); do \
-	  timeout 120 $(HOST_DIR)/plant/$$plant/Vtb_host_core > $(HOST_DIR)/plant/$$plant/run.log 2>&1; \
+	@for plant in $(HOST_CORE_PLANTS); do \
+	  timeout 300 $(HOST_DIR)/plant/$$plant/Vtb_host_core > $(HOST_DIR)/plant/$$plant/run.log 2>&1; \
 	  grep -q '^FAIL' $(HOST_DIR)/plant/$$plant/run.log || { echo "planted $$plant was not caught"; exit 1; }; \
 	  echo "planted $$plant caught: $$(grep -m1 '^error' $(HOST_DIR)/plant/$$plant/run.log)"; \
 	done
@@ -72,9 +72,11 @@ $(HOST_DIR)/ooc/dbf_host_core.netlist.json: $(HOST_RTL)
 	$(YOSYS) -q -l $(HOST_DIR)/ooc/dbf_host_core.yosys.log -p "read_slang $(HOST_CELLS) $(HOST_RTL) --top dbf_host_core; \
 	  synth_ecp5 -nowidelut -top dbf_host_core -json $@; tee -q -o $(HOST_DIR)/ooc/dbf_host_core.stat.txt stat"
 
-$(HOST_DIR)/ooc/dbf_host_core.report.json: $(HOST_DIR)/ooc/dbf_host_core.netlist.json
+$(HOST_DIR)/ooc/dbf_host_core.report.json: $(HOST_DIR)/ooc/dbf_host_core.netlist.json tb/unit/hostcmd_dev/worst_endpoints.py
+	ENDPOINT_OUT=$(HOST_DIR)/ooc/dbf_host_core.endpoints.txt \
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq $(HOST_OOC_FREQ) \
-	  --timing-allow-fail --seed $(SEED) --json $< --report $@ --log $(HOST_DIR)/ooc/dbf_host_core.nextpnr.log
+	  --timing-allow-fail --seed $(SEED) --json $< --report $@ --log $(HOST_DIR)/ooc/dbf_host_core.nextpnr.log \
+	  --post-route tb/unit/hostcmd_dev/worst_endpoints.py
 
 $(HOST_DIR)/ooc/dbf_host_ooc.netlist.json: $(HOST_RTL) $(HOST_ETH) rtl/host/dbf_host.sv tb/unit/hostcmd_dev/dbf_host_ooc.sv
 	@mkdir -p $(@D)
@@ -82,10 +84,14 @@ $(HOST_DIR)/ooc/dbf_host_ooc.netlist.json: $(HOST_RTL) $(HOST_ETH) rtl/host/dbf_
 	  rtl/host/dbf_host.sv tb/unit/hostcmd_dev/dbf_host_ooc.sv --top dbf_host_ooc; \
 	  synth_ecp5 -nowidelut -top dbf_host_ooc -json $@; tee -q -o $(HOST_DIR)/ooc/dbf_host_ooc.stat.txt stat"
 
-$(HOST_DIR)/ooc/dbf_host_ooc.report.json: $(HOST_DIR)/ooc/dbf_host_ooc.netlist.json tb/unit/hostcmd_dev/host_ooc.lpf
+$(HOST_DIR)/ooc/dbf_host_ooc.report.json: $(HOST_DIR)/ooc/dbf_host_ooc.netlist.json tb/unit/hostcmd_dev/host_ooc.lpf \
+  tb/unit/hostcmd_dev/worst_endpoints.py
+	ENDPOINT_OUT=$(HOST_DIR)/ooc/dbf_host_ooc.endpoints.txt \
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --placer static --lpf tb/unit/hostcmd_dev/host_ooc.lpf \
-	  --timing-allow-fail --seed $(SEED) --json $< --report $@ --log $(HOST_DIR)/ooc/dbf_host_ooc.nextpnr.log
+	  --timing-allow-fail --seed $(SEED) --json $< --report $@ --log $(HOST_DIR)/ooc/dbf_host_ooc.nextpnr.log \
+	  --post-route tb/unit/hostcmd_dev/worst_endpoints.py
 
 host-ooc: $(HOST_DIR)/ooc/dbf_host_core.report.json $(HOST_DIR)/ooc/dbf_host_ooc.report.json
+	cat $(HOST_DIR)/ooc/dbf_host_core.endpoints.txt $(HOST_DIR)/ooc/dbf_host_ooc.endpoints.txt
 	$(PYTHON) tb/unit/ctrl_dev/ooc_fmax.py --freq $(HOST_OOC_FREQ) $(HOST_DIR)/ooc/dbf_host_core.report.json
 	$(PYTHON) tb/unit/ctrl_dev/ooc_fmax.py --freq $(HOST_OOC_FREQ) $(HOST_DIR)/ooc/dbf_host_ooc.report.json

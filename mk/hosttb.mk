@@ -74,11 +74,13 @@ $(HOSTTB_DIR)/mutants/%/verdict: $(HOSTTB_BENCH) $(HOSTTB_TB) $(HOSTTB_RTL) $(HO
 	if cmp -s rtl/host/$$file $(@D)/rtl/$$file; then echo "FAIL mutant $* ($$file): edit did not apply" > $@; exit 0; fi; \
 	if ! $(VERILATOR) --binary --timing --timescale 1ps/1ps -Wno-PINMISSING -fno-life -j 1 $(HOSTTB_FAST) \
 	     --top-module tb_host_dev -o tb_host_dev --Mdir $(@D)/obj tb/prims/models.vlt -Itb/prims -y tb/prims \
-	     $(HOSTTB_VLT) rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv $(@D)/rtl/*.sv \
+	     $(HOSTTB_VLT) rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv \
+	     $(@D)/rtl/*.sv \
 	     $(HOSTTB_BENCH) $(HOSTTB_TB) > $(@D)/build.log 2>&1; then \
 	  echo "FAIL mutant $* ($$file): does not build" > $@; exit 0; fi; \
-	timeout 600 $(@D)/obj/tb_host_dev +limit_us=8000 > $(@D)/run.log 2>&1; \
-	if grep -q '^FAIL ' $(@D)/run.log || ! grep -q ' passed, 0 failed' $(@D)/run.log; then \
+	timeout 600 $(@D)/obj/tb_host_dev +limit_us=8000 > $(@D)/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL mutant $* ($$file): timed out, undecided" > $@; \
+	elif grep -q '^FAIL ' $(@D)/run.log || ! grep -q ' passed, 0 failed' $(@D)/run.log; then \
 	  echo "PASS mutant $* ($$file) caught: $$(grep -m1 -E '^(error:|FAIL )' $(@D)/run.log)" > $@; \
 	else echo "FAIL mutant $* ($$file) not caught" > $@; fi
 

@@ -53,7 +53,7 @@ module dbf_eth_rx (
   // the position of the word in the frame is decoded a cycle ahead
   logic [11:0] word_field;
   logic        word_ip_header, word_transport;
-  logic [10:0] words;
+  logic [10:0] words, words_last;
   logic [10:0] frame_length;
 
   logic [47:0] dst_mac;
@@ -91,6 +91,12 @@ module dbf_eth_rx (
   logic own_mac, broadcast, arp_type, ipv4_type, arp_format_ok, arp_for_us, arp_request;
   logic version_ok, options, length_ok, ip_for_us, udp, icmp, udp_length_ok, port_ok;
   logic no_udp_checksum, icmp_length_ok, echo_request, ip_checksum_ok, icmp_checksum_ok, udp_checksum_ok;
+  logic [5:0] mac_bytes;
+  logic [3:0] arp_ip_bytes, ip_bytes;
+  logic       echo_wrap, udp_empty, udp_short, udp_length_min, udp_length_match;
+  logic [16:0] length_end;
+  logic [8:0] udp_words;
+  logic [15:0] udp_bytes;
 
   function automatic logic [31:0] tail_mask(input logic [1:0] bytes);
     case (bytes)
@@ -117,18 +123,23 @@ module dbf_eth_rx (
   logic [3:0][32:0] queue;
   logic        pop, issue;
   logic [32:0] arriving;
+  logic        slice_ready, slice_empty, last_taken;
 
   // a read is issued only against a free queue entry (credits), so four entries and three
   // cycles of read latency give three words in four cycles
-  assign pop   = udp_rx_valid && udp_rx_ready;
+  assign pop   = held != 3'd0 && slice_ready;
   assign issue = state == DELIVER && more && credits != 3'd0;
 
   // the last word keeps only the payload bytes, and an empty datagram arrives as one zero word
   assign arriving = {inflight_last[2], inflight_last[2] ? fifo_data & last_mask : fifo_data};
 
-  assign udp_rx_valid = held != 3'd0;
-  assign udp_rx_data  = queue[head][31:0];
-  assign udp_rx_last  = queue[head][32];
+  // the words leave through a register slice, so udp_rx_ready reaches nothing beyond it
+  dbf_skid #(.WIDTH(33)) slice (
+    .clk, .rst,
+    .in_valid(held != 3'd0), .in_data(queue[head]), .in_ready(slice_ready),
+    .out_valid(udp_rx_valid), .out_data({udp_rx_last, udp_rx_data}), .out_ready(udp_rx_ready),
+    .empty(slice_empty)
+  );
 
   always_comb begin
     case (state)
@@ -182,12 +193,13 @@ module dbf_eth_rx (
             issue_live    <= 1'b1;
             issue_index   <= '0;
             words         <= 11'd32;
+            words_last    <= 11'd31;
           end
 
         SCAN: begin
           if (scan_more) begin
             read_index  <= read_index + 10'd1;
-            scan_more   <= 11'(read_index) + 11'd1 != words;
+            scan_more   <= 11'(read_index) != words_last;
             issue_live  <= 1'b1;
             issue_index <= read_index;
           end else if (!issue_live && !read_live && !data_live && !word_live) begin
@@ -201,30 +213,43 @@ module dbf_eth_rx (
         PSEUDO: begin
           pseudo_a        <= 19'(udp_rx_src_ip[31:16]) + 19'(udp_rx_src_ip[15:0]) + 19'(dst_ip[31:16]);
           pseudo_b        <= 19'(dst_ip[15:0]) + 19'd17 + 19'(udp_length);
-          own_mac         <= dst_mac == cfg_mac;
+          // the address compares are taken a byte at a time and finished in TOTAL
+          for (int i = 0; i < 6; i++) mac_bytes[i] <= dst_mac[8 * i +: 8] == cfg_mac[8 * i +: 8];
+          for (int i = 0; i < 4; i++) begin
+            arp_ip_bytes[i] <= arp_target_ip[8 * i +: 8] == cfg_ip[8 * i +: 8];
+            ip_bytes[i]     <= dst_ip[8 * i +: 8] == cfg_ip[8 * i +: 8];
+          end
           broadcast       <= dst_mac == '1;
           arp_type        <= ethertype == 16'h0806;
           ipv4_type       <= ethertype == 16'h0800;
           arp_format_ok   <= arp_format == 32'h00010800 && arp_operation[31:16] == 16'h0604;
-          arp_for_us      <= arp_target_ip == cfg_ip;
           arp_request     <= arp_operation[15:0] == 16'd1;
           version_ok      <= version_ihl[7:4] == 4'd4;
           options         <= version_ihl[3:0] != 4'd5;
           length_ok       <= length_min && length_fits;
-          ip_for_us       <= dst_ip == cfg_ip;
           udp             <= protocol == 8'd17;
           icmp            <= protocol == 8'd1;
-          udp_length_ok   <= udp_length >= 16'd8 && udp_length == total_length - 16'd20;
+          udp_length_min   <= udp_length >= 16'd8;
+          udp_length_match <= udp_length == payload_left;
           port_ok         <= dst_port == cfg_port;
           no_udp_checksum <= udp_checksum == 16'd0;
           icmp_length_ok  <= total_length >= 16'd28;
           echo_request    <= icmp_type_code == 16'h0800;
-          // type 8 becomes type 0, so the request checksum grows by 0x0800 with end-around carry
-          echo_checksum   <= 16'(17'(icmp_checksum) + 17'h0800 + 17'(icmp_checksum > 16'hF7FF));
+          echo_wrap       <= icmp_checksum > 16'hF7FF;
+          udp_empty       <= udp_length == 16'd8;
+          udp_short       <= udp_length <= 16'd12;
+          udp_words       <= 9'((udp_length - 16'd5) >> 2);
+          udp_bytes       <= udp_length - 16'd8;
           state           <= TOTAL;
         end
 
         TOTAL: begin
+          own_mac        <= &mac_bytes;
+          arp_for_us     <= &arp_ip_bytes;
+          ip_for_us      <= &ip_bytes;
+          udp_length_ok  <= udp_length_min && udp_length_match;
+          // type 8 becomes type 0, so the request checksum grows by 0x0800 with end-around carry
+          echo_checksum  <= 16'(17'(icmp_checksum) + 17'h0800 + 17'(echo_wrap));
           udp_sum        <= transport_sum + 26'(pseudo_a) + 26'(pseudo_b);
           ip_fold        <= 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
           transport_fold <= 17'(transport_sum[15:0]) + 17'(transport_sum[25:16]);
@@ -293,12 +318,13 @@ module dbf_eth_rx (
             UDP: begin
               state         <= DELIVER;
               deliver_offset <= PAYLOAD_WORD;
-              remaining      <= udp_length == 16'd8 ? 9'd1 : 9'((udp_length - 16'd5) >> 2);
-              last_issue     <= udp_length <= 16'd12;
+              remaining      <= udp_empty ? 9'd1 : udp_words;
+              last_issue     <= udp_short;
               more           <= 1'b1;
               credits        <= 3'd4;
-              udp_rx_bytes   <= udp_length - 16'd8;
-              last_mask      <= udp_length == 16'd8 ? '0 : udp_length[1:0] == 2'd0 ? '1
+              last_taken     <= 1'b0;
+              udp_rx_bytes   <= udp_bytes;
+              last_mask      <= udp_empty ? '0 : udp_length[1:0] == 2'd0 ? '1
                                                          : tail_mask(udp_length[1:0]);
             end
             default: begin
@@ -327,7 +353,9 @@ module dbf_eth_rx (
             more           <= !last_issue;
             deliver_offset <= deliver_offset + 10'd1;
           end
-          if (pop && udp_rx_last) begin
+          // the frame is released once its last word has left the slice
+          if (pop && queue[head][32]) last_taken <= 1'b1;
+          if (last_taken && slice_empty) begin
             state              <= IDLE;
             fifo_release       <= 1'b1;
             fifo_release_words <= words;
@@ -364,62 +392,62 @@ module dbf_eth_rx (
         ip_pair      <= 17'(word[31:16]) + 17'(word[15:0]);
         ip_pair_live <= 1'b1;
       end
-      case (1'b1)
-        word_field[0]: begin
-          words        <= word[26:16];
-          frame_length <= word[10:0];
-        end
-        word_field[1]: dst_mac[47:32] <= word[15:0];
-        word_field[2]: dst_mac[31:0]  <= word;
-        word_field[3]: udp_rx_src_mac[47:16] <= word;
-        word_field[4]: begin
-          udp_rx_src_mac[15:0] <= word[31:16];
-          ethertype            <= word[15:0];
-        end
-        word_field[5]: begin
-          version_ihl  <= word[31:24];
-          total_length <= word[15:0];
-          arp_format   <= word;
-        end
-        word_field[6]: begin
-          fragment      <= word[13] || word[12:0] != '0;
-          arp_operation <= word;
-          payload_left  <= total_length - 16'd20;
-          length_min    <= total_length >= 16'd20;
-          length_fits   <= 17'(total_length) + 17'd14 <= 17'(frame_length);
-        end
-        word_field[7]: begin
-          protocol              <= word[23:16];
-          arp_sender_mac[47:16] <= word;
-          full_words            <= payload_left[15:2];
-          words_many            <= payload_left[15:2] >= 14'd2;
-          words_one             <= payload_left[15:2] == 14'd1;
-          tail_bytes            <= payload_left[1:0];
-          first_full            <= payload_left >= 16'd4;
-        end
-        word_field[8]: begin
-          udp_rx_src_ip        <= word;
-          word_mask            <= first_full ? '1 : tail_mask(tail_bytes);
-          arp_sender_mac[15:0] <= word[31:16];
-          arp_sender_ip[31:16] <= word[15:0];
-        end
-        word_field[9]: begin
-          dst_ip              <= word;
-          arp_sender_ip[15:0] <= word[31:16];
-        end
-        word_field[10]: begin
-          udp_rx_src_port <= word[31:16];
-          dst_port        <= word[15:0];
-          icmp_type_code  <= word[31:16];
-          icmp_checksum   <= word[15:0];
-        end
-        word_field[11]: begin
-          udp_length    <= word[31:16];
-          udp_checksum  <= word[15:0];
-          arp_target_ip <= word;
-        end
-        default: ;
-      endcase
+      // one-hot fields, each with its own enable
+      if (word_field[0]) begin
+        words        <= word[26:16];
+        words_last   <= word[26:16] - 11'd1;
+        frame_length <= word[10:0];
+      end
+      if (word_field[1]) dst_mac[47:32] <= word[15:0];
+      if (word_field[2]) dst_mac[31:0]  <= word;
+      if (word_field[3]) udp_rx_src_mac[47:16] <= word;
+      if (word_field[4]) begin
+        udp_rx_src_mac[15:0] <= word[31:16];
+        ethertype            <= word[15:0];
+      end
+      if (word_field[5]) begin
+        version_ihl  <= word[31:24];
+        total_length <= word[15:0];
+        arp_format   <= word;
+      end
+      if (word_field[6]) begin
+        fragment      <= word[13] || word[12:0] != '0;
+        arp_operation <= word;
+        payload_left  <= total_length - 16'd20;
+        length_min    <= total_length >= 16'd20;
+        length_end    <= 17'(total_length) + 17'd14;
+      end
+      if (word_field[7]) begin
+        protocol              <= word[23:16];
+        length_fits           <= length_end <= 17'(frame_length);
+        arp_sender_mac[47:16] <= word;
+        full_words            <= payload_left[15:2];
+        words_many            <= payload_left[15:2] >= 14'd2;
+        words_one             <= payload_left[15:2] == 14'd1;
+        tail_bytes            <= payload_left[1:0];
+        first_full            <= payload_left >= 16'd4;
+      end
+      if (word_field[8]) begin
+        udp_rx_src_ip        <= word;
+        word_mask            <= first_full ? '1 : tail_mask(tail_bytes);
+        arp_sender_mac[15:0] <= word[31:16];
+        arp_sender_ip[31:16] <= word[15:0];
+      end
+      if (word_field[9]) begin
+        dst_ip              <= word;
+        arp_sender_ip[15:0] <= word[31:16];
+      end
+      if (word_field[10]) begin
+        udp_rx_src_port <= word[31:16];
+        dst_port        <= word[15:0];
+        icmp_type_code  <= word[31:16];
+        icmp_checksum   <= word[15:0];
+      end
+      if (word_field[11]) begin
+        udp_length    <= word[31:16];
+        udp_checksum  <= word[15:0];
+        arp_target_ip <= word;
+      end
     end
 
     if (ip_pair_live) ip_sum <= ip_sum + 20'(ip_pair);

@@ -47,25 +47,45 @@ module dbf_eth_tx (
   logic        accept;
   logic [16:0] write_pair;
 
+  // each accepted word and its addresses are registered before they are written, so the
+  // host port's valid reaches only the input register. udp_tx_ready is a register too: it
+  // falls after a last word and rises a cycle after the slot and the queue are free
+  logic        taken, taken_last, taken_drop;
+  logic [31:0] taken_data, taken_ip;
+  logic [47:0] taken_mac;
+  logic [15:0] taken_dst_port, taken_src_port;
+
   // a finished datagram waits here until the builder takes it
   logic        queued;
   logic [47:0] queue_mac;
   logic [31:0] queue_ip;
   logic [15:0] queue_dst_port, queue_src_port;
   logic [8:0]  queue_words;
+  logic [26:0] queue_bias;
   logic [25:0] queue_sum;
 
-  assign udp_tx_ready = !slot_full[write_slot] && !queued;
-  assign accept       = udp_tx_valid && udp_tx_ready;
-  assign write_pair   = 17'(udp_tx_data[31:16]) + 17'(udp_tx_data[15:0]);
+  assign accept = udp_tx_valid && udp_tx_ready;
+
+  always_ff @(posedge clk) begin
+    udp_tx_ready   <= !rst && !slot_full[write_slot] && !queued && !(taken && taken_last) && !(accept && udp_tx_last);
+    taken          <= accept && !rst;
+    taken_data     <= udp_tx_data;
+    write_pair     <= 17'(udp_tx_data[31:16]) + 17'(udp_tx_data[15:0]);
+    taken_last     <= udp_tx_last;
+    taken_drop     <= udp_tx_drop;
+    taken_mac      <= udp_tx_dst_mac;
+    taken_ip       <= udp_tx_dst_ip;
+    taken_dst_port <= udp_tx_dst_port;
+    taken_src_port <= udp_tx_src_port;
+  end
 
   logic [8:0]  payload_index;
   logic [31:0] buffer_data;
   logic        send_slot;
 
   dbf_eth_ram buffer (
-    .wr_clk(clk), .wr_en(accept && !write_limit && !write_too_long), .wr_addr({write_slot, write_count}),
-    .wr_data(udp_tx_data), .rd_clk(clk), .rd_addr({send_slot, payload_index}), .rd_data(buffer_data)
+    .wr_clk(clk), .wr_en(taken && !write_limit && !write_too_long), .wr_addr({write_slot, write_count}),
+    .wr_data(taken_data), .rd_clk(clk), .rd_addr({send_slot, payload_index}), .rd_data(buffer_data)
   );
 
   // frame builder
@@ -82,7 +102,7 @@ module dbf_eth_tx (
   logic [31:0] dst_ip;
   logic [15:0] src_port, dst_port, udp_length, ip_length;
   logic [15:0] ip_checksum, transport_checksum;
-  logic [10:0] frame_bytes, sent;
+  logic [10:0] frame_bytes, sent, final_sent;
 
   logic [12:0] step;
   logic [31:0] step_word;
@@ -102,10 +122,21 @@ module dbf_eth_tx (
   logic        advance;
 
   // the word is an and-or of one-hot selected fields, three LUT levels instead of a deep case
-  // word_select marks words 0 to 3 and the IPv4 layout of words 4 to 10, arp_select the ARP layout
-  logic [10:0] word_select;
+  // word_select marks words 0 to 3 and the IPv4 layout of words 4 to 10, arp_select the ARP layout.
+  // In PREPARE word_select turns as a ring of 13, bits 11 and 12 being the two steps without a word
+  logic [12:0] word_select;
   logic [10:4] arp_select;
   logic        is_arp, is_echo;
+
+  // local copies of the addresses, which change only by a register write, keep the host
+  // port's registers out of the header multiplexer
+  logic [47:0] board_mac;
+  logic [31:0] board_ip;
+
+  always_ff @(posedge clk) begin
+    board_mac <= cfg_mac;
+    board_ip  <= cfg_ip;
+  end
 
   always_comb begin
     logic [10:4] ip, arp;
@@ -113,21 +144,21 @@ module dbf_eth_tx (
     arp = arp_select;
     header_word = ({32{word_select[0]}} & {16'h0000, dst_mac[47:32]})
                 | ({32{word_select[1]}} & dst_mac[31:0])
-                | ({32{word_select[2]}} & cfg_mac[47:16])
-                | ({32{word_select[3]}} & {cfg_mac[15:0], 13'h0100, is_arp, is_arp, 1'b0})
+                | ({32{word_select[2]}} & board_mac[47:16])
+                | ({32{word_select[3]}} & {board_mac[15:0], 13'h0100, is_arp, is_arp, 1'b0})
                 | ({32{ip[4]}} & {16'h4500, ip_length})
                 | ({32{ip[5]}} & {ip_id, 16'h4000})
                 | ({32{ip[6]}} & {8'd64, 3'b000, !is_echo, 3'b000, 1'b1, ip_checksum})
-                | ({32{ip[7]}} & cfg_ip)
+                | ({32{ip[7]}} & board_ip)
                 | ({32{ip[8]}} & dst_ip)
                 | ({32{ip[9] && !is_echo}} & {src_port, dst_port})
                 | ({32{ip[9] && is_echo}} & {16'h0000, transport_checksum})
                 | ({32{ip[10]}} & {udp_length, transport_checksum})
                 | ({32{arp[4]}} & 32'h00010800)
                 | ({32{arp[5]}} & 32'h06040002)
-                | ({32{arp[6]}} & cfg_mac[47:16])
-                | ({32{arp[7]}} & {cfg_mac[15:0], cfg_ip[31:16]})
-                | ({32{arp[8]}} & {cfg_ip[15:0], dst_mac[47:32]})
+                | ({32{arp[6]}} & board_mac[47:16])
+                | ({32{arp[7]}} & {board_mac[15:0], board_ip[31:16]})
+                | ({32{arp[8]}} & {board_ip[15:0], dst_mac[47:32]})
                 | ({32{arp[9]}} & dst_mac[31:0])
                 | ({32{arp[10]}} & dst_ip);
   end
@@ -139,16 +170,18 @@ module dbf_eth_tx (
     in_header <= fetch < header_words;
   end
 
-  // the choice of the next frame is registered, one cycle behind its inputs
-  logic want_datagram, want_reply;
+  // the choice of the next frame is registered, one cycle behind its inputs. A reply that is
+  // finishing clears want_reply at once, because reply_request falls only after reply_done
+  logic want_datagram, want_reply, reply_finishing;
+
+  assign reply_finishing = !(state inside {IDLE, PREPARE, READY, SEND}) && kind != UDP;
 
   always_ff @(posedge clk) begin
     want_datagram <= queued && (!reply_request || prefer_datagram || !link_ok);
-    want_reply    <= reply_request && !reply_done && !(queued && (prefer_datagram || !link_ok));
+    want_reply    <= reply_request && !reply_done && !reply_finishing && !(queued && (prefer_datagram || !link_ok));
   end
 
   assign frame_ready  = state == READY || state == SEND;
-  assign frame_last   = sent == frame_bytes;
 
   // payload reads run one word ahead, at the payload index of fetch + 1 (word 11 onwards in
   // the frame buffer for an echo reply), so the word is in place three cycles after the index moves
@@ -171,29 +204,32 @@ module dbf_eth_tx (
       send_slot       <= 1'b0;
       prefer_datagram <= 1'b0;
       ip_id           <= '0;
+      frame_last      <= 1'b0;
     end else begin
       // datagram input
-      if (accept) begin
-        write_count <= write_count + 9'd1;
-        write_sum   <= write_sum + 26'(write_pair);
-        write_limit <= write_count == 9'(MAX_WORDS - 1);
+      // the queue entry is loaded with every word, because no word is taken while it is full
+      if (taken) begin
+        write_count    <= write_count + 9'd1;
+        write_sum      <= write_sum + 26'(write_pair);
+        write_limit    <= write_count == 9'(MAX_WORDS - 1);
+        queue_mac      <= taken_mac;
+        queue_ip       <= taken_ip;
+        queue_dst_port <= taken_dst_port;
+        queue_src_port <= taken_src_port;
+        queue_words    <= write_count + 9'd1;
+        queue_bias     <= 27'({write_count, 2'b00}) + 27'd29;
+        queue_sum      <= write_sum + 26'(write_pair);
         if (write_limit) write_too_long <= 1'b1;
-        if (udp_tx_last) begin
+        if (taken_last) begin
           write_count    <= '0;
           write_sum      <= '0;
           write_too_long <= 1'b0;
           write_limit    <= 1'b0;
-          if (write_too_long || write_limit || udp_tx_drop) begin
+          if (write_too_long || write_limit || taken_drop) begin
             event_pulse[3] <= 1'b1;
           end else begin
             slot_full[write_slot] <= 1'b1;
             queued                <= 1'b1;
-            queue_mac             <= udp_tx_dst_mac;
-            queue_ip              <= udp_tx_dst_ip;
-            queue_dst_port        <= udp_tx_dst_port;
-            queue_src_port        <= udp_tx_src_port;
-            queue_words           <= write_count + 9'd1;
-            queue_sum             <= write_sum + 26'(write_pair);
             write_slot            <= ~write_slot;
           end
         end
@@ -209,7 +245,7 @@ module dbf_eth_tx (
           if (want_datagram) begin
             queued          <= 1'b0;
             kind            <= UDP;
-            word_select     <= 11'd1 << 4;
+            word_select     <= 13'd1 << 4;
             arp_select      <= '0;
             is_arp          <= 1'b0;
             is_echo         <= 1'b0;
@@ -224,10 +260,10 @@ module dbf_eth_tx (
             ip_length       <= 16'({queue_words, 2'b00}) + 16'd28;
             frame_bytes     <= 11'({queue_words, 2'b00}) + 11'd41;
             header_words    <= 9'd11;
-            udp_acc         <= 27'(queue_sum) + 27'({queue_words, 2'b00}) + 27'd25;
-          end else if (want_reply && !reply_done) begin
+            udp_acc         <= 27'(queue_sum) + queue_bias;
+          end else if (want_reply) begin
             kind            <= reply_echo ? ECHO : ARP;
-            word_select     <= reply_echo ? 11'd1 << 4 : '0;
+            word_select     <= reply_echo ? 13'd1 << 4 : '0;
             arp_select      <= reply_echo ? '0 : 7'd1;
             is_arp          <= !reply_echo;
             is_echo         <= reply_echo;
@@ -248,25 +284,20 @@ module dbf_eth_tx (
         PREPARE: begin
           step      <= step << 1;
           step_word <= header_q;
-          if (|step[6:0]) begin
-            fetch       <= fetch + 9'd1;
-            word_select <= word_select << 1;
+          if (|step[6:0]) fetch <= fetch + 9'd1;
+          if (|step[9:0]) begin
+            word_select <= {word_select[11], word_select[10] || arp_select[10], word_select[9:0], word_select[12]};
             arp_select  <= arp_select << 1;
           end
           if (|step[6:2])
             ip_acc <= ip_acc + 20'(step_word[31:16]) + 20'(step_word[15:0]);
           if (|step[8:5])
             udp_acc <= udp_acc + 27'(step_word[31:16]) + 27'(step_word[15:0]);
-          if (step[8]) begin
-            fetch       <= '0;
-            word_select <= 11'd1;
-            arp_select  <= '0;
-          end
+          if (step[8]) fetch <= '0;
           if (step[9]) begin
             ip_fold       <= 17'(ip_acc[15:0]) + 17'(ip_acc[19:16]);
             udp_fold      <= 17'(udp_acc[15:0]) + 17'(udp_acc[26:16]);
             fetch         <= 9'd1;
-            word_select   <= 11'd2;
             payload_index <= 9'd2 - header_words;
             reply_offset  <= 10'd13 - 10'(header_words);
           end
@@ -280,6 +311,8 @@ module dbf_eth_tx (
             frame_byte <= word_now[15:8];
             lane       <= 2'd3;
             sent       <= '0;
+            frame_last <= 1'b0;
+            final_sent <= frame_bytes - 11'd1;
           end
           if (step[12]) begin
             ip_checksum <= ip_final;
@@ -293,6 +326,8 @@ module dbf_eth_tx (
           if (frame_pull) begin
             state      <= SEND;
             sent       <= sent + 11'd1;
+            // frame_last is sent == frame_bytes, registered
+            frame_last <= sent == final_sent;
             frame_byte <= word_now[{~lane, 3'b000} +: 8];
             lane       <= lane + 2'd1;
             advance    <= lane == 2'd3;
@@ -318,7 +353,7 @@ module dbf_eth_tx (
       // the fetch moves on the cycle after each fourth byte, and its word arrives two cycles later
       if (advance) begin
         fetch         <= fetch + 9'd1;
-        word_select   <= {word_select[9:4], word_select[3] && !is_arp, word_select[2:0], 1'b0};
+        word_select   <= {word_select[11:4], word_select[3] && !is_arp, word_select[2:0], 1'b0};
         arp_select    <= {arp_select[9:4], word_select[3] && is_arp};
         payload_index <= payload_index + 9'd1;
         reply_offset  <= reply_offset + 10'd1;

@@ -38,19 +38,21 @@ module dbf_host_health #(
   // millisecond ticks
   logic [$clog2(MS_CYCLES)-1:0] ms_count;
   logic [15:0] elapsed;
-  logic        tick, due, starting;
+  logic        tick, due, starting, ms_wrap;
 
   assign starting = state == IDLE && due;
 
   // the count restarts with each report, so reports start exactly the
-  // interval apart
+  // interval apart; ms_wrap marks the last count, decided a cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       ms_count <= '0;
+      ms_wrap  <= 1'b0;
       tick     <= 1'b0;
     end else begin
-      tick     <= ms_count == ($clog2(MS_CYCLES))'(MS_CYCLES - 1) && !starting;
-      ms_count <= ms_count == ($clog2(MS_CYCLES))'(MS_CYCLES - 1) || starting ? '0 : ms_count + 1'b1;
+      tick     <= ms_wrap && !starting;
+      ms_wrap  <= !ms_wrap && !starting && ms_count == ($clog2(MS_CYCLES))'(MS_CYCLES - 2);
+      ms_count <= ms_wrap || starting ? '0 : ms_count + 1'b1;
     end
   end
 
@@ -58,7 +60,7 @@ module dbf_host_health #(
   logic [7:0]  host_offset, control_offset, link_offset;
   logic [23:0] address;
   logic        launch;
-  logic        last_read;
+  logic        last_read, group_end;
 
   always_comb begin
     case (index[2:0])
@@ -92,7 +94,6 @@ module dbf_host_health #(
       default: address = {4'h1, 2'b00, link, 8'h00, link_offset};
     endcase
 
-    last_read = group == LINK && link == 2'd3 && index == 5'd18;
   end
 
   // report memory
@@ -125,8 +126,8 @@ module dbf_host_health #(
     .ready   (tx_ready)
   );
 
-  // each answer is taken a cycle after it arrives
-  logic        got;
+  // each answer is taken a cycle after it arrives, with the test for a count above 16 bits
+  logic        got, value_wide;
   logic [1:0]  got_status;
 
   always_ff @(posedge clk) begin
@@ -134,15 +135,17 @@ module dbf_host_health #(
       got        <= 1'b0;
       got_status <= BUS_OK;
       value      <= '0;
+      value_wide <= 1'b0;
     end else begin
       got        <= bus_ack;
       got_status <= bus_status;
       value      <= bus_status == BUS_OK ? bus_rdata : '0;
+      value_wide <= bus_status == BUS_OK && bus_rdata[31:16] != '0;
     end
   end
 
-  function automatic logic [15:0] saturate16(input logic [31:0] count);
-    return count[31:16] != '0 ? 16'hFFFF : count[15:0];
+  function automatic logic [15:0] saturate16(input logic wide, input logic [15:0] count);
+    return wide ? 16'hFFFF : count;
   endfunction
 
   logic [31:0]      number;
@@ -157,8 +160,11 @@ module dbf_host_health #(
   // the read in progress is classified while its answer is awaited, because
   // the list moves only when an answer is taken
   always_ff @(posedge clk) begin
-    item_end <= (group == HOST && index == 5'd4) || (group == CONTROL && index == 5'd9)
-             || (group == LINK && (index == 5'd0 || index == 5'd16 || index == 5'd18));
+    last_read <= group == LINK && link == 2'd3 && index == 5'd18;
+    group_end <= (group == HOST && index == 5'd4) || (group == CONTROL && index == 5'd9)
+              || (group == LINK && index == 5'd18);
+    item_end  <= (group == HOST && index == 5'd4) || (group == CONTROL && index == 5'd9)
+              || (group == LINK && (index == 5'd0 || index == 5'd16 || index == 5'd18));
     slot <= '0;
     if (group == CONTROL) begin
       case (index[3:0])
@@ -242,23 +248,19 @@ module dbf_host_health #(
               4'd4: pending[3] <= {16'd0, value[31:16]};
               4'd5: pending[4] <= {16'd0, value[31:16]};
               4'd6: pending[5] <= {16'd0, value[31:16]};
-              4'd7: pending[6][31:16] <= saturate16(value);
-              4'd8: pending[6][15:0] <= saturate16(value);
+              4'd7: pending[6][31:16] <= saturate16(value_wide, value[15:0]);
+              4'd8: pending[6][15:0] <= saturate16(value_wide, value[15:0]);
               4'd9: pending[7] <= value;
               default: ;
             endcase
 
             if (last_read) begin
               state <= NUMBER;
-            end else if (group == HOST && index == 5'd4) begin
-              group <= CONTROL;
+            end else if (group_end) begin
               index <= '0;
-            end else if (group == CONTROL && index == 5'd9) begin
-              group <= LINK;
-              index <= '0;
-            end else if (group == LINK && index == 5'd18) begin
-              link  <= link + 2'd1;
-              index <= '0;
+              if (group == HOST) group <= CONTROL;
+              else if (group == CONTROL) group <= LINK;
+              else link <= link + 2'd1;
             end else begin
               index <= index + 5'd1;
             end

@@ -18,9 +18,11 @@ module dbf_host_reader #(
   input  logic          ready
 );
 
-  // reads are issued while the four-word queue has room for them
+  // reads are issued while the four words of queue and output register have room for them.
+  // Every arriving word is written into the queue, so its enables never see ready, and the
+  // output register takes it from the read port directly when the queue holds nothing older
   logic [AW-1:0]   remaining;
-  logic            more, rd_en, pop, arrive;
+  logic            more, rd_en, pop, arrive, move, take;
   logic [2:0]      claimed, queued;
   logic [1:0]      issued, issued_last;
   logic [3:0][31:0] queue;
@@ -31,9 +33,8 @@ module dbf_host_reader #(
   assign pop    = valid && ready;
   assign arrive = issued[1];
   assign busy   = more || claimed != '0;
-  assign valid  = queued != '0;
-  assign data   = queue[head];
-  assign last   = queue_last[head];
+  assign move   = !valid || pop;
+  assign take   = move && (queued != '0 || arrive);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,6 +49,9 @@ module dbf_host_reader #(
       queue_last  <= '0;
       head        <= '0;
       tail        <= '0;
+      valid       <= 1'b0;
+      data        <= '0;
+      last        <= 1'b0;
     end else begin
       if (start && !busy) begin
         remaining <= words;
@@ -62,14 +66,19 @@ module dbf_host_reader #(
       issued      <= {issued[0], rd_en};
       issued_last <= {issued_last[0], rd_en && remaining == AW'(1)};
       claimed     <= claimed + 3'(rd_en) - 3'(pop);
-      queued      <= queued + 3'(arrive) - 3'(pop);
+      queued      <= queued + 3'(arrive) - 3'(take);
 
       if (arrive) begin
         queue[tail]      <= rd_data;
         queue_last[tail] <= issued_last[1];
         tail             <= tail + 2'd1;
       end
-      if (pop) head <= head + 2'd1;
+      if (move) begin
+        valid <= queued != '0 || arrive;
+        data  <= queued != '0 ? queue[head] : rd_data;
+        last  <= queued != '0 ? queue_last[head] : issued_last[1];
+      end
+      if (take) head <= head + 2'd1;
     end
   end
 

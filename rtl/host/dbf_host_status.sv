@@ -84,6 +84,7 @@ module dbf_host_status #(
 
   // clock activity and proc clock count over 1 ms windows of clk_host
   logic [16:0] window;
+  logic        window_end;
   logic [4:0]  seen, active;
   logic [15:0] edges;
   logic [31:0] proc_cycles;
@@ -91,6 +92,7 @@ module dbf_host_status #(
   always_ff @(posedge clk) begin
     if (rst) begin
       window       <= '0;
+      window_end   <= 1'b0;
       toggles_last <= '0;
       seen         <= '0;
       active       <= '0;
@@ -98,8 +100,10 @@ module dbf_host_status #(
       proc_cycles  <= '0;
     end else begin
       toggles_last <= toggles;
+      // the last cycle of a window is marked a cycle ahead
+      window_end   <= !window_end && window == 17'(WINDOW_CYCLES - 2);
 
-      if (window == 17'(WINDOW_CYCLES - 1)) begin
+      if (window_end) begin
         window      <= '0;
         active      <= seen | (toggles ^ toggles_last);
         seen        <= '0;
@@ -115,12 +119,14 @@ module dbf_host_status #(
 
   // the master sets the address a cycle before its request, so the decode
   // is registered ahead of the request
-  logic       page;
+  logic       page, at_mdio, at_start;
   logic [6:0] offset;
 
   always_ff @(posedge clk) begin
-    page   <= addr[15:7] == '0;
-    offset <= addr[6:0];
+    page     <= addr[15:7] == '0;
+    offset   <= addr[6:0];
+    at_mdio  <= addr[6:0] == 7'h50;
+    at_start <= addr[6:0] == 7'h62;
   end
 
   // writes take effect from the one-hot select of the answer stages, while
@@ -176,10 +182,10 @@ module dbf_host_status #(
   end
 
   // host service registers
-  logic       phy_int_seen;
+  logic       phy_int_seen, ro_words_zero;
   logic [3:0] start_guard;
 
-  assign readout_refused = ro_busy || start_guard != '0 || ro_words == '0;
+  assign readout_refused = ro_busy || start_guard != '0 || ro_words_zero;
   assign mdio_refused    = mdio_busy || !phy_ready || mdio_start;
 
   always_ff @(posedge clk) begin
@@ -189,6 +195,7 @@ module dbf_host_status #(
       ro_start        <= 1'b0;
       ro_address      <= '0;
       ro_words        <= '0;
+      ro_words_zero   <= 1'b1;
       start_guard     <= '0;
       mdio_start      <= 1'b0;
       mdio_write      <= 1'b0;
@@ -208,6 +215,7 @@ module dbf_host_status #(
       if (strobe[W_HEALTH_PORT]) health_port     <= wdata[15:0];
       if (strobe[W_RO_ADDRESS])  ro_address      <= {wdata[24:3], 3'b000};
       if (strobe[W_RO_WORDS])    ro_words        <= {wdata[25:3], 3'b000};
+      if (strobe[W_RO_WORDS])    ro_words_zero   <= wdata[25:3] == '0;
       if (strobe[W_MDIO]) begin
         mdio_write    <= wdata[26];
         mdio_phy      <= wdata[25:21];
@@ -283,11 +291,11 @@ module dbf_host_status #(
   // group of 16 and then the group, so that no stage has more than a few
   // levels of logic
   logic [7:0][31:0] group_value;
-  logic             group_req, stage_error, group_error;
+  logic             group_req, stage_error, group_error, select_allowed;
   logic             refused;
 
-  assign refused = (offset == 7'h50 && wdata[31] && mdio_refused)
-                || (offset == 7'h62 && wdata[0] && readout_refused);
+  assign refused = (at_mdio && wdata[31] && mdio_refused)
+                || (at_start && wdata[0] && readout_refused);
 
   logic [7:0][31:0] gathered;
 
@@ -303,6 +311,7 @@ module dbf_host_status #(
       select_we    <= 1'b0;
       select_refused <= 1'b0;
       stage_error  <= 1'b0;
+      select_allowed <= 1'b0;
       group_value  <= '0;
       group_req    <= 1'b0;
       group_error  <= 1'b0;
@@ -319,13 +328,14 @@ module dbf_host_status #(
         select_we      <= we;
         select_refused <= refused;
         stage_error    <= !page || (we && refused);
+        select_allowed <= we ? writable[offset] : known[offset];
       end
 
       if (select_req) begin
         for (int g = 0; g < 8; g++) begin
           group_value[g] <= select_we ? '0 : gathered[g];
         end
-        group_error <= stage_error || !(|(select & (select_we ? writable : known)));
+        group_error <= stage_error || !select_allowed;
       end
 
       if (group_req) begin
