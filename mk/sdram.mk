@@ -12,7 +12,7 @@ SDRAM_SIM   = $(VERILATOR) --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal
 SDRAM_FREQ ?= 167
 VERILATOR  ?= verilator
 
-.PHONY: sdram-lint sdram-prims sdram-smoke sdram-ooc
+.PHONY: sdram-lint sdram-prims sdram-smoke sdram-ooc sdram-reset
 
 sdram-lint:
 	$(VERILATOR) --lint-only -Wall --timescale 1ps/1ps tb/prims/models.vlt $(SDRAM_VLT) $(SDRAM_CELLS) \
@@ -46,7 +46,7 @@ $(SDRAM_DIR)/sim/smoke/tb: $(SDRAM_RTL) $(SDRAM_TB)
 # bit stuck at 1 that the memory test must find at the expected words. Runs
 # that must fail: a round trip outside the read window, and each planted RTL
 # fault of mutants.tsv
-sdram-smoke: $(SDRAM_DIR)/sim/smoke/tb tb/unit/sdram_dev/mutants.tsv
+sdram-smoke: $(SDRAM_DIR)/sim/smoke/tb tb/unit/sdram_dev/mutants.tsv sdram-reset
 	@status=0; dir=$(SDRAM_DIR)/sim; \
 	for run in nominal:+round_ps=4100 fast:+round_ps=2900 slow:+round_ps=5200 stuck:+stuck_bit=5; do \
 	  name=$${run%%:*}; args=$${run#*:}; \
@@ -110,3 +110,33 @@ sdram-ooc: $(SDRAM_DIR)/ooc/core.report.json $(SDRAM_DIR)/ooc/unit.report.json
 	$(PYTHON) tb/unit/sdram_dev/ooc_summary.py --freq $(SDRAM_FREQ) --core $(SDRAM_DIR)/ooc/core.report.json \
 	  --core-stat $(SDRAM_DIR)/ooc/core.stat.txt --unit $(SDRAM_DIR)/ooc/unit.report.json \
 	  --unit-log $(SDRAM_DIR)/ooc/unit.nextpnr.log --unit-json $(SDRAM_DIR)/ooc/unit.json
+
+# soft reset of the sdram domain against the memory model: idle, in a write burst, in a read burst and
+# beside traffic; then each planted fault of reset_mutants.tsv must make the run fail
+SDRAM_RESET_SIM = $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2 tb/prims/models.vlt \
+                  tb/models/models.vlt -Itb/prims -y tb/prims --top-module tb_sdram_reset -o tb
+SDRAM_RESET_TB  = tb/models/sdram_model.sv tb/unit/sdram_dev/tb_sdram_reset.sv
+
+$(SDRAM_DIR)/reset/tb: $(SDRAM_RTL) $(SDRAM_RESET_TB)
+	@mkdir -p $(@D)
+	$(SDRAM_RESET_SIM) --Mdir $(@D) $(SDRAM_RTL) $(SDRAM_RESET_TB) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+sdram-reset: $(SDRAM_DIR)/reset/tb tb/unit/sdram_dev/reset_mutants.tsv
+	@status=0; dir=$(SDRAM_DIR)/reset; \
+	if timeout 600 $$dir/tb > $$dir/run.log 2>&1 && grep -q '^PASS tb_sdram_reset' $$dir/run.log; then \
+	  echo "PASS soft reset"; grep -E '^(init done|idle reset|write reset|read reset|[0-9]+ soft resets|longest)' $$dir/run.log; \
+	else echo "FAIL soft reset"; grep -m10 -E 'error|FAIL' $$dir/run.log; status=1; fi; \
+	while IFS='	' read -r name file edit; do \
+	  mdir=$$dir/mutant/$$name; mkdir -p $$mdir; sources=""; \
+	  for f in $(SDRAM_RTL); do \
+	    if [ "$$f" = "$$file" ]; then sed "$$edit" $$f > $$mdir/$$(basename $$f); sources="$$sources $$mdir/$$(basename $$f)"; \
+	    else sources="$$sources $$f"; fi; done; \
+	  if cmp -s $$file $$mdir/$$(basename $$file); then echo "FAIL mutant $$name: edit did not apply"; status=1; continue; fi; \
+	  $(SDRAM_RESET_SIM) --Mdir $$mdir/obj $$sources $(SDRAM_RESET_TB) > $$mdir/build.log 2>&1 \
+	    || { echo "FAIL mutant $$name: does not build"; status=1; continue; }; \
+	  timeout 600 $$mdir/obj/tb > $$mdir/run.log 2>&1; \
+	  if grep -q '^PASS' $$mdir/run.log; then echo "FAIL mutant $$name: not caught"; status=1; \
+	  elif ! grep -q '^FAIL tb_sdram_reset' $$mdir/run.log; then echo "FAIL mutant $$name: run did not finish"; status=1; \
+	  else echo "PASS mutant $$name caught: $$(grep -m1 -E 'error' $$mdir/run.log | sed 's/^ *//')"; fi; \
+	done < tb/unit/sdram_dev/reset_mutants.tsv; \
+	exit $$status

@@ -141,8 +141,8 @@ tb-links-mutants: tb-links
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # soft reset of one domain at a time, three cases side by side
-RESET_CASES := rst_rx_quiet rst_rx_midline rst_out_h_quiet rst_out_h_midline rst_out_v_midline \
-               rst_sdram_burst rst_sdram_idle rst_eth_rx rst_service rst_proc
+RESET_CASES := rst_proc_quiet rst_proc rst_rx_midline rst_rx_quiet rst_rx_quiet_ports rst_out_v_midline \
+               rst_out_h_quiet rst_out_h_midline rst_sdram_burst rst_service rst_eth_rx rst_sdram_idle
 
 reset-tests: $(TB_BUILD)/top/tb_top
 	@mkdir -p $(TB_BUILD)/resets

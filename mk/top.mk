@@ -2,13 +2,13 @@ LINT_TARGETS = top-lint align-lint beam-lint dwell-lint link-lint lane-lint eth-
                sdram-lint capture-lint sdram-model-lint
 TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dwell-test link-test \
                lane-vectors-selftest lane-vectors lane-test lane-faults tb-links \
-               eth-test host-test hosttb-test sdram-smoke capture-smoke capture-fault \
+               eth-test eth-counters host-test hosttb-test sdram-smoke capture-smoke capture-fault \
                sdram-model-test sdram-unit capture-unit capture-full
 # ci runs its lanes side by side, which share no build products; the top-level cases (tb-short, the design
 # review and the capture cases) run as one pool on one testbench build, the longest lane
-CI_CHECKS    = pins $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test
+CI_CHECKS    = pins $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test bit-trigger-test
 CI_UNITS     = link-test lane-vectors-selftest lane-vectors lane-test lane-faults tb-links
-CI_HOST      = eth-test host-test hosttb-test sdram-smoke capture-smoke capture-fault
+CI_HOST      = eth-test eth-counters host-test hosttb-test sdram-smoke capture-smoke capture-fault
 CI_CAPTURE   = sdram-model-test sdram-unit capture-unit capture-full
 CI_CASES     = tb-top tb-cases
 CI_BUILDS    = synth pack
@@ -19,7 +19,7 @@ DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_win
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
                dr14_dwell_code dr15_return_pair dr15_return_stuck dr16_phase_before dr16_phase_at dr16_phase_after \
                dr16_phase_edge dr16_rephase dr16_fixed_phase dr17_long_outage dr17_power_cycle \
-               dr16_tick_write dr17_far_dwell bit_ramp
+               dr16_tick_write dr17_far_dwell bit_ramp bit_tone_internal dr18_host_restart
 
 .PHONY: top-lint lint test ci tb-dr
 
@@ -38,7 +38,7 @@ tb-dr: $(TB_BUILD)/top/tb_top
 CAPTURE_CASES = cap_elements cap_beams cap_gates cap_mixed cap_ring_stop cap_memtest
 
 # cases that fail through the rgmii pins, run by release and listed in the known issues
-DR_OPEN_CASES = bit_tone_internal
+DR_OPEN_CASES = dr18_board_restart
 .PHONY: tb-dr-open
 tb-dr-open: $(TB_BUILD)/top/tb_top
 	@failed=0; for c in $(DR_OPEN_CASES); do \
@@ -68,7 +68,7 @@ RELEASE_SEEDS = 1 2 3 4
 OOC_TARGETS   = align-ooc beam-ooc dwell-ooc lane-ooc link-ooc eth-ooc host-ooc sdram-ooc capture-ooc
 RELEASE_OPEN  = gate-smoke fourstate-top crossing-report
 # long unit runs and planted faults of the newer units
-RELEASE_UNITS = sdram-mutants capture-mutants hosttb-mutants sdram-memtest-full capture-full-memory
+RELEASE_UNITS = sdram-mutants capture-mutants hosttb-mutants sdram-memtest-full capture-full-memory host-cases-planted
 
 .PHONY: release release-clean pnr-seeds coverage $(RELEASE_OPEN)
 release: release-clean

@@ -354,15 +354,27 @@ BIT_PATTERN = 0x080001
 BIT_TRIGGER_PERIOD = 0x080002
 
 
-def _bit(name, pattern, period):
+def _bit(name, pattern, period, shift=None, note=""):
+    # the first line runs on the pin trigger and the internal trigger carries on its grid, so the pin pulses that
+    # go on at the same period mark the board's triggers and a shifted or slow internal trigger changes the latency
     dwells = [Dwell(0x0B01, 2, 3, 4, 1, 0, 0xB1B10001), Dwell(0x0B02, 1, 7, 9, 2, 91, 0xB1B10002)]
     reads = [(BIT_PATTERN, pattern, 0xFFFFFFFF), (BIT_TRIGGER_PERIOD, period, 0xFFFFFFFF), NO_REPHASE]
     return Case(name, 3, dwells, standard_weights((0, 3), (1, 4), (0, 7), (1, 9)),
                 standard_references(*both((1, 2))), skew_ps=(0, 0, 0, 0), bit_pattern=pattern,
-                bit_trigger_period=period, receivers_off=True, all_live=True, reads=reads,
-                note="no receiver connected, every link replaced by the %s pattern, %s"
+                bit_trigger_period=period, receivers_off=True, all_live=True, reads=reads, trigger_shift=shift,
+                note=note or "no receiver connected, every link replaced by the %s pattern, %s"
                      % ("tone" if pattern >> 4 & 1 else "ramp",
-                        "internal trigger every %d cycles" % period if period else "trigger pin"))
+                        "internal trigger every %d cycles from the first line on" % period if period else "trigger pin"))
+
+
+# each must fail: the pin pulses after the first line come 10 ns later than the internal triggers, or at 25,000
+# cycles while the board runs at 25,020
+def _bit_planted():
+    return [_bit("bit_tone_internal_shifted", 0x1F, 25_000, shift=(4, 10_000),
+                 note="planted: the pin pulses that mark the internal triggers move 10 ns later after the first line"),
+            _bit("bit_tone_internal_period", 0x1F, 25_020,
+                 note="planted: the pin pulses keep 25,000 cycles after the first line while the board runs at "
+                      "25,020")]
 
 
 CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03(), _dr07(), _dr08(),
@@ -375,7 +387,8 @@ CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03
                                       _dr16_fixed("dr16_fixed_phase", True),
                                       _dr16_fixed("dr16_fixed_phase_auto", False), _dr17_long_outage(),
                                       _dr17_power_cycle(), _dr17_far_dwell(), _dr16_tick_write(),
-                                      _bit("bit_ramp", 0x0F, 0), _bit("bit_tone_internal", 0x1F, 25_000))}
+                                      _bit("bit_ramp", 0x0F, 0), _bit("bit_tone_internal", 0x1F, 25_000),
+                                      *_bit_planted())}
 
 # the reset and host port cases build on the definitions above
 from .cases_resets import reset_cases  # noqa: E402

@@ -22,6 +22,10 @@ LONGEST_DEFAULT_PS = SOFT_HOLD_CYCLES * HOST_CYCLE_PS + 4 * HOST_CYCLE_PS + 30_0
 BRIDGE_SYNC_PS = 3 * HOST_CYCLE_PS
 BUS_DOMAINS = {"proc": "proc", "sdram": "sdram", "host": None}
 DOMAIN_RESET = 0x000003
+# the bus that reaches each domain, and the host registers of the service domain (marked S)
+DOMAIN_BUS = {"proc": "proc", "sdram": "sdram", "service": "host"}
+SERVICE_REGISTERS = set(range(0x10, 0x18)) | {0x30, 0x31, 0x32, 0x40, 0x50, 0x51, 0x52, 0x60, 0x61, 0x62, 0x63,
+                                             0x70, 0x71, 0x72, 0x73, 0x74}
 
 
 
@@ -118,6 +122,9 @@ def check(case_dir, report, writes=None, acks=None, config=None):
                     report.note("SOFT_RESET %04x written from %d to %d ps: %s reset began %d ps after the write began"
                                 % (data, start_ps, ack_ps, domain, rises[0] - start_ps))
 
+    # the first access to a domain after its release, which case.cfg first_access_<domain> bounds
+    first_access(resets, explained, bus, config, report)
+
     # an access that meets its domain in reset is answered with status 1, and only such an access
     for start_ps, ack_ps, name, address, write, status, data in bus:
         domain = BUS_DOMAINS[name]
@@ -138,6 +145,30 @@ def check(case_dir, report, writes=None, acks=None, config=None):
             report.note("%s %s of %06x from %d to %d ps next to a reset of its domain: status %d"
                         % (name, kind, address, start_ps, ack_ps, status))
     return resets
+
+
+def first_access(resets, explained, bus, config, report):
+    """Notes how soon after each soft reset of proc, sdram and service the next access to that domain began. With
+    case.cfg first_access_<domain> N, at least one reset of that domain must be followed by an access that begins
+    within N host cycles of its release."""
+    for name, bus_name in DOMAIN_BUS.items():
+        nearest = None
+        for rise, fall in resets[name]:
+            if rise not in explained[name]:
+                continue
+            after = [(start_ps, ack_ps, status) for start_ps, ack_ps, on, address, _, status, _ in bus
+                     if on == bus_name and start_ps >= fall and (name != "service" or address in SERVICE_REGISTERS)]
+            if not after:
+                continue
+            start_ps, ack_ps, status = min(after)
+            cycles = (start_ps - fall) / HOST_CYCLE_PS
+            nearest = cycles if nearest is None else min(nearest, cycles)
+            report.note("%s released at %d ps: the next %s access began %d ps (%.1f host cycles) after it and was "
+                        "answered with status %d" % (name, fall, bus_name, start_ps - fall, cycles, status))
+        limit = config.get("first_access_%s" % name)
+        if limit is not None and (nearest is None or nearest > limit):
+            report.fail("no %s access began within %d host cycles of a release of %s (nearest %s)"
+                        % (bus_name, limit, name, "none" if nearest is None else "%.1f" % nearest))
 
 
 def domain_reset_read(resets, start_ps, ack_ps, value, report):

@@ -253,8 +253,9 @@ def host_writes(case, nominal, lines):
     if case.bit_pattern:
         writes.append((time_ps, REG_BIT_PATTERN, case.bit_pattern, None))
     if case.bit_trigger_period:
-        # the internal trigger takes over a little after the second pin trigger, once the setup writes are done
-        writes.append((nominal[1] + BIT_TRIGGER_AFTER_PS, REG_BIT_TRIGGER_PERIOD, case.bit_trigger_period, None))
+        # the internal trigger takes over after the pin trigger of the first line and carries on its grid
+        writes.append((nominal[case.lead_in] + BIT_TRIGGER_AFTER_PS, REG_BIT_TRIGGER_PERIOD, case.bit_trigger_period,
+                       None))
 
     for (pol, wset), spec in sorted(case.weight_sets.items()):
         w_i, w_q = weight_values(spec)
@@ -362,6 +363,14 @@ def stop_accesses(stop_ps, return_ps, restart_ps):
     return [(t, a, d, e) for t, a, d, e in accesses]
 
 
+def write_host_events(path, case, lines, header):
+    """Host channel scenarios as `time_ps name`, each timed from the trigger of a line."""
+    with open(path, "w") as f:
+        f.write("# %s\n" % header)
+        for line, after_ps, name in case.host_events:
+            f.write("%d %s\n" % (lines[line][1] + after_ps, name))
+
+
 def generate(name, out_dir):
     case = CASES[name]
     rng = np.random.default_rng(case.seed)
@@ -403,6 +412,8 @@ def generate(name, out_dir):
     config.update(receiver_settings(case, nominal, lines))
     config.update(getattr(case, "settings", {}))
     config.update(case.bench_settings)
+    if getattr(case, "host_events", None):
+        config["host_events"] = len(case.host_events)
     for k in range(N_LINKS):
         config["rx%d_ppm" % k] = case.ppm[k]
         config["rx%d_skew_ps" % k] = case.skew_ps[k]
@@ -410,6 +421,8 @@ def generate(name, out_dir):
     casefiles.write_config(os.path.join(out_dir, "case.cfg"), config, header + "; " + case.note)
     casefiles.write_triggers(os.path.join(out_dir, "trigger.txt"), pulses, header)
     casefiles.write_host(os.path.join(out_dir, "host.txt"), host_writes(case, nominal, lines), header)
+    if getattr(case, "host_events", None):
+        write_host_events(os.path.join(out_dir, "host_events.txt"), case, lines, header)
     for k in range(N_LINKS):
         channels = np.concatenate([data[:, 0, 4 * k:4 * k + 4], data[:, 1, 4 * k:4 * k + 4]], axis=1)
         casefiles.write_receiver(os.path.join(out_dir, "rx%d.txt" % k), flags[k],

@@ -367,3 +367,14 @@ def test_soft_reset_cases_write_their_resets(tmp_path):
         assert "ref_stop_ps" not in config
         # the accesses that go with a reset follow it at the same time
         assert writes[resets[0] + 1][0] == writes[resets[0]][0]
+
+
+def test_first_access_bound(tmp_path):
+    resets = [(1001000000, "sdram", 1), (1001150000, "sdram", 0)]
+    near = (1001186000, 1001250000, "sdram", 0x090008, 0, 0, 1)
+    report = reset_case(tmp_path, resets, [near], bits=0x8)
+    assert report.failures == [] and any("4.5 host cycles" in n for n in report.notes)
+    (tmp_path / "case.cfg").write_text("case x\nsoft_resets 1\nfirst_access_sdram 3\n")
+    report = check_case.Report()
+    check_resets.check(str(tmp_path), report)
+    assert any("within 3 host cycles" in f for f in report.failures)

@@ -51,6 +51,16 @@ module dbf_sdram_core #(
   output logic [31:0] refresh_count
 );
 
+  // power reset of the memory, set from configuration and released with the first release of
+  // the host reset. A later loss of the host pll's lock resets the domain like a soft reset,
+  // because the memory keeps its initialization while its clock stops
+  (* async_reg = "true" *) logic [1:0] power_sync = '1;
+  logic rst_power;
+
+  always_ff @(posedge clk_sdram) if (power_sync[1]) power_sync <= {power_sync[0], rst_host};
+
+  assign rst_power = power_sync[1];
+
   // capture state from clk_proc
   logic armed;
 
@@ -124,7 +134,7 @@ module dbf_sdram_core #(
   dbf_sdram_ctrl #(
     .INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL), .READ_CAPTURE(READ_CAPTURE)
   ) u_ctrl (
-    .clk(clk_sdram), .rst(rst_sdram),
+    .clk(clk_sdram), .rst(rst_sdram), .rst_power,
     .wr_req(ctrl_wr_req), .wr_addr(ctrl_wr_addr), .wr_mask(ctrl_wr_mask),
     .wr_ack(ctrl_wr_ack), .wr_pop(ctrl_wr_pop), .wr_data(ctrl_wr_data),
     .rd_req(ctrl_rd_req), .rd_addr(ctrl_rd_addr),

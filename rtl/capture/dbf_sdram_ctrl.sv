@@ -14,6 +14,7 @@ module dbf_sdram_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_power,
 
   input  logic        wr_req,
   input  logic [21:0] wr_addr,
@@ -76,10 +77,21 @@ module dbf_sdram_ctrl #(
 
   typedef enum logic [3:0] {
     S_POWER, S_INIT_PRECHARGE, S_INIT_REFRESH, S_INIT_MODE, S_INIT_END,
-    S_IDLE, S_CHECK, S_SERVE, S_REFRESH_PRECHARGE, S_REFRESH
+    S_IDLE, S_CHECK, S_SERVE, S_REFRESH_PRECHARGE, S_REFRESH, S_RECOVER
   } state_t;
 
   state_t state;
+
+  // the domain reset is asserted asynchronously, so it is taken through one register and
+  // every register below sees a soft reset in the same cycle. Once the memory is initialized
+  // only a power reset runs the power-up sequence again, and a soft reset (halt) stops new
+  // commands while the refresh and bank timers keep running
+  logic halt = 1'b1;
+  logic restart;
+
+  always_ff @(posedge clk) halt <= rst;
+
+  assign restart = rst_power || (halt && !init_done);
 
   // next command of the request in service, one-hot, all low outside S_SERVE
   logic serve_precharge, serve_active, serve_burst;
@@ -140,13 +152,13 @@ module dbf_sdram_ctrl #(
   // the service flags are low outside S_SERVE, so the bursts need no state decode
   logic issue_allowed, issue_burst, serve_precharge_go, serve_precharge_issue, refresh_go;
 
-  assign issue_allowed      = !just_issued;
+  assign issue_allowed      = !just_issued && !halt;
   assign serve_precharge_go    = serve_precharge && cur_pre_ready;
   assign serve_precharge_issue = issue_allowed && serve_precharge_go;
   assign refresh_go         = (state == S_INIT_REFRESH || state == S_REFRESH) && all_act_ready;
 
-  assign take_write = state == S_IDLE && refresh_pending == 2'd0 && wr_req_q;
-  assign take_read  = state == S_IDLE && refresh_pending == 2'd0 && rd_req_q && !wr_req_q;
+  assign take_write = state == S_IDLE && !halt && refresh_pending == 2'd0 && wr_req_q;
+  assign take_read  = state == S_IDLE && !halt && refresh_pending == 2'd0 && rd_req_q && !wr_req_q;
 
   assign issue_active    = issue_allowed && serve_active && cur_act_ready && rrd_ready;
   assign issue_burst     = issue_allowed && serve_burst && cur_rw_ready && cur_bus_ready;
@@ -155,7 +167,8 @@ module dbf_sdram_ctrl #(
   assign issue_refresh   = issue_allowed && refresh_go;
   assign issue_mode      = issue_allowed && state == S_INIT_MODE && all_act_ready;
   assign issue_precharge = issue_allowed && (serve_precharge_go || state == S_INIT_PRECHARGE ||
-                           (state == S_REFRESH_PRECHARGE && open_pre_ready && bank_open != 4'd0));
+                           (state == S_REFRESH_PRECHARGE && open_pre_ready && bank_open != 4'd0) ||
+                           (state == S_RECOVER && all_act_ready && &pre_ready));
 
   // command lines from the decision; bank and address follow the state alone,
   // because a NOP ignores them
@@ -202,7 +215,7 @@ module dbf_sdram_ctrl #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       issued_active    <= 1'b0;
       issued_precharge <= 1'b0;
       issued_write     <= 1'b0;
@@ -275,7 +288,7 @@ module dbf_sdram_ctrl #(
   // the earliest (take, S_CHECK, burst in S_SERVE, S_IDLE), which the requester's
   // change in the cycle after the acknowledge reaches in time
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (halt || rst_power) begin
       wr_req_q     <= 1'b0;
       rd_req_q     <= 1'b0;
       wr_addr_q    <= '0;
@@ -300,7 +313,7 @@ module dbf_sdram_ctrl #(
 
   // sequencing
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       state           <= S_POWER;
       serve_precharge <= 1'b0;
       serve_active    <= 1'b0;
@@ -416,8 +429,22 @@ module dbf_sdram_ctrl #(
         S_REFRESH:
           if (issue_refresh) state <= S_IDLE;
 
+        // rows left open by the soft reset are closed before any other command
+        S_RECOVER:
+          if (issue_precharge) state <= S_IDLE;
+
         default: state <= S_IDLE;
       endcase
+
+      // soft reset: the request in service is dropped, refresh keeps its schedule
+      if (halt) begin
+        state           <= S_RECOVER;
+        serve_precharge <= 1'b0;
+        serve_active    <= 1'b0;
+        serve_burst     <= 1'b0;
+        wr_ack          <= 1'b0;
+        rd_ack          <= 1'b0;
+      end
     end
   end
 
@@ -426,8 +453,10 @@ module dbf_sdram_ctrl #(
   logic [1:0]  ba_q;
   logic [12:0] a_q;
 
+  // a soft reset leaves this pipeline running, so a command already decided reaches the
+  // pins whole and the bank timers that it loaded stay true
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       cmd_q    <= CMD_INHIBIT;
       ba_q     <= '0;
       a_q      <= '0;
@@ -457,13 +486,18 @@ module dbf_sdram_ctrl #(
   assign wr_pop = popping;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       popping   <= 1'b0;
       pop_index <= '0;
       pop_mask  <= '0;
       io_dq     <= '0;
       io_dqm    <= '1;
       io_dq_oe  <= 1'b0;
+    end else if (halt) begin
+      // the requester is in reset, so the rest of a write burst is masked
+      popping  <= 1'b0;
+      io_dqm   <= '1;
+      io_dq_oe <= 1'b0;
     end else begin
       if (issue_write) begin
         popping   <= 1'b1;
@@ -492,7 +526,7 @@ module dbf_sdram_ctrl #(
   assign capture_now = read_line[CAPTURE_DELAY-1] || capture_left != 3'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart || halt) begin
       read_line    <= '0;
       capture_left <= '0;
       rd_valid     <= 1'b0;

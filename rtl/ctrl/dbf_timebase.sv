@@ -134,8 +134,11 @@ module dbf_timebase (
   assign rising = trigger_sync & ~trigger_last;
 
   // internal trigger, with t0 on the cycle phase that an automatic placement keeps, so
-  // it never re-phases; its period is rounded up to whole samples. It is decided a cycle
-  // ahead, at to_tick of 12, to keep the compare off the accept path
+  // it never re-phases; its period is rounded up to whole samples. The period counts from
+  // the t0 of the last accepted trigger, pin or internal, so the internal triggers carry
+  // on the grid of the pin trigger before them whenever the enabling write executes. It is
+  // decided a cycle ahead, at to_tick of 12, to keep the compare off the accept path, and
+  // the registered accept reloads the count with the two cycles since t0
   logic [31:0] bit_floor, bit_last, since_bit;
   logic        bit_on, bit_due, internal, edge_in;
 
@@ -149,9 +152,10 @@ module dbf_timebase (
       since_bit <= '0;
     end else begin
       bit_on <= bit_period != '0;
-      if (!bit_on || internal) since_bit <= 32'd1;
+      if (trig_accept) since_bit <= 32'd2;
+      else if (internal) since_bit <= 32'd1;
       else if (since_bit != '1) since_bit <= since_bit + 32'd1;
-      bit_due  <= bit_on && !internal && since_bit >= bit_last;
+      bit_due  <= bit_on && !internal && !trig_accept && since_bit >= bit_last;
       internal <= bit_on && bit_due && !internal && to_tick == TICK_AFTER + 5'd2;
     end
   end

@@ -40,7 +40,7 @@ module dbf_eth (
 );
 
   // receive clock domain
-  logic       rx_rst, rx_running;
+  logic       rx_rst, rx_present, status_fresh;
   logic       rx_dv, rx_er;
   logic [7:0] rx_byte;
   logic       rx_preamble, rx_sfd;
@@ -48,7 +48,8 @@ module dbf_eth (
   logic [1:0] link_speed;
 
   dbf_eth_rx_reset rx_reset (
-    .clk_host, .rst_host, .soft_reset(eth_rx_soft_reset), .rgmii_rxc, .rx_rst, .rx_running
+    .clk_host, .rst_host, .soft_reset(eth_rx_soft_reset), .rgmii_rxc, .rx_dv, .rx_er, .rx_rst, .rx_present,
+    .status_fresh
   );
 
   dbf_eth_rgmii_rx rgmii_rx (
@@ -81,7 +82,9 @@ module dbf_eth (
     .rd_data(fifo_data), .rd_release(fifo_release), .rd_release_words(fifo_release_words)
   );
 
-  // link status, taken only when two samples agree and cleared while the receive clock is missing
+  // link status, taken only when two samples agree and cleared while the receive clock is missing.
+  // A soft reset of the receive side keeps the last status until the receiver has taken a new
+  // one, so the transmitter goes on sending, also the response to the command that reset it
   logic [3:0] link_sync, link_last;
 
   dbf_sync #(.WIDTH(4)) link_status_sync (
@@ -90,8 +93,8 @@ module dbf_eth (
 
   always_ff @(posedge clk_host) begin
     link_last <= link_sync;
-    if (rst_host || !rx_running) eth_link <= '0;
-    else if (link_sync == link_last) eth_link <= link_sync;
+    if (rst_host || !rx_present) eth_link <= '0;
+    else if (status_fresh && link_sync == link_last) eth_link <= link_sync;
   end
 
   logic link_ok;

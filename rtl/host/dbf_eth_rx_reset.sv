@@ -3,9 +3,12 @@ module dbf_eth_rx_reset (
   input  logic rst_host,
   input  logic soft_reset,
   input  logic rgmii_rxc,
+  input  logic rx_dv,
+  input  logic rx_er,
 
   output logic rx_rst,
-  output logic rx_running
+  output logic rx_present,
+  output logic status_fresh
 );
 
   // free-running divider of the receive clock, watched from clk_host
@@ -49,8 +52,31 @@ module dbf_eth_rx_reset (
     hold <= rst_host || stretch != '0 || !present;
   end
 
-  assign rx_running = !hold;
+  assign rx_present = present;
 
   dbf_reset_sync rx_reset_sync (.clk(rgmii_rxc), .rst_async(hold), .rst(rx_rst));
+
+  // in-band status taken since the release: the first idle cycle after it, and eight cycles
+  // later the flag, so that the status itself reaches clk_host first
+  logic       released, status_seen;
+  logic [2:0] status_age;
+
+  always_ff @(posedge rgmii_rxc) begin
+    if (rx_rst) begin
+      released    <= 1'b0;
+      status_age  <= '0;
+      status_seen <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (status_age != 3'd7 && (status_age != '0 || (released && !rx_dv && !rx_er))) status_age <= status_age + 3'd1;
+      status_seen <= status_age == 3'd7;
+    end
+  end
+
+  logic status_taken;
+
+  dbf_sync status_sync (.clk(clk_host), .rst(rst_host), .d(status_seen), .q(status_taken));
+
+  assign status_fresh = status_taken && !hold;
 
 endmodule

@@ -37,10 +37,14 @@ module tb_eth_host_core #(
   int bad_fcs_percent = 0, runt_percent = 0;
   int gap_bytes = 12;
 
+  // impairments of the next frames only, each count taken one frame at a time
+  int loss_next = 0, response_loss_next = 0, duplicate_next = 0;
+
   // session
   bit          session_open = 1'b0;
   logic [15:0] session = 16'h0;
   logic [31:0] next_seq = 32'h0;
+  logic [31:0] open_seq = 32'h0;
   longint      last_open_ps = -64'd1_000_000_000_000_000;
   longint      restart_ps = -64'd1_000_000_000_000_000;
 
@@ -49,7 +53,12 @@ module tb_eth_host_core #(
   int response_errors = 0, frame_errors = 0, unexpected_frames = 0, stale_responses = 0;
   longint worst_turnaround_ps = 0;
 
+  // a planted host fault, to see the scenarios fail: "session" takes responses of any session, "restart_wait" and
+  // "refusal_wait" open without the lifetime wait after a restart or a refusal
+  string plant = "";
+
   initial begin
+    void'($value$plusargs("host_plant=%s", plant));
     void'($value$plusargs("host_loss=%d", loss_percent));
     void'($value$plusargs("host_response_loss=%d", response_loss_percent));
     void'($value$plusargs("host_duplicate=%d", duplicate_percent));
@@ -70,7 +79,9 @@ module tb_eth_host_core #(
     if (frame_errors <= 20) $display("tb_eth_host: %0d ps: %s", $time, text);
   endtask
 
-  // frames from the board, sorted by kind
+  // frames from the board, sorted by kind; responses to the port of the host before a restart are kept apart
+  logic [15:0] old_port = 16'h0;
+  bytes_t old_response_in [$];
   bytes_t arp_in [$], icmp_in [$], response_in [$], health_in [$], readout_in [$];
   longint response_in_ps [$], health_in_ps [$], readout_in_ps [$];
   int     arp_count = 0, icmp_count = 0, health_count = 0, readout_count = 0, response_count = 0;
@@ -105,8 +116,16 @@ module tb_eth_host_core #(
         icmp_in.push_back(raw);
         icmp_count++;
       end else if (f.src_port == board_port) begin
+        if (old_port != 16'h0 && f.dst_port == old_port) begin
+          old_response_in.push_back(raw);
+          continue;
+        end
         if (f.dst_port != host_port) error($sformatf("response to port %0d", f.dst_port));
         response_count++;
+        if (response_loss_next > 0) begin
+          response_loss_next--;
+          continue;
+        end
         if (chance(response_loss_percent)) continue;
         response_in.push_back(raw);
         response_in_ps.push_back(at);
@@ -143,8 +162,12 @@ module tb_eth_host_core #(
       phy.send(runt, gap_bytes);
     end
     append_fcs(frame);
-    if (!chance(loss_percent)) phy.send(frame, gap_bytes);
-    if (chance(duplicate_percent)) phy.send(frame, gap_bytes);
+    if (loss_next > 0) loss_next--;
+    else if (!chance(loss_percent)) phy.send(frame, gap_bytes);
+    if (duplicate_next > 0) begin
+      duplicate_next--;
+      phy.send(frame, gap_bytes);
+    end else if (chance(duplicate_percent)) phy.send(frame, gap_bytes);
     if (holding) begin
       phy.send(held_frame, gap_bytes);
       holding = 1'b0;
@@ -159,6 +182,32 @@ module tb_eth_host_core #(
     bytes_t payload;
     payload = words_to_bytes(words);
     put_frame(udp_frame(board_mac, HOST_MAC, HOST_IP, board_ip, host_port, board_port, payload, plain_ip()));
+  endtask
+
+  // a datagram outside the session's own flow, from the given source port
+  task automatic raw_command(input logic [31:0] seq, input logic [15:0] id, input bit open, input operations_t ops,
+                             input logic [15:0] port);
+    bytes_t payload;
+    payload = words_to_bytes(command_words(seq, id, open, ops));
+    put_frame(udp_frame(board_mac, HOST_MAC, HOST_IP, board_ip, port, board_port, payload, plain_ip()));
+  endtask
+
+  // the next response to this host or to the earlier host's port within the time, or an empty list
+  task automatic next_response(input longint within_ps, input bit earlier_host, output words_t words);
+    longint deadline;
+    bytes_t raw;
+    words = {};
+    deadline = $time + within_ps;
+    while ((earlier_host ? old_response_in.size() : response_in.size()) == 0 && $time < deadline) #(POLL_PS);
+    if (earlier_host) begin
+      if (old_response_in.size() == 0) return;
+      raw = old_response_in.pop_front();
+    end else begin
+      if (response_in.size() == 0) return;
+      raw = response_in.pop_front();
+      void'(response_in_ps.pop_front());
+    end
+    words = bytes_to_words(parse_frame(raw).payload);
   endtask
 
   // arp
@@ -256,7 +305,7 @@ module tb_eth_host_core #(
         void'(response_in_ps.pop_front());
         f = parse_frame(raw);
         words = bytes_to_words(f.payload);
-        if (words.size() < 2 || words[1][31:16] != session || words[0] != next_seq) begin
+        if (words.size() < 2 || (words[1][31:16] != session && plant != "session") || words[0] != next_seq) begin
           // late copies of the two answers before are fine, anything else was never asked for
           lag = next_seq - (words.size() > 0 ? words[0] : 32'h0);
           if (words.size() >= 2 && words[1][31:16] == session && (lag == 1 || lag == 2)) stale_responses++;
@@ -289,11 +338,12 @@ module tb_eth_host_core #(
     int result;
     ok = 1'b0;
     session_open = 1'b0;
-    if (longint'($time) < restart_ps + lifetime_ps) #(restart_ps + lifetime_ps - $time);
+    if (plant != "restart_wait" && longint'($time) < restart_ps + lifetime_ps) #(restart_ps + lifetime_ps - $time);
     while (!session_open) begin
       session = 16'($urandom);
       next_seq = $urandom;
       opens++;
+      open_seq = next_seq;
       transact(1'b1, none, open_retries, result, response);
       if (transact_result == 0) begin
         session_open = 1'b1;
@@ -337,7 +387,7 @@ module tb_eth_host_core #(
       if (transact_result < 0) return;
       refusals++;
       session_open = 1'b0;
-      if (longint'($time) < last_open_ps + lifetime_ps) #(last_open_ps + lifetime_ps - $time);
+      if (plant != "refusal_wait" && longint'($time) < last_open_ps + lifetime_ps) #(last_open_ps + lifetime_ps - $time);
     end
   endtask
 

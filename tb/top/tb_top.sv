@@ -13,7 +13,12 @@ module tb_top;
     if (ref_running) clk_ref = ~clk_ref;
   end
 
-  always #20_000 clk_osc = ~clk_osc;
+  bit   osc_running = 1'b1;
+
+  always begin
+    #20_000;
+    if (osc_running) clk_osc = ~clk_osc;
+  end
 
   // the case can stop the reference for a while
   initial begin : reference_stop
@@ -202,10 +207,19 @@ module tb_top;
   initial begin
     host_port.core.lifetime_ps = longint'(LIFETIME_CYCLES) * 8_000 + 5_000_000;
     host_port.core.retry_ps = 50_000_000;
+    host_port.board_lifetime_ps = longint'(LIFETIME_CYCLES) * 8_000;
+  end
+
+  // a board restart of the host model stops the oscillator, so the host PLL loses lock and resets the host port
+  always @(host_port.board_restart_toggle) begin
+    $display("tb: oscillator stopped at %0d ps for %0d ps", $time, host_port.board_restart_ps);
+    osc_running = 1'b0;
+    #(host_port.board_restart_ps);
+    osc_running = 1'b1;
   end
 
   // ethernet receive resets with case.cfg eth_rx_frames 1: an ARP request sent as the first reset begins must be
-  // lost, and one sent as the second ends must be answered
+  // lost, and one sent as the second ends must be answered; later resets get no request
   int  eth_rx_resets = 0, eth_rx_frame_errors = 0;
   bit  eth_rx_frames_on;
 
@@ -225,6 +239,7 @@ module tb_top;
       forever begin
         @(posedge dut.soft_hold[2]);
         eth_rx_resets++;
+        if (eth_rx_resets > 2) continue;
         if (eth_rx_resets % 2 == 0) @(negedge dut.host.u_eth.rx_rst);
         replies = host_port.core.arp_count;
         send_arp_request();
@@ -334,6 +349,21 @@ module tb_top;
   assign out_reset[0] = dut.rst_out_h;
   assign out_reset[1] = dut.rst_out_v;
 
+  // where each receiver's frame stood when its link port left reset
+  for (genvar k = 0; k < 4; k++) begin : rx_release_log
+    always @(negedge dut.rx_reset[k])
+      $display("tb: receiver link %0d released at %0d ps, %s", k, $time,
+               receiver[k].link.frame_word >= 0 ? $sformatf("word %0d of a frame on the lanes",
+                                                            receiver[k].link.frame_word) : "between frames");
+  end
+
+  // how soon after each output link reset the lane hands over the next frame body
+  task automatic first_body_after(input int p, input longint released_ps);
+    do @(posedge dut.clk_proc); while (!(dut.fb_valid[p] && dut.fb_first[p]));
+    $display("tb: %s output link released at %0d ps, next frame body handed over %0d ps later", p == 0 ? "H" : "V",
+             released_ps, $time - released_ps);
+  endtask
+
   for (genvar p = 0; p < 2; p++) begin : out_reset_window
     initial begin
       int order_base, framing_base, lockstep_base;
@@ -347,6 +377,9 @@ module tb_top;
         lockstep_base = lockstep_errors;
         $display("tb: %s output link reset at %0d ps", p == 0 ? "H" : "V", $time);
         @(negedge out_reset[p]);
+        fork
+          first_body_after(p, $time);
+        join_none
         do @(toggle[p]); while (frame_header[p][15:12] != FRAME_LINE_START);
         excused_order[p] += order_errors[p] - order_base;
         excused_framing[p] += framing_errors[p] - framing_base;
@@ -434,6 +467,16 @@ module tb_top;
             $sformatf("%0d lines, trigger to first gate %0d to %0d ps, H and V equal %0s",
                       latency_h.size(), lowest, highest, latency_errors == 0 ? "on every line" : "NOT on every line"));
 
+    // with case.cfg first_response 1 every command is answered at its first sending
+    if (config_value("first_response", 0) != 0)
+      verdict(host_port.core.retransmissions == 0 && host_port.core.commands_sent > 0, "first_response",
+              $sformatf("%0d commands sent, %0d of them again", host_port.core.commands_sent,
+                        host_port.core.retransmissions));
+    if (config_value("host_events", 0) > 0)
+      verdict(longint'(host_port.scenarios_run) == config_value("host_events", 0) && host_port.scenario_failures == 0,
+              "host_scenarios",
+              $sformatf("%0d of %0d host channel events run, %0d scenarios failed", host_port.scenarios_run,
+                        config_value("host_events", 0), host_port.scenario_failures));
     if (eth_rx_frames_on)
       verdict(eth_rx_frame_errors == 0 && eth_rx_resets >= 2, "eth_rx_frames",
               $sformatf("%0d Ethernet receive resets, %0d with the wrong number of ARP replies", eth_rx_resets,

@@ -448,6 +448,7 @@ module tb_eth_loop;
     check_looped(pattern(200, 4), "soft reset: next frame");
     check(sent_frames.size() == 0, "soft reset: the cut frame came through");
     $display("soft reset: cut frame dropped, next frame delivered");
+    check(eth_link == 4'b1101, $sformatf("soft reset: eth_link %b", eth_link));
 
     check(delivered == 7, $sformatf("%0d datagrams delivered", delivered));
     check(shortest_gap >= 12, $sformatf("shortest gap %0d bytes", shortest_gap));

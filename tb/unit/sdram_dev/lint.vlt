@@ -11,3 +11,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/dbf_sdram_core.sv" -match "*'loc
 
 // register writes carry fields in their low bits only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/dbf_sdram_test.sv" -match "*'reg_wdata'*"
+
+// the power reset and the registered domain reset are set from configuration
+lint_off -rule PROCASSINIT -file "*rtl/capture/dbf_sdram_core.sv" -match "*'power_sync'*"
+lint_off -rule PROCASSINIT -file "*rtl/capture/dbf_sdram_ctrl.sv" -match "*'halt'*"
