@@ -1276,8 +1276,9 @@ and the SDRAM test registers are in the SDRAM range from 0x090000, so offsets
      - BIT_TRIGGER_PERIOD
      - RW
      - 0
-     - internal trigger period in cycles, 0 selects the trigger pin, values
-       below 25,000 act as 25,000, rounded up to whole samples
+     - internal trigger period in cycles, counted from the last accepted
+       trigger, 0 selects the trigger pin, values below 25,000 act as
+       25,000, rounded up to whole samples
 
 SDRAM registers
 ~~~~~~~~~~~~~~~
@@ -1568,12 +1569,16 @@ Link status, resets and clock loss
 
 eth_link holds the in-band status sent by the PHY while RX_DV and RX_ER are
 low (rxd[0] link, rxd[2:1] speed, rxd[3] duplex). It takes a new value only
-when two successive clk_host samples agree. It reads 0 while rst_host is
-high, while the receive clock domain is in reset, and while rgmii_rxc is
-missing. The clock counts as missing when a divided copy of it (one edge
-every 4 rgmii_rxc cycles) shows no edge for 1,024 clk_host cycles (8.2 µs),
-which is longer than the 1.6 µs between edges at 10 Mb/s. The PHY must have
-in-band status enabled, otherwise every frame is refused.
+when two successive clk_host samples agree and the receiver has taken a
+status since its last reset. It reads 0 while rst_host is high and while
+rgmii_rxc is missing. A soft reset of the receive clock domain does not clear
+it: eth_link keeps its last value through the reset and until the receiver
+has seen the line idle after the release, 8 rgmii_rxc cycles and the
+synchronizer later, so the transmitter goes on sending, the response to the
+SOFT_RESET command included. The clock counts as missing when a divided copy
+of it (one edge every 4 rgmii_rxc cycles) shows no edge for 1,024 clk_host
+cycles (8.2 µs), which is longer than the 1.6 µs between edges at 10 Mb/s.
+The PHY must have in-band status enabled, otherwise every frame is refused.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -1584,17 +1589,21 @@ in-band status enabled, otherwise every frame is refused.
    * - rst_host
      - held in reset, released 3 rgmii_rxc cycles after rst_host falls
      - every frame in the receive buffer is dropped, both transmit slots are
-       emptied, counters read 0 from 34 cycles after rst_host falls
+       emptied, counters read 0 from 34 cycles after rst_host falls,
+       eth_link reads 0
    * - eth_rx_soft_reset pulse
      - held in reset for 16 clk_host cycles and 3 rgmii_rxc cycles
-     - frames already in the buffer are kept and delivered
+     - frames already in the buffer are kept and delivered, eth_link keeps
+       its value
    * - rgmii_rxc missing
      - held in reset until the clock returns
      - eth_link reads 0, the transmitter stays silent
 
 A frame that is being received when the receive domain resets is lost. If
 the reset ends before the frame does, the rest of it is seen without a
-preamble and counted under 0.
+preamble and counted under 0. A frame whose preamble begins in the first
+cycle after the release is received whole, because the line was idle in the
+cycle before and the receiver took the in-band status there.
 
 Counters
 ~~~~~~~~
@@ -2135,8 +2144,9 @@ Where requests meet
        start until it is live again.
    * - BIT_TRIGGER_PERIOD write
      - Accepted with status 0. A write of 0 returns to the pin at once. Any
-       other value selects the internal trigger, whose first trigger comes at
-       least one period after the write.
+       other value selects the internal trigger, whose first trigger comes
+       one period after the last accepted trigger, or on the next possible
+       cycle if that time has passed when the write executes.
    * - Capture register access that the capture unit answers late or never
      - Answered with status 3 after 1,024 host cycles. The late answer is
        dropped, and a later capture access waits for it and is answered with
@@ -2161,6 +2171,33 @@ Where requests meet
        being sent
      - The reset waits until the datagram has been sent, so no datagram is
        cut. Readout datagrams wait during the reset.
+   * - SDRAM register access that begins within 3 host cycles after the
+       SDRAM domain's release
+     - Either answered with status 1 and not performed, or performed,
+       because the register bridge sees the domain's reset through a
+       two-stage synchronizer (1.5 host cycles after the release an access
+       was refused, 2.5 host cycles after it one was performed). It is never
+       performed in part. An access that begins later is performed.
+   * - Capture write or readout read next to an SDRAM soft reset
+     - A burst that the controller had begun is finished on the pins with
+       the remaining write beats masked, so a record cut by the reset holds
+       its new words up to the cut and its old words after it. A request
+       acknowledged but not yet begun is dropped. The memory stays
+       initialized and refreshed, SDRAM_STATUS[0] stays 1, and a request
+       made in the first cycle after the release is taken 2 cycles later.
+   * - SOFT_RESET[2] written
+     - Accepted with status 0, and the response is sent, because eth_link
+       keeps its value through the reset. A command frame that arrives
+       during the reset is lost and is sent again by the host.
+   * - proc register access that begins within 3 host cycles after the proc
+       domain's release
+     - Either answered with status 1 and not performed, or performed, as for
+       the SDRAM domain, depending also on the phase of clk_proc. An access
+       that begins 4 host cycles after the release is performed.
+   * - Host register marked S written as the host service reset ends
+     - Performed if the write reaches the register after the 16 reset
+       cycles, otherwise lost with the register's reset. It is answered with
+       status 0 in both cases.
    * - READOUT_CONTROL start while a readout runs
      - Refused with status 2. The readout in progress continues.
    * - SOFT_RESET[3] or a loss of clk_sdram during a readout

@@ -141,6 +141,16 @@ unless its number is the expected one or the one below it the board never
 answers it. With LIFE = 2 and 8 sequence numbers the run passed 11 million
 states in 150 s without finishing, so the lifetime was cut to one command.
 
+The counterexamples of the planted faults are replayed at the RGMII pins with
+the links running, each as a check of its own named after the fault: the
+datagram faults, the stale numbers, the old open and the command of another
+session, and the host restart on a new port in case dr18_host_restart, and
+the reset of the host port through the host PLL in case dr18_board_restart.
+Faults on the host side (response_without_session, restart_without_lifetime,
+refusal_without_open_lifetime) are planted in the host model and each fails
+its check. Those on the board side are planted in the host port RTL for the
+unit bench (``make hosttb-mutants``) and not at the pins.
+
 Dwell message distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

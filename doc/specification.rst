@@ -1770,6 +1770,88 @@ the memory never falls behind even over a short window. Refreshes that fall
 due while one waits are counted (up to 3), and since *L* is far below *N*
 none is lost. SDRAM_REFRESH_MAX reports the longest gap seen.
 
+Soft reset
+^^^^^^^^^^
+
+The controller tells two resets apart. The power reset is set from
+configuration and ends with the first release of the host reset (rst_host,
+taken into clk_sdram through two registers), and it runs the power-up
+sequence: CKE low, 200 µs without a command, PRECHARGE ALL, eight AUTO
+REFRESH and the mode register. The domain reset (rst_sdram) follows the host
+PLL's lock and the soft reset of SOFT_RESET[3]. Once the memory has been
+initialized, a domain reset leaves the memory initialized and its contents in
+place, because nothing in the memory needs the power-up sequence again while
+its supply stays up. A loss of the host PLL's lock stops clk_sdram and with it
+the refresh, so the contents survive it only if the clock returns within the
+refresh margin.
+
+The domain reset is asserted asynchronously by its synchronizer, so the
+controller takes it through one register (halt) before any command or I/O
+register sees it. Every register then sees the soft reset in the same cycle,
+and no register can be reset a cycle earlier than its neighbours. From that
+cycle:
+
+.. list-table:: Controller during a soft reset
+   :header-rows: 1
+
+   * - Part
+     - Behaviour
+   * - Command decision
+     - No command is decided and no request is taken. The request in
+       service is dropped and its acknowledge is not given.
+   * - Command register and I/O registers
+     - Not reset. A command decided before the reset was seen (at most two,
+       one in each stage) reaches the pins whole with its own bank and
+       address, and NOP follows. CKE stays high.
+   * - Write data
+     - The remaining beats of a write burst are masked with DQM, so a burst
+       cut by the reset writes only the words popped before it and leaves
+       the others as they were. The data pins are released.
+   * - Read data
+     - Words still due from the memory are ignored, and the DQM of the hold
+       masks them on the bus.
+   * - Bank and bus timers, bank state
+     - Keep counting, so the spacings of a command that reached the pins
+       are still kept after the release.
+   * - Refresh timer and pending count
+     - Keep counting. A refresh that falls due during the hold is given
+       after the release.
+   * - init_done, refresh count and SDRAM_REFRESH_MAX
+     - Kept.
+
+After the release the controller closes every row with PRECHARGE ALL as soon
+as the bank timers allow, which the hold of 16 host cycles has left in the
+first cycle, and then returns to idle, where a pending refresh goes first. A
+request presented in the first cycle after the release is taken 2 cycles
+later. The refresh counter does not restart, so refreshes keep their
+schedule. The worst gap comes when a refresh waits *L* = 26 cycles behind a
+request and the reset arrives just before it is issued: the hold (up to 20
+cycles with the halt register), PRECHARGE ALL and tRP put it 49 cycles after
+it fell due, a gap of *N* + 49 = 986 cycles (7.89 µs) once. That is within
+one refresh of the average interval, and the memory allows eight to be
+postponed. Every row is closed within the hold plus 4 cycles of the reset's
+start, far inside tRAS max.
+
+The memory test engine, the port multiplexer, the capture writer and the
+readout reader are reset with rst_sdram directly, one cycle before the
+controller sees halt. A request that they made before can still be
+acknowledged in that cycle, to a requester already in reset, and is then
+dropped. Write data is taken only up to the edge at which halt rises, so
+every beat taken comes from the requester before its reset, and every later
+beat is masked.
+
+The unit bench ``tb_sdram_reset`` (``make sdram-reset``) drives this against
+two memory models: a reset with the controller idle and a write requested in
+the first cycle after the release (taken 2 cycles later), a reset at the
+third word of a write burst, one in the middle of a read burst, and six
+beside capture-rate writes and reads over a millisecond. Every word read
+back must hold the value last written, or the one before for a word of a
+burst that a reset cut. CKE must stay high, no command may reach the pins
+from the fifth cycle of a hold to its end, PRECHARGE ALL must be the first
+command after each release, the refresh count must equal the memory's, no
+refresh interval may exceed 1,000 cycles (953 seen), and neither model may
+report an error.
+
 Bandwidth
 ^^^^^^^^^
 
@@ -1926,13 +2008,23 @@ scale, and no sample is zero in both I and Q. The reference model gives the
 same values (``model.bist.pattern``), and cases bit_ramp and bit_tone_internal
 run the whole chain with no receiver connected.
 
-The internal trigger is generated on the board timebase. It fires on the cycle
-that lies 11 cycles before a sample tick, which is where an automatic placement
-keeps *t0*, once at least the period has passed since the last internal
-trigger, so its period is the written period rounded up to whole samples and it
-never re-phases the tick. The first internal trigger comes at least one period
-after the write. The hold-off and the missing-trigger check apply to it as to
-the pin, and the pin is ignored while the internal trigger is selected.
+The internal trigger is generated on the board timebase ...") in the specification.
+
+The internal trigger is generated on the board timebase. Its period is counted
+from *t0* of the last accepted trigger, from the pin or internal, and it fires
+on the first cycle at least the period after that *t0* that lies 11 cycles
+before a sample tick, which is where an automatic placement keeps *t0*. Its
+period is therefore the written period rounded up to whole samples, and it
+never re-phases the tick. When the internal trigger is selected while the pin
+triggers at a whole number of samples, the internal triggers carry on the
+pin's grid: the first comes one period after the last pin trigger, whenever
+the write executes, and a pin that goes on pulsing at the same period marks
+every internal trigger to the cycle. If the period has already passed when the
+write executes, the first internal trigger comes on the next cycle 11 cycles
+before a tick. After a proc reset with no accepted trigger the period counts
+from the reset release. The hold-off and the missing-trigger check apply to
+the internal trigger as to the pin, and the pin is ignored while the internal
+trigger is selected.
 
 Field upgrade
 -------------
@@ -2005,27 +2097,28 @@ address 0x000003) shows every domain's reset with the same bit map.
      - host PLL locked, rgmii_rxc present and no soft reset held
      - Resets the RGMII receiver and the receive MAC. A frame that arrives
        during the reset is lost, and the host retransmits a command that
-       was in it. A frame that begins after the release is received. The
-       reset also clears ETH_LINK, and the transmitter discards every
-       datagram that it starts before the RGMII in-band status has been
-       seen again between two received frames. When a frame arrives during
-       or just after the reset, the response to the SOFT_RESET write is
-       therefore lost, and the host gets the stored response by repeating
-       the command.
+       was in it. A frame that begins after the release is received.
+       ETH_LINK keeps its last value through the reset and takes the
+       in-band status again once the receiver has seen the line idle, so
+       the transmitter goes on sending and the response to the SOFT_RESET
+       write is not lost. Only rst_host and the loss of rgmii_rxc clear
+       ETH_LINK.
    * - sdram
      - 3
      - host PLL locked and no soft reset held
-     - The controller starts again from its power-up sequence. It keeps
-       the pins idle for 25,000 clk_sdram cycles (200 us), then precharges
-       every bank, gives eight AUTO REFRESH commands and loads the mode
-       register, and SDRAM_STATUS[0] reads 0 until then. A memory test in
-       progress stops and SDRAM_TEST returns to 0. Register accesses to the
-       SDRAM domain return status 1 while it is in reset and are not
-       performed. Processing continues. Note that no refresh is given during
-       the 200 us wait, which is more than the eight refresh intervals the
-       memory allows to postpone, and that a row left open by a burst stays
-       open beyond tRAS max, so the memory contents are not kept across an
-       SDRAM reset.
+     - The controller decides no command during the reset. Commands already
+       decided reach the pins whole, the rest of a write burst is masked,
+       and CKE stays high. After the release it closes every row with
+       PRECHARGE ALL and goes on with the refresh schedule, which the reset
+       does not restart. The memory stays initialized and keeps its
+       contents, apart from the words of a write burst that the reset cut,
+       which keep their old values, and SDRAM_STATUS[0] stays 1. A memory
+       test in progress stops and SDRAM_TEST returns to 0. Register
+       accesses to the SDRAM domain return status 1 while it is in reset and
+       are not performed. One that begins within 3 host cycles after the
+       release can still be refused in the same way.
+       Processing continues. Only configuration runs the power-up sequence,
+       and a later loss of the host PLL's lock recovers the same way.
    * - out H or out V
      - 4 (H), 5 (V)
      - that output PLL locked and no soft reset held
@@ -2055,6 +2148,128 @@ the port or on its way to the FIFO when the reset began, up to about 1 us
 before it. A domain's reset is also held while its PLL is not locked, so the
 loss of clk_ref holds proc and both output domains in reset while the host
 port still answers (DR-11).
+
+Tests of the soft resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every domain with a SOFT_RESET bit is reset at the pins of the top-level
+testbench in three ways: alone (a), in the middle of its traffic (b), and
+with an access of its own kind arriving in the first cycles after the
+release (c). In every case every line of both output links is compared word
+for word with the reference model, in which the reset has the effect given
+above, and the frame CRC, framing, order, lockstep and latency checks of the
+bench, the two SDRAM models on the SDRAM pins (timing, refresh debt, tRAS
+maximum, bus contention) and the status and value of every host access must
+pass. The soft reset check requires that each SOFT_RESET write resets each
+domain of its bit map exactly once, for 120 to 190 ns (receiver links up to
+400 ns), that no domain is reset that no write asked for, that a register
+access answered with status 1 overlaps a reset of its domain and that one
+beginning inside such a reset is answered with status 1. For proc, sdram
+and the host service domain it reports how many host cycles after each
+release the next access to the domain began, and fails when no release of
+the domain is followed by an access within the bound that the case sets
+(first_access_proc 4, first_access_sdram 5, first_access_service 3).
+
+A register access leaves the register master 7 host cycles after the
+previous one was answered, so the access after a SOFT_RESET write cannot
+be placed on any cycle. In the sdram cases the first access after the
+release begins 4.5 host cycles after it, with two refused accesses before
+it. A proc read in between would bring it to 1.5 or 2.5 host cycles, where
+the register bridge, which takes the release through a two-stage
+synchronizer, refused it in one run and performed it in another, as the
+phase of clk_proc moved the access by one host cycle. In the service case a
+proc read places the access 1.5 to 2.5 host cycles after the release, and
+the proc accesses of the proc cases begin 3.8 host cycles after it.
+
+The receivers send frames of 21 words with 3 IDLE words between them, so a
+frame is normally on the lanes when a receiver port leaves reset, and the
+bench logs where the frame stood at each release. An output link reset is
+placed so that the lane hands over a frame body just after the release, and
+the bench logs that distance.
+
+.. list-table:: Soft reset tests by domain and aspect
+   :header-rows: 1
+
+   * - Domain
+     - a. reset alone
+     - b. reset in mid-traffic
+     - c. access right after the release
+   * - proc
+     - rst_proc_quiet: no dwell in force and no line in flight. Lines
+       before and after the reset equal the model, and the next dwell
+       starts after three lead-in triggers.
+     - rst_proc: 80 µs into the window of the third line, which is
+       abandoned.
+     - rst_proc and rst_proc_quiet: a CONTROL write refused with status 1
+       during the reset, and a CONTROL read 4 host cycles after the
+       release answered with status 0 and the reset value.
+   * - host service
+     - rst_service, second reset: nothing in the transmitter, so the reset
+       begins 44 ns after its write.
+     - rst_service, first reset: written while a health report is sent,
+       the reset waits until the report has left (372 ns).
+     - rst_service, second reset: a READOUT_ADDRESS write 1.5 to 2.5 host
+       cycles after the release is performed and read back, and
+       HEALTH_INTERVAL reads its reset value.
+   * - Ethernet receive
+     - rst_eth_rx, third reset: no frame near it.
+     - rst_eth_rx, first reset: an ARP request arrives as the reset begins
+       and is lost.
+     - rst_eth_rx, second reset: an ARP request whose preamble begins as
+       the reset ends is answered. In all three the response to the
+       SOFT_RESET command arrives at the first sending (no retransmission).
+   * - rx0 to rx3
+     - rst_rx_quiet (rx3 after line 1) and rst_rx_quiet_ports (rx0, rx1 and
+       rx2 after lines 1, 2 and 3): each port reset alone 4 µs after a
+       window ends. No window sample is lost, the link is masked until it
+       rejoins, and the other links stay live.
+     - rst_rx_midline: rx1, rx2, rx3 and rx0 reset 60, 100, 30 and 150 µs
+       into the windows of lines 2 to 5. The link gives zeros from its
+       first missing sample and rejoins.
+     - All three cases: the frame on the lanes at the release is not
+       taken, the link trains again, and every sample it delivers
+       afterwards equals the model.
+   * - out H
+     - rst_out_h_quiet: between the output of lines 1 and 2, nothing is
+       lost.
+     - rst_out_h_midline: 200.16 µs after the trigger of line 1, in the
+       middle of the line's output.
+     - rst_out_h_midline: the lane hands over a frame body 7 ns (less than
+       one clk_proc cycle) after the release. Discarded frames are one run
+       next to the reset, and every frame sent is whole and in the period
+       of the other link.
+   * - out V
+     - rst_out_v_midline, second reset: between the output of lines 3 and
+       4.
+     - rst_out_v_midline, first reset: in the middle of line 1's output.
+     - rst_out_v_midline, first reset: as for H.
+   * - sdram
+     - rst_sdram_idle: the controller only refreshes.
+     - rst_sdram_burst: in the middle of a memory test of 1,024 records,
+       whose bursts run back to back.
+     - Both: the accesses that meet the domain in reset are refused with
+       status 1 and not performed, and the first access after the release,
+       4.5 host cycles after it, is performed: SDRAM_STATUS[0] is still 1,
+       SDRAM_TEST_RECORDS holds the value written, and the memory test
+       started at once passes. The SDRAM models report no refresh debt and
+       no row open beyond tRAS maximum, and SDRAM_REFRESH_MAX stays below
+       1,024 cycles.
+
+The SDRAM unit bench (``make sdram-reset``, which ``make sdram-smoke`` also
+runs) adds what the top level cannot reach cycle by cycle: a request in the
+first cycle after the release, a
+reset at the third word of a write burst and in the middle of a read burst,
+and six resets beside capture-rate traffic over a millisecond. It checks
+every word read back against the values written, allowing the old value
+only for words of a burst cut by a reset, that CKE stays high, that no
+command reaches the pins from the fifth cycle of the hold to its end, that
+PRECHARGE ALL is the first command after every release, that the refresh
+count equals the memory's, that no refresh interval exceeds 1,000 cycles,
+and that both memory models report no error. Each of five planted faults
+in the controller makes it fail: the power-up sequence run again on a soft
+reset, the rest of a cut write burst left unmasked, a recovery that never
+precharges, rows left open after the release, and the command pipeline
+reset with the domain.
 
 Clocks
 ------
