@@ -73,7 +73,10 @@ The forward transform is 18 bits wide and the inverse 17, so no stage saturates 
 | `dr17_power_cycle` | 8 | receiver 0 is off for three PRTs and returns with acknowledgement 0, no dwell and new sample indices |
 | `dr16_tick_write` | 6 | TICK_CONTROL fixes the tick 5 cycles later than the board placed it, 240 us after the trigger of line 2, while every link is live. The line in flight ends with flag 9 and mask 0xF, the next two lines are masked, and the links are live from the second trigger after the write. Receiver 1's health record is read at the end |
 | `dr17_far_dwell` | 11 | receiver 2's return pair is noisy over three one-PRT dwells, from 50 us after the trigger of line 2, when it holds message 3, to just before the choice at line 5. The first message it then gets is the PRT message naming message 6, which is far from its acknowledgement, so it clears its messages as for a lost lane |
-| `bit_ramp`, `bit_tone_internal` | 3 | no receiver connected, every link replaced by the board's ramp (BIT_PATTERN 0x0F) or tone (0x1F). `bit_tone_internal` runs on the internal trigger every 25,000 cycles, and the trigger pin keeps pulses at that period as the time reference of the latency measurement |
+| `bit_ramp`, `bit_tone_internal` | 3 | no receiver connected, every link replaced by the board's ramp (BIT_PATTERN 0x0F) or tone (0x1F). In `bit_tone_internal` the first line runs on the pin trigger and BIT_TRIGGER_PERIOD (25,000 cycles) is written 2 us after its trigger, so the internal trigger takes the other lines on the pin's grid, and the trigger pin keeps pulses at that period as the time reference of the latency measurement |
+| `bit_tone_internal_shifted`, `bit_tone_internal_period` | 3 | planted faults, which must fail the latency check: the pin pulses after the first line come 10 ns later than the internal triggers, or the board runs at 25,020 cycles while the pin keeps 25,000. They are in no CI list |
+| `dr18_host_restart` | 3 | case short with the host channel scenarios of the datagram faults and the host restart (tb/top/README.md, Host channel scenarios), from 40 us after the trigger of line 0 |
+| `dr18_board_restart` | 3 | case short with clk_osc stopped for 2 us 150 us after the trigger of line 1, which resets the host port through the host PLL while processing goes on |
 
 Element data are chirp echoes from five point targets, each with its own delay, arrival angle, H and V amplitude and pulse-to-pulse phase, plus Gaussian noise of 40 LSB, quantized to 16 bits. Weight sets are steering weights for a fan of eight beams with a Taylor or Hamming taper, or random weights of up to 12 % of full scale (some beams saturate). References are matched filters for the transmitted chirp or random spectra of up to 5 % of full scale. Every trigger comes 43 ns after the receivers' nominal sampling instant plus its PRT offsets, and 3 ns after a clk_proc edge, so no edge of the testbench coincides with it.
 
@@ -109,6 +112,8 @@ Lines starting with `#` are comments. Times are in ps from the start of the simu
 | `bit_pattern`, `bit_trigger_period` | values written to BIT_PATTERN and BIT_TRIGGER_PERIOD |
 
 `host.txt` holds register writes as `time_ps addr data`, with a 24-bit word address and 32-bit data in hex, in time order. The testbench's host model sends the accesses in file order through the RGMII pins, none before its time, and those due together in one command. A write that must not return OK ends with `expect=DOMAIN_RESET`, `expect=DECODE_ERROR` or `expect=TIMEOUT`. A line of the form `time_ps addr r:value:mask` is a read whose data, under the mask, must equal the value, and `tick:<slot>` is the fixed tick described above.
+
+`host_events.txt` holds the host channel scenarios of a case as `time_ps name`, each timed from the trigger of a line, and `case.cfg` gives their number as `host_events`. `model/cases_host.py` defines the cases that have them.
 
 `trigger.txt` holds one pulse per line as `time_ps width_ps`. A double edge is simply a second pulse.
 

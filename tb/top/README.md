@@ -52,7 +52,8 @@ A case can impair the return lane and the receiver, or replace the receivers wit
 | `rx<k>_power_off_ps`, `rx<k>_power_on_ps`, `rx<k>_power_index_offset` | The receiver is off over this span. It returns with acknowledgement 0, no dwell in use and this sample index offset. The forwarded clock stop is written as X flags in `rx<k>.txt` |
 | `rx<k>_expect_far` | The checker fails unless receiver k logs at least one `far` clear |
 | `bit_pattern` | The value written to BIT_PATTERN. The links selected in bits [3:0] carry the board's pattern (tone when bit 4 is set, ramp otherwise). The generator writes the pattern of `model.bist.pattern` as their samples, and the checker takes every sample of them as delivered and leaves them out of the dwell rules. In cases bit_ramp and bit_tone_internal no receiver is connected, so every sample of every receiver carries flag X |
-| `bit_trigger_period` | The value written to BIT_TRIGGER_PERIOD, 2 us after the second trigger pulse. The board then triggers itself, and the pulses on the trigger pin carry on at the internal period only as the time reference of the latency measurement |
+| `bit_trigger_period` | The value written to BIT_TRIGGER_PERIOD, 2 us after the trigger of the first line. The board triggers itself from the second line on, one period after the last pin trigger and on its grid, and the pulses on the trigger pin carry on at the same period as the time reference of the latency measurement. A shifted or slower internal trigger therefore changes the trigger-to-first-gate time against the first line |
+| `host_events` | The number of scenarios in `host_events.txt`. The host_scenarios check fails unless every one ran and none failed |
 
 Each receiver writes `rx<k>_ack.txt` (`time event seq ack` for every message taken or lost and every clear, with event `apply`, `ignore`, `lost`, `unexpected`, `power`, `quiet` or `far`, where `far` gives the number that the PRT message named) and `rx<k>_dwell.txt` (`time use seq named` at every trigger edge, with the dwell it runs from then on and the number named by the last PRT message, -1 when none arrived).
 
@@ -69,6 +70,40 @@ The host first resolves the board's MAC by ARP and then opens a session without 
 | `PHY_WAIT_CYCLES` | 125 | 1,250,000 |
 
 The PHY model runs at +100 ppm against clk_host. The host model and its unit bench are described below.
+
+## Host channel scenarios
+
+A case can give `host_events.txt`, one scenario a line as `time_ps name`. The host model runs each scenario in file order between the accesses of `host.txt`, once its time has come and the accesses due before it have been answered. A scenario sends its own commands in the session and datagrams outside it, reads the command counters, SCRATCH and the session registers of the host status block through the pins, and prints one `PASS name: ...` or `FAIL name: ...` line per rule, which `tb-case` counts like the bench's other checks. The names are those of the planted faults of the Murphi model host_channel whose counterexamples the scenarios replay (Protocol models, Host command channel), and of the two restart cases of DR-18.
+
+| Line | Scenario | Passes when |
+|---|---|---|
+| `datagram_loss` | The next command frame is lost, and the host sends it again after its retry time | One retransmission, the command executed once, SCRATCH holds its value |
+| `no_stored_response` | The response to a command that writes SCRATCH and reads COMMANDS_EXECUTED is lost, and the host repeats the command | The repeat gets the stored response with the count read at the first execution, COMMANDS_EXECUTED up by 1 and COMMANDS_REPEATED by 1 |
+| `repeat_executes` | A command is sent twice back to back | The second copy gets the stored response, executed up by 1 and repeated by 1 |
+| `reordering` | After two commands have been answered, a late copy of the first and then of the second arrive | The first is dropped without a response, the second gets the stored response word for word, SCRATCH holds the second command's value |
+| `small_sequence_space` | Commands two below, 2^31 - 1 below and one above the expected number | No response within 20 us, COMMANDS_DROPPED up by 3, SCRATCH unchanged |
+| `open_in_force_reopens` | A late copy of the open of the session in force | No response, dropped up by 1, SESSION_SEQUENCE still at the host's number |
+| `no_refusal` | A command of another session at the expected number | Result 1 with that session's identifier and number and no operations, COMMANDS_REFUSED up by 1, SCRATCH unchanged |
+| `restart_without_lifetime` | The host restarts on UDP port 50001 while the board holds its old session. A copy of the old open, sent from the old port during the wait, reaches the board | The copy gets no answer, and the new open goes out no earlier than the host's HOST_LIFETIME (15 us) after the restart, once |
+| `host_restart` | A command of the old session, held since before the restart, arrives after the new session is open | Result 1 on the old port with the old identifier, nothing on the new port, SCRATCH keeps the value written before the restart, SESSION_HOST_PORT gives the new port and SESSION_STATUS the new identifier |
+| `response_without_session` | A command of the old session that carries the new session's expected number arrives from the new port just before the host's own command | The host sets the refusal aside as a response of another session and takes only its own answer, and the counters went up by the expected numbers over the restart |
+| `board_without_lifetime` | The bench stops clk_osc for 2 us, so the host PLL loses lock and resets the host port (and with it the host service and SDRAM domains) while the links run. From 3 us after the oscillator returns the next command of the lost session is sent every 2 us, and an open of that session goes out once, 7 us after the return, late in the board's lifetime | No answer before HOST_LIFETIME (10 us in the bench) has passed since the oscillator returned, then result 1 for the command, so the open sent during the lifetime did not reopen the session |
+| `refusal_without_open_lifetime` | The host's next command meets the refusal | The host opens a new session no earlier than its HOST_LIFETIME after its last open of the lost session |
+| `board_restart` | The new session reads the host block | SCRATCH at its reset value 0, SESSION_STATUS open with the new identifier, and since the reset 2 commands executed, every probe of the lifetime and the open dropped and 2 refused |
+
+A board restart is requested by the host model and carried out by `tb_top`, which stops clk_osc for `board_restart_ps` (2 us). The design has no reset pin, and the host port's registers without S are reset only with the host PLL, so a stop of the oscillator is the only reset of the host port that the pins can give. The host model's counts of one-shot impairments (`loss_next`, `response_loss_next`, `duplicate_next`) take the next frames only, and datagrams outside the session go out through `raw_command` from any source port.
+
+| Plusarg | Effect |
+|---|---|
+| `+host_plant=session` | The host takes a response of any session for its own (planted fault, must fail `response_without_session`) |
+| `+host_plant=restart_wait` | The restarted host opens without waiting HOST_LIFETIME (must fail `restart_without_lifetime`) |
+| `+host_plant=refusal_wait` | After result 1 the host opens without waiting HOST_LIFETIME since its last open (must fail `refusal_without_open_lifetime`) |
+
+| Target | Runs |
+|---|---|
+| `make host-cases` | dr18_host_restart and dr18_board_restart side by side, each as `tb-case` |
+| `make host-cases-planted` | bit_tone_internal_shifted and bit_tone_internal_period, which must fail the latency check, and the three host plants above, each of which must fail its scenario |
+| `make bit-trigger-test` | The internal trigger on `dbf_timebase` alone (tb/unit/ctrl_dev/tb_bit_trigger.sv), then three planted faults in copies of the timebase, each of which must fail |
 
 ## SDRAM and capture
 
@@ -208,7 +243,13 @@ An earlier health unit, whose millisecond tick ran freely, sent the report after
 | lockstep | Every frame has a partner on the other link within 100 ns with the same frame type and gate |
 | latency | Gate 0 leaves at the same time on H and V for every line, equal within 2 ps for every trigger of one phase class, and within 10 ns over all lines |
 | check_case | The reference model agrees word for word |
-| sdram_model | Neither memory model found a timing, protocol or initialization error, and the dump was written |
+| sdram_model | Neither SDRAM model on the SDRAM pins reports a timing, refresh or protocol error |
+| eth_rx_frames | With `eth_rx_frames 1`, the ARP request sent as the first Ethernet receive reset begins gets no reply and the one sent as the second ends gets exactly one; later resets get no request |
+| first_response | With `first_response 1`, every command of the host model is answered at its first sending |
+| soft resets (check_case) | Every SOFT_RESET write resets each domain of its bit map exactly once, between the write's due time and its answer, for 120 to 190 ns (receiver links up to 400 ns), and no domain is reset otherwise once the host has begun its accesses |
+| bus status (check_case) | A proc or SDRAM register access answered with status 1 overlaps a reset of its domain, one that begins inside such a reset is answered with status 1, and a DOMAIN_RESET read agrees with the logged resets |
+| first access (check_case) | With `first_access_<domain> N` (proc, sdram or service), an access to that domain begins within N host cycles of the release of at least one of its resets |
+| host_scenarios | With `host_events N` in case.cfg, all N scenarios of `host_events.txt` ran and none printed a FAIL line |
 | check_capture | Every dumped word equals the expected capture or the fill, and the count reads and readout datagrams agree |
 
 The trigger-to-first-gate time is taken from the rising trigger edge of the line (the last edge accepted by the hold-off rule) to the first bit of the gate 0 SYNC word at the pins. The 100 MHz and 120 MHz clocks share a 50 ns period, so the time is grouped by the phase of the first clk_proc edge after the trigger within those 5 cycles. Every line is written to `latency.txt` as `trigger_ps h_ps v_ps phase_class`.
@@ -315,48 +356,46 @@ In `dr14_dwell_code` receiver 2 took message 8 at 2,290,785,000 ps and ran dwell
 
 ## Soft resets
 
-Each case resets one domain through SOFT_RESET while the links run, and check_case compares every line word for word with the model in which the reset has the effect that the specification (Resets) gives it. The cases were run one by one with `make tb-case`, at most three side by side, on the RTL of the working tree, and took 390 to 840 s each on a shared machine.
+Each case resets one domain through SOFT_RESET, or one receiver port at a
+time, while the links run, and check_case compares every line word for word
+with the model in which the reset has the effect that the specification
+(Resets) gives it. Every domain is reset alone, in the middle of its
+traffic and with an access arriving as the reset ends; the specification
+(Resets, Tests of the soft resets) gives the table of domain and aspect.
+The bench logs, for every receiver port release, where the receiver's frame
+stood, and for every output link release, how long after it the lane handed
+over the next frame body.
 
-| Case | Reset | Access next to the reset | Result |
-|---|---|---|---|
-| `rst_rx_quiet` | rx3, 4 us after the window of line 1 | STATUS of links 3 and 2 in the same command, link 3 again 10 us later | pass |
-| `rst_rx_midline` | rx1 60 us into the window of line 2 (before the choice), rx0 150 us into line 5 (after it) | STATUS of links 1 and 0 in the same command | pass |
-| `rst_out_h_quiet` | out H between the output of lines 1 and 2 | four DOMAIN_RESET reads | pass |
-| `rst_out_h_midline` | out H 200 us after the trigger of line 1, while the line leaves | four DOMAIN_RESET reads | pass |
-| `rst_out_v_midline` | out V, as above | as above | pass |
-| `rst_sdram_burst` | sdram during a memory test of 1,024 records | SDRAM_STATUS in the same command | fails sdram_model (below), every other check passes |
-| `rst_sdram_idle` | sdram while the controller only refreshes | SDRAM_STATUS before and just after the release | fails sdram_model (below), every other check passes |
-| `rst_eth_rx` | Ethernet receive, twice, with an ARP request at the start of the first and the end of the second | four DOMAIN_RESET reads, then HOST_ID | pass |
-| `rst_service` | host service, written 9 us after HEALTH_INTERVAL starts a health report | HEALTH_REPORTS, COMMANDS_EXECUTED, DOMAIN_RESET | pass |
-| `rst_proc` | proc, 80 us into the window of the third line | PROC_ID read, CONTROL write and read | pass |
+| Case | Reset | Access next to the reset |
+|---|---|---|
+| `rst_rx_quiet` | rx3, 4 us after the window of line 1 | STATUS of links 3 and 2 in the same command, link 3 again 10 us later |
+| `rst_rx_quiet_ports` | rx0, rx1 and rx2, 4 us after the windows of lines 1, 2 and 3 | STATUS of the link reset, in the same command |
+| `rst_rx_midline` | rx1, rx2, rx3 and rx0, 60, 100, 30 and 150 us into the windows of lines 2 to 5 | STATUS of links 1 and 0 with the first |
+| `rst_out_h_quiet` | out H between the output of lines 1 and 2 | four DOMAIN_RESET reads |
+| `rst_out_h_midline` | out H 200.16 us after the trigger of line 1, so that a frame body is handed over 7 ns after the release | four DOMAIN_RESET reads |
+| `rst_out_v_midline` | out V as above, and again between the output of lines 3 and 4 | four DOMAIN_RESET reads with each |
+| `rst_sdram_burst` | sdram in the middle of a memory test of 1,024 records | two SDRAM_TEST_RECORDS writes refused in the reset, one 4.5 host cycles after the release and its read-back, and a new test started at once |
+| `rst_sdram_idle` | sdram while the controller only refreshes | two SDRAM_STATUS reads refused in the reset and one 4.5 host cycles after the release, SDRAM_REFRESH_MAX later |
+| `rst_eth_rx` | Ethernet receive three times: with an ARP request at the start of the first, at the end of the second, and alone | four DOMAIN_RESET reads, then HOST_ID |
+| `rst_service` | host service, while a health report is sent, and again alone | HEALTH_REPORTS, COMMANDS_EXECUTED and DOMAIN_RESET, and a READOUT_ADDRESS write 1.5 host cycles after the second release |
+| `rst_proc` | proc, 80 us into the window of the third line | PROC_ID read, CONTROL write and read |
+| `rst_proc_quiet` | proc with no dwell in force and no line in flight | PROC_ID read, CONTROL write and read |
 
-Every reset lasted 128 to 156 ns: 128 ns for the host service, whose reset is a count of 16 host cycles, and 147 to 156 ns for the others, which add their own synchronizer. Apart from the sdram model errors, every line of every case equals the model word for word, and no domain was reset that no write asked for.
+An SDRAM soft reset now keeps the memory initialized. The controller lets
+the commands it had decided reach the pins, masks the rest of a write burst,
+keeps CKE high and the refresh timer running, and closes every row with
+PRECHARGE ALL after the release. In `rst_sdram_burst` the memory test cut by
+the reset was started again at once and passed, SDRAM_REFRESH_MAX stayed
+below 1,024 cycles, and both SDRAM models reported no error (before, the
+models reported 99 refreshes owed against 90 given and tRAS maximum on all
+four banks). An access that begins 1.5 host cycles after the release was
+refused with status 1 by the register bridge, whose view of the domain's
+reset passes a two-stage synchronizer, and one that began 2.5 host cycles
+after it was performed. The cases therefore place their first access 4.5
+host cycles after the release.
 
-A receiver link reset flushes the port, and the first sample lost is one whose frame was on its way when the reset began. In `rst_rx_midline` link 1 was reset 61.2 us after the trigger of line 2 and gave zeros from window sample 302 on (877 samples, zero count 7,016), was masked on lines 3 and 4 and live again at line 5. Link 0, reset 150 us into line 5, was masked on lines 6 and 7, the last of the case. A reset between a window's end and the next trigger (`rst_rx_quiet`) loses no sample of a window, and the link was masked on the next three lines. STATUS read in the command that wrote the reset gave 0x00030004 (word lock already cleared, the three CRC errors of line 0 not yet), and 10 us later 0x00000000. The links that were not reset stayed live.
-
-An output link reset in the middle of a line discarded three frames on that link (gates 485 to 487 of line 1, the one being sent and the two handed over during the reset and the flush), and the link went on with gate 488 in the same period as the other link. The other link and every other line were complete. A reset between the output of two lines lost nothing.
-
-A proc reset written 80 us into a window abandoned that line, took no trigger until the release, and the next dwell began with PRT count 1006 after the three lead-in triggers. The two accesses that met proc in reset got status 1, and the CONTROL read that began 32 ns after the release got status 0 and the reset value 0, so the CONTROL write refused during the reset was not performed.
-
-The host service reset began 372 ns after its write, once the health report that the interval write had started had left the transmitter, and HEALTH_INTERVAL, HEALTH_REPORTS and COMMANDS_EXECUTED were at their reset values afterwards. Written while the report was still reading its registers, it began 44 ns after the write.
-
-An Ethernet receive reset lost the ARP request that reached the board during it and answered the one that began in the first cycle after it. After the first reset the response to the SOFT_RESET command itself was not sent, and the host got the stored response when it repeated the command 50 us later (the write was executed once). The transmitter discards datagrams while ETH_LINK is clear, and ETH_LINK, cleared by the reset, comes back only with the RGMII in-band status between two received frames, which the ARP request delayed.
-
-An SDRAM reset was answered with status 1 for the access in the same command, and an SDRAM_STATUS read that began 132 ns after the release got status 0 with bit 0 clear. The memory test cut by the reset left SDRAM_TEST at 0, and the same test run 290 us later passed. Processing was not affected. Both SDRAM cases fail sdram_model, because the controller waits its 200 us power-up time again without refreshing: the model reports 99 refreshes owed against 90 given 94 us after an idle reset, and after a reset during the memory test also tRAS max on all four banks, which the test had left open. These cases are expected to fail until the controller refreshes through a soft reset.
-
-The checks were each seen to fail on a planted input, on copies of the runs: a gate word changed in a line of the link that was not reset (1 gate word differs), the rx1 reset removed from `domain_reset.txt` (the masks no longer fit), a gate word changed after the gap of a cut H line, a frame removed from the cut line outside the reset (the missing frames are not one run), the out_h reset removed from the log (the cut line is not explained), a proc access after the release marked status 1, one inside the reset marked status 0, and the CONTROL read after the proc reset changed to the refused write's value. `model/tests/test_cases.py` holds the same faults on small logs.
-
-### Checks of the reset cases
-
-| Check | Passes when |
-|---|---|
-| sdram_model | Neither SDRAM model on the SDRAM pins reports a timing, refresh or protocol error |
-| eth_rx_frames | With `eth_rx_frames 1`, the ARP request sent as the first Ethernet receive reset begins gets no reply and the one sent as the second ends gets exactly one |
-| soft resets (check_case) | Every SOFT_RESET write resets each domain of its bit map exactly once, between the write's due time and its answer, for 120 to 190 ns (receiver links up to 400 ns), and no domain is reset otherwise once the host has begun its accesses |
-| bus status (check_case) | A proc or SDRAM register access answered with status 1 overlaps a reset of its domain, one that begins inside such a reset is answered with status 1, and a DOMAIN_RESET read agrees with the logged resets |
-
-The frame_order, framing and lockstep checks set aside the errors that the monitors count from an output link reset to the next line-start on that link and report them. check_case places every frame of that line against the other link's line instead. The frames missing must be one run that lies between two periods before the reset and 1.4 us after its release, every frame present must be in the period of the other link's frame with the same header, and every gate present is compared word for word.
-
-The bench also writes `domain_reset.txt` (`time_ps domain level` for every change of a domain reset: proc, host, service, eth_rx, sdram, out_h, out_v and rx0 to rx3, taken from the reset nets of `dbf_core`) and `bus_access.txt` (`start_ps ack_ps bus address write status data` for every access of the register master to the proc bus, the SDRAM bus and the host registers). A case lists the SOFT_RESET writes of `host.txt` as `soft_resets` in `case.cfg`. A write of SOFT_RESET and the accesses that follow it at the same time go to the board in one command, so the first of them begins a few host cycles after the write.
-
-`make reset-tests` runs the soft reset cases of `RESET_CASES` (mk/tb.mk), three side by side, each as `tb-case`, and is part of the release run.
+An Ethernet receive reset no longer clears ETH_LINK. In `rst_eth_rx` the
+response to each of the three SOFT_RESET commands came back at the first
+sending (35 commands, none sent again), the ARP request that reached the
+board during the first reset was lost, and the one whose preamble began as
+the second reset ended was answered.
