@@ -20,6 +20,17 @@ $(ETH_DIR)/sim/tb_eth_loop/tb: tb/unit/eth_dev/tb_eth_loop.sv $(ETH_RTL) $(ETH_P
 	$(ETH_SIM) --top-module tb_eth_loop --Mdir $(@D) -o tb $(ETH_PRIMS) $(ETH_RTL) $< \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+$(ETH_DIR)/sim/tb_eth_reject/tb: tb/unit/eth_dev/tb_eth_reject.sv $(ETH_RTL) $(ETH_PRIMS)
+	@mkdir -p $(@D)
+	$(ETH_SIM) --top-module tb_eth_reject --Mdir $(@D) -o tb $(ETH_PRIMS) $(ETH_RTL) $< \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# malformed frames, each of which must move only its own receive counter
+eth-reject: $(ETH_DIR)/sim/tb_eth_reject/tb
+	timeout 300 $< > $(ETH_DIR)/sim/tb_eth_reject/run.log 2>&1 || { tail -30 $(ETH_DIR)/sim/tb_eth_reject/run.log; exit 1; }
+	grep -q '^PASS' $(ETH_DIR)/sim/tb_eth_reject/run.log
+	@echo "eth-reject: every malformed frame refused and counted under its own counter"
+
 # the same bench on a transmitter whose udp checksum leaves out the low half of each header word
 $(ETH_DIR)/sim/planted/dbf_eth_tx.sv: rtl/host/dbf_eth_tx.sv
 	@mkdir -p $(@D)

@@ -2,13 +2,13 @@ LINT_TARGETS = top-lint align-lint beam-lint dwell-lint link-lint lane-lint eth-
                sdram-lint capture-lint sdram-model-lint
 TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dwell-test link-test \
                lane-vectors-selftest lane-vectors lane-test lane-faults tb-links \
-               eth-test eth-counters host-test hosttb-test sdram-smoke capture-smoke capture-fault \
+               eth-test eth-counters eth-reject host-test hosttb-test sdram-smoke capture-smoke capture-fault \
                sdram-model-test sdram-unit capture-unit capture-full
 # ci runs its lanes side by side, which share no build products; the top-level cases (tb-short, the design
 # review and the capture cases) run as one pool on one testbench build, the longest lane
 CI_CHECKS    = pins $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test bit-trigger-test
 CI_UNITS     = link-test lane-vectors-selftest lane-vectors lane-test lane-faults tb-links
-CI_HOST      = eth-test eth-counters host-test hosttb-test sdram-smoke capture-smoke capture-fault
+CI_HOST      = eth-test eth-counters eth-reject host-test hosttb-test sdram-smoke capture-smoke capture-fault
 CI_CAPTURE   = sdram-model-test sdram-unit capture-unit capture-full
 CI_CASES     = tb-top tb-cases
 CI_BUILDS    = synth pack
@@ -70,9 +70,9 @@ RELEASE_OPEN  = gate-smoke fourstate-top crossing-report
 # long unit runs and planted faults of the newer units
 RELEASE_UNITS = sdram-mutants capture-mutants hosttb-mutants sdram-memtest-full capture-full-memory host-cases-planted
 
-.PHONY: release release-clean pnr-seeds coverage $(RELEASE_OPEN)
+.PHONY: release release-clean pnr-seeds $(RELEASE_OPEN)
 release: release-clean
-	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage $(OOC_TARGETS) $(RELEASE_UNITS) tb-dr-open reset-tests pnr-seeds bit $(RELEASE_OPEN)
+	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage-all $(OOC_TARGETS) $(RELEASE_UNITS) tb-dr-open reset-tests pnr-seeds bit $(RELEASE_OPEN)
 
 release-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; false; }
@@ -94,23 +94,3 @@ $(RELEASE_OPEN):
 .PHONY: mutants
 mutants:
 	$(PYTHON) flow/mutants.py run --work $(abspath $(BUILD))/mutants
-
-# line coverage of the rtl over the short case and the design review cases, merged over instances
-COVERAGE_DIR   = $(BUILD)/coverage
-COVERAGE_CASES = short $(DR_CASES)
-coverage: $(TB_RTL) $(TB_COMMON) tb/top/tb_top.sv $(TB_PRIMS)
-	@mkdir -p $(COVERAGE_DIR)
-	$(VERILATOR) $(TB_SIM_FLAGS) --coverage-line --Mdir $(COVERAGE_DIR)/obj --top-module tb_top -o tb_top \
-	  $(wildcard rtl/*/*.vlt) $(TB_RTL) $(TB_COMMON) tb/top/tb_top.sv > $(COVERAGE_DIR)/build.log 2>&1 \
-	  || (grep -E "^%Error" $(COVERAGE_DIR)/build.log | head -20; false)
-	@rm -f $(COVERAGE_DIR)/*.dat
-	@for c in $(COVERAGE_CASES); do \
-	  rm -rf $(COVERAGE_DIR)/$$c && $(PYTHON) -m model.gen_case --case $$c --out $(COVERAGE_DIR)/$$c > /dev/null || exit 1; \
-	done
-	@printf '%s\n' $(COVERAGE_CASES) | xargs -P 7 -I {} sh -c \
-	  'cd $(COVERAGE_DIR) && timeout 1800 ./obj/tb_top +case=$(abspath $(COVERAGE_DIR))/{} +verilator+coverage+file+{}.dat > {}.log 2>&1; grep -q "checks passed" {}.log || echo "coverage: case {} did not pass"'
-	@test $$(ls $(COVERAGE_DIR)/*.dat | wc -l) -eq $(words $(COVERAGE_CASES)) || { echo "coverage: a case wrote no data"; false; }
-	@test $$(grep -l "checks passed" $(COVERAGE_DIR)/*.log | grep -v build.log | wc -l) -eq $(words $(COVERAGE_CASES)) \
-	  || { echo "coverage: a case failed its checks"; false; }
-	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/*.dat
-	$(PYTHON) flow/coverage_summary.py $(COVERAGE_DIR)/merged.dat 90
