@@ -19,7 +19,7 @@ DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_win
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
                dr14_dwell_code dr15_return_pair dr15_return_stuck dr16_phase_before dr16_phase_at dr16_phase_after \
                dr16_phase_edge dr16_rephase dr16_fixed_phase dr17_long_outage dr17_power_cycle \
-               dr16_tick_write dr17_far_dwell bit_ramp bit_tone_internal dr18_host_restart
+               dr16_tick_write dr17_far_dwell bit_ramp bit_tone_internal dr18_host_restart dr18_board_restart
 
 .PHONY: top-lint lint test ci tb-dr
 
@@ -37,13 +37,6 @@ tb-dr: $(TB_BUILD)/top/tb_top
 # capture and sdram cases, checked against the model by model.check_capture as well
 CAPTURE_CASES = cap_elements cap_beams cap_gates cap_mixed cap_ring_stop cap_memtest
 
-# cases that fail through the rgmii pins, run by release and listed in the known issues
-DR_OPEN_CASES = dr18_board_restart
-.PHONY: tb-dr-open
-tb-dr-open: $(TB_BUILD)/top/tb_top
-	@failed=0; for c in $(DR_OPEN_CASES); do \
-	  $(MAKE) --no-print-directory tb-case CASE=$$c || failed=$$((failed + 1)); \
-	done; test $$failed -eq 0
 
 TOP_LINT_DIR = $(BUILD)/lint
 top-lint:
@@ -72,7 +65,7 @@ RELEASE_UNITS = sdram-mutants capture-mutants hosttb-mutants sdram-memtest-full 
 
 .PHONY: release release-clean pnr-seeds $(RELEASE_OPEN)
 release: release-clean
-	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage-all $(OOC_TARGETS) $(RELEASE_UNITS) tb-dr-open reset-tests pnr-seeds bit $(RELEASE_OPEN)
+	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage-all $(OOC_TARGETS) $(RELEASE_UNITS) reset-tests pnr-seeds bit $(RELEASE_OPEN)
 
 release-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; false; }
