@@ -8,12 +8,13 @@ TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dw
 # review and the capture cases) run as one pool on one testbench build, the longest lane
 CI_CHECKS    = pins $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test bit-trigger-test
 CI_UNITS     = link-test lane-vectors-selftest lane-vectors lane-test lane-faults tb-links
-CI_HOST      = eth-test eth-counters eth-reject host-test hosttb-test sdram-smoke capture-smoke capture-fault
-CI_CAPTURE   = sdram-model-test sdram-unit capture-unit capture-full
+CI_HOST      = eth-test eth-counters eth-reject host-test
+CI_HOSTTB    = hosttb-test sdram-smoke
+CI_CAPTURE   = sdram-model-test sdram-unit capture-unit capture-full capture-smoke capture-fault
 CI_CASES     = tb-top tb-cases
 CI_BUILDS    = synth pack
-CI_TARGETS   = $(CI_CHECKS) $(CI_UNITS) $(CI_HOST) $(CI_CAPTURE) $(CI_CASES) mutants $(CI_BUILDS)
-CI_LANES     = $(CI_CASES) :: mutants :: $(CI_BUILDS) :: $(CI_CHECKS) :: $(CI_UNITS) :: $(CI_HOST) :: $(CI_CAPTURE)
+CI_TARGETS   = $(CI_CHECKS) $(CI_UNITS) $(CI_HOST) $(CI_HOSTTB) $(CI_CAPTURE) $(CI_CASES) mutants $(CI_BUILDS)
+CI_LANES     = $(CI_CASES) :: mutants :: $(CI_BUILDS) :: $(CI_CHECKS) :: $(CI_UNITS) :: $(CI_HOST) :: $(CI_HOSTTB) :: $(CI_CAPTURE)
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
