@@ -2632,11 +2632,11 @@ Resources
 ---------
 
 The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D). The
-placed figures are those of place-and-route run 07
-(runs/2026-12-21-pnr07-all-units, commit acf7815), counted by the instance
+placed figures are those of seed 4 of place-and-route run 10
+(runs/2026-12-21-pnr10-all-fixes, commit 64ecca1), counted by the instance
 path of each cell. Yosys names some LUTs after a net of another unit, so the
-LUT column is close but not exact, and the LUTs with no unit in their names
-are counted apart.
+LUT column is close but not exact. The packer adds a feed-in cell to every
+carry chain, and those are counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -2650,44 +2650,44 @@ are counted apart.
      - Multipliers (placed)
    * - Receiver link ports
      - 6,000
-     - 6,965
+     - 6,718
      - 8
      - 4
      - 0
      - 0
    * - Cross-link alignment
      - 1,500
-     - 3,093
+     - 3,080
      - 4
      - 4
      - 0
      - 0
    * - Control, dwell scheduler, built-in test and health records
      - (in host port and health)
-     - 4,478
+     - 4,582
      - 
      - 0
      - 
      - 0
    * - Beamforming arrays
      - 10,000
-     - 6,764
+     - 5,073
      - 16
      - 16
      - 48
      - 48
    * - Transposes
      - 5,000
-     - 900
+     - 448
      - 64
      - 16
      - 0
      - 0
    * - Compression lanes
      - 19,000
-     - 16,716
+     - 11,521
      - 32
-     - 30
+     - 60
      - 64
      - 48
    * - Output links
@@ -2699,28 +2699,28 @@ are counted apart.
      - 0
    * - Capture
      - 3,000 with the SDRAM controller
-     - 2,647
+     - 2,659
      - 6 with the SDRAM controller
      - 6
      - 0
      - 0
    * - SDRAM controller and readout
      - 
-     - 2,309
+     - 2,344
      - 
      - 1
      - 
      - 0
    * - Ethernet layer
      - 3,500 with the dwell scheduler
-     - 3,441
+     - 3,514
      - 8
      - 4
      - 0
      - 0
    * - Host port
      - 
-     - 3,157
+     - 3,085
      - 
      - 2
      - 
@@ -2732,30 +2732,42 @@ are counted apart.
      - 
      - 0
      - 
-   * - LUTs whose names give no unit
+   * - Clocks and resets
      - 
-     - 4,767
+     - 127
+     - 
+     - 
+     - 
+     - 
+   * - Carry feed-in cells added by the packer
+     - 
+     - 2,184
      - 
      - 
      - 
      - 
    * - Total
      - 51,900 (62 %)
-     - 55,487 (66 %)
+     - 45,588 (55 %)
      - 148 (71 %)
-     - 85 (41 %)
+     - 115 (55 %)
      - 112 (72 %)
      - 96 (62 %)
 
-The image misses the 52,000 LUTs of the requirements by 3,487 before the field
-upgrade. The receiver link ports grew by the lane training (about 1,335 LUTs
-each), and the host port, Ethernet layer, capture unit and SDRAM controller
-together take about 11,500 LUTs against the 6,500 estimated for them. The
-EBRs stay within the plan of 94 and the multipliers within the estimate of
-112. Each compression lane uses 24 multipliers, 11 in the forward transform,
-9 in the inverse and 4 in the reference multiply, because the 18-bit forward
-transform leaves no room for the three-multiplier product where its operands
-are 18 bits wide.
+The image meets the 52,000 LUTs of the requirements with 6,412 to spare before
+the field upgrade, which may add 10 %. The compression lanes hold every FFT
+delay line of 8 points or more and the twiddle tables of stages 0 and 1 in
+EBRs, the beamformer accumulators start at 2^14 through the registers' set
+and reset, and synthesis disconnects carry outputs that drive nothing, so
+the packer adds no feed-out cell for them. These took the image from 55,487
+LUTs (run 07) to 45,588. The receiver link ports carry the lane training
+(about 1,335 LUTs each), and the host port, Ethernet layer, capture unit and
+SDRAM controller together take about 11,600 LUTs against the 6,500 estimated
+for them. The EBRs exceed the plan of 94 but stay within the estimate of 148,
+and the multipliers stay within the estimate of 112. Each compression lane
+uses 24 multipliers, 11 in the forward transform, 9 in the inverse and 4 in
+the reference multiply, because the 18-bit forward transform leaves no room
+for the three-multiplier product where its operands are 18 bits wide.
 
 The plan needs 54 EBRs and 16 multipliers fewer than the requirements'
 estimates.
@@ -2769,11 +2781,19 @@ estimates.
   already use three multipliers per engine in the estimate (8 x 3 = 24 per
   polarization).
 
-A lane has 16 EBRs in the plan and uses 15: 8 for the references (16 x 256 x
-32 bits), 4 for the gate buffer (2,048 x 32 bits), 1 for the bit-reversal
-buffer and 2 for the 128-point FFT delay lines. The shorter delay lines are in
-distributed RAM. The synthesized figures of the whole design are recorded in
-the place-and-route run records.
+The lanes' delay lines and twiddle tables, moved into EBRs to save LUTs, take
+30 of the EBRs saved back, so 33 fewer than the estimate are used.
+
+A lane uses 30 EBRs: 8 for the references (16 x 256 x 32 bits), 4 for the
+gate buffer (2,048 x 32 bits), 1 for the bit-reversal buffer, 10 for the FFT
+delay lines and 7 for the twiddle tables. Every delay line of 8 points or
+more is an EBR, and the two bits above 36 of the 38-bit lines of forward
+stages 1 and 2 are register chains beside their EBRs. Lines of 4 points or
+fewer are register chains. The twiddle tables of stages 0 and 1 are EBRs and
+those of stage 2 are LUTs. Where the complex product uses three multipliers
+(forward stage 0 and the inverse transform), a second table holds d - c and
+c + d of each coefficient, so the stage 0 and stage 1 tables of those
+products take two EBRs each. The lanes hold no distributed RAM.
 
 Requirement figures
 ~~~~~~~~~~~~~~~~~~~
