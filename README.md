@@ -30,20 +30,23 @@ make ci
 `make ci` is the one test command, and `.ci/run` calls it. It checks the pin
 plan against the Trellis database, lints every area, runs the reference
 model's tests, the primitive model tests and the unit tests of every area
-(alignment, beamforming, control, receiver and output links, compression
-lane and its vectors, Ethernet layer, host port and its bench at +100 and
--100 ppm, SDRAM controller with the behavioural SDRAM model, capture and
-readout), and runs the short top-level case and the design review cases on
-the self-checking testbench against the reference model. The top-level
-bench reaches the board only through its pins: a host model sends every
-register access of a case as UDP commands over RGMII. `make ci` then runs the
-planted faults of `tests/mutants/table.tsv` (drawn by `flow/mutants.py`, one
-of them in the pin constraints), each of which must make its check fail, and
-synthesizes and packs the whole design. The targets run in six lanes side by
-side, each target's output is printed whole once all lanes finish, and the
-run ends with a line `N passed, M failed` and fails if any target failed.
-`make lint` and `make test` run the lint and test targets alone, and `make
-model` runs the Murphi protocol models.
+(alignment, beamforming, control and its internal trigger, receiver and output
+links, compression lane and its vectors, Ethernet layer with its counters and
+malformed frames, host port and its bench at +100 and -100 ppm, SDRAM
+controller with the behavioural SDRAM model and its soft reset, capture and
+readout), and runs the short top-level case, the design review, built-in test
+and host restart cases and the capture cases on the self-checking testbench
+against the reference model, in one pool on one testbench build, the longest
+first. The top-level bench reaches the board only through its pins: a host
+model sends every register access of a case as UDP commands over RGMII. `make
+ci` then runs the planted faults of `tests/mutants/table.tsv` (drawn by
+`flow/mutants.py`, one of them in the pin constraints), each of which must
+make its check fail, and synthesizes and packs the whole design. The targets
+run in seven lanes side by side, each target's output is printed whole once
+all lanes finish with the time of each lane, and the run ends with a line `N
+passed, M failed` and fails if any target failed. `make lint` and `make test`
+run the lint and test targets alone, and `make model` runs the Murphi
+protocol models.
 
 The testbench shortens three waits of the host port by parameters of
 `dbf_core`: the datagram lifetime after a host port reset (HOST_LIFETIME_CYCLES,
@@ -52,14 +55,15 @@ The testbench shortens three waits of the host port by parameters of
 (1,250,000 cycles, 125 in the bench).
 
 `make release` runs from a clean checkout only. It adds to `make ci` the
-protocol models, the full-length case, line coverage of the RTL over the short
-and design review cases (`make coverage`, at least 90 %), every unit out of
-context, the long unit runs (the whole-memory capture and SDRAM test) and the
-planted faults of the SDRAM, capture and host port benches, the soft reset
-cases (two of which fail, see the known issues), place and route on seeds 1 to
-4 and the bitstream. The gate-level smoke test, the four-state run of the whole
-design and the routed clock-crossing report are release targets that fail
-because they are not built yet.
+protocol models, the full-length case, line coverage of the RTL over every
+top-level case and fifteen unit benches (`make coverage-all`, at least 90 %),
+every unit out of context, the long unit runs (the whole-memory capture and
+SDRAM test), the planted faults of the SDRAM, capture and host port benches
+and of the bit and host cases, the twelve soft reset cases, place and route
+on seeds 1 to 4 and the bitstream.
+The gate-level smoke test, the four-state run of the whole design and the
+routed clock-crossing report are release targets that fail because they are
+not built yet.
 
 ## Status
 
@@ -68,84 +72,83 @@ in `runs/`.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | 115.78, 116.55 and 103.06 MHz (run 08, seeds 1, 3 and 4); 116.82 and 111.47 MHz (run 07, seeds 1 and 4) | met on the seeds that finished | acf7815, floorplan ddb560d | runs/2026-12-21-pnr08-top-regions |
-| Receiver domains, routed | 120 and 240 MHz | sclk 140.96 to 159.57 MHz on seeds 1, 3 and 4; the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | acf7815 | runs/2026-12-21-pnr08-top-regions |
-| Output link domains, routed | 120 and 240 MHz | sclk 178.03 to 195.12 MHz on seeds 1, 3 and 4, eclk as above | sclk met, eclk not reported | acf7815 | runs/2026-12-21-pnr08-top-regions |
-| clk_sdram and RGMII receive clock, routed | 125 MHz | clk_sdram 141.72, 145.22 and 139.63 MHz, rgmii_rxc 173.52, 179.44 and 181.42 MHz on seeds 1, 3 and 4 | met | acf7815 | runs/2026-12-21-pnr08-top-regions |
-| clk_host, routed | 125 MHz | 122.88, 111.46 and 99.16 MHz on seeds 1, 3 and 4 (run 08), 110.77 and 103.57 MHz on seeds 1 and 4 (run 07); the transmit ready runs without a register from the Ethernet layer into the readout engine | missed (two attempts) | acf7815 | runs/2026-12-21-pnr08-top-regions |
-| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | none with every unit in the image: seeds 1, 3 and 4 miss clk_host only, seed 2 was stopped while still routing (run 08); the last image that met on all four seeds had no host port, capture or SDRAM controller (run 06, 33a492f) | missed | acf7815 | runs/2026-12-21-pnr08-top-regions |
-| LUTs | 52,000 | 55,487 TRELLIS_COMB with every unit but the field upgrade (receiver ports 6,965, alignment 3,093, control 4,478, beamformers 6,764, transposes 900, lanes 16,716, output links 250, capture 2,647, SDRAM controller and readout 2,309, Ethernet layer 3,441, host port 3,157, and 4,767 whose names give no unit) | missed | acf7815 | runs/2026-12-21-pnr07-all-units |
-| EBRs | 94 planned (148 estimated) | 85 | within plan | acf7815 | runs/2026-12-21-pnr07-all-units |
-| Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | acf7815 | runs/2026-12-21-pnr07-all-units |
+| clk_proc, routed | 100 MHz | 107.61, 112.27, 108.87 and 112.44 MHz on seeds 1 to 4 | met | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| Receiver domains, routed | 120 and 240 MHz | sclk 136.50 to 162.63 MHz on seeds 1 to 4; the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| Output link domains, routed | 120 and 240 MHz | sclk 171.23 to 182.78 MHz on seeds 1 to 4, eclk as above | sclk met, eclk not reported | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| clk_sdram and RGMII receive clock, routed | 125 MHz | clk_sdram 138.72, 148.17, 134.17 and 149.77 MHz, rgmii_rxc 193.65, 177.15, 182.15 and 186.50 MHz on seeds 1 to 4 | met | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| clk_host, routed | 125 MHz | 129.32, 139.12 and 133.92 MHz on seeds 1 to 3, 123.61 MHz on seed 4 (the SDRAM register bridge's decode) | met on three of four seeds | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| Host port out of context | 167 MHz (125 MHz and a third) | host port with its Ethernet layer 171.5, 164.8 and 169.9 MHz on seeds 1 to 3, host core alone 182.2 to 192.0 MHz, Ethernet layer alone 172.2 to 185.6 MHz | met on two of three seeds | 52f4923 | `make host-ooc`, `make eth-ooc` |
+| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1, 2 and 3 meet every clock, seed 4 misses clk_host by 1.1 %; the bitstream of seed 1 packs | met | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| LUTs | 52,000 | 45,588 TRELLIS_COMB placed with every unit but the field upgrade (55,487 in run 07): the lanes hold their FFT delay lines and twiddle tables in EBRs, the beamformer accumulators start through set and reset, and synthesis disconnects carry outputs that drive nothing; 6,412 LUTs (14 %) left for the field upgrade's 10 % | met before the field upgrade | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| EBRs | 94 planned (148 estimated) | 115, of which 30 in each compression lane | over the plan, within the estimate | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
 | Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) on the bench before the RGMII host model; 104,295,967 ps on every line of `make tb-short` through the RGMII pins | met within one output word | b1b059f, acf7815 | runs/2026-12-20-tbfull-dwell-naming, `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle, with lane training on every return | met in the cases | acf7815 | `make tb-dr` |
 | Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us, 12,312 frames on each link, all equal to the model; not repeated through the RGMII pins | met before the host port | b1b059f | runs/2026-12-20-tbfull-dwell-naming |
-| Top-level cases through the RGMII pins | pass | tb-short and 33 cases pass (27 design review and built-in test cases, 6 capture and SDRAM cases), every register access of each case sent as UDP commands over RGMII; bit_tone_internal fails (known issues) | met but one | 98bb007 | `make tb-short`, `make tb-dr` in the clean-clone CI run |
+| Top-level cases through the RGMII pins | pass | tb-short and 36 cases (30 design review, built-in test and DR-18 cases, among them bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII: 37 of 37 in the clean-clone CI run | met | 39bdecf | `make tb-cases` in the clean-clone CI run |
 | Weight and reference load through the host port | measured | 3.49 writes per us in tb-short (1,536 writes of weights and references in 440 us, 64 per command), so all 32 weight sets of both polarizations and 16 references of both lanes (16,384 writes) take about 4.7 ms | measured | acf7815 | `make tb-short` |
-| Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7 | `make hosttb-test` |
+| Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7, the same at 3e8b6c9 (clean-clone CI run) | `make hosttb-test` |
 | SDRAM bandwidth | 160 MB/s capture with refresh and readout | 491 MB/s sequential writes or reads with refresh; 160 MB/s capture with 160 MB/s of reads beside it; the whole 128 MB captured at 160 MB/s through a wrap with every record checked through readout (4,195,391 records, 186,964 refreshes, no model error) | met | 33d2c55 | `make sdram-unit`, `make capture-full-memory` |
 | Capture at the top level | passes against the model | element, beam, compressed and mixed taps, ring stop and the memory test with a planted stuck bit: every dumped word equal to the model | met | cc26315 | `make tb-dr` |
 | Lane training | links lock with skewed lanes, no hand calibration | 52 unit runs with up to +-0.45 UI of lane skew, -683 to 2,337 ps of clock insertion and up to 300 ps of jitter, chosen tap within 6.3 taps of the ideal; every top-level case runs with skewed lanes and no LANE_DELAY write | met | f381aa0 | `make link-test`, `make tb-dr` |
-| Design review cases | pass | 27 cases through the RGMII pins with the 6 capture cases, 2,392 s side by side in the CI run | met | 98bb007 | `make tb-dr` |
+| Design review cases | pass | 30 cases through the RGMII pins with the 6 capture cases and tb-short, 37 of 37 in one pool of 12 on one testbench build in 1,417 s while place and route shared the machine | met | 39bdecf | `make tb-cases` |
+| Restart cases of DR-18 at the pins | pass | dr18_host_restart: 10 host channel scenarios (the counterexamples of host_channel and the host restart on a new port), every gate word equal to the model; dr18_board_restart: the host port reset by a 2 us stop of clk_osc, first answer 13.0 us after the oscillator returned (lifetime 10 us) with result 1, SCRATCH at its reset value, every gate word equal to the model, no SDRAM model error | met | 39bdecf (clean-clone CI run) | `make host-cases`, `make tb-cases` |
+| Internal trigger at the pins | on the pin's grid | bit_tone_internal: line 0 on the pin, lines 1 and 2 internal, trigger to first gate 104,295,967 ps on all three; a planted 10 ns shift and a 25,020-cycle period fail the latency check | met | 64ecca1 | `make tb-case CASE=bit_tone_internal`, `make host-cases-planted` |
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
-| Line coverage of the RTL | 90 % | 92.1 % of 382 Verilator line blocks before the host port, capture and SDRAM units; not measured since | open | b1b059f | `make coverage` |
+| Line coverage of the RTL | 90 % | 94.5 % of 2,535 Verilator points under rtl/ over 16 of the 42 top-level cases and 15 unit benches, every run passing (88.4 % from the top-level cases alone); the other 26 cases not yet run under coverage | met on the merged rule, not run whole | 0d98dbc | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 40 targets from a clean clone with an empty home folder in 49 min 19 s while place and route run 08 shared the machine (tb-dr 40 min for 33 cases, mutants 23 min); 37 passed, and dwell-test, link-test and host-test failed to build their benches on ports added at integration, fixed in ba0f224 and then passed alone | missed (time) | 98bb007, ba0f224 | `.ci/run` steps in a clean clone |
-| Reset of each domain alone, three tests each at the pins | pass | 10 cases over the receiver links, both output links, SDRAM, Ethernet receive, host service and proc: 8 pass, rst_sdram_idle and rst_sdram_burst fail on the SDRAM models' refresh and tRAS checks | missed for sdram | f13b50d | `make reset-tests` |
+| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder in 28 min 4 s, all passed, while three place-and-route seeds and the reset cases shared the machine; longest lane tb-top and tb-cases (1,679 s: build 262 s, 37 top-level cases in one pool of 12 in 1,417 s, the longest dr11_reference_stop at 1,030 s), then the host port bench and SDRAM smoke lane (1,397 s) and the checks (1,102 s) | missed (28 min on a shared machine, not timed alone) | 39bdecf | `.ci/run` in a clean clone |
+| Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error | met | 39bdecf | `make reset-tests` |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
 ## Known issues
 
-- clk_host misses 125 MHz after place and route (122.88, 111.46 and 99.16 MHz
-  on seeds 1, 3 and 4 of run 08). The Ethernet layer's transmit ready passes through
-  the transmit arbiter to the readout engine's counters without a register,
-  across the top of the die. A register slice on the readout datagram stream
-  and on the arbiter's output is the next step and has not been placed. No
-  seed therefore meets every clock with every unit in the image.
-- The image uses 55,487 LUTs (TRELLIS_COMB) against the 52,000 of the
-  requirements, before the field upgrade. The host port with its Ethernet layer
-  (about 6,600), the lane training (about 1,335 per receiver port), capture and
-  the SDRAM controller and readout (about 5,000) and the control unit's built-in
-  test and health records (about 2,400) take it past the estimate.
-- The SDRAM domain's soft reset repeats the 200 us power-up wait without
-  refresh, so the SDRAM models report owed refreshes after it, and a reset in
-  the middle of a memory test leaves rows open past the 120 us tRAS maximum.
-  rst_sdram_idle and rst_sdram_burst fail on these model checks, while
-  processing goes on word for word. The other eight reset cases pass
-  (`make reset-tests`, release only, 390 to 840 s a case on a shared machine).
-- A soft reset of the Ethernet receive domain clears the link status, and the
-  transmitter discards datagrams until the PHY's in-band status is seen again,
-  so the response to the SOFT_RESET command itself can be lost. The host gets
-  it by repeating the command (rst_eth_rx), which goes against the rule that a
-  soft reset never cuts the path that carries its own command.
-- bit_tone_internal fails through the RGMII pins: the internal trigger starts
-  from the moment its BIT_TRIGGER_PERIOD write executes, which the UDP path
-  moves by microseconds, so the bench's pin pulses no longer mark the board's
-  triggers (trigger to first gate 85.9 us on every line, and the last line is
-  cut off by the end of the run). Every gate word equals the model's. It runs
-  in `make tb-dr-open` at release.
-- The top-level reset tests cover the receiver links, both output links, the
-  SDRAM, the Ethernet receive and host service domains and proc, each with the
-  other domains' outputs checked word for word, a reset in mid-traffic and an
-  access right after the reset ends, in ten cases. DOMAIN_RESET[2] shows the
-  Ethernet receive reset only while its soft reset is held, not while the
-  receive clock is missing.
-- The two restart cases of DR-18 (host restart and host port reset) run as unit
-  tests at the host port's pins (`make hosttb-test`), not as top-level cases.
-- The host port's planted faults, the whole-memory capture and SDRAM test and
-  the reset cases run only in `make release`.
-- The host port together with the Ethernet layer reaches 149.6 MHz out of
-  context on clk_host against the 167 MHz aim (125 MHz plus a third), and the
-  Ethernet layer alone 162.9, 165.7 and 168.6 MHz on seeds 1 to 3. The worst
-  paths are in the Ethernet counters and the receive byte handling.
-- `dbf_ctrl` out of context reaches 122.3 to 122.6 MHz on seeds 1 to 3 against
-  its 133 MHz aim (132.6 MHz before the pattern generator, the health records
-  and the registered register decode). The worst paths are the link state
-  logic and the timebase's accept-to-tick logic.
+- clk_host meets 125 MHz on seeds 1 to 3 of run 10 with 3.5 % to 11 % of
+  margin, and misses it on seed 4 (123.61 MHz) in the SDRAM register bridge,
+  whose request decode, state and read-data enable take 6 LUT levels. The
+  same logic is the worst clk_host path of seed 1. The bridge's decode is
+  not yet registered.
+- The EBR count (115) is over the plan of 94, though within the requirements'
+  estimate of 148, because the compression lanes now hold every FFT delay line
+  of 8 points or more and the stage 0 and 1 twiddle tables in EBRs (30 per
+  lane), which took about 5,500 LUTs off the lanes. The twiddle tables are
+  checked word for word against their generator after synthesis, because the
+  SystemVerilog front end evaluated `case` statements inside initial functions
+  wrongly. The gate-level run of both transforms (`make lane-gls`, 17 minutes)
+  is not in CI.
+- The top-level reset tests cannot place a register access on a chosen
+  cycle, because the register master leaves 7 host cycles between accesses.
+  The first access after a release begins 1.5 to 4.5 host cycles after it
+  (service 1.5 to 2.5, proc 3.8, sdram 4.5). The SDRAM unit bench covers a
+  request in the first cycle after the release. An access within 3 host
+  cycles of the release of sdram or proc is refused or performed depending on
+  the phase of clk_proc, so the SDRAM probe avoids that window. The output
+  link cases are placed from a measured hand-over time, and a change in the
+  host port's timing moves them away from the frame body they aim at, which
+  the bench log shows.
+- DOMAIN_RESET[2] shows the Ethernet receive reset only while its soft reset
+  is held, not while the receive clock is missing.
+- The board restart of DR-18 (dr18_board_restart) is the only reset of the
+  host port that the pins can give: the bench stops clk_osc for 2 us, so the
+  host PLL loses lock. No test restarts the host at number 1 after 5,000
+  commands, and the board-side faults of the host_channel model are planted
+  only at the host port's unit bench.
+- The host port's planted faults, the planted bit and host cases
+  (`host-cases-planted`), the whole-memory capture and SDRAM test and the
+  reset cases run only in `make release`.
+- The host port together with the Ethernet layer reaches 171.5, 164.8 and
+  169.9 MHz out of context on clk_host on seeds 1 to 3 against the 167 MHz aim
+  (125 MHz plus a third), and the Ethernet layer alone 185.6, 172.2 and 178.9
+  MHz. Seed 2 misses by 0.08 ns in the transmitter's header multiplexer, and
+  the margins of seeds 1 and 3 are thin.
+- `dbf_ctrl` out of context reaches 122.3 to 123.8 MHz against its 133 MHz aim
+  (132.6 MHz before the pattern generator, the health records and the
+  registered register decode). The worst paths are the link state logic and
+  the timebase's accept-to-tick logic.
 - The capture unit places out of context only with nextpnr's HeAP placer: with
   `--placer static` two of its six EBRs stay overlapped and the run does not
   end (`capture-ooc` uses HeAP and says so).
@@ -196,8 +199,15 @@ in `runs/`.
 - The field upgrade is not built.
 - The gate-level smoke test, the four-state run of the whole design and the
   routed clock-crossing report are not built, and their release targets
-  fail. Coverage counts Verilator line blocks, not source lines, and has not
-  been measured with the host port, capture and SDRAM units in the design.
+  fail.
+- Line coverage (94.5 %) merges the top-level cases with fifteen unit
+  benches. The top-level cases alone give 88.4 %. Only 16 of the 42 counted
+  top-level cases have run under coverage, so `make coverage-all` has not yet
+  passed as a whole, and 50 of the 139 points not covered are branches that
+  Verilator 5.046 never counts (a `return` inside a function, a `1'bz` arm).
+- The top-level bench is built with `--no-sched-zero-delay`, so a zero delay
+  at run time in the bench or a primitive model stops the simulation. The
+  receiver, DELAYF and PLL models skip zero delays for it.
 - Hold is not reported by nextpnr 0.11, and the 240 MHz edge clocks have no
   figure.
 - The order of the two 18-bit halves of a 36-bit PDPW16KD read on silicon is
@@ -210,11 +220,14 @@ in `runs/`.
   entry arrives, but another reader of the FIFO must not assume whole frames.
 - No check classifies each routed clock-crossing path. The run records give
   the worst routed path of each pair of clocks.
-- CI takes about 50 minutes against the aim of twenty. The top-level
-  simulation is about four times slower than before the lane training and the
-  RGMII host model (tb-short 318 s alone against 84 s), because every lane edge
-  of the receivers is delayed in its own process, and the 33 design review,
-  built-in test and capture cases take 40 minutes side by side.
+- CI took 28 minutes from a clean clone against the aim of about twenty,
+  with three place-and-route seeds and the reset cases on the same machine,
+  and has not been timed alone. Its longest lane builds the top-level bench
+  (262 s) and runs the 37 top-level cases in one pool of 12 (1,417 s), where
+  dr11_reference_stop alone takes 1,030 s. The receiver models now schedule
+  one event per pin edge without a process each, and the bench is built with
+  `--no-sched-zero-delay` and -O2, which took the simulation of tb-short
+  from 469 s to 196 s on the shared machine (commits 937dfc7 and 766ac69).
 
 ## Reference
 

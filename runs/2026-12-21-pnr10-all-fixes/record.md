@@ -54,5 +54,6 @@ lost-record count, 7.38 ns routing), clk_sdram 7.21 ns in the readout reader.
 
 Region figures are those of seed 4. Not checked: hold (nextpnr 0.11 reports none), the 240 MHz edge clocks,
 and a classification of the clock-crossing paths; the run's worst cross-domain figures are host to proc
-9.47 ns through the register bridge's held address, which the bridge's handshake times. The picture is
+9.47 ns from the register bridge's held address, which the bridge holds steady from before its request
+until the acknowledge. The picture is
 that of seed 1.
