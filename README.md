@@ -197,6 +197,10 @@ in `runs/`.
   1,200 ps clock insertion delay of the bench are not confirmed from the data
   sheet.
 - The field upgrade is not built.
+- The full-length case (`make tb-full`, 12 PRTs at 250 us) last ran before the
+  RGMII host model, and the whole-memory capture run (`make
+  capture-full-memory`) before the SDRAM controller's soft reset changes. Both
+  run at release and have not been repeated since.
 - The gate-level smoke test, the four-state run of the whole design and the
   routed clock-crossing report are not built, and their release targets
   fail.
