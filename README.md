@@ -99,7 +99,7 @@ in `runs/`.
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
 | Line coverage of the RTL | 90 % | 94.5 % of 2,535 Verilator points under rtl/ over 16 of the 42 top-level cases and 15 unit benches, every run passing (88.4 % from the top-level cases alone); the other 26 cases not yet run under coverage | met on the merged rule, not run whole | 0d98dbc | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder in 28 min 4 s, all passed, while three place-and-route seeds and the reset cases shared the machine; longest lane tb-top and tb-cases (1,679 s: build 262 s, 37 top-level cases in one pool of 12 in 1,417 s, the longest dr11_reference_stop at 1,030 s), then the host port bench and SDRAM smoke lane (1,397 s) and the checks (1,102 s) | missed (28 min on a shared machine, not timed alone) | 39bdecf | `.ci/run` in a clean clone |
+| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, nothing else on the machine: 22 min 18 s, all passed; longest lane tb-top and tb-cases (1,332 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,113 s); 28 min 4 s at 39bdecf with place and route sharing the machine | met | 5060fff | `.ci/run` in a clean clone |
 | Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error | met | 39bdecf | `make reset-tests` |
 | Gate-level smoke test | passes | | open | | |
 | Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
@@ -224,14 +224,10 @@ in `runs/`.
   entry arrives, but another reader of the FIFO must not assume whole frames.
 - No check classifies each routed clock-crossing path. The run records give
   the worst routed path of each pair of clocks.
-- CI took 28 minutes from a clean clone against the aim of about twenty,
-  with three place-and-route seeds and the reset cases on the same machine,
-  and has not been timed alone. Its longest lane builds the top-level bench
-  (262 s) and runs the 37 top-level cases in one pool of 12 (1,417 s), where
-  dr11_reference_stop alone takes 1,030 s. The receiver models now schedule
-  one event per pin edge without a process each, and the bench is built with
-  `--no-sched-zero-delay` and -O2, which took the simulation of tb-short
-  from 469 s to 196 s on the shared machine (commits 937dfc7 and 766ac69).
+- CI takes 22 minutes from a clean clone on an idle machine, a little over
+  the aim of about twenty. Its longest lane builds the top-level bench and
+  runs the 37 top-level cases in one pool of 12 (1,332 s), where
+  dr11_reference_stop alone takes about 1,000 s.
 
 ## Reference
 
