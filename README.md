@@ -227,7 +227,7 @@ in `runs/`.
 - CI takes 22 minutes from a clean clone on an idle machine, a little over
   the aim of about twenty. Its longest lane builds the top-level bench and
   runs the 37 top-level cases in one pool of 12 (1,332 s), where
-  dr11_reference_stop alone takes about 1,000 s.
+  dr11_reference_stop alone takes 792 s (bench build 208 s, pool 1,124 s).
 
 ## Reference
 
