@@ -121,8 +121,9 @@ def _full():
     return Case("full", 12, dwells,
                 standard_weights((0, 0), (1, 0), (0, 5), (1, 6), (0, 31), (1, 30)),
                 standard_references(*both((0, 3, 15))),
-                targets=WEATHER, ppm=(150, -60, 200, -200),
-                note="twelve lines at the minimum PRT, all links live, three dwells")
+                targets=WEATHER, ppm=(150, -60, 200, -200), lead_in=5,
+                note="twelve lines at the minimum PRT, all links live, three dwells; five lead-in triggers, because "
+                     "the 2,304 weight and reference writes take about 660 us through the host port")
 
 
 def _dr01():
