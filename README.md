@@ -84,9 +84,9 @@ in `runs/`.
 | Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 2e115e3 | `make tb-full`, `make tb-short` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 2e115e3 | runs/2026-12-21-tbfull-rgmii-pins, `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle, with lane training on every return | met in the cases | acf7815 | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s) | met | 2e115e3 | `make tb-full` |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s) | met | 2e115e3 | runs/2026-12-21-tbfull-rgmii-pins |
 | Top-level cases through the RGMII pins | pass | tb-short and 36 cases (30 design review, built-in test and DR-18 cases, among them bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII: 37 of 37 in the clean-clone CI run | met | 39bdecf | `make tb-cases` in the clean-clone CI run |
 | Weight and reference load through the host port | measured | 3.49 writes per us in tb-short (1,536 writes of weights and references in 440 us, 64 per command), so all 32 weight sets of both polarizations and 16 references of both lanes (16,384 writes) take about 4.7 ms | measured | acf7815 | `make tb-short` |
 | Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7, the same at 3e8b6c9 (clean-clone CI run) | `make hosttb-test` |
