@@ -53,18 +53,21 @@ module dbf_regbus_bridge (
   );
 
   // host side
-  typedef enum logic [1:0] { IDLE, LOCAL, PROC } state_t;
+  // a request is held for one cycle in DECODE, so that its target is decided from registers:
+  // the address decode and the time-out compare are registered before they steer the answer
+  typedef enum logic [1:0] { IDLE, DECODE, LOCAL, PROC } state_t;
 
   state_t      state;
   logic        req_level;
   logic [23:0] held_addr;
   logic        held_we;
   logic [31:0] held_wdata;
-  logic [10:0] waiting;
-  logic        is_local, timed_out;
+  logic [10:0] waiting, waiting_next;
+  logic        is_local, bad_local, timed_out;
 
-  assign is_local  = hbus_addr[23:16] == '0;
-  assign timed_out = waiting == 11'(TIMEOUT_CYCLES - 1);
+  // waiting counts the cycles since the request arrived; timed_out is high in the cycle in
+  // which waiting reaches TIMEOUT_CYCLES - 1
+  assign waiting_next = waiting + 11'd1;
 
   assign local_req   = state == LOCAL;
   assign local_we    = held_we;
@@ -79,6 +82,9 @@ module dbf_regbus_bridge (
       hbus_rdata  <= '0;
       hbus_status <= BUS_OK;
       waiting     <= '0;
+      timed_out   <= 1'b0;
+      is_local    <= 1'b0;
+      bad_local   <= 1'b0;
       held_addr   <= '0;
       held_we     <= 1'b0;
       held_wdata  <= '0;
@@ -87,36 +93,43 @@ module dbf_regbus_bridge (
 
       case (state)
         IDLE: begin
+          waiting   <= '0;
+          timed_out <= 1'b0;
           if (hbus_req && !hbus_ack) begin
-            waiting <= waiting + 11'd1;
-            if (is_local && hbus_addr[15:8] != '0) begin
-              hbus_ack    <= 1'b1;
-              hbus_rdata  <= '0;
-              hbus_status <= BUS_DECODE_ERROR;
-              waiting     <= '0;
-            end else if (is_local) begin
-              state      <= LOCAL;
-              held_addr  <= hbus_addr;
-              held_we    <= hbus_we;
-              held_wdata <= hbus_wdata;
-            end else if (proc_in_reset) begin
-              hbus_ack    <= 1'b1;
-              hbus_rdata  <= '0;
-              hbus_status <= BUS_DOMAIN_RESET;
-              waiting     <= '0;
-            end else if (!ack_seen) begin
-              state      <= PROC;
-              req_level  <= 1'b1;
-              held_addr  <= hbus_addr;
-              held_we    <= hbus_we;
-              held_wdata <= hbus_wdata;
-            end else if (timed_out) begin
-              // the previous access has not released its acknowledge yet
-              hbus_ack    <= 1'b1;
-              hbus_rdata  <= '0;
-              hbus_status <= BUS_TIMEOUT;
-              waiting     <= '0;
-            end
+            state      <= DECODE;
+            waiting    <= 11'd1;
+            is_local   <= hbus_addr[23:16] == '0;
+            bad_local  <= hbus_addr[23:16] == '0 && hbus_addr[15:8] != '0;
+            held_addr  <= hbus_addr;
+            held_we    <= hbus_we;
+            held_wdata <= hbus_wdata;
+          end
+        end
+
+        DECODE: begin
+          waiting   <= waiting_next;
+          timed_out <= waiting_next == 11'(TIMEOUT_CYCLES - 1);
+          if (bad_local) begin
+            state       <= IDLE;
+            hbus_ack    <= 1'b1;
+            hbus_rdata  <= '0;
+            hbus_status <= BUS_DECODE_ERROR;
+          end else if (is_local) begin
+            state <= LOCAL;
+          end else if (proc_in_reset) begin
+            state       <= IDLE;
+            hbus_ack    <= 1'b1;
+            hbus_rdata  <= '0;
+            hbus_status <= BUS_DOMAIN_RESET;
+          end else if (!ack_seen) begin
+            state     <= PROC;
+            req_level <= 1'b1;
+          end else if (timed_out) begin
+            // the previous access has not released its acknowledge yet
+            state       <= IDLE;
+            hbus_ack    <= 1'b1;
+            hbus_rdata  <= '0;
+            hbus_status <= BUS_TIMEOUT;
           end
         end
 
@@ -126,12 +139,12 @@ module dbf_regbus_bridge (
             hbus_ack    <= 1'b1;
             hbus_rdata  <= local_rdata;
             hbus_status <= local_status;
-            waiting     <= '0;
           end
         end
 
         PROC: begin
-          waiting <= waiting + 11'd1;
+          waiting   <= waiting_next;
+          timed_out <= waiting_next == 11'(TIMEOUT_CYCLES - 1);
           if (proc_in_reset || ack_seen || timed_out) begin
             state       <= IDLE;
             req_level   <= 1'b0;
@@ -140,7 +153,6 @@ module dbf_regbus_bridge (
             hbus_status <= proc_in_reset ? BUS_DOMAIN_RESET
                          : ack_seen      ? pbus_status
                          :                 BUS_TIMEOUT;
-            waiting     <= '0;
           end
         end
 
