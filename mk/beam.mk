@@ -1,5 +1,5 @@
 BEAM_DIR    = $(BUILD)/beam
-BEAM_RTL    = rtl/dbf_pkg.sv rtl/beam/dbf_beam_ebr.sv rtl/beam/dbf_beam_mult.sv rtl/beam/dbf_beam_engine.sv \
+BEAM_RTL    = rtl/dbf_pkg.sv rtl/common/dbf_ebr_512x36.sv rtl/beam/dbf_beam_ebr.sv rtl/beam/dbf_beam_mult.sv rtl/beam/dbf_beam_engine.sv \
               rtl/beam/dbf_beam_transpose.sv rtl/beam/dbf_beam_feed.sv rtl/beam/dbf_beam.sv
 BEAM_VLT    = rtl/beam/dbf_beam.vlt
 BEAM_CELLS  = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
@@ -74,7 +74,7 @@ beam-mutants: $(BEAM_DIR)/run$(firstword $(BEAM_SEEDS))/case.json
 	  if cmp -s rtl/beam/$$file $$dir/rtl/$$file; then \
 	    failed=$$((failed + 1)); echo "FAIL mutant $$number ($$file): edit did not apply"; continue; fi; \
 	  if ! $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal --top-module tb_beam --Mdir $$dir/obj \
-	       tb/prims/models.vlt -Itb/prims -y tb/prims rtl/dbf_pkg.sv $(addprefix $$dir/rtl/,$(notdir $(filter rtl/beam/%,$(BEAM_RTL)))) \
+	       tb/prims/models.vlt -Itb/prims -y tb/prims rtl/dbf_pkg.sv rtl/common/dbf_ebr_512x36.sv $(addprefix $$dir/rtl/,$(notdir $(filter rtl/beam/%,$(BEAM_RTL)))) \
 	       $(BEAM_TB) > $$dir/build.log 2>&1; then \
 	    failed=$$((failed + 1)); echo "FAIL mutant $$number ($$file): does not build"; continue; fi; \
 	  cp -r $(BEAM_DIR)/run$(firstword $(BEAM_SEEDS)) $$dir/run; rm -f $$dir/run/writes.txt $$dir/run/feed.txt; \

@@ -1,8 +1,8 @@
 CAPTURE_DIR   = $(BUILD)/capture
-CAPTURE_RTL   = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv \
+CAPTURE_RTL   = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_ebr_512x36.sv \
                 rtl/capture/dbf_capture_ebr.sv rtl/capture/dbf_capture_fifo.sv rtl/capture/dbf_capture_taps.sv \
                 rtl/capture/dbf_capture_writer.sv rtl/capture/dbf_capture.sv
-READOUT_RTL   = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv \
+READOUT_RTL   = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv \
                 rtl/capture/dbf_capture_ebr.sv \
                 rtl/capture/dbf_capture_fifo.sv rtl/capture/dbf_readout_reader.sv rtl/capture/dbf_readout.sv
 CAPTURE_CELLS = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
@@ -43,7 +43,7 @@ capture-fault: $(CAPTURE_DIR)/smoke/Vtb_capture_smoke
 	  if cmp -s rtl/capture/$$file $$dir/rtl/$$file; then echo "fault $$number ($$file): edit did not apply"; status=1; continue; fi; \
 	  if ! $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal --top-module tb_capture_smoke --Mdir $$dir/obj \
 	       tb/prims/models.vlt -Itb/prims -y tb/prims rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv \
-	       rtl/common/dbf_skid.sv $(addprefix $$dir/rtl/,dbf_capture_ebr.sv dbf_capture_fifo.sv dbf_capture_taps.sv dbf_capture_writer.sv dbf_capture.sv \
+	       rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv $(addprefix $$dir/rtl/,dbf_capture_ebr.sv dbf_capture_fifo.sv dbf_capture_taps.sv dbf_capture_writer.sv dbf_capture.sv \
 	         dbf_readout_reader.sv dbf_readout.sv) $(CAPTURE_SMOKE) > $$dir/build.log 2>&1; then \
 	    echo "fault $$number ($$file): does not build"; status=1; continue; fi; \
 	  mkdir -p $$dir/loss; \

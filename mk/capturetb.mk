@@ -127,7 +127,7 @@ sdram-mutants: tb/unit/capture_dev/sdram_mutants.tsv $(CAPTURETB_VLT) $(SDRAM_UN
 
 # capture unit against a write port that behaves as the controller's port
 # every bench configuration elaborates the controller, the memories and the readout
-CAPTURE_UNIT_RTL = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/ctrl/dbf_regbus_bridge.sv \
+CAPTURE_UNIT_RTL = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv rtl/ctrl/dbf_regbus_bridge.sv \
                    $(SDRAM_MODEL)
 CAPTURE_UNIT_TESTS = capture:one_shot: capture:one_shot:+length=1 capture:one_shot:+length=100+compressed_taps \
                      capture:one_shot:+sample_taps capture:stop_dwell: capture:trigger: capture:loss:+stall=12 \
@@ -165,7 +165,7 @@ $(CAPTURETB_DIR)/capture_small/Vtb_capture_unit: $(CAPTURETB_VLT) $(CAPTURE_UNIT
 # the capture uses: 20,000 records (16 lines, about a minute) by default, 4194304 for the whole memory
 CAPTURE_FULL_RECORDS ?= 20000
 CAPTURE_FULL_DIR = $(CAPTURETB_DIR)/capture_full_$(CAPTURE_FULL_RECORDS)
-CAPTURE_FULL_RTL = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/ctrl/dbf_regbus_bridge.sv \
+CAPTURE_FULL_RTL = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv rtl/ctrl/dbf_regbus_bridge.sv \
                    $(wildcard rtl/capture/*.sv)
 
 $(CAPTURE_FULL_DIR)/Vtb_capture_unit: $(CAPTURETB_VLT) $(CAPTURE_FULL_RTL) $(SDRAM_MODEL) tb/unit/capture_dev/tb_capture_unit.sv

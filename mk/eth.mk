@@ -1,5 +1,5 @@
 ETH_DIR   = $(BUILD)/eth
-ETH_RTL   = rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv \
+ETH_RTL   = rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv \
             rtl/host/dbf_eth_rgmii_rx.sv rtl/host/dbf_eth_rx_reset.sv rtl/host/dbf_eth_mac_rx.sv \
             rtl/host/dbf_eth_ram.sv rtl/host/dbf_eth_rx_fifo.sv rtl/host/dbf_eth_rx.sv rtl/host/dbf_eth_tx.sv \
             rtl/host/dbf_eth_mac_tx.sv rtl/host/dbf_eth_counters.sv rtl/host/dbf_eth.sv

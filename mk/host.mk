@@ -1,5 +1,5 @@
 HOST_DIR  = $(BUILD)/host
-HOST_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv $(sort $(wildcard rtl/host/dbf_host_*.sv))
+HOST_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv $(sort $(wildcard rtl/host/dbf_host_*.sv))
 HOST_ETH  = $(sort $(wildcard rtl/host/dbf_eth*.sv))
 HOST_STUB = tb/unit/hostcmd_dev/stub/dbf_eth.sv
 HOST_VLT  = tb/unit/hostcmd_dev/lint.vlt

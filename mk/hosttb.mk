@@ -1,6 +1,6 @@
 HOSTTB_DIR  = $(BUILD)/hosttb
 HOSTTB_BENCH = tb/top/tb_eth_pkg.sv tb/top/tb_eth_phy.sv tb/top/tb_eth_host_core.sv tb/top/tb_eth_host.sv
-HOSTTB_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv $(sort $(wildcard rtl/host/*.sv))
+HOSTTB_RTL  = rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv $(sort $(wildcard rtl/host/*.sv))
 HOSTTB_TB   = tb/unit/host_dev/tb_host_dev.sv
 HOSTTB_VLT  = tb/unit/host_dev/lint.vlt
 # -fno-life: Verilator 5.046 loses writes made after a delay inside the bench's tasks without it
@@ -74,7 +74,7 @@ $(HOSTTB_DIR)/mutants/%/verdict: $(HOSTTB_BENCH) $(HOSTTB_TB) $(HOSTTB_RTL) $(HO
 	if cmp -s rtl/host/$$file $(@D)/rtl/$$file; then echo "FAIL mutant $* ($$file): edit did not apply" > $@; exit 0; fi; \
 	if ! $(VERILATOR) --binary --timing --timescale 1ps/1ps -Wno-PINMISSING -fno-life -j 1 $(HOSTTB_FAST) \
 	     --top-module tb_host_dev -o tb_host_dev --Mdir $(@D)/obj tb/prims/models.vlt -Itb/prims -y tb/prims \
-	     $(HOSTTB_VLT) rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv \
+	     $(HOSTTB_VLT) rtl/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_skid.sv rtl/common/dbf_ebr_512x36.sv \
 	     $(@D)/rtl/*.sv \
 	     $(HOSTTB_BENCH) $(HOSTTB_TB) > $(@D)/build.log 2>&1; then \
 	  echo "FAIL mutant $* ($$file): does not build" > $@; exit 0; fi; \

@@ -8,7 +8,7 @@
 | `dbf_beam_engine` | Weight memory, three-multiplier complex MAC, rounding |
 | `dbf_beam_transpose` | Eight buffers and the pipelined 8-to-1 read multiplexer |
 | `dbf_beam_feed` | Two line slots, read address generation, lf side band |
-| `dbf_beam_ebr` | PDPW16KD in 512 x 36 on both ports |
+| `dbf_beam_ebr` | 512 x 32 on one clock, an instance of the common `dbf_ebr_512x36` (PDPW16KD) |
 | `dbf_beam_mult` | MULT18X18D, signed, with input, pipeline and output registers |
 
 ## Ports
@@ -77,7 +77,7 @@ The first attempt inferred the multipliers with fabric registers on both sides a
 
 Yosys merges registers that are identical in every engine (the element delay line, a + b and the control pipeline), so one register drives the same operand of all eight engines. This is harmless out of context, but with the engines spread across the beamformer region these nets are long, and keeping per-engine copies is the first remedy if the full design misses timing there.
 
-The PDPW16KD output order is not settled. nextpnr connects DO[17:0] to DOB, while Yosys reads inferred 36-bit memories as {DOB, DOA}. If silicon shows I and Q halves exchanged, `dbf_beam_ebr` is the one place to change.
+The PDPW16KD output order is not settled. nextpnr connects DO[17:0] to DOB, while Yosys reads inferred 36-bit memories as {DOB, DOA}. If silicon shows I and Q halves exchanged, `rtl/common/dbf_ebr_512x36.sv`, which every 512 x 36 memory of the design instantiates, is the one place to change.
 
 ## Tests
 
