@@ -74,13 +74,13 @@ $(COV_UNIT)/host_core/verdict: $(COV_SOURCES) $(wildcard tb/unit/hostcmd_dev/*)
 	failed=""; $(call COV_UNIT_RUN,run,,^PASS) $(COV_UNIT_VERDICT)
 
 $(COV_UNIT)/eth_loop/verdict: $(COV_SOURCES) $(wildcard tb/unit/eth_dev/*)
-	@$(call COV_UNIT_BUILD,tb_eth_loop,--timescale 1ps/1ps -Wno-lint -Wno-style +incdir+tb/prims $(ETH_PRIMS) $(ETH_RTL) \
+	@$(call COV_UNIT_BUILD,tb_eth_loop,--timescale 1ps/1ps -Wno-lint -Wno-style +incdir+tb/prims +incdir+tb/unit/eth_dev $(ETH_PRIMS) $(ETH_RTL) \
 	  tb/unit/eth_dev/tb_eth_loop.sv); \
 	failed=""; $(call COV_UNIT_RUN,run,,^PASS) $(COV_UNIT_VERDICT)
 
 # frames that every receive check refuses, each counted once under its own counter
 $(COV_UNIT)/eth_reject/verdict: $(COV_SOURCES) $(wildcard tb/unit/eth_dev/*)
-	@$(call COV_UNIT_BUILD,tb_eth_reject,--timescale 1ps/1ps -Wno-lint -Wno-style +incdir+tb/prims $(ETH_PRIMS) $(ETH_RTL) \
+	@$(call COV_UNIT_BUILD,tb_eth_reject,--timescale 1ps/1ps -Wno-lint -Wno-style +incdir+tb/prims +incdir+tb/unit/eth_dev $(ETH_PRIMS) $(ETH_RTL) \
 	  tb/unit/eth_dev/tb_eth_reject.sv); \
 	failed=""; $(call COV_UNIT_RUN,run,,^PASS) $(COV_UNIT_VERDICT)
 

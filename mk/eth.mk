@@ -7,7 +7,7 @@ ETH_VLT   = tb/unit/eth_dev/lint.vlt
 ETH_PRIMS = tb/prims/IDDRX1F.v tb/prims/ODDRX1F.v tb/prims/PDPW16KD.v
 ETH_CELLS = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
 ETH_SIM   = $(VERILATOR) --binary --timing --timescale 1ps/1ps -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style \
-            +incdir+tb/prims
+            +incdir+tb/prims +incdir+tb/unit/eth_dev
 VERILATOR ?= verilator
 
 .PHONY: eth-lint eth-test eth-counters eth-prims eth-ooc
@@ -15,12 +15,12 @@ VERILATOR ?= verilator
 eth-lint:
 	$(VERILATOR) --lint-only -Wall $(ETH_VLT) $(ETH_RTL) $(ETH_CELLS) --top-module dbf_eth
 
-$(ETH_DIR)/sim/tb_eth_loop/tb: tb/unit/eth_dev/tb_eth_loop.sv $(ETH_RTL) $(ETH_PRIMS)
+$(ETH_DIR)/sim/tb_eth_loop/tb: tb/unit/eth_dev/tb_eth_loop.sv tb/unit/eth_dev/eth_bench.svh $(ETH_RTL) $(ETH_PRIMS)
 	@mkdir -p $(@D)
 	$(ETH_SIM) --top-module tb_eth_loop --Mdir $(@D) -o tb $(ETH_PRIMS) $(ETH_RTL) $< \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-$(ETH_DIR)/sim/tb_eth_reject/tb: tb/unit/eth_dev/tb_eth_reject.sv $(ETH_RTL) $(ETH_PRIMS)
+$(ETH_DIR)/sim/tb_eth_reject/tb: tb/unit/eth_dev/tb_eth_reject.sv tb/unit/eth_dev/eth_bench.svh $(ETH_RTL) $(ETH_PRIMS)
 	@mkdir -p $(@D)
 	$(ETH_SIM) --top-module tb_eth_reject --Mdir $(@D) -o tb $(ETH_PRIMS) $(ETH_RTL) $< \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
@@ -38,7 +38,7 @@ $(ETH_DIR)/sim/planted/dbf_eth_tx.sv: rtl/host/dbf_eth_tx.sv
 	! cmp -s $< $@.tmp
 	mv $@.tmp $@
 
-$(ETH_DIR)/sim/planted/tb: tb/unit/eth_dev/tb_eth_loop.sv $(ETH_DIR)/sim/planted/dbf_eth_tx.sv $(ETH_RTL) $(ETH_PRIMS)
+$(ETH_DIR)/sim/planted/tb: tb/unit/eth_dev/tb_eth_loop.sv tb/unit/eth_dev/eth_bench.svh $(ETH_DIR)/sim/planted/dbf_eth_tx.sv $(ETH_RTL) $(ETH_PRIMS)
 	$(ETH_SIM) --top-module tb_eth_loop --Mdir $(@D)/obj -o ../tb $(ETH_PRIMS) \
 	  $(filter-out rtl/host/dbf_eth_tx.sv,$(ETH_RTL)) $(ETH_DIR)/sim/planted/dbf_eth_tx.sv $< \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }

@@ -1,56 +1,15 @@
 `timescale 1ps/1ps
 module tb_eth_loop;
 
-  integer errors = 0;
+  `include "eth_bench.svh"
 
-  function automatic void check(input bit condition, input string message);
-    if (!condition) begin
-      errors++;
-      $display("error: %s", message);
-    end
-  endfunction
-
-  // clocks: clk_host 125 MHz, eth_txc 2 ns later, the phy 100 ppm fast
-  reg clk_host = 1'b0;
-  always #4000 clk_host = ~clk_host;
-
-  wire eth_txc;
-  assign #2000 eth_txc = clk_host;
-
-  reg phy_clk = 1'b0;
-  always #3999.6 phy_clk = ~phy_clk;
-
-  wire rgmii_rxc;
-  assign #2000 rgmii_rxc = phy_clk;
-
-  reg        rst_host = 1'b1;
-  reg        rgmii_rx_ctl = 1'b0;
-  reg  [3:0] rgmii_rxd = 4'h0;
-  reg  [3:0] status_nibble = 4'b1101;
-  reg        rx_ready = 1'b1;
-  reg        soft_reset = 1'b0;
-  wire       rgmii_txc, rgmii_tx_ctl;
-  wire [3:0] rgmii_txd;
-
-  localparam logic [47:0] BOARD_MAC = 48'h02DBF0000001;
-  localparam logic [31:0] BOARD_IP  = 32'hC0A80164;
-  localparam logic [15:0] BOARD_PORT = 16'hDBF0;
-  localparam logic [47:0] HOST_MAC  = 48'h0A1B2C3D4E5F;
-  localparam logic [31:0] HOST_IP   = 32'hC0A80102;
-  localparam logic [15:0] HOST_PORT = 16'd40000;
-
-  wire              udp_rx_valid, udp_rx_last;
-  wire [31:0]       udp_rx_data, udp_rx_src_ip;
-  wire [15:0]       udp_rx_bytes, udp_rx_src_port;
-  wire [47:0]       udp_rx_src_mac;
+  reg               rx_ready = 1'b1;
+  reg               soft_reset = 1'b0;
   reg               udp_tx_valid = 1'b0, udp_tx_last = 1'b0, udp_tx_drop = 1'b0;
   reg  [31:0]       udp_tx_data = '0;
   reg  [47:0]       udp_tx_dst_mac = '0;
   reg  [31:0]       udp_tx_dst_ip = '0;
   reg  [15:0]       udp_tx_dst_port = '0;
-  wire              udp_tx_ready;
-  wire [3:0]        eth_link;
-  wire [15:0][31:0] eth_count;
 
   dbf_eth dut (
     .clk_host, .rst_host, .eth_txc,
@@ -62,87 +21,6 @@ module tb_eth_loop;
     .udp_tx_src_port(BOARD_PORT), .udp_tx_ready,
     .eth_link, .eth_count, .eth_count_clear(1'b0), .eth_rx_soft_reset(soft_reset)
   );
-
-  typedef byte unsigned bytes_t [$];
-
-  function automatic logic [31:0] crc32(input bytes_t data);
-    logic [31:0] c = '1;
-    foreach (data[i])
-      for (int b = 0; b < 8; b++) c = (c >> 1) ^ ((c[0] ^ data[i][b]) ? 32'hEDB88320 : 32'h0);
-    return ~c;
-  endfunction
-
-  function automatic logic [15:0] ones_sum(input bytes_t data, input int first, input int count,
-                                            input logic [31:0] start);
-    logic [31:0] s = start;
-    for (int i = 0; i < count; i += 2)
-      s += {data[first + i], (i + 1 < count) ? data[first + i + 1] : 8'h00};
-    while (s[31:16] != 0) s = s[15:0] + s[31:16];
-    return s[15:0];
-  endfunction
-
-  function automatic void put(ref bytes_t data, input logic [63:0] value, input int count);
-    for (int i = count - 1; i >= 0; i--) data.push_back(value[8 * i +: 8]);
-  endfunction
-
-  function automatic logic [15:0] get16(input bytes_t data, input int at);
-    return {data[at], data[at + 1]};
-  endfunction
-
-  function automatic bytes_t ipv4(input logic [47:0] dst_mac, input logic [31:0] dst_ip,
-                                  input logic [7:0] protocol, input bytes_t body);
-    bytes_t f;
-    logic [15:0] sum;
-    put(f, dst_mac, 6); put(f, HOST_MAC, 6); put(f, 16'h0800, 2);
-    put(f, 16'h4500, 2); put(f, 16'(20 + body.size()), 2); put(f, 16'h1234, 2); put(f, 16'h0000, 2);
-    put(f, {8'd64, protocol}, 2); put(f, 16'h0000, 2); put(f, HOST_IP, 4); put(f, dst_ip, 4);
-    sum = ~ones_sum(f, 14, 20, 0);
-    f[24] = sum[15:8];
-    f[25] = sum[7:0];
-    foreach (body[i]) f.push_back(body[i]);
-    return f;
-  endfunction
-
-  function automatic bytes_t udp(input logic [15:0] dst_port, input bytes_t payload);
-    bytes_t u;
-    logic [15:0] sum;
-    put(u, HOST_PORT, 2); put(u, dst_port, 2); put(u, 16'(8 + payload.size()), 2); put(u, 16'h0000, 2);
-    foreach (payload[i]) u.push_back(payload[i]);
-    sum = ~ones_sum(u, 0, u.size(),
-                    32'(HOST_IP[31:16]) + HOST_IP[15:0] + BOARD_IP[31:16] + BOARD_IP[15:0] + 17 + u.size());
-    if (sum == 0) sum = 16'hFFFF;
-    u[6] = sum[15:8];
-    u[7] = sum[7:0];
-    return u;
-  endfunction
-
-  // phy side: preamble, frame, fcs, then in-band status 1000 Mb/s full duplex link up
-  task automatic phy_send(input bytes_t frame, input bit bad_fcs);
-    bytes_t wire_bytes;
-    logic [31:0] fcs;
-    while (frame.size() < 60) frame.push_back(8'h00);
-    fcs = crc32(frame) ^ (bad_fcs ? 32'h1 : 32'h0);
-    repeat (7) wire_bytes.push_back(8'h55);
-    wire_bytes.push_back(8'hD5);
-    foreach (frame[i]) wire_bytes.push_back(frame[i]);
-    for (int i = 0; i < 4; i++) wire_bytes.push_back(fcs[8 * i +: 8]);
-    foreach (wire_bytes[i]) begin
-      @(posedge phy_clk);
-      rgmii_rx_ctl <= 1'b1;
-      rgmii_rxd    <= wire_bytes[i][3:0];
-      @(negedge phy_clk);
-      rgmii_rxd    <= wire_bytes[i][7:4];
-    end
-    phy_idle(12);
-  endtask
-
-  task automatic phy_idle(input int cycles);
-    repeat (cycles) begin
-      @(posedge phy_clk);
-      rgmii_rx_ctl <= 1'b0;
-      rgmii_rxd    <= status_nibble;
-    end
-  endtask
 
   // transmit monitor on the forwarded clock
   bytes_t sent_frames [$];
@@ -298,7 +176,7 @@ module tb_eth_loop;
     $display("udp %0d bytes: delivered and looped back", size);
   endtask
 
-  bytes_t frame, payload, reply, arp;
+  bytes_t frame, payload, reply;
   int     count_before, sent_before;
   int     longest_gap;
 
@@ -320,11 +198,7 @@ module tb_eth_loop;
     udp_case(1472);
 
     // arp request from the host
-    put(arp, 48'hFFFFFFFFFFFF, 6); put(arp, HOST_MAC, 6); put(arp, 16'h0806, 2);
-    put(arp, 64'h0001080006040001, 8); put(arp, HOST_MAC, 6); put(arp, HOST_IP, 4);
-    put(arp, 48'h0, 6); put(arp, BOARD_IP, 4);
-    while (arp.size() < 60) arp.push_back(8'h00);
-    phy_send(arp, 1'b0);
+    phy_send(arp(BROADCAST, 16'h0001, 16'h0001, BOARD_IP), 1'b0);
     repeat (1000) @(posedge clk_host);
     reply = take_frame("arp reply");
     if (reply.size() != 0)
