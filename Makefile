@@ -3,6 +3,8 @@ PYTHON   ?= /usr/bin/python3
 YOSYS    ?= yosys
 NEXTPNR  ?= nextpnr-ecp5
 SEED     ?= 1
+# verilator through a wrapper that removes its precompiled headers after each build
+VERILATOR ?= $(CURDIR)/flow/verilator.sh
 
 export PYTHONPATH := $(CURDIR)
 
