@@ -1058,8 +1058,11 @@ Link *k* (0 to 3) is at 0x100000 + 0x10000·k + offset.
      - HEALTH_RECORD
      - RO
      - 0
-     - [15:0] status word 0 to 15 of the last complete health record
-       (specification, Health report and built-in test), 0 until the first
+     - [15:0] status word 0 to 15 of a health record (specification, Health
+       report and built-in test). Word 0 (offset 0x10) is that of the last
+       complete record, and its read holds that record: words 1 to 15 return
+       the record held until word 0 is read again. 0 until the first record
+       completes, and words 1 to 15 are 0 until a read of word 0 has found one
 
 Offsets 6 to 0xF and above 0x1F return status 2, and so does a write to a
 read-only register.
@@ -2152,9 +2155,11 @@ Where requests meet
        dropped, and a later capture access waits for it and is answered with
        status 3 if that takes another 1,024 cycles.
    * - Health record read while a newer record completes
-     - Each word comes from the last complete record at the time of its read,
-       so the 16 words of one pass can come from two records. HEALTH_RECORDS
-       read before and after the words shows it.
+     - The read of word 0 holds the last complete record, and words 1 to 15
+       come from it while newer records complete, so the 16 words of one pass
+       from word 0 come from one record. A newer record that completes in the
+       cycle of the word 0 read is not the one held; the next read of word 0
+       returns it.
    * - Command arriving during a reset of the host port
      - Lost with the Ethernet layer's buffers. After the reset the board
        answers no command for HOST_LIFETIME.

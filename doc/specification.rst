@@ -1959,10 +1959,13 @@ of order, or the link leaving word lock or FIFO ready) discards the record
 being gathered. The last complete record stays readable, also after the link
 is lost, until a newer one completes, and HEALTH_RECORDS counts the records
 completed since the proc reset. Until the first record completes the record
-reads as zeros. A record changes between two reads when a newer one completes,
-so the host reads HEALTH_RECORDS before and after the 16 words and repeats the
-reads when the count has changed. A receiver completes a record every 16
-frames (3.2 us).
+reads as zeros. A receiver completes a record every 16 frames (3.2 us), faster
+than 16 register reads, so a read of word 0 holds the record: it returns word
+0 of the last complete record, and words 1 to 15 then return that same record
+until word 0 of the link is read again, while newer records go on completing
+in a third buffer. The 16 words read in order from word 0, as the health
+report reads them, therefore come from one record. Words 1 to 15 return zeros
+until a read of word 0 has found a complete record.
 
 Built-in test has three functions, selected by registers.
 

@@ -79,6 +79,19 @@ $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus: $(DWELL_VLT) $(DWELL_TB_REGBUS)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_regbus --Mdir $(@D) \
 	  $(DWELL_VLT) $(DWELL_TB_REGBUS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+# tb_health_record again, on a record unit that holds the done bank of the read's own cycle
+# rather than the one word 0 came from
+$(DWELL_DIR)/sim/held_now/dbf_health_record.sv: rtl/ctrl/dbf_health_record.sv
+	@mkdir -p $(@D)
+	sed 's/assign held_next = take ? done_last : held_bank;/assign held_next = take ? done_bank : held_bank;/' $< > $@.tmp
+	! cmp -s $< $@.tmp
+	mv $@.tmp $@
+
+$(DWELL_DIR)/sim/held_now/Vtb_health_record: $(DWELL_VLT) rtl/dbf_pkg.sv $(DWELL_DIR)/sim/held_now/dbf_health_record.sv \
+                                             tb/unit/ctrl_dev/tb_health_record.sv
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_health_record --Mdir $(@D) \
+	  $^ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
 # tb_dwell again, on a package that codes the dwell in use as bits [2:0]
 $(DWELL_DIR)/sim/low_bits/dbf_pkg.sv: rtl/dbf_pkg.sv
 	@mkdir -p $(@D)
@@ -94,11 +107,13 @@ $(DWELL_DIR)/sim/low_bits/Vtb_dwell: $(DWELL_VLT) $(DWELL_DIR)/sim/low_bits/dbf_
 # the planted runs use a receiver that ignores the in-force mark, a choice
 # expected a cycle late, a package with the dwell in use as bits [2:0], a
 # bridge check that expects a request to survive a proc reset, a
-# TICK_CONTROL read expected saturated and a health record expected across a
-# lost frame, and each must fail. tb_dwell stops at its first failing test in
+# TICK_CONTROL read expected saturated, a health record expected across a
+# lost frame and a record unit that holds the wrong bank on a word 0 read, and
+# each must fail. tb_dwell stops at its first failing test in
 # these runs
 dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_regbus \
-            $(DWELL_DIR)/sim/low_bits/Vtb_dwell $(DWELL_DIR)/sim/tb_health_record/Vtb_health_record
+            $(DWELL_DIR)/sim/low_bits/Vtb_dwell $(DWELL_DIR)/sim/tb_health_record/Vtb_health_record \
+            $(DWELL_DIR)/sim/held_now/Vtb_health_record
 	timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell > $(DWELL_DIR)/sim/tb_dwell/run.log 2>&1 \
 	  || { tail -30 $(DWELL_DIR)/sim/tb_dwell/run.log; exit 1; }
 	grep -E '^(test|prt_repeats|one_prt|sequence_wrap)' $(DWELL_DIR)/sim/tb_dwell/run.log
@@ -114,6 +129,10 @@ dwell-test: $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell $(DWELL_DIR)/sim/tb_regbus/Vtb_r
 	timeout 60 $(DWELL_DIR)/sim/tb_health_record/Vtb_health_record +plant=no_gap > $(DWELL_DIR)/sim/tb_health_record/plant.log 2>&1; \
 	  grep -q '^error: gap' $(DWELL_DIR)/sim/tb_health_record/plant.log || { echo "planted health record expectation was not caught"; exit 1; }
 	@echo "planted health record expectation caught: $$(grep -m1 '^error: gap' $(DWELL_DIR)/sim/tb_health_record/plant.log)"
+	timeout 60 $(DWELL_DIR)/sim/held_now/Vtb_health_record > $(DWELL_DIR)/sim/held_now/run.log 2>&1; \
+	  grep -q '^error: complete_before_word0_answer' $(DWELL_DIR)/sim/held_now/run.log \
+	  || { echo "health record unit holding the wrong bank was not caught"; exit 1; }
+	@echo "planted held bank caught: $$(grep -m1 '^error: complete_before_word0_answer' $(DWELL_DIR)/sim/held_now/run.log)"
 	if timeout 120 $(DWELL_DIR)/sim/tb_dwell/Vtb_dwell +plant=apply_any +stop > $(DWELL_DIR)/sim/tb_dwell/plant.log 2>&1; then \
 	  echo "receiver applying any message was not caught"; exit 1; fi
 	grep -q '^FAIL' $(DWELL_DIR)/sim/tb_dwell/plant.log

@@ -102,6 +102,7 @@ module dbf_ctrl (
   logic [3:0][7:0]  link_ack;
   logic [4:0]       bit_pattern;
   logic [31:0]      bit_period;
+  logic             record_start;
   logic [1:0]       record_link;
   logic [3:0]       record_index;
   logic [15:0]      record_word;
@@ -156,6 +157,7 @@ module dbf_ctrl (
     .rx_delay_manual    (rx_delay_manual),
     .rx_status          (rx_status),
     .rx_eye             (rx_eye),
+    .record_start       (record_start),
     .record_link        (record_link),
     .record_index       (record_index),
     .record_word        (record_word),
@@ -279,6 +281,7 @@ module dbf_ctrl (
     .status_valid (link_status_valid),
     .status_index (link_status_index),
     .status_word  (link_status_word),
+    .read_start   (record_start),
     .read_link    (record_link),
     .read_index   (record_index),
     .read_word    (record_word),

@@ -56,6 +56,7 @@ module dbf_proc_regs (
   output logic [3:0]       rx_delay_manual,
   input  logic [3:0][31:0] rx_status,
   input  logic [3:0][63:0] rx_eye,
+  output logic             record_start,
   output logic [1:0]       record_link,
   output logic [3:0]       record_index,
   input  logic [15:0]      record_word,
@@ -96,12 +97,12 @@ module dbf_proc_regs (
   logic        read_ok_next, write_ok_next, write_control_next, write_holdoff_next, write_missing_next;
   logic        write_phase_next, write_rejoin_next, write_stage_next, write_commit_next, write_weight_next;
   logic        write_reference_next, write_delay_next, write_link_control_next, write_bit_pattern_next;
-  logic        write_bit_period_next, external_next;
+  logic        write_bit_period_next, external_next, record_first_next;
   logic        read_ok, write_ok;
   logic        write_control, write_holdoff, write_missing, write_phase, write_rejoin;
   logic        write_stage, write_commit, write_weight, write_reference;
   logic        write_delay, write_link_control, write_bit_pattern, write_bit_period;
-  logic        external;
+  logic        external, record_first;
   logic [1:0]  link;
 
   assign link         = page[1:0];
@@ -126,6 +127,7 @@ module dbf_proc_regs (
     write_bit_pattern_next  = 1'b0;
     write_bit_period_next   = 1'b0;
     external_next        = 1'b0;
+    record_first_next    = 1'b0;
 
     case (page)
       8'h01: if (offset[15:8] == '0) begin
@@ -187,8 +189,9 @@ module dbf_proc_regs (
 
       8'h10, 8'h11, 8'h12, 8'h13: if (offset[15:5] == '0) begin
         if (offset[4]) begin
-          read_ok_next    = 1'b1;
-          read_value_next = 32'(record_word);
+          read_ok_next      = 1'b1;
+          read_value_next   = 32'(record_word);
+          record_first_next = offset[3:0] == 4'd0;
         end else begin
           case (offset[3:0])
             4'd0: begin read_ok_next = 1'b1; write_ok_next = 1'b1; write_delay_next = 1'b1;
@@ -230,12 +233,16 @@ module dbf_proc_regs (
     write_bit_pattern  <= write_bit_pattern_next;
     write_bit_period   <= write_bit_period_next;
     external           <= external_next;
+    record_first       <= record_first_next;
   end
 
   // access and response
   logic do_write;
 
   assign do_write = start && !external && pbus_we && write_ok;
+
+  // a read of health record word 0 makes words 1 to 15 return the same record
+  assign record_start = start && !pbus_we && record_first;
 
   // capture accesses go out as one strobe and wait for the answer. A request withdrawn by
   // the host time-out drops its late answer, and no new strobe leaves until that has come

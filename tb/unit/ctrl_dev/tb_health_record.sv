@@ -10,13 +10,14 @@ module tb_health_record;
   logic [3:0]       locked = '1, status_valid = '0;
   logic [3:0][3:0]  status_index = '0;
   logic [3:0][15:0] status_word = '0;
+  logic             read_start = 1'b0;
   logic [1:0]       read_link = '0;
   logic [3:0]       read_index = '0;
   logic [15:0]      read_word;
   logic [3:0][15:0] records;
 
   dbf_health_record dut (.clk, .rst, .locked, .status_valid, .status_index, .status_word,
-                         .read_link, .read_index, .read_word, .records);
+                         .read_start, .read_link, .read_index, .read_word, .records);
 
   string plant = "";
   int    errors = 0, test_errors;
@@ -53,17 +54,56 @@ module tb_health_record;
     for (int i = first; i <= last; i++) if (i != skip) status(link, i % 16, serial);
   endtask
 
-  // the record read back must be the one of this serial, word by word
-  task automatic expect_record(input int link, input int serial, input int count);
-    check(int'(records[link]) == count, $sformatf("link %0d: %0d records, expected %0d", link, records[link], count));
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [15:0] word_of(input int link, input int serial, input int index);
+    return (serial < 0) ? 16'h0 : {4'(link), 8'(serial), 4'(index)};
+  endfunction
+
+  // a read of word 0 as the register block makes it: the word of one cycle is answered in the
+  // next, which is the cycle of read_start; a status entry may be given in either cycle
+  task automatic read_word0(input int link, input int serial, input int status_at = -1,
+                            input int status_index_given = 15, input int status_serial = 0);
+    @(negedge clk);
+    read_link  = 2'(link);
+    read_index = 4'd0;
+    if (status_at == 0) begin
+      status_valid[link] = 1'b1;
+      status_index[link] = 4'(status_index_given);
+      status_word[link]  = word_of(link, status_serial, status_index_given);
+    end
+    #1;
+    check(read_word == word_of(link, serial, 0),
+          $sformatf("link %0d word 0 reads %h, expected serial %0d", link, read_word, serial));
+    @(negedge clk);
+    status_valid[link] = 1'b0;
+    read_start = 1'b1;
+    if (status_at == 1) begin
+      status_valid[link] = 1'b1;
+      status_index[link] = 4'(status_index_given);
+      status_word[link]  = word_of(link, status_serial, status_index_given);
+    end
+    @(negedge clk);
+    read_start         = 1'b0;
+    status_valid[link] = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
+  // words 1 to 15 must come from the record of this serial
+  task automatic expect_rest(input int link, input int serial);
+    for (int i = 1; i < 16; i++) begin
       @(negedge clk);
       read_link = 2'(link);
       read_index = 4'(i);
       #1;
-      check(read_word == ((serial < 0) ? 16'h0 : {4'(link), 8'(serial), 4'(i)}),
+      check(read_word == word_of(link, serial, i),
             $sformatf("link %0d word %0d reads %h, expected serial %0d", link, i, read_word, serial));
     end
+  endtask
+
+  // the record read back from word 0 on must be the one of this serial, word by word
+  task automatic expect_record(input int link, input int serial, input int count);
+    check(int'(records[link]) == count, $sformatf("link %0d: %0d records, expected %0d", link, records[link], count));
+    read_word0(link, serial);
+    expect_rest(link, serial);
   endtask
 
   initial begin
@@ -121,12 +161,57 @@ module tb_health_record;
     for (int k = 0; k < 3; k++) check(records[k] == 16'(k == 0 ? 2 : 2), $sformatf("link %0d count changed", k));
     end_test();
 
+    // a record that completes while its words are read does not mix into them: words 1 to 15
+    // stay with the record that word 0 came from until word 0 is read again
+    begin_test("held_while_reading");
+    run(0, 0, 15, 20);
+    expect_record(0, 20, 3);
+    run(0, 0, 15, 21);
+    check(records[0] == 16'd4, "record 21 not counted");
+    expect_rest(0, 20);
+    run(0, 0, 15, 22);
+    expect_rest(0, 20);
+    expect_record(0, 22, 5);
+    end_test();
+
+    // the last word of a record in the cycle whose word 0 is answered: word 0 came from the
+    // record before, and so do words 1 to 15, also after two more records
+    begin_test("complete_before_word0_answer");
+    run(0, 0, 14, 23);
+    read_word0(0, 22, 0, 15, 23);
+    check(records[0] == 16'd6, "record 23 not counted");
+    expect_rest(0, 22);
+    run(0, 0, 15, 24);
+    run(0, 0, 15, 25);
+    expect_rest(0, 22);
+    expect_record(0, 25, 8);
+    end_test();
+
+    // the last word of a record in the cycle of read_start itself
+    begin_test("complete_at_word0_answer");
+    run(0, 0, 14, 26);
+    read_word0(0, 25, 1, 15, 26);
+    check(records[0] == 16'd9, "record 26 not counted");
+    expect_rest(0, 25);
+    run(0, 0, 15, 27);
+    run(0, 0, 15, 28);
+    expect_rest(0, 25);
+    expect_record(0, 28, 11);
+    end_test();
+
+    // each link holds the record of its own last word 0 read, whatever the other links do
+    begin_test("held_per_link");
+    expect_rest(3, 13);
+    expect_rest(1, 6);
+    end_test();
+
     begin_test("reset");
     @(negedge clk);
     rst = 1'b1;
     @(negedge clk);
     rst = 1'b0;
     for (int k = 0; k < 4; k++) expect_record(k, -1, 0);
+    for (int k = 0; k < 4; k++) expect_rest(k, -1);
     end_test();
 
     if (errors == 0) $display("PASS");

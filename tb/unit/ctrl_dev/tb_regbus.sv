@@ -63,6 +63,9 @@ module tb_regbus;
   logic [4:0]       bit_pattern;
   logic [31:0]      bit_period;
   logic [1:0]       record_link;
+  logic             record_start;
+  int               record_starts = 0;
+  logic [1:0]       record_start_link;
   logic [3:0]       record_index;
   logic [3:0][63:0] rx_eye = {64'h8A55_0102_0304_0506, 64'h0, 64'h0, 64'h8F30_8E31_0000_0042};
   logic [3:0][15:0] records = {16'd0, 16'd0, 16'd0, 16'd5};
@@ -73,6 +76,11 @@ module tb_regbus;
   logic [31:0]      xreg_wdata, xreg_rdata = '0;
   logic [1:0]       xreg_status = '0;
 
+  always @(posedge clk_proc) if (record_start) begin
+    record_starts++;
+    record_start_link = record_link;
+  end
+
   dbf_proc_regs regs (
     .clk(clk_proc), .rst(rst_proc),
     .pbus_req, .pbus_we, .pbus_addr, .pbus_wdata, .pbus_ack, .pbus_rdata, .pbus_status,
@@ -82,7 +90,7 @@ module tb_regbus;
     .desc_words, .desc_commit, .queue_full, .queue_level,
     .wt_we, .wt_pol, .wt_addr, .wt_data, .ref_we, .ref_pol, .ref_addr, .ref_data,
     .rx_lane_delay, .rx_resync, .rx_delay_manual, .rx_status({32'h0, 32'h0, 32'h0, 32'h0001_0003}),
-    .rx_eye, .record_link, .record_index, .record_word({10'b0, record_link, record_index}), .records,
+    .rx_eye, .record_start, .record_link, .record_index, .record_word({10'b0, record_link, record_index}), .records,
     .prt_count(32'd77), .ignored_edges(32'd1), .missing_triggers(32'd2),
     .link_locked(4'hF), .link_aligned(4'h7), .line_mask(4'h8), .link_misaligned(4'h0),
     .link_dwell_fail, .link_dropped,
@@ -329,10 +337,18 @@ module tb_regbus;
     expect_write(24'h100003, 32'h0, BUS_DECODE_ERROR);
     expect_read(24'h100005, BUS_OK, 32'd5);
     expect_read(24'h110005, BUS_OK, 32'd0);
+    // a read of health record word 0, and only that, tells the record unit to hold the record
     expect_read(24'h100010, BUS_OK, 32'h00);
+    check(record_starts == 1 && record_start_link == 2'd0, $sformatf("%0d record starts after word 0 of link 0",
+                                                                     record_starts));
     expect_read(24'h12001F, BUS_OK, 32'h2F);
     expect_read(24'h13001A, BUS_OK, 32'h3A);
     expect_write(24'h100010, 32'h0, BUS_DECODE_ERROR);
+    expect_read(24'h120011, BUS_OK, 32'h21);
+    check(record_starts == 1, $sformatf("%0d record starts after reads of other words and a write", record_starts));
+    expect_read(24'h120010, BUS_OK, 32'h20);
+    check(record_starts == 2 && record_start_link == 2'd2, $sformatf("%0d record starts after word 0 of link 2",
+                                                                     record_starts));
     expect_read(24'h100006, BUS_DECODE_ERROR, 0);
     expect_read(24'h10000F, BUS_DECODE_ERROR, 0);
     expect_read(24'h100020, BUS_DECODE_ERROR, 0);
