@@ -44,7 +44,7 @@ PNR_FLAGS = $(DEVICE_FLAGS) --json $(SYNTH_DIR)/dbf_top.json $(addprefix --lpf ,
 
 pnr: synth pins
 	@mkdir -p $(PNR_DIR)/seed$(SEED)
-	PLACEMENT_OUT=$(PNR_DIR)/seed$(SEED)/placement.json \
+	PLACEMENT_OUT=$(PNR_DIR)/seed$(SEED)/placement.json ROUTING_OUT=$(PNR_DIR)/seed$(SEED)/routing.json \
 	$(STAGE) $(PNR_DIR)/seed$(SEED)/pnr.stamp --out $(PNR_DIR)/seed$(SEED)/dbf_top.config \
 	  --in $(SYNTH_DIR)/dbf_top.json $(LPF) $(FLOORPLAN) -- $(NEXTPNR) $(PNR_FLAGS)
 
