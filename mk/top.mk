@@ -60,7 +60,8 @@ ci:
 # context, place and route on the committed seed and three others, and the bitstream
 RELEASE_SEEDS = 1 2 3 4
 OOC_TARGETS   = align-ooc beam-ooc dwell-ooc lane-ooc link-ooc eth-ooc host-ooc sdram-ooc capture-ooc
-RELEASE_OPEN  = gate-smoke fourstate-top crossing-report
+# a make file that builds one of these adds its name to RELEASE_BUILT
+RELEASE_OPEN  = $(filter-out $(RELEASE_BUILT),gate-smoke fourstate-top crossing-report)
 # long unit runs and planted faults of the newer units
 RELEASE_UNITS = sdram-mutants capture-mutants hosttb-mutants sdram-memtest-full capture-full-memory host-cases-planted
 
