@@ -106,6 +106,18 @@ module tb_health_record;
     expect_rest(link, serial);
   endtask
 
+  // record serial + 1 completes in the cycle status_at of a word 0 read that answers with serial
+  task automatic race(input int status_at, input int serial, input int count);
+    run(0, 0, 14, serial + 1);
+    read_word0(0, serial, status_at, 15, serial + 1);
+    check(int'(records[0]) == count - 2, $sformatf("record %0d not counted", serial + 1));
+    expect_rest(0, serial);
+    run(0, 0, 15, serial + 2);
+    run(0, 0, 15, serial + 3);
+    expect_rest(0, serial);
+    expect_record(0, serial + 3, count);
+  endtask
+
   initial begin
     void'($value$plusargs("plant=%s", plant));
     repeat (4) @(negedge clk);
@@ -174,29 +186,15 @@ module tb_health_record;
     expect_record(0, 22, 5);
     end_test();
 
-    // the last word of a record in the cycle whose word 0 is answered: word 0 came from the
-    // record before, and so do words 1 to 15, also after two more records
+    // the last word of a record in the cycle whose word 0 is answered, and in the cycle of
+    // read_start itself: word 0 came from the record before, and so do words 1 to 15, also
+    // after two more records
     begin_test("complete_before_word0_answer");
-    run(0, 0, 14, 23);
-    read_word0(0, 22, 0, 15, 23);
-    check(records[0] == 16'd6, "record 23 not counted");
-    expect_rest(0, 22);
-    run(0, 0, 15, 24);
-    run(0, 0, 15, 25);
-    expect_rest(0, 22);
-    expect_record(0, 25, 8);
+    race(0, 22, 8);
     end_test();
 
-    // the last word of a record in the cycle of read_start itself
     begin_test("complete_at_word0_answer");
-    run(0, 0, 14, 26);
-    read_word0(0, 25, 1, 15, 26);
-    check(records[0] == 16'd9, "record 26 not counted");
-    expect_rest(0, 25);
-    run(0, 0, 15, 27);
-    run(0, 0, 15, 28);
-    expect_rest(0, 25);
-    expect_record(0, 28, 11);
+    race(1, 25, 11);
     end_test();
 
     // each link holds the record of its own last word 0 read, whatever the other links do

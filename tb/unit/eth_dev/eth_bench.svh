@@ -161,3 +161,18 @@
       rgmii_rxd    <= status_nibble;
     end
   endtask
+
+  task automatic finish();
+    if (errors != 0) begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  endtask
+
+  initial begin
+    #20ms;
+    $display("FAIL: time-out");
+    $fatal(1);
+  end

@@ -332,18 +332,7 @@ module tb_eth_loop;
     check(eth_count[15] == 9, $sformatf("frames taken %0d", eth_count[15]));
     for (int i = 0; i < 16; i++) $display("count %2d: %0d", i, eth_count[i]);
 
-    if (errors != 0) begin
-      $display("FAIL: %0d errors", errors);
-      $fatal(1);
-    end
-    $display("PASS");
-    $finish;
-  end
-
-  initial begin
-    #20ms;
-    $display("FAIL: time-out");
-    $fatal(1);
+    finish();
   end
 
 endmodule

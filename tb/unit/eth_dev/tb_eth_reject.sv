@@ -105,18 +105,7 @@ module tb_eth_reject;
     repeat (1500) @(posedge clk_host);
     check(delivered == 1, $sformatf("%0d datagrams delivered at the end", delivered));
 
-    if (errors != 0) begin
-      $display("FAIL: %0d errors", errors);
-      $fatal(1);
-    end
-    $display("PASS");
-    $finish;
-  end
-
-  initial begin
-    #20ms;
-    $display("FAIL: time-out");
-    $fatal(1);
+    finish();
   end
 
 endmodule
