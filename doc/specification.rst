@@ -1321,10 +1321,11 @@ so that no stage has more than a few levels of logic. The testbench checks
 that the address and write data hold from a cycle before the request until the
 answer. The pbus and sbus bridges answer status 3 after 1,024 cycles
 themselves, and the master ends an access after 1,056 cycles with status 3
-only if a bridge never answers. A bridge holds each request for one cycle
-while it registers the address decode and the time-out compare, so its
-answer is steered only by registers, and the request reaches the other
-domain one host cycle later than the decode alone would allow.
+only if a bridge never answers. A bridge registers its address decode
+from the address of the cycle before the request, which the master sets a
+cycle ahead and holds until the answer on both buses (the host core's unit
+bench checks it), and it registers its time-out compare, so its answer is
+steered only by registers and takes no cycle more.
 
 Ethernet layer
 ~~~~~~~~~~~~~~

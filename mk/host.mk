@@ -26,19 +26,23 @@ $(HOST_DIR)/sim/Vtb_host_core: $(HOST_VLT) $(HOST_RTL) $(HOST_TB) tb/prims/PDPW1
 
 # planted faults in copies of the RTL: a repeat that gets no stored response,
 # a repeat executed again, no wait after reset, a master that moves the
-# address in the cycle of its request to the host block, a service reset that
+# address in the cycle of its request to the host block, one that moves it in
+# the cycle of its request to the proc bridge, a service reset that
 # does not wait for the health report in the transmitter, and a millisecond
 # count that does not restart with each report
-HOST_CORE_PLANTS = no_stored_response repeat_executes no_lifetime address_moves reset_cuts_report free_running_ms
+HOST_CORE_PLANTS = no_stored_response repeat_executes no_lifetime address_moves bus_address_moves reset_cuts_report \
+                   free_running_ms
 HOST_PLANT_no_stored_response = s/is_repeat   <= sequence_number == last_executed;/is_repeat   <= 1'b0;/
 HOST_PLANT_repeat_executes    = s/is_expected <= sequence_number == session_expected;/is_expected <= sequence_number == session_expected || sequence_number == last_executed;/
 HOST_PLANT_no_lifetime        = s/lifetime_wait <= 1'b1;/lifetime_wait <= 1'b0;/
 HOST_PLANT_address_moves      = s/state     <= LOCAL;/state     <= LOCAL; held_addr[0] <= !held_addr[0];/
+HOST_PLANT_bus_address_moves  = s/state    <= PBUS;/state    <= PBUS; held_addr[0] <= !held_addr[0];/
 HOST_FILE_no_stored_response  = dbf_host_command.sv
 HOST_FILE_repeat_executes     = dbf_host_command.sv
 HOST_FILE_no_lifetime         = dbf_host_command.sv
 HOST_PLANT_reset_cuts_report  = s/service_pending \&\& service_hold \&\& !service_busy/service_pending \&\& service_hold/
 HOST_FILE_address_moves       = dbf_host_master.sv
+HOST_FILE_bus_address_moves   = dbf_host_master.sv
 HOST_PLANT_free_running_ms    = s/ || starting ? '0/ ? '0/
 HOST_FILE_reset_cuts_report   = dbf_host_core.sv
 HOST_FILE_free_running_ms     = dbf_host_health.sv

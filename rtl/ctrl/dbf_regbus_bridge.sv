@@ -53,9 +53,7 @@ module dbf_regbus_bridge (
   );
 
   // host side
-  // a request is held for one cycle in DECODE, so that its target is decided from registers:
-  // the address decode and the time-out compare are registered before they steer the answer
-  typedef enum logic [1:0] { IDLE, DECODE, LOCAL, PROC } state_t;
+  typedef enum logic [1:0] { IDLE, LOCAL, PROC } state_t;
 
   state_t      state;
   logic        req_level;
@@ -65,8 +63,15 @@ module dbf_regbus_bridge (
   logic [10:0] waiting, waiting_next;
   logic        is_local, bad_local, timed_out;
 
-  // waiting counts the cycles since the request arrived; timed_out is high in the cycle in
-  // which waiting reaches TIMEOUT_CYCLES - 1
+  // the master sets the address a cycle before it raises the request and holds it until the
+  // answer (its unit bench checks this), so the decode is registered from the address of the
+  // cycle before and the answer is steered only by registers
+  always_ff @(posedge clk_host) begin
+    is_local  <= hbus_addr[23:16] == '0;
+    bad_local <= hbus_addr[23:16] == '0 && hbus_addr[15:8] != '0;
+  end
+
+  // timed_out is high in the cycle in which waiting reaches TIMEOUT_CYCLES - 1
   assign waiting_next = waiting + 11'd1;
 
   assign local_req   = state == LOCAL;
@@ -83,53 +88,49 @@ module dbf_regbus_bridge (
       hbus_status <= BUS_OK;
       waiting     <= '0;
       timed_out   <= 1'b0;
-      is_local    <= 1'b0;
-      bad_local   <= 1'b0;
       held_addr   <= '0;
       held_we     <= 1'b0;
       held_wdata  <= '0;
     end else begin
-      hbus_ack <= 1'b0;
+      hbus_ack  <= 1'b0;
+      timed_out <= 1'b0;
 
       case (state)
         IDLE: begin
-          waiting   <= '0;
-          timed_out <= 1'b0;
           if (hbus_req && !hbus_ack) begin
-            state      <= DECODE;
-            waiting    <= 11'd1;
-            is_local   <= hbus_addr[23:16] == '0;
-            bad_local  <= hbus_addr[23:16] == '0 && hbus_addr[15:8] != '0;
-            held_addr  <= hbus_addr;
-            held_we    <= hbus_we;
-            held_wdata <= hbus_wdata;
-          end
-        end
-
-        DECODE: begin
-          waiting   <= waiting_next;
-          timed_out <= waiting_next == 11'(TIMEOUT_CYCLES - 1);
-          if (bad_local) begin
-            state       <= IDLE;
-            hbus_ack    <= 1'b1;
-            hbus_rdata  <= '0;
-            hbus_status <= BUS_DECODE_ERROR;
-          end else if (is_local) begin
-            state <= LOCAL;
-          end else if (proc_in_reset) begin
-            state       <= IDLE;
-            hbus_ack    <= 1'b1;
-            hbus_rdata  <= '0;
-            hbus_status <= BUS_DOMAIN_RESET;
-          end else if (!ack_seen) begin
-            state     <= PROC;
-            req_level <= 1'b1;
-          end else if (timed_out) begin
-            // the previous access has not released its acknowledge yet
-            state       <= IDLE;
-            hbus_ack    <= 1'b1;
-            hbus_rdata  <= '0;
-            hbus_status <= BUS_TIMEOUT;
+            waiting   <= waiting_next;
+            timed_out <= waiting_next == 11'(TIMEOUT_CYCLES - 1);
+            if (bad_local) begin
+              hbus_ack    <= 1'b1;
+              hbus_rdata  <= '0;
+              hbus_status <= BUS_DECODE_ERROR;
+              waiting     <= '0;
+              timed_out   <= 1'b0;
+            end else if (is_local) begin
+              state      <= LOCAL;
+              held_addr  <= hbus_addr;
+              held_we    <= hbus_we;
+              held_wdata <= hbus_wdata;
+            end else if (proc_in_reset) begin
+              hbus_ack    <= 1'b1;
+              hbus_rdata  <= '0;
+              hbus_status <= BUS_DOMAIN_RESET;
+              waiting     <= '0;
+              timed_out   <= 1'b0;
+            end else if (!ack_seen) begin
+              state      <= PROC;
+              req_level  <= 1'b1;
+              held_addr  <= hbus_addr;
+              held_we    <= hbus_we;
+              held_wdata <= hbus_wdata;
+            end else if (timed_out) begin
+              // the previous access has not released its acknowledge yet
+              hbus_ack    <= 1'b1;
+              hbus_rdata  <= '0;
+              hbus_status <= BUS_TIMEOUT;
+              waiting     <= '0;
+              timed_out   <= 1'b0;
+            end
           end
         end
 
@@ -139,6 +140,8 @@ module dbf_regbus_bridge (
             hbus_ack    <= 1'b1;
             hbus_rdata  <= local_rdata;
             hbus_status <= local_status;
+            waiting     <= '0;
+            timed_out   <= 1'b0;
           end
         end
 
@@ -153,6 +156,8 @@ module dbf_regbus_bridge (
             hbus_status <= proc_in_reset ? BUS_DOMAIN_RESET
                          : ack_seen      ? pbus_status
                          :                 BUS_TIMEOUT;
+            waiting     <= '0;
+            timed_out   <= 1'b0;
           end
         end
 

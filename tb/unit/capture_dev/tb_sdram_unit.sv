@@ -224,10 +224,12 @@ module tb_sdram_unit;
                                  output logic [31:0] result, output logic [1:0] status);
     @(posedge clk_host);
     #1;
-    sbus_req = 1'b1;
     sbus_we = write;
     sbus_addr = address;
     sbus_wdata = value;
+    @(posedge clk_host);
+    #1;
+    sbus_req = 1'b1;
     do begin
       @(posedge clk_host);
       #1;

@@ -168,10 +168,15 @@ module tb_regbus;
 
   task automatic access(input logic we, input logic [23:0] addr, input logic [31:0] data,
                         output logic [1:0] status, output logic [31:0] value, output int cycles);
-    hbus_req   <= 1'b1;
-    hbus_we    <= we;
-    hbus_addr  <= addr;
-    hbus_wdata <= data;
+    // the address and data a cycle ahead of the request, as the register master gives them,
+    // unless they are already in place
+    if (hbus_we !== we || hbus_addr !== addr || hbus_wdata !== data) begin
+      hbus_we    <= we;
+      hbus_addr  <= addr;
+      hbus_wdata <= data;
+      @(posedge clk_host);
+    end
+    hbus_req <= 1'b1;
     cycles = 0;
     do begin
       @(posedge clk_host);
@@ -440,7 +445,10 @@ module tb_regbus;
     // either performed and acknowledged, or refused and not performed
     begin_test("first_cycle_after_reset");
     for (int offset = 0; offset < 12; offset++) begin
-      rst_proc <= 1'b1;
+      rst_proc   <= 1'b1;
+      hbus_we    <= 1'b1;
+      hbus_addr  <= 24'h010003;
+      hbus_wdata <= 32'(100 + offset);
       repeat (6) @(posedge clk_host);
       @(posedge clk_proc_free);
       rst_proc <= 1'b0;
@@ -462,10 +470,11 @@ module tb_regbus;
     // proc reset while a request waits for its acknowledge
     begin_test("reset_mid_access");
     proc_clock_on <= 1'b0;
-    hbus_req   <= 1'b1;
     hbus_we    <= 1'b1;
     hbus_addr  <= 24'h010003;
     hbus_wdata <= 32'd555;
+    @(posedge clk_host);
+    hbus_req   <= 1'b1;
     repeat (20) @(posedge clk_host);
     rst_proc <= 1'b1;
     cycles = 0;

@@ -221,6 +221,22 @@ module tb_host_core;
     address_before = dut.local_addr;
   end
 
+  // the bridges register their address decode, so the pbus and sbus address and write data must
+  // also hold from the cycle before the request until the request falls
+  logic [23:0] bus_address_before [2];
+  logic [31:0] bus_wdata_before [2];
+  logic [1:0]  bus_we_before;
+
+  always @(negedge clk) begin
+    if (pbus_req && {pbus_we, pbus_addr, pbus_wdata} != {bus_we_before[0], bus_address_before[0], bus_wdata_before[0]})
+      hold_errors++;
+    if (sbus_req && {sbus_we, sbus_addr, sbus_wdata} != {bus_we_before[1], bus_address_before[1], bus_wdata_before[1]})
+      hold_errors++;
+    bus_address_before = '{pbus_addr, sbus_addr};
+    bus_wdata_before   = '{pbus_wdata, sbus_wdata};
+    bus_we_before      = {sbus_we, pbus_we};
+  end
+
   // soft reset pulses seen
   logic [15:0] soft_seen = '0;
 
@@ -570,7 +586,7 @@ module tb_host_core;
     end_test();
 
     begin_test("host_block_hold");
-    check(hold_errors == 0, $sformatf("%0d cycles with the host block address or data moving", hold_errors));
+    check(hold_errors == 0, $sformatf("%0d cycles with a bus address or data moving", hold_errors));
     end_test();
 
     $display("%s", errors == 0 ? "PASS" : "FAIL");

@@ -142,10 +142,11 @@ module tb_sdram_smoke;
   task automatic bus(input bit write, input logic [23:0] address, input logic [31:0] value,
                      output logic [31:0] data, output logic [1:0] status);
     @(negedge clk_host);
-    sbus_req   = 1'b1;
     sbus_we    = write;
     sbus_addr  = address;
     sbus_wdata = value;
+    @(negedge clk_host);
+    sbus_req   = 1'b1;
     do @(negedge clk_host); while (!sbus_ack);
     data   = sbus_rdata;
     status = sbus_status;
