@@ -251,6 +251,7 @@ module dbf_proc_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       xreg_req    <= 1'b0;
+      xreg_we     <= 1'b0;
       sent        <= 1'b0;
       outstanding <= 1'b0;
     end else begin

@@ -38,6 +38,7 @@ module dbf_eth_mac_tx (
       state <= GAP;
       count <= '0;
       tx_en <= 1'b0;
+      tx_byte <= '0;
     end else begin
       case (state)
         IDLE: begin

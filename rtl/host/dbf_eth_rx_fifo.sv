@@ -174,8 +174,9 @@ module dbf_eth_rx_fifo (
   // registered, so it shows a release two cycles after rd_release
   always_ff @(posedge rd_clk) rd_frame_ready <= !rd_rst && frame_base != commit_seen;
 
+  // the read pointer follows the frame base only once the base holds the commit pointer
   always_ff @(posedge rd_clk) begin
-    if (read_published != frame_base) begin
+    if (!rd_rst && read_published != frame_base) begin
       read_published <= read_published + 11'd1;
       read_gray      <= to_gray(read_published + 11'd1);
     end

@@ -24,7 +24,8 @@ module dbf_rx_port #(
 );
 
   // resync request, proc to osc
-  logic resync_pending, resync_request, resync_seen, resync_seen_last, resync_done, resync_osc;
+  logic resync_pending = 1'b0, resync_request = 1'b0;
+  logic resync_seen, resync_seen_last, resync_done, resync_osc;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -88,16 +89,20 @@ module dbf_rx_port #(
   assign in_reset = rst_rx;
   dbf_reset_sync activity_reset (.clk(sclk), .rst_async(divider_reset), .rst(rst_activity));
 
-  // activity toggle, kept out of the rx reset so the detector still sees the clock while held
+  // activity toggle, kept out of the rx reset so the detector still sees the clock while held.
+  // It starts at 0 from configuration, because only the forwarded clock can reset it
   logic [7:0] activity;
+  logic       active_toggle = 1'b0;
+
+  assign clk_active_toggle = active_toggle;
 
   always_ff @(posedge sclk) begin
     if (rst_activity) begin
       activity          <= '0;
-      clk_active_toggle <= 1'b0;
+      active_toggle <= 1'b0;
     end else begin
       activity <= activity + 8'd1;
-      if (activity == 8'hFF) clk_active_toggle <= !clk_active_toggle;
+      if (activity == 8'hFF) active_toggle <= !active_toggle;
     end
   end
 

@@ -19,3 +19,8 @@ lint_off -rule SYMRSVDWORD -file "*rtl/dbf_pkg.sv"
 
 // the framer memory holds each word in both halves and reads one of them
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/dbf_out_framer.sv" -match "*'read_data'*"
+
+// the resync request and the clock activity toggle start at 0 from configuration, because the
+// osc domain reads them before the proc reset and while the forwarded clock is absent
+lint_off -rule PROCASSINIT -file "*rtl/link/dbf_rx_port.sv" -match "*'resync_*'*"
+lint_off -rule PROCASSINIT -file "*rtl/link/dbf_rx_port.sv" -match "*'active_toggle'*"
