@@ -2278,6 +2278,71 @@ reset, the rest of a cut write burst left unmasked, a recovery that never
 precharges, rows left open after the release, and the command pipeline
 reset with the domain.
 
+Unknown values after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the device starts at 0 from configuration, but a register
+without a reset relies on that start, and a soft reset or a clock that starts
+late leaves it holding whatever it last held. The four-state run (``make
+fourstate-top``) starts the whole core with every register unknown and fails
+when a control signal or an output pin is unknown on an edge of its clock
+after its domain's PLL has locked and its reset has been released.
+
+The run simulates ``dbf_core`` as the synthesis front end elaborates it
+(``hierarchy``, ``proc`` and ``memory_collect``, no optimization), with the
+bench values of the three host port waits, in Icarus Verilog. The netlist
+rather than the source is simulated because Icarus rejects several
+constructs of the RTL (unpacked array parameters, structure array members,
+generate indices in port expressions). A condition that is unknown drives
+the netlist's multiplexers to unknown, where an ``if`` in the source would
+take its ``else`` branch, so the netlist is the stricter of the two.
+
+.. list-table:: Four-state run
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - Clocks
+     - clk_ref 10 MHz, clk_osc 25 MHz, rgmii_rxc 125 MHz
+   * - Receiver links
+     - Links 0 and 1 send frames of zero samples from 3 µs. Links 2 and 3
+       are quiet.
+   * - Host port
+     - RGMII idle with in-band status of a full-duplex 1000 Mb/s link, one
+       ARP request for the board's reset address at 15 µs
+   * - Trigger
+     - One pulse at 10 µs
+   * - Length
+     - 60 µs
+   * - Checked
+     - 218 control signals in 11 domains (reset chains, register bus
+       requests and acknowledgements, valid and strobe signals, FIFO
+       pointers, state registers) listed in
+       ``tb/fourstate/control_signals.txt``, on every edge of their clock,
+       and the output pins on both edges of the clocks that drive them:
+       rx_ret, both output links, every SDRAM pin with the release of each
+       data pad, the RGMII transmit pins, phy_reset_n, mdc, mdio and the
+       MDIO output enable
+   * - Passes when
+     - No sample is unknown, every domain leaves reset and is sampled, the
+       ARP request is answered on the transmit pins, and links 0 and 1 are
+       locked in proc.
+
+A PHY reset register whose reset is removed is planted in a second
+elaboration, and the run must fail on phy_reset_n. The first runs found
+five registers without a defined value after their release: the external
+register write enable and the transmit byte, which are now reset, the
+Ethernet receive FIFO's read pointer, which now waits for the end of the
+read reset before it follows the frame base, and the receiver port's resync
+request and clock activity toggle, which clk_osc samples before the proc
+reset and while the forwarded clock is absent and which now start at 0 from
+configuration.
+
+The run does not cover the data paths (samples, weights, references and
+capture records are not listed), the domains of receiver ports 2 and 3,
+the SDRAM read path (no memory is attached, and the data pins read the
+board's pull-down), a capture, or a soft reset.
+
 Clocks
 ------
 
