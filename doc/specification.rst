@@ -2494,7 +2494,7 @@ Clock crossings
      - record FIFO, Gray pointers through two-stage synchronizers
    * - proc to sdram
      - ``capture_armed``
-     - synchronized in ``dbf_sdram``
+     - registered in proc, two-stage synchronizer in ``dbf_sdram``
    * - sdram to host
      - readout data
      - readout FIFO, Gray pointers through two-stage synchronizers

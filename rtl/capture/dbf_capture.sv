@@ -159,7 +159,11 @@ module dbf_capture #(
     end
   end
 
-  assign capture_armed = armed || running;
+  // from a register, because armed falls as running rises and their OR would glitch into the sdram synchronizer
+  always_ff @(posedge clk) begin
+    if (rst) capture_armed <= 1'b0;
+    else     capture_armed <= armed || running;
+  end
 
   // settings of the capture in progress
   logic [7:0][5:0] taps;
