@@ -60,14 +60,17 @@ ci:
 # context, place and route on the committed seed and three others, and the bitstream
 RELEASE_SEEDS = 1 2 3 4
 OOC_TARGETS   = align-ooc beam-ooc dwell-ooc lane-ooc link-ooc eth-ooc host-ooc sdram-ooc capture-ooc
-# a make file that builds one of these adds its name to RELEASE_BUILT
-RELEASE_OPEN  = $(filter-out $(RELEASE_BUILT),gate-smoke fourstate-top crossing-report)
+# whole-design checks: a make file that builds one adds its name to RELEASE_BUILT, and the planted run
+# that shows the check failing to RELEASE_PLANTED
+RELEASE_CHECKS = gate-smoke fourstate-top crossing-report
+RELEASE_OPEN   = $(filter-out $(RELEASE_BUILT),$(RELEASE_CHECKS))
 # long unit runs and planted faults of the newer units
 RELEASE_UNITS = sdram-mutants capture-mutants hosttb-mutants sdram-memtest-full capture-full-memory host-cases-planted
 
 .PHONY: release release-clean pnr-seeds $(RELEASE_OPEN)
 release: release-clean
-	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage-all $(OOC_TARGETS) $(RELEASE_UNITS) reset-tests pnr-seeds bit $(RELEASE_OPEN)
+	@flow/run_targets.sh $(CI_TARGETS) model tb-full coverage-all $(OOC_TARGETS) $(RELEASE_UNITS) reset-tests pnr-seeds bit \
+	  $(RELEASE_CHECKS) $(RELEASE_PLANTED)
 
 release-clean:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; false; }
