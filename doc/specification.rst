@@ -2700,6 +2700,29 @@ With these regions and every unit in the image, clk_proc, clk_sdram and every
 interface clock but clk_host closed on seeds 3 and 4 of place-and-route run 08
 (record ``runs/2026-12-21-pnr08-top-regions``), and clk_host reached 111.46 MHz.
 
+Gate-level simulation
+---------------------
+
+The gate-level smoke test (``make gate-smoke``) runs ``dbf_core`` as the
+release synthesis builds it (``synth_ecp5 -nowidelut``), with the bench values
+of the three host port waits, under the top-level testbench. Verilator
+simulates the netlist on the Yosys models of the LUT, carry, flip-flop and
+distributed RAM cells and on the project's models of the other primitives.
+The case ``gate_smoke`` loads one dwell with its two weight sets and
+references through the RGMII host port and runs one line on all four
+receiver links, with CRC errors on link 2 and links 0 and 3 at +200 and
+-200 ppm. It passes when every check of the bench passes and both output
+links equal the model word for word. A copy of the netlist with one INIT bit
+flipped in a LUT of the H framer's CRC must fail (``make
+gate-smoke-planted``).
+
+The simulation has zero delay and two states, so it checks neither timing
+nor unknown values, which place and route and the four-state run cover. It
+does not run capture or readout through the SDRAM (only its initialization
+and refresh), a soft reset, a reference stop, a fixed sample tick, or more
+than one line. The bench has no probes inside the netlist, so a case that
+needs them stops with an error.
+
 Resources
 ---------
 

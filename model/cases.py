@@ -115,6 +115,15 @@ def _short():
                 note="three lines, two dwells, CRC errors on link 2, links 0 and 3 at +200 and -200 ppm")
 
 
+# the case of make gate-smoke, short enough for the synthesized netlist
+def _gate_smoke():
+    dwells = [Dwell(0x0103, 1, 3, 4, 1, 0, 0xA5A50003)]
+    impairments = [("C", 2, 0, offset, 1) for offset in (5, 300, 777, 1100)]
+    return Case("gate_smoke", 1, dwells, standard_weights((0, 3), (1, 4)), standard_references(*both((1,))),
+                targets=WEATHER, ppm=(200, 0, 0, -200), impairments=impairments,
+                note="one line of one dwell, CRC errors on link 2, links 0 and 3 at +200 and -200 ppm")
+
+
 def _full():
     dwells = [Dwell(0x0201, 4, 0, 0, 0, 20, 0xB0000001), Dwell(0x0202, 4, 5, 6, 3, 91, 0xB0000002),
               Dwell(0x0203, 4, 31, 30, 15, 0, 0xB0000003)]
@@ -378,8 +387,8 @@ def _bit_planted():
                       "25,020")]
 
 
-CASES = {case.name: case for case in (_short(), _full(), _dr01(), _dr02(), _dr03(), _dr07(), _dr08(),
-                                      _dr10_double(), _dr10_missing(), _dr05_lost(), _dr05_late(),
+CASES = {case.name: case for case in (_short(), _gate_smoke(), _full(), _dr01(), _dr02(), _dr03(), _dr07(),
+                                      _dr08(), _dr10_double(), _dr10_missing(), _dr05_lost(), _dr05_late(),
                                       _dr05_rejoin(), _dr11_reference(), _dr14_split(), _dr14_lost_prt(),
                                       _dr14_dwell_code(),
                                       _dr15_return_pair(), _dr15_return_stuck(), _dr16_rephase(),

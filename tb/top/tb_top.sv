@@ -117,6 +117,7 @@ module tb_top;
       accepted.push_back($time);
   end
 
+`ifndef GATE_LEVEL
   // processing resets, for the checker
   integer reset_log;
 
@@ -177,16 +178,19 @@ module tb_top;
       end
     end
   end
+`endif
 
   // cycle phase of the timebase, counted like the RTL from the proc reset release, for a fixed tick written as
   // tick:<slot> by the host model, where the slot is the clk_proc edge index mod 20
   int     proc_phase = 0;
   longint proc_edge_ps = 0;
 
+`ifndef GATE_LEVEL
   always @(posedge dut.clk_proc) begin
     proc_phase <= dut.rst_proc ? 0 : (proc_phase + 1) % 20;
     proc_edge_ps <= $time;
   end
+`endif
 
 
   // host port through the rgmii pins: the host model runs host.txt, batching the accesses that are due
@@ -196,7 +200,12 @@ module tb_top;
 
   tb_eth_host #(.PPM(100), .RUN_SCRIPT(1'b1)) host_port (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+`ifndef GATE_LEVEL
     .proc_phase, .proc_edge_ps, .proc_reset(dut.rst_proc),
+`else
+    // the netlist has no proc reset to probe, so the host model takes proc as in reset and stops at a tick write
+    .proc_phase, .proc_edge_ps, .proc_reset(1'b1),
+`endif
     .write_toggle(host_write_toggle), .write_address(host_write_address), .write_data(host_write_data)
   );
 
@@ -234,6 +243,9 @@ module tb_top;
   initial begin : eth_rx_frames
     int replies;
     eth_rx_frames_on = config_value("eth_rx_frames", 0) != 0;
+`ifdef GATE_LEVEL
+    if (eth_rx_frames_on) $fatal(1, "tb: eth_rx_frames needs the reset probes of the RTL");
+`else
     if (eth_rx_frames_on) begin
       wait (dut.host.u_eth.rx_rst === 1'b0);
       forever begin
@@ -253,6 +265,7 @@ module tb_top;
         end
       end
     end
+`endif
   end
 
   // H and V in lockstep: every period carries the same frame type and gate on both links
@@ -346,6 +359,7 @@ module tb_top;
   int excused_order [2] = '{0, 0}, excused_framing [2] = '{0, 0}, excused_lockstep = 0, out_resets [2] = '{0, 0};
   logic out_reset [2];
 
+`ifndef GATE_LEVEL
   assign out_reset[0] = dut.rst_out_h;
   assign out_reset[1] = dut.rst_out_v;
 
@@ -363,6 +377,11 @@ module tb_top;
     $display("tb: %s output link released at %0d ps, next frame body handed over %0d ps later", p == 0 ? "H" : "V",
              released_ps, $time - released_ps);
   endtask
+`else
+  // the netlist has no output link resets to probe, so no monitor error is set aside
+  assign out_reset[0] = 1'b0;
+  assign out_reset[1] = 1'b0;
+`endif
 
   for (genvar p = 0; p < 2; p++) begin : out_reset_window
     initial begin
@@ -377,9 +396,11 @@ module tb_top;
         lockstep_base = lockstep_errors;
         $display("tb: %s output link reset at %0d ps", p == 0 ? "H" : "V", $time);
         @(negedge out_reset[p]);
+`ifndef GATE_LEVEL
         fork
           first_body_after(p, $time);
         join_none
+`endif
         do @(toggle[p]); while (frame_header[p][15:12] != FRAME_LINE_START);
         excused_order[p] += order_errors[p] - order_base;
         excused_framing[p] += framing_errors[p] - framing_base;
