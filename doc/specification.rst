@@ -2530,6 +2530,35 @@ Clock crossings
      - PHY interrupt
      - two-stage synchronizer
 
+The routed crossing report (``make crossing-report``) checks this table
+against each seed of a release place and route. It reads the routed delays
+that the post-route hook writes and follows every path from a register,
+block RAM, multiplier or I/O register in one clock to a register or clock
+control input in another. Each path is matched with the first line of
+``constraints/crossings.tsv`` whose clocks, source and destination names and
+destination pin fit. A line states the logic allowed before the first stage
+(none, an inverter, or any logic for held words and reset requests), a
+bound in periods of the source or destination clock or the shorter of the
+two for Gray pointers, always less a setup of 0.36 ns, and the reason for
+any bound looser than one destination period. A delay is the source's clock
+to output time, the routed net delays and a fixed delay per LUT or carry
+cell. The report fails on a path that no line lists, a line that matches no
+path, logic or delay beyond its line, a clock pair that nextpnr times and
+the report misses or finds shorter, and an input that is missing or cannot
+be read. Planted designs with an unsynchronized path, logic before a
+synchronizer and a slow path must each fail for their own reason (``make
+crossing-selftest``).
+
+The held address and write data of a register bridge load on the clk_host
+edge that raises the request, and the destination first uses a value
+derived from them one edge after the first edge at which its synchronizer's
+first stage can see the request. Their bound is therefore one destination
+period plus the routed delay of the same bridge's request path
+(``req_level`` to ``u_req.meta``), and the report fails when that path is
+not found. The report does not check clock skew within a global network,
+the hold window of a first stage, the handshake and FIFO protocols, words
+that cross inside two-clock block RAMs, or synchronizer MTBF.
+
 Pins and banks
 --------------
 
