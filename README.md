@@ -60,10 +60,11 @@ top-level case and fifteen unit benches (`make coverage-all`, at least 90 %),
 every unit out of context, the long unit runs (the whole-memory capture and
 SDRAM test), the planted faults of the SDRAM, capture and host port benches
 and of the bit and host cases, the twelve soft reset cases, place and route
-on seeds 1 to 4 and the bitstream.
-The gate-level smoke test, the four-state run of the whole design and the
-routed clock-crossing report are release targets that fail because they are
-not built yet.
+on seeds 1 to 4 and the bitstream, and three checks of the whole design: the
+gate-level smoke test (`make gate-smoke`, the synthesized netlist under the
+top-level testbench), the four-state run after reset (`make fourstate-top`)
+and the routed clock-crossing report of every seed (`make crossing-report`),
+each with a planted fault that must make it fail.
 
 ## Status
 
@@ -72,46 +73,42 @@ in `runs/`.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | 107.61, 112.27, 108.87 and 112.44 MHz on seeds 1 to 4 | met | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| Receiver domains, routed | 120 and 240 MHz | sclk 136.50 to 162.63 MHz on seeds 1 to 4; the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| Output link domains, routed | 120 and 240 MHz | sclk 171.23 to 182.78 MHz on seeds 1 to 4, eclk as above | sclk met, eclk not reported | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| clk_sdram and RGMII receive clock, routed | 125 MHz | clk_sdram 138.72, 148.17, 134.17 and 149.77 MHz, rgmii_rxc 193.65, 177.15, 182.15 and 186.50 MHz on seeds 1 to 4 | met | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| clk_host, routed | 125 MHz | 129.32, 139.12 and 133.92 MHz on seeds 1 to 3, 123.61 MHz on seed 4 (the SDRAM register bridge's decode) | met on three of four seeds | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| Host port out of context | 167 MHz (125 MHz and a third) | host port with its Ethernet layer 171.5, 164.8 and 169.9 MHz on seeds 1 to 3, host core alone 182.2 to 192.0 MHz, Ethernet layer alone 172.2 to 185.6 MHz | met on two of three seeds | 52f4923 | `make host-ooc`, `make eth-ooc` |
-| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1, 2 and 3 meet every clock, seed 4 misses clk_host by 1.1 %; the bitstream of seed 1 packs | met | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| LUTs | 52,000 | 45,588 TRELLIS_COMB placed with every unit but the field upgrade (55,487 in run 07): the lanes hold their FFT delay lines and twiddle tables in EBRs, the beamformer accumulators start through set and reset, and synthesis disconnects carry outputs that drive nothing; 6,412 LUTs (14 %) left for the field upgrade's 10 % | met before the field upgrade | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| EBRs | 94 planned (148 estimated) | 115, of which 30 in each compression lane | over the plan, within the estimate | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
-| Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | 64ecca1 | runs/2026-12-21-pnr10-all-fixes |
+| clk_proc, routed | 100 MHz | 109.47, 109.24, 108.39 and 106.18 MHz on seeds 1 to 4 | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| Receiver domains, routed | 120 and 240 MHz | sclk 138.89 to 163.29 MHz on seeds 1 to 4; the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| Output link domains, routed | 120 and 240 MHz | sclk 181.62 to 206.44 MHz on seeds 1 to 4, eclk as above | sclk met, eclk not reported | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| clk_sdram and RGMII receive clock, routed | 125 MHz | clk_sdram 146.54, 159.08, 159.44 and 154.82 MHz, rgmii_rxc 179.60, 167.03, 166.06 and 164.64 MHz on seeds 1 to 4 | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| clk_host, routed | 125 MHz | 135.37, 139.45, 138.68 and 144.65 MHz on seeds 1 to 4, with the register bridges decoding from registers | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| Host port out of context | 167 MHz (125 MHz and a third) | host port with its Ethernet layer 170.6, 170.8 and 173.4 MHz on seeds 1 to 3, host core alone 183.6, 175.4 and 178.8 MHz, Ethernet layer alone 182.1, 189.6 and 186.7 MHz (rgmii_rxc 192.4 MHz or more) | met on three of three seeds | 6538caa | `make host-ooc`, `make eth-ooc` |
+| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 to 4 meet every clock; the bitstream of seed 1 packs | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| LUTs | 52,000 | 45,930 TRELLIS_COMB placed with every unit but the field upgrade (55,487 in run 07): the lanes hold their FFT delay lines and twiddle tables in EBRs, the beamformer accumulators start through set and reset, and synthesis disconnects carry outputs that drive nothing; 6,070 LUTs (13 %) left for the field upgrade's 10 % | met before the field upgrade | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| EBRs | 94 planned (148 estimated) | 115, of which 30 in each compression lane | over the plan, within the estimate | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
+| Clock crossings, routed | every crossing synchronized as the specification lists | 4,302 paths in 164 crossings of 58 table lines on each of seeds 1 to 4, no failure; tightest the output FIFO flush (7.47 ns against 7.97 ns on seed 4) and the ctrl bridge's held address (9.41 ns against 11.23 ns on seed 1); planted crossings fail | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed, `make crossing-report`, `make crossing-selftest` |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 2e115e3 | runs/2026-12-21-tbfull-rgmii-pins, `make tb-short` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 6538caa, 2e115e3 | `make tb-full`, runs/2026-12-21-tbfull-rgmii-pins, `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle, with lane training on every return | met in the cases | acf7815 | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s) | met | 2e115e3 | runs/2026-12-21-tbfull-rgmii-pins |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s idle at 2e115e3, 14 min 21 s on a shared machine at 6538caa) | met | 6538caa, 2e115e3 | `make tb-full`, runs/2026-12-21-tbfull-rgmii-pins |
 | Top-level cases through the RGMII pins | pass | tb-short and 36 cases (30 design review, built-in test and DR-18 cases, among them bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII: 37 of 37 in the clean-clone CI run | met | 39bdecf | `make tb-cases` in the clean-clone CI run |
 | Weight and reference load through the host port | measured | 3.49 writes per us in tb-short (1,536 writes of weights and references in 440 us, 64 per command), so all 32 weight sets of both polarizations and 16 references of both lanes (16,384 writes) take about 4.7 ms | measured | acf7815 | `make tb-short` |
 | Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7, the same at 3e8b6c9 (clean-clone CI run) | `make hosttb-test` |
-| SDRAM bandwidth | 160 MB/s capture with refresh and readout | 491 MB/s sequential writes or reads with refresh; 160 MB/s capture with 160 MB/s of reads beside it; the whole 128 MB captured at 160 MB/s through a wrap with every record checked through readout (4,195,391 records, 186,964 refreshes, no model error) | met | 33d2c55 | `make sdram-unit`, `make capture-full-memory` |
+| SDRAM bandwidth | 160 MB/s capture with refresh and readout | 491 MB/s sequential writes or reads with refresh; 160 MB/s capture with 160 MB/s of reads beside it; the whole 128 MB captured at 160 MB/s through a wrap with every record checked through readout (4,195,391 records, 186,947 refreshes, no model error, 75 min on a shared machine), repeated after the SDRAM soft reset changes | met | 6fee0e7 (whole memory), 33d2c55 (rates) | `make sdram-unit`, `make capture-full-memory` |
 | Capture at the top level | passes against the model | element, beam, compressed and mixed taps, ring stop and the memory test with a planted stuck bit: every dumped word equal to the model | met | cc26315 | `make tb-dr` |
 | Lane training | links lock with skewed lanes, no hand calibration | 52 unit runs with up to +-0.45 UI of lane skew, -683 to 2,337 ps of clock insertion and up to 300 ps of jitter, chosen tap within 6.3 taps of the ideal; every top-level case runs with skewed lanes and no LANE_DELAY write | met | f381aa0 | `make link-test`, `make tb-dr` |
 | Design review cases | pass | 30 cases through the RGMII pins with the 6 capture cases and tb-short, 37 of 37 in one pool of 12 on one testbench build in 1,417 s while place and route shared the machine | met | 39bdecf | `make tb-cases` |
 | Restart cases of DR-18 at the pins | pass | dr18_host_restart: 10 host channel scenarios (the counterexamples of host_channel and the host restart on a new port), every gate word equal to the model; dr18_board_restart: the host port reset by a 2 us stop of clk_osc, first answer 13.0 us after the oscillator returned (lifetime 10 us) with result 1, SCRATCH at its reset value, every gate word equal to the model, no SDRAM model error | met | 39bdecf (clean-clone CI run) | `make host-cases`, `make tb-cases` |
 | Internal trigger at the pins | on the pin's grid | bit_tone_internal: line 0 on the pin, lines 1 and 2 internal, trigger to first gate 104,295,967 ps on all three; a planted 10 ns shift and a 25,020-cycle period fail the latency check | met | 64ecca1 | `make tb-case CASE=bit_tone_internal`, `make host-cases-planted` |
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
-| Line coverage of the RTL | 90 % | 94.5 % of 2,535 Verilator points under rtl/ over 16 of the 42 top-level cases and 15 unit benches, every run passing (88.4 % from the top-level cases alone); the other 26 cases not yet run under coverage | met on the merged rule, not run whole | 0d98dbc | `make coverage-all` |
+| Line coverage of the RTL | 90 % | 94.8 % of 2,624 Verilator points under rtl/ over all 49 top-level cases and 15 unit benches, every run passing (90.4 % from the top-level cases alone), 52 min with 8 jobs | met | 6538caa | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, nothing else on the machine: 22 min 18 s, all passed; longest lane tb-top and tb-cases (1,332 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,113 s); 28 min 4 s at 39bdecf with place and route sharing the machine | met | 5060fff | `.ci/run` in a clean clone |
-| Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error | met | 39bdecf | `make reset-tests` |
-| Gate-level smoke test | passes | | open | | |
-| Four-state run after reset | no unknown control output | unit runs only (alignment, beam, link units in Icarus) | open for the whole design | | |
+| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, all passed: 27 min 38 s at 63be927 with the gate-level bench and the four-state run sharing the machine, longest lane tb-top and tb-cases (1,653 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,396 s); 22 min 18 s at 5060fff with nothing else on the machine | passes, a little over the aim | 63be927, 5060fff | `.ci/run` in a clean clone |
+| Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error; 12 of 12 again on the coverage build after the register bridge and health record changes | met | 39bdecf, 6538caa | `make reset-tests`, `make coverage-all` |
+| Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 399 s, bench build 1,850 s, 1.12 ms simulated in 537 s (46 min 49 s in all); at 6538caa a flipped INIT bit in the H framer's CRC failed 1,026 of 1,026 H frames | met | c736177 (smoke), 6538caa (planted) | `make gate-smoke`, `make gate-smoke-planted` |
+| Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (12 min 19 s on a shared machine, 6 min 28 s at 6538caa) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | d876097, 6538caa | `make fourstate-top` |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
 ## Known issues
 
-- clk_host meets 125 MHz on seeds 1 to 3 of run 10 with 3.5 % to 11 % of
-  margin, and misses it on seed 4 (123.61 MHz) in the SDRAM register bridge,
-  whose request decode, state and read-data enable take 6 LUT levels. The
-  same logic is the worst clk_host path of seed 1. The bridge's decode is
-  not yet registered.
 - The EBR count (115) is over the plan of 94, though within the requirements'
   estimate of 148, because the compression lanes now hold every FFT delay line
   of 8 points or more and the stage 0 and 1 twiddle tables in EBRs (30 per
@@ -140,15 +137,15 @@ in `runs/`.
 - The host port's planted faults, the planted bit and host cases
   (`host-cases-planted`), the whole-memory capture and SDRAM test and the
   reset cases run only in `make release`.
-- The host port together with the Ethernet layer reaches 171.5, 164.8 and
-  169.9 MHz out of context on clk_host on seeds 1 to 3 against the 167 MHz aim
-  (125 MHz plus a third), and the Ethernet layer alone 185.6, 172.2 and 178.9
-  MHz. Seed 2 misses by 0.08 ns in the transmitter's header multiplexer, and
-  the margins of seeds 1 and 3 are thin.
-- `dbf_ctrl` out of context reaches 122.3 to 123.8 MHz against its 133 MHz aim
-  (132.6 MHz before the pattern generator, the health records and the
-  registered register decode). The worst paths are the link state logic and
-  the timebase's accept-to-tick logic.
+- The host port together with the Ethernet layer reaches 170.6 to 173.4 MHz
+  out of context on clk_host against the 167 MHz aim (125 MHz plus a third),
+  a margin of 2 % to 4 % on seeds 1 to 3 at 6538caa.
+- `dbf_ctrl` out of context reaches 128.5 and 116.9 MHz on seeds 1 and 2
+  against its 133 MHz aim at 6538caa (132.6 MHz before the pattern
+  generator, the health records and the registered register decode). The
+  worst paths run from the dwell tag compare into the register read
+  multiplexer (seed 1) and from the trigger accept of the timebase to its
+  tick placement (seed 2). The full design meets clk_proc.
 - The capture unit places out of context only with nextpnr's HeAP placer: with
   `--placer static` two of its six EBRs stay overlapped and the run does not
   end (`capture-ooc` uses HeAP and says so).
@@ -165,9 +162,6 @@ in `runs/`.
 - A response can wait behind up to three readout datagrams (25.4 us at the
   pins), because the arbiter gives the transmitter whole datagrams and the
   Ethernet layer holds one more in its second buffer.
-- The 16 words of a receiver's health record are read one access at a time,
-  so a health report can mix two records. HEALTH_RECORDS read before and after
-  the words shows it.
 - A TICK_CONTROL write with bit 5 set marks every line in flight with flag 9
   and every link in its line-end mask, also a line whose window had closed
   before the write and whose data are whole.
@@ -197,17 +191,17 @@ in `runs/`.
   1,200 ps clock insertion delay of the bench are not confirmed from the data
   sheet.
 - The field upgrade is not built.
-- The whole-memory capture run (`make capture-full-memory`, release only)
-  last passed before the SDRAM controller's soft reset changes and has not
-  been repeated since.
-- The gate-level smoke test, the four-state run of the whole design and the
-  routed clock-crossing report are not built, and their release targets
-  fail.
-- Line coverage (94.5 %) merges the top-level cases with fifteen unit
-  benches. The top-level cases alone give 88.4 %. Only 16 of the 42 counted
-  top-level cases have run under coverage, so `make coverage-all` has not yet
-  passed as a whole, and 50 of the 139 points not covered are branches that
-  Verilator 5.046 never counts (a `return` inside a function, a `1'bz` arm).
+- The gate-level smoke test runs one line of one dwell with zero delay and
+  two states. Capture, soft resets and timing are not simulated at gate
+  level, and each of its two benches takes about 25 minutes to build.
+- The four-state run elaborates the core with the synthesis front end,
+  because Icarus rejects several constructs of the RTL, and it leaves
+  receiver ports 2 and 3 quiet and the SDRAM read path unexercised.
+- Line coverage (94.8 %) merges the 49 top-level cases with fifteen unit
+  benches. The top-level cases alone give 90.4 %, and the host port (86.5 %)
+  and control (87.1 %) areas are below 90 % without their unit benches.
+  Some of the 137 points not covered are branches that Verilator 5.046 never
+  counts (a `return` inside a function, a `1'bz` arm).
 - The top-level bench is built with `--no-sched-zero-delay`, so a zero delay
   at run time in the bench or a primitive model stops the simulation. The
   receiver, DELAYF and PLL models skip zero delays for it.
@@ -221,12 +215,18 @@ in `runs/`.
 - The receiver FIFO exposes the entries of a frame cut short when its
   forwarded clock stops. The alignment unit writes a frame only when its last
   entry arrives, but another reader of the FIFO must not assume whole frames.
-- No check classifies each routed clock-crossing path. The run records give
-  the worst routed path of each pair of clocks.
-- CI takes 22 minutes from a clean clone on an idle machine, a little over
-  the aim of about twenty. Its longest lane builds the top-level bench and
-  runs the 37 top-level cases in one pool of 12 (1,332 s), where
-  dr11_reference_stop alone takes 792 s (bench build 208 s, pool 1,124 s).
+- The crossing report computes delays from the routed nets and fixed cell
+  figures (a 4.0 ns multiplier figure is assumed), takes the clock networks
+  as free of skew and checks no hold window, handshake or FIFO protocol or
+  MTBF. The ctrl bridge's held address reaches the proc register read
+  multiplexer in 8.9 to 9.4 ns, inside one clk_proc period only with the
+  credit of its own request's routing (1.1 to 1.7 ns), and the output FIFO
+  flush keeps 0.50 ns of slack on seed 4.
+- CI takes 22 minutes from a clean clone on an idle machine (at 5060fff) and
+  28 minutes on a shared one (at 63be927), over the aim of about twenty. Its
+  longest lane builds the top-level bench and runs the 37 top-level cases in
+  one pool of 12 (1,332 s), where dr11_reference_stop alone takes 792 s
+  (bench build 208 s, pool 1,124 s).
 
 ## Reference
 
