@@ -103,7 +103,7 @@ in `runs/`.
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
 | CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, all passed: 27 min 38 s at 63be927 with the gate-level bench and the four-state run sharing the machine, longest lane tb-top and tb-cases (1,653 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,396 s); 22 min 18 s at 5060fff with nothing else on the machine | passes, a little over the aim | 63be927, 5060fff | `.ci/run` in a clean clone |
 | Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error; 12 of 12 again on the coverage build after the register bridge and health record changes | met | 39bdecf, 6538caa | `make reset-tests`, `make coverage-all` |
-| Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 399 s, bench build 1,850 s, 1.12 ms simulated in 537 s (46 min 49 s in all); at 6538caa a flipped INIT bit in the H framer's CRC failed 1,026 of 1,026 H frames | met | c736177 (smoke), 6538caa (planted) | `make gate-smoke`, `make gate-smoke-planted` |
+| Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 399 s, bench build 1,850 s, 1.12 ms simulated in 537 s (46 min 49 s in all); a flipped INIT bit in the H framer's CRC fails 1,026 of 1,026 H frames (planted run 40 min) | met | c736177 (smoke), d876097 (planted), the same RTL | `make gate-smoke`, `make gate-smoke-planted` |
 | Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (12 min 19 s on a shared machine, 6 min 28 s at 6538caa) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | d876097, 6538caa | `make fourstate-top` |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
