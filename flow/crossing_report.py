@@ -99,7 +99,7 @@ def read_periods(report, lpf, clocks_sv, design):
             periods[pin] = 1000.0 / float(mhz)
     if report:
         for net, figures in json.loads(Path(report).read_text()).get("fmax", {}).items():
-            name = design.clock(net) if net in design.nets else clock_name(net)
+            name = design.clock(net)
             periods[name] = 1000.0 / figures["constraint"]
     return periods
 
@@ -122,10 +122,10 @@ def read_nextpnr(log, design, periods):
     if "Max frequency for clock" not in text:
         raise Failure(f"{log}: no timing summary")
     for mhz, net in re.findall(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+)", text):
-        periods.setdefault(design.clock(net) if net in design.nets else clock_name(net), 1000.0 / float(mhz))
+        periods.setdefault(design.clock(net), 1000.0 / float(mhz))
     pairs = {}
     for found in re.finditer(r"Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns", text):
-        pair = tuple(design.clock(n) if n in design.nets else clock_name(n) for n in found.group(1, 2))
+        pair = tuple(design.clock(n) for n in found.group(1, 2))
         if pair[0] != pair[1]:
             pairs[pair] = float(found.group(3))
     return pairs
@@ -169,6 +169,7 @@ class Design:
         return net
 
     def clock(self, net):
+        # a net that the routed dump does not hold (a name from a report or log) is its own root
         if net not in self.roots:
             self.roots[net] = clock_name(self.root(net))
         return self.roots[net]
@@ -219,7 +220,7 @@ class Design:
         return kind in ("TRELLIS_COMB", "TRELLIS_RAMW")
 
     def is_gate(self, cell):
-        # a cell of one varying input (an inverter or a buffer) cannot glitch
+        # a gate has two or more varying inputs, because a cell of one (an inverter or a buffer) cannot glitch
         if "$CCU2_COMB" in cell or self.cells[cell] == "MULT18X18D":
             return True
         varying = {net for port, net, _ in self.inputs.get(cell, []) if self.inputs.get(self.nets[net][0])

@@ -12,6 +12,9 @@ LPF          = constraints/pins.lpf constraints/clocks.lpf
 FLOORPLAN    = constraints/floorplan.py
 DEVICE_FLAGS = --85k --package CABGA554 --speed 7
 STAGE        = $(PYTHON) flow/stage.py
+# front end and mapping of every synthesis of the design, so that the gate-level netlist is built as the release's
+READ_RTL     = read_verilog -lib $(IO_CELLS); read_slang $(CELLS_BB) $(RTL_SOURCES)
+SYNTH_ECP5   = synth_ecp5 -nowidelut
 
 SYNTH_DIR = $(BUILD)/synth
 PNR_DIR   = $(BUILD)/pnr
@@ -24,9 +27,8 @@ synth: $(SYNTH_DIR)/dbf_top.json
 $(SYNTH_DIR)/dbf_top.json: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	$(STAGE) $(SYNTH_DIR)/synth.stamp --out $@ --in $(RTL_SOURCES) $(RTL_INCLUDES) $(IO_CELLS) -- \
-	  $(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -p "read_verilog -lib $(IO_CELLS); \
-	  read_slang $(CELLS_BB) $(RTL_SOURCES) --top dbf_top; \
-	  synth_ecp5 -nowidelut -top dbf_top -json $@; tee -q -o $(SYNTH_DIR)/stat.txt stat"
+	  $(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -p "$(READ_RTL) --top dbf_top; \
+	  $(SYNTH_ECP5) -top dbf_top -json $@; tee -q -o $(SYNTH_DIR)/stat.txt stat"
 	$(PYTHON) flow/strip_carry_out.py $@
 	$(PYTHON) flow/check_synth.py $(SYNTH_DIR)
 

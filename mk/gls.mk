@@ -14,13 +14,12 @@ GLS_JOBS       ?= 3
 
 gate-netlist: $(GLS_DIR)/dbf_core.v
 
-# synthesis as in flow.mk, with dbf_core on top
+# the release synthesis of flow.mk, with dbf_core on top
 $(GLS_DIR)/dbf_core.json: $(RTL_SOURCES) $(RTL_INCLUDES) $(IO_CELLS)
 	@mkdir -p $(GLS_DIR)
 	@start=$$(date +%s); \
-	$(YOSYS) -q -l $(GLS_DIR)/yosys.log -p "read_verilog -lib $(IO_CELLS); \
-	  read_slang $(CELLS_BB) $(RTL_SOURCES) --top dbf_core $(addprefix -G ,$(GLS_PARAMS)); \
-	  synth_ecp5 -nowidelut -top dbf_core -json $@.tmp; tee -q -o $(GLS_DIR)/stat.txt stat" \
+	$(YOSYS) -q -l $(GLS_DIR)/yosys.log -p "$(READ_RTL) --top dbf_core $(addprefix -G ,$(GLS_PARAMS)); \
+	  $(SYNTH_ECP5) -top dbf_core -json $@.tmp; tee -q -o $(GLS_DIR)/stat.txt stat" \
 	  || { rm -f $@.tmp; exit 1; }; \
 	echo "gls: dbf_core synthesized in $$(( $$(date +%s) - start )) s"
 	$(PYTHON) flow/strip_carry_out.py $@.tmp
