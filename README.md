@@ -86,9 +86,9 @@ in `runs/`.
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
 | Clock crossings, routed | every crossing synchronized as the specification lists | 4,302 paths in 164 crossings of 58 table lines on each of seeds 1 to 4, no failure; tightest the output FIFO flush (7.47 ns against 7.97 ns on seed 4) and the ctrl bridge's held address (9.41 ns against 11.23 ns on seed 1); planted crossings fail | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed, `make crossing-report`, `make crossing-selftest` |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 6538caa, 2e115e3 | `make tb-full`, runs/2026-12-21-tbfull-rgmii-pins, `make tb-short` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 6538caa, 2e115e3 | runs/2026-12-21-tbfull-registered-decode, runs/2026-12-21-tbfull-rgmii-pins, `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle, with lane training on every return | met in the cases | acf7815 | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s idle at 2e115e3, 14 min 21 s on a shared machine at 6538caa) | met | 6538caa, 2e115e3 | `make tb-full`, runs/2026-12-21-tbfull-rgmii-pins |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s idle at 2e115e3, 14 min 21 s on a shared machine at 6538caa) | met | 6538caa, 2e115e3 | runs/2026-12-21-tbfull-registered-decode, runs/2026-12-21-tbfull-rgmii-pins |
 | Top-level cases through the RGMII pins | pass | tb-short and 36 cases (30 design review, built-in test and DR-18 cases, among them bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII: 37 of 37 in the clean-clone CI run | met | 39bdecf | `make tb-cases` in the clean-clone CI run |
 | Weight and reference load through the host port | measured | 3.49 writes per us in tb-short (1,536 writes of weights and references in 440 us, 64 per command), so all 32 weight sets of both polarizations and 16 references of both lanes (16,384 writes) take about 4.7 ms | measured | acf7815 | `make tb-short` |
 | Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7, the same at 3e8b6c9 (clean-clone CI run) | `make hosttb-test` |
@@ -134,6 +134,9 @@ in `runs/`.
   host PLL loses lock. No test restarts the host at number 1 after 5,000
   commands, and the board-side faults of the host_channel model are planted
   only at the host port's unit bench.
+- The whole-memory capture run last passed at 6fee0e7 and has not been
+  repeated since ab03c6d registered `capture_armed`, which gates only the
+  SDRAM memory test that the run does not start.
 - The host port's planted faults, the planted bit and host cases
   (`host-cases-planted`), the whole-memory capture and SDRAM test and the
   reset cases run only in `make release`.
@@ -145,7 +148,8 @@ in `runs/`.
   generator, the health records and the registered register decode). The
   worst paths run from the dwell tag compare into the register read
   multiplexer (seed 1) and from the trigger accept of the timebase to its
-  tick placement (seed 2). The full design meets clk_proc.
+  tick placement (seed 2). The full design meets clk_proc, but `make
+  dwell-ooc`, and with it `make release`, fails on this miss.
 - The capture unit places out of context only with nextpnr's HeAP placer: with
   `--placer static` two of its six EBRs stay overlapped and the run does not
   end (`capture-ooc` uses HeAP and says so).
