@@ -101,7 +101,7 @@ in `runs/`.
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
 | Line coverage of the RTL | 90 % | 94.8 % of 2,624 Verilator points under rtl/ over all 49 top-level cases and 15 unit benches, every run passing (90.4 % from the top-level cases alone), 52 min with 8 jobs | met | 6538caa | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, all passed: 27 min 38 s at 63be927 with the gate-level bench and the four-state run sharing the machine, longest lane tb-top and tb-cases (1,653 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,396 s); 22 min 18 s at 5060fff with nothing else on the machine | passes, a little over the aim | 63be927, 5060fff | `.ci/run` in a clean clone |
+| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, all passed: 26 min 26 s at b08aaee with nothing else on the machine, longest lane tb-top and tb-cases (1,579 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,294 s); 27 min 38 s at 63be927 on a shared machine; 22 min 18 s at 5060fff | passes, over the aim | b08aaee, 63be927, 5060fff | `.ci/run` in a clean clone |
 | Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error; 12 of 12 again on the coverage build after the register bridge and health record changes | met | 39bdecf, 6538caa | `make reset-tests`, `make coverage-all` |
 | Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 399 s, bench build 1,850 s, 1.12 ms simulated in 537 s (46 min 49 s in all); a flipped INIT bit in the H framer's CRC fails 1,026 of 1,026 H frames (planted run 40 min) | met | c736177 (smoke), d876097 (planted), the same RTL | `make gate-smoke`, `make gate-smoke-planted` |
 | Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (12 min 19 s on a shared machine, 6 min 28 s at 6538caa) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | d876097, 6538caa | `make fourstate-top` |
@@ -226,11 +226,9 @@ in `runs/`.
   multiplexer in 8.9 to 9.4 ns, inside one clk_proc period only with the
   credit of its own request's routing (1.1 to 1.7 ns), and the output FIFO
   flush keeps 0.50 ns of slack on seed 4.
-- CI takes 22 minutes from a clean clone on an idle machine (at 5060fff) and
-  28 minutes on a shared one (at 63be927), over the aim of about twenty. Its
-  longest lane builds the top-level bench and runs the 37 top-level cases in
-  one pool of 12 (1,332 s), where dr11_reference_stop alone takes 792 s
-  (bench build 208 s, pool 1,124 s).
+- CI takes 26 minutes from a clean clone on an idle machine at b08aaee (22
+  minutes at 5060fff), over the aim of about twenty. Its longest lane builds the top-level bench and runs the 37
+  top-level cases in one pool of 12 (1,579 s).
 
 ## Reference
 
