@@ -679,13 +679,17 @@ uncertainty does not enter it.
        messages of the dwell in force and of the queued dwell (to Live)
    * - Live
      - the latency check or the dwell check fails, no header arrives for 50
-       cycles, or the link is dropped at a trigger because it has not
-       acknowledged the dwell in force (to Locked)
+       cycles (to Locked), or the link is dropped at a trigger because it
+       has not acknowledged the dwell in force (to Locked at its flagged
+       header of that trigger)
 
 Every state goes to Down when word lock or FIFO ready is lost, and every state
 from Measure on returns to Locked at a re-phase of the sample tick. A line
 uses only the links that were live at its line start, and the other links are
-masked and give zeros.
+masked and give zeros. A link dropped at a trigger is masked from that line
+start but writes its frames up to its flagged header, so the line before
+takes every sample of the link up to *B* - 1, and the link gives zeros from
+sample *B* on.
 
 A live link is checked at every accepted trigger. Its trigger-flagged header
 must arrive within ±10 cycles (half a sample) of L_k. A link that fails is

@@ -18,7 +18,7 @@ CI_LANES     = $(CI_CASES) :: mutants :: $(CI_BUILDS) :: $(CI_CHECKS) :: $(CI_UN
 DR_CASES     = dr01_misflag dr02_drop dr03_prt_jitter dr07_dwell_change dr08_window_starts \
                dr10_double_edge dr10_missing_trigger dr05_lost_message dr05_late_descriptor \
                dr05_rejoin_boundary dr11_reference_stop dr14_split_switch dr14_lost_prt_message \
-               dr14_dwell_code dr15_return_pair dr15_return_stuck dr16_phase_before dr16_phase_at dr16_phase_after \
+               dr14_dwell_code dr15_return_pair dr15_return_stuck dr15_drop_tail dr16_phase_before dr16_phase_at dr16_phase_after \
                dr16_phase_edge dr16_rephase dr16_fixed_phase dr17_long_outage dr17_power_cycle \
                dr16_tick_write dr17_far_dwell bit_ramp bit_tone_internal dr18_host_restart dr18_board_restart
 

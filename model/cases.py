@@ -241,7 +241,7 @@ def _dr14_lost_prt():
     dwells = [Dwell(0x1411, 3, 1, 2, 1, 30, 0x14100001), Dwell(0x1412, 4, 3, 4, 2, 50, 0x14100002)]
     return Case("dr14_lost_prt_message", 7, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
                 standard_references(*both((1, 2))), targets=WEATHER, prt_loss={1: 2},
-                reads=[NO_REPHASE, (LINK_STATUS, 0x00020000, 0x00FFF000)],
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00200000, 0x00FFF000)],
                 note="receiver 1 loses every PRT message of the last PRT of the first dwell and keeps running it")
 
 
@@ -262,6 +262,19 @@ def _dr15_return_stuck():
                 reads=[NO_REPHASE, (LINK_STATUS, 0x00400000, 0x00FFF000)],
                 note="receiver 2's return pair goes quiet 5 us after the first trigger, so the receiver forgets its "
                      "messages")
+
+
+def _dr15_drop_tail():
+    # window start 91 ends each window on the sample before the next B, so the samples of link 1 still on their
+    # way at the drop's trigger belong to the repeated line's window
+    dwells = [Dwell(0x1521 + i, 1 if i == 0 else 2, 1 + 2 * (i % 2), 2 + 2 * (i % 2), 1 + i % 2, 91,
+                    0x15200001 + i) for i in range(4)]
+    return Case("dr15_drop_tail", 8, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
+                standard_references(*both((1, 2))), targets=WEATHER, ignore={1: (4, 100_000)},
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00200000, 0x00FFF000)],
+                note="receiver 1 never acknowledges the fourth dwell message, so the third dwell is repeated once "
+                     "and link 1 is dropped at the trigger of the fourth, every window ending on the sample "
+                     "before the next B")
 
 
 def _dr14_dwell_code():
@@ -391,7 +404,7 @@ CASES = {case.name: case for case in (_short(), _gate_smoke(), _full(), _dr01(),
                                       _dr08(), _dr10_double(), _dr10_missing(), _dr05_lost(), _dr05_late(),
                                       _dr05_rejoin(), _dr11_reference(), _dr14_split(), _dr14_lost_prt(),
                                       _dr14_dwell_code(),
-                                      _dr15_return_pair(), _dr15_return_stuck(), _dr16_rephase(),
+                                      _dr15_return_pair(), _dr15_return_stuck(), _dr15_drop_tail(), _dr16_rephase(),
                                       _dr16_phase("dr16_phase_before", 130_000), _dr16_phase("dr16_phase_at", 140_000),
                                       _dr16_phase("dr16_phase_after", 150_000), _dr16_phase("dr16_phase_edge", 137_000),
                                       _dr16_fixed("dr16_fixed_phase", True),

@@ -51,7 +51,8 @@ module dbf_align_link (
     MEASURING,
     CHECKING,
     CANDIDATE,
-    LIVE
+    LIVE,
+    LEAVING
   } state_t;
 
   state_t state, state_next;
@@ -153,7 +154,11 @@ module dbf_align_link (
     remeasure     = 1'b0;
     restart_clean = 1'b0;
 
-    if (!locked || ((force_drop || rephase) && state != DOWN)) begin
+    if (!locked || (rephase && state != DOWN)) begin
+      state_next = DOWN;
+    end else if (force_drop && state == LIVE) begin
+      state_next = LEAVING;
+    end else if (force_drop && state != DOWN) begin
       state_next = DOWN;
     end else begin
       case (state)
@@ -185,6 +190,9 @@ module dbf_align_link (
         end
 
         LIVE: if (silent || check_fail || dwell_fail) state_next = DOWN;
+
+        // a link dropped at a trigger still writes the frames of the line before, up to its flagged header
+        LEAVING: if (silent || check_now) state_next = DOWN;
 
         default: state_next = DOWN;
       endcase

@@ -65,6 +65,7 @@ The forward transform is 18 bits wide and the inverse 17, so no stage saturates 
 | `dr14_dwell_code` | 14 | six one-PRT dwells, dwell 7 over four PRTs and dwell 8. Receiver 2 takes message 8, and its return pair then carries noise from 50 us after the trigger of line 6, before its PRT messages, until 20 us after the trigger of line 10. It runs dwell 7 without PRT messages, and at the fourth trigger without one (line 10, dwell 8 in force) it clears its messages and runs none. Bits [2:0] of 8 equal the code of no dwell, and the code of the specification (1 for 8) drops it with flag 7. It is live again at line 13, and LINK_STATUS[19:16] reads 0x4 |
 | `dr15_return_pair` | 9 | receiver 2's return pair carries noise from the first line on, so it keeps its acknowledgement: one repeat, the next dwell, receiver 2 dropped with flag 8, then two changes without a repeat |
 | `dr15_return_stuck` | 6 | receiver 2's return pair goes quiet, the receiver clears its acknowledgement and is dropped with flag 8 at the next trigger, and the dwells go on without a repeat |
+| `dr15_drop_tail` | 8 | receiver 1 never acknowledges the fourth dwell message, so the third dwell repeats once and link 1 is dropped with flag 8 at the trigger of the fourth. Every window starts at 91 and so ends on the sample before the next B, and the repeated line must keep link 1's last samples, with line-end mask 0 and count 0 |
 | `dr16_phase_before`, `dr16_phase_at`, `dr16_phase_after`, `dr16_phase_edge` | 3 | case short with the trigger and the receivers' sampling moved so that t0 falls on cycle phases 9, 10 and 11 after the proc reset, and exactly on a clk_proc edge between 9 and 10 |
 | `dr16_rephase` | 7 | the trigger source moves 110 ns later at the third line: flag 9, every link masked from that line and live again at the third trigger after it, TIMEBASE_PHASE[31:16] reads 1. The window (start 91) of the line before is still open at the re-phase |
 | `dr16_fixed_phase` | 6 | PRTs of 25,010 and 24,990 cycles in turn, with one of 25,001, one of 25,000 and one of 24,999, so the trigger takes two positions 100 ns apart with one cycle of jitter. TICK_CONTROL fixes the tick before the first trigger, every link is live on every line, and TIMEBASE_PHASE reads bit 5 set and [31:16] 0 |
