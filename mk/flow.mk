@@ -19,18 +19,25 @@ SYNTH_ECP5   = synth_ecp5 -nowidelut
 SYNTH_DIR = $(BUILD)/synth
 PNR_DIR   = $(BUILD)/pnr
 
-.PHONY: pins synth pack pnr pnr-explore bit
+.PHONY: pins synth pack pnr pnr-explore bit flow-test
 pins:
 	$(PYTHON) constraints/pinplan.py --check
 
+# the synthesis stage on its own
+flow-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/tests/test_synth_stage.py
+
+# the netlist is stripped and checked under a temporary name and renamed into place, all inside the
+# stage, so a visit that finds synthesis up to date (every release seed makes one) never writes it
 synth: $(SYNTH_DIR)/dbf_top.json
 $(SYNTH_DIR)/dbf_top.json: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	$(STAGE) $(SYNTH_DIR)/synth.stamp --out $@ --in $(RTL_SOURCES) $(RTL_INCLUDES) $(IO_CELLS) -- \
+	$(STAGE) $(SYNTH_DIR)/synth.stamp --out $@ --in $(RTL_SOURCES) $(RTL_INCLUDES) $(IO_CELLS) -- sh -c ' \
 	  $(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -p "$(READ_RTL) --top dbf_top; \
-	  $(SYNTH_ECP5) -top dbf_top -json $@; tee -q -o $(SYNTH_DIR)/stat.txt stat"
-	$(PYTHON) flow/strip_carry_out.py $@
-	$(PYTHON) flow/check_synth.py $(SYNTH_DIR)
+	    $(SYNTH_ECP5) -top dbf_top -json $@.$$$$.tmp; tee -q -o $(SYNTH_DIR)/stat.txt stat" && \
+	  $(PYTHON) flow/strip_carry_out.py $@.$$$$.tmp && \
+	  $(PYTHON) flow/check_synth.py $(SYNTH_DIR) && \
+	  mv $@.$$$$.tmp $@ || { rm -f $@.$$$$.tmp; exit 1; }'
 
 pack: synth pins
 	@mkdir -p $(PNR_DIR)

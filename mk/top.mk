@@ -6,7 +6,7 @@ TEST_TARGETS = model-test model-cases-current prims-test align-test beam-test dw
                sdram-model-test sdram-unit capture-unit capture-full
 # ci runs its lanes side by side, which share no build products; the top-level cases (tb-short, the design
 # review and the capture cases) run as one pool on one testbench build, the longest lane
-CI_CHECKS    = pins $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test bit-trigger-test
+CI_CHECKS    = pins flow-test $(LINT_TARGETS) model-test model-cases-current prims-test align-test beam-test dwell-test bit-trigger-test
 CI_UNITS     = link-test lane-vectors-selftest lane-vectors lane-test lane-faults tb-links
 CI_HOST      = eth-test eth-counters eth-reject host-test
 CI_HOSTTB    = hosttb-test sdram-smoke
