@@ -1,7 +1,9 @@
-"""Fails unless the pack-only log shows the utilisation section and no error."""
+"""Fails unless the pack-only log shows the utilisation section, no error and every clock at its frequency."""
 
 import re
 import sys
+
+from check_clocks import check as check_clocks
 
 
 def main():
@@ -28,7 +30,10 @@ def main():
             return 1
         if match and match.group(1) in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"):
             print("check_pack: " + line.strip())
-    return 0
+    errors = check_clocks(text)
+    for error in errors:
+        print(f"check_pack: {error}", file=sys.stderr)
+    return 1 if errors else 0
 
 
 if __name__ == "__main__":

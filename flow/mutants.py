@@ -24,6 +24,7 @@ OPERATORS = {
     "increment-to-decrement": ("rtl", " + 1", " - 1", "tb-short"),
     "lvds-to-lvcmos": ("lpf", "IO_TYPE=LVDS", "IO_TYPE=LVCMOS25", "pins"),
     "site-swap": ("lpf", 'SITE "', 'SITE "X', "pins"),
+    "frequency-tenth": ("lpf", "0 MHZ", " MHZ", "pack"),
 }
 GENERATED = ("dbf_lane_twiddle_pkg.sv",)
 

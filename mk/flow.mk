@@ -23,9 +23,9 @@ PNR_DIR   = $(BUILD)/pnr
 pins:
 	$(PYTHON) constraints/pinplan.py --check
 
-# the synthesis stage on its own
+# the synthesis stage and the clock frequency check on their own
 flow-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider flow/tests/test_synth_stage.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/tests/test_synth_stage.py flow/tests/test_check_clocks.py
 
 # the netlist is stripped and checked under a temporary name and renamed into place, all inside the
 # stage, so a visit that finds synthesis up to date (every release seed makes one) never writes it
