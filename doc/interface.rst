@@ -522,8 +522,8 @@ During rst_sdram CKE is low and the command lines are high. After it, the
 controller holds CKE high with COMMAND INHIBIT for 25,000 cycles, then issues
 PRECHARGE ALL, 8 AUTO REFRESH commands, and LOAD MODE REGISTER with BA = 0 and
 A = 0x033 (burst length 8, sequential, CAS latency 3, burst writes). DQM is
-high until initialization ends, tMRD later, and low afterwards except for
-masked write words.
+high through LOAD MODE REGISTER and low from the next clock on, except for
+masked write words and while the SDRAM domain is in reset.
 
 Rows stay open after an access. A request to an open row is a READ or WRITE
 with A10 = 0. A request to another row of an open bank is a PRECHARGE of that
@@ -779,9 +779,10 @@ the host PLL, together with the command path.
        last datagram), [1] no session, so readout datagrams wait
    * - 0x64
      - READOUT_SENT
-     - RO
+     - RO, S
      - 0
-     - words sent by the readout engine since its last start
+     - data words handed to the transmitter since the last start, including
+       those of a datagram discarded by an SDRAM reset
    * - 0x68
      - SESSION_STATUS
      - RO
@@ -904,8 +905,9 @@ and LINK_STATUS[15:12].
    * - 0x05
      - PRT_COUNT
      - RO
-     - 0
-     - PRT count of the last accepted trigger
+     - 0xFFFFFFFF
+     - PRT count of the last accepted trigger, all ones until the first
+       accepted trigger
    * - 0x06
      - IGNORED_EDGES
      - RO
@@ -944,7 +946,7 @@ and LINK_STATUS[15:12].
      - UNDERRUNS
      - RO
      - 0
-     - PRTs repeated because the next dwell was not acknowledged
+     - PRTs repeated at a boundary (flag 1)
    * - 0x12
      - TRIGGER_PHASE
      - RO
@@ -1216,7 +1218,7 @@ been queued.
 
 Marker word 6 bit 8 (record loss) is set when any record burst of the capture
 was dropped after the previous marker was queued, because the record FIFO was
-full. Bit 9 (line cut short) is set when the next line's sample *B* reached the
+full or not ready or a newer burst of its kind came first. Bit 9 (line cut short) is set when the next line's sample *B* reached the
 element bus before this line's last sample record. The sample records of this
 line from *m* = *B*\ :sub:`next` - *B* on are then not written (their compressed
 slots for gates below 1,024 still are), and the next line's marker gives
@@ -1253,7 +1255,9 @@ Capture start and stop
 CAPTURE_STATUS[1] (running) stays set until the marker of the last captured
 line is queued, and CAPTURE_STATUS[2] (stopped) is set then. A reset of proc
 ends a capture without a marker for the lines in flight. A reset of the SDRAM
-domain flushes the record FIFO, so the records in it are lost without a flag.
+domain flushes the record FIFO, so the records already in it are lost without
+a flag. Bursts offered while the FIFO is not ready are dropped like those that
+find it full.
 
 Built-in test registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2135,7 +2139,7 @@ Where requests meet
      - Accepted with status 0. Every link from Measure on returns to Locked,
        every line in flight ends with flag 9 and every link in its line-end
        mask, the next two lines are masked and the links are live from the
-       second trigger after the write.
+       third trigger after the write.
    * - TICK_CONTROL write with bit 5 clear while links are live
      - Accepted with status 0. The next accepted trigger places the tick,
        live links stay live, and L_k of every link from Prove on follows the

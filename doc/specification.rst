@@ -357,7 +357,10 @@ holds one frame or only IDLE words. A frame is SYNC, header, 16 payload words,
 CRC-16 over header and payload, then 5 IDLE words. A line is one line-start
 frame, 1,024 gate frames in gate order and one line-end frame, in consecutive
 periods. The H and V links send the same frame type and gate in the same
-period.
+period. The forwarded clock rises on the first and third bits of every word,
+so it does not mark the word boundary, and the boundary can move against it
+by two bits when an output domain leaves reset. The downstream receiver must
+then align again on the IDLE words.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +609,7 @@ the move can be cut, and the sample count can slip by one sample against the
 receivers, so every line in flight at the write (line start up to its line-end
 frame) ends with flag 9 and every link in its line-end mask. The links measure
 again at the next trigger, so the two lines that follow are masked and the
-links are live from the second trigger after the write (dr16_tick_write).
+links are live from the third trigger after the write (dr16_tick_write).
 
 A write with bit 5 clear returns to automatic placement, and the next accepted
 trigger places the tick as after a reset. That placement moves the tick within
@@ -694,15 +697,17 @@ sample *B* on.
 A live link is checked at every accepted trigger. Its trigger-flagged header
 must arrive within ±10 cycles (half a sample) of L_k. A link that fails is
 misaligned by a whole sample (DR-01). The same header must carry the dwell in
-use of the dwell in force after this trigger, or 0 when no dwell is in
-force. The code of three bits is enough, because a live link runs the dwell
-in force, the one before it, the first queued dwell or none, and these four
-get different codes. A link that fails either
-check leaves Live at once, so the flagged frame is not written and its samples
-give zeros from sample *B* on. Flag 4 (latency) or flag 7 (dwell) of the line
-is set and LINK_STATUS records it. Its mask bit is set from the next line
-start, and masks change only at line starts, so the line-end frame shows the
-link in its mask.
+use of the dwell in force after this trigger, or 0 when no dwell is in force.
+The code of three bits is enough, because a live link runs the dwell in force,
+the one before it, the first queued dwell or none, and these four get
+different codes. A link that fails either check leaves Live at once, and its
+samples give zeros from the first frame not written on. That is the flagged
+frame when the flagged header fails (sample *B*, or *B* - 1 for a flag one
+sample early), and *B* + 1 for a flag one sample late, because the unflagged
+frame at L_k is written as sample *B* and the check fails only at L_k + 10.
+Flag 4 (latency) or flag 7 (dwell) of the line is set and LINK_STATUS records
+it. Its mask bit is set from the next line start, and masks change only at
+line starts, so the line-end frame shows the link in its mask.
 
 A link that has word lock and has acknowledged its dwell messages measures L_k
 at the first trigger, proves it at the second and is live from the third, so
@@ -719,7 +724,9 @@ cycles 0 to 15 of the sample period, element *e* on cycle *e*. The V bus runs
 4k+7). With each element the bus carries ``eb_addr``, the board sample count
 of the sample modulo 512, and ``eb_wset``, the weight set of the line whose
 window contains the sample. The weight set changes at sample ``B + ws`` of the
-new line.
+new line. When a PRT below the minimum makes the windows of two lines overlap,
+the samples from the newer line's ``B + ws`` on take that line's weight set,
+link mask and missing count.
 
 A missing entry or a masked link gives zeros on the bus. The line-end frame
 counts, up to 65,535, the element samples of the line's window that a link
@@ -1073,12 +1080,13 @@ the output pins, is
    * - T_GATE0
      - 10,400
      - schedule
-   * - L_OUT, first word of the frame body to the first bit of SYNC at the
-       pins
-     - 221.0 to 228.4 ns (22.1 to 22.8 cycles)
-     - ``tb_out_link`` at four phases of the output clocks against clk_proc,
-       varying with the cycle of the hand-over among the 5 of the 50 ns
-       pattern
+   * - L_OUT, start of the cycle that hands over the first word of the frame
+       body to the first bit of SYNC at the pins
+     - 231.0 to 238.4 ns (23.1 to 23.8 cycles)
+     - the hand-over cycle, then 221.0 to 228.4 ns from the clk_proc edge
+       that takes the word in ``tb_out_link`` at four phases of the output
+       clocks against clk_proc, varying with the cycle of the hand-over among
+       the 5 of the 50 ns pattern
    * - L_TR, transpose read latency (inside T_GATE0)
      - 4
      - read request registered at T_READ, data on the lane feed 4 cycles
@@ -1088,8 +1096,10 @@ the output pins, is
      - feed register 1, forward FFT 299, bit reversal and reference
        multiply 263, inverse FFT 299, gate writer 1
    * - L_FIRST_GATE, trigger edge to the first bit of the gate-0 SYNC word
-     - 104,295,967 ps on every line of case short
-     - first top-level run with the registered routes (``make tb-short``)
+     - 10,428.1 to 10,428.8 cycles from the first sampling edge, and
+       104,295,967 ps from the trigger edge on every line of case short
+     - sum of the terms, first top-level run with the registered routes
+       (``make tb-short``)
 
 The output link sends 120 MHz words, and the 100 MHz and 120 MHz clocks line
 up every 50 ns (5 cycles). A frame body handed over on a given clk_proc cycle
@@ -1154,11 +1164,12 @@ at 20,600 cycles.
   dwell in force has reached its last PRT, or if no dwell is in force.
 * At a boundary the first queued descriptor is named if lines are enabled and
   every live receiver has acknowledged its dwell message by the choice.
-  Otherwise the dwell in force is named again. It then repeats at the
-  boundary with flag 1 (underrun), and at that trigger the descriptor is
-  named whatever the acknowledgements. The grace is one PRT, which is far
-  longer than a message takes on the return lane, and a receiver that has
-  still not acknowledged is dropped when the descriptor comes into force.
+  Otherwise the dwell in force is named again, also when the queue is empty.
+  It then repeats at the boundary with flag 1 (underrun), and at that trigger
+  a descriptor that was queued at the choice is named whatever the
+  acknowledgements. The grace is one PRT, which is far longer than a message
+  takes on the return lane, and a receiver that has still not acknowledged is
+  dropped when the descriptor comes into force.
 * Away from a boundary, and with no descriptor queued, the dwell in force is
   named again. A descriptor committed after the choice waits for the next
   one, so it must be acknowledged 120 us into the last PRT of the dwell
@@ -1607,12 +1618,12 @@ periods, far longer than a sample part can wait. With a mixed selection the
 two parts of a sample period take at most 2 + 8 = 10 FIFO words in 20
 cycles.
 
-A burst is dropped when the FIFO has fewer than 15 free words at its turn (9
-for the burst, 6 for words of the burst before that are not yet counted in the
-registered room check), or when a newer burst of its kind arrives before it is
-taken. Every drop is counted in CAPTURE_LOST and sets bit 8 of the next marker
-that is queued. A dropped marker leaves its region without a valid marker, and
-the flag then goes to the marker after it.
+A burst is dropped when the FIFO is not ready or has fewer than 15 free words
+at its turn (9 for the burst, 6 for words of the burst before that are not yet
+counted in the registered room check), or when a newer burst of its kind
+arrives before it is taken. Every drop is counted in CAPTURE_LOST and sets
+bit 8 of the next marker that is queued. A dropped marker leaves its region
+without a valid marker, and the flag then goes to the marker after it.
 
 Record FIFO
 ~~~~~~~~~~~
@@ -2133,7 +2144,8 @@ address 0x000003) shows every domain's reset with the same bit map.
    * - out H or out V
      - 4 (H), 5 (V)
      - that output PLL locked and no soft reset held
-     - Flushes the output link FIFO, and the link sends IDLE words. The
+     - Flushes the output link FIFO. The forwarded clock and lanes stop for
+       up to 160 ns during the reset, and the link then sends IDLE words. The
        frame being sent and the frame bodies handed over during the reset
        and the flush are discarded, and the link resumes with the next frame
        body after them, in the middle of a line if one is in progress, in

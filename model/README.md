@@ -72,7 +72,7 @@ The forward transform is 18 bits wide and the inverse 17, so no stage saturates 
 | `dr16_fixed_phase_auto` | 6 | the same without the TICK_CONTROL write, which must fail: it is not in tb-dr |
 | `dr17_long_outage` | 9 | receiver 1's cable (link and return pair) is out for five PRTs, over five one-PRT dwells, and rejoins |
 | `dr17_power_cycle` | 8 | receiver 0 is off for three PRTs and returns with acknowledgement 0, no dwell and new sample indices |
-| `dr16_tick_write` | 6 | TICK_CONTROL fixes the tick 5 cycles later than the board placed it, 240 us after the trigger of line 2, while every link is live. The line in flight ends with flag 9 and mask 0xF, the next two lines are masked, and the links are live from the second trigger after the write. Receiver 1's health record is read at the end |
+| `dr16_tick_write` | 6 | TICK_CONTROL fixes the tick 5 cycles later than the board placed it, 240 us after the trigger of line 2, while every link is live. The line in flight ends with flag 9 and mask 0xF, the next two lines are masked, and the links are live from the third trigger after the write. Receiver 1's health record is read at the end |
 | `dr17_far_dwell` | 11 | receiver 2's return pair is noisy over three one-PRT dwells, from 50 us after the trigger of line 2, when it holds message 3, to just before the choice at line 5. The first message it then gets is the PRT message naming message 6, which is far from its acknowledgement, so it clears its messages as for a lost lane |
 | `bit_ramp`, `bit_tone_internal` | 3 | no receiver connected, every link replaced by the board's ramp (BIT_PATTERN 0x0F) or tone (0x1F). In `bit_tone_internal` the first line runs on the pin trigger and BIT_TRIGGER_PERIOD (25,000 cycles) is written 2 us after its trigger, so the internal trigger takes the other lines on the pin's grid, and the trigger pin keeps pulses at that period as the time reference of the latency measurement |
 | `bit_tone_internal_shifted`, `bit_tone_internal_period` | 3 | planted faults, which must fail the latency check: the pin pulses after the first line come 10 ns later than the internal triggers, or the board runs at 25,020 cycles while the pin keeps 25,000. They are in no CI list |
