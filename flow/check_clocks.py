@@ -52,8 +52,18 @@ def row_for(name):
     return None, None
 
 
-def off(found, required):
-    return abs(found - required) > TOLERANCE * required
+def judge(clocks, verb, noun, errors, only_timed=False):
+    """Checks each clock's frequency against its row and the number of nets of every required row."""
+    for name, mhz in clocks.items():
+        label, required = row_for(name)
+        if label is None:
+            errors.append(f"{name} {verb} {mhz:.2f} MHz is not a clock of the specification")
+        elif abs(mhz - required) > TOLERANCE * required:
+            errors.append(f"{name} ({label}) {verb} {mhz:.2f} MHz, the specification requires {required:.2f}")
+    for label, pattern, _, count, timed in REQUIRED:
+        found = [name for name in clocks if re.fullmatch(pattern, name)]
+        if (timed or not only_timed) and len(found) != count:
+            errors.append(f"{label}: {len(found)} {noun}, {count} expected")
 
 
 def check(text, timed=False):
@@ -69,33 +79,13 @@ def check(text, timed=False):
         if name in constrained and constrained[name] != mhz:
             errors.append(f"{name} constrained to {constrained[name]:.2f} and to {mhz:.2f} MHz")
         constrained[name] = mhz
-        label, required = row_for(name)
-        if label is None:
-            errors.append(f"{name} constrained to {mhz:.2f} MHz is not a clock of the specification")
-        elif off(mhz, required):
-            errors.append(f"{name} ({label}) constrained to {mhz:.2f} MHz, the specification requires {required:.2f}")
-
-    for label, pattern, required, count, _ in REQUIRED:
-        found = [name for name in constrained if re.fullmatch(pattern, name)]
-        if len(found) != count:
-            errors.append(f"{label}: {len(found)} constrained nets, {count} expected")
+    judge(constrained, "constrained to", "constrained nets", errors)
 
     if timed:
-        targets = {}
-        for net, _, _, mhz in TIMED.findall(text):
-            targets[clock_name(net)] = float(mhz)
+        targets = {clock_name(net): float(mhz) for net, _, _, mhz in TIMED.findall(text)}
         if not targets:
             errors.append("no timing summary in the log")
-        for name, mhz in targets.items():
-            label, required = row_for(name)
-            if label is None:
-                errors.append(f"{name} timed at {mhz:.2f} MHz is not a clock of the specification")
-            elif off(mhz, required):
-                errors.append(f"{name} ({label}) timed at {mhz:.2f} MHz, the specification requires {required:.2f}")
-        for label, pattern, _, count, must_time in REQUIRED:
-            found = [name for name in targets if re.fullmatch(pattern, name)]
-            if must_time and len(found) != count:
-                errors.append(f"{label}: {len(found)} timed clocks, {count} expected")
+        judge(targets, "timed at", "timed clocks", errors, only_timed=True)
     return errors
 
 
