@@ -241,7 +241,7 @@ def _dr14_lost_prt():
     dwells = [Dwell(0x1411, 3, 1, 2, 1, 30, 0x14100001), Dwell(0x1412, 4, 3, 4, 2, 50, 0x14100002)]
     return Case("dr14_lost_prt_message", 7, dwells, standard_weights((0, 1), (1, 2), (0, 3), (1, 4)),
                 standard_references(*both((1, 2))), targets=WEATHER, prt_loss={1: 2},
-                reads=[NO_REPHASE, (LINK_STATUS, 0x00200000, 0x00FFF000)],
+                reads=[NO_REPHASE, (LINK_STATUS, 0x00020000, 0x00FFF000)],
                 note="receiver 1 loses every PRT message of the last PRT of the first dwell and keeps running it")
 
 
