@@ -40,8 +40,11 @@ against the reference model, in one pool on one testbench build, the longest
 first. The top-level bench reaches the board only through its pins: a host
 model sends every register access of a case as UDP commands over RGMII. `make
 ci` then runs the planted faults of `tests/mutants/table.tsv` (drawn by
-`flow/mutants.py`, one of them in the pin constraints), each of which must
-make its check fail, and synthesizes and packs the whole design. The targets
+`flow/mutants.py`, two of them in the constraint files: an I/O standard and a
+clock frequency), each of which must make its check fail, tests the synthesis
+stage and the clock frequency check (`make flow-test`), and synthesizes and
+packs the whole design. The pack fails unless nextpnr constrains every clock
+at the frequency of the specification's clock table. The targets
 run in seven lanes side by side, each target's output is printed whole once
 all lanes finish with the time of each lane, and the run ends with a line `N
 passed, M failed` and fails if any target failed. `make lint` and `make test`
@@ -60,7 +63,9 @@ top-level case and fifteen unit benches (`make coverage-all`, at least 90 %),
 every unit out of context, the long unit runs (the whole-memory capture and
 SDRAM test), the planted faults of the SDRAM, capture and host port benches
 and of the bit and host cases, the twelve soft reset cases, place and route
-on seeds 1 to 4 and the bitstream, and three checks of the whole design: the
+on seeds 1 to 4 (a seed meets timing only when its log shows every clock
+constrained and timed at the specification's frequency and passing), the
+bitstream, and three checks of the whole design: the
 gate-level smoke test (`make gate-smoke`, the synthesized netlist under the
 top-level testbench), the four-state run after reset (`make fourstate-top`)
 and the routed clock-crossing report of every seed (`make crossing-report`),
@@ -69,42 +74,43 @@ each with a planted fault that must make it fail.
 ## Status
 
 Each figure comes from the commit and run named with it. Run records are kept
-in `runs/`.
+in `runs/`. Every routed figure comes from the flow as committed at its commit; no routed
+design has been edited by hand or by a patch script.
 
 | Target | Requirement | Figure | Status | Commit | Run |
 |---|---|---|---|---|---|
-| clk_proc, routed | 100 MHz | 109.47, 109.24, 108.39 and 106.18 MHz on seeds 1 to 4 | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| Receiver domains, routed | 120 and 240 MHz | sclk 138.89 to 163.29 MHz on seeds 1 to 4; the 240 MHz edge clocks drive only I/O registers and have no figure | sclk met, eclk not reported | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| Output link domains, routed | 120 and 240 MHz | sclk 181.62 to 206.44 MHz on seeds 1 to 4, eclk as above | sclk met, eclk not reported | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| clk_sdram and RGMII receive clock, routed | 125 MHz | clk_sdram 146.54, 159.08, 159.44 and 154.82 MHz, rgmii_rxc 179.60, 167.03, 166.06 and 164.64 MHz on seeds 1 to 4 | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| clk_host, routed | 125 MHz | 135.37, 139.45, 138.68 and 144.65 MHz on seeds 1 to 4, with the register bridges decoding from registers | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| clk_proc, routed | 100 MHz | 110.31, 107.52, 109.81 and 108.27 MHz on seeds 1 to 4 | met | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
+| Receiver domains, routed | 120 and 240 MHz | sclk 136.37 to 165.34 MHz on seeds 1 to 4; the 240 MHz edge clocks and the forwarded clocks are constrained at 240 MHz (checked), drive only I/O registers and have no timing figure | sclk met, eclk not reported | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
+| Output link domains, routed | 120 and 240 MHz | sclk 166.83 to 189.97 MHz on seeds 1 to 4, eclk as above | sclk met, eclk not reported | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
+| clk_sdram and RGMII receive clock, routed | 125 MHz | clk_sdram 137.78, 137.16, 148.19 and 147.71 MHz, rgmii_rxc 183.96, 201.78, 192.34 and 199.32 MHz on seeds 1 to 4 | met | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
+| clk_host, routed | 125 MHz | 137.29, 139.24, 137.01 and 134.55 MHz on seeds 1 to 4 | met | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
 | Host port out of context | 167 MHz (125 MHz and a third) | host port with its Ethernet layer 170.6, 170.8 and 173.4 MHz on seeds 1 to 3, host core alone 183.6, 175.4 and 178.8 MHz, Ethernet layer alone 182.1, 189.6 and 186.7 MHz (rgmii_rxc 192.4 MHz or more) | met on three of three seeds | 6538caa | `make host-ooc`, `make eth-ooc` |
-| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 to 4 meet every clock; the bitstream of seed 1 packs | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| LUTs | 52,000 | 45,930 TRELLIS_COMB placed with every unit but the field upgrade (55,487 in run 07): the lanes hold their FFT delay lines and twiddle tables in EBRs, the beamformer accumulators start through set and reset, and synthesis disconnects carry outputs that drive nothing; 6,070 LUTs (13 %) left for the field upgrade's 10 % | met before the field upgrade | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| EBRs | 94 planned (148 estimated) | 115, of which 30 in each compression lane | over the plan, within the estimate | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
-| Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | ab03c6d | runs/2026-12-21-pnr13-capture-armed |
+| Seeds meeting timing without `--timing-allow-fail` | committed seed and one of three others, all four reported | seeds 1 to 4 meet every clock, and `check_seeds.py` finds every clock of the specification's table constrained and timed at its frequency in each log; the bitstream of seed 1 packs | met | f474ba4 | runs/2026-12-22-pnr14-drop-tail, `make pnr-seeds` |
+| LUTs | 52,000 | 45,991 TRELLIS_COMB placed with every unit but the field upgrade (55,487 in run 07): the lanes hold their FFT delay lines and twiddle tables in EBRs, the beamformer accumulators start through set and reset, and synthesis disconnects carry outputs that drive nothing; 6,009 LUTs (13 %) left for the field upgrade's 10 % | met before the field upgrade | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
+| EBRs | 94 planned (148 estimated) | 115, of which 30 in each compression lane | over the plan, within the estimate | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
+| Multipliers | 90 planned (112 estimated) | 96, with 24 per compression lane for the 18-bit forward transform | within the estimate | f474ba4 | runs/2026-12-22-pnr14-drop-tail |
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
-| Clock crossings, routed | every crossing synchronized as the specification lists | 4,302 paths in 164 crossings of 58 table lines on each of seeds 1 to 4, no failure; tightest the output FIFO flush (7.47 ns against 7.97 ns on seed 4) and the ctrl bridge's held address (9.41 ns against 11.23 ns on seed 1); planted crossings fail | met | ab03c6d | runs/2026-12-21-pnr13-capture-armed, `make crossing-report`, `make crossing-selftest` |
+| Clock crossings, routed | every crossing synchronized as the specification lists | 4,302 paths in 164 crossings of 58 table lines on each of seeds 1 to 4, no failure; tightest the output FIFO flush (7.71 ns against 7.97 ns on seed 2) and the ctrl bridge's held address (9.75 ns against 10.94 ns on seed 1); planted crossings fail | met | f474ba4, 4b18418 (planted) | runs/2026-12-22-pnr14-drop-tail, `make crossing-report`, `make crossing-selftest` |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 6538caa, 2e115e3 | runs/2026-12-21-tbfull-registered-decode, runs/2026-12-21-tbfull-rgmii-pins, `make tb-short` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | f474ba4, 6538caa | `make tb-full` at f474ba4, runs/2026-12-21-tbfull-registered-decode, `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle, with lane training on every return | met in the cases | acf7815 | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model, 2,323 host accesses answered (417 s idle at 2e115e3, 14 min 21 s on a shared machine at 6538caa) | met | 6538caa, 2e115e3 | runs/2026-12-21-tbfull-registered-decode, runs/2026-12-21-tbfull-rgmii-pins |
-| Top-level cases through the RGMII pins | pass | tb-short and 36 cases (30 design review, built-in test and DR-18 cases, among them bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII: 37 of 37 in the clean-clone CI run | met | 39bdecf | `make tb-cases` in the clean-clone CI run |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model (454 s on a shared machine at f474ba4, 417 s idle at 2e115e3) | met | f474ba4, 2e115e3 | `make tb-full`, runs/2026-12-21-tbfull-rgmii-pins |
+| Top-level cases through the RGMII pins | pass | tb-short and 37 cases (31 design review, built-in test and DR-18 cases, among them dr15_drop_tail, bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII; all 50 top-level cases, the 12 soft reset cases included, pass under `make coverage-all` | met | 4b18418 | `make coverage-all`, `make tb-cases` |
 | Weight and reference load through the host port | measured | 3.49 writes per us in tb-short (1,536 writes of weights and references in 440 us, 64 per command), so all 32 weight sets of both polarizations and 16 references of both lanes (16,384 writes) take about 4.7 ms | measured | acf7815 | `make tb-short` |
 | Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7, the same at 3e8b6c9 (clean-clone CI run) | `make hosttb-test` |
 | SDRAM bandwidth | 160 MB/s capture with refresh and readout | 491 MB/s sequential writes or reads with refresh; 160 MB/s capture with 160 MB/s of reads beside it; the whole 128 MB captured at 160 MB/s through a wrap with every record checked through readout (4,195,391 records, 186,947 refreshes, no model error, 75 min on a shared machine), repeated after the SDRAM soft reset changes | met | 6fee0e7 (whole memory), 33d2c55 (rates) | `make sdram-unit`, `make capture-full-memory` |
 | Capture at the top level | passes against the model | element, beam, compressed and mixed taps, ring stop and the memory test with a planted stuck bit: every dumped word equal to the model | met | cc26315 | `make tb-dr` |
 | Lane training | links lock with skewed lanes, no hand calibration | 52 unit runs with up to +-0.45 UI of lane skew, -683 to 2,337 ps of clock insertion and up to 300 ps of jitter, chosen tap within 6.3 taps of the ideal; every top-level case runs with skewed lanes and no LANE_DELAY write | met | f381aa0 | `make link-test`, `make tb-dr` |
-| Design review cases | pass | 30 cases through the RGMII pins with the 6 capture cases and tb-short, 37 of 37 in one pool of 12 on one testbench build in 1,417 s while place and route shared the machine | met | 39bdecf | `make tb-cases` |
+| Design review cases | pass | 31 cases through the RGMII pins with the 6 capture cases and tb-short; dr15_drop_tail fails at f83ded9 (the line before a flag-8 drop showed the link in its mask with 24 missing samples) and passes from 6a3ad33 | met | 4b18418 | `make tb-dr`, `make coverage-all` |
 | Restart cases of DR-18 at the pins | pass | dr18_host_restart: 10 host channel scenarios (the counterexamples of host_channel and the host restart on a new port), every gate word equal to the model; dr18_board_restart: the host port reset by a 2 us stop of clk_osc, first answer 13.0 us after the oscillator returned (lifetime 10 us) with result 1, SCRATCH at its reset value, every gate word equal to the model, no SDRAM model error | met | 39bdecf (clean-clone CI run) | `make host-cases`, `make tb-cases` |
 | Internal trigger at the pins | on the pin's grid | bit_tone_internal: line 0 on the pin, lines 1 and 2 internal, trigger to first gate 104,295,967 ps on all three; a planted 10 ns shift and a 25,020-cycle period fail the latency check | met | 64ecca1 | `make tb-case CASE=bit_tone_internal`, `make host-cases-planted` |
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
-| Line coverage of the RTL | 90 % | 94.8 % of 2,624 Verilator points under rtl/ over all 49 top-level cases and 15 unit benches, every run passing (90.4 % from the top-level cases alone), 52 min with 8 jobs | met | 6538caa | `make coverage-all` |
+| Line coverage of the RTL | 90 % | 94.8 % of 2,632 Verilator points under rtl/ over all 50 top-level cases and 15 unit benches, every run passing (90.3 % from the top-level cases alone), 45 min with 7 jobs on a shared machine | met | 4b18418 | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 43 targets from a clean clone with an empty home folder, all passed: 26 min 26 s at b08aaee with nothing else on the machine, longest lane tb-top and tb-cases (1,579 s, 37 top-level cases in one pool of 12), then the host port bench and SDRAM smoke lane (1,294 s); 27 min 38 s at 63be927 on a shared machine; 22 min 18 s at 5060fff | passes, over the aim | b08aaee, 63be927, 5060fff | `.ci/run` in a clean clone |
-| Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run of 2,376 s, three side by side at low priority on a shared machine, with both SDRAM models reporting no error; 12 of 12 again on the coverage build after the register bridge and health record changes | met | 39bdecf, 6538caa | `make reset-tests`, `make coverage-all` |
-| Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 399 s, bench build 1,850 s, 1.12 ms simulated in 537 s (46 min 49 s in all); a flipped INIT bit in the H framer's CRC fails 1,026 of 1,026 H frames (planted run 40 min) | met | c736177 (smoke), d876097 (planted), the same RTL | `make gate-smoke`, `make gate-smoke-planted` |
-| Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (12 min 19 s on a shared machine, 6 min 28 s at 6538caa) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | d876097, 6538caa | `make fourstate-top` |
+| CI | about 20 minutes | 44 targets from a clean clone with an empty home folder, all passed: 22 min 3 s (1,323 s) at 5181c8c with nothing else on the machine; 25 min (1,500 s) for the landing run of the same commit; 26 min 26 s at b08aaee with 43 targets | passes, over the aim | 5181c8c, b08aaee | `.ci/run` in a clean clone |
+| Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run at 39bdecf, with both SDRAM models reporting no error, and 12 of 12 again on the coverage build | met | 39bdecf, 4b18418 | `make reset-tests`, `make coverage-all` |
+| Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 289 s, bench build 1,874 s, 1.12 ms simulated in 304 s on a shared machine; a flipped INIT bit in the H framer's CRC fails 1,026 of 1,026 H frames | met | f474ba4 (smoke), 4b18418 (planted), the same RTL | `make gate-smoke`, `make gate-smoke-planted` |
+| Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (5 min on a shared machine) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | f474ba4 | `make fourstate-top` |
 | Field upgrade | at most 10 % more LUTs, no pins or clocks | | open | | |
 
 ## Known issues
@@ -136,20 +142,21 @@ in `runs/`.
   only at the host port's unit bench.
 - The whole-memory capture run last passed at 6fee0e7 and has not been
   repeated since ab03c6d registered `capture_armed`, which gates only the
-  SDRAM memory test that the run does not start.
+  SDRAM memory test that the run does not start, nor after 6a3ad33, which
+  changes only the link state machine of the alignment unit.
 - The host port's planted faults, the planted bit and host cases
   (`host-cases-planted`), the whole-memory capture and SDRAM test and the
   reset cases run only in `make release`.
 - The host port together with the Ethernet layer reaches 170.6 to 173.4 MHz
   out of context on clk_host against the 167 MHz aim (125 MHz plus a third),
   a margin of 2 % to 4 % on seeds 1 to 3 at 6538caa.
-- `dbf_ctrl` out of context reaches 128.5 and 116.9 MHz on seeds 1 and 2
-  against its 133 MHz aim at 6538caa (132.6 MHz before the pattern
-  generator, the health records and the registered register decode). The
-  worst paths run from the dwell tag compare into the register read
-  multiplexer (seed 1) and from the trigger accept of the timebase to its
-  tick placement (seed 2). The full design meets clk_proc, but `make
-  dwell-ooc`, and with it `make release`, fails on this miss.
+- `dbf_ctrl` out of context reaches 124.7 and 134.0 MHz on seeds 1 and 2
+  against its 133 MHz aim at f474ba4 (128.5 and 116.9 MHz at 6538caa, 132.6 MHz
+  before the pattern generator, the health records and the registered
+  register decode). The worst path of seed 1 runs from the built-in test
+  pattern generator's sample index into its tone phase, 6.3 of its 8.0 ns in
+  routing. The full design meets clk_proc, but `make dwell-ooc`, and with it
+  `make release`, fails on seed 1.
 - The capture unit places out of context only with nextpnr's HeAP placer: with
   `--placer static` two of its six EBRs stay overlapped and the run does not
   end (`capture-ooc` uses HeAP and says so).
@@ -176,6 +183,12 @@ in `runs/`.
 - The trigger pipeline model runs one-PRT dwells only, and the distribution
   model keeps lines enabled, so a named dwell coming into force after lines
   were disabled is checked only by the unit test lines_disabled_after_choice.
+- A live link whose trigger-flagged header comes one sample early fails the
+  latency check at that header, which is not written, so the line before
+  loses the link's sample *B* - 1 when its window reaches it (start 91 at the
+  minimum PRT) and shows the link in its line-end mask. The specification
+  treats such a link as misaligned by a whole sample (DR-01), so its data are
+  not trusted from there on.
 - A re-phase of the sample tick (a trigger more than 7 cycles from where the
   tick was placed) can shorten one sample period to 10 cycles. The element
   bus sample in it is cut, so the last samples of a line whose window is
@@ -223,12 +236,12 @@ in `runs/`.
   figures (a 4.0 ns multiplier figure is assumed), takes the clock networks
   as free of skew and checks no hold window, handshake or FIFO protocol or
   MTBF. The ctrl bridge's held address reaches the proc register read
-  multiplexer in 8.9 to 9.4 ns, inside one clk_proc period only with the
-  credit of its own request's routing (1.1 to 1.7 ns), and the output FIFO
-  flush keeps 0.50 ns of slack on seed 4.
-- CI takes 26 minutes from a clean clone on an idle machine at b08aaee (22
-  minutes at 5060fff), over the aim of about twenty. Its longest lane builds the top-level bench and runs the 37
-  top-level cases in one pool of 12 (1,579 s).
+  multiplexer in 9.4 to 9.8 ns in run 14, beyond one clk_proc period less
+  setup (9.64 ns) on seeds 1 and 2, so it passes only with the credit of its
+  own request's routing, and the output FIFO flush keeps 0.26 ns of slack on
+  seed 2.
+- CI takes 22 minutes from a clean clone on an idle machine at 5181c8c (25
+  minutes in the landing run of that commit), over the aim of about twenty.
 
 ## Reference
 
