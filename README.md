@@ -107,7 +107,7 @@ design has been edited by hand or by a patch script.
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
 | Line coverage of the RTL | 90 % | 94.8 % of 2,632 Verilator points under rtl/ over all 50 top-level cases and 15 unit benches, every run passing (90.3 % from the top-level cases alone), 45 min with 7 jobs on a shared machine | met | 4b18418 | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 44 targets from a clean clone with an empty home folder, all passed: 22 min 3 s (1,323 s) at 5181c8c with nothing else on the machine; 25 min (1,500 s) for the landing run of the same commit; 26 min 26 s at b08aaee with 43 targets | passes, over the aim | 5181c8c, b08aaee | `.ci/run` in a clean clone |
+| CI | about 20 minutes | 44 targets from a clean clone with an empty home folder, all passed: 23 min 4 s (1,384 s, package install included) at 62a95b5 on a newly set up machine with nothing else running, longest lane the top-level bench and its 38 cases (1,376 s); 22 min 3 s (1,323 s) at 5181c8c idle; 25 min (1,500 s) for the landing run of the same commit; 26 min 26 s at b08aaee with 43 targets | passes, over the aim | 62a95b5, 5181c8c, b08aaee | `.ci/run` in a clean clone |
 | Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run at 39bdecf, with both SDRAM models reporting no error, and 12 of 12 again on the coverage build | met | 39bdecf, 4b18418 | `make reset-tests`, `make coverage-all` |
 | Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 289 s, bench build 1,874 s, 1.12 ms simulated in 304 s on a shared machine; a flipped INIT bit in the H framer's CRC fails 1,026 of 1,026 H frames | met | f474ba4 (smoke), 4b18418 (planted), the same RTL | `make gate-smoke`, `make gate-smoke-planted` |
 | Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (5 min on a shared machine) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | f474ba4 | `make fourstate-top` |
@@ -240,8 +240,10 @@ design has been edited by hand or by a patch script.
   setup (9.64 ns) on seeds 1 and 2, so it passes only with the credit of its
   own request's routing, and the output FIFO flush keeps 0.26 ns of slack on
   seed 2.
-- CI takes 22 minutes from a clean clone on an idle machine at 5181c8c (25
-  minutes in the landing run of that commit), over the aim of about twenty.
+- CI takes 22 to 23 minutes from a clean clone on an idle machine at 5181c8c
+  and 62a95b5 (25 minutes in the landing run of 5181c8c), over the aim of about
+  twenty. Its longest lane builds the top-level bench and runs the 38
+  top-level cases (1,376 s at 62a95b5).
 
 ## Reference
 
