@@ -92,9 +92,9 @@ design has been edited by hand or by a patch script.
 | Hold on every clock | met | not reported by nextpnr 0.11 | unchecked | | |
 | Clock crossings, routed | every crossing synchronized as the specification lists | 4,302 paths in 164 crossings of 58 table lines on each of seeds 1 to 4, no failure; tightest the output FIFO flush (7.71 ns against 7.97 ns on seed 2) and the ctrl bridge's held address (9.75 ns against 10.94 ns on seed 1); planted crossings fail | met | f474ba4, 4b18418 (planted) | runs/2026-12-22-pnr14-drop-tail, `make crossing-report`, `make crossing-selftest` |
 | Every clock cell and PLL placed, output PLLs on their banks' edge clocks (DR-04) | placed | all placed, PLLs at the four corners, output links on ECLK0 of banks 6 and 3 | met | 21455ad | runs/2026-12-20-pnr01-first-full |
-| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | f474ba4, 6538caa | `make tb-full` at f474ba4, runs/2026-12-21-tbfull-registered-decode, `make tb-short` |
+| Trigger-to-first-gate latency | fixed, identical for all lines, links and beams | 104,295,967 ps on every line of both links in `make tb-full` (12 lines) and `make tb-short`, both through the RGMII pins | met within one output word | 7d526cb, 6538caa | runs/2026-12-22-tbfull-drop-tail, runs/2026-12-21-tbfull-registered-decode, `make tb-short` |
 | Rejoin of a dropped link | within 10 PRTs | live again 3 PRTs after the faulty line in dr01_misflag, dr02_drop and dr14_lost_prt_message, after the acknowledgement in dr05_rejoin_boundary, and at the third trigger after the cable returns in dr17_long_outage and dr17_power_cycle, with lane training on every return | met in the cases | acf7815 | `make tb-dr` |
-| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model (454 s on a shared machine at f474ba4, 417 s idle at 2e115e3) | met | f474ba4, 2e115e3 | `make tb-full`, runs/2026-12-21-tbfull-rgmii-pins |
+| Rates in full-length simulation | 16 beams, 1,024 gates, 1,026 frames per 250 us PRT | 12 lines at 250 us through the RGMII pins, 12,312 frames on each link, all equal to the model (about 400 s at 7d526cb beside two out-of-context runs, 417 s idle at 2e115e3) | met | 7d526cb, 2e115e3 | runs/2026-12-22-tbfull-drop-tail, runs/2026-12-21-tbfull-rgmii-pins |
 | Top-level cases through the RGMII pins | pass | tb-short and 37 cases (31 design review, built-in test and DR-18 cases, among them dr15_drop_tail, bit_tone_internal, dr18_host_restart and dr18_board_restart, and 6 capture and SDRAM cases), every register access sent as UDP commands over RGMII; all 50 top-level cases, the 12 soft reset cases included, pass under `make coverage-all` | met | 4b18418 | `make coverage-all`, `make tb-cases` |
 | Weight and reference load through the host port | measured | 3.49 writes per us in tb-short (1,536 writes of weights and references in 440 us, 64 per command), so all 32 weight sets of both polarizations and 16 references of both lanes (16,384 writes) take about 4.7 ms | measured | acf7815 | `make tb-short` |
 | Readout rate | measured beside 1 Gb/s | 0.928 Gb/s of data words (0.966 Gb/s with the two header words) at +100 ppm, 0.927 Gb/s at -100 ppm with gaps in the source; 0.933 Gb/s is the limit for 256-word datagrams | measured | e2d6ab7, the same at 3e8b6c9 (clean-clone CI run) | `make hosttb-test` |
@@ -107,7 +107,7 @@ design has been edited by hand or by a patch script.
 | Compression SQNR (chirp, noise) | full-scale chirp within 3 dB of the chirp at 29,000, neither figure down by 1 dB | 66.45 dB full-scale chirp, 65.23 dB chirp at 29,000, 58.32 dB noise (lowest of 8 seeds); no stage saturates for full-scale chirps at any position and phase | met | ba0a08f | `python3 -m pytest model` |
 | Line coverage of the RTL | 90 % | 94.8 % of 2,632 Verilator points under rtl/ over all 50 top-level cases and 15 unit benches, every run passing (90.3 % from the top-level cases alone), 45 min with 7 jobs on a shared machine | met | 4b18418 | `make coverage-all` |
 | Protocol models | no error, every planted fault caught | dwell_distribution 5,951,289 states (226 s) with the far-dwell rule, its 12 planted faults caught; host_channel 1,492,611 and dwell_pipeline 446,248 states, unchanged | met | 07b55a1, 19259e1 | `make model`, `make dwell-model-mutants` |
-| CI | about 20 minutes | 44 targets from a clean clone with an empty home folder, all passed: 23 min 4 s (1,384 s, package install included) at 62a95b5 on a newly set up machine with nothing else running, longest lane the top-level bench and its 38 cases (1,376 s); 22 min 3 s (1,323 s) at 5181c8c idle; 25 min (1,500 s) for the landing run of the same commit; 26 min 26 s at b08aaee with 43 targets | passes, over the aim | 62a95b5, 5181c8c, b08aaee | `.ci/run` in a clean clone |
+| CI | about 20 minutes | 44 targets from a clean clone with an empty home folder, all passed: 23 min 4 s (1,384 s, package install included) at 62a95b5 on a newly set up machine with nothing else running, longest lane the top-level bench and its 38 cases (1,376 s); 22 min 3 s (1,323 s) at 5181c8c idle; 26 min 26 s at b08aaee with 43 targets | passes, over the aim | 62a95b5, 5181c8c, b08aaee | `.ci/run` in a clean clone |
 | Reset of each domain alone, three tests each at the pins | pass | 12 cases give every domain with a SOFT_RESET bit a reset alone, one in mid-traffic and an access right after the release (table in the specification, Resets); 12 of 12 passed in one `make reset-tests` run at 39bdecf, with both SDRAM models reporting no error, and 12 of 12 again on the coverage build | met | 39bdecf, 4b18418 | `make reset-tests`, `make coverage-all` |
 | Gate-level smoke test | passes | dbf_core as synthesized for the release with the bench host port waits, case gate_smoke under tb_top in Verilator: 777 host accesses over RGMII, one line on four receiver links and 1,026 frames on each output link, 7 bench checks and check_case passed, latency 104,295,967 ps as in RTL; synthesis 289 s, bench build 1,874 s, 1.12 ms simulated in 304 s on a shared machine; a flipped INIT bit in the H framer's CRC fails 1,026 of 1,026 H frames | met | f474ba4 (smoke), 4b18418 (planted), the same RTL | `make gate-smoke`, `make gate-smoke-planted` |
 | Four-state run after reset | no unknown control output | whole core as elaborated by the synthesis front end, 60 us in Icarus: 218 control signals in 11 domains and every output pin without an unknown after each domain's release; a PHY reset register without its reset is caught (5 min on a shared machine) | met, receiver ports 2 and 3 and the SDRAM read path not exercised | f474ba4 | `make fourstate-top` |
@@ -151,12 +151,13 @@ design has been edited by hand or by a patch script.
   out of context on clk_host against the 167 MHz aim (125 MHz plus a third),
   a margin of 2 % to 4 % on seeds 1 to 3 at 6538caa.
 - `dbf_ctrl` out of context reaches 124.7 and 134.0 MHz on seeds 1 and 2
-  against its 133 MHz aim at f474ba4 (128.5 and 116.9 MHz at 6538caa, 132.6 MHz
-  before the pattern generator, the health records and the registered
+  against its 133 MHz aim at 7d526cb, the RTL of 6a3ad33
+  (runs/2026-12-22-ooc-ctrl-drop-tail; 128.5 and 116.9 MHz at 6538caa, 132.6
+  MHz before the pattern generator, the health records and the registered
   register decode). The worst path of seed 1 runs from the built-in test
-  pattern generator's sample index into its tone phase, 6.3 of its 8.0 ns in
-  routing. The full design meets clk_proc, but `make dwell-ooc`, and with it
-  `make release`, fails on seed 1.
+  pattern generator's sample index through its tone phase into its pattern
+  data, 6.1 of its 8.0 ns in routing. The full design meets clk_proc, but
+  `make dwell-ooc`, and with it `make release`, fails on seed 1.
 - The capture unit places out of context only with nextpnr's HeAP placer: with
   `--placer static` two of its six EBRs stay overlapped and the run does not
   end (`capture-ooc` uses HeAP and says so).
@@ -214,11 +215,12 @@ design has been edited by hand or by a patch script.
 - The four-state run elaborates the core with the synthesis front end,
   because Icarus rejects several constructs of the RTL, and it leaves
   receiver ports 2 and 3 quiet and the SDRAM read path unexercised.
-- Line coverage (94.8 %) merges the 49 top-level cases with fifteen unit
-  benches. The top-level cases alone give 90.4 %, and the host port (86.5 %)
-  and control (87.1 %) areas are below 90 % without their unit benches.
-  Some of the 137 points not covered are branches that Verilator 5.046 never
-  counts (a `return` inside a function, a `1'bz` arm).
+- Line coverage (94.8 % at 4b18418) merges the 50 top-level cases with
+  fifteen unit benches. The top-level cases alone give 90.3 %; at 6538caa,
+  the last run whose per-area figures were read, the host port (86.5 %) and
+  control (87.1 %) areas were below 90 % without their unit benches. Some of
+  the points not covered are branches that Verilator 5.046 never counts (a
+  `return` inside a function, a `1'bz` arm).
 - The top-level bench is built with `--no-sched-zero-delay`, so a zero delay
   at run time in the bench or a primitive model stops the simulation. The
   receiver, DELAYF and PLL models skip zero delays for it.
@@ -241,8 +243,7 @@ design has been edited by hand or by a patch script.
   own request's routing, and the output FIFO flush keeps 0.26 ns of slack on
   seed 2.
 - CI takes 22 to 23 minutes from a clean clone on an idle machine at 5181c8c
-  and 62a95b5 (25 minutes in the landing run of 5181c8c), over the aim of about
-  twenty. Its longest lane builds the top-level bench and runs the 38
+  and 62a95b5, over the aim of about twenty. Its longest lane builds the top-level bench and runs the 38
   top-level cases (1,376 s at 62a95b5).
 
 ## Reference
